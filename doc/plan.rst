@@ -1,0 +1,148 @@
+Kolda-LSU implementation plan
+=============================
+
+Kolda-LSU is the load unit and 64 KB L1 data cache of one shader core. It
+accepts one warp load a cycle, coalesces the 32 lane addresses into 128-byte
+lines, serves one line a cycle from four bank slices and merges the slices'
+results onto the register file's writeback port. Misses to one line are
+merged and sent to the L2 once. The unit is implemented in ASAP7 at 850 MHz
+as the top level ``kolda_lsu``, which holds the spine logic, and four
+instances of the hardened partition ``kolda_slice``.
+
+What is seen at the ports and registers is specified in the interface
+specification. The spine's units and their tables are described in the
+microarchitecture manual, the slice in the slice manual, and the floorplan,
+power grid and clock trees of both levels in the physical design manual.
+
+Pipeline
+--------
+
+Every issue slot passes the same stages, one a cycle, and never stalls after
+issue. All hazards are resolved at issue.
+
+=====  =======  ===============  =================================================
+Cycle  Stage    Place            Work
+=====  =======  ===============  =================================================
+0      accept   spine, bottom    request written into the three-entry buffer
+1      CO       spine, bottom    issue arbiter; leader pick, line compare and
+                                 mask update; tag read address
+2      TC       spine, bottom    tag compare with the previous tag write
+                                 forwarded, pseudo-LRU, CAM search, allocation,
+                                 every tag write
+3      SX       spine to slices  command travels to the slices' input registers
+4      DA       slice            data macro address and enables
+5      WS       slice            macro data out, row select, lane crossbar
+6      AL       slice            align, sign extension, zero unserved lanes,
+                                 output register
+7      WB       spine, bottom    the four slices ORed into the writeback register
+8      port                      ``wb_valid`` high
+=====  =======  ===============  =================================================
+
+A hit therefore reaches the writeback port 8 cycles after acceptance from
+every slice, one cycle inside the specification's limit of 9. The spare cycle
+is kept for the return path from the upper slices and is not used on the
+present budgets. A warp whose lanes share one line takes one issue slot, so a
+run of such warps gives one line a cycle: 128 bytes at 850 MHz, 108.8 GB/s.
+
+Memories
+--------
+
+=====================  =====  ==================================================
+Macro                  Count  Use
+=====================  =====  ==================================================
+fakeram_256x128        16     data, four a slice; a row pair holds a 256-bit
+                              sector of two ways at address {set, way[0]}
+fakeregfile_128x64     2      tags, macro t holds ways 2t and 2t+1 of a set as
+                              26-bit tag, valid and pending (28 bits a way)
+fakeram7_64x256        1      lane groups, 32-bit mask and 32 offsets of 7 bits
+=====================  =====  ==================================================
+
+Pseudo-LRU state (3 bits a set), the line CAM, the fill buffer and each lane
+group's link, warp, register and size code are flip-flops. Every macro, clock
+gate and synchronizer is reached through a wrapper, and the project has its
+own simulation models of the three macros, because the kit's models are stubs,
+OR their writes or have other ports.
+
+Main sizes
+----------
+
+================================  ============================================
+Quantity                          Derivation
+================================  ============================================
+data capacity                     4 slices x 4 macros x 256 x 128 bits = 64 KB
+tag word                          26 + 1 + 1 = 28 bits a way, 2 ways a macro
+lane-group word                   32 + 32 x 7 = 256 bits, the macro's width
+slice command                     1 + 1 + 7 + 2 + 32 + 160 + 3 + 256 = 462 pins
+slice response                    32 lanes x 32 bits = 1,024 pins
+bottom edge of the top            1,331 request + 1,071 writeback + clk and
+                                  rst_n = 2,404 pins
+writeback port                    1,024 + 32 + 6 + 8 = 1,070 bits and valid
+================================  ============================================
+
+``MISS_LINES`` sets the line CAM, and so the lines outstanding and the size of
+the spine. It is chosen at the first synthesis to bring the placed cells of
+both levels nearest the planned total of about 94,000. The cell counts and
+the choice are recorded in the run records.
+
+Floorplan
+---------
+
+Each slice is a rectangle whose four data macros stand in two rows of two
+against its outer edge, flush with the core edges, with their pins facing
+the spine. Every signal pin is on the spine-facing edge. The lane crossbar and
+the pipeline registers fill the band between the inner macros and the pin
+edge. The macros' pins on their M4 edge leave only M5 (vertical) and M6
+(horizontal) above them, so the outer macros' buses reach the band on M6.
+The top keeps a third of the M6 tracks over the slices for the core's
+texture-to-register-file buses, in stripes that the slice's abstract leaves
+open. The slice's size is set by the specification's utilization of 46%
+(standard cells with taps, buffers and clock tree, over the core less the
+macros).
+
+The top is a rectangle with the spine down the middle and two slices on each
+side: ``u_slice0`` lower left (R0), ``u_slice1`` lower right (MY),
+``u_slice2`` upper left (MX) and ``u_slice3`` upper right (R180). The spine's
+width is set by the 2,404 pins of the bottom edge on M3, M5 and M7. The only
+plain channel, between the upper and lower slices, is at most 10 um wide and
+carries the AHB-Lite wires to the register block at mid-height. Request,
+writeback, coalescer, tags, CAM, lane-group macro and writeback register sit
+at the bottom of the spine, and the fill buffer and miss queue at the top.
+
+Clocking and resets
+-------------------
+
+``clk`` (1.176 ns) clocks the spine and the slices, and ``hclk`` (2.5 ns) the
+AHB-Lite slave and the fabric side of the register handshake. They are
+asynchronous. Only single bits cross, through two-flop synchronizers, and
+multi-bit values cross as data held stable under a four-phase request and
+acknowledge. ``rst_n`` is asserted asynchronously and released through a
+two-flop synchronizer, and each slice receives a registered copy as a
+synchronous reset. ``hresetn`` is synchronous to ``hclk`` and resets the
+slave's registers directly.
+
+At the top one clock tree runs from the ``clk`` pin to the spine's
+registers, the tag and lane-group macros and the four slices' clock pins,
+balanced against the slices' own insertion delay. The ``hclk`` tree serves
+the register block.
+
+Full scan covers every register except the reset synchronizers. Each clock
+has its own chains, four in each slice, four ``clk`` chains and one ``hclk``
+chain in the spine. Clock gates are integrated clock-gating cells with their
+test enable on ``scan_en``. Scan flops are swapped in by the project's own
+script before placement and stitched by location.
+
+Budgets
+-------
+
+The specification's port budgets count from the mean clock arrival at the
+port registers: request 530 ps, writeback 590 ps, miss and fill 640 ps,
+AHB-Lite 1.1 ns of ``hclk``, scan 4 ns in shift mode. At the slice boundary
+the top takes 70% of the period on each side, so a slice input has 353 ps
+from its pin to its first register and an output 353 ps from its register
+to its pin. The per-slice budgets and the slice pin order are written in the
+budget manual and held by the flat timing run.
+
+Static IR drop is held to 2.5% of the supply in total, 1.0% within the slice
+and 1.5% at the top. Each slice counts in the top's analysis with the power of
+its own run, including its four macros at 4 mW each. SLVT is used on
+critical paths only, at most 25% of the cells at each level.
