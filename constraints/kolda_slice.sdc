@@ -1,0 +1,67 @@
+source /opt/signoff/sdc.tcl
+
+# The mode comes from the file that sources this one. Read alone, as the flow
+# reads it, the test inputs stay free so that the shift paths are repaired too.
+if {![info exists sdc_mode]} {
+    set sdc_mode flow
+}
+if {![info exists sdc_driver]} {
+    set sdc_driver 1
+}
+
+if {$sdc_mode eq "shift"} {
+    set clk_period 10000
+} else {
+    set clk_period 1176
+}
+
+# The top keeps 70% of the period on each side of the slice boundary.
+set boundary_share 0.7
+set boundary_delay [expr {$boundary_share * $clk_period}]
+
+# core clock
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# modes
+# scan_en holds the scan muxes and clock gate test pins. test_mode has no load
+# inside the slice, so it takes no case analysis here.
+if {$sdc_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the data macros have a typical view only
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# port drivers and loads
+if {$sdc_driver} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 3 [all_outputs]
+
+# command from the spine
+set core [at_mean_arrival clk]
+set command_inputs [get_ports {rst_n cmd_*}]
+set_input_delay {*}$core -max $boundary_delay $command_inputs
+set_input_delay {*}$core -min 0 $command_inputs
+
+# response to the spine
+set_output_delay {*}$core -max $boundary_delay [get_ports rsp_data*]
+set_output_delay {*}$core -min 0 [get_ports rsp_data*]
+
+# scan
+set_input_delay {*}$core -max $boundary_delay [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max $boundary_delay [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+if {$sdc_mode eq "flow"} {
+    set_input_delay {*}$core -max $boundary_delay [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+}

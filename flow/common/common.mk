@@ -1,0 +1,32 @@
+export PLATFORM = asap7
+export KOLDA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export KOLDA_FLOW = $(KOLDA_ROOT)/flow
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# timing corners, with the macros' typical views in both
+SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SLVT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T)) \
+                        $(MACRO_LIBS) $(SLOW_BLOCK_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T)) \
+                        $(MACRO_LIBS) $(FAST_BLOCK_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SLOW_BLOCK_LIBS)
+export ADDITIONAL_LEFS = $(SLVT_LEF) $(MACRO_LEFS) $(BLOCK_LEFS)
+export ADDITIONAL_GDS = $(SLVT_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan and placement
+export TAPCELL_TCL = $(KOLDA_FLOW)/common/tapcell.tcl
+export POST_FLOORPLAN_TCL = $(KOLDA_FLOW)/common/scan_insert.tcl
+export SKIP_REPORT_METRICS = 1
+
+# runs
+export NUM_CORES = 8
