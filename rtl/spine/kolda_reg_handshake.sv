@@ -22,7 +22,7 @@ module kolda_reg_handshake (
 );
 
   // hresetn can cut a request after one hclk cycle, and the core can still act on it, with its
-  // acknowledge seen here up to 6 hclk cycles later. After hresetn no request is launched before
+  // acknowledge seen here up to 5 hclk cycles later. After hresetn no request is launched before
   // the acknowledge has been seen low for 8 cycles in a row, so a stale low is never trusted.
   localparam logic [3:0] SETTLE_CYCLES = 4'd8;
 

@@ -14,6 +14,8 @@ module kolda_reg_block_tb;
   int clk_half_ps = 588;
   int phase_ps = 0;
   int errors = 0;
+  int fewest_waits = 1000;
+  int most_waits = 0;
 
   logic hclk = 1'b0;
   logic clk = 1'b0;
@@ -134,12 +136,14 @@ module kolda_reg_block_tb;
 
   // response shape and reset behaviour
   logic hresetn_last = 1'b0;
+  int hresetn_count = 0;
   logic error_first = 1'b0;
   always @(posedge hclk) begin
     if (!hresetn_last && (!hreadyout || hresp)) fail("slave not idle under hresetn");
     if (hresetn_last && error_first && !(hresp && hreadyout)) fail("ERROR response not two cycles");
     if (hresetn_last && hresp && hreadyout && !error_first) fail("ERROR response without its first cycle");
     error_first <= hresp && !hreadyout;
+    hresetn_count <= hresetn ? (hresetn_count == 0 ? 0 : hresetn_count - 1) : 20;
     hresetn_last <= hresetn;
   end
 
@@ -179,6 +183,10 @@ module kolda_reg_block_tb;
     end
     read  = hrdata;
     error = hresp;
+    if (!error && address != STATUS && hresetn_count == 0) begin
+      if (waits < fewest_waits) fewest_waits = waits;
+      if (waits > most_waits) most_waits = waits;
+    end
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] read, output logic error);
@@ -634,6 +642,7 @@ module kolda_reg_block_tb;
     test_fabric_reset_read;
     test_core_reset;
 
+    $display("core-domain OKAY wait states: %0d to %0d", fewest_waits, most_waits);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;

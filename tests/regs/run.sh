@@ -32,7 +32,7 @@ for run in "+clk_half_ps=588 +phase_ps=0 +seed=1" \
   "$out/obj/kolda_reg_block_tb" $run > "$out/$name.log" 2>&1 || true
   result=$(grep -E "^BENCH" "$out/$name.log" | tail -1)
   echo "$run: ${result:-no result}"
-  grep -E "sweep|^ERROR" "$out/$name.log" | head -5
+  grep -E "sweep|wait states|^ERROR" "$out/$name.log" | head -5
   [ "$result" = "BENCH PASS" ] || status=1
 done
 exit $status
