@@ -189,6 +189,17 @@ module kolda_spine_tb;
       fail("control output unknown");
   end
 
+  // a line is never held by two live CAM entries, since misses to one line merge
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int first = 0; first < MISS_LINES; first++)
+        for (int second = first + 1; second < MISS_LINES; second++)
+          if (dut.u_line_cam.live[first] && dut.u_line_cam.live[second]
+              && dut.u_line_cam.entry_line[first] == dut.u_line_cam.entry_line[second])
+            fail($sformatf("CAM entries %0d and %0d hold one line", first, second));
+    end
+  end
+
   // L2 model: misses taken at random, four beats each in random order and time
   typedef struct {
     logic [32:0] line;
@@ -202,6 +213,14 @@ module kolda_spine_tb;
   int    miss_ready_percent = 100;
   int    latency_min = 6;
   int    latency_max = 40;
+  int    bogus_percent = 0;
+  int    bogus_sent = 0;
+  int    dropped_counted = 0;
+  bit [3:0] sent_beats [32];
+
+  always @(posedge clk)
+    if (rst_n && dut.ev_dropped_beat)
+      dropped_counted++;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -222,6 +241,7 @@ module kolda_spine_tb;
         if (miss_id >= MISS_LINES)
           fail($sformatf("miss id %0d out of range", miss_id));
         id_busy[miss_id] = 1'b1;
+        sent_beats[miss_id] = 4'd0;
         base = cycle + $urandom_range(latency_max, latency_min);
         for (int beat = 0; beat < 4; beat++) begin
           beat_t item;
@@ -249,7 +269,21 @@ module kolda_spine_tb;
           if ($urandom_range(ready_count - 1, 0) == 0)
             pick = index;
         end
-      if (pick >= 0) begin
+      if (pick < 0 && $urandom_range(99, 0) < bogus_percent) begin
+        int id;
+        int beat;
+        // a beat for an id with no miss at the L2, or a second copy of a beat
+        id = $urandom_range(31, 0);
+        beat = $urandom_range(3, 0);
+        if (!id_busy[id] || sent_beats[id][beat]) begin
+          credits--;
+          bogus_sent++;
+          fill_valid <= 1'b1;
+          fill_id <= 5'(id);
+          fill_beat <= 2'(beat);
+          fill_data <= {8{$urandom()}};
+        end
+      end else if (pick >= 0) begin
         beat_t item;
         item = beats[pick];
         beats.delete(pick);
@@ -257,9 +291,10 @@ module kolda_spine_tb;
         fill_valid <= 1'b1;
         fill_id <= item.id;
         fill_beat <= item.beat;
+        sent_beats[item.id][item.beat] = 1'b1;
         for (int index = 0; index < 32; index++)
           fill_data[8 * index +: 8] <= memory_byte({item.line, 7'd0} + 40'(32 * item.beat + index));
-        if (item.beat == 2'd3 || 1) begin
+        begin
           bit more;
           more = 1'b0;
           foreach (beats[index])
@@ -386,6 +421,11 @@ module kolda_spine_tb;
         left++;
     if (left != 0)
       fail($sformatf("%s: %0d requests not fully written back", phase, left));
+    repeat (10) @(posedge clk);
+    if (beats.size() == 0 && credits != 4)
+      fail($sformatf("%s: the L2 holds %0d credits when idle", phase, credits));
+    if (bogus_sent != dropped_counted)
+      fail($sformatf("%s: %0d beats dropped, %0d bad beats sent", phase, dropped_counted, bogus_sent));
   endtask
 
   // AHB-Lite write of one register
@@ -417,6 +457,8 @@ module kolda_spine_tb;
     repeat (10) @(negedge clk);
     for (int id = 0; id < IDS; id++)
       pending_mask[id] = '0;
+    bogus_sent = 0;
+    dropped_counted = 0;
     rst_n <= 1'b1;
   endtask
 
@@ -535,7 +577,9 @@ module kolda_spine_tb;
 
     if (test == "random" || test == "all") begin
       miss_ready_percent = 60;
+      bogus_percent = 3;
       test_random(600, 40, 64, 3);
+      bogus_percent = 0;
       check_all_done("random");
       test_random(400, 24, 3, 2);
       check_all_done("random, three sets");
@@ -576,15 +620,14 @@ module kolda_spine_tb;
     end
 
     if (test == "reset" || test == "all") begin
-      fork
-        begin : traffic
-          test_random(2000, 30, 30, 2);
-        end
-        begin
-          repeat (300) @(posedge clk);
-          disable traffic;
-        end
-      join
+      pool.delete();
+      for (int index = 0; index < 30; index++)
+        pool.push_back(33'({20'($urandom_range(4095, 0)), 7'(index)}));
+      for (int count = 0; count < 2000; count++) begin
+        pool_lines(2);
+        send_request($urandom_range(3, 0) == 0 ? $urandom_range(5, 1) : 0);
+      end
+      repeat (300) @(posedge clk);
       core_reset();
       check_reset_quiet();
       test_random(100, 30, 30, 2);
@@ -602,7 +645,7 @@ module kolda_spine_tb;
   end
 
   initial begin
-    #400000;
+    #100000;
     $display("BENCH FAIL watchdog");
     $finish;
   end
