@@ -4,7 +4,7 @@
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/tb
+out=${KOLDA_TB_OUT:-build/tb}
 mkdir -p "$out"
 
 if [ -n "$KOLDA_TB_RTL" ]; then

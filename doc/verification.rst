@@ -1,0 +1,310 @@
+Verification
+============
+
+The unit is verified at its ports by one self-checking testbench,
+``kolda_tb`` in ``tb/kolda_tb.sv``. It holds one instance ``dut`` of
+``kolda_lsu`` with the default ``MISS_LINES`` and judges every output against
+the interface specification. The bench never looks inside the design, so it
+runs unchanged on the RTL and on netlists. The bank slice ``kolda_slice`` is
+tested where it stands (instances ``dut.u_slice0`` to ``dut.u_slice3``), and
+every run sends traffic to all four sectors of a line.
+
+Structure
+---------
+
+The bench is one module with an initial block that runs the chosen scenario,
+one task that is called at every falling edge of ``clk`` for the core side,
+and tasks on ``hclk`` for the fabric side.
+
+==============  ==============================================================
+Part            Behaviour
+==============  ==============================================================
+clocks          ``clk`` has the period given by ``+period_ns`` (1.176 ns by
+                default). ``hclk`` has a period of 2.5 ns and starts 0.73 ns
+                late, so its edges drift across those of ``clk``.
+request driver  Offers the requests of a queue on the request port. Once
+                ``req_valid`` is raised it is held with the same request
+                until accepted. While it is low the other request inputs
+                carry random values.
+L2 model        Takes miss requests, returns each line as four beats on the
+                fill link, and checks the miss and credit protocol.
+AHB master      Performs single transfers (address phase, then data phase
+                until ``ahb_hreadyout``), and gives up a transfer when
+                ``hresetn`` is asserted under it.
+scoreboard      Holds every accepted request until each active lane has been
+                written back, and checks every ``wb_valid`` cycle.
+monitors        Check the reset behaviour of the outputs, the stability of
+                registered outputs within a cycle, and the AHB-Lite slave
+                while ``hresetn`` is asserted.
+==============  ==============================================================
+
+Every input of the unit is driven at a falling edge of its clock, and every
+output is sampled at the falling edge of its clock, half a period away from
+the edges at which the design acts. ``rst_n`` is asserted at a time at least
+60 ps from any edge of either clock and released at a falling edge of
+``clk``. ``hresetn`` is asserted and released at falling edges of ``hclk``.
+Every bench variable is set before the first clock edge, and no output is
+judged until ``rst_n`` and ``hresetn`` have been asserted for 24 cycles of
+``clk``. The stimulus comes from the bench's own xorshift generator, seeded by
+``+seed``, so that a run sees the same traffic whatever the simulator's
+random state.
+
+Memory content
+--------------
+
+The L2 model and the scoreboard share one rule for the memory content, which
+the Python reference model uses as well. The byte at the 40-bit physical
+address ``a`` is
+
+   (a[7:0] + 7 a[15:8] + 13 a[23:16] + 29 a[31:24] + 31 a[39:32] + 0x5A) mod 256
+
+where a[15:8] is bits 15 to 8 of ``a``, and so on. Memory is never written,
+so every load of an address returns the same data, and a beat written to the
+wrong line or sector shows up as wrong data in a later writeback.
+
+Models
+------
+
+Request driver
+   Requests carry warp and register pairs from a running count, so that no
+   request is offered while another with the same warp and register is
+   outstanding. The per-cycle gap percentage makes the driver leave
+   ``req_valid`` low between requests in some runs.
+
+L2 model
+   A miss request is taken when ``miss_valid`` and ``miss_ready`` are both
+   high. ``miss_ready`` is low at random in a set percentage of cycles. Each
+   taken line becomes due after a latency drawn from a configured range. The
+   model counts credits from ``fill_credit`` pulses, and a credit seen in one
+   cycle can be spent from the next. While it holds a credit it sends at
+   most one beat a cycle, either in random order and interleaved between
+   lines, or line after line with beats 0 to 3 back to back. It can hold
+   every beat back, and it can send a beat with an id that names no entry
+   (id 31) or a second copy, with wrong data, of a beat already sent for a
+   line that still has beats to come. When ``rst_n`` is asserted it discards
+   every taken miss and every unsent beat, and its credit count restarts at
+   zero.
+
+AHB-Lite master
+   ``ahb_hready`` is connected to ``ahb_hreadyout``, as for a single slave.
+   A transfer takes its address phase in one ``hclk`` cycle and completes in
+   the first later cycle with ``ahb_hreadyout`` high. The read data and
+   ``ahb_hresp`` are taken in that cycle.
+
+Scoreboard
+   A request with an empty mask is counted and expects no writeback. Every
+   other request is held under its warp and register until all its active
+   lanes are written. For each lane the expected value is computed from the
+   memory rule, the lane address and the size and sign code.
+
+Checks
+------
+
+These checks are made in every run, in every cycle.
+
+======================  ======================================================
+Port                    Check
+======================  ======================================================
+writeback               ``wb_warp`` and ``wb_reg`` name an outstanding
+                        request, ``wb_mask`` is not empty, no lane is written
+                        twice, every lane of the mask holds the expected
+                        value, lanes outside the mask are zero, and the mask
+                        is exactly the request's active lanes on the line of
+                        its lowest lane. While ``wb_valid`` is low, the other
+                        writeback outputs are zero.
+miss request            ``miss_id`` is below ``MISS_LINES``, neither the id
+                        nor the line is taken again while the L2 still has
+                        beats of it to send, the line is needed by an
+                        outstanding lane, and a request held by
+                        ``miss_ready`` low stays valid and unchanged.
+fill link               The L2 never holds more than four credits, and once
+                        the unit is idle it holds exactly four.
+reset                   While ``rst_n`` is asserted, and until ``req_ready``
+                        rises, ``req_ready``, ``miss_valid``, ``fill_credit``
+                        and ``wb_valid`` are low. ``req_ready`` rises no
+                        earlier than 128 and no later than 192 cycles after
+                        the release, and at least four credits arrive within
+                        16 cycles of that.
+registered outputs      ``req_ready``, the miss request and ``fill_credit``
+                        do not change between the falling edge, where the
+                        bench drives the inputs, and the next rising edge.
+fabric reset            While ``hresetn`` is asserted, ``ahb_hreadyout`` is
+                        high and ``ahb_hresp`` low.
+AHB-Lite                An ERROR response has its first cycle with
+                        ``ahb_hreadyout`` low.
+======================  ======================================================
+
+At the end of every run the bench waits until all requests are written back
+and reads the counters. ``REQUESTS`` must equal the requests accepted,
+``LINES`` the groups that the accepted requests hold, and ``MISSES`` the miss
+requests taken. ``LINES`` must equal ``HITS`` + ``MISSES`` + ``MERGES``,
+``FILL_BEATS`` must be 4 x ``MISSES`` and equal the good beats sent,
+``REPLAYS`` must be ``MISSES`` + ``MERGES``, ``DROPPED_BEATS`` must equal the
+bad beats sent, ``OUTSTANDING`` must be 0 and ``STATUS`` must show idle and
+no core reset. Each count starts again at a core reset and at a counter
+clear.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``.
+
+================  =========================================================  ===============
+Run               Scenario and checks                                         Covers
+================  =========================================================  ===============
+``workload``      Eight lines are loaded, then 1,200 warps are sent back to   throughput,
+                  back, each with its 32 lanes on one of those lines (word    R8
+                  and code 3). Writebacks are counted over 800 cycles in
+                  the middle of the stream, which must hold one in every
+                  cycle. Its activity is the one used for power.
+``latency``       Four lines fill every way of one set, so both macro rows    latency
+                  are used. For each slice, eight single-sector hits (all
+                  lanes, then a random mask) are sent to an idle unit. Each
+                  must be written back exactly 8 cycles after acceptance.
+``misses``        Five warps of different size codes merge on one new line,   R2, function
+                  four times. Six warps of byte loads (signed and unsigned)
+                  with 32 lanes at distinct offsets merge on one line,
+                  three times, and are replayed. Every size code is loaded
+                  at every one of the 128 offsets of a line, first missing
+                  and then resident. Finally 160 random requests spread
+                  their lanes over up to four of 24 lines in six sets, with
+                  random masks and size codes, fills out of order and
+                  ``miss_ready`` stalls.
+``set_full``      Six lines of one set miss back to back, with merges on the  R1
+                  fifth and sixth, and fills returned line after line. One
+                  request then spreads its lanes over five lines of the
+                  set. Random traffic over ten lines of the set follows,
+                  with fills out of order.
+``outstanding``   With every beat held back, 16 lines miss and              R7
+                  ``OUTSTANDING`` must read 16. 420 coalesced hits must
+                  then be written back one a cycle over 300 cycles. Two
+                  further phases overflow the CAM (16 entries and four
+                  more missing lines) and the lane-group slots (16 entries
+                  and 56 merged groups) before the beats are released. All
+                  requests must complete.
+``core_reset``    Three times: ``rst_n`` is asserted with misses and fills     R4, resets
+                  in flight and held for 40 cycles. During it ``STATUS``
+                  must show the core in reset, and a counter read and a
+                  ``CONFIG`` write must end in ERROR. A read in the first
+                  ``hclk`` cycle after the release must end in ERROR, and a
+                  request offered since the release must be accepted in
+                  the first cycle of ``req_ready``. New misses on other
+                  lines of the same sets follow, and the counters must
+                  hold only the traffic since the reset.
+``fabric_reset``  A write of ``CONFIG`` and a read, each in the first        R3, R5, resets
+                  ``hclk`` cycle after ``hresetn``, must be served. Eight
+                  fabric resets then fall in mid-traffic and in the middle
+                  of counter reads, and ``CONFIG`` must still read 1. With
+                  the unit disabled, four more fabric resets fall in the
+                  middle of writes to read-only counters, and ``CONFIG``
+                  must still read 0 and ``req_ready`` stay low.
+``registers``     Reset values of every register, the ERROR cases (byte,     registers, R6
+                  halfword and doubleword size, misaligned, unmapped, write
+                  to each read-only register), the counters after traffic,
+                  clear counters, enable off for 200 cycles (``req_ready``
+                  must stay low), two beats with a wrong id and two
+                  duplicate beats (``DROPPED_BEATS`` and the fill error
+                  bit, then clear fill error), and 60 reads of
+                  ``OUTSTANDING`` under traffic.
+``invalidate``    An invalidate under a miss every 2 to 6 cycles with an     R11
+                  L2 latency of 200 cycles must end within the bound below.
+                  After an idle invalidate, each of eight lines must miss
+                  exactly once and then hit. Six invalidates are then
+                  written while traffic pauses, with a miss sent 0 to 15
+                  cycles after the write.
+``reset_phases``  For each reset alone, assertion is swept across a          R5, R12
+                  ``CONFIG`` write and a counter read. ``rst_n`` is
+                  asserted 0.11 ns to 22 ns after the address phase, in
+                  steps of 0.97 ns. ``hresetn`` is asserted in each of the
+                  first nine ``hclk`` cycles, with the ``clk`` phase moved
+                  between trials.
+``vectors``       Replays the sequential cases of ``tests/cases`` written by  reference model
+                  the reference model, each file after a core reset and
+                  each request after the unit is idle. The union of each
+                  request's writebacks and the final counters must match
+                  the file.
+================  =========================================================  ===============
+
+The runs ``core_reset`` and ``fabric_reset`` test each reset alone, in
+mid-traffic, and an access in the first cycle after it ends.
+
+Reset sweeps
+~~~~~~~~~~~~
+
+After a core reset ``CONFIG`` must read its reset value 1 whatever the phase
+at which ``rst_n`` met the write (the write either completed before the
+reset or ended in ERROR, and in both cases the reset value follows), and
+``REQUESTS`` must read 0. A counter read that meets ``rst_n`` must end in
+ERROR or return the value held before the reset, never a cleared value with
+OKAY.
+
+A fabric reset ends the transfer under it. The first read after the release
+must return exactly the old or the new value of ``CONFIG``, and ``CONFIG`` may
+then move only to the new value. After an interrupted counter read, the first
+transfer reads another counter, which must return its own value and OKAY.
+At the end every counter must hold the value it had before the sweep.
+
+Invalidate bound
+~~~~~~~~~~~~~~~~
+
+The run ``invalidate`` requires ``CONFIG`` bit 1 to read 0 within 1,000
+``clk`` cycles of the write's completion. The bound is derived for an L2
+latency of 200 cycles and no ``miss_ready`` stalls:
+
+=============================================================  ======
+Step                                                           Cycles
+=============================================================  ======
+up to 16 miss requests leave, one a cycle                          16
+the last line's latency                                           200
+64 beats at no less than one every two cycles                     128
+up to 64 replays, one slot each                                    64
+the two groups held in the overflow buffer miss again             220
+tag clear of 128 sets, and the crossings                          138
+total                                                             766
+=============================================================  ======
+
+The bound leaves about 30% above this sum.
+
+Figures
+-------
+
+=====================================  ============  ==================================
+Figure                                 Run           Meaning
+=====================================  ============  ==================================
+``lines_per_cycle``                    workload      writebacks a cycle over the
+                                                     800-cycle window, two decimals
+``cycles``                             workload      cycles from the start of the
+                                                     stream to the last writeback
+``hit_latency_slice0`` to ``3``        latency       worst cycles from acceptance to
+                                                     the first ``wb_valid`` of a hit
+``outstanding_hit_lines_per_cycle``    outstanding   hit writebacks a cycle with every
+                                                     CAM entry outstanding
+=====================================  ============  ==================================
+
+Running the bench
+-----------------
+
+``tb/run.sh`` builds the bench with Verilator into ``build/tb/`` and runs the
+named runs, or all eleven when none is named::
+
+   tb/run.sh
+   tb/run.sh latency core_reset
+
+It prints PASS or FAIL and the run time of each run, and the figures. Each
+run's log is ``build/tb/NAME.log``. A run passes when its last line is
+``BENCH PASS``. Every mismatch is printed as a ``BENCH FAIL`` line with the
+cycle, the time and the expected and seen values, and the run continues so
+that later mismatches are seen too. A watchdog ends a run after 400 us of
+simulated time.
+
+=======================  ========================================================
+Plusarg                  Meaning
+=======================  ========================================================
+``+test=NAME``           the run (default ``workload``)
+``+seed=N``              seed of the stimulus (default 1)
+``+period_ns=T``         ``clk`` period in ns (default 1.176)
+``+cases=A,B``           vector files for ``vectors`` (default the four
+                         ``tests/cases/sequential_seed*.txt``)
+``+trials=N``            trials of each sweep in ``reset_phases`` (default 24)
+``+watchdog_ns=T``       simulated time limit of a run (default 400,000 ns)
+=======================  ========================================================
