@@ -1,0 +1,40 @@
+include = "signoff/kolda_slice.limits.toml"
+design = "designs/kolda_slice.json"
+
+[files]
+synth = "build/flow/kolda_slice/results/asap7/kolda_slice/base/1_2_yosys.v"
+odb = "build/flow/kolda_slice/results/asap7/kolda_slice/base/6_final.odb"
+gds = "build/flow/kolda_slice/results/asap7/kolda_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kolda_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kolda_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and stitched into chains after it"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.8232]
+output_ns = [0.0, 0.8232]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
