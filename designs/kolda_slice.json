@@ -1,7 +1,8 @@
 {
   "top": "kolda_slice",
   "files": [
-    "rtl/lib/*.sv",
+    "rtl/lib/kolda_clock_gate.sv",
+    "rtl/lib/kolda_data_ram.sv",
     "rtl/slice/*.sv"
   ],
   "inc": [],
@@ -20,6 +21,10 @@
   "bench": {
     "top": "kolda_tb",
     "files": [
+      "rtl/lib/kolda_sync.sv",
+      "rtl/lib/kolda_reset_sync.sv",
+      "rtl/lib/kolda_tag_ram.sv",
+      "rtl/lib/kolda_group_ram.sv",
       "rtl/spine/*.sv",
       "tb/kolda_tb.sv"
     ],
