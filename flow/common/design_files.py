@@ -6,5 +6,9 @@ import sys
 
 design = pathlib.Path(sys.argv[1]).resolve()
 root = design.parent.parent
-files = json.loads(design.read_text())["files"]
-print(" ".join(str(root / name) for name in files if not name.startswith("sim/")))
+files = []
+for pattern in json.loads(design.read_text())["files"]:
+    if pattern.startswith("sim/"):
+        continue
+    files += sorted(str(path) for path in root.glob(pattern))
+print(" ".join(files))

@@ -122,12 +122,20 @@ proc serpentine_key {element band} {
     return [list $row $along]
 }
 
-proc connect_port {block port_name net} {
-    set bterm [$block findBTerm $port_name]
+# a buffer of the scan port, placed at the flop that it serves
+proc port_buffer {block name input output location} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+}
+
+# scan_out is driven through a buffer of its own, so that the port's load
+# stays off the last flop's functional net
+proc connect_scan_out {block chain net location} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
     set old [$bterm getNet]
-    if {$old eq $net} {
-        return
-    }
     if {$old ne "NULL"} {
         $bterm disconnect
         # the RTL ties scan_out low; drop the tie cell once it drives nothing
@@ -147,7 +155,9 @@ proc connect_port {block port_name net} {
             odb::dbNet_destroy $old
         }
     }
-    $bterm connect $net
+    set port_net [odb::dbNet_create $block "scan_out_$chain"]
+    $bterm connect $port_net
+    port_buffer $block "scan_out_buffer_$chain" $net $port_net $location
 }
 
 foreach {clock chains} $::env(KOLDA_SCAN_CHAINS) {
@@ -187,11 +197,15 @@ foreach {clock chains} $::env(KOLDA_SCAN_CHAINS) {
             lappend chain_elements $tail
         }
 
+        # scan_in drives nothing before stitching, so the flow gave it no
+        # input buffer
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
         if {[$scan_in getNet] eq "NULL"} {
             $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
         }
-        set previous [$scan_in getNet]
+        set previous [odb::dbNet_create $block "scan_in_$chain"]
+        set first [lindex $chain_elements 0 2]
+        port_buffer $block "scan_in_buffer_$chain" [$scan_in getNet] $previous [$first getLocation]
         foreach element $chain_elements {
             set scan_input [lindex $element 3]
             if {[$scan_input getNet] ne "NULL"} {
@@ -200,7 +214,7 @@ foreach {clock chains} $::env(KOLDA_SCAN_CHAINS) {
             $scan_input connect $previous
             set previous [lindex $element 4]
         }
-        connect_port $block "scan_out\[$chain\]" $previous
+        connect_scan_out $block $chain $previous [[lindex $chain_elements end 2] getLocation]
         utl::report "scan: chain $chain on $clock, $length flops"
     }
 }

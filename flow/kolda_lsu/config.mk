@@ -1,0 +1,36 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
+
+export DESIGN_NAME = kolda_lsu
+export DESIGN_NICKNAME = kolda_lsu
+
+# The slice's RTL stays out: the top reads the slice as a cell of its abstract.
+DESIGN_JSON = $(KOLDA_ROOT)/designs/kolda_lsu.json
+SLICE_RTL = $(wildcard $(KOLDA_ROOT)/rtl/slice/*.sv) $(KOLDA_ROOT)/rtl/lib/kolda_data_ram.sv
+ifneq ($(wildcard $(DESIGN_JSON)),)
+export VERILOG_FILES = $(filter-out $(SLICE_RTL),$(shell python3 $(KOLDA_FLOW)/common/design_files.py $(DESIGN_JSON)))
+else
+export VERILOG_FILES = $(filter-out $(SLICE_RTL),$(sort $(wildcard $(KOLDA_ROOT)/rtl/*/*.sv)))
+endif
+export SDC_FILE = $(KOLDA_ROOT)/constraints/kolda_lsu.sdc
+export KOLDA_SDC = $(SDC_FILE)
+
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# the slice's abstract, from the slice's own run
+SLICE_VIEWS = $(KOLDA_ROOT)/build/flow/kolda_slice/abstract
+PARTITION_LEFS = $(wildcard $(SLICE_VIEWS)/kolda_slice.lef)
+SLOW_PARTITION_LIBS = $(wildcard $(SLICE_VIEWS)/kolda_slice_slow.lib)
+FAST_PARTITION_LIBS = $(wildcard $(SLICE_VIEWS)/kolda_slice_fast.lib)
+
+# floorplan
+export CORE_UTILIZATION = 30
+export FOOTPRINT_TCL = $(KOLDA_FLOW)/kolda_lsu/floorplan.tcl
+export PDN_TCL = $(KOLDA_FLOW)/kolda_lsu/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(KOLDA_FLOW)/common/scan_stitch.tcl
+export KOLDA_SCAN_CHAINS = clk {16 17 18 19} hclk {20}

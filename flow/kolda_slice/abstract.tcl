@@ -1,0 +1,89 @@
+# Run by the flow's "run" target with CORNERS set to one corner, or with
+# KOLDA_VIEW=lef for the abstract LEF. Each Liberty view is written in a
+# session of its own, so that it carries only its corner's delays.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(KOLDA_FLOW)/common/floorplan_util.tcl
+source $::env(KOLDA_FLOW)/kolda_slice/m6_plan.tcl
+
+set views $::env(KOLDA_VIEWS)
+file mkdir $views
+set placed $::env(RESULTS_DIR)/$::env(KOLDA_ABSTRACT_SOURCE).odb
+
+if {$::env(KOLDA_VIEW) eq "lef"} {
+    read_db $placed
+    set block [ord::get_db_block]
+    set full $views/kolda_slice.full.lef
+    write_abstract_lef -bloat_occupied_layers $full
+
+    # The reserved M6 stripes stay open to the top's wires, which keep the
+    # layer's spacing from the obstruction on either side.
+    set die [$block getDieArea]
+    set spacing 0.032
+    set half_width 0.016
+    set open {}
+    foreach stripe [m6_reserved_tracks] {
+        lassign $stripe first last
+        lappend open [list [expr {[m6_track_y $first] - $half_width - $spacing}] \
+            [expr {[m6_track_y $last] + $half_width + $spacing}]]
+    }
+    set width [dbu_um [$die xMax]]
+    set rects {}
+    set low 0.0
+    foreach window $open {
+        lassign $window bottom top
+        lappend rects [format "      RECT 0.000 %.3f %.3f %.3f ;" $low $width $bottom]
+        set low $top
+    }
+    lappend rects [format "      RECT 0.000 %.3f %.3f %.3f ;" $low $width [dbu_um [$die yMax]]]
+
+    set in [open $full]
+    set lines [split [read $in] "\n"]
+    close $in
+    set out [open $views/kolda_slice.lef w]
+    set in_obs 0
+    set skip 0
+    set replaced 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+            set skip 0
+        }
+        if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set skip [expr {$layer eq "M6"}]
+            if {$skip} {
+                puts $out $line
+                puts $out [join $rects "\n"]
+                incr replaced
+                continue
+            }
+        }
+        if {$skip && [regexp {^\s*RECT} $line]} {
+            continue
+        }
+        puts $out $line
+    }
+    close $out
+    file delete $full
+    if {$replaced != 1} {
+        error "abstract: no M6 obstruction to open in $full"
+    }
+    utl::report "abstract: M6 left open in [llength $open] stripes"
+} else {
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    read_db $placed
+
+    # A view from an SDC without set_driving_cell, so that the clock port's
+    # driver is not counted into every arc. Read without a mode, the SDC
+    # leaves scan_en free and the model keeps the scan arcs too.
+    set sdc_driver 0
+    read_sdc $::env(KOLDA_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    set_clock_latency -source 0 [all_clocks]
+    set corner $::env(CORNERS)
+    write_timing_model -scene $corner -library_name kolda_slice_$corner -cell_name kolda_slice \
+        $views/kolda_slice_$corner.lib
+}

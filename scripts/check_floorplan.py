@@ -1,0 +1,540 @@
+#!/usr/bin/env python3
+# openroad -python -exit scripts/check_floorplan.py LEVEL DATABASE [options]
+
+import argparse
+import pathlib
+import re
+import sys
+import tomllib
+
+import odb
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+SLICE_MACRO = "fakeram_256x128"
+SPINE_MACROS = ("fakeregfile_128x64", "fakeram7_64x256")
+SLICE_ORIENTATIONS = {"u_slice0": "R0", "u_slice1": "MY", "u_slice2": "MX", "u_slice3": "R180"}
+TOP_EDGES = {
+    "bottom": ("req_", "wb_", "clk", "rst_n"),
+    "top": ("miss_", "fill_", "scan_", "test_mode"),
+    "left": ("ahb_", "hclk", "hresetn"),
+}
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=("kolda_slice", "kolda_lsu"))
+    parser.add_argument("database")
+    parser.add_argument("--utilization", type=float, help="largest standard-cell utilization")
+    parser.add_argument("--pin-edge", default="east", help="edge of the slice's signal pins")
+    parser.add_argument("--halo", type=float, default=2.0, help="keep-out around macros, um")
+    parser.add_argument("--free-m6-tracks", type=int, default=128)
+    parser.add_argument("--channel", type=float, default=10.0, help="widest plain channel, um")
+    parser.add_argument("--setback", type=float, default=5.0, help="spine macros above the bottom edge, um")
+    return parser.parse_args()
+
+
+class Checks:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def report(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box_area(block, box):
+    return um(block, box.xMax() - box.xMin()) * um(block, box.yMax() - box.yMin())
+
+
+def overlaps(a_low, a_high, b_low, b_high):
+    return a_low < b_high and b_low < a_high
+
+
+def load(path):
+    database = odb.dbDatabase.create()
+    database = odb.read_db(database, str(path))
+    if database is None or database.getChip() is None:
+        sys.exit(f"check_floorplan: can't read {path}")
+    return database, database.getChip().getBlock()
+
+
+def macros(block):
+    return [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+
+
+def standard_cells(block):
+    return [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+
+
+def signal_bterms(block):
+    return [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+
+
+def pin_boxes(bterm):
+    return [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+
+
+def edge_of(block, box):
+    die = block.getDieArea()
+    if box.xMax() == die.xMax():
+        return "east"
+    if box.xMin() == die.xMin():
+        return "west"
+    if box.yMin() == die.yMin():
+        return "south"
+    if box.yMax() == die.yMax():
+        return "north"
+    return "inside"
+
+
+def flow_setting(level, name):
+    text = (ROOT / "flow" / level / "config.mk").read_text()
+    found = re.search(rf"^export {name}\s*=\s*(\S+)", text, re.MULTILINE)
+    return found.group(1) if found else None
+
+
+def routing_limits(level):
+    with open(ROOT / "signoff" / f"{level}.limits.toml", "rb") as limits:
+        return tomllib.load(limits)["routing"]
+
+
+def layer_number(database, name):
+    return database.getTech().findLayer(name).getRoutingLevel()
+
+
+# utilization as the plan defines it: standard cells with taps and buffers
+# over the core less the macros' footprints
+def check_utilization(checks, block, limit):
+    cells = sum(box_area(block, inst.getBBox()) for inst in standard_cells(block))
+    blocked = sum(box_area(block, inst.getBBox()) for inst in macros(block))
+    core = box_area(block, block.getCoreArea())
+    value = cells / (core - blocked)
+    checks.report("utilization", value <= limit + 0.005,
+                  f"{100 * value:.1f}% of {core - blocked:.0f} um2, target at most {100 * limit:.0f}%")
+
+
+def check_keepouts(checks, block, halo):
+    margin = round(halo * block.getDbUnitsPerMicron())
+    zones = []
+    for inst in macros(block):
+        box = inst.getBBox()
+        zones.append((inst.getName(), box.xMin() - margin, box.yMin() - margin,
+                      box.xMax() + margin, box.yMax() + margin))
+    for blockage in block.getBlockages():
+        box = blockage.getBBox()
+        zones.append(("placement blockage", box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    intruders = []
+    for inst in standard_cells(block):
+        if not inst.isPlaced():
+            intruders.append(f"{inst.getName()} unplaced")
+            continue
+        box = inst.getBBox()
+        for name, x0, y0, x1, y1 in zones:
+            if overlaps(box.xMin(), box.xMax(), x0, x1) and overlaps(box.yMin(), box.yMax(), y0, y1):
+                intruders.append(f"{inst.getName()} in {name}")
+                break
+    checks.report("keep-outs", not intruders,
+                  f"{len(intruders)} cells within {halo} um of a macro or in a blockage"
+                  + (f", first {intruders[0]}" if intruders else ""))
+
+
+def m6_tracks(database, block):
+    layer = database.getTech().findLayer("M6")
+    origin, count, step = block.findTrackGrid(layer).getGridPatternY(0)
+    half = layer.getWidth() // 2
+    return [(origin + index * step - half, origin + index * step + half) for index in range(count)]
+
+
+def m6_obstructions(block):
+    return [obstruction.getBBox() for obstruction in block.getObstructions()
+            if obstruction.getBBox().getTechLayer().getName() == "M6"]
+
+
+def m6_straps(block):
+    boxes = []
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if not wire.isVia() and wire.getTechLayer().getName() == "M6":
+                    boxes.append(wire)
+    return boxes
+
+
+def check_m6_reservation(checks, database, block, spans, free_needed):
+    die = block.getDieArea()
+    tracks = m6_tracks(database, block)
+    obstructions = m6_obstructions(block)
+    full_width = [box for box in obstructions if box.xMin() <= die.xMin() and box.xMax() >= die.xMax()]
+    reserved = [track for track in tracks
+                if any(box.yMin() <= track[0] and track[1] <= box.yMax() for box in full_width)]
+    share = len(reserved) / len(tracks)
+    checks.report("M6 reservation", share >= 1 / 3 - 0.005,
+                  f"{len(reserved)} of {len(tracks)} M6 tracks ({100 * share:.1f}%) under stripes across the die")
+
+    straps = m6_straps(block)
+    crossing = [strap for strap in straps for box in full_width
+                if overlaps(strap.yMin(), strap.yMax(), box.yMin(), box.yMax())]
+    checks.report("M6 stripes clear", not crossing, f"{len(crossing)} M6 straps inside reserved stripes")
+
+    for name, low, high in spans:
+        free = [track for track in tracks
+                if low <= track[0] and track[1] <= high
+                and not any(overlaps(track[0], track[1], box.yMin(), box.yMax()) for box in obstructions)
+                and not any(overlaps(track[0] - 32, track[1] + 32, strap.yMin(), strap.yMax()) for strap in straps)]
+        checks.report(f"M6 over {name}", len(free) >= free_needed,
+                      f"{len(free)} free tracks, at least {free_needed}")
+
+
+def macro_pin_span(block, inst, bus):
+    low, high = None, None
+    for iterm in inst.getITerms():
+        if not iterm.getMTerm().getName().startswith(bus + "["):
+            continue
+        box = iterm.getBBox()
+        low = box.yMin() if low is None else min(low, box.yMin())
+        high = box.yMax() if high is None else max(high, box.yMax())
+    return low, high
+
+
+def check_slice_macros(checks, block):
+    core = block.getCoreArea()
+    found = [inst for inst in macros(block) if inst.getMaster().getName() == SLICE_MACRO]
+    checks.report("macro count", len(found) == 4, f"{len(found)} {SLICE_MACRO}")
+    faults = []
+    for inst in found:
+        box = inst.getBBox()
+        lower = box.yMin() == core.yMin()
+        upper = box.yMax() == core.yMax()
+        wanted = "MY" if lower else "R180" if upper else None
+        if wanted is None:
+            faults.append(f"{inst.getName()} flush with neither core edge")
+        elif inst.getOrient() != wanted:
+            faults.append(f"{inst.getName()} is {inst.getOrient()}, not {wanted}")
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            faults.append(f"{inst.getName()} is {inst.getPlacementStatus()}")
+        pins = [iterm.getBBox() for iterm in inst.getITerms()
+                if iterm.getMTerm().getSigType() not in ("POWER", "GROUND")]
+        if any(pin.xMax() != box.xMax() for pin in pins):
+            faults.append(f"{inst.getName()} has pins off its east side")
+    outer = [inst for inst in found if inst.getBBox().xMin() == core.xMin()]
+    if len(outer) != 2:
+        faults.append(f"{len(outer)} macros flush with the outer core edge, not 2")
+    checks.report("macro placement", not faults, "; ".join(faults) or
+                  "two rows of two against the outer edge, lower MY, upper R180, pins east")
+    return found
+
+
+def check_slice_pins(checks, database, block, edge, top_layer):
+    allowed = {"M4", "M6"}
+    off_edge, wrong_layer = [], []
+    positions = {}
+    for bterm in signal_bterms(block):
+        boxes = pin_boxes(bterm)
+        if not boxes:
+            off_edge.append(f"{bterm.getName()} unplaced")
+            continue
+        for box in boxes:
+            if edge_of(block, box) != edge:
+                off_edge.append(bterm.getName())
+            if box.getTechLayer().getName() not in allowed:
+                wrong_layer.append(bterm.getName())
+        positions[bterm.getName()] = boxes[0].yMin()
+    checks.report("pin edge", not off_edge,
+                  f"{len(positions)} signal pins, {len(off_edge)} off the {edge} edge"
+                  + (f", first {off_edge[0]}" if off_edge else ""))
+    checks.report("pin layers", not wrong_layer, f"{len(wrong_layer)} pins off M4 and M6")
+
+    lanes = []
+    for lane in range(32):
+        names = [f"rsp_data[{32 * lane + bit}]" for bit in range(32)] + [f"cmd_mask[{lane}]"]
+        names += [f"cmd_offset[{5 * lane + bit}]" for bit in range(5)]
+        lanes.append([positions.get(name) for name in names])
+    ordered = all(None not in lane for lane in lanes) and all(
+        max(lanes[index]) < min(lanes[index + 1]) for index in range(31) if index != 15)
+    checks.report("lane order", ordered, "each lane's pins in one block, lanes in order along the edge")
+
+    supply_layers = {box.getTechLayer().getName() for bterm in block.getBTerms()
+                     if bterm.getSigType() in ("POWER", "GROUND") for box in pin_boxes(bterm)}
+    checks.report("supply pins", supply_layers == {"M6"}, f"supply pins on {sorted(supply_layers) or 'nothing'}")
+
+
+def check_top_pins(checks, block, spine_low, spine_high):
+    die = block.getDieArea()
+    faults = []
+    for bterm in signal_bterms(block):
+        name = bterm.getName()
+        side = next((edge for edge, prefixes in TOP_EDGES.items()
+                     if any(name.startswith(prefix) for prefix in prefixes)), None)
+        for box in pin_boxes(bterm) or [None]:
+            if box is None:
+                faults.append(f"{name} unplaced")
+                continue
+            where = {"east": "right", "west": "left", "south": "bottom", "north": "top"}.get(edge_of(block, box))
+            if where != side:
+                faults.append(f"{name} on the {where} edge, not the {side}")
+            elif side == "bottom" and not (spine_low <= box.xMin() and box.xMax() <= spine_high):
+                faults.append(f"{name} outside the spine's width")
+            elif side == "bottom" and box.getTechLayer().getName() not in ("M3", "M5", "M7"):
+                faults.append(f"{name} on {box.getTechLayer().getName()}")
+    checks.report("pin edges", not faults,
+                  f"{len(faults)} pins misplaced" + (f", first {faults[0]}" if faults else ""))
+
+
+def check_top_macros(checks, block, channel, setback):
+    core = block.getCoreArea()
+    slices = {inst.getName(): inst for inst in macros(block) if inst.getMaster().getName() == "kolda_slice"}
+    faults = []
+    for name, orientation in SLICE_ORIENTATIONS.items():
+        inst = slices.get(name)
+        if inst is None:
+            faults.append(f"no {name}")
+        elif inst.getOrient() != orientation:
+            faults.append(f"{name} is {inst.getOrient()}, not {orientation}")
+    if len(slices) == 4:
+        boxes = {name: inst.getBBox() for name, inst in slices.items()}
+        gap = um(block, min(boxes["u_slice2"].yMin(), boxes["u_slice3"].yMin())
+                 - max(boxes["u_slice0"].yMax(), boxes["u_slice1"].yMax()))
+        if not 0 <= gap <= channel:
+            faults.append(f"channel between slice rows {gap:.2f} um")
+        if boxes["u_slice0"].xMin() != core.xMin() or boxes["u_slice1"].xMax() != core.xMax():
+            faults.append("slices not flush with the side edges of the core")
+    checks.report("slice placement", not faults, "; ".join(faults) or "R0, MY, MX, R180 about the spine")
+
+    spine_low = max(box.xMax() for box in [slices[name].getBBox() for name in ("u_slice0", "u_slice2")]) \
+        if len(slices) == 4 else core.xMin()
+    spine_high = min(box.xMin() for box in [slices[name].getBBox() for name in ("u_slice1", "u_slice3")]) \
+        if len(slices) == 4 else core.xMax()
+    faults = []
+    for inst in macros(block):
+        if inst.getMaster().getName() not in SPINE_MACROS:
+            continue
+        box = inst.getBBox()
+        if box.xMin() < spine_low or box.xMax() > spine_high:
+            faults.append(f"{inst.getName()} outside the spine")
+        if um(block, box.yMin() - core.yMin()) < setback:
+            faults.append(f"{inst.getName()} within {setback} um of the bottom edge")
+    checks.report("spine macros", not faults, "; ".join(faults) or f"inside the spine, at least {setback} um up")
+    return spine_low, spine_high
+
+
+def output_net_loads(net):
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+
+
+def scan_elements(block):
+    scan_enable = block.findBTerm("scan_en").getNet()
+    elements = {}
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if master.startswith("SDFH"):
+            elements[inst.findITerm("SI").getId()] = inst
+        elif master.startswith("DFFASRHQN"):
+            data = inst.findITerm("D").getNet()
+            for iterm in data.getITerms() if data else []:
+                mux = iterm.getInst()
+                if iterm.isOutputSignal() and mux.getMaster().getName().startswith("AO22") \
+                        and mux.findITerm("B2").getNet() == scan_enable:
+                    elements[mux.findITerm("B1").getId()] = inst
+    return elements
+
+
+def clock_port(net):
+    while net is not None:
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        elif re.match(r"(BUF|INV|CKINV)", master):
+            net = inst.findITerm("A").getNet()
+        else:
+            return None
+    return None
+
+
+def follow_buffers(net):
+    # through buffers that the flow put on a port or a long wire
+    while True:
+        loads = output_net_loads(net)
+        if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("BUF"):
+            net = loads[0].getInst().findITerm("Y").getNet()
+        else:
+            return net, loads
+
+
+def driving_buffers(net):
+    # nets that reach this one through buffers, this one included
+    nets = [net]
+    while True:
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None or not driver.getInst().getMaster().getName().startswith("BUF"):
+            return nets
+        net = driver.getInst().findITerm("A").getNet()
+        if net is None:
+            return nets
+        nets.append(net)
+
+
+def trace_chain(block, elements, chain):
+    scan_in = block.findBTerm(f"scan_in[{chain}]")
+    scan_out = block.findBTerm(f"scan_out[{chain}]")
+    if scan_in is None or scan_out is None or scan_in.getNet() is None or scan_out.getNet() is None:
+        return None, "no ports"
+    ends = {net.getId() for net in driving_buffers(scan_out.getNet())}
+    net = scan_in.getNet()
+    members = []
+    while True:
+        if net.getId() in ends and members:
+            return members, None
+        net, loads = follow_buffers(net)
+        nexts = [load for load in loads if load.getId() in elements]
+        if len(nexts) != 1:
+            if net.getId() in ends and members:
+                return members, None
+            return members, f"breaks after {len(members)} flops"
+        inst = elements[nexts[0].getId()]
+        if inst in members:
+            return members, "loops"
+        members.append(inst)
+        net = inst.findITerm("QN").getNet()
+        if net is None:
+            return members, "ends on an open output"
+
+
+def feeds_one_flop(inst):
+    net = inst.findITerm("QN").getNet()
+    for _ in range(8):
+        loads = output_net_loads(net) if net else []
+        if len(loads) != 1 or net.getBTerms():
+            return False
+        load = loads[0]
+        master = load.getInst().getMaster().getName()
+        if load.getMTerm().getName() == "D" and re.match(r"(SDFH|DFF)", master):
+            return True
+        if master.startswith("AO22") and load.getMTerm().getName() == "A1":
+            net = load.getInst().findITerm("Y").getNet()
+        elif re.match(r"(BUF|INV)", master):
+            net = load.getInst().findITerm("Y").getNet()
+        else:
+            return False
+    return False
+
+
+def check_chains(checks, block, chains):
+    elements = scan_elements(block)
+    seen = {}
+    lengths = {}
+    faults = []
+    for chain in chains:
+        members, fault = trace_chain(block, elements, chain)
+        if fault:
+            faults.append(f"chain {chain} {fault}")
+            continue
+        clocks = {clock_port(inst.findITerm("CLK").getNet()) for inst in members}
+        if len(clocks) != 1:
+            faults.append(f"chain {chain} has clocks {sorted(map(str, clocks))}")
+        if members and feeds_one_flop(members[-1]):
+            faults.append(f"chain {chain} ends on {members[-1].getName()}, which only feeds another flop")
+        for inst in members:
+            seen[inst.getName()] = seen.get(inst.getName(), 0) + 1
+        lengths[chain] = (len(members), clocks.pop() if len(clocks) == 1 else None)
+    scan_flops = {inst.getName() for inst in elements.values()}
+    missing = scan_flops - set(seen)
+    twice = [name for name, count in seen.items() if count > 1]
+    if missing:
+        faults.append(f"{len(missing)} scan flops in no chain, first {sorted(missing)[0]}")
+    if twice:
+        faults.append(f"{len(twice)} flops in two chains")
+    for clock in {clock for _, clock in lengths.values()}:
+        sizes = [length for length, owner in lengths.values() if owner == clock]
+        if max(sizes) - min(sizes) > 1:
+            faults.append(f"chains on {clock} range from {min(sizes)} to {max(sizes)} flops")
+    plain = [inst.getName() for inst in block.getInsts()
+             if re.match(r"DFF(HQN|HQ|LQN)", inst.getMaster().getName())]
+    if plain:
+        faults.append(f"{len(plain)} flops without scan, first {plain[0]}")
+    summary = ", ".join(f"{chain}: {length}" for chain, (length, _) in sorted(lengths.items()))
+    checks.report("scan chains", not faults, "; ".join(faults) or f"lengths {summary}")
+
+
+def check_pass_through(checks, block):
+    faults = []
+    for chain in range(16):
+        slice_name, bit = f"u_slice{chain // 4}", chain % 4
+        inst = block.findInst(slice_name)
+        for port, pin in ((f"scan_in[{chain}]", f"scan_in[{bit}]"), (f"scan_out[{chain}]", f"scan_out[{bit}]")):
+            bterm = block.findBTerm(port)
+            iterm = inst.findITerm(pin) if inst else None
+            if bterm is None or iterm is None or bterm.getNet() is None or iterm.getNet() is None:
+                faults.append(f"{port} unconnected")
+                continue
+            net = bterm.getNet()
+            if port.startswith("scan_in"):
+                net, _ = follow_buffers(net)
+                ok = iterm.getNet() == net
+            else:
+                ok = iterm.getNet() == net or any(
+                    load.getInst().getMaster().getName().startswith("BUF")
+                    and load.getInst().findITerm("Y").getNet() == net
+                    for load in output_net_loads(iterm.getNet()))
+            if not ok:
+                faults.append(f"{port} does not reach {slice_name}/{pin}")
+    checks.report("slice chains", not faults, "; ".join(faults[:3]) or "chains 0 to 15 pass through to the slices")
+
+
+def check_routing_layers(checks, database, block, level):
+    limits = routing_limits(level)
+    flow_top = flow_setting(level, "MAX_ROUTING_LAYER")
+    checks.report("routing layers", flow_top == limits["top_layer"],
+                  f"flow routes up to {flow_top}, the specification's top layer is {limits['top_layer']}")
+    top = layer_number(database, limits["top_layer"])
+    high = [bterm.getName() for bterm in signal_bterms(block) for box in pin_boxes(bterm)
+            if box.getTechLayer().getRoutingLevel() > top]
+    checks.report("pin layers below the top", not high, f"{len(high)} signal pins above {limits['top_layer']}")
+
+
+def main():
+    arguments = parse_arguments()
+    database, block = load(arguments.database)
+    checks = Checks()
+    if arguments.level == "kolda_slice":
+        check_utilization(checks, block, arguments.utilization or 0.46)
+        check_keepouts(checks, block, arguments.halo)
+        found = check_slice_macros(checks, block)
+        spans = []
+        for inst in found:
+            for bus in ("rd_out", "wd_in"):
+                low, high = macro_pin_span(block, inst, bus)
+                spans.append((f"{inst.getName()}/{bus}", low, high))
+        check_m6_reservation(checks, database, block, spans, arguments.free_m6_tracks)
+        check_slice_pins(checks, database, block, arguments.pin_edge, "M6")
+        check_chains(checks, block, range(4))
+    else:
+        check_utilization(checks, block, arguments.utilization or 0.70)
+        check_keepouts(checks, block, arguments.halo)
+        spine_low, spine_high = check_top_macros(checks, block, arguments.channel, arguments.setback)
+        check_top_pins(checks, block, spine_low, spine_high)
+        check_chains(checks, block, range(16, 21))
+        check_pass_through(checks, block)
+    check_routing_layers(checks, database, block, arguments.level)
+    print(f"floorplan: {checks.passed} passed, {checks.failed} failed")
+    sys.exit(1 if checks.failed else 0)
+
+
+main()
