@@ -23,6 +23,9 @@ module kolda_coalescer #(
   logic [31:0]       active;
   logic [31:0][32:0] lane_line;
   logic [31:0]       leader;
+  logic [31:0]       below;
+  logic [32:0]       all_one;
+  logic [32:0]       any_one;
 
   // head entry, read through AND-OR muxes
   for (genvar lane = 0; lane < 32; lane++) begin : g_lane
@@ -50,8 +53,15 @@ module kolda_coalescer #(
               | ({3{head[0][1]}} & entry_size[1])
               | ({3{head[0][2]}} & entry_size[2]);
 
-  // leader, the lowest active lane, as a one-hot vector
-  assign leader = active & (~active + 32'd1);
+  // leader, the lowest active lane, as a one-hot vector; the prefix OR is
+  // written out as a five-level tree so that no ripple chain is built
+  always_comb begin
+    below = active;
+    for (int span = 1; span < 32; span = span * 2)
+      below = below | (below << span);
+  end
+
+  assign leader = active & ~(below << 1);
   assign any_active = |active;
 
   always_comb begin
@@ -66,6 +76,21 @@ module kolda_coalescer #(
   end
 
   assign remaining = active & ~group_mask;
-  assign last = ~|remaining;
+
+  // The request is done when every active lane is on one line, that is when
+  // each address bit is the same in all of them. This needs no leader, so the
+  // head pointer does not wait for the leader pick.
+  for (genvar bit_index = 0; bit_index < 33; bit_index++) begin : g_same
+    logic [31:0] column;
+
+    for (genvar lane = 0; lane < 32; lane++) begin : g_column
+      assign column[lane] = lane_line[lane][bit_index];
+    end
+
+    assign all_one[bit_index] = &(column | ~active);
+    assign any_one[bit_index] = |(column & active);
+  end
+
+  assign last = ~any_active | (&(all_one ~^ any_one));
 
 endmodule

@@ -2,6 +2,7 @@ module kolda_group_store (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
+  input  logic         group,
   input  logic         take,
   input  logic         link,
   input  logic [5:0]   link_slot,
@@ -60,11 +61,12 @@ module kolda_group_store (
     end
   end
 
-  // group macro port, a merge or allocation in TC takes it first
-  assign read_done = read_request & ~take;
-  assign ram_enable = take | read_request;
+  // The group macro port belongs to the group in TC, which may write it.
+  // Only the enables wait for the lookup's outcome.
+  assign read_done = read_request & ~group;
+  assign ram_enable = take | read_done;
   assign ram_write_enable = take;
-  assign ram_address = take ? slot_index : read_slot;
+  assign ram_address = group ? slot_index : read_slot;
   assign ram_write_data = {offset, mask};
 
   // fields and links of the slots

@@ -542,6 +542,7 @@ module kolda_lsu #(
     .clk              (clk),
     .reset_n          (reset_n),
     .scan_en          (scan_en),
+    .group            (co_new | co_held),
     .take             (merge | alloc),
     .link             (merge),
     .link_slot        (merge_tail_slot),

@@ -104,20 +104,22 @@ module kolda_tag_stage (
   assign write_way = co_retry | co_close ? co_way : victim_way;
   assign write_entry = {tag, co_close, ~co_close};
 
+  // Mask and data depend only on the way, so that the late outcome of the
+  // lookup drives just the two write enables.
   always_comb begin
     tag_write_set = sweep_write ? sweep_set : set;
     tag_write_mask = '0;
     tag_write_data = '0;
-    tag_write_enable = '0;
     if (sweep_write) begin
       tag_write_mask = {4'd0, 28'hfffffff, 4'd0, 28'hfffffff};
-      tag_write_enable = 2'b11;
-    end else if (write_one) begin
+    end else begin
       tag_write_mask[32 * write_way[0] +: 28] = 28'hfffffff;
       tag_write_data[32 * write_way[0] +: 28] = write_entry;
-      tag_write_enable[write_way[1]] = 1'b1;
     end
   end
+
+  assign tag_write_enable[0] = sweep_write | (write_one & ~write_way[1]);
+  assign tag_write_enable[1] = sweep_write | (write_one & write_way[1]);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
