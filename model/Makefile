@@ -16,13 +16,13 @@ messages_l2_untouched_expect := invariant "credits within the fill buffer" faile
 messages_l2_credits_only := messages L2_RESET 1
 messages_l2_credits_only_expect := fill beat written to the line of its entry
 pipeline_wake_on_fill := pipeline WAKE_ON_FREE 0
-pipeline_wake_on_fill_expect := liveness property "every group written back" failed
+pipeline_wake_on_fill_expect := liveness property "every group written back" violated
 pipeline_reserve := pipeline OVERFLOW_BUFFER 0
 pipeline_reserve_expect := cover "hit while every CAM entry is live" not hit
 pipeline_no_forward := pipeline FORWARD_TAG_WRITE 0
 pipeline_no_forward_expect := invariant "one live entry a line" failed
 pipeline_invalidate_early := pipeline INVALIDATE_WAITS 0
-pipeline_invalidate_early_expect := invariant "filling entry's way tagged pending with its line" failed
+pipeline_invalidate_early_expect := invariant "way of a filling entry tagged pending with its line" failed
 
 # the R4 variant also trips the stale-beat check on traces of equal length, so it
 # collects every error to show the one that writes another line's data

@@ -316,7 +316,7 @@ ruleset e : EntryId do
     assert groups[g].state = LINKED & groups[g].entry = e "group replayed twice or by another entry";
     assert all_written(e) "group replayed before its fourth beat";
     for b : Beat do
-      assert entries[e].data[b] = entries[e].line "replay reads another line's data";
+      assert entries[e].data[b] = entries[e].line "replay reads the data of another line";
     endfor;
     free_group(g);
 

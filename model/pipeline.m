@@ -538,7 +538,7 @@ begin
 
       if found then
         if slots_used() < SLOTS then
-          cover "merge beside the entry's last fill write" co.kind = FILL_WRITE & co.entry = target;
+          cover "merge beside a fill write of its entry" co.kind = FILL_WRITE & co.entry = target;
           link(target, g);
         else
           push_held(g, l);
@@ -582,7 +582,7 @@ begin
   if result.kind = READ then
     for b : Beat do
       assert !isundefined(data[result.way][b]) "read of a way never filled";
-      assert data[result.way][b] = result.line "group reads another line's data";
+      assert data[result.way][b] = result.line "group reads the data of another line";
     endfor;
     assert busy[result.token] "group written back twice";
     busy[result.token] := false;
@@ -654,13 +654,13 @@ invariant "one live entry a line"
     (i != j & live(i) & live(j)) -> entries[i].line != entries[j].line
   endforall endforall;
 
-invariant "filling entry's way tagged pending with its line"
+invariant "way of a filling entry tagged pending with its line"
   forall e : EntryId do
     entries[e].state = FILL ->
       (tags[entries[e].way].pending & tag_matches(tags[entries[e].way], entries[e].line))
   endforall;
 
-invariant "replaying entry's way tagged valid with its line"
+invariant "way of a replaying entry tagged valid with its line"
   forall e : EntryId do
     entries[e].state = REPLAY ->
       (tags[entries[e].way].valid & tag_matches(tags[entries[e].way], entries[e].line))
