@@ -32,6 +32,7 @@ module kolda_group_store (
 );
 
   logic [63:0]      free;
+  logic [63:0]      below;
   logic [63:0]      pick;
   logic [63:0]      free_next;
   logic [63:0][5:0] slot_link;
@@ -39,8 +40,14 @@ module kolda_group_store (
   logic [63:0][7:0] slot_reg;
   logic [63:0][2:0] slot_size;
 
-  // free slots, lowest index first
-  assign pick = free & (~free + 64'd1);
+  // free slots, lowest index first, through a prefix OR tree
+  always_comb begin
+    below = free;
+    for (int span = 1; span < 64; span = span * 2)
+      below = below | (below << span);
+  end
+
+  assign pick = free & ~(below << 1);
   assign slot_free = |free;
 
   always_comb begin

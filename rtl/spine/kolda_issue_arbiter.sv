@@ -104,10 +104,8 @@ module kolda_issue_arbiter #(
     picked_line = '0;
     picked_way = '0;
     for (int entry = 0; entry < MISS_LINES; entry++) begin
-      if (entry_pick == 5'(entry)) begin
-        picked_line = entry_line[entry];
-        picked_way = entry_way[entry];
-      end
+      picked_line = picked_line | ({33{entry_pick == 5'(entry)}} & entry_line[entry]);
+      picked_way = picked_way | ({2{entry_pick == 5'(entry)}} & entry_way[entry]);
     end
   end
 

@@ -73,6 +73,7 @@ module kolda_line_cam #(
   logic [MISS_LINES-1:0]       chain_tail;
   logic                        miss;
   logic                        alloc_wait;
+  logic [MISS_LINES-1:0]       live_below;
   logic [MISS_LINES-1:0]       free_pick;
   logic [4:0]                  alloc_entry;
   logic [MISS_LINES-1:0]       alloc_select;
@@ -83,11 +84,16 @@ module kolda_line_cam #(
   logic [MISS_LINES-1:0]       handoff;
   logic [MISS_LINES-1:0]       unblock;
   logic                        tail_handed;
+  logic                        handoff_new;
   logic [MISS_LINES-1:0]       ready;
   logic [MISS_LINES-1:0]       granted;
   logic [MISS_LINES-1:0]       live_next;
   logic [MISS_LINES-1:0]       ready_next;
   logic [MISS_LINES-1:0]       granted_next;
+  logic [MISS_LINES-1:0]       ready_below;
+  logic [MISS_LINES-1:0]       granted_below;
+  logic [MISS_LINES-1:0]       ready_first;
+  logic [MISS_LINES-1:0]       granted_first;
   logic [4:0]                  live_count;
 
   assign set = tc_line[6:0];
@@ -103,12 +109,10 @@ module kolda_line_cam #(
   assign match_any = |line_match;
   assign waiter_any = |waiter;
 
-  // A way whose entry is freed by the replay issued beside this lookup counts
-  // as free, or a miss waiting on it here would find no waiter to hand it to.
   always_comb begin
     held_ways = 4'd0;
     for (int entry = 0; entry < MISS_LINES; entry++) begin
-      if (live[entry] & has_way[entry] & same_set[entry] & ~retire_select[entry])
+      if (live[entry] & has_way[entry] & same_set[entry])
         held_ways[entry_way[entry]] = 1'b1;
     end
   end
@@ -129,7 +133,13 @@ module kolda_line_cam #(
   assign overflow_needs_entry = ~match_any;
 
   // free entry, lowest index
-  assign free_pick = ~live & (live + MISS_LINES'(1));
+  always_comb begin
+    live_below = ~live;
+    for (int span = 1; span < MISS_LINES; span = span * 2)
+      live_below = live_below | (live_below << span);
+  end
+
+  assign free_pick = ~live & ~(live_below << 1);
   assign entry_free = ~&live;
 
   always_comb begin
@@ -148,11 +158,9 @@ module kolda_line_cam #(
     retire_set = 7'd0;
     retire_way = 2'd0;
     for (int entry = 0; entry < MISS_LINES; entry++) begin
-      if (retire & (retire_entry == 5'(entry))) begin
-        retire_select[entry] = 1'b1;
-        retire_set = entry_line[entry][6:0];
-        retire_way = entry_way[entry];
-      end
+      retire_select[entry] = retire & (retire_entry == 5'(entry));
+      retire_set = retire_set | ({7{retire_select[entry]}} & entry_line[entry][6:0]);
+      retire_way = retire_way | ({2{retire_select[entry]}} & entry_way[entry]);
     end
   end
 
@@ -171,6 +179,11 @@ module kolda_line_cam #(
 
   assign tail_handed = |(chain_tail & handoff);
 
+  // An entry freed by the replay beside this lookup still counts as holding
+  // its way. If the miss looked up here must wait in that set with no waiter
+  // before it, the freed way goes straight to the new entry.
+  assign handoff_new = retire & alloc_wait & ~waiter_any & (retire_set == set);
+
   // miss request, in the order in which entries write their pending tags
   assign push = alloc_way | tc_retry;
   assign push_entry = tc_retry ? tc_entry : alloc_entry;
@@ -179,8 +192,8 @@ module kolda_line_cam #(
   always_comb begin
     check_accept = 1'b0;
     for (int entry = 0; entry < MISS_LINES; entry++)
-      if (check & (check_id == 5'(entry)))
-        check_accept = live[entry] & requested[entry] & ~received[entry][check_beat];
+      check_accept = check_accept | (check & (check_id == 5'(entry)) & live[entry]
+                                     & requested[entry] & ~received[entry][check_beat]);
   end
 
   // entries
@@ -228,8 +241,8 @@ module kolda_line_cam #(
         has_succ[entry] <= 1'b0;
       end else if (alloc_here) begin
         live[entry] <= 1'b1;
-        waiting[entry] <= wait_here;
-        has_way[entry] <= ~wait_here;
+        waiting[entry] <= wait_here & ~handoff_new;
+        has_way[entry] <= ~wait_here | handoff_new;
         tag_written[entry] <= ~wait_here;
         requested[entry] <= 1'b0;
         closed[entry] <= 1'b0;
@@ -265,7 +278,7 @@ module kolda_line_cam #(
     always_ff @(posedge clk) begin
       if (alloc_here) begin
         entry_line[entry] <= tc_line;
-        entry_way[entry] <= victim_way;
+        entry_way[entry] <= handoff_new ? retire_way : victim_way;
         head_slot[entry] <= slot_index;
         tail_slot[entry] <= slot_index;
       end else begin
@@ -287,18 +300,29 @@ module kolda_line_cam #(
     assign ready_next[entry] = live[entry] & ~retire_select[entry] & requested[entry]
                              & ((written[entry] | ({4{fill_here}} & (4'd1 << fill_beat))) == 4'hf)
                              & ~closed[entry] & ~close_here;
-    assign granted_next[entry] = (granted[entry] & ~retry_here) | handoff[entry];
+    assign granted_next[entry] = (granted[entry] & ~retry_here) | handoff[entry]
+                               | (wait_here & handoff_new);
   end
 
   // picks for the closing tag write and the retry, lowest index first
   always_comb begin
+    ready_below = ready;
+    granted_below = granted;
+    for (int span = 1; span < MISS_LINES; span = span * 2) begin
+      ready_below = ready_below | (ready_below << span);
+      granted_below = granted_below | (granted_below << span);
+    end
+  end
+
+  assign ready_first = ready & ~(ready_below << 1);
+  assign granted_first = granted & ~(granted_below << 1);
+
+  always_comb begin
     close_entry = 5'd0;
     retry_entry = 5'd0;
-    for (int entry = MISS_LINES - 1; entry >= 0; entry--) begin
-      if (ready[entry])
-        close_entry = 5'(entry);
-      if (granted[entry])
-        retry_entry = 5'(entry);
+    for (int entry = 0; entry < MISS_LINES; entry++) begin
+      close_entry = close_entry | ({5{ready_first[entry]}} & 5'(entry));
+      retry_entry = retry_entry | ({5{granted_first[entry]}} & 5'(entry));
     end
   end
 

@@ -38,8 +38,7 @@ module kolda_miss_queue #(
   always_comb begin
     head_line = 33'd0;
     for (int entry = 0; entry < MISS_LINES; entry++)
-      if (head_entry == 5'(entry))
-        head_line = entry_line[entry];
+      head_line = head_line | ({33{head_entry == 5'(entry)}} & entry_line[entry]);
   end
 
   always_ff @(posedge clk or negedge reset_n) begin

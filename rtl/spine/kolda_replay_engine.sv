@@ -37,6 +37,7 @@ module kolda_replay_engine #(
   logic [4:0]            entry;
   logic [5:0]            slot;
   logic                  slot_last;
+  logic [MISS_LINES-1:0] below;
   logic [MISS_LINES-1:0] pick;
   logic [4:0]            pick_entry;
   logic [5:0]            pick_head;
@@ -53,16 +54,20 @@ module kolda_replay_engine #(
   logic                  full_clk;
 
   // next closed entry to replay, lowest index first
-  assign pick = candidates & (~candidates + MISS_LINES'(1));
+  always_comb begin
+    below = candidates;
+    for (int span = 1; span < MISS_LINES; span = span * 2)
+      below = below | (below << span);
+  end
+
+  assign pick = candidates & ~(below << 1);
 
   always_comb begin
     pick_entry = 5'd0;
     pick_head = 6'd0;
     for (int index = 0; index < MISS_LINES; index++) begin
-      if (pick[index]) begin
-        pick_entry = 5'(index);
-        pick_head = head_slot[index];
-      end
+      pick_entry = pick_entry | ({5{pick[index]}} & 5'(index));
+      pick_head = pick_head | ({6{pick[index]}} & head_slot[index]);
     end
   end
 
