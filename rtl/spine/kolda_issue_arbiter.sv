@@ -37,6 +37,7 @@ module kolda_issue_arbiter #(
   input  logic [7:0]                   replay_reg,
   input  logic [2:0]                   replay_size,
   input  logic [4:0]                   replay_entry,
+  input  logic                         replay_last,
   input  logic [4:0]                   fill_entry,
   input  logic [1:0]                   fill_beat,
   input  logic [1:0]                   fill_index,
@@ -61,6 +62,7 @@ module kolda_issue_arbiter #(
   output logic [7:0]                   co_reg,
   output logic [2:0]                   co_size,
   output logic [4:0]                   co_entry,
+  output logic                         co_last,
   output logic [1:0]                   co_beat,
   output logic [1:0]                   co_fill_index,
   output logic                         co_held_index
@@ -161,6 +163,7 @@ module kolda_issue_arbiter #(
 
     co_way <= picked_way;
     co_entry <= entry_pick;
+    co_last <= replay_last;
     co_beat <= fill_beat;
     co_fill_index <= fill_index;
     co_held_index <= held_index;

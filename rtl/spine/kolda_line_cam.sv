@@ -17,7 +17,6 @@ module kolda_line_cam #(
   output logic                         alloc,
   output logic                         alloc_way,
   output logic                         overflow,
-  output logic                         overflow_needs_entry,
   output logic [5:0]                   merge_tail_slot,
   input  logic                         grant_fill,
   input  logic [4:0]                   fill_entry,
@@ -83,8 +82,6 @@ module kolda_line_cam #(
   logic [1:0]                  retire_way;
   logic [MISS_LINES-1:0]       handoff;
   logic [MISS_LINES-1:0]       unblock;
-  logic                        tail_handed;
-  logic                        handoff_new;
   logic [MISS_LINES-1:0]       ready;
   logic [MISS_LINES-1:0]       granted;
   logic [MISS_LINES-1:0]       live_next;
@@ -130,7 +127,6 @@ module kolda_line_cam #(
   assign alloc_way = alloc & ~waiter_any & victim_valid;
   assign alloc_wait = alloc & ~alloc_way;
   assign overflow = miss & ~merge & ~alloc;
-  assign overflow_needs_entry = ~match_any;
 
   // free entry, lowest index
   always_comb begin
@@ -177,12 +173,7 @@ module kolda_line_cam #(
           unblock[next] = 1'b1;
   end
 
-  assign tail_handed = |(chain_tail & handoff);
 
-  // An entry freed by the replay beside this lookup still counts as holding
-  // its way. If the miss looked up here must wait in that set with no waiter
-  // before it, the freed way goes straight to the new entry.
-  assign handoff_new = retire & alloc_wait & ~waiter_any & (retire_set == set);
 
   // miss request, in the order in which entries write their pending tags
   assign push = alloc_way | tc_retry;
@@ -241,13 +232,13 @@ module kolda_line_cam #(
         has_succ[entry] <= 1'b0;
       end else if (alloc_here) begin
         live[entry] <= 1'b1;
-        waiting[entry] <= wait_here & ~handoff_new;
-        has_way[entry] <= ~wait_here | handoff_new;
+        waiting[entry] <= wait_here;
+        has_way[entry] <= ~wait_here;
         tag_written[entry] <= ~wait_here;
         requested[entry] <= 1'b0;
         closed[entry] <= 1'b0;
         started[entry] <= 1'b0;
-        has_pred[entry] <= wait_here & waiter_any & ~tail_handed;
+        has_pred[entry] <= wait_here & waiter_any;
         has_succ[entry] <= 1'b0;
         received[entry] <= 4'd0;
         written[entry] <= 4'd0;
@@ -278,7 +269,7 @@ module kolda_line_cam #(
     always_ff @(posedge clk) begin
       if (alloc_here) begin
         entry_line[entry] <= tc_line;
-        entry_way[entry] <= handoff_new ? retire_way : victim_way;
+        entry_way[entry] <= victim_way;
         head_slot[entry] <= slot_index;
         tail_slot[entry] <= slot_index;
       end else begin
@@ -300,8 +291,7 @@ module kolda_line_cam #(
     assign ready_next[entry] = live[entry] & ~retire_select[entry] & requested[entry]
                              & ((written[entry] | ({4{fill_here}} & (4'd1 << fill_beat))) == 4'hf)
                              & ~closed[entry] & ~close_here;
-    assign granted_next[entry] = (granted[entry] & ~retry_here) | handoff[entry]
-                               | (wait_here & handoff_new);
+    assign granted_next[entry] = (granted[entry] & ~retry_here) | handoff[entry];
   end
 
   // picks for the closing tag write and the retry, lowest index first

@@ -103,6 +103,7 @@ module kolda_lsu #(
   logic [7:0]   co_reg;
   logic [2:0]   co_size;
   logic [4:0]   co_entry;
+  logic         co_last;
   logic [1:0]   co_beat;
   logic [1:0]   co_fill_index;
   logic         co_held_index;
@@ -126,7 +127,6 @@ module kolda_lsu #(
   logic                               alloc;
   logic                               alloc_way;
   logic                               overflow;
-  logic                               overflow_needs_entry;
   logic [5:0]                         merge_tail_slot;
   logic                               close_ready;
   logic                               retry_ready;
@@ -355,6 +355,7 @@ module kolda_lsu #(
     .replay_reg      (replay_reg),
     .replay_size     (replay_size),
     .replay_entry    (replay_entry),
+    .replay_last     (replay_last),
     .fill_entry      (fill_head_id),
     .fill_beat       (fill_head_beat),
     .fill_index      (fill_head_index),
@@ -379,6 +380,7 @@ module kolda_lsu #(
     .co_reg          (co_reg),
     .co_size         (co_size),
     .co_entry        (co_entry),
+    .co_last         (co_last),
     .co_beat         (co_beat),
     .co_fill_index   (co_fill_index),
     .co_held_index   (co_held_index)
@@ -457,7 +459,6 @@ module kolda_lsu #(
     .alloc                (alloc),
     .alloc_way            (alloc_way),
     .overflow             (overflow),
-    .overflow_needs_entry (overflow_needs_entry),
     .merge_tail_slot      (merge_tail_slot),
     .grant_fill           (grant_fill),
     .fill_entry           (fill_head_id),
@@ -468,8 +469,8 @@ module kolda_lsu #(
     .retry_ready          (retry_ready),
     .close_entry          (close_entry),
     .retry_entry          (retry_entry),
-    .retire              (grant_replay & replay_last),
-    .retire_entry        (replay_entry),
+    .retire               (co_replay & co_last),
+    .retire_entry         (co_entry),
     .start                (replay_start),
     .start_entry          (replay_start_entry),
     .replay_candidates    (replay_candidates),
@@ -495,7 +496,6 @@ module kolda_lsu #(
     .reset_n      (reset_n),
     .scan_en      (scan_en),
     .push         (co_new & overflow),
-    .needs_entry  (overflow_needs_entry),
     .mask         (co_mask),
     .offset       (co_offset),
     .line         (co_line),

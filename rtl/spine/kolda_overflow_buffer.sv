@@ -3,7 +3,6 @@ module kolda_overflow_buffer (
   input  logic         reset_n,
   input  logic         scan_en,
   input  logic         push,
-  input  logic         needs_entry,
   input  logic [31:0]  mask,
   input  logic [223:0] offset,
   input  logic [32:0]  line,
@@ -30,7 +29,6 @@ module kolda_overflow_buffer (
 
   logic [1:0]          valid;
   logic [1:0]          in_flight;
-  logic [1:0]          wants_entry;
   logic                older;
   logic [1:0]          eligible;
   logic                push_index;
@@ -42,10 +40,9 @@ module kolda_overflow_buffer (
   logic [1:0][7:0]     store_reg;
   logic [1:0][2:0]     store_size;
 
-  // a held group retries only when the resources it lacked are free
+  // a held group retries only when a CAM entry and a slot are both free
   for (genvar index = 0; index < 2; index++) begin : g_eligible
-    assign eligible[index] = valid[index] & ~in_flight[index] & slot_free
-                           & (entry_free | ~wants_entry[index]);
+    assign eligible[index] = valid[index] & ~in_flight[index] & slot_free & entry_free;
   end
 
   assign held_ready = |eligible;
@@ -71,7 +68,6 @@ module kolda_overflow_buffer (
     if (!reset_n) begin
       valid <= 2'd0;
       in_flight <= 2'd0;
-      wants_entry <= 2'd0;
       older <= 1'b0;
       not_empty <= 1'b0;
       empty <= 1'b1;
@@ -81,17 +77,16 @@ module kolda_overflow_buffer (
       empty <= ~|valid_next;
       if (grant_held)
         in_flight[held_index] <= 1'b1;
-      if (retried) begin
+      if (retried)
         in_flight[retry_index] <= 1'b0;
-        wants_entry[retry_index] <= needs_entry;
-      end
-      if (push) begin
+      if (push)
         in_flight[push_index] <= 1'b0;
-        wants_entry[push_index] <= needs_entry;
+
+      // a group that fails its retry goes behind the other
+      if (push)
         older <= valid_next[~push_index] ? ~push_index : push_index;
-      end else if (retried & ~retry_failed) begin
+      else if (retried)
         older <= ~retry_index;
-      end
     end
   end
 
