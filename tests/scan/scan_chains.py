@@ -1,0 +1,403 @@
+#!/usr/bin/env python3
+# usage: scan_chains.py TOP OUT_DIR NETLIST... [--report LOG]... [--cells DIR] [--skip-cell NAME]...
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
+RESET_FLOP = re.compile(r"^DFFASRHQNx\d")
+SCAN_MUX = re.compile(r"^AO22x")
+BUFFER = re.compile(r"^(BUFx|HB\dx)")
+INVERTER = re.compile(r"^(INVx|CKINVDCx)")
+REPORT_LINE = re.compile(r"scan: chain (\d+) on (\w+), (\d+) flops")
+CHAIN_PORT = re.compile(r"^(scan_in|scan_out)\[(\d+)\]$")
+
+
+def clean(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:]
+    return name.strip()
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = []
+        self.instances = {}
+        self.aliases = {}
+        self.loads = {}
+        self.buffer_inputs = {}
+
+    def net(self, name):
+        while name in self.aliases:
+            name = self.aliases[name]
+        return name
+
+
+def parse_netlist(text, modules):
+    for body in re.finditer(r"\bmodule\s+(\S+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S):
+        module = Module(clean(body.group(1)))
+        statements = body.group(3)
+
+        for match in re.finditer(r"^\s*(input|output|inout)\s+(\[(\d+):(\d+)\])?\s*([^;]+);",
+                                 statements, re.M):
+            for name in match.group(5).split(","):
+                width = 1
+                if match.group(2):
+                    width = abs(int(match.group(3)) - int(match.group(4))) + 1
+                module.ports.append((match.group(1), clean(name), width, match.group(2) is not None))
+
+        # assign lhs = rhs: the port bit takes the internal net
+        for match in re.finditer(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", statements, re.M):
+            module.aliases[clean(match.group(1))] = clean(match.group(2))
+
+        for match in re.finditer(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", statements, re.M | re.S):
+            master = match.group(1)
+            if master in ("input", "output", "inout", "wire", "assign", "module"):
+                continue
+            name = clean(match.group(2))
+            pins = {}
+            for pin in re.finditer(r"\.(\w+)\s*\(((?:\\\S+\s)|[^()]*)\)", match.group(3)):
+                pins[pin.group(1)] = clean(pin.group(2))
+            module.instances[name] = (master, pins)
+        modules[module.name] = module
+
+
+def link(modules):
+    # pins of hardened blocks are split into bits
+    for module in modules.values():
+        for name, (master, pins) in module.instances.items():
+            if master not in modules:
+                continue
+            for direction, port, width, bus in modules[master].ports:
+                if bus and port in pins:
+                    for bit, net in enumerate(expand_bus(pins.pop(port), width)):
+                        pins[f"{port}[{bit}]"] = net
+
+    for module in modules.values():
+        for name, (master, pins) in module.instances.items():
+            if BUFFER.match(master) and "A" in pins and "Y" in pins:
+                module.buffer_inputs[module.net(pins["Y"])] = pins["A"]
+            for pin, net in pins.items():
+                if net:
+                    module.loads.setdefault(module.net(net), []).append((name, pin))
+
+
+def scan_endpoints(module, net, modules, parity=0, seen=None):
+    # scan inputs reached through buffers and inverters
+    if seen is None:
+        seen = set()
+    net = module.net(net)
+    if net in seen:
+        return []
+    seen.add(net)
+    found = []
+    port = CHAIN_PORT.match(net)
+    if port and port.group(1) == "scan_out":
+        found.append(("port", int(port.group(2)), parity))
+    for alias, target in module.aliases.items():
+        if module.net(target) == net:
+            port = CHAIN_PORT.match(alias)
+            if port and port.group(1) == "scan_out":
+                found.append(("port", int(port.group(2)), parity))
+    for name, pin in module.loads.get(net, []):
+        master, pins = module.instances[name]
+        if SCAN_FLOP.match(master) and pin == "SI":
+            found.append(("flop", name, parity))
+        elif SCAN_MUX.match(master) and pin == "B1" and is_scan_mux(module, pins):
+            found.append(("mux", name, parity))
+        elif BUFFER.match(master) and pin == "A":
+            found += scan_endpoints(module, pins["Y"], modules, parity, seen)
+        elif INVERTER.match(master) and pin == "A":
+            found += scan_endpoints(module, pins["Y"], modules, parity ^ 1, seen)
+    return found
+
+
+# an AO22 in front of a reset flop, selected by scan_en or a buffered copy
+def is_scan_mux(module, pins):
+    if reset_flop_of(module, pins) is None:
+        return False
+    net = module.net(pins.get("B2", ""))
+    for _ in range(64):
+        if net == module.net("scan_en"):
+            return True
+        if net not in module.buffer_inputs:
+            return False
+        net = module.net(module.buffer_inputs[net])
+    return False
+
+
+def reset_flop_of(module, pins):
+    for load, pin in module.loads.get(module.net(pins.get("Y", "")), []):
+        if RESET_FLOP.match(module.instances[load][0]) and pin == "D":
+            return load
+    return None
+
+
+def block_scan_pins(module, net, modules):
+    # chain pins of hardened blocks on a net
+    net = module.net(net)
+    found = []
+    for name, pin in module.loads.get(net, []):
+        master, _ = module.instances[name]
+        if master in modules and pin.startswith("scan_in"):
+            found.append((name, pin))
+    return found
+
+
+def expand_bus(connection, width):
+    # bits of a connection, least significant first
+    connection = connection.strip()
+    if connection.startswith("{"):
+        bits = []
+        for part in reversed(connection.strip("{}").split(",")):
+            bits += expand_bus(part, None)
+        return bits
+    match = re.match(r"^(\\?\S+?)\[(\d+):(\d+)\]$", connection)
+    if match:
+        high, low = int(match.group(2)), int(match.group(3))
+        return [f"{clean(match.group(1))}[{bit}]" for bit in range(low, high + 1)]
+    if width and width > 1:
+        return [f"{clean(connection)}[{bit}]" for bit in range(width)]
+    return [clean(connection)]
+
+
+def trace(module, chain, modules, cache):
+    key = (module.name, chain)
+    if key in cache:
+        return cache[key]
+    net = f"scan_in[{chain}]"
+    length = 0
+    parity = 0
+    steps = 0
+    while True:
+        steps += 1
+        if steps > 1000000:
+            result = (None, None, "loop")
+            break
+        endpoints = scan_endpoints(module, net, modules)
+        blocks = block_scan_pins(module, net, modules)
+        if len(endpoints) + len(blocks) != 1:
+            where = ", ".join(str(endpoint[1]) for endpoint in endpoints) or "nothing"
+            result = (None, None, f"after {length} flops the net {net} reaches {where}"
+                      + (f" and {len(blocks)} block pins" if blocks else ""))
+            break
+        if blocks:
+            instance, pin = blocks[0]
+            master, pins = module.instances[instance]
+            inner_chain = int(re.search(r"\[(\d+)\]", pin).group(1))
+            inner = trace(modules[master], inner_chain, modules, cache)
+            if inner[0] is None:
+                result = (None, None, f"in {instance}: {inner[2]}")
+                break
+            length += inner[0]
+            parity ^= inner[1]
+            net = pins.get(f"scan_out[{inner_chain}]")
+            if net is None:
+                result = (None, None, f"{instance} has no scan_out[{inner_chain}] connection")
+                break
+            continue
+        kind, name, path_parity = endpoints[0]
+        parity ^= path_parity
+        if kind == "port":
+            if name != chain:
+                result = (None, None, f"ends at scan_out[{name}]")
+            else:
+                result = (length, parity, "")
+            break
+        master, pins = module.instances[name]
+        if kind == "mux":
+            pins = module.instances[reset_flop_of(module, pins)][1]
+        length += 1
+        parity ^= 1
+        net = pins["QN"]
+    cache[key] = result
+    return result
+
+
+def read_reports(paths):
+    lengths = {}
+    for path in paths:
+        for line in open(path, errors="replace"):
+            match = REPORT_LINE.search(line)
+            if match:
+                lengths[int(match.group(1))] = (match.group(2), int(match.group(3)))
+    return lengths
+
+
+def write_cells(source_dir, suffixes, skip, path):
+    primitives = {}
+    modules = {}
+    for source in sorted(glob.glob(os.path.join(source_dir, "*.v"))):
+        if os.path.basename(source) == "dff.v":
+            continue
+        text = open(source).read()
+        for match in re.finditer(r"^primitive\s+(\w+).*?^endprimitive", text, re.M | re.S):
+            primitives.setdefault(match.group(1), match.group(0))
+        for match in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule", text, re.M | re.S):
+            modules.setdefault(match.group(1), match.group(0))
+    with open(path, "w") as out:
+        out.write("// generated by tests/scan/scan_chains.py from the platform's cell models\n")
+        out.write("`timescale 1ns/1ps\n")
+        for body in primitives.values():
+            out.write(body + "\n")
+        for suffix in sorted(suffixes):
+            for base, body in modules.items():
+                name = f"{base}_ASAP7_75t_{suffix}"
+                if name in skip:
+                    continue
+                out.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", body) + "\n")
+
+
+def write_bench(top, chains, clocks, path):
+    lines = ["`timescale 1ns/1ps", "", "module kolda_scan_tb;", ""]
+    count = len(chains)
+    longest = max(chain["length"] for chain in chains)
+    lines.append(f"  localparam int CHAINS = {count};")
+    lines.append(f"  localparam int LONGEST = {longest};")
+    lines.append(f"  localparam int CYCLES = 2 * LONGEST + 40;")
+    lines.append("")
+    for direction, name, width, bus in top.ports:
+        declared = f"[{width - 1}:0] " if bus else ""
+        lines.append(f"  logic {declared}{name};")
+    lines.append("")
+    lines.append("  int length [CHAINS];")
+    lines.append("  bit inverts [CHAINS];")
+    lines.append("")
+    lines.append(f"  {top.name} dut (")
+    connections = [f"    .{name} ({name})" for _, name, _, _ in top.ports]
+    lines.append(",\n".join(connections))
+    lines.append("  );")
+    lines.append("")
+    lines.append("  // shift mode, every other input held low")
+    lines.append("  initial begin")
+    for direction, name, width, bus in top.ports:
+        if direction != "input" or name in clocks or name == "scan_in":
+            continue
+        value = "1'b1" if name in ("scan_en", "test_mode", "rst_n", "hresetn") else "'0"
+        lines.append(f"    {name} = {value};")
+    for index, chain in enumerate(chains):
+        lines.append(f"    length[{index}] = {chain['length']};")
+        lines.append(f"    inverts[{index}] = {chain['parity']};")
+    lines.append("  end")
+    lines.append("")
+    lines.append("  // every clock at 100 MHz")
+    for clock in clocks:
+        lines.append(f"  initial {clock} = 1'b0;")
+        lines.append(f"  always #5 {clock} = ~{clock};")
+    lines.append("""
+  // 0011 repeated past the chain length, then a walking one
+  function automatic bit stimulus(int chain, int cycle);
+    if (cycle < length[chain] + 8)
+      return cycle %% 4 >= 2;
+    return cycle == length[chain] + 8;
+  endfunction
+
+  int errors [CHAINS];
+  int checked [CHAINS];
+
+  initial begin
+    scan_in = '0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      errors[chain] = 0;
+      checked[chain] = 0;
+    end
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      @(negedge %s);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (cycle >= length[chain] && cycle < 2 * length[chain] + 24) begin
+          checked[chain]++;
+          if (scan_out[chain] !== (stimulus(chain, cycle - length[chain]) ^ inverts[chain])) begin
+            errors[chain]++;
+            if (errors[chain] <= 3)
+              $display("ERROR chain %%0d: scan_out %%b in shift cycle %%0d, expected %%b", chain,
+                       scan_out[chain], cycle, stimulus(chain, cycle - length[chain]) ^ inverts[chain]);
+          end
+        end
+        scan_in[chain] = stimulus(chain, cycle);
+      end
+    end
+    for (int chain = 0; chain < CHAINS; chain++)
+      $display("chain %%0d length %%0d %%s: %%0d bits checked, %%0d wrong %%s", chain, length[chain],
+               inverts[chain] ? "inverting" : "non-inverting", checked[chain], errors[chain],
+               errors[chain] == 0 && checked[chain] > 0 ? "PASS" : "FAIL");
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (errors[chain] != 0 || checked[chain] == 0) begin
+        $display("SCAN FAIL");
+        $finish;
+      end
+    $display("SCAN PASS");
+    $finish;
+  end
+
+endmodule""" % clocks[0])
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("top")
+    parser.add_argument("out")
+    parser.add_argument("netlists", nargs="+")
+    parser.add_argument("--report", action="append", default=[])
+    parser.add_argument("--cells")
+    parser.add_argument("--skip-cell", action="append", default=[])
+    arguments = parser.parse_args()
+
+    modules = {}
+    for netlist in arguments.netlists:
+        parse_netlist(open(netlist).read(), modules)
+    link(modules)
+    if arguments.top not in modules:
+        sys.exit(f"FAIL no module {arguments.top} in the netlist")
+    top = modules[arguments.top]
+
+    width = {name: width for _, name, width, _ in top.ports}
+    if "scan_in" not in width or width.get("scan_out") != width["scan_in"]:
+        sys.exit("FAIL the top has no matching scan_in and scan_out ports")
+    clocks = [name for name in ("clk", "hclk") if name in width]
+
+    reported = read_reports(arguments.report)
+    if arguments.report and not reported:
+        print("note: no chain lines in the stitcher's report")
+
+    # a chain whose trace breaks is still simulated, with the reported length
+    # and the parity of that many inverting flops, so that the shift fails too
+    chains = []
+    cache = {}
+    status = 0
+    for chain in range(width["scan_in"]):
+        length, parity, problem = trace(top, chain, modules, cache)
+        if length is None:
+            length = reported.get(chain, (None, 1))[1]
+            parity = length % 2
+            print(f"FAIL chain {chain}: trace broken, {problem}; the shift assumes {length} flops")
+            status = 1
+        elif chain in reported and reported[chain][1] != length:
+            print(f"FAIL chain {chain}: {length} flops in the netlist, {reported[chain][1]} in the report")
+            status = 1
+        source = f", report {reported[chain][1]} on {reported[chain][0]}" if chain in reported else ""
+        print(f"chain {chain}: {length} flops, {'inverting' if parity else 'non-inverting'}{source}")
+        chains.append({"length": length, "parity": parity})
+
+    os.makedirs(arguments.out, exist_ok=True)
+    write_bench(top, chains, clocks, os.path.join(arguments.out, "kolda_scan_tb.sv"))
+
+    if arguments.cells:
+        suffixes = set()
+        for module in modules.values():
+            for master, _ in module.instances.values():
+                match = re.search(r"_ASAP7_75t_(\w+)$", master)
+                if match:
+                    suffixes.add(match.group(1))
+        write_cells(arguments.cells, suffixes, set(arguments.skip_cell),
+                    os.path.join(arguments.out, "cells.v"))
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
