@@ -175,8 +175,8 @@ element: ``entry_line[entry][6:0]`` in the way handoff to a waiting entry and
 the same values, both are accepted. The passing run above used a copy of
 ``rtl/`` with exactly these two changes. The four-state check of
 ``kolda_lsu`` fails on ``rtl/`` until the RTL is changed. Icarus also warns
-that the loop step at ``kolda_coalescer.sv`` line 60 is not a simple
-addition, which does not stop the run.
+about several ``always_comb`` loops whose step is not a simple addition,
+which does not stop the run.
 
 In the passing run ``miss_addr`` and ``miss_id`` are unknown in every judged
 cycle of ``clk``, and ``ahb_hrdata`` in every judged cycle of ``hclk``. This
