@@ -58,7 +58,9 @@ expect fails an assertion.
   buffer together never exceed the buffer size.
 * From every reachable state, with no further groups or resets, the system
   can reach a state with every entry free, every group replayed and nothing
-  left at the L2 (liveness, given an L2 that keeps sending).
+  left at the L2 (liveness, given an L2 that keeps sending). This also
+  stands in for the checker's deadlock check, which is off for this model
+  because the drained state has no further rule to fire.
 
 The model leaves out hits, the tags and ways (pipeline model), duplicate
 beats from the L2, the fabric reset and the counters. Ids are allocated
@@ -105,7 +107,8 @@ The model checks the following.
 * Overflow: a group is pushed into the overflow buffer only when it has room.
 * Invalidate: after the clear no live entry was allocated before it.
 * Progress: from every reachable state the unit can write back every group
-  that it holds (liveness, given an L2 that returns beats).
+  that it holds (liveness, given an L2 that returns beats), and no state is
+  left without a rule to fire.
 
 The data macros are accessed in TC order, because every slot reaches the
 slices in issue order without a stall, so the order of fill writes and reads
@@ -117,27 +120,30 @@ counters and the writeback path.
 Runs
 ----
 
-Measured with two threads. Every run that fails stops at its first error,
-except the R4 variant, which collects every error so that the one that writes
-another line's data is shown.
+Measured with two threads in one ``make -C model`` run (324 s in total).
+Every run that fails stops at its first error, except the R4 variant, which
+collects every error so that the one that writes another line's data is
+shown. The counts of the failing runs depend on the order in which the two
+threads meet the states and change a little from run to run.
 
 ===================================  ==========  ===========  ======  =========
 Run                                  States      Rules fired  Time    Result
 ===================================  ==========  ===========  ======  =========
-messages                             46,334      166,635      3.3 s   no error
+messages                             46,334      166,635      2.5 s   no error
 messages, L2 end not reset           30          85           0.0 s   fails (1)
-messages, L2 restarts credits only   32,297      88,999       0.6 s   fails (2)
-pipeline                             3,708,563   10,889,244   204 s   no error
-pipeline, way woken at fill          1,481,067   4,269,009    87 s    fails (3)
-pipeline, entries reserved at issue  RESERVE_S   RESERVE_R    RES_T   fails (4)
-pipeline, no tag write forwarding    11,171      31,200       0.3 s   fails (5)
+messages, L2 restarts credits only   28,326      89,604       0.5 s   fails (2)
+pipeline                             3,708,563   10,889,244   190 s   no error
+pipeline, way woken at fill          1,481,067   4,269,009    86 s    fails (3)
+pipeline, entries reserved at issue  597,845     2,257,374    15 s    fails (4)
+pipeline, no tag write forwarding    618         1,984        0.0 s   fails (5)
 pipeline, invalidate waits for CAM   17          86           0.0 s   fails (6)
 ===================================  ==========  ===========  ======  =========
 
-Of the pipeline run's 204 s, 76 s are the search and the rest the liveness
-proof. The design runs reach every cover: a hit while every CAM entry is live,
-a full overflow buffer, an entry waiting with every way held, a merge beside
-a fill write of its entry and a hit one cycle after the closing tag write.
+About two thirds of the pipeline run is the liveness proof that follows the
+search. The design runs reach every cover: a hit while every CAM entry is
+live, a full overflow buffer, an entry waiting with every way held, a merge
+beside a fill write of its entry and a hit one cycle after the closing tag
+write.
 
 Findings
 --------

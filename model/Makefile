@@ -7,6 +7,10 @@ MODEL := $(CURDIR)
 
 DESIGN := messages pipeline
 
+# the message model stops in its drained state, so its liveness property stands in for the deadlock check
+messages_deadlock := off
+pipeline_deadlock := stuck
+
 # variant: source, constant, value, expected failure
 VARIANTS := messages_l2_untouched messages_l2_credits_only \
             pipeline_wake_on_fill pipeline_reserve pipeline_no_forward pipeline_invalidate_early
@@ -40,7 +44,7 @@ $(BUILD):
 	mkdir -p $@
 
 $(BUILD)/%.c: $(MODEL)/%.m | $(BUILD)
-	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck --output $@ $<
+	$(RUMUR) --threads $(THREADS) --deadlock-detection $($*_deadlock) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
@@ -58,7 +62,7 @@ $(VARIANTS): | $(BUILD)
 	set -- $($@); \
 	sed "s/^  $$2 : [0-9]*;/  $$2 : $$3;/" $(MODEL)/$$1.m > $(BUILD)/$@.m; \
 	grep -q "^  $$2 : $$3;" $(BUILD)/$@.m || { echo "FAIL $@: constant $$2 not set"; exit 1; }
-	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck \
+	$(RUMUR) --threads $(THREADS) --deadlock-detection $($(firstword $($@))_deadlock) \
 	  --max-errors $(or $($@_errors),1) --output $(BUILD)/$@.c $(BUILD)/$@.m
 	$(CC) $(CFLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
 	cd $(BUILD) && /usr/bin/time -f "elapsed %e s" ./$@ > $@.log 2>&1; \
