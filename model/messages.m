@@ -79,7 +79,7 @@ var
 
   drain : boolean;
 
--- helpers
+-- entry queries
 
 function live(e : EntryId) : boolean;
 begin
