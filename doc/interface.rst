@@ -220,9 +220,9 @@ Issue priority
 One slot is issued a cycle. Its kind is chosen in this order:
 
 1. a fill beat write (oldest beat in the fill buffer),
-2. a closing tag write of an entry that has all four beats, or the retry of a
-   waiting entry that has been given a way, or a group held in the overflow
-   buffer,
+2. a closing tag write of an entry that has all four beats, then the retry of
+   a waiting entry that has been given a way, then a group held in the
+   overflow buffer (issued only when a CAM entry and a slot are free),
 3. a replay,
 4. a new group from the request buffer.
 
@@ -235,8 +235,10 @@ two warps miss on one line        the first allocates the entry, the second is
                                   merged, both are replayed in issue order
 hit beside a fill of its set      the hit reads its own way, which no fill
                                   writes; the fill writes only its pending way
-merge beside the closing tag      a group issued before the tag-write slot is
-write                             merged and replayed, one issued after it hits
+merge beside the closing tag      the closing write outranks new groups, so a
+write                             group issued beside the last fill write is
+                                  merged and replayed, and one issued after the
+                                  closing write hits
 replay beside a new request       the replay goes first; writeback order free
 new miss in a set with a          the new entry waits behind the waiting one
 waiting entry
