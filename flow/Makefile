@@ -14,7 +14,7 @@ SLICE_VIEWS = $(ROOT)/build/flow/kolda_slice/abstract
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef,$(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef,$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-report slice-image \
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-report slice-image slice-ci-checks \
 	lsu-synth lsu-floorplan lsu-place lsu-report lsu-image clean-slice clean-lsu
 
 slice-synth:
@@ -27,18 +27,29 @@ slice-place:
 	$(call orfs,kolda_slice) place
 
 # the slice's abstract: LEF, then one Liberty view a session and corner
+SLICE_RESULTS = $(ROOT)/build/flow/kolda_slice/results/asap7/kolda_slice/base
+abstract_run = $(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/kolda_slice/abstract.tcl \
+	KOLDA_VIEWS=$(SLICE_VIEWS) KOLDA_ABSTRACT_SOURCE=3_place
+
 slice-abstract: slice-place
-	$(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/kolda_slice/abstract.tcl \
-		KOLDA_VIEWS=$(SLICE_VIEWS) KOLDA_ABSTRACT_SOURCE=3_place KOLDA_VIEW=lef run
-	$(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/kolda_slice/abstract.tcl \
-		KOLDA_VIEWS=$(SLICE_VIEWS) KOLDA_ABSTRACT_SOURCE=3_place KOLDA_VIEW=lib CORNERS=slow run
-	$(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/kolda_slice/abstract.tcl \
-		KOLDA_VIEWS=$(SLICE_VIEWS) KOLDA_ABSTRACT_SOURCE=3_place KOLDA_VIEW=lib CORNERS=fast run
+	$(MAKE) -f $(ROOT)/flow/Makefile $(SLICE_VIEWS)/kolda_slice.lef
+
+$(SLICE_VIEWS)/kolda_slice.lef: $(SLICE_RESULTS)/3_place.odb $(ROOT)/flow/kolda_slice/abstract.tcl \
+		$(ROOT)/constraints/kolda_slice.sdc
+	$(abstract_run) KOLDA_VIEW=lib CORNERS=slow run
+	$(abstract_run) KOLDA_VIEW=lib CORNERS=fast run
+	$(abstract_run) KOLDA_VIEW=lef run
 
 # placed timing at the slow corner, in each mode
 slice-report:
 	for mode in func shift flow; do \
 		$(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/common/report_placed.tcl KOLDA_MODE=$$mode CORNERS=slow run; \
+	done
+
+slice-ci-checks:
+	for mode in func flow; do \
+		$(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/common/ci_checks.tcl KOLDA_CHECK_SOURCE=3_place \
+			KOLDA_MODE=$$mode CORNERS=slow run || exit 1; \
 	done
 
 lsu-report:

@@ -26,6 +26,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # floorplan and placement
 export TAPCELL_TCL = $(KOLDA_FLOW)/common/tapcell.tcl
 export POST_FLOORPLAN_TCL = $(KOLDA_FLOW)/common/scan_insert.tcl
+export POST_DETAIL_PLACE_TCL = $(KOLDA_FLOW)/common/post_place.tcl
 export SKIP_REPORT_METRICS = 1
 
 # runs

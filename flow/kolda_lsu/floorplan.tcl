@@ -23,34 +23,37 @@ set slice_height [dbu_um [$slice_master getHeight]]
 # spare for the straps. The channel between the slice rows carries the AHB
 # wires to the register block. The lower slices sit on a 192 nm grid and the
 # upper ones, mirrored, 24 nm off it, so that both find their M4 and M6 pins
-# on the top's tracks.
+# on the top's tracks; each row lies within a row height of the core's edge.
 set spine_width 90.288
 set channel 8.1
-set margin_x 0.54
-set margin_y 0.576
+set margin 0.54
+set row_height 0.27
 set track_grid 0.192
 
-set core_width [expr {2 * $slice_width + $spine_width}]
-set lower_y $margin_y
-set upper_y [expr {$lower_y + $slice_height + $channel}]
-set phase [expr {fmod(0.024 - $slice_height, $track_grid)}]
-if {$phase < 0} {
-    set phase [expr {$phase + $track_grid}]
+proc on_grid {value grid phase} {
+    set phase [expr {fmod($phase, $grid)}]
+    if {$phase < 0} {
+        set phase [expr {$phase + $grid}]
+    }
+    return [expr {ceil(($value - $phase) / $grid - 1e-6) * $grid + $phase}]
 }
-set upper_y [expr {ceil(($upper_y - $phase) / $track_grid - 1e-6) * $track_grid + $phase}]
-set core_top [expr {$upper_y + $slice_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_top + $margin_y}]
+
+set core_width [expr {2 * $slice_width + $spine_width}]
+set lower_y [on_grid $margin $track_grid 0]
+set upper_y [on_grid [expr {$lower_y + $slice_height + $channel}] $track_grid [expr {0.024 - $slice_height}]]
+set core_top [on_grid [expr {$upper_y + $slice_height}] $row_height $margin]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_top + $margin}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] $core_top] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] $core_top] \
     -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 utl::report "top floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, channel [format %.3f [expr {$upper_y - $lower_y - $slice_height}]] um"
 
-set left_x $margin_x
-set right_x [expr {$margin_x + $slice_width + $spine_width}]
-set spine_low [expr {$margin_x + $slice_width}]
+set left_x $margin
+set right_x [expr {$margin + $slice_width + $spine_width}]
+set spine_low [expr {$margin + $slice_width}]
 set spine_high $right_x
 
 # slices, mirrored about the spine and about the horizontal centre line, so
@@ -89,7 +92,7 @@ set tags [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]
 set tag_master [[lindex $tags 0] getMaster]
 set tag_width [dbu_um [$tag_master getWidth]]
 set tag_height [dbu_um [$tag_master getHeight]]
-set tag_y [expr {$margin_y + $setback}]
+set tag_y [expr {$margin + $setback}]
 set tag_gap 24.0
 place_macro -macro_name [[lindex $tags 0] getName] -orientation MY \
     -location [list [expr {$centre - $tag_gap / 2 - $tag_width}] $tag_y]
@@ -109,19 +112,21 @@ foreach inst [concat $tags [list $group_ram]] {
 set m6 [[ord::get_db_tech] findLayer M6]
 set spacing 0.032
 set windows {}
+set slice_height_dbu [$slice_master getHeight]
 foreach inst $slices {
-    set transform [odb::dbTransform]
-    $transform setOrient [$inst getOrient]
-    $transform setOffset [$inst getOrigin]
+    set base [[$inst getBBox] yMin]
+    set mirrored [expr {[$inst getOrient] in {MX R180}}]
     set covered {}
     foreach obstruction [$slice_master getObstructions] {
         if {[$obstruction getTechLayer] ne $m6} {
             continue
         }
-        set box [odb::Rect]
-        $obstruction getBox $box
-        $transform apply $box
-        lappend covered [list [$box yMin] [$box yMax]]
+        set low [$obstruction yMin]
+        set high [$obstruction yMax]
+        if {$mirrored} {
+            lassign [list [expr {$slice_height_dbu - $high}] [expr {$slice_height_dbu - $low}]] low high
+        }
+        lappend covered [list [expr {$base + $low}] [expr {$base + $high}]]
     }
     set covered [lsort -integer -index 0 $covered]
     for {set index 0} {$index < [llength $covered] - 1} {incr index} {
