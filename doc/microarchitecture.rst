@@ -338,24 +338,31 @@ overflow push.
 ``tests/spine/synth.sh`` synthesizes the top with the slices and macros as
 black boxes (LVT cells, SS corner, the flow's list of cells not to use),
 buffers it in OpenROAD with every cell at one point and times it without
-wires. These figures are estimates with no placement or wires.
+wires. With the cells stacked, the resizer builds chains of slew buffers where
+a placed design has a tree of two or three buffers, so the slack is given
+with those chains taken out. The figures are estimates: there is no placement,
+no wire, no SLVT and no timing repair, and the mapping of the flat design
+moves the CO figure by about 300 ps between runs of the same netlist size.
 
-==========================  ==============  =====================================
-Endpoint group              Slack (ps)      Note
-==========================  ==============  =====================================
-head pointer copies         +168
-``co_mask``                 -108 to +177    varies with the mapping of a run
-CAM entries                 +5
-lane-group store            -7
-replay engine               -53
-slice command registers     -25
-miss queue                  -53             ``miss_ready`` at 640 ps input delay
-overflow buffer             -70
-tag macro write pins        about -180      after removing the resizer's buffer
-                                            chain, an artefact of the stacked
-                                            cells
-writeback, fill buffer      +266, +342
-==========================  ==============  =====================================
+==========================  ==========================================
+Endpoint group              Slack (ps), ``MISS_LINES`` = 8 / 16 / 24
+==========================  ==========================================
+head pointer copies         +410 / +318 / +465
+``co_mask``                 -67 / -66 / +280
+CAM entries                 +450 / +137 / +174
+lane-group store            +285 / +127 / +205
+replay engine               +340 / +39 / +97
+slice command registers     +486 / +405 / +212
+overflow buffer             +111 / -70 / +88
+miss queue                  +362 / +204 / +106
+tag macro write pins        +181 / +24 / +119
+lane-group macro pins       +274 / +122 / +147
+writeback register          +511 / +438 / +340
+==========================  ==========================================
+
+The CO stage does not close on LVT cells alone in these runs, as the design
+review expected, and is left to the flow's timing repair with SLVT cells on
+that path.
 
 Size
 ----

@@ -88,14 +88,38 @@ foreach stage {g_head entry_mask co_mask co_line co_valid plru u_line_cam u_grou
   set pins [get_pins -quiet "*\${stage}*/D"]
   if {[llength \$pins] > 0} {
     puts "STAGE \$stage"
-    report_checks -path_delay max -to \$pins -format end
+    report_checks -path_delay max -to \$pins -fields {fanout} -digits 1
   }
 }
-report_checks -path_delay max -to [get_pins g_tag*/wen_in] -fields {fanout} -digits 1
-report_checks -path_delay max -to [get_pins u_group_ram*/ce_in] -fields {fanout} -digits 1
-report_checks -path_delay max -to [get_pins *g_head*/D] -fields {fanout} -digits 1
+puts "STAGE tag_write"
+report_checks -path_delay max -to [get_pins g_tag*/w*_in*] -fields {fanout} -digits 1
+puts "STAGE group_ram"
+report_checks -path_delay max -to [get_pins u_group_ram*/*_in*] -fields {fanout} -digits 1
 report_wns
 report_tns
 OPENROAD
 openroad -no_init -exit $build/timing.tcl > $build/timing.txt 2>&1 || true
-grep -E "^(wns|tns)|Design area|Inserted" $build/timing.txt | head -8
+grep -q "^wns" $build/timing.txt || { echo "FAIL timing ($build/timing.txt)"; exit 1; }
+grep -E "^(wns|tns)|Design area|Inserted" $build/timing.txt
+
+# With every cell at one point the resizer builds chains of slew buffers
+# where a tree would stand, so each group's slack is also given without them.
+python3 - $build/timing.txt <<'PYTHON'
+import re
+import sys
+
+stage = None
+chain = 0.0
+for line in open(sys.argv[1]):
+    if line.startswith("STAGE"):
+        stage = line.split()[1]
+        chain = 0.0
+        continue
+    step = re.match(r"\s*\d*\s+(-?[\d.]+)\s+-?[\d.]+ [v^] (\S+) \(", line)
+    if step and stage and "load_slew" in step.group(2):
+        chain += float(step.group(1))
+    if "slack" in line and stage:
+        slack = float(line.split()[0])
+        print(f"{stage:18s} slack {slack:8.1f} ps, {slack + chain:8.1f} ps without slew chains")
+        stage = None
+PYTHON
