@@ -673,12 +673,17 @@ module kolda_lsu #(
   end
 
   // Each slice takes its synchronous reset from a register of its own, so
-  // that the long wire to it starts at a flop.
+  // that the long wire to it starts at a flop. The copies assert with the
+  // internal reset and release one cycle after it.
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice_reset
     (* keep *) logic slice_reset_copy;
 
-    always_ff @(posedge clk)
-      slice_reset_copy <= reset_n;
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n)
+        slice_reset_copy <= 1'b0;
+      else
+        slice_reset_copy <= 1'b1;
+    end
 
     assign slice_reset_n[slice] = slice_reset_copy;
   end
