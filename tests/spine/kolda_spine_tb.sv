@@ -1,8 +1,9 @@
 `timescale 1ns/1ps
 
-module kolda_spine_tb;
+module kolda_spine_tb #(
+  parameter int MISS_LINES = 16
+);
 
-  localparam int MISS_LINES = 16;
   localparam int IDS = 16384;
 
   logic          clk = 1'b0;
