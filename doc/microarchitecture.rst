@@ -299,9 +299,9 @@ Reset
 -----
 
 ``rst_n`` clears the control registers of every unit through
-``kolda_reset_sync``. Each slice takes its synchronous reset from a register
-of its own, which is cleared with the internal reset and set one cycle after
-its release. The tag clear starts in its reset state: from
+``kolda_reset_sync``. The slices take their synchronous reset from one
+register, cleared with the internal reset and set one cycle after its
+release. The tag clear starts in its reset state: from
 the release of the internal reset it writes zero into all four ways of one set
 a cycle for 128 cycles, with issue held, and ``core_in_reset`` stays high
 until the last set is written. ``req_ready`` rises in the cycle after

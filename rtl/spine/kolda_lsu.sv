@@ -203,7 +203,7 @@ module kolda_lsu #(
   // slices
   logic             tc_read;
   logic [1:0]       tc_way;
-  logic [3:0]       slice_reset_n;
+  logic             slice_reset_n;
   logic [3:0]       cmd_valid;
   logic [3:0]       cmd_write;
   logic [3:0][6:0]  cmd_set;
@@ -672,25 +672,18 @@ module kolda_lsu #(
     );
   end
 
-  // Each slice takes its synchronous reset from a register of its own, so
-  // that the long wire to it starts at a flop. The copies assert with the
-  // internal reset and release one cycle after it.
-  for (genvar slice = 0; slice < 4; slice++) begin : g_slice_reset
-    (* keep *) logic slice_reset_copy;
-
-    always_ff @(posedge clk or negedge reset_n) begin
-      if (!reset_n)
-        slice_reset_copy <= 1'b0;
-      else
-        slice_reset_copy <= 1'b1;
-    end
-
-    assign slice_reset_n[slice] = slice_reset_copy;
+  // The slices' synchronous reset is a register cleared with the internal
+  // reset and set one cycle after its release.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      slice_reset_n <= 1'b0;
+    else
+      slice_reset_n <= 1'b1;
   end
 
   kolda_slice u_slice0 (
     .clk           (clk),
-    .rst_n         (slice_reset_n[0]),
+    .rst_n         (slice_reset_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[3:0]),
@@ -708,7 +701,7 @@ module kolda_lsu #(
 
   kolda_slice u_slice1 (
     .clk           (clk),
-    .rst_n         (slice_reset_n[1]),
+    .rst_n         (slice_reset_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[7:4]),
@@ -726,7 +719,7 @@ module kolda_lsu #(
 
   kolda_slice u_slice2 (
     .clk           (clk),
-    .rst_n         (slice_reset_n[2]),
+    .rst_n         (slice_reset_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[11:8]),
@@ -744,7 +737,7 @@ module kolda_lsu #(
 
   kolda_slice u_slice3 (
     .clk           (clk),
-    .rst_n         (slice_reset_n[3]),
+    .rst_n         (slice_reset_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[15:12]),
