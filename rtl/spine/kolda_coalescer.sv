@@ -57,8 +57,8 @@ module kolda_coalescer #(
   // written out as a five-level tree so that no ripple chain is built
   always_comb begin
     below = active;
-    for (int span = 1; span < 32; span = span * 2)
-      below = below | (below << span);
+    for (int level = 0; level < 5; level++)
+      below = below | (below << (1 << level));
   end
 
   assign leader = active & ~(below << 1);

@@ -43,8 +43,8 @@ module kolda_group_store (
   // free slots, lowest index first, through a prefix OR tree
   always_comb begin
     below = free;
-    for (int span = 1; span < 64; span = span * 2)
-      below = below | (below << span);
+    for (int level = 0; level < 6; level++)
+      below = below | (below << (1 << level));
   end
 
   assign pick = free & ~(below << 1);

@@ -80,6 +80,9 @@ module kolda_line_cam #(
   logic [MISS_LINES-1:0]       retire_select;
   logic [6:0]                  retire_set;
   logic [1:0]                  retire_way;
+  logic [MISS_LINES-1:0][6:0]  retire_set_term;
+  logic [MISS_LINES-1:0][1:0]  retire_way_term;
+  logic [MISS_LINES-1:0]       check_term;
   logic [MISS_LINES-1:0]       handoff;
   logic [MISS_LINES-1:0]       unblock;
   logic [MISS_LINES-1:0]       ready;
@@ -131,8 +134,8 @@ module kolda_line_cam #(
   // free entry, lowest index
   always_comb begin
     live_below = ~live;
-    for (int span = 1; span < MISS_LINES; span = span * 2)
-      live_below = live_below | (live_below << span);
+    for (int level = 0; level < $clog2(MISS_LINES); level++)
+      live_below = live_below | (live_below << (1 << level));
   end
 
   assign free_pick = ~live & ~(live_below << 1);
@@ -149,14 +152,18 @@ module kolda_line_cam #(
   assign merge_select = {MISS_LINES{merge}} & line_match;
 
   // way handoff to the oldest waiting entry of the released entry's set
+  for (genvar entry = 0; entry < MISS_LINES; entry++) begin : g_retire
+    assign retire_select[entry] = retire & (retire_entry == 5'(entry));
+    assign retire_set_term[entry] = {7{retire_select[entry]}} & entry_line[entry][6:0];
+    assign retire_way_term[entry] = {2{retire_select[entry]}} & entry_way[entry];
+  end
+
   always_comb begin
-    retire_select = '0;
     retire_set = 7'd0;
     retire_way = 2'd0;
     for (int entry = 0; entry < MISS_LINES; entry++) begin
-      retire_select[entry] = retire & (retire_entry == 5'(entry));
-      retire_set = retire_set | ({7{retire_select[entry]}} & entry_line[entry][6:0]);
-      retire_way = retire_way | ({2{retire_select[entry]}} & entry_way[entry]);
+      retire_set = retire_set | retire_set_term[entry];
+      retire_way = retire_way | retire_way_term[entry];
     end
   end
 
@@ -180,12 +187,12 @@ module kolda_line_cam #(
   assign push_entry = tc_retry ? tc_entry : alloc_entry;
 
   // fill beat check
-  always_comb begin
-    check_accept = 1'b0;
-    for (int entry = 0; entry < MISS_LINES; entry++)
-      check_accept = check_accept | (check & (check_id == 5'(entry)) & live[entry]
-                                     & requested[entry] & ~received[entry][check_beat]);
+  for (genvar entry = 0; entry < MISS_LINES; entry++) begin : g_check
+    assign check_term[entry] = check & (check_id == 5'(entry)) & live[entry]
+                             & requested[entry] & ~received[entry][check_beat];
   end
+
+  assign check_accept = |check_term;
 
   // entries
   for (genvar entry = 0; entry < MISS_LINES; entry++) begin : g_entry
@@ -298,9 +305,9 @@ module kolda_line_cam #(
   always_comb begin
     ready_below = ready;
     granted_below = granted;
-    for (int span = 1; span < MISS_LINES; span = span * 2) begin
-      ready_below = ready_below | (ready_below << span);
-      granted_below = granted_below | (granted_below << span);
+    for (int level = 0; level < $clog2(MISS_LINES); level++) begin
+      ready_below = ready_below | (ready_below << (1 << level));
+      granted_below = granted_below | (granted_below << (1 << level));
     end
   end
 

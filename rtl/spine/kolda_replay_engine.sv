@@ -56,8 +56,8 @@ module kolda_replay_engine #(
   // next closed entry to replay, lowest index first
   always_comb begin
     below = candidates;
-    for (int span = 1; span < MISS_LINES; span = span * 2)
-      below = below | (below << span);
+    for (int level = 0; level < $clog2(MISS_LINES); level++)
+      below = below | (below << (1 << level));
   end
 
   assign pick = candidates & ~(below << 1);
