@@ -144,8 +144,8 @@ The coalescer takes the oldest request. Each cycle it picks the lowest active
 lane as the leader, serves every active lane whose line address equals the
 leader's as one group, and clears those lanes from the remaining mask. A
 request whose lanes touch n lines therefore issues n groups in n issue slots,
-lowest leader first. A request with an empty mask is accepted and issues no
-group and no writeback.
+lowest leader first. A request with an empty mask is accepted and takes one
+issue slot, but reads no tag and gives no writeback.
 
 Each group is written back exactly once, for every lane of its mask, by one
 ``wb_valid`` cycle. On an idle unit, the first group of a request that hits
@@ -164,7 +164,8 @@ cycle ``wb_mask`` is the group's lane mask, and ``wb_data`` holds, in each lane
 of the mask, the value loaded by that lane's address and the request's size
 code. Lanes outside ``wb_mask`` are zero. ``wb_warp`` and ``wb_reg`` are those
 of the request. When ``wb_valid`` is low, the other writeback outputs are
-zero.
+zero, except in the first three cycles after ``rst_n`` is asserted, when
+``wb_data`` can still carry the slices' last output.
 
 Misses, merges and fills
 ------------------------
@@ -176,7 +177,8 @@ A missed group is looked up in the line CAM.
   the group is merged: it takes a lane-group slot linked to that entry.
 * Otherwise it allocates a CAM entry and a slot. The entry takes a victim way
   by pseudo-LRU among the ways of the set that no live entry holds, writes
-  the tag as pending, and sends one miss request.
+  the tag as pending, and sends one miss request. The lowest free entry and
+  the lowest free slot are taken.
 * If every way of the set is held by live entries, the new entry waits
   without a way. When an entry of that set is freed, its way goes to the
   oldest waiting entry of the set, which then writes its pending tag and
@@ -189,8 +191,18 @@ A missed group is looked up in the line CAM.
 
 Hits keep issuing at one line a cycle while every CAM entry is outstanding.
 
+The pseudo-LRU state is a 3-bit tree a set. Bit 0 points at the half (ways 0
+and 1, or 2 and 3) to take next, and bits 1 and 2 at the way within each
+half. The victim follows the bits among the ways that no live entry holds.
+Where the half pointed at is fully held, the other half is taken, and where
+the way pointed at is held, its neighbour. Valid bits play no part, so an
+invalid way is not preferred. A hit, an allocation that takes a way and a
+retry that takes a way point the tree away from that way. The bits are
+cleared by ``rst_n`` and kept by an invalidate.
+
 The miss request port is valid/ready. ``miss_addr`` and ``miss_id`` are
-stable while ``miss_valid`` is high and ``miss_ready`` is low. Miss requests
+stable while ``miss_valid`` is high and ``miss_ready`` is low, and hold their
+last value while ``miss_valid`` is low. Miss requests
 leave in the order in which their entries took a way. ``miss_id`` is the
 entry's index, below ``MISS_LINES``, and an index is not reused until its
 entry is freed.
@@ -298,20 +310,26 @@ Offset      Name             Access  Side   Fields
 0x02C       DROPPED_BEATS    RO      core   beats dropped
 ==========  ===============  ======  =====  ======================================
 
-Unused bits read as zero. Counters are 32 bits, wrap, and are cleared by
-``rst_n`` and by ``CONFIG`` bit 2. A held group counts once, when it is
+Unused bits read as zero and are ignored on writes. Counters are 32 bits,
+wrap, and are cleared by ``rst_n`` and by ``CONFIG`` bit 2. A counter counts
+an event one cycle after it, and an event in the cycle that a clear takes
+effect is lost. ``LINES`` counts new groups of a non-empty mask, ``HITS`` new
+and held groups that hit (a replay is not a hit), and ``MISSES`` every
+allocation, waiting entries included. A held group counts once, when it is
 resolved, so that ``LINES`` equals ``HITS`` + ``MISSES`` + ``MERGES`` once the
 unit is idle.
 
-When ``enable`` is clear, ``req_ready`` is low and work already accepted
-completes. ``STATUS`` bits are single bits synchronized into ``hclk``: idle
+When ``enable`` is cleared, ``req_ready`` falls in the next cycle and work
+already accepted completes. ``STATUS`` bits are single bits synchronized into ``hclk``: idle
 is high when the request buffer, the pipeline, the CAM and the fill and
-overflow buffers are empty and no tag clear is running. Fill error is sticky
+overflow buffers, the writeback pipeline, the miss queue and the replay
+engine are empty and no tag clear is running. Fill error is sticky
 until ``CONFIG`` bit 3 is written or ``rst_n``. Core in reset is high while
 the core's internal reset is asserted and while the tag clear that follows it
 runs.
 
-An invalidate stops new groups from the request buffer at once, while
+An invalidate stops new groups from the request buffer from the cycle after
+the core takes the write, while
 requests are still accepted into the buffer. Fills, closing tag writes,
 retries and replays go on. When no group is in CO or TC, the overflow buffer
 is empty and no CAM entry is live, the valid bits of all 128 sets are cleared,
@@ -326,6 +344,9 @@ and ``ahb_hreadyout`` low then high) when:
 * it reaches a core-domain register while the core is in reset, or the core
   enters reset before the access completes.
 
-Otherwise it completes with OKAY. The handshake holds the address, direction,
+Otherwise it completes with OKAY. ``STATUS`` is read with no wait state. An
+access to a core-domain register takes four to six wait states, and the first
+one after ``hresetn`` is released up to seven more, while the slave makes sure
+that the core has finished with any transfer that the reset cut. The handshake holds the address, direction,
 write data and read data in flip-flops without reset, which change only when
 a new transfer starts, so that neither reset alone can corrupt a transfer.
