@@ -102,131 +102,123 @@ Checks
 
 These checks are made in every run, in every cycle.
 
-======================  ======================================================
-Port                    Check
-======================  ======================================================
-writeback               ``wb_warp`` and ``wb_reg`` name an outstanding
-                        request, ``wb_mask`` is not empty, no lane is written
-                        twice, every lane of the mask holds the expected
-                        value, lanes outside the mask are zero, and the mask
-                        is exactly the request's active lanes on the line of
-                        its lowest lane. While ``wb_valid`` is low, the other
-                        writeback outputs are zero.
-miss request            ``miss_id`` is below ``MISS_LINES``, neither the id
-                        nor the line is taken again while the L2 still has
-                        beats of it to send, the line is needed by an
-                        outstanding lane, and a request held by
-                        ``miss_ready`` low stays valid and unchanged.
-fill link               The L2 never holds more than four credits, and once
-                        the unit is idle it holds exactly four.
-reset                   While ``rst_n`` is asserted, and until ``req_ready``
-                        rises, ``req_ready``, ``miss_valid``, ``fill_credit``
-                        and ``wb_valid`` are low. ``req_ready`` rises no
-                        earlier than 128 and no later than 192 cycles after
-                        the release, and at least four credits arrive within
-                        16 cycles of that.
-registered outputs      ``req_ready``, the miss request and ``fill_credit``
-                        do not change between the falling edge, where the
-                        bench drives the inputs, and the next rising edge.
-fabric reset            While ``hresetn`` is asserted, ``ahb_hreadyout`` is
-                        high and ``ahb_hresp`` low.
-AHB-Lite                An ERROR response has its first cycle with
-                        ``ahb_hreadyout`` low.
-======================  ======================================================
+======.. list-table::
+   :header-rows: 1
+   :widths: 14 68 18
 
-At the end of every run the bench waits until all requests are written back
-and reads the counters. ``REQUESTS`` must equal the requests accepted,
-``LINES`` the groups that the accepted requests hold, and ``MISSES`` the miss
-requests taken. ``LINES`` must equal ``HITS`` + ``MISSES`` + ``MERGES``,
-``FILL_BEATS`` must be 4 x ``MISSES`` and equal the good beats sent,
-``REPLAYS`` must be ``MISSES`` + ``MERGES``, ``DROPPED_BEATS`` must equal the
-bad beats sent, ``OUTSTANDING`` must be 0 and ``STATUS`` must show idle and
-no core reset. Each count starts again at a core reset and at a counter
-clear.
-
-Runs
-----
-
-Each run is selected by ``+test=NAME``.
-
-================  =========================================================  ===============
-Run               Scenario and checks                                         Covers
-================  =========================================================  ===============
-``workload``      Eight lines are loaded, then 1,200 warps are sent back to   throughput,
-                  back, each with its 32 lanes on one of those lines (word    R8
-                  and code 3). Writebacks are counted over 800 cycles in
-                  the middle of the stream, which must hold one in every
-                  cycle. Its activity is the one used for power.
-``latency``       Four lines fill every way of one set, so both macro rows    latency
-                  are used. For each slice, eight single-sector hits (all
-                  lanes, then a random mask) are sent to an idle unit. Each
-                  must be written back exactly 8 cycles after acceptance.
-``misses``        Five warps of different size codes merge on one new line,   R2, function
-                  four times. Six warps of byte loads (signed and unsigned)
-                  with 32 lanes at distinct offsets merge on one line,
-                  three times, and are replayed. Every size code is loaded
-                  at every one of the 128 offsets of a line, first missing
-                  and then resident. Finally 160 random requests spread
-                  their lanes over up to four of 24 lines in six sets, with
-                  random masks and size codes, fills out of order and
-                  ``miss_ready`` stalls.
-``set_full``      Six lines of one set miss back to back, with merges on the  R1
-                  fifth and sixth, and fills returned line after line. One
-                  request then spreads its lanes over five lines of the
-                  set. Random traffic over ten lines of the set follows,
-                  with fills out of order.
-``outstanding``   With every beat held back, 16 lines miss and              R7
-                  ``OUTSTANDING`` must read 16. 420 coalesced hits must
-                  then be written back one a cycle over 300 cycles. Two
-                  further phases overflow the CAM (16 entries and four
-                  more missing lines) and the lane-group slots (16 entries
-                  and 56 merged groups) before the beats are released. All
-                  requests must complete.
-``core_reset``    Three times: ``rst_n`` is asserted with misses and fills     R4, resets
-                  in flight and held for 40 cycles. During it ``STATUS``
-                  must show the core in reset, and a counter read and a
-                  ``CONFIG`` write must end in ERROR. A read in the first
-                  ``hclk`` cycle after the release must end in ERROR, and a
-                  request offered since the release must be accepted in
-                  the first cycle of ``req_ready``. New misses on other
-                  lines of the same sets follow, and the counters must
-                  hold only the traffic since the reset.
-``fabric_reset``  A write of ``CONFIG`` and a read, each in the first        R3, R5, resets
-                  ``hclk`` cycle after ``hresetn``, must be served. Eight
-                  fabric resets then fall in mid-traffic and in the middle
-                  of counter reads, and ``CONFIG`` must still read 1. With
-                  the unit disabled, four more fabric resets fall in the
-                  middle of writes to read-only counters, and ``CONFIG``
-                  must still read 0 and ``req_ready`` stay low.
-``registers``     Reset values of every register, the ERROR cases (byte,     registers, R6
-                  halfword and doubleword size, misaligned, unmapped, write
-                  to each read-only register), the counters after traffic,
-                  clear counters, enable off for 200 cycles (``req_ready``
-                  must stay low), two beats with a wrong id and two
-                  duplicate beats (``DROPPED_BEATS`` and the fill error
-                  bit, then clear fill error), and 60 reads of
-                  ``OUTSTANDING`` under traffic.
-``invalidate``    An invalidate under a miss every 2 to 6 cycles with an     R11
-                  L2 latency of 200 cycles must end within the bound below.
-                  After an idle invalidate, each of eight lines must miss
-                  exactly once and then hit. Six invalidates are then
-                  written while traffic pauses, with a miss sent 0 to 15
-                  cycles after the write.
-``reset_phases``  For each reset alone, assertion is swept across a          R5, R12
-                  ``CONFIG`` write and a counter read. ``rst_n`` is
-                  asserted 0.11 ns to 22 ns after the address phase, in
-                  steps of 0.97 ns. ``hresetn`` is asserted in each of the
-                  first nine ``hclk`` cycles, with the ``clk`` phase moved
-                  between trials.
-``vectors``       Replays the sequential cases of ``tests/cases`` written by  reference model
-                  the reference model, each file after a core reset and
-                  each request after the unit is idle. The union of each
-                  request's writebacks and the final counters must match
-                  the file.
-================  =========================================================  ===============
+   * - Run
+     - Scenario and checks
+     - Covers
+   * - ``workload``
+     - Eight lines are loaded, then 1,200 warps are sent back to back, each
+       with its 32 lanes on one of those lines (word and code 3).
+       Writebacks are counted over 800 cycles in the middle of the stream,
+       which must hold one in every cycle. Its activity is the one used for
+       power.
+     - throughput, R8
+   * - ``latency``
+     - Four lines fill every way of one set, so both macro rows are used.
+       For each slice, eight single-sector hits (all lanes, then a random
+       mask) are sent to an idle unit. Each must be written back exactly 8
+       cycles after acceptance.
+     - latency
+   * - ``misses``
+     - Five warps of different size codes merge on one new line, four
+       times. Six warps of byte loads (signed and unsigned) with 32 lanes at
+       distinct offsets merge on one line, three times, and are replayed.
+       Every size code is loaded at every one of the 128 offsets of a line,
+       first missing and then resident. Forty warps to one line are offered
+       one a cycle across its fill, so that groups meet the last fill write
+       and the closing tag write, and the line must send exactly one miss
+       request. Hits to three ways of a set run beside the fill of its
+       fourth way. Finally 160 random requests spread their lanes over up to
+       four of 24 lines in six sets, with random masks and size codes,
+       fills out of order, ``miss_ready`` stalls and, for half of them,
+       gaps in ``req_valid``.
+     - R2, function, model scenarios 5 and 7
+   * - ``set_full``
+     - Six lines of one set miss back to back, with merges on the fifth and
+       sixth, and fills returned line after line. One request then spreads
+       its lanes over five lines of the set. Random traffic over ten lines
+       of the set follows, with fills out of order. Twice, four lines of a
+       set miss with four merged groups each and fill back to back, and a
+       fifth line of the set is sent while they replay (then before the
+       first fill). It must send exactly one miss request.
+     - R1, model scenario 3
+   * - ``outstanding``
+     - With every beat held back, 16 lines miss and ``OUTSTANDING`` must
+       read 16. 420 coalesced hits must then be written back one a cycle
+       over 300 cycles. With 16 lines outstanding again, two groups to new
+       lines must be held without a miss request, and two hits offered
+       behind them must not be written back for 150 cycles. A last phase
+       overflows the lane-group slots (16 entries and 56 merged groups)
+       before the beats are released. All requests must complete.
+     - R7, model scenario 4
+   * - ``core_reset``
+     - Three times, ``rst_n`` is asserted with misses and fills in flight
+       and held for 40 cycles. During it ``STATUS`` must show the core in
+       reset, and a counter read and a ``CONFIG`` write must end in ERROR.
+       A read in the first ``hclk`` cycle after the release must end in
+       ERROR, and a request offered since the release must be accepted in
+       the first cycle of ``req_ready``. New misses on other lines of the
+       same sets follow, and the counters must hold only the traffic since
+       the reset. Then two lines miss and the L2 holds their beats, the
+       core is reset, and one of the lines is loaded again on its reused id.
+       Last, ``rst_n`` is asserted in a cycle with a beat on the link.
+     - R4, resets, model scenarios 1 and 2
+   * - ``fabric_reset``
+     - A write of ``CONFIG`` and a read, each in the first ``hclk`` cycle
+       after ``hresetn``, must be served. Eight fabric resets then fall in
+       mid-traffic and in the middle of counter reads, and ``CONFIG`` must
+       still read 1. With the unit disabled, four more fabric resets fall in
+       the middle of writes to read-only counters, and ``CONFIG`` must still
+       read 0 and ``req_ready`` stay low. Last, four fabric resets fall
+       inside a core reset or the tag clear after it. The first transfer
+       after each (a ``CONFIG`` write or a counter read) must end in ERROR,
+       and the write must not take effect.
+     - R3, R5, resets
+   * - ``registers``
+     - Reset values of every register, the ERROR cases (byte, halfword and
+       doubleword size, misaligned, unmapped, write to each read-only
+       register), the counters after traffic, clear counters, enable off for
+       200 cycles (``req_ready`` must stay low), two beats with a wrong id
+       and two duplicate beats (``DROPPED_BEATS`` and the fill error bit,
+       then clear fill error), enable cleared with misses in flight (they
+       must complete and ``req_ready`` stay low), and 60 reads of
+       ``OUTSTANDING`` under traffic. Each read must lie between the lines
+       that the L2 still owes beats for and the distinct lines that
+       outstanding lanes still need, at some cycle of the transfer.
+     - registers, R6
+   * - ``invalidate``
+     - An invalidate under a miss every 2 to 6 cycles with an L2 latency of
+       200 cycles must end within the bound below. After an idle
+       invalidate, each of eight lines must miss exactly once and then hit.
+       Then 25 invalidates are written on an idle unit, with a miss sent
+       from 8 cycles before the write's address phase to 16 cycles after
+       it. The line must send one miss request and be written back. A miss
+       request that left by 64 cycles after the write completed belongs to a
+       group issued before the invalidate, and the line must miss again
+       afterwards. A later one belongs to a group held until the clear
+       ended, and the line must then hit.
+     - R11, model scenario 6
+   * - ``reset_phases``
+     - For each reset alone, assertion is swept across a ``CONFIG`` write
+       and a counter read. ``rst_n`` is asserted 0.11 ns to 22 ns after the
+       address phase, in steps of 0.97 ns. ``hresetn`` is asserted in each
+       of the first nine ``hclk`` cycles, with the ``clk`` phase moved
+       between trials.
+     - R5, R12
+   * - ``vectors``
+     - Replays the sequential cases of ``tests/cases`` written by the
+       reference model, each file after a core reset and each request after
+       the unit is idle. The union of each request's writebacks and the
+       final counters must match the file.
+     - reference model
 
 The runs ``core_reset`` and ``fabric_reset`` test each reset alone, in
-mid-traffic, and an access in the first cycle after it ends.
+mid-traffic, and an access in the first cycle after it ends. The bench
+scenarios numbered in the model checking manual are covered where the table
+names them.
 
 Reset sweeps
 ~~~~~~~~~~~~

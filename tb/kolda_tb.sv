@@ -122,11 +122,13 @@ module kolda_tb;
   assign ahb_hready = ahb_hreadyout;
 
   // bench state
+  // declaration values hold from time 0, before any clock edge, whatever the start state
+  logic bench_running = 1'b0;
+  logic checks_armed = 1'b0;
   string test_name;
   int errors;
   longint cycle;
   logic [31:0] rng_state;
-  logic checks_armed;
   logic core_ready_seen;
 
   // request driver
@@ -187,8 +189,8 @@ module kolda_tb;
   logic miss_pending_prev;
   logic [32:0] miss_addr_prev;
   logic [4:0] miss_id_prev;
-  longint miss_log_count;
   logic [32:0] miss_log[$];
+  longint miss_log_cycle[$];
 
   // mid-cycle stability samples
   logic sample_ready;
@@ -224,7 +226,8 @@ module kolda_tb;
   end
 
   always @(posedge clk)
-    cycle <= cycle + 1;
+    if (bench_running)
+      cycle <= cycle + 1;
 
   function automatic logic [31:0] random32();
     rng_state = rng_state ^ (rng_state << 13);
@@ -349,11 +352,18 @@ module kolda_tb;
 
   // core-side step, once a cycle at the falling edge of clk
   always @(negedge clk)
-    core_step();
+    if (bench_running)
+      core_step();
 
   task automatic core_step();
     if (!rst_n) begin
       core_reset_state();
+      return;
+    end
+    if (!checks_armed) begin
+      req_valid = 1'b0;
+      fill_valid = 1'b0;
+      miss_ready = 1'b0;
       return;
     end
     if (rst_seen_low) begin
@@ -658,6 +668,7 @@ module kolda_tb;
 
     shadow_misses = shadow_misses + 1;
     miss_log.push_back(miss_addr);
+    miss_log_cycle.push_back(cycle);
     if (int'(miss_id) >= MISS_LINES)
       fail($sformatf("miss_id %0d is not below MISS_LINES (%0d)", miss_id, MISS_LINES));
     for (int s = 0; s < L2_SLOTS; s++) begin
@@ -694,6 +705,20 @@ module kolda_tb;
         if (pending_remaining[key][i] && pending_request[key].addr[40 * i + 7 +: 33] == line)
           return 1'b1;
     return 1'b0;
+  endfunction
+
+  function automatic int misses_since(input logic [32:0] line, input longint since, output longint first);
+    int count;
+    count = 0;
+    first = -1;
+    foreach (miss_log[j]) begin
+      if (miss_log[j] == line && miss_log_cycle[j] >= since) begin
+        if (count == 0)
+          first = miss_log_cycle[j];
+        count = count + 1;
+      end
+    end
+    return count;
   endfunction
 
   // request port
@@ -1216,6 +1241,8 @@ module kolda_tb;
   task automatic run_misses();
     logic [32:0] line;
     request_t request;
+    longint start;
+    longint first;
     set_l2(20, 60, 30, 70, 1'b0);
 
     // several warps merged on one line
@@ -1252,16 +1279,52 @@ module kolda_tb;
       wait_idle(8000, "size codes");
     end
 
-    // lanes spread over several lines, fills out of order
+    // a warp a cycle to one line across its fill, so groups meet the closing tag write
+    for (int round = 0; round < 3; round++) begin
+      set_l2(12 + 7 * round, 12 + 7 * round, 0, 100, 1'b1);
+      line = random_line(7'(round + 110));
+      start = cycle;
+      for (int n = 0; n < 40; n++)
+        send(line_request(line, 3'(n)));
+      wait_idle(4000, "warps across a fill");
+      if (misses_since(line, start, first) != 1)
+        fail($sformatf("line %h sent %0d miss requests while warps met its fill, 1 expected", line,
+                       misses_since(line, start, first)));
+    end
+    check_counters("warps across a fill");
+
+    // hits to three ways of a set beside the fill of its fourth
+    set_l2(20, 20, 0, 100, 1'b0);
+    pool.delete();
+    for (int w = 0; w < 3; w++)
+      pool.push_back(random_line(7'd120));
+    for (int w = 0; w < 3; w++)
+      send(line_request(pool[w], 3'd2));
+    wait_idle(4000, "warm three ways");
+    for (int round = 0; round < 4; round++) begin
+      send(line_request(random_line(7'd120), 3'd2));
+      for (int n = 0; n < 60; n++)
+        send(line_request(pool[n % 3], 3'(n)));
+      wait_idle(4000, "hits beside a fill");
+    end
+
+    // lanes spread over several lines, fills out of order, gaps in the requests
+    set_l2(20, 60, 30, 70, 1'b0);
     fill_pool(24, 6, 60);
-    send_pool_traffic(160, 4);
+    send_pool_traffic(80, 4);
+    driver_gap_percent = 30;
+    send_pool_traffic(80, 4);
     wait_idle(20000, "pool traffic");
+    driver_gap_percent = 0;
   endtask
 
   // run 4: more lines in one set than ways
   task automatic run_set_full();
     logic [32:0] lines[10];
     request_t request;
+    longint start;
+    longint first;
+    int count;
     for (int j = 0; j < 10; j++)
       lines[j] = random_line(7'd21);
 
@@ -1281,6 +1344,31 @@ module kolda_tb;
     send(request);
     wait_idle(6000, "five groups in one set");
 
+    // four lines with merged groups fill back to back, a fifth arrives while they replay, then before
+    for (int round = 0; round < 2; round++) begin
+      set_l2(40, 40, 0, 100, 1'b1);
+      for (int j = 0; j < 5; j++)
+        lines[j] = random_line(7'(22 + round));
+      start = cycle;
+      for (int j = 0; j < 4; j++)
+        for (int n = 0; n < 4; n++)
+          send(line_request(lines[j], 3'(n)));
+      if (round == 0) begin
+        count = 0;
+        while (pending_count > 0 && count < 4000) begin
+          @(negedge clk);
+          count = count + 1;
+          if (wb_valid && pending_count < 16)
+            break;
+        end
+      end
+      send(line_request(lines[4], 3'd2));
+      wait_idle(6000, "fifth line of a held set");
+      if (misses_since(lines[4], start, first) != 1)
+        fail($sformatf("fifth line %h of a held set sent %0d miss requests, 1 expected", lines[4],
+                       misses_since(lines[4], start, first)));
+    end
+
     // the same with fills out of order and misses queued behind a waiting entry
     set_l2(10, 80, 20, 60, 1'b0);
     for (int round = 0; round < 3; round++) begin
@@ -1292,6 +1380,7 @@ module kolda_tb;
 
   // run 5: every CAM entry outstanding
   task automatic run_outstanding();
+    int held_keys[2];
     logic [32:0] hit_lines[4];
     logic [32:0] miss_lines[MISS_LINES];
     logic [31:0] outstanding;
@@ -1353,11 +1442,28 @@ module kolda_tb;
       miss_lines[j] = random_line(7'(32 + j / 2));
       send(line_request(miss_lines[j], 3'd2));
     end
-    for (int n = 0; n < 4; n++)
+    count = 0;
+    while (l2_live < MISS_LINES && count < 2000) begin
+      @(negedge clk);
+      count = count + 1;
+    end
+    for (int n = 0; n < 2; n++)
       send(line_request(random_line(7'(60 + n)), 3'd2));
-    wait_cycles(200);
+    wait_cycles(4);
+    for (int n = 0; n < 2; n++) begin
+      request = line_request(hit_lines[n], 3'd2);
+      held_keys[n] = request_key(request.warp, request.dest);
+      send(request);
+    end
+    wait_cycles(150);
+    if (l2_live != MISS_LINES)
+      fail($sformatf("%0d lines at the L2 with two groups held, %0d expected", l2_live, MISS_LINES));
+    for (int n = 0; n < 2; n++)
+      if (!pending_request.exists(held_keys[n]) || pending_first_wb[held_keys[n]] >= 0)
+        fail("a hit behind two held groups was issued while the overflow buffer was full");
     l2_hold = 1'b0;
     wait_idle(8000, "overflow of entries");
+    check_counters("overflow of entries");
 
     l2_hold = 1'b1;
     for (int j = 0; j < MISS_LINES; j++) begin
@@ -1379,6 +1485,9 @@ module kolda_tb;
 
   // run 6: core reset alone with work in flight
   task automatic run_core_reset();
+    logic [32:0] first_line;
+    logic [32:0] second_line;
+    int count;
     logic [31:0] data;
     logic error;
     logic aborted;
@@ -1435,6 +1544,48 @@ module kolda_tb;
       wait_idle(12000, "after core reset");
       check_counters("after core reset");
     end
+
+    // misses taken by the L2 with no beat returned, then reset, then one of the lines again
+    set_l2(10, 10, 0, 100, 1'b0);
+    l2_hold = 1'b1;
+    first_line = random_line(7'd33);
+    second_line = random_line(7'd34);
+    send(line_request(first_line, 3'd2));
+    send(line_request(second_line, 3'd2));
+    count = 0;
+    while (l2_live < 2 && count < 1000) begin
+      @(negedge clk);
+      count = count + 1;
+    end
+    core_reset_pulse(10);
+    l2_hold = 1'b0;
+    wait_core_ready("link reset");
+    send(line_request(second_line, 3'd2));
+    wait_idle(4000, "link reset");
+    check_counters("link reset");
+
+    // reset with a beat on the link and credits in use
+    set_l2(4, 8, 0, 100, 1'b0);
+    fill_pool(12, 6, 40);
+    send_pool_traffic(12, 3);
+    count = 0;
+    forever begin
+      @(negedge clk);
+      #(clk_period / 8.0);
+      count = count + 1;
+      if (fill_valid || count > 2000)
+        break;
+    end
+    if (!fill_valid)
+      fail("no beat on the link to reset under");
+    assert_core_reset();
+    send_queue.delete();
+    wait_cycles(12);
+    release_core_reset();
+    wait_core_ready("credits across reset");
+    send_pool_traffic(20, 3);
+    wait_idle(8000, "credits across reset");
+    check_counters("credits across reset");
   endtask
 
   // run 7: fabric reset alone
@@ -1509,6 +1660,36 @@ module kolda_tb;
     end
     write_okay(REG_CONFIG, 32'h1, "enable");
     wait_idle(8000, "traffic after enable");
+
+    // a fabric reset inside a core reset, and inside the tag clear after it: the first transfer after
+    // hresetn reaches a core register while the core is in reset, so it must end in ERROR
+    for (int round = 0; round < 4; round++) begin
+      assert_core_reset();
+      if (round < 2) begin
+        wait_cycles(6);
+      end else begin
+        wait_cycles(4);
+        release_core_reset();
+        wait_cycles(20 + 30 * (round - 2));
+      end
+      fabric_reset_pulse(2);
+      ahb_transfer_now(round % 2 == 0, round % 2 == 0 ? REG_CONFIG : REG_REQUESTS, 32'h0, 3'd2, data, error,
+                       aborted);
+      if (!error)
+        fail($sformatf("%s in the first cycle after hresetn, with the core in reset (%s), answered OKAY (%h)",
+                       round % 2 == 0 ? "CONFIG write" : "counter read", round < 2 ? "rst_n asserted" :
+                       "tag clear", data));
+
+      // the core-in-reset bit passes a synchronizer that hresetn restarts
+      wait_hclk(4);
+      ahb_read(REG_STATUS, data, error);
+      if (error || data[2] != 1'b1)
+        fail($sformatf("STATUS %h (error %b) with the core in reset after hresetn", data, error));
+      if (round < 2)
+        release_core_reset();
+      wait_core_ready("fabric reset inside a core reset");
+      read_expect(REG_CONFIG, 32'h1, "CONFIG after a refused write");
+    end
   endtask
 
   // run 8: registers
@@ -1569,6 +1750,29 @@ module kolda_tb;
     write_okay(REG_CONFIG, 32'h1, "enable");
     wait_idle(8000, "after enable");
 
+    // enable off with misses in flight: accepted work completes
+    fill_pool(8, 4, 50);
+    for (int n = 0; n < 3; n++)
+      send(pool_request(3));
+    wait_cycles(3);
+    write_okay(REG_CONFIG, 32'h0, "disable under traffic");
+    for (int n = 0; n < 3; n++)
+      send(pool_request(3));
+    count = 0;
+    while (pending_count > 0 && count < 4000) begin
+      @(negedge clk);
+      count = count + 1;
+    end
+    if (pending_count != 0)
+      fail($sformatf("%0d accepted requests left after 4000 cycles with enable clear", pending_count));
+    repeat (20) begin
+      @(negedge clk);
+      if (req_ready)
+        fail("req_ready high with enable clear");
+    end
+    write_okay(REG_CONFIG, 32'h1, "enable");
+    wait_idle(8000, "after enable under traffic");
+
     // dropped beats: a wrong id and a duplicate
     fill_pool(16, 4, 70);
     inject_bad_id = 2;
@@ -1614,6 +1818,13 @@ module kolda_tb;
   task automatic run_invalidate();
     logic [32:0] resident[8];
     logic [31:0] data;
+    logic error;
+    logic aborted;
+    longint write_start;
+    longint write_end;
+    longint first;
+    logic before_clear;
+    int cleared_rounds;
     longint misses_before;
     longint start;
     int polls;
@@ -1668,19 +1879,52 @@ module kolda_tb;
         fail($sformatf("line %h missed again after its refill", resident[j]));
     end
 
-    // invalidate while traffic pauses, with a miss in the same window
-    for (int round = 0; round < 6; round++) begin
+    // invalidate while traffic pauses, with a miss from 8 cycles before the write to 16 after it
+    cleared_rounds = 0;
+    for (int round = 0; round < 25; round++) begin
       line = random_line(7'(round + 70));
+      if (round < 8) begin
+        send(line_request(line, 3'd2));
+        wait_cycles(8 - round);
+      end
       fork
-        write_okay(REG_CONFIG, 32'h3, "invalidate beside a miss");
         begin
-          wait_cycles(round * 3);
-          send(line_request(line, 3'd2));
+          @(negedge hclk);
+          write_start = cycle;
+          ahb_transfer_now(1'b1, REG_CONFIG, 32'h3, 3'd2, data, error, aborted);
+          write_end = cycle;
+          if (error || aborted)
+            fail("invalidate beside a miss not accepted");
+        end
+        begin
+          if (round >= 8) begin
+            wait_cycles(round - 8);
+            send(line_request(line, 3'd2));
+          end
         end
       join
       wait_invalidate_done();
       wait_idle(4000, "miss beside invalidate");
+
+      // a group issued before the write reached the core sends its miss by the write's end, and its
+      // line is cleared; a group held by the invalidate sends it after the 128-cycle clear
+      if (misses_since(line, write_start - 16, first) != 1)
+        fail($sformatf("line %h beside an invalidate sent %0d miss requests, 1 expected", line,
+                       misses_since(line, write_start - 16, first)));
+      before_clear = first <= write_end + 64;
+      if (before_clear)
+        cleared_rounds = cleared_rounds + 1;
+      if (write_end - write_start >= 64)
+        fail($sformatf("invalidate write took %0d cycles, too long to tell the cases apart",
+                       write_end - write_start));
+      start = cycle;
+      send_and_wait(line_request(line, 3'd6), "after invalidate beside a miss");
+      if (misses_since(line, start, first) != (before_clear ? 1 : 0))
+        fail($sformatf("line %h (miss %s the clear) %s after the invalidate", line,
+                       before_clear ? "before" : "after", before_clear ? "hit, a miss expected" :
+                       "missed, a hit expected"));
     end
+    $display("invalidate beside a miss: %0d of 25 misses issued before the clear", cleared_rounds);
     check_counters("invalidate");
   endtask
 
@@ -1722,18 +1966,21 @@ module kolda_tb;
     logic aborted;
     real offset;
     int trials;
+    int outcome[2];
 
     set_l2(8, 12, 0, 100, 1'b0);
     if (!$value$plusargs("trials=%d", trials))
       trials = 24;
 
     // core reset during a CONFIG write
+    outcome = '{0, 0};
     for (int n = 0; n < trials; n++) begin
       offset = 0.11 + n * 0.97;
       fork
         begin
           @(negedge hclk);
           ahb_transfer_now(1'b1, REG_CONFIG, 32'h0, 3'd2, data, error, aborted);
+          outcome[error] = outcome[error] + 1;
         end
         begin
           @(negedge hclk);
@@ -1745,8 +1992,10 @@ module kolda_tb;
       read_expect(REG_CONFIG, 32'h1, $sformatf("CONFIG after rst_n at %0.2f ns into a write", offset));
       read_expect(REG_REQUESTS, 32'h0, "REQUESTS after rst_n");
     end
+    $display("rst_n across a CONFIG write: %0d OKAY, %0d ERROR", outcome[0], outcome[1]);
 
     // core reset during a counter read
+    outcome = '{0, 0};
     for (int n = 0; n < trials; n++) begin
       offset = 0.07 + n * 0.93;
       load_known_counters(values);
@@ -1754,6 +2003,7 @@ module kolda_tb;
         begin
           @(negedge hclk);
           ahb_transfer_now(1'b0, REG_LINES, 32'h0, 3'd2, data, error, aborted);
+          outcome[error] = outcome[error] + 1;
           if (!error && data != values[5])
             fail($sformatf("LINES read across rst_n at %0.2f ns answered OKAY with %h, %h held before", offset,
                            data, values[5]));
@@ -1766,8 +2016,10 @@ module kolda_tb;
       join
       wait_core_ready("reset during a read");
     end
+    $display("rst_n across a counter read: %0d OKAY, %0d ERROR", outcome[0], outcome[1]);
 
     // fabric reset during a CONFIG write
+    outcome = '{0, 0};
     config_old = 32'h1;
     for (int n = 0; n < trials; n++) begin
       config_new = {31'd0, ~config_old[0]};
@@ -1790,18 +2042,22 @@ module kolda_tb;
       read_value(REG_CONFIG, data);
       if (data != seen && data != config_new)
         fail($sformatf("CONFIG moved from %h to %h after the fabric reset", seen, data));
+      outcome[data == config_new] = outcome[data == config_new] + 1;
       config_old = data;
     end
+    $display("hresetn across a CONFIG write: %0d kept the old value, %0d took the new", outcome[0], outcome[1]);
     write_okay(REG_CONFIG, 32'h1, "enable");
 
     // fabric reset during a counter read, then the first read is of another register
     load_known_counters(values);
+    outcome = '{0, 0};
     for (int n = 0; n < trials; n++) begin
       wait_cycles(n % 5);
       fork
         begin
           @(negedge hclk);
           ahb_transfer_now(1'b0, REG_REQUESTS, 32'd0, 3'd2, data, error, aborted);
+          outcome[aborted] = outcome[aborted] + 1;
           if (!aborted && (error || data != values[4]))
             fail($sformatf("REQUESTS read beside hresetn: %h (error %b), %h expected", data, error, values[4]));
         end
@@ -1815,6 +2071,7 @@ module kolda_tb;
         fail($sformatf("first read after hresetn %0d cycles into a read: LINES %h (error %b), %h expected",
                        n % 9, data, error, values[5]));
     end
+    $display("hresetn across a counter read: %0d completed, %0d cut off", outcome[0], outcome[1]);
     for (int r = 4; r < 12; r++)
       read_expect(12'(4 * r), values[r], "counter after fabric resets");
   endtask
@@ -2036,6 +2293,8 @@ module kolda_tb;
     inject_bad_id = 0;
     inject_duplicate = 0;
     miss_pending_prev = 1'b0;
+    miss_log.delete();
+    miss_log_cycle.delete();
     miss_addr_prev = '0;
     miss_id_prev = '0;
     track_outstanding = 1'b0;
@@ -2043,6 +2302,7 @@ module kolda_tb;
     outstanding_high = 0;
     sample_hresetn_at_edge = 1'b0;
     set_l2(10, 40, 0, 100, 1'b0);
+    bench_running = 1'b1;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
