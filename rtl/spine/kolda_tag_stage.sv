@@ -105,16 +105,21 @@ module kolda_tag_stage (
   assign write_entry = {tag, co_close, ~co_close};
 
   // Mask and data depend only on the way, so that the late outcome of the
-  // lookup drives just the two write enables.
+  // lookup drives just the two write enables. The halves are written with
+  // constant selects because Yosys turns a variable part-select into a
+  // negative-offset select that Verilator reads as offset zero.
   always_comb begin
     tag_write_set = sweep_write ? sweep_set : set;
     tag_write_mask = '0;
     tag_write_data = '0;
     if (sweep_write) begin
       tag_write_mask = {4'd0, 28'hfffffff, 4'd0, 28'hfffffff};
+    end else if (write_way[0]) begin
+      tag_write_mask[59:32] = 28'hfffffff;
+      tag_write_data[59:32] = write_entry;
     end else begin
-      tag_write_mask[32 * write_way[0] +: 28] = 28'hfffffff;
-      tag_write_data[32 * write_way[0] +: 28] = write_entry;
+      tag_write_mask[27:0] = 28'hfffffff;
+      tag_write_data[27:0] = write_entry;
     end
   end
 
