@@ -121,7 +121,8 @@ set_input_delay {*}$fabric -max $fabric_scan_delay [get_ports {scan_in[20]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$fabric -max $fabric_scan_delay [get_ports {scan_out[20]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[20]}]
+# The test inputs are static in functional operation and hold still while a
+# shift starts, so the flow times their trees against the whole period.
 if {$sdc_mode eq "flow"} {
-    set_input_delay {*}$core -max $core_scan_delay [get_ports {scan_en test_mode}]
-    set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
 }

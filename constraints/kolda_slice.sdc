@@ -61,7 +61,8 @@ set_input_delay {*}$core -max $boundary_delay [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max $boundary_delay [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The test inputs are static in functional operation and hold still while a
+# shift starts, so the flow times their trees against the whole period.
 if {$sdc_mode eq "flow"} {
-    set_input_delay {*}$core -max $boundary_delay [get_ports {scan_en test_mode}]
-    set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
 }

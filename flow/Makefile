@@ -1,4 +1,5 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+WORK_ROOT ?= $(ROOT)/build/flow
 
 # The platform sets DONT_USE_CELLS itself, so only make's command line can add
 # DFFHQx4, which has no scan twin. The platform sets MAKE_TRACKS the same way.
@@ -6,15 +7,15 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 orfs = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
-	WORK_HOME=$(ROOT)/build/flow/$(1) \
+	WORK_HOME=$(WORK_ROOT)/$(1) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	MAKE_TRACKS=$(ROOT)/flow/common/make_tracks.tcl
 
-SLICE_VIEWS = $(ROOT)/build/flow/kolda_slice/abstract
+SLICE_VIEWS = $(WORK_ROOT)/kolda_slice/abstract
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef,$(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef,$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-report slice-image slice-ci-checks \
+.PHONY: ci-place slice-synth slice-floorplan slice-place slice-abstract slice-report slice-image slice-ci-checks \
 	lsu-synth lsu-floorplan lsu-place lsu-report lsu-image clean-slice clean-lsu
 
 slice-synth:
@@ -27,7 +28,7 @@ slice-place:
 	$(call orfs,kolda_slice) place
 
 # the slice's abstract: LEF, then one Liberty view a session and corner
-SLICE_RESULTS = $(ROOT)/build/flow/kolda_slice/results/asap7/kolda_slice/base
+SLICE_RESULTS = $(WORK_ROOT)/kolda_slice/results/asap7/kolda_slice/base
 abstract_run = $(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/kolda_slice/abstract.tcl \
 	KOLDA_VIEWS=$(SLICE_VIEWS) KOLDA_ABSTRACT_SOURCE=3_place
 
@@ -60,16 +61,19 @@ lsu-report:
 slice-image:
 	$(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/common/write_placed_def.tcl run
 	klayout -zz -r $(ROOT)/flow/common/layout_image.py \
-		-rd def=$(ROOT)/build/flow/kolda_slice/results/asap7/kolda_slice/base/3_place.def \
+		-rd def=$(WORK_ROOT)/kolda_slice/results/asap7/kolda_slice/base/3_place.def \
 		-rd lefs=$(IMAGE_LEFS),$(PLATFORM_LEF)/fakeram_256x128.lef \
 		-rd png=$(ROOT)/runs/kolda_slice_placed.png -rd width=300 -rd height=760
 
 lsu-image:
 	$(call orfs,kolda_lsu) RUN_SCRIPT=$(ROOT)/flow/common/write_placed_def.tcl run
 	klayout -zz -r $(ROOT)/flow/common/layout_image.py \
-		-rd def=$(ROOT)/build/flow/kolda_lsu/results/asap7/kolda_lsu/base/3_place.def \
+		-rd def=$(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu/base/3_place.def \
 		-rd lefs=$(IMAGE_LEFS),$(PLATFORM_LEF)/fakeregfile_128x64.lef,$(PLATFORM_LEF)/fakeram7_64x256.lef,$(SLICE_VIEWS)/kolda_slice.lef \
 		-rd png=$(ROOT)/runs/kolda_lsu_placed.png -rd width=500 -rd height=800
+
+ci-place:
+	WORK_ROOT=$(ROOT)/build/flow/ci $(ROOT)/flow/ci_place.sh
 
 lsu-synth: slice-abstract
 	$(call orfs,kolda_lsu) synth
@@ -81,7 +85,7 @@ lsu-place: slice-abstract
 	$(call orfs,kolda_lsu) place
 
 clean-slice:
-	rm -rf $(ROOT)/build/flow/kolda_slice
+	rm -rf $(WORK_ROOT)/kolda_slice
 
 clean-lsu:
-	rm -rf $(ROOT)/build/flow/kolda_lsu
+	rm -rf $(WORK_ROOT)/kolda_lsu

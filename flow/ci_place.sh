@@ -5,19 +5,20 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/flow/kolda_slice
+work=${WORK_ROOT:-$root/build/flow/ci}
+build=$work/kolda_slice
 logs=$build/ci
 start=$(date +%s)
 
 rm -rf "$build"
 mkdir -p "$logs"
-make -C "$root" -f flow/Makefile slice-place > "$logs/place.log" 2>&1 || {
+make -C "$root" -f flow/Makefile WORK_ROOT="$work" slice-place > "$logs/place.log" 2>&1 || {
     tail -40 "$logs/place.log"
     echo "ci_place: the slice flow failed, see $logs/place.log"
     exit 1
 }
 
-make -C "$root" -f flow/Makefile slice-ci-checks > "$logs/checks.log" 2>&1 || {
+make -C "$root" -f flow/Makefile WORK_ROOT="$work" slice-ci-checks > "$logs/checks.log" 2>&1 || {
     tail -40 "$logs/checks.log"
     echo "ci_place: the checks could not run, see $logs/checks.log"
     exit 1

@@ -269,6 +269,29 @@ def check_slice_pins(checks, database, block, edge, top_layer):
     checks.report("supply pins", supply_layers == {"M6"}, f"supply pins on {sorted(supply_layers) or 'nothing'}")
 
 
+def check_top_m6(checks, database, block):
+    die = block.getDieArea()
+    tracks = m6_tracks(database, block)
+    full_width = [box for box in m6_obstructions(block) if box.xMin() <= die.xMin() and box.xMax() >= die.xMax()]
+    straps = m6_straps(block)
+    faults = []
+    for inst in macros(block):
+        if inst.getMaster().getName() != "kolda_slice":
+            continue
+        box = inst.getBBox()
+        over = [track for track in tracks if box.yMin() <= track[0] and track[1] <= box.yMax()]
+        reserved = [track for track in over
+                    if any(stripe.yMin() <= track[0] and track[1] <= stripe.yMax() for stripe in full_width)]
+        if len(reserved) < len(over) / 3 - 1:
+            faults.append(f"{inst.getName()} has {len(reserved)} of {len(over)} M6 tracks reserved")
+        crossing = [strap for strap in straps
+                    if overlaps(strap.xMin(), strap.xMax(), box.xMin(), box.xMax())
+                    and overlaps(strap.yMin(), strap.yMax(), box.yMin(), box.yMax())]
+        if crossing:
+            faults.append(f"{len(crossing)} of the top's M6 straps over {inst.getName()}")
+    checks.report("M6 over slices", not faults, "; ".join(faults) or "a third of the M6 tracks reserved over each slice, no top straps")
+
+
 def check_top_pins(checks, block, spine_low, spine_high):
     die = block.getDieArea()
     faults = []
@@ -484,15 +507,11 @@ def check_pass_through(checks, block):
             if bterm is None or iterm is None or bterm.getNet() is None or iterm.getNet() is None:
                 faults.append(f"{port} unconnected")
                 continue
-            net = bterm.getNet()
             if port.startswith("scan_in"):
-                net, _ = follow_buffers(net)
+                net, _ = follow_buffers(bterm.getNet())
                 ok = iterm.getNet() == net
             else:
-                ok = iterm.getNet() == net or any(
-                    load.getInst().getMaster().getName().startswith("BUF")
-                    and load.getInst().findITerm("Y").getNet() == net
-                    for load in output_net_loads(iterm.getNet()))
+                ok = iterm.getNet().getId() in {net.getId() for net in driving_buffers(bterm.getNet())}
             if not ok:
                 faults.append(f"{port} does not reach {slice_name}/{pin}")
     checks.report("slice chains", not faults, "; ".join(faults[:3]) or "chains 0 to 15 pass through to the slices")
@@ -530,6 +549,7 @@ def main():
         check_keepouts(checks, block, arguments.halo)
         spine_low, spine_high = check_top_macros(checks, block, arguments.channel, arguments.setback)
         check_top_pins(checks, block, spine_low, spine_high)
+        check_top_m6(checks, database, block)
         check_chains(checks, block, range(16, 21))
         check_pass_through(checks, block)
     check_routing_layers(checks, database, block, arguments.level)

@@ -1,0 +1,265 @@
+Physical design
+===============
+
+Kolda-LSU is built in two levels. The slice (``kolda_slice``) is hardened
+once and placed four times in the top (``kolda_lsu``), mirrored about the
+spine and about the horizontal centre line. Both levels run in
+OpenROAD-flow-scripts on ASAP7 with the project's own hooks for the floorplan,
+power grid, taps, scan and the slice's abstract. Constraints are in
+``constraints/``, flow settings in ``flow/``, and the run targets in
+``flow/Makefile``. The port budgets and the slice's pin order are in the
+budget manual.
+
+Flow settings
+-------------
+
+==========================  ====================================================
+Setting                     Value and reason
+==========================  ====================================================
+synthesis corner            WC (SS, 0.63 V, 100 C); the flow's default is the
+                            fast corner
+Vt                          LVT for synthesis, flops and clock buffers; the SLVT
+                            views are loaded for the placement-stage repair,
+                            which may use them on critical paths
+``SYNTH_ARGS``              ``-noabc``, with an empty ``ADDER_MAP_FILE``: the
+                            stock adder map and Yosys's own ABC pass give slow
+                            logic on ASAP7 at this size
+``DONT_USE_CELLS``          the platform's list and ``DFFHQx4``, which has no
+                            scan twin; set on make's command line because the
+                            platform overwrites the variable
+``CORNERS``                 slow and fast, with the macros' typical views in
+                            both lists
+``MAKE_TRACKS``             the kit's tracks with M6 on a 12 nm offset, so that
+                            mirrored slices land on the top's tracks
+``NUM_CORES``               8, fixed, so that runs repeat
+``SKIP_REPORT_METRICS``     1
+build output                ``build/flow/<level>/`` (``WORK_HOME``)
+==========================  ====================================================
+
+The flow reads each level's SDC without a mode. It then leaves ``scan_en`` and
+``test_mode`` free, so that the scan paths are timed and repaired at the core
+period together with the functional ones; sign-off holds them by case
+analysis in each mode.
+
+Slice floorplan
+---------------
+
+The slice is 68.04 x 177.12 um (die), with its core 0.54 um inside the die on
+every side so that the outer rails keep their vias. Its four
+``fakeram_256x128`` macros (16.72 x 84 um) stand in two rows of two against
+the outer (west) edge, flush with the core's west, south and north edges. The
+lower row is mirrored about the y axis (MY) and the upper row turned by 180
+degrees (R180), so every macro's pin edge faces east, toward the spine, and
+both rows bring their address and enable pins to the 8.04 um channel between
+the rows. The high half of each row is the outer macro. A 2 um gap between
+the macro columns carries the outer macros' pins up to M6, which is the only
+horizontal layer that crosses the inner macros. Placement rows stop 2 um from
+every macro, and a placement blockage covers the gap.
+
+The height is two macros and the channel. The width follows from the
+specification's utilization of 46%, counted as the standard-cell area with
+taps, buffers and the clock tree, over the core less the macros' footprints:
+
+====================================  ==============================
+Quantity                              Value
+====================================  ==============================
+standard cells at first synthesis     2,134.8 um2 (LEF outlines)
+scan swap (2,808 flops to SDFH)       + 205.0 um2
+growth for taps, repair, hold and     x 1.20
+clock tree
+placed cells expected                 2,807.8 um2
+core at 46%                           2,807.8 / 0.46 + 4 x 1,404.5
+                                      = 11,722 um2
+core height                           2 x 84 + 8.04 = 176.04 um
+core width                            11,722 / 176.04 = 66.59, rounded
+                                      up to 66.96 um (0.432 um steps)
+band between macros and pins          66.96 - 2 x 16.72 - 2 - 2 (halo)
+                                      = 29.5 um
+====================================  ==============================
+
+The floorplan script (``flow/kolda_slice/floorplan.tcl``) measures the cell
+area and the scan flops in the synthesized netlist and computes this itself,
+so the size follows the RTL. The growth factor is checked against the placed
+and routed utilization.
+
+Slice pins
+----------
+
+All 1,498 signal pins stand on the east edge in lane order (see the budget
+manual). Along the 176.1 um of usable edge they are 0.1176 um apart, which is
+2.45 M4 tracks (0.048 um) or 1.84 M6 tracks (0.064 um). Every other pin goes
+on M6 where a track is free of the reserved stripes and straps, and the rest
+on M4, each at least two tracks from its neighbour on its layer. The result
+is 1,141 pins on M4 and 357 on M6. M4 then carries about 1 pin in 3.7 tracks,
+and the lanes reach the band's registers without crossing.
+
+M6 reservation
+--------------
+
+A third of the M6 tracks over the slice is left to the top for the core's
+texture-to-register-file buses. The tracks are taken in a repeating period of
+90 tracks (5.76 um): 30 tracks (1.92 um) are reserved by a routing blockage
+across the whole slice, and the slice's own M6 straps, one VDD and VSS pair of
+0.288 um with 0.096 um between, stand in the middle of the other 60. A strap
+pair blocks about 12 tracks, so a period leaves 48 tracks to the slice's
+signals. The first stripe starts 10 tracks up, so the stripes lie evenly about
+the middle of the slice and a mirrored copy finds them within a track.
+
+The outer macros' buses cross the inner macros on these free tracks. Each
+``rd_out`` span is 36.6 um (572 tracks) and each ``wd_in`` span 36.6 um; after
+the stripes and straps, 297 to 315 tracks stay free over each span, against
+the 128 that a bus of 128 bits needs. The abstract LEF obstructs M6 over the
+whole slice except the 31 stripes, each widened by the layer's spacing so that
+the top's wires on the reserved tracks are legal against the obstruction.
+
+Slice power grid
+----------------
+
+=====  ==============================================  ========================
+Layer  Shapes                                          Connects
+=====  ==============================================  ========================
+M1     rails on the rows, 0.018 um                     M2
+M2     rails on the rows, 0.018 um                     M5
+M4     the macros' own supply bars                     M5
+M5     VDD/VSS pairs, 0.12 um wide, 0.072 um apart,    M2, M4, M6
+       every 2.88 um
+M6     VDD/VSS pairs, 0.288 um wide, 0.096 um apart,   M5; supply pins
+       every 5.76 um, between the reserved stripes
+=====  ==============================================  ========================
+
+The M6 straps are the slice's supply pins, which the top reaches from M7.
+Cells that placement and repair add are joined to the supplies by
+``global_connect`` after detailed placement.
+
+Top floorplan
+-------------
+
+The top is 227.448 x 363.690 um. The spine runs down the middle, 90.288 um
+wide, with the slices two on each side: ``u_slice0`` lower left (R0),
+``u_slice1`` lower right (MY), ``u_slice2`` upper left (MX) and ``u_slice3``
+upper right (R180). Every slice's pin edge faces the spine.
+
+The spine's width is set by the bottom edge. The request and writeback ports
+and the clock and reset make 2,404 pins, which stand within the spine's width
+on every other track of M3 (0.072 um), M5 (0.096 um) and M7 (0.128 um): 32.1
+pins an um, or 2,834 slots over the 88.3 um left after a 1 um margin at each
+end. The columns of the M5 and M7 straps take 250 of them, which leaves 2,584
+slots, and the pins use 93% of those. A narrower spine would crowd them.
+
+The lower slices stand on a 192 nm grid above the core's edge, and the upper
+ones 24 nm off that grid: with the M4 and M6 tracks both on a 12 nm offset,
+this puts the M4 and M6 pins of all four slices on the top's tracks. The only
+plain channel, between the upper and lower slices, is 8.28 um, within the
+specification's 10 um. The 88 AHB-Lite and fabric clock and reset pins stand
+on the left edge within that channel, on every other M4 and M6 track (62% of
+the 142 slots), and their wires reach the register block through it. Miss,
+fill and scan pins are on the top edge within the spine's width.
+
+The spine's macros stand 20 um above the core's bottom edge, which leaves the
+band along the bottom pins to the request buffer, the coalescer and the
+writeback register. The two tag macros are read in CO and compared in TC, so
+they face each other across the tag compare, 24 um apart about the spine's
+centre line (MY on the left, R0 on the right). The lane-group macro, written
+in TC, sits 10 um above them.
+
+The top blocks M6 over the slices' 31 open stripes of each row, across the
+whole width, for the texture buses. Its own M6 straps stop at the slices.
+
+Top power grid
+--------------
+
+=====  ==============================================  ========================
+Layer  Shapes                                          Connects
+=====  ==============================================  ========================
+M1/M2  rails on the spine's rows                       M5
+M5     pairs 0.12 um wide every 2.88 um (spine)        M2, the macros' M4, M6
+M6     pairs 0.288 um wide every 5.76 um (spine)       M5, M7
+M7     pairs 0.544 um wide, 0.256 um apart, every      M6 of the spine and of
+       10.8 um, over the whole unit                    the slices' supply pins
+M8     pairs 1.6 um wide every 32.4 um                 M7, M9
+M9     pairs 1.6 um wide every 32.4 um; supply pins    M8
+=====  ==============================================  ========================
+
+The M6 to M7 vias are set 78 nm apart and the M8 to M9 vias 114 nm apart,
+since pdngen's own via arrays break the kit's via spacing there.
+
+Clocking
+--------
+
+No clock tree is built yet. The placed timing below uses ideal clocks. Clock
+gates are the RTL's ``kolda_clock_gate`` instances (5 in the slice, 143 in
+the top), kept as cells from synthesis.
+
+Scan
+----
+
+``flow/common/scan_insert.tcl`` runs after the floorplan, before placement.
+It swaps each ``DFFHQNx1`` to ``DFFHQNx3`` for the ``SDFH`` of the same drive,
+which has the same inverting output, and ties its ``SE`` to ``scan_en``.
+Flops with an asynchronous reset keep their ``DFFASRHQNx1`` and get an
+``AO22x1`` scan mux at ``D``, selected by ``scan_en`` and a shared inverter of
+it, because no scan flop of the kit has a reset. Flops whose reset pin is
+driven straight from a port are the reset synchronizer and stay out of scan.
+
+``flow/common/scan_stitch.tcl`` runs after global placement and stitches each
+clock's flops into its own chains by location, in a serpentine through bands
+5.4 um high, balanced to within one flop. A chain never ends on a flop whose
+output only feeds one other flop, such as a synchronizer's first stage. The
+chains run from ``scan_in`` through a port buffer to the first flop, and from
+the last flop through a port buffer to ``scan_out``, as the RTL declares the
+ports. Because ``SDFH`` has only an inverting output, every chain inverts at
+each flop.
+
+============  =================  ===================================
+Level         Chains             Flops
+============  =================  ===================================
+slice         0 to 3 (``clk``)   702 each
+top           16 to 19 (clk)     2,801 to 2,802 each
+top           20 (``hclk``)      66
+============  =================  ===================================
+
+The slices' chains 0 to 15 pass through the top straight to the slices'
+pins.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` holds a placed database and the flow's
+settings to the floorplan and scan targets:
+
+.. code-block:: sh
+
+   openroad -python -exit scripts/check_floorplan.py kolda_slice \
+       build/flow/kolda_slice/results/asap7/kolda_slice/base/3_place.odb
+
+It checks the utilization, the macro and blockage keep-outs, the macros'
+placement and orientation, the M6 reservation and the free tracks over each
+macro's buses, the pin edges and layers, the lane order, the supply pin
+layer, the chains (scan flops only, one clock each, balanced, every scan flop
+once, no plain flop left, no chain ending on a flop that only feeds another),
+and that the flow's top routing layer is the specification's. For the top it
+checks the slices' orientations and the channel, the spine macros' setback,
+the pin edges, the M6 stripes over the slices and the slices' pass-through
+chains. It prints one line a check and ends with ``N passed, N failed``.
+
+The check was seen to fail by naming a wrong target on the command line:
+``--pin-edge west`` on the placed slice gives ``FAIL pin edge: 1498 signal
+pins, 1498 off the west edge`` and exit status 1.
+
+CI entry point
+--------------
+
+``flow/ci_place.sh`` (``make -f flow/Makefile ci-place``) builds the slice
+from a clean folder (``build/flow/ci``) through placement and then fails on an
+unconstrained endpoint in the functional mode or as the flow reads the SDC,
+on an SDC warning while the constraints are read (a name that matches
+nothing), on a macro that is not fixed, lies outside the die, is off the
+manufacturing grid or overlaps another, on a placement violation, on a cell
+supply pin that is on no net, on ``check_power_grid`` for VDD or VSS, and on
+any failure of the floorplan check.
+
+In shift mode OpenSTA passes no clock through a clock gate whose test enable
+is held at 1, so the registers behind the slice's clock gates read as
+unconstrained there. The CI step does not check that mode; sign-off times it,
+and the flow's reading with ``scan_en`` free covers the same paths at the
+core period.
