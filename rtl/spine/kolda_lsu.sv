@@ -42,8 +42,6 @@ module kolda_lsu #(
   output logic [20:0]   scan_out
 );
 
-  localparam int HEAD_COPIES = 8;
-
   logic reset_n;
 
   // configuration and status
@@ -59,12 +57,11 @@ module kolda_lsu #(
   logic                        request_accepted;
   logic                        request_ready;
   logic                        request_empty;
-  logic [HEAD_COPIES-1:0][2:0] head;
-  logic [2:0][1279:0]          entry_addr;
-  logic [2:0][31:0]            entry_mask;
-  logic [2:0][5:0]             entry_warp;
-  logic [2:0][7:0]             entry_reg;
-  logic [2:0][2:0]             entry_size;
+  logic [1279:0]               head_addr;
+  logic [31:0]                 head_mask;
+  logic [5:0]                  head_warp;
+  logic [7:0]                  head_reg;
+  logic [2:0]                  head_size;
   logic                        new_any;
   logic [31:0]                 new_mask;
   logic [31:0]                 remaining;
@@ -265,9 +262,7 @@ module kolda_lsu #(
   );
 
   // accept and coalesce
-  kolda_request_buffer #(
-    .HEAD_COPIES (HEAD_COPIES)
-  ) u_request_buffer (
+  kolda_request_buffer u_request_buffer (
     .clk           (clk),
     .reset_n       (reset_n),
     .scan_en       (scan_en),
@@ -285,23 +280,19 @@ module kolda_lsu #(
     .accepted      (request_accepted),
     .not_empty     (request_ready),
     .empty         (request_empty),
-    .head          (head),
-    .entry_addr    (entry_addr),
-    .entry_mask    (entry_mask),
-    .entry_warp    (entry_warp),
-    .entry_reg     (entry_reg),
-    .entry_size    (entry_size)
+    .head_addr     (head_addr),
+    .head_mask     (head_mask),
+    .head_warp     (head_warp),
+    .head_reg      (head_reg),
+    .head_size     (head_size)
   );
 
-  kolda_coalescer #(
-    .HEAD_COPIES (HEAD_COPIES)
-  ) u_coalescer (
-    .head        (head),
-    .entry_addr  (entry_addr),
-    .entry_mask  (entry_mask),
-    .entry_warp  (entry_warp),
-    .entry_reg   (entry_reg),
-    .entry_size  (entry_size),
+  kolda_coalescer u_coalescer (
+    .head_addr   (head_addr),
+    .head_mask   (head_mask),
+    .head_warp   (head_warp),
+    .head_reg    (head_reg),
+    .head_size   (head_size),
     .any_active  (new_any),
     .group_mask  (new_mask),
     .remaining   (remaining),

@@ -1,120 +1,122 @@
-module kolda_request_buffer #(
-  parameter int HEAD_COPIES = 8
-) (
-  input  logic                               clk,
-  input  logic                               reset_n,
-  input  logic                               scan_en,
-  input  logic                               accept_enable,
-  input  logic                               req_valid,
-  output logic                               req_ready,
-  input  logic [1279:0]                      req_addr,
-  input  logic [31:0]                        req_mask,
-  input  logic [5:0]                         req_warp,
-  input  logic [7:0]                         req_reg,
-  input  logic [2:0]                         req_size,
-  input  logic                               issue,
-  input  logic [31:0]                        remaining,
-  input  logic                               last,
-  output logic                               accepted,
-  output logic                               not_empty,
-  output logic                               empty,
-  output logic [HEAD_COPIES-1:0][2:0]        head,
-  output logic [2:0][1279:0]                 entry_addr,
-  output logic [2:0][31:0]                   entry_mask,
-  output logic [2:0][5:0]                    entry_warp,
-  output logic [2:0][7:0]                    entry_reg,
-  output logic [2:0][2:0]                    entry_size
+module kolda_request_buffer (
+  input  logic          clk,
+  input  logic          reset_n,
+  input  logic          scan_en,
+  input  logic          accept_enable,
+  input  logic          req_valid,
+  output logic          req_ready,
+  input  logic [1279:0] req_addr,
+  input  logic [31:0]   req_mask,
+  input  logic [5:0]    req_warp,
+  input  logic [7:0]    req_reg,
+  input  logic [2:0]    req_size,
+  input  logic          issue,
+  input  logic [31:0]   remaining,
+  input  logic          last,
+  output logic          accepted,
+  output logic          not_empty,
+  output logic          empty,
+  output logic [1279:0] head_addr,
+  output logic [31:0]   head_mask,
+  output logic [5:0]    head_warp,
+  output logic [7:0]    head_reg,
+  output logic [2:0]    head_size
 );
 
-  logic [2:0] tail;
-  logic [1:0] occupancy;
-  logic [1:0] occupancy_next;
-  logic       retire;
-  logic [2:0] entry_clk;
+  // address, warp, register and size code of an entry
+  localparam int FIELDS = 1297;
+
+  logic [2:0]              occupied;
+  logic [2:0]              occupied_next;
+  logic                    retire;
+  logic [2:0]              load;
+  logic [FIELDS-1:0]       incoming;
+  logic [2:0][FIELDS-1:0]  stored;
+  logic [2:0][FIELDS-1:0]  stored_next;
+  logic [2:0][31:0]        mask;
 
   assign accepted = req_valid & req_ready;
   assign retire = issue & last;
 
-  // occupancy and ready
+  // Entry 0 is always the oldest request. Occupancy is a thermometer code,
+  // so every entry's source is chosen from registered state and only the
+  // load enables wait for the end of the request in CO.
   always_comb begin
-    occupancy_next = occupancy;
+    occupied_next = occupied;
     if (accepted & ~retire)
-      occupancy_next = occupancy + 2'd1;
+      occupied_next = {occupied[1:0], 1'b1};
     else if (retire & ~accepted)
-      occupancy_next = occupancy - 2'd1;
+      occupied_next = {1'b0, occupied[2:1]};
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      occupancy <= 2'd0;
+      occupied <= 3'd0;
       req_ready <= 1'b0;
       not_empty <= 1'b0;
       empty <= 1'b1;
-      tail <= 3'b001;
     end else begin
-      occupancy <= occupancy_next;
-      req_ready <= accept_enable & (occupancy_next != 2'd3);
-      not_empty <= occupancy_next != 2'd0;
-      empty <= occupancy_next == 2'd0;
-      if (accepted)
-        tail <= {tail[1:0], tail[2]};
+      occupied <= occupied_next;
+      req_ready <= accept_enable & ~occupied_next[2];
+      not_empty <= occupied_next[0];
+      empty <= ~occupied_next[0];
     end
   end
 
-  // The head pointer is kept in several identical copies, each driving the
-  // read muxes of a few lanes, to cut the fan-out on the coalescer's path.
-  for (genvar copy = 0; copy < HEAD_COPIES; copy++) begin : g_head
-    (* keep *) logic [2:0] head_copy;
+  // An entry that is emptied by the shift may load the incoming request
+  // although none is accepted, because its contents are then unused.
+  assign load[0] = retire | (accepted & ~occupied[0]);
+  assign load[1] = retire | (accepted & occupied[0] & ~occupied[1]);
+  assign load[2] = accepted & occupied[1];
 
-    always_ff @(posedge clk or negedge reset_n) begin
-      if (!reset_n)
-        head_copy <= 3'b001;
-      else if (retire)
-        head_copy <= {head_copy[1:0], head_copy[2]};
-    end
+  assign incoming = {req_size, req_reg, req_warp, req_addr};
+  assign stored_next[0] = occupied[1] ? stored[1] : incoming;
+  assign stored_next[1] = occupied[2] ? stored[2] : incoming;
+  assign stored_next[2] = incoming;
 
-    assign head[copy] = head_copy;
-  end
-
-  // entries
+  // entry fields, one clock gate a lane
   for (genvar entry = 0; entry < 3; entry++) begin : g_entry
-    logic load;
+    for (genvar group = 0; group < 33; group++) begin : g_group
+      localparam int LOW = 40 * group;
+      localparam int WIDTH = (group < 32) ? 40 : FIELDS - 1280;
 
-    assign load = accepted & tail[entry];
+      logic             group_clk;
+      logic [WIDTH-1:0] value;
 
-    kolda_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[entry])
-    );
+      kolda_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load[entry]),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
 
-    logic [1279:0] stored_addr;
-    logic [5:0]    stored_warp;
-    logic [7:0]    stored_reg;
-    logic [2:0]    stored_size;
+      always_ff @(posedge group_clk)
+        value <= stored_next[entry][LOW +: WIDTH];
 
-    always_ff @(posedge entry_clk[entry]) begin
-      stored_addr <= req_addr;
-      stored_warp <= req_warp;
-      stored_reg <= req_reg;
-      stored_size <= req_size;
-    end
-
-    assign entry_addr[entry] = stored_addr;
-    assign entry_warp[entry] = stored_warp;
-    assign entry_reg[entry] = stored_reg;
-    assign entry_size[entry] = stored_size;
-
-    // remaining mask, narrowed by each group issued from the head
-    always_ff @(posedge clk or negedge reset_n) begin
-      if (!reset_n)
-        entry_mask[entry] <= 32'd0;
-      else if (load)
-        entry_mask[entry] <= req_mask;
-      else if (issue & head[0][entry])
-        entry_mask[entry] <= remaining;
+      assign stored[entry][LOW +: WIDTH] = value;
     end
   end
+
+  // remaining lane masks, narrowed by each group issued from entry 0
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      mask <= '0;
+    end else begin
+      if (load[0])
+        mask[0] <= occupied[1] ? mask[1] : req_mask;
+      else if (issue)
+        mask[0] <= remaining;
+      if (load[1])
+        mask[1] <= occupied[2] ? mask[2] : req_mask;
+      if (load[2])
+        mask[2] <= req_mask;
+    end
+  end
+
+  assign head_addr = stored[0][1279:0];
+  assign head_warp = stored[0][1285:1280];
+  assign head_reg = stored[0][1293:1286];
+  assign head_size = stored[0][1296:1294];
+  assign head_mask = mask[0];
 
 endmodule
