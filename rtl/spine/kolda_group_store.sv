@@ -35,6 +35,7 @@ module kolda_group_store (
   logic [63:0]      below;
   logic [63:0]      pick;
   logic [63:0]      free_next;
+  logic             free_after_take;
   logic [63:0][5:0] slot_link;
   logic [63:0][5:0] slot_warp;
   logic [63:0][7:0] slot_reg;
@@ -58,13 +59,17 @@ module kolda_group_store (
 
   assign free_next = (free & ~({64{take}} & pick)) | ({64{retire}} & (64'd1 << retire_slot));
 
+  // The flag is formed for both outcomes of the lookup before take selects
+  // one.
+  assign free_after_take = |(free & ~pick);
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       free <= '1;
       free_flag <= 1'b1;
     end else begin
       free <= free_next;
-      free_flag <= |free_next;
+      free_flag <= retire | (take ? free_after_take : slot_free);
     end
   end
 
@@ -76,14 +81,17 @@ module kolda_group_store (
   assign ram_address = group ? slot_index : read_slot;
   assign ram_write_data = {offset, mask};
 
-  // fields and links of the slots
+  // Fields and links of the slots. The free slot takes the fields of every
+  // group in TC, and the tail slot of a matching entry its link, so these
+  // enables do not wait for the tag compare. Neither write is seen unless
+  // the group is linked.
   for (genvar slot = 0; slot < 64; slot++) begin : g_slot
     logic field_clk;
     logic link_clk;
 
     kolda_clock_gate u_field_gate (
       .clk         (clk),
-      .enable      (take & pick[slot]),
+      .enable      (group & pick[slot]),
       .test_enable (scan_en),
       .gated_clk   (field_clk)
     );

@@ -17,6 +17,7 @@ module kolda_line_cam #(
   output logic                         alloc,
   output logic                         alloc_way,
   output logic                         overflow,
+  output logic                         line_found,
   output logic [5:0]                   merge_tail_slot,
   input  logic                         grant_fill,
   input  logic [4:0]                   fill_entry,
@@ -76,6 +77,7 @@ module kolda_line_cam #(
   logic [MISS_LINES-1:0]       free_pick;
   logic [4:0]                  alloc_entry;
   logic [MISS_LINES-1:0]       alloc_select;
+  logic [MISS_LINES-1:0]       load_select;
   logic [MISS_LINES-1:0]       merge_select;
   logic [MISS_LINES-1:0]       retire_select;
   logic [6:0]                  retire_set;
@@ -87,7 +89,6 @@ module kolda_line_cam #(
   logic [MISS_LINES-1:0]       unblock;
   logic [MISS_LINES-1:0]       ready;
   logic [MISS_LINES-1:0]       granted;
-  logic [MISS_LINES-1:0]       live_next;
   logic [MISS_LINES-1:0]       ready_next;
   logic [MISS_LINES-1:0]       granted_next;
   logic [MISS_LINES-1:0]       ready_below;
@@ -107,6 +108,7 @@ module kolda_line_cam #(
   end
 
   assign match_any = |line_match;
+  assign line_found = match_any;
   assign waiter_any = |waiter;
 
   always_comb begin
@@ -149,6 +151,10 @@ module kolda_line_cam #(
   end
 
   assign alloc_select = {MISS_LINES{alloc}} & free_pick;
+
+  // The free entry takes the group's fields whether or not the group
+  // allocates it, so only its control bits wait for the tag compare.
+  assign load_select = {MISS_LINES{tc_group}} & free_pick;
   assign merge_select = {MISS_LINES{merge}} & line_match;
 
   // way handoff to the oldest waiting entry of the released entry's set
@@ -197,6 +203,7 @@ module kolda_line_cam #(
   // entries
   for (genvar entry = 0; entry < MISS_LINES; entry++) begin : g_entry
     logic alloc_here;
+    logic load_here;
     logic wait_here;
     logic retry_here;
     logic close_here;
@@ -206,6 +213,7 @@ module kolda_line_cam #(
     logic start_here;
 
     assign alloc_here = alloc_select[entry];
+    assign load_here = load_select[entry];
     assign wait_here = alloc_here & alloc_wait;
     assign retry_here = grant_retry & (retry_entry == 5'(entry));
     assign close_here = grant_close & (close_entry == 5'(entry));
@@ -225,8 +233,6 @@ module kolda_line_cam #(
         started[entry] <= 1'b0;
         has_pred[entry] <= 1'b0;
         has_succ[entry] <= 1'b0;
-        received[entry] <= 4'd0;
-        written[entry] <= 4'd0;
       end else if (retire_select[entry]) begin
         live[entry] <= 1'b0;
         waiting[entry] <= 1'b0;
@@ -242,13 +248,7 @@ module kolda_line_cam #(
         waiting[entry] <= wait_here;
         has_way[entry] <= ~wait_here;
         tag_written[entry] <= ~wait_here;
-        requested[entry] <= 1'b0;
-        closed[entry] <= 1'b0;
-        started[entry] <= 1'b0;
         has_pred[entry] <= wait_here & waiter_any;
-        has_succ[entry] <= 1'b0;
-        received[entry] <= 4'd0;
-        written[entry] <= 4'd0;
       end else begin
         if (handoff[entry]) begin
           waiting[entry] <= 1'b0;
@@ -262,10 +262,6 @@ module kolda_line_cam #(
           tag_written[entry] <= 1'b1;
         if (taken_here)
           requested[entry] <= 1'b1;
-        if (accept_here)
-          received[entry][check_beat] <= 1'b1;
-        if (fill_here)
-          written[entry][fill_beat] <= 1'b1;
         if (close_here)
           closed[entry] <= 1'b1;
         if (start_here)
@@ -273,8 +269,26 @@ module kolda_line_cam #(
       end
     end
 
+    // beats, cleared while the entry is free
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        received[entry] <= 4'd0;
+        written[entry] <= 4'd0;
+      end else if (load_here) begin
+        received[entry] <= 4'd0;
+        written[entry] <= 4'd0;
+      end else begin
+        if (accept_here)
+          received[entry][check_beat] <= 1'b1;
+        if (fill_here)
+          written[entry][fill_beat] <= 1'b1;
+      end
+    end
+
+    // A chain tail has no successor yet, so its succ field can be written
+    // by every group and counts only once has_succ is set.
     always_ff @(posedge clk) begin
-      if (alloc_here) begin
+      if (load_here) begin
         entry_line[entry] <= tc_line;
         entry_way[entry] <= victim_way;
         head_slot[entry] <= slot_index;
@@ -285,7 +299,7 @@ module kolda_line_cam #(
         if (merge_select[entry])
           tail_slot[entry] <= slot_index;
       end
-      if (alloc_wait & chain_tail[entry])
+      if (tc_group & chain_tail[entry])
         succ[entry] <= alloc_entry;
     end
 
@@ -294,7 +308,6 @@ module kolda_line_cam #(
     assign replay_candidates[entry] = closed[entry] & ~started[entry];
 
     // state after this cycle, for the registered flags
-    assign live_next[entry] = alloc_here | (live[entry] & ~retire_select[entry]);
     assign ready_next[entry] = live[entry] & ~retire_select[entry] & requested[entry]
                              & ((written[entry] | ({4{fill_here}} & (4'd1 << fill_beat))) == 4'hf)
                              & ~closed[entry] & ~close_here;
@@ -323,10 +336,12 @@ module kolda_line_cam #(
     end
   end
 
+  // The live count is taken from the registers, so OUTSTANDING follows an
+  // allocation or a release one cycle later.
   always_comb begin
     live_count = 5'd0;
     for (int entry = 0; entry < MISS_LINES; entry++)
-      live_count = live_count + 5'(live_next[entry]);
+      live_count = live_count + 5'(live[entry]);
   end
 
   // registered flags and status
@@ -339,7 +354,7 @@ module kolda_line_cam #(
     end else begin
       close_ready <= |ready_next;
       retry_ready <= |granted_next;
-      empty <= ~|live_next;
+      empty <= ~(|(live & ~retire_select) | alloc);
       outstanding <= live_count;
     end
   end

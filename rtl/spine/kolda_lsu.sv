@@ -124,6 +124,7 @@ module kolda_lsu #(
   logic                               alloc;
   logic                               alloc_way;
   logic                               overflow;
+  logic                               line_found;
   logic [5:0]                         merge_tail_slot;
   logic                               close_ready;
   logic                               retry_ready;
@@ -450,6 +451,7 @@ module kolda_lsu #(
     .alloc                (alloc),
     .alloc_way            (alloc_way),
     .overflow             (overflow),
+    .line_found           (line_found),
     .merge_tail_slot      (merge_tail_slot),
     .grant_fill           (grant_fill),
     .fill_entry           (fill_head_id),
@@ -486,6 +488,7 @@ module kolda_lsu #(
     .clk          (clk),
     .reset_n      (reset_n),
     .scan_en      (scan_en),
+    .load         (co_new),
     .push         (co_new & overflow),
     .mask         (co_mask),
     .offset       (co_offset),
@@ -535,7 +538,7 @@ module kolda_lsu #(
     .scan_en          (scan_en),
     .group            (co_new | co_held),
     .take             (merge | alloc),
-    .link             (merge),
+    .link             ((co_new | co_held) & line_found),
     .link_slot        (merge_tail_slot),
     .mask             (co_mask),
     .offset           (co_offset),

@@ -23,6 +23,7 @@ module kolda_miss_queue #(
   logic [POINTER-1:0]    tail;
   logic [POINTER:0]      count;
   logic                  pop;
+  logic [POINTER:0]      count_kept;
   logic [POINTER:0]      count_next;
   logic                  valid_next;
   logic [4:0]            head_entry;
@@ -32,7 +33,8 @@ module kolda_miss_queue #(
   assign taken_entry = miss_id;
   assign pop = (count != '0) & (~miss_valid | miss_ready);
   assign head_entry = queue[head];
-  assign count_next = count + (POINTER + 1)'(push) - (POINTER + 1)'(pop);
+  assign count_kept = count - (POINTER + 1)'(pop);
+  assign count_next = push ? count_kept + 1'b1 : count_kept;
   assign valid_next = pop | (miss_valid & ~miss_ready);
 
   always_comb begin
@@ -55,12 +57,15 @@ module kolda_miss_queue #(
         head <= (head == POINTER'(DEPTH - 1)) ? '0 : head + 1'b1;
       count <= count_next;
       miss_valid <= valid_next;
-      empty <= (count_next == '0) & ~valid_next;
+      empty <= ~push & (count_kept == '0) & ~valid_next;
     end
   end
 
+  // The slot at the tail is written in every cycle that the queue is not
+  // full and is counted only on a push, so the write does not wait for the
+  // tag compare.
   always_ff @(posedge clk) begin
-    if (push)
+    if (count != (POINTER + 1)'(DEPTH))
       queue[tail] <= push_entry;
   end
 

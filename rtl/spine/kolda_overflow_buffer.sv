@@ -2,6 +2,7 @@ module kolda_overflow_buffer (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
+  input  logic         load,
   input  logic         push,
   input  logic [31:0]  mask,
   input  logic [223:0] offset,
@@ -90,12 +91,15 @@ module kolda_overflow_buffer (
     end
   end
 
+  // The free entry takes every new group in TC, pushed or not, so the
+  // clock gates do not wait for the tag compare. Two new groups at most are
+  // in flight when the first is pushed, so the entry at push_index is free.
   for (genvar index = 0; index < 2; index++) begin : g_store
     logic store_clk;
 
     kolda_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (push_index == 1'(index))),
+      .enable      (load & (push_index == 1'(index))),
       .test_enable (scan_en),
       .gated_clk   (store_clk)
     );

@@ -25,6 +25,7 @@ module kolda_slice_command #(
 
   logic [31:0]  lane_mask;
   logic [159:0] lane_offset;
+  logic         lane_any;
   logic         write;
   logic         fill_clk;
 
@@ -34,15 +35,18 @@ module kolda_slice_command #(
     assign lane_offset[5 * lane +: 5] = offset[7 * lane +: 5];
   end
 
+  assign lane_any = |lane_mask;
   assign write = fill & (fill_beat == SECTOR);
 
-  // These registers drive the slice pins with no logic after them.
+  // These registers drive the slice pins with no logic after them. Only the
+  // valid bit and the way wait for the lookup. The lane fields are loaded in
+  // every cycle, because the slice takes them with reads only.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       cmd_valid <= 1'b0;
       cmd_write <= 1'b0;
     end else begin
-      cmd_valid <= (read & (|lane_mask)) | write;
+      cmd_valid <= (read & lane_any) | write;
       cmd_write <= write;
     end
   end
@@ -50,7 +54,7 @@ module kolda_slice_command #(
   always_ff @(posedge clk) begin
     cmd_set <= set;
     cmd_way <= way;
-    cmd_mask <= read ? lane_mask : 32'd0;
+    cmd_mask <= lane_mask;
     cmd_offset <= lane_offset;
     cmd_size <= size;
   end
