@@ -24,11 +24,12 @@ module kolda_tag_stage (
 
   logic [6:0]        set;
   logic [25:0]       tag;
-  logic [3:0][27:0]  way_entry;
+  logic              previous_hit;
   logic [3:0]        way_hit;
   logic              group;
   logic [2:0]        plru [128];
   logic [2:0]        plru_bits;
+  logic [2:0]        plru_next;
   logic              touch;
   logic [1:0]        touch_way;
   logic              left_open;
@@ -46,15 +47,21 @@ module kolda_tag_stage (
   assign tag = co_line[32:7];
   assign group = co_new | co_held;
 
-  // ways of the set, each {tag, valid, pending}, with the last write forwarded
-  // because the macro returns the old word for a read at the edge of a write
+  // Ways of the set, each {tag, valid, pending}, with the last write forwarded
+  // because the macro returns the old word for a read at the edge of a write.
+  // The forwarded word is compared on its own and selected after the compare,
+  // so the macro data passes no multiplexer.
+  assign previous_hit = previous_entry[1] & ~previous_entry[0] & (previous_entry[27:2] == tag);
+
   for (genvar way = 0; way < 4; way++) begin : g_way
     logic [27:0] stored;
+    logic        forwarded;
+    logic        stored_hit;
 
     assign stored = tag_read_data[way / 2][32 * (way % 2) +: 28];
-    assign way_entry[way] = (previous_valid & previous_ways[way] & (previous_set == set))
-                          ? previous_entry : stored;
-    assign way_hit[way] = way_entry[way][1] & ~way_entry[way][0] & (way_entry[way][27:2] == tag);
+    assign forwarded = previous_valid & previous_ways[way] & (previous_set == set);
+    assign stored_hit = stored[1] & ~stored[0] & (stored[27:2] == tag);
+    assign way_hit[way] = forwarded ? previous_hit : stored_hit;
   end
 
   assign hit = group & (|way_hit);
@@ -86,16 +93,25 @@ module kolda_tag_stage (
       touch_way = hit_way;
   end
 
+  always_comb begin
+    plru_next = plru_bits;
+    if (touch) begin
+      plru_next[0] = ~touch_way[1];
+      if (touch_way[1])
+        plru_next[2] = ~touch_way[0];
+      else
+        plru_next[1] = ~touch_way[0];
+    end
+  end
+
+  // The set is rewritten by every slot that may touch it, so the lookup
+  // drives three data bits rather than the enables of all sets.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       for (int index = 0; index < 128; index++)
         plru[index] <= 3'd0;
-    end else if (touch) begin
-      plru[set][0] <= ~touch_way[1];
-      if (touch_way[1])
-        plru[set][2] <= ~touch_way[0];
-      else
-        plru[set][1] <= ~touch_way[0];
+    end else if (group | co_retry) begin
+      plru[set] <= plru_next;
     end
   end
 
