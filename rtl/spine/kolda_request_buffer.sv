@@ -23,100 +23,131 @@ module kolda_request_buffer (
   output logic [2:0]    head_size
 );
 
-  // address, warp, register and size code of an entry
+  // address, warp, register and size code of a request
   localparam int FIELDS = 1297;
 
-  logic [2:0]              occupied;
-  logic [2:0]              occupied_next;
-  logic                    retire;
-  logic [2:0]              load;
-  logic [FIELDS-1:0]       incoming;
-  logic [2:0][FIELDS-1:0]  stored;
-  logic [2:0][FIELDS-1:0]  stored_next;
-  logic [2:0][31:0]        mask;
+  logic                   retire;
+  logic                   head_valid;
+  logic [1:0]             queued;
+  logic                   read_pointer;
+  logic                   write_pointer;
+  logic                   head_load;
+  logic                   from_queue;
+  logic                   queue_push;
+  logic                   queue_pop;
+  logic [1:0]             queued_next;
+  logic                   head_valid_next;
+  logic [FIELDS-1:0]      incoming;
+  logic [1:0][FIELDS-1:0] queue_fields;
+  logic [1:0][31:0]       queue_mask;
+  logic [FIELDS-1:0]      head_next;
+  logic [FIELDS-1:0]      head_fields;
 
   assign accepted = req_valid & req_ready;
   assign retire = issue & last;
 
-  // Entry 0 is always the oldest request. Occupancy is a thermometer code,
-  // so every entry's source is chosen from registered state and only the
-  // load enables wait for the end of the request in CO.
+  // The oldest request sits in the head register and the younger ones in a
+  // two-entry queue behind it. The head's source is chosen from registered
+  // occupancy, so only its load enable waits for the end of the request.
+  assign from_queue = queued != 2'd0;
+  assign head_load = retire | (accepted & ~head_valid);
+  assign queue_pop = retire & from_queue;
+  assign queue_push = accepted & head_valid & ~(retire & ~from_queue);
+
   always_comb begin
-    occupied_next = occupied;
-    if (accepted & ~retire)
-      occupied_next = {occupied[1:0], 1'b1};
-    else if (retire & ~accepted)
-      occupied_next = {1'b0, occupied[2:1]};
+    queued_next = queued;
+    if (queue_push & ~queue_pop)
+      queued_next = queued + 2'd1;
+    else if (queue_pop & ~queue_push)
+      queued_next = queued - 2'd1;
   end
+
+  assign head_valid_next = (head_valid & ~retire) | from_queue | accepted;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      occupied <= 3'd0;
+      head_valid <= 1'b0;
+      queued <= 2'd0;
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
       req_ready <= 1'b0;
       not_empty <= 1'b0;
       empty <= 1'b1;
     end else begin
-      occupied <= occupied_next;
-      req_ready <= accept_enable & ~occupied_next[2];
-      not_empty <= occupied_next[0];
-      empty <= ~occupied_next[0];
+      head_valid <= head_valid_next;
+      queued <= queued_next;
+      if (queue_pop)
+        read_pointer <= ~read_pointer;
+      if (queue_push)
+        write_pointer <= ~write_pointer;
+      req_ready <= accept_enable & (queued_next != 2'd2);
+      not_empty <= head_valid_next;
+      empty <= ~head_valid_next;
     end
   end
 
-  // An entry that is emptied by the shift may load the incoming request
-  // although none is accepted, because its contents are then unused.
-  assign load[0] = retire | (accepted & ~occupied[0]);
-  assign load[1] = retire | (accepted & occupied[0] & ~occupied[1]);
-  assign load[2] = accepted & occupied[1];
-
+  // queue entries, loaded from the port only
   assign incoming = {req_size, req_reg, req_warp, req_addr};
-  assign stored_next[0] = occupied[1] ? stored[1] : incoming;
-  assign stored_next[1] = occupied[2] ? stored[2] : incoming;
-  assign stored_next[2] = incoming;
 
-  // entry fields, one clock gate a lane
-  for (genvar entry = 0; entry < 3; entry++) begin : g_entry
-    for (genvar group = 0; group < 33; group++) begin : g_group
-      localparam int LOW = 40 * group;
-      localparam int WIDTH = (group < 32) ? 40 : FIELDS - 1280;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_queue
+    logic              entry_clk;
+    logic [FIELDS-1:0] fields;
+    logic [31:0]       mask;
 
-      logic             group_clk;
-      logic [WIDTH-1:0] value;
+    // The entry at the write pointer is free, so it may load the port in a
+    // cycle whose request goes straight to the head.
+    kolda_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accepted & head_valid & (write_pointer == 1'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-      kolda_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (load[entry]),
-        .test_enable (scan_en),
-        .gated_clk   (group_clk)
-      );
-
-      always_ff @(posedge group_clk)
-        value <= stored_next[entry][LOW +: WIDTH];
-
-      assign stored[entry][LOW +: WIDTH] = value;
+    always_ff @(posedge entry_clk) begin
+      fields <= incoming;
+      mask <= req_mask;
     end
+
+    assign queue_fields[entry] = fields;
+    assign queue_mask[entry] = mask;
   end
 
-  // remaining lane masks, narrowed by each group issued from entry 0
+  // head register, one clock gate a lane
+  assign head_next = from_queue ? queue_fields[read_pointer] : incoming;
+
+  for (genvar group = 0; group < 33; group++) begin : g_head
+    localparam int LOW = 40 * group;
+    localparam int WIDTH = (group < 32) ? 40 : FIELDS - 1280;
+
+    logic             group_clk;
+    logic [WIDTH-1:0] value;
+
+    kolda_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk)
+      value <= head_next[LOW +: WIDTH];
+
+    assign head_fields[LOW +: WIDTH] = value;
+  end
+
+  // remaining lane mask of the head, narrowed by each group issued
   always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      mask <= '0;
-    end else begin
-      if (load[0])
-        mask[0] <= occupied[1] ? mask[1] : req_mask;
-      else if (issue)
-        mask[0] <= remaining;
-      if (load[1])
-        mask[1] <= occupied[2] ? mask[2] : req_mask;
-      if (load[2])
-        mask[2] <= req_mask;
-    end
+    if (!reset_n)
+      head_mask <= 32'd0;
+    else if (head_load)
+      head_mask <= from_queue ? queue_mask[read_pointer] : req_mask;
+    else if (issue)
+      head_mask <= remaining;
   end
 
-  assign head_addr = stored[0][1279:0];
-  assign head_warp = stored[0][1285:1280];
-  assign head_reg = stored[0][1293:1286];
-  assign head_size = stored[0][1296:1294];
-  assign head_mask = mask[0];
+  assign head_addr = head_fields[1279:0];
+  assign head_warp = head_fields[1285:1280];
+  assign head_reg = head_fields[1293:1286];
+  assign head_size = head_fields[1296:1294];
 
 endmodule
