@@ -102,7 +102,62 @@ Checks
 
 These checks are made in every run, in every cycle.
 
-======.. list-table::
+======================  ======================================================
+Port                    Check
+======================  ======================================================
+writeback               ``wb_warp`` and ``wb_reg`` name an outstanding
+                        request, ``wb_mask`` is not empty, no lane is written
+                        twice, every lane of the mask holds the expected
+                        value, lanes outside the mask are zero, and the mask
+                        is exactly the request's active lanes on the line of
+                        its lowest lane. While ``wb_valid`` is low, the other
+                        writeback outputs are zero, except ``wb_data`` in the
+                        first three cycles after ``rst_n`` is asserted.
+miss request            ``miss_id`` is below ``MISS_LINES``, neither the id
+                        nor the line is taken again while the L2 still has
+                        beats of it to send, the line is needed by an
+                        outstanding lane, a request held by ``miss_ready``
+                        low stays valid and unchanged, and ``miss_addr`` and
+                        ``miss_id`` keep their last value while
+                        ``miss_valid`` is low.
+fill link               The L2 never holds more than four credits, and once
+                        the unit is idle it holds exactly four.
+reset                   While ``rst_n`` is asserted, and until ``req_ready``
+                        rises, ``req_ready``, ``miss_valid``, ``fill_credit``
+                        and ``wb_valid`` are low. ``req_ready`` rises no
+                        earlier than 128 and no later than 192 cycles after
+                        the release, and at least four credits arrive within
+                        16 cycles of that.
+registered outputs      ``req_ready``, the miss request and ``fill_credit``
+                        do not change between the falling edge, where the
+                        bench drives the inputs, and the next rising edge.
+fabric reset            While ``hresetn`` is asserted, ``ahb_hreadyout`` is
+                        high and ``ahb_hresp`` low.
+AHB-Lite                An ERROR response has its first cycle with
+                        ``ahb_hreadyout`` low. An OKAY read of ``STATUS`` has
+                        no wait state, and an OKAY access to a core-domain
+                        register has four to six, or up to 13 for the first
+                        one after ``hresetn``.
+enable                  ``req_ready`` is low once a write that clears
+                        ``enable`` has completed.
+======================  ======================================================
+
+At the end of every run the bench waits until all requests are written back
+and reads the counters. ``REQUESTS`` must equal the requests accepted,
+``LINES`` the groups that the accepted requests hold, and ``MISSES`` the miss
+requests taken. ``LINES`` must equal ``HITS`` + ``MISSES`` + ``MERGES``,
+``FILL_BEATS`` must be 4 x ``MISSES`` and equal the good beats sent,
+``REPLAYS`` must be ``MISSES`` + ``MERGES``, ``DROPPED_BEATS`` must equal the
+bad beats sent, ``OUTSTANDING`` must be 0 and ``STATUS`` must show idle and
+no core reset. Each count starts again at a core reset and at a counter
+clear.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``.
+
+.. list-table::
    :header-rows: 1
    :widths: 14 68 18
 
@@ -300,3 +355,49 @@ Plusarg                  Meaning
 ``+trials=N``            trials of each sweep in ``reset_phases`` (default 24)
 ``+watchdog_ns=T``       simulated time limit of a run (default 400,000 ns)
 =======================  ========================================================
+
+Results on the RTL
+------------------
+
+The table gives the last run of every scenario on the committed RTL
+(``tb/run.sh`` on two threads). All eleven runs together take 1.4 s after a
+build of about seven minutes.
+
+================  ======  =======  ==========  ===========================
+Run               Result  Cycles   Run time    Figures
+================  ======  =======  ==========  ===========================
+``workload``      pass     1,646   0.06 s      ``lines_per_cycle`` 1.00
+``latency``       pass     1,427   0.03 s      8 cycles in every slice
+``misses``        pass     2,390   0.05 s
+``set_full``      pass     1,061   0.03 s
+``outstanding``   pass     1,935   0.06 s      1.00 line a cycle
+``core_reset``    pass     3,557   0.10 s
+``fabric_reset``  fail     2,143   0.06 s
+``registers``     pass     4,229   0.11 s
+``invalidate``    pass     8,253   0.20 s
+``reset_phases``  fail    20,200   0.42 s
+``vectors``       pass    12,328   0.29 s
+================  ======  =======  ==========  ===========================
+
+Both failures are wait states above the interface specification's bound,
+and no data, response or register value is wrong:
+
+* ``fabric_reset``, cycle 228: after ``hresetn``, a ``CONFIG`` write in the
+  first ``hclk`` cycle completes, and a ``CONFIG`` read whose address phase
+  is the write's last data cycle takes 7 wait states (4 to 6 expected).
+* ``reset_phases``: after an ``hresetn`` that cut a ``CONFIG`` write or a
+  counter read, the first access to a core-domain register takes 14 or 15
+  wait states (at most 13 expected), in 22 of the 48 fabric-reset trials.
+
+The sweeps reached both outcomes of every race: ``rst_n`` ended 12 of 24
+writes and 12 of 24 reads with ERROR, ``hresetn`` left 7 of 24 writes with
+the old value and cut 20 of 24 reads, and 14 of the 25 misses beside an
+invalidate issued before the clear.
+
+The same runs were made once through ``signoff`` (bench, and gate-level
+simulation of the top's synthesized netlist with the slices as RTL, from
+three random starts and from all ones), with the same two failures and no
+other. A coverage build of Verilator reached every procedural line of the
+RTL. Only the scan ports and the handshake's refusal flag never toggle. The
+flag marks a request that reaches the core in reset before the fabric side
+has seen the reset, which the runs do not produce.

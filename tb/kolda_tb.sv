@@ -162,6 +162,7 @@ module kolda_tb;
 
   // reset tracking
   logic rst_seen_low;
+  int reset_cycles;
   longint rst_release_cycle;
   logic waiting_ready;
   longint ready_rise_cycle;
@@ -187,6 +188,9 @@ module kolda_tb;
   int inject_bad_id;
   int inject_duplicate;
   logic miss_pending_prev;
+  logic miss_held_valid;
+  logic [32:0] miss_held_addr;
+  logic [4:0] miss_held_id;
   logic [32:0] miss_addr_prev;
   logic [4:0] miss_id_prev;
   logic [32:0] miss_log[$];
@@ -207,6 +211,7 @@ module kolda_tb;
 
   // fabric monitor
   logic sample_hresetn_at_edge;
+  logic fabric_first_access;
 
   localparam int INVALIDATE_BOUND = 1000;
 
@@ -383,6 +388,8 @@ module kolda_tb;
   task automatic core_reset_state();
     if (!rst_seen_low) begin
       rst_seen_low = 1'b1;
+      reset_cycles = 1;
+      miss_held_valid = 1'b0;
       pending_request.delete();
       pending_remaining.delete();
       pending_accept.delete();
@@ -401,6 +408,12 @@ module kolda_tb;
       shadow_dropped = 0;
       driver_offering = 1'b0;
     end else if (checks_armed) begin
+      reset_cycles = reset_cycles + 1;
+      if (core_ready_seen && (wb_mask != '0 || wb_warp != '0 || wb_reg != '0))
+        fail($sformatf("writeback outputs not zero while rst_n is asserted (mask %h warp %0d reg %0d)", wb_mask,
+                       wb_warp, wb_reg));
+      if (core_ready_seen && reset_cycles > 3 && wb_data != '0)
+        fail($sformatf("wb_data not zero %0d cycles after rst_n was asserted", reset_cycles));
       if (req_ready)
         fail("req_ready high while rst_n is asserted");
       if (miss_valid)
@@ -651,6 +664,12 @@ module kolda_tb;
   task automatic drive_miss();
     int slot;
     logic ready;
+    if (miss_held_valid && !miss_valid && (miss_addr != miss_held_addr || miss_id != miss_held_id))
+      fail($sformatf("miss_addr and miss_id moved from %h/%0d to %h/%0d while miss_valid is low", miss_held_addr,
+                     miss_held_id, miss_addr, miss_id));
+    miss_held_valid = 1'b1;
+    miss_held_addr = miss_addr;
+    miss_held_id = miss_id;
     if (miss_pending_prev) begin
       if (!miss_valid)
         fail($sformatf("miss_valid dropped before miss_ready (line %h id %0d)", miss_addr_prev, miss_id_prev));
@@ -892,6 +911,8 @@ module kolda_tb;
       if (ahb_hreadyout) begin
         read_data = ahb_hrdata;
         error = ahb_hresp;
+        if (!error)
+          check_wait_states(write, address, wait_states);
         if (error && !first_error)
           fail($sformatf("ERROR response at %h without its first cycle (hreadyout low)", address));
         if (!error && first_error)
@@ -907,6 +928,36 @@ module kolda_tb;
       end
       @(negedge hclk);
     end
+  endtask
+
+  function automatic string access_name(input logic write);
+    string name;
+    name = "read";
+    if (write)
+      name = "write";
+    return name;
+  endfunction
+
+  function automatic string first_after_reset();
+    string text;
+    text = ",";
+    if (fabric_first_access)
+      text = ", the first after hresetn,";
+    return text;
+  endfunction
+
+  task automatic check_wait_states(input logic write, input logic [11:0] address, input int wait_states);
+    int most;
+    if (address == REG_STATUS) begin
+      if (wait_states != 0)
+        fail($sformatf("STATUS read with %0d wait states, none expected", wait_states));
+      return;
+    end
+    most = fabric_first_access ? 13 : 6;
+    if (wait_states < 4 || wait_states > most)
+      fail($sformatf("%s of %h%s with %0d wait states, 4 to %0d expected", access_name(write), address,
+                     first_after_reset(), wait_states, most));
+    fabric_first_access = 1'b0;
   endtask
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
@@ -997,6 +1048,7 @@ module kolda_tb;
   task automatic fabric_reset_pulse(input int hold_cycles);
     @(negedge hclk);
     hresetn = 1'b0;
+    fabric_first_access = 1'b1;
     ahb_idle_bus();
     wait_hclk(hold_cycles);
     hresetn = 1'b1;
@@ -1734,6 +1786,9 @@ module kolda_tb;
 
     // enable off
     write_okay(REG_CONFIG, 32'h0, "disable");
+    @(negedge clk);
+    if (req_ready)
+      fail("req_ready high after the write that cleared enable completed");
     wait_cycles(6);
     for (int n = 0; n < 4; n++)
       send(pool_request(2));
@@ -1756,6 +1811,9 @@ module kolda_tb;
       send(pool_request(3));
     wait_cycles(3);
     write_okay(REG_CONFIG, 32'h0, "disable under traffic");
+    @(negedge clk);
+    if (req_ready)
+      fail("req_ready high after the write that cleared enable completed");
     for (int n = 0; n < 3; n++)
       send(pool_request(3));
     count = 0;
@@ -2293,6 +2351,9 @@ module kolda_tb;
     inject_bad_id = 0;
     inject_duplicate = 0;
     miss_pending_prev = 1'b0;
+    miss_held_valid = 1'b0;
+    reset_cycles = 0;
+    fabric_first_access = 1'b1;
     miss_log.delete();
     miss_log_cycle.delete();
     miss_addr_prev = '0;
