@@ -398,6 +398,5 @@ The same runs were made once through ``signoff`` (bench, and gate-level
 simulation of the top's synthesized netlist with the slices as RTL, from
 three random starts and from all ones), with the same two failures and no
 other. A coverage build of Verilator reached every procedural line of the
-RTL. Only the scan ports and the handshake's refusal flag never toggle. The
-flag marks a request that reaches the core in reset before the fabric side
-has seen the reset, which the runs do not produce.
+RTL, and every signal toggled except the scan and test ports, which the bench
+holds low. The two runs that fail are listed in ``tb/pending``.
