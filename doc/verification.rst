@@ -271,9 +271,9 @@ Each run is selected by ``+test=NAME``.
      - reference model
 
 The runs ``core_reset`` and ``fabric_reset`` test each reset alone, in
-mid-traffic, and an access in the first cycle after it ends. The bench
-scenarios numbered in the model checking manual are covered where the table
-names them.
+mid-traffic, and an access in the first cycle after it ends. In the Covers
+column, R1 to R12 are the findings of the design review, and the numbered
+model scenarios are the bench scenarios of the model checking manual.
 
 Reset sweeps
 ~~~~~~~~~~~~
