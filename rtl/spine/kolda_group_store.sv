@@ -32,23 +32,28 @@ module kolda_group_store (
 );
 
   logic [63:0]      free;
-  logic [63:0]      below;
   logic [63:0]      pick;
+  logic [63:0]      released;
   logic [63:0]      free_next;
+  logic [63:0]      kept_free;
+  logic [63:0]      taken_free;
+  logic [63:0]      kept_pick;
+  logic [63:0]      taken_pick;
   logic             free_after_take;
   logic [63:0][5:0] slot_link;
   logic [63:0][5:0] slot_warp;
   logic [63:0][7:0] slot_reg;
   logic [63:0][2:0] slot_size;
 
-  // free slots, lowest index first, through a prefix OR tree
-  always_comb begin
-    below = free;
+  // lowest set bit, through a prefix OR tree
+  function automatic logic [63:0] lowest(logic [63:0] slots);
+    logic [63:0] below;
+    below = slots;
     for (int level = 0; level < 6; level++)
       below = below | (below << (1 << level));
-  end
+    return slots & ~(below << 1);
+  endfunction
 
-  assign pick = free & ~(below << 1);
   assign slot_free = |free;
 
   always_comb begin
@@ -57,18 +62,25 @@ module kolda_group_store (
       slot_index = slot_index | ({6{pick[slot]}} & 6'(slot));
   end
 
-  assign free_next = (free & ~({64{take}} & pick)) | ({64{retire}} & (64'd1 << retire_slot));
-
-  // The flag is formed for both outcomes of the lookup before take selects
-  // one.
+  // The lowest free slot is kept in a register. The next one is found for
+  // both outcomes of the lookup from registered state and the replay's
+  // release, and take selects one, so the pick is never behind the compare.
+  assign released = {64{retire}} & (64'd1 << retire_slot);
+  assign kept_free = free | released;
+  assign taken_free = (free & ~pick) | released;
+  assign kept_pick = lowest(kept_free);
+  assign taken_pick = lowest(taken_free);
+  assign free_next = take ? taken_free : kept_free;
   assign free_after_take = |(free & ~pick);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       free <= '1;
+      pick <= 64'd1;
       free_flag <= 1'b1;
     end else begin
       free <= free_next;
+      pick <= take ? taken_pick : kept_pick;
       free_flag <= retire | (take ? free_after_take : slot_free);
     end
   end
