@@ -28,9 +28,10 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # clock crossings
 # clk and hclk are asynchronous. Register traffic crosses by a request and
 # acknowledge handshake, and only single status bits by synchronizers, so each
-# crossing keeps a bound of the shorter period, and hold is not checked
-# between the two clocks.
+# crossing keeps a bound of the shorter period instead of a clock relation.
+# core to fabric (acknowledge, read data, status bits)
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# fabric to core (request, address, write data)
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # hold between asynchronous clocks has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
@@ -46,13 +47,15 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # modes
-# scan_en holds the scan muxes and clock gate test pins, and test_mode the
-# reset synchronizer bypass.
 if {$sdc_mode eq "func"} {
+    # scan muxes pass data and clock gates follow their enables
     set_case_analysis 0 [get_ports scan_en]
+    # the reset synchronizer drives the core reset
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
+    # scan muxes pass the chain and clock gates stay open
     set_case_analysis 1 [get_ports scan_en]
+    # rst_n bypasses the reset synchronizer to the core registers
     set_case_analysis 1 [get_ports test_mode]
 }
 

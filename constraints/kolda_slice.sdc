@@ -25,11 +25,12 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # modes
-# scan_en holds the scan muxes and clock gate test pins. test_mode has no load
-# inside the slice, so it takes no case analysis here.
+# test_mode has no load inside the slice, so it takes no case analysis here.
 if {$sdc_mode eq "func"} {
+    # scan muxes pass data and clock gates follow their enables
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {
+    # scan muxes pass the chain and clock gates stay open
     set_case_analysis 1 [get_ports scan_en]
 }
 

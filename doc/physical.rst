@@ -37,9 +37,10 @@ build output                ``build/flow/<level>/`` (``WORK_HOME``)
 ==========================  ====================================================
 
 The flow reads each level's SDC without a mode. It then leaves ``scan_en`` and
-``test_mode`` free, so that the scan paths are timed and repaired at the core
-period together with the functional ones; sign-off holds them by case
-analysis in each mode.
+``test_mode`` free, with no external delay, so that the scan paths are timed
+and repaired at the core period together with the functional ones, and the
+trees of the two static inputs are built against the whole period. Sign-off
+holds them by case analysis in each mode.
 
 Slice floorplan
 ---------------
@@ -163,7 +164,9 @@ centre line (MY on the left, R0 on the right). The lane-group macro, written
 in TC, sits 10 um above them.
 
 The top blocks M6 over the slices' 31 open stripes of each row, across the
-whole width, for the texture buses. Its own M6 straps stop at the slices.
+whole width, for the texture buses. Its own M6 straps in the spine continue
+the slices' straps at the same heights (the upper row's order of VDD and VSS
+is mirrored), so they stay out of the stripes, and they stop at the slices.
 
 Top power grid
 --------------
@@ -173,7 +176,8 @@ Layer  Shapes                                          Connects
 =====  ==============================================  ========================
 M1/M2  rails on the spine's rows                       M5
 M5     pairs 0.12 um wide every 2.88 um (spine)        M2, the macros' M4, M6
-M6     pairs 0.288 um wide every 5.76 um (spine)       M5, M7
+M6     pairs 0.288 um wide every 5.76 um (spine), in   M5, M7
+       line with the slices' own straps
 M7     pairs 0.544 um wide, 0.256 um apart, every      M6 of the spine and of
        10.8 um, over the whole unit                    the slices' supply pins
 M8     pairs 1.6 um wide every 32.4 um                 M7, M9
@@ -182,6 +186,27 @@ M9     pairs 1.6 um wide every 32.4 um; supply pins    M8
 
 The M6 to M7 vias are set 78 nm apart and the M8 to M9 vias 114 nm apart,
 since pdngen's own via arrays break the kit's via spacing there.
+
+Placement
+---------
+
+Global placement is timing- and routability-driven. The slice's target
+density is 0.55, a little above the 46% that the cells reach when routed: the
+slice is wire-bound, with 1,498 pins on one edge and the 256-bit sector bus
+running its length, and this density spreads the cells evenly over the band
+between the macros and the pins instead of packing them into clumps. The
+spine fills only 29% of its free area, and its logic sits where its data
+enters and leaves, along the bottom pins and at the top. A target of 0.60
+keeps it there and keeps the CO and TC stages short, instead of spreading it
+over the spine's full height.
+
+After detailed placement, ``flow/common/post_place.tcl`` runs two passes of
+setup repair (sizing, buffering, pin swaps and Vt swaps to SLVT) on the flow's
+reading of the SDC, legalizes, and joins the new cells to the supplies. The
+stock flow repairs setup only after the clock tree. The spine's CO stage
+(leader pick, line compare and mask update) and TC stage (tag compare, CAM
+search and allocation) miss the period by up to 400 ps without it. Hold is
+repaired after the clock tree.
 
 Clocking
 --------

@@ -12,8 +12,7 @@ orfs = $(MAKE) -C $(FLOW_HOME) \
 	MAKE_TRACKS=$(ROOT)/flow/common/make_tracks.tcl
 
 SLICE_VIEWS = $(WORK_ROOT)/kolda_slice/abstract
-PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
-IMAGE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef,$(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef,$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+LSU_RESULTS = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu/base
 
 .PHONY: ci-place slice-synth slice-floorplan slice-place slice-abstract slice-report slice-image slice-ci-checks \
 	lsu-synth lsu-floorplan lsu-place lsu-report lsu-image clean-slice clean-lsu
@@ -59,18 +58,14 @@ lsu-report:
 	done
 
 slice-image:
-	$(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/common/write_placed_def.tcl run
-	klayout -zz -r $(ROOT)/flow/common/layout_image.py \
-		-rd def=$(WORK_ROOT)/kolda_slice/results/asap7/kolda_slice/base/3_place.def \
-		-rd lefs=$(IMAGE_LEFS),$(PLATFORM_LEF)/fakeram_256x128.lef \
-		-rd png=$(ROOT)/runs/kolda_slice_placed.png -rd width=300 -rd height=760
+	openroad -python -exit $(ROOT)/flow/common/layout_dump.py $(SLICE_RESULTS)/3_place.odb $(WORK_ROOT)/kolda_slice/placed_shapes.json
+	klayout -zz -r $(ROOT)/flow/common/layout_image.py -rd shapes=$(WORK_ROOT)/kolda_slice/placed_shapes.json \
+		-rd png=$(ROOT)/runs/kolda_slice_placed.png -rd width=240 -rd height=610
 
 lsu-image:
-	$(call orfs,kolda_lsu) RUN_SCRIPT=$(ROOT)/flow/common/write_placed_def.tcl run
-	klayout -zz -r $(ROOT)/flow/common/layout_image.py \
-		-rd def=$(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu/base/3_place.def \
-		-rd lefs=$(IMAGE_LEFS),$(PLATFORM_LEF)/fakeregfile_128x64.lef,$(PLATFORM_LEF)/fakeram7_64x256.lef,$(SLICE_VIEWS)/kolda_slice.lef \
-		-rd png=$(ROOT)/runs/kolda_lsu_placed.png -rd width=500 -rd height=800
+	openroad -python -exit $(ROOT)/flow/common/layout_dump.py $(LSU_RESULTS)/3_place.odb $(WORK_ROOT)/kolda_lsu/placed_shapes.json
+	klayout -zz -r $(ROOT)/flow/common/layout_image.py -rd shapes=$(WORK_ROOT)/kolda_lsu/placed_shapes.json \
+		-rd png=$(ROOT)/runs/kolda_lsu_placed.png -rd width=400 -rd height=640
 
 ci-place:
 	WORK_ROOT=$(ROOT)/build/flow/ci $(ROOT)/flow/ci_place.sh

@@ -159,16 +159,37 @@ def m6_obstructions(block):
             if obstruction.getBBox().getTechLayer().getName() == "M6"]
 
 
+class Strap:
+    def __init__(self, net, wire):
+        self.net = net
+        self.box = (wire.xMin(), wire.yMin(), wire.xMax(), wire.yMax())
+
+    def getNet(self):
+        return self.net
+
+    def xMin(self):
+        return self.box[0]
+
+    def yMin(self):
+        return self.box[1]
+
+    def xMax(self):
+        return self.box[2]
+
+    def yMax(self):
+        return self.box[3]
+
+
 def m6_straps(block):
-    boxes = []
+    straps = []
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND"):
             continue
         for swire in net.getSWires():
             for wire in swire.getWires():
                 if not wire.isVia() and wire.getTechLayer().getName() == "M6":
-                    boxes.append(wire)
-    return boxes
+                    straps.append(Strap(net, wire))
+    return straps
 
 
 def check_m6_reservation(checks, database, block, spans, free_needed):
@@ -269,6 +290,26 @@ def check_slice_pins(checks, database, block, edge, top_layer):
     checks.report("supply pins", supply_layers == {"M6"}, f"supply pins on {sorted(supply_layers) or 'nothing'}")
 
 
+def slice_m6_supply(inst):
+    master = inst.getMaster()
+    height = master.getHeight()
+    base = inst.getBBox().yMin()
+    mirrored = inst.getOrient() in ("MX", "R180")
+    found = set()
+    for mterm in master.getMTerms():
+        if mterm.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for shape in mpin.getGeometry():
+                if shape.getTechLayer().getName() != "M6":
+                    continue
+                low, high = shape.yMin(), shape.yMax()
+                if mirrored:
+                    low, high = height - high, height - low
+                found.add((mterm.getName(), base + low, base + high))
+    return found
+
+
 def check_top_m6(checks, database, block):
     die = block.getDieArea()
     tracks = m6_tracks(database, block)
@@ -284,12 +325,20 @@ def check_top_m6(checks, database, block):
                     if any(stripe.yMin() <= track[0] and track[1] <= stripe.yMax() for stripe in full_width)]
         if len(reserved) < len(over) / 3 - 1:
             faults.append(f"{inst.getName()} has {len(reserved)} of {len(over)} M6 tracks reserved")
+        # the spine's straps may run on over the slice's own supply pins
+        pins = slice_m6_supply(inst)
         crossing = [strap for strap in straps
                     if overlaps(strap.xMin(), strap.xMax(), box.xMin(), box.xMax())
-                    and overlaps(strap.yMin(), strap.yMax(), box.yMin(), box.yMax())]
+                    and overlaps(strap.yMin(), strap.yMax(), box.yMin(), box.yMax())
+                    and (strap.getNet().getName(), strap.yMin(), strap.yMax()) not in pins]
         if crossing:
-            faults.append(f"{len(crossing)} of the top's M6 straps over {inst.getName()}")
-    checks.report("M6 over slices", not faults, "; ".join(faults) or "a third of the M6 tracks reserved over each slice, no top straps")
+            faults.append(f"{len(crossing)} of the top's M6 straps over {inst.getName()} off its supply pins")
+    in_stripes = [strap for strap in straps for stripe in full_width
+                  if overlaps(strap.yMin(), strap.yMax(), stripe.yMin(), stripe.yMax())]
+    if in_stripes:
+        faults.append(f"{len(in_stripes)} M6 straps inside reserved stripes")
+    checks.report("M6 stripes", not faults,
+                  "; ".join(faults) or "a third of the M6 tracks reserved over each slice, stripes clear across the unit")
 
 
 def check_top_pins(checks, block, spine_low, spine_high):

@@ -1,34 +1,40 @@
-# klayout -zz -r layout_image.py -rd def=DESIGN.def -rd lefs=A.lef,B.lef,... -rd png=OUT.png
-# Shows the cell and macro outlines, the M6 stripes, and the M7 to M9 straps.
+# klayout -zz -r layout_image.py -rd shapes=SHAPES.json -rd png=OUT.png -rd width=W -rd height=H
+import json
+
 import pya
 
-shown = {"OUTLINE": "#404040", "M6.BLK": "#e08000", "M7": "#40a0ff", "M8": "#40c040", "M9": "#c040c0",
-         "M4.PIN": "#d00000", "M6.PIN": "#d00000", "M3.PIN": "#d00000", "M5.PIN": "#d00000", "M7.PIN": "#d00000"}
+styles = [
+    ("cells", "#7f7f7f", 0),
+    ("macros", "#3060c0", 0),
+    ("stripes", "#e08000", 5),
+    ("pins", "#d00000", 0),
+    ("die", "#000000", 1),
+]
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lefs.split(",")
-config.produce_cell_outlines = True
+with open(shapes) as source:
+    found = json.load(source)
+
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("picture")
+indexes = {}
+for number, (name, color, pattern) in enumerate(styles):
+    indexes[name] = layout.layer(number + 1, 0)
+    for x0, y0, x1, y1 in found[name]:
+        top.shapes(indexes[name]).insert(pya.DBox(x0, y0, x1, y1))
 
 view = pya.LayoutView()
-view.load_layout(globals()["def"], options, True)
-view.max_hier()
+view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-layers = view.begin_layers()
-while not layers.at_end():
-    node = layers.current()
-    name = node.source.split("@")[0].strip()
-    layout = view.cellview(node.cellview()).layout()
-    info = layout.get_info(node.layer_index()) if node.layer_index() >= 0 else None
-    key = info.name if info else name
-    node.visible = key in shown
-    if key in shown:
-        node.fill_color = int(shown[key][1:], 16)
-        node.frame_color = int(shown[key][1:], 16)
-        node.dither_pattern = 1 if key == "OUTLINE" else 2
-    view.set_layer_properties(layers, node)
-    layers.next()
+view.clear_layers()
+for name, color, pattern in styles:
+    node = pya.LayerPropertiesNode()
+    node.source = f"{styles.index((name, color, pattern)) + 1}/0"
+    node.fill_color = int(color[1:], 16)
+    node.frame_color = int(color[1:], 16)
+    node.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), node)
+view.max_hier()
 view.zoom_fit()
 view.save_image(png, int(width), int(height))

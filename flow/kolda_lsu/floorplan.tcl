@@ -144,6 +144,21 @@ foreach window [dict keys $windows] {
 }
 utl::report "top floorplan: [dict size $windows] M6 stripes reserved"
 
+# The rest of M6 over a slice is the slice's own. The top's wires keep out of
+# it but for 1 um along the pin edge, where they reach the slice's M6 pins.
+set pin_reach [um_dbu 1.0]
+foreach inst $slices {
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+        set x0 [$box xMin]
+        set x1 [expr {[$box xMax] - $pin_reach}]
+    } else {
+        set x0 [expr {[$box xMin] + $pin_reach}]
+        set x1 [$box xMax]
+    }
+    odb::dbObstruction_create $block $m6 $x0 [$box yMin] $x1 [$box yMax]
+}
+
 # bottom edge pins
 # Request and writeback lanes alternate along the bottom edge within the
 # spine's width, lane 0 at the left, with the request and writeback fields,

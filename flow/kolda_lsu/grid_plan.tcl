@@ -1,10 +1,9 @@
-# Straps of the top's grid: {layer width spacing pitch offset}, each a VDD and
-# VSS pair, the offset counted from the core's lower left corner.
+# Vertical straps of the top's grid: {layer width spacing pitch offset}, each
+# a VDD and VSS pair, the offset counted from the core's lower left corner.
 
 proc grid_straps {} {
     return {
         {M5 0.12 0.072 2.88 0.3}
-        {M6 0.288 0.096 5.76 2.5}
         {M7 0.544 0.256 10.8 2.0}
         {M8 1.6 1.6 32.4 8.0}
         {M9 1.6 1.6 32.4 8.0}
@@ -27,4 +26,41 @@ proc strap_column {layer_name x} {
         return [expr {$phase < 2 * $width + $spacing + 2 * $clearance}]
     }
     return 0
+}
+
+# The spine's M6 straps continue the slices' own, so that they stay out of the
+# reserved stripes: {offset count first} for each row of slices, counted from
+# the core's bottom edge, with the net of the lower strap of each pair.
+proc m6_strap_rows {} {
+    set block [ord::get_db_block]
+    set core_low [[$block getCoreArea] yMin]
+    set rows {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] ne "kolda_slice" || [$inst getOrient] ni {R0 MX}} {
+            continue
+        }
+        set height [$master getHeight]
+        set base [[$inst getBBox] yMin]
+        set straps {}
+        foreach net {VDD VSS} {
+            foreach mpin [[$master findMTerm $net] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] ne "M6"} {
+                        continue
+                    }
+                    set low [$box yMin]
+                    if {[$inst getOrient] eq "MX"} {
+                        set low [expr {$height - [$box yMax]}]
+                    }
+                    lappend straps [list [expr {$base + $low - $core_low}] $net]
+                }
+            }
+        }
+        set straps [lsort -integer -index 0 $straps]
+        set first [lindex $straps 0]
+        lappend rows [list [dbu_um [lindex $first 0]] [expr {[llength $straps] / 2}] \
+            [expr {[lindex $first 1] eq "VDD" ? "POWER" : "GROUND"}]]
+    }
+    return $rows
 }

@@ -8,15 +8,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M5 and M6 feed the spine's rails. M7 crosses the whole unit and takes the
-# slices' M6 supply pins, and M8 and M9 carry power alone, with the supply
-# pins on M9.
+# M5 and M6 feed the spine's rails, with the M6 pairs in line with the
+# slices' own, between the reserved stripes. M7 crosses the whole unit and
+# takes the slices' M6 supply pins, and M8 and M9 carry power alone, with the
+# supply pins on M9.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 foreach strap [grid_straps] {
     lassign $strap layer width spacing pitch offset
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+foreach row [m6_strap_rows] {
+    lassign $row offset count first
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.76 -offset $offset \
+        -number_of_straps $count -starts_with $first
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,2 +1,0 @@
-read_db $::env(RESULTS_DIR)/3_place.odb
-write_def $::env(RESULTS_DIR)/3_place.def
