@@ -345,8 +345,12 @@ and ``ahb_hreadyout`` low then high) when:
   enters reset before the access completes.
 
 Otherwise it completes with OKAY. ``STATUS`` is read with no wait state. An
-access to a core-domain register takes four to six wait states, and the first
-one after ``hresetn`` is released up to seven more, while the slave makes sure
-that the core has finished with any transfer that the reset cut. The handshake holds the address, direction,
+access to a core-domain register takes four or five wait states when the
+handshake is idle. One that follows another core-domain access within a few
+cycles first waits for the previous handshake to end, which adds up to three
+wait states, because the acknowledge must fall through the ``clk`` and
+``hclk`` synchronizers. The first access after ``hresetn`` is released takes up
+to eight more, while the slave makes sure that the core has finished with any
+transfer that the reset cut. The handshake holds the address, direction,
 write data and read data in flip-flops without reset, which change only when
 a new transfer starts, so that neither reset alone can corrupt a transfer.
