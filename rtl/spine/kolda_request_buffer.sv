@@ -40,6 +40,7 @@ module kolda_request_buffer (
   logic [FIELDS-1:0]      incoming;
   logic [1:0][FIELDS-1:0] queue_fields;
   logic [1:0][31:0]       queue_mask;
+  logic [2:0]             head_source;
   logic [FIELDS-1:0]      head_next;
   logic [FIELDS-1:0]      head_fields;
 
@@ -112,8 +113,12 @@ module kolda_request_buffer (
     assign queue_mask[entry] = mask;
   end
 
-  // head register, one clock gate a lane
-  assign head_next = from_queue ? queue_fields[read_pointer] : incoming;
+  // Head register, one clock gate a lane. The source is an AND-OR of three
+  // one-hot selects, which maps to one cell a bit.
+  assign head_source = {from_queue & read_pointer, from_queue & ~read_pointer, ~from_queue};
+  assign head_next = ({FIELDS{head_source[0]}} & incoming)
+                   | ({FIELDS{head_source[1]}} & queue_fields[0])
+                   | ({FIELDS{head_source[2]}} & queue_fields[1]);
 
   for (genvar group = 0; group < 33; group++) begin : g_head
     localparam int LOW = 40 * group;
@@ -140,7 +145,9 @@ module kolda_request_buffer (
     if (!reset_n)
       head_mask <= 32'd0;
     else if (head_load)
-      head_mask <= from_queue ? queue_mask[read_pointer] : req_mask;
+      head_mask <= ({32{head_source[0]}} & req_mask)
+                 | ({32{head_source[1]}} & queue_mask[0])
+                 | ({32{head_source[2]}} & queue_mask[1]);
     else if (issue)
       head_mask <= remaining;
   end
