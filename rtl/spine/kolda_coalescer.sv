@@ -17,8 +17,14 @@ module kolda_coalescer (
 
   logic [31:0]           active;
   logic [31:0][32:0]     lane_line;
-  logic [5:0][31:0]      node_any;
-  logic [5:0][31:0][32:0] node_line;
+  logic [15:0]           level1_any;
+  logic [15:0][32:0]     level1_line;
+  logic [7:0]            level2_any;
+  logic [7:0][32:0]      level2_line;
+  logic [3:0]            level3_any;
+  logic [3:0][32:0]      level3_line;
+  logic [1:0]            level4_any;
+  logic [1:0][32:0]      level4_line;
   logic [32:0]           all_one;
   logic [32:0]           any_one;
 
@@ -36,22 +42,28 @@ module kolda_coalescer (
   // lower half wins when it holds an active lane. Each select is an OR of
   // mask bits that settles before the lines reach it, so the leader needs
   // no one-hot vector and no wide AND-OR.
-  always_comb begin
-    node_any = '0;
-    node_line = '0;
-    node_any[0] = active;
-    node_line[0] = lane_line;
-    for (int level = 1; level < 6; level++) begin
-      for (int node = 0; node < (32 >> level); node++) begin
-        node_any[level][node] = node_any[level - 1][2 * node] | node_any[level - 1][2 * node + 1];
-        node_line[level][node] = node_any[level - 1][2 * node] ? node_line[level - 1][2 * node]
-                                                               : node_line[level - 1][2 * node + 1];
-      end
-    end
+  for (genvar node = 0; node < 16; node++) begin : g_level1
+    assign level1_any[node] = active[2 * node] | active[2 * node + 1];
+    assign level1_line[node] = active[2 * node] ? lane_line[2 * node] : lane_line[2 * node + 1];
   end
 
-  assign leader_line = node_line[5][0];
-  assign any_active = node_any[5][0];
+  for (genvar node = 0; node < 8; node++) begin : g_level2
+    assign level2_any[node] = level1_any[2 * node] | level1_any[2 * node + 1];
+    assign level2_line[node] = level1_any[2 * node] ? level1_line[2 * node] : level1_line[2 * node + 1];
+  end
+
+  for (genvar node = 0; node < 4; node++) begin : g_level3
+    assign level3_any[node] = level2_any[2 * node] | level2_any[2 * node + 1];
+    assign level3_line[node] = level2_any[2 * node] ? level2_line[2 * node] : level2_line[2 * node + 1];
+  end
+
+  for (genvar node = 0; node < 2; node++) begin : g_level4
+    assign level4_any[node] = level3_any[2 * node] | level3_any[2 * node + 1];
+    assign level4_line[node] = level3_any[2 * node] ? level3_line[2 * node] : level3_line[2 * node + 1];
+  end
+
+  assign any_active = level4_any[0] | level4_any[1];
+  assign leader_line = level4_any[0] ? level4_line[0] : level4_line[1];
 
   // lanes on the leader's line
   for (genvar lane = 0; lane < 32; lane++) begin : g_match
