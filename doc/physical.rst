@@ -246,6 +246,83 @@ top           20 (``hclk``)      66
 The slices' chains 0 to 15 pass through the top straight to the slices'
 pins.
 
+Results
+-------
+
+Placed timing is at the slow corner (SS, 0.63 V, 100 C) with placement
+parasitics, ideal clocks, the scan flops and clock gates in, 5% OCV
+(``set_timing_derate`` 0.95 and 1.05, 10% on the typical-only macros) and the
+uncertainty of the constraints. It comes from ``make -f flow/Makefile
+slice-report`` or ``lsu-report``, which writes
+``build/flow/<level>/reports/asap7/<level>/base/placed_<mode>.rpt``. The top
+sees each slice through its abstract, whose timing model comes from the placed
+slice with ideal clocks, so the top's figures across the slice boundary are
+estimates. The macros have typical views only.
+
+=====================  ==============  ========  =======  ========  ==========  ===========
+Level and stage        WNS func        TNS func  WNS min  Cells     Cell area   Utilization
+=====================  ==============  ========  =======  ========  ==========  ===========
+slice, synthesis       (not timed)     (none)             16,529    2,135 um2
+slice, placed          +168.0 ps       0         +10.5    18,771    2,440 um2   39.5%
+top, first synthesis   (not timed)     (none)             42,973    6,735 um2
+top, synthesis         (not timed)     (none)             47,996    6,937 um2
+top, placed            +38.8 ps        0         +14.0    62,016    8,857 um2   27.9%
+=====================  ==============  ========  =======  ========  ==========  ===========
+
+Cell counts include the macros (four in the slice; two tag macros, the
+lane-group macro and the four slices in the top) and, once placed, the taps
+(1,640 in the slice, 5,207 in the top) and the flow's buffers. Synthesis areas
+are Yosys's Liberty areas of the standard cells; placed areas are their LEF
+outlines, taps included. Utilization is the specification's measure on the
+placed database, taken by the floorplan check. The top's first synthesis was
+of the spine as first written; its second, of the RTL after the CO and TC
+stages were reworked, is the one placed. At placement the slice has no SLVT
+cell and the top 3.
+
+=========  ===============================================  ==========
+Level      Command (from a clean checkout)                  Run time
+=========  ===============================================  ==========
+slice      ``make -f flow/Makefile slice-place``            5.5 min
+slice      ``make -f flow/Makefile slice-abstract``         3 min more
+top        ``make -f flow/Makefile lsu-place``              16.5 min
+                                                            after the
+                                                            abstract
+=========  ===============================================  ==========
+
+The run times are on 8 threads. In shift mode both levels meet the 10 ns
+period with more than 2.8 ns to spare, and in the flow's own reading (scan
+inputs free) the figures equal the functional ones.
+
+The slice's worst paths are its port paths: the last flop of chain 3 to
+``scan_out[3]`` (+168.0 ps), ``scan_in[0]`` to the fill data register
+(+173.6 ps) and the response registers to ``rsp_data`` (+193 ps and up). Its
+worst register-to-register path, the row select through the word select into
+``lane_word``, has 343 ps to spare.
+
+The top's worst path runs from the CO register ``co_line[10]`` through the
+forwarded tag compare to the tag macros' write enable (+38.8 ps, 20 stages,
+of which the macro's 50 ps setup and the register's 128 ps clock-to-output
+under a fanout of five). The next are the AHB-Lite read data paths on
+``hclk``, with over a nanosecond to spare.
+
+A first placement of the top, on the spine's first RTL, missed by 398 ps
+(TNS -157 ns, 1,728 endpoints). The CO stage then read the oldest request
+through a three-way select driven by the request buffer's head pointer: the
+eight copies of the head register reached the 1,331-bit select through five
+buffers (370 ps) before the leader pick, line compare and mask update
+(580 ps more) reached ``co_mask`` and ``entry_mask``. The TC stage ran from
+the tag macros' read data (240 ps with the typical-only derate) through the
+tag compare and the CAM allocation into ``u_line_cam.outstanding``,
+``u_tag_stage.plru`` and the slice command registers (-194 ps). Two passes of
+setup repair at placement brought that placement to -49.5 ps (TNS -0.57 ns,
+39 endpoints, 3.6% SLVT), within the 59 ps allowed. The reworked RTL (the
+request buffer shifts toward entry 0, the tag compare no longer passes a
+multiplexer, and the TC loads that do not need the lookup are taken off the
+hit) meets the period after placement with no repair.
+
+Flops with an asynchronous reset pay about 45 ps for their scan mux at
+``D``. The spine's control registers are of this kind (1,273 in the top).
+
 Floorplan check
 ---------------
 

@@ -10,15 +10,20 @@ build=$work/kolda_slice
 logs=$build/ci
 start=$(date +%s)
 
-rm -rf "$build"
-mkdir -p "$logs"
-make -C "$root" -f flow/Makefile WORK_ROOT="$work" slice-place > "$logs/place.log" 2>&1 || {
-    tail -40 "$logs/place.log"
-    echo "ci_place: the slice flow failed, see $logs/place.log"
-    exit 1
-}
+# --reuse runs the checks again on the last placement; KOLDA_SDC in the
+# environment names other constraints for them
+if [ "${1:-}" != "--reuse" ]; then
+    rm -rf "$build"
+    mkdir -p "$logs"
+    make -C "$root" -f flow/Makefile WORK_ROOT="$work" slice-place > "$logs/place.log" 2>&1 || {
+        tail -40 "$logs/place.log"
+        echo "ci_place: the slice flow failed, see $logs/place.log"
+        exit 1
+    }
+fi
 
-make -C "$root" -f flow/Makefile WORK_ROOT="$work" slice-ci-checks > "$logs/checks.log" 2>&1 || {
+make -C "$root" -f flow/Makefile WORK_ROOT="$work" ${KOLDA_SDC:+KOLDA_SDC="$KOLDA_SDC"} \
+    slice-ci-checks > "$logs/checks.log" 2>&1 || {
     tail -40 "$logs/checks.log"
     echo "ci_place: the checks could not run, see $logs/checks.log"
     exit 1

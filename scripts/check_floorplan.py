@@ -404,8 +404,14 @@ def output_net_loads(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
 
 
+def scan_enable_nets(block):
+    # scan_en's net and the nets that buffers carry it on
+    _, nets = buffer_tree(block.findBTerm("scan_en").getNet(), {})
+    return nets
+
+
 def scan_elements(block):
-    scan_enable = block.findBTerm("scan_en").getNet()
+    scan_enable = scan_enable_nets(block)
     elements = {}
     for inst in block.getInsts():
         master = inst.getMaster().getName()
@@ -416,7 +422,8 @@ def scan_elements(block):
             for iterm in data.getITerms() if data else []:
                 mux = iterm.getInst()
                 if iterm.isOutputSignal() and mux.getMaster().getName().startswith("AO22") \
-                        and mux.findITerm("B2").getNet() == scan_enable:
+                        and mux.findITerm("B2").getNet() is not None \
+                        and mux.findITerm("B2").getNet().getId() in scan_enable:
                     elements[mux.findITerm("B1").getId()] = inst
     return elements
 
@@ -463,6 +470,27 @@ def driving_buffers(net):
         nets.append(net)
 
 
+def buffer_tree(net, elements):
+    # scan inputs and nets that a net reaches through buffers, which repair
+    # may have put on a chain's links
+    inputs, nets, stack = [], set(), [net]
+    while stack:
+        net = stack.pop()
+        if net.getId() in nets:
+            continue
+        nets.add(net.getId())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            if iterm.getId() in elements:
+                inputs.append(iterm)
+            elif iterm.getInst().getMaster().getName().startswith("BUF"):
+                output = iterm.getInst().findITerm("Y").getNet()
+                if output is not None:
+                    stack.append(output)
+    return inputs, nets
+
+
 def trace_chain(block, elements, chain):
     scan_in = block.findBTerm(f"scan_in[{chain}]")
     scan_out = block.findBTerm(f"scan_out[{chain}]")
@@ -472,15 +500,12 @@ def trace_chain(block, elements, chain):
     net = scan_in.getNet()
     members = []
     while True:
-        if net.getId() in ends and members:
+        inputs, nets = buffer_tree(net, elements)
+        if members and nets & ends:
             return members, None
-        net, loads = follow_buffers(net)
-        nexts = [load for load in loads if load.getId() in elements]
-        if len(nexts) != 1:
-            if net.getId() in ends and members:
-                return members, None
+        if len(inputs) != 1:
             return members, f"breaks after {len(members)} flops"
-        inst = elements[nexts[0].getId()]
+        inst = elements[inputs[0].getId()]
         if inst in members:
             return members, "loops"
         members.append(inst)
@@ -505,6 +530,18 @@ def feeds_one_flop(inst):
             net = load.getInst().findITerm("Y").getNet()
         else:
             return False
+    return False
+
+
+def reset_synchronizer(inst):
+    # its asynchronous reset or set comes straight from a port
+    for pin in ("RESETN", "SETN"):
+        net = inst.findITerm(pin).getNet()
+        if net is None:
+            continue
+        for source in driving_buffers(net):
+            if any(bterm.getIoType() == "INPUT" for bterm in source.getBTerms()):
+                return True
     return False
 
 
@@ -538,9 +575,18 @@ def check_chains(checks, block, chains):
         if max(sizes) - min(sizes) > 1:
             faults.append(f"chains on {clock} range from {min(sizes)} to {max(sizes)} flops")
     plain = [inst.getName() for inst in block.getInsts()
-             if re.match(r"DFF(HQN|HQ|LQN)", inst.getMaster().getName())]
+             if re.match(r"DFF(HQN|HQ|LQN)", inst.getMaster().getName())
+             or (inst.getMaster().getName().startswith("DFFASRHQN") and inst.getName() not in scan_flops
+                 and not reset_synchronizer(inst))]
     if plain:
         faults.append(f"{len(plain)} flops without scan, first {plain[0]}")
+    scan_enable = scan_enable_nets(block)
+    unshifted = [inst.getName() for inst in elements.values()
+                 if inst.getMaster().getName().startswith("SDFH")
+                 and (inst.findITerm("SE").getNet() is None
+                      or inst.findITerm("SE").getNet().getId() not in scan_enable)]
+    if unshifted:
+        faults.append(f"{len(unshifted)} scan flops whose SE is not scan_en, first {unshifted[0]}")
     summary = ", ".join(f"{chain}: {length}" for chain, (length, _) in sorted(lengths.items()))
     checks.report("scan chains", not faults, "; ".join(faults) or f"lengths {summary}")
 

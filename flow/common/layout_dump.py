@@ -1,6 +1,6 @@
 # openroad -python -exit layout_dump.py DATABASE OUT.json
 # Rectangles for the layout picture, in um: die, standard cells, macros,
-# M6 routing blockages and signal pins.
+# the reserved M6 stripes and signal pins.
 import json
 import sys
 
@@ -20,9 +20,10 @@ shapes = {"die": [rect(block.getDieArea())], "cells": [], "macros": [], "stripes
 for inst in block.getInsts():
     if inst.isPlaced():
         shapes["macros" if inst.getMaster().isBlock() else "cells"].append(rect(inst.getBBox()))
+die = block.getDieArea()
 for obstruction in block.getObstructions():
     box = obstruction.getBBox()
-    if box.getTechLayer().getName() == "M6":
+    if box.getTechLayer().getName() == "M6" and box.xMin() <= die.xMin() and box.xMax() >= die.xMax():
         shapes["stripes"].append(rect(box))
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):

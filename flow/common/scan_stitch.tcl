@@ -5,7 +5,21 @@
 # other flop, such as a synchronizer's first stage.
 
 set block [ord::get_db_block]
-set scan_enable [[$block findBTerm scan_en] getNet]
+
+# nets of scan_en, through the buffers that placement put on the port
+proc buffered_nets {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $nets
+}
+set scan_enable [buffered_nets [[$block findBTerm scan_en] getNet]]
 
 proc single_load {net} {
     set loads {}
@@ -92,7 +106,7 @@ foreach inst [$block getInsts] {
         foreach iterm [$data_net getITerms] {
             set mux [$iterm getInst]
             if {[$iterm isOutputSignal] && [string match AO22* [[$mux getMaster] getName]]
-                    && [[$mux findITerm B2] getNet] eq $scan_enable} {
+                    && [[$mux findITerm B2] getNet] in $scan_enable} {
                 set scan_input [$mux findITerm B1]
             }
         }
