@@ -19,10 +19,9 @@ Units
 =============================  ========  =============================================
 Module                         Stage     Contents
 =============================  ========  =============================================
-``kolda_request_buffer``       accept    three request entries, remaining lane masks,
-                                         head and tail pointers, ``req_ready``
-``kolda_coalescer``            CO        head read, leader pick, line compare, end of
-                                         request
+``kolda_request_buffer``       accept    head register and two-entry queue, head's
+                                         remaining lane mask, ``req_ready``
+``kolda_coalescer``            CO        leader's line, line compare, end of request
 ``kolda_issue_arbiter``        CO        slot priority, CO output registers, tag read
 ``kolda_tag_stage``            TC        way compare with forwarding, pseudo-LRU,
                                          victim, tag write port
@@ -47,27 +46,34 @@ Module                         Stage     Contents
 Request buffer and coalescer
 ----------------------------
 
-A request is written into the entry at the tail pointer in the cycle it is
-accepted. The address, warp, register and size code of an entry sit behind a
-clock gate that opens only for that write. Each entry also holds its remaining
-lane mask, which the coalescer narrows every time a group leaves the head.
+The oldest request of the buffer sits in the head register and up to two
+younger ones in a two-entry queue behind it. When the head's request ends,
+the head loads the oldest queued request, or the request accepted in that
+cycle if the queue is empty. Its source is chosen from registered occupancy,
+so only the load enable waits for the end of the request. That enable drives
+33 clock gates, one for each lane's 40 address bits and one for the other 17
+bits, and never a 1,297-bit multiplexer. A queue entry is loaded from the
+request port alone, behind one clock gate whose enable does not depend on
+CO. The entry at the write pointer is free, so it may also load a request
+that goes straight to the head. The head's remaining lane mask is a register
+with reset, which the coalescer narrows every time a group leaves.
 ``req_ready`` is a register loaded with ``cfg_enable``, the end of the core
 reset, and an occupancy below three at the end of the cycle, so a run of
 one-group requests is taken at one a cycle with one entry occupied.
 
-The coalescer reads the head entry through AND-OR multiplexers selected by a
-one-hot head pointer. The pointer is kept in eight identical copies, each
-driving the multiplexers of four lanes, and the copies carry a ``keep``
-attribute. In the same cycle it forms:
+The coalescer reads the head and its remaining mask straight from the
+registers. In the same cycle it forms:
 
-* the leader, ``active & ~(prefix_or(active) << 1)``, with the prefix OR built
-  as a five-level tree,
-* the leader's 33-bit line address, through a 32-way AND-OR multiplexer,
+* the leader's 33-bit line address, through a five-level tree of two-way
+  selects over the lanes. Each node takes its lower half when that half holds
+  an active lane, so the leader is the lowest active lane. The selects are ORs
+  of mask bits and settle before the addresses reach them, and no one-hot
+  leader or 32-way AND-OR is built,
 * the group mask, the active lanes whose line address equals the leader's,
-* the remaining mask, ``active & ~group``, written back into the head entry,
+* the remaining mask, ``active & ~group``, written back into the head,
 * the end of the request, which is found without the leader: every active
   lane is on one line exactly when each of the 33 line address bits is 1 in
-  all active lanes or in none. The head pointer advances on it.
+  all active lanes or in none. The buffer's load enables wait on it.
 
 A request with an empty mask takes one new-group slot in CO, issues no group
 and leaves the buffer. The tag macros' read address is the leader's set index
@@ -125,8 +131,9 @@ Bits      Field      Use
 An allocation writes ``{tag, 0, 1}`` and the closing tag write ``{tag, 1,
 0}``. A way hits when it is valid, not pending and its tag matches. The macro
 returns the old word when a read and a write of one set meet at an edge, so
-TC replaces the ways written in the previous cycle (the tag clear included)
-with the written value before it compares.
+TC takes the outcome for the ways written in the previous cycle (the tag clear
+included) from the written value. That value is compared on its own and
+selected after the compare, so the macro's data passes no multiplexer.
 
 The pseudo-LRU state is three bits a set in flip-flops, reset to zero by
 ``rst_n``. Bit 0 points to the pair (ways 0 and 1, or 2 and 3) to replace
@@ -135,7 +142,9 @@ the bits among the ways that no live entry holds: a pair whose two ways are
 held is passed over, and a held way is replaced by its pair partner. Every
 hit, every allocation with a way and every retry slot points the bits away
 from its way. Fills and replays do not touch them, and the tag clear leaves
-them as they are.
+them as they are. The three bits of the set in TC are rewritten by every
+group and retry slot, with the new value chosen after the lookup, so the hit
+drives three data bits rather than the enables of all 128 sets.
 
 The tag write port serves the clear or the one tag write of the slot in TC
 (an allocation with a way, a retry or a closing write). The write mask and
@@ -146,7 +155,10 @@ Line CAM
 --------
 
 Each entry is a set of flip-flops. Control bits are reset by ``rst_n`` and
-cleared when the entry is freed, the rest is loaded at allocation.
+cleared when the entry is freed. The line, way and slot fields are loaded into
+the lowest free entry by every group in TC, whether it allocates or not, and
+the beat bits are cleared then, so only the five control bits set at
+allocation wait for the lookup.
 
 ================  ====  ========================================================
 Field             Bits  Meaning
@@ -210,9 +222,15 @@ A lane-group slot holds the group's mask and lane offsets in the
 ``kolda_group_ram`` macro (mask in bits [31:0], lane i's offset in bits
 [32+7i+6:32+7i]) and its warp, register, size code and link in flip-flops
 behind two clock gates a slot. The free slot of lowest index is taken by every
-merge and allocation in TC, which also writes the macro. The macro's port
-belongs to the group in TC in every cycle that holds one, and its address is
-then that group's slot whether or not the group misses.
+merge and allocation in TC, which also writes the macro. The slot's fields are
+written by every group in TC, and the link of a matching entry's tail slot by
+every group that finds the entry, because neither is read unless the group is
+linked. The lowest free slot is a register, loaded at every edge with the
+pick for the outcome of the lookup. Both picks are formed beforehand from the
+free bits and the slot that a replay releases, so only the free bits, this
+register, the macro enables and the free flag wait for the lookup. The
+macro's port belongs to the group in TC in every cycle that holds one, and
+its address is then that group's slot whether or not the group misses.
 
 The replay engine takes the lowest closed entry that it has not started, walks
 its list from ``head_slot`` to ``tail_slot`` and reads each slot in a cycle
@@ -227,9 +245,11 @@ Overflow buffer
 ---------------
 
 A new group that misses when no CAM entry (if it needs one) or no slot is
-free is written into the overflow buffer, and from the next cycle no new group
-issues until the buffer is empty. Two entries cover the group in TC and the
-one issued beside it. A held group retries when at least one entry and one
+free is written into the overflow buffer, and from the next cycle no new
+group issues until the buffer is empty. Two entries cover the group in TC and
+the one issued beside it, so the entry that a push would take is always free.
+Its fields are loaded by every new group in TC, and only the valid bit waits
+for the lookup. A held group retries when at least one entry and one
 slot are free. It stays in its entry while it retries; if it fails again it
 stays and becomes the younger of the two, otherwise its entry is freed in TC.
 
@@ -238,8 +258,10 @@ Miss requests, fills and credits
 
 An entry is pushed into the miss queue in the TC that writes its pending tag,
 which is when it takes its way, so miss requests leave in that order. The
-queue feeds the ``miss_valid``, ``miss_addr`` and ``miss_id`` registers,
-which hold until ``miss_ready`` and are reset to zero.
+queue slot at the tail is written in every cycle that the queue is not full
+and counts only on a push. The queue feeds the ``miss_valid``, ``miss_addr``
+and ``miss_id`` registers, which hold until ``miss_ready`` and are reset to
+zero.
 
 A beat is written straight from the port into the fill buffer entry at the
 write pointer; the L2's credits guarantee that it is free. The beat is
@@ -257,8 +279,10 @@ Each slice has its own command registers in ``kolda_slice_command``, loaded
 at the end of TC and connected to the slice pins without logic. A read sets
 ``cmd_valid`` in every slice that serves at least one lane of the group, with
 ``cmd_mask`` the group's lanes whose offset bits [6:5] equal the slice's
-sector. A fill write goes to slice ``fill_beat`` only; its 256-bit data
-register is behind a clock gate.
+sector. The lane mask, offsets, set and size code are loaded in every cycle,
+because the slice takes them with reads only, so only ``cmd_valid`` and
+``cmd_way`` wait for the lookup. A fill write goes to slice ``fill_beat``
+only; its 256-bit data register is behind a clock gate.
 
 The group's mask, warp and register follow the command through five
 registers to WB. At the end of WB the writeback register is loaded with the
@@ -323,47 +347,87 @@ set, and new groups issue from the next cycle.
 Timing
 ------
 
-The CO stage is the critical path. From the head pointer copy it passes the
-mask multiplexer, the leader prefix tree, the leader's line multiplexer, the
-33-bit compares and the source multiplexer of ``co_mask``. The head pointer
-itself waits only for the bit-column test, which runs beside the leader pick.
-The slot grants are a few gates from registered flags and are settled before
-the compare ends.
+In CO the path starts at the head register. The remaining mask drives the
+select tree of the leader's line, whose selects settle while the addresses
+pass the first levels. The leader's line then fans out to the 32 lane
+compares, each a 33-bit XOR and reduction, and the group mask enters the
+source multiplexer of ``co_mask`` and the head's mask register. The end of the
+request runs beside it as the bit-column test and reaches the head's 33 clock
+gates and the queue pointers. No head pointer or one-hot leader is on the
+path.
 
-In TC the tag macro's data (240 ps with derating) passes the forwarding
-multiplexer and the tag compare, and the CAM search and free picks run beside
-it from registered CO outputs. The outcome drives only enables: the tag write
-enables, the lane-group macro enables, the CAM and slot updates and the
-overflow push.
+In TC the tag macro's data (240 ps with derating) passes the way compare and
+only then the forwarding select. The CAM search by line and by set runs
+beside it from the CO output registers, and so do the free entry and the
+lowest free slot, which are registers. The outcome of the lookup drives only
+enables and a few control bits: ``cmd_valid`` and ``cmd_way``, the tag write
+enables, the lane-group macro enables, the CAM control bits, the free slot
+bits, the three pseudo-LRU bits of the set, the overflow valid bits and the
+miss queue's tail and count. ``OUTSTANDING`` and the register block's events
+are taken a cycle later.
+
+The placed figures come from the top's placement database at the slow corner
+(SS LVT and SLVT Liberty, the slice's abstract, ``estimate_parasitics
+-placement``) before any setup repair. They give the worst slack of the
+endpoints of each unit (flip-flop data pins, clock gate enables and macro
+input pins).
+
+==========================  =============  =============
+Unit                        Before (ps)    After (ps)
+==========================  =============  =============
+issue arbiter (``co_*``)    -398           +121
+request buffer              -374           +112
+slice command registers     -194           +119
+line CAM                    -193           +7
+tag stage                   -180           -6
+lane-group store            -168           +29
+tag macro pins              -150           +8
+overflow buffer             0              +53
+replay engine               +18            +90
+writeback                   -66            +196
+miss queue                  -95            +39
+fill buffer                 +19            +152
+whole design (WNS)          -398           -5
+whole design (TNS)          -230,557       -100
+==========================  =============  =============
+
+The "after" database holds every change above except the registered slot
+pick, the one-cell head select and the generate form of the select tree,
+which came later and were checked only by the quick synthesis below. The
+remaining worst paths start at ``co_line`` and pass the CAM's 33-bit line
+compare, which synthesis builds as a chain of three five-input AND gates, and
+the merge and allocation decision, ending in the pseudo-LRU bits, the
+``has_pred`` bits of the CAM and the tag macro's write enable. The
+buffers after the line register (130 ps for a fan-out of about 20 compares)
+and the wire from the tag macros (a 128 ps buffer in the "before" path) are
+placement, not logic depth.
 
 ``tests/spine/synth.sh`` synthesizes the top with the slices and macros as
 black boxes (LVT cells, SS corner, the flow's list of cells not to use),
 buffers it in OpenROAD with every cell at one point and times it without
 wires. With the cells stacked, the resizer builds chains of slew buffers where
 a placed design has a tree of two or three buffers, so the slack is given
-with those chains taken out. The figures are estimates: there is no placement,
-no wire, no SLVT and no timing repair, and the mapping of the flat design
-moves the CO figure by about 300 ps between runs of the same netlist size.
+with those chains taken out. The figures are estimates with no placement, no
+wire, no SLVT and no timing repair, and the mapping of the flat design moves
+them by up to about 200 ps between runs of the same netlist size, so only
+large changes are meaningful.
 
-==========================  ==========================================
-Endpoint group              Slack (ps), ``MISS_LINES`` = 8 / 16 / 24
-==========================  ==========================================
-head pointer copies         +410 / +318 / +465
-``co_mask``                 -67 / -66 / +280
-CAM entries                 +450 / +137 / +174
-lane-group store            +285 / +127 / +205
-replay engine               +340 / +39 / +97
-slice command registers     +486 / +405 / +212
-overflow buffer             +111 / -70 / +88
-miss queue                  +362 / +204 / +106
-tag macro write pins        +181 / +24 / +119
-lane-group macro pins       +274 / +122 / +147
-writeback register          +511 / +438 / +340
-==========================  ==========================================
-
-The CO stage does not close on LVT cells alone in these runs, as the design
-review expected, and is left to the flow's timing repair with SLVT cells on
-that path.
+==========================  =============  =============
+Endpoint group              Before (ps)    After (ps)
+==========================  =============  =============
+``co_mask``                 +139           +937
+issue arbiter               +160           +215
+request buffer              +355           +260
+slice command registers     +425           +176
+line CAM                    +266           +386
+lane-group store            +63            +27
+overflow buffer             -65            +157
+replay engine               +284           +247
+writeback                   +443           +422
+miss queue                  +241           +165
+tag macro write pins        +142           +77
+lane-group macro pins       +113           +183
+==========================  =============  =============
 
 Size
 ----
@@ -375,9 +439,9 @@ flip-flops.
 ==============  ======  ===========
 ``MISS_LINES``  Cells   Flip-flops
 ==============  ======  ===========
-8               34,726  11,974
-16              38,586  12,573
-24              42,535  13,187
+8               35,689  12,011
+16              39,642  12,610
+24              43,391  13,224
 ==============  ======  ===========
 
 With the hierarchy kept, the units at ``MISS_LINES`` = 16 come to:
@@ -385,25 +449,32 @@ With the hierarchy kept, the units at ``MISS_LINES`` = 16 come to:
 ==========================  ======  ===========  ====================================
 Unit                        Cells   Flip-flops   Main storage
 ==========================  ======  ===========  ====================================
-request buffer              8,496   4,019        3 x 1,329 request bits
-line CAM                    6,599   1,096        16 x 68 bits
-coalescer                   5,988   0            compare and bit-column test
-lane-group store            4,398   1,537        64 x 23 bits, free list
-slice commands (four)       4,073   1,848        4 x 462 bits
+request buffer              8,216   3,994        3 x 1,329 request bits
+line CAM                    6,874   1,096        16 x 68 bits
+coalescer                   5,433   0            compare and bit-column test
+lane-group store            4,928   1,600        64 x 23 bits, free list, pick
+slice commands (four)       4,018   1,848        4 x 462 bits
 writeback                   3,641   1,306        1,071-bit register, 5 x 47 bits
-tag stage                   2,610   424          384 pseudo-LRU bits
-fill buffer                 2,495   1,077        4 x 263 bits
-issue arbiter               2,247   326          CO output registers
+tag stage                   2,163   424          384 pseudo-LRU bits
+fill buffer                 2,503   1,077        4 x 263 bits
+issue arbiter               2,250   326          CO output registers
 overflow buffer             1,269   619          2 x 306 bits
-replay engine               951     309          read-ahead register
-miss queue                  898     133
+replay engine               940     309          read-ahead register
+miss queue                  921     133
 ==========================  ======  ===========  ====================================
 
 The storage that the plan fixes comes to about 12,600 flip-flops before any
 logic, so the spine is about twice the planned 18,000 cells. Every flip-flop
 with an enable and no clock gate adds a multiplexer, and the flow's list of
 cells not to use leaves only flip-flops with an inverted output, which adds
-inverters. ``MISS_LINES`` moves the size by about 490 cells an entry.
+inverters. ``MISS_LINES`` moves the size by about 480 cells an entry.
+
+The timing changes above left the size about where it was: 38,810 cells
+before them and 39,642 after in the flat count at ``MISS_LINES`` = 16, and
+45,866 and 45,428 with the hierarchy kept. The head's source select costs one
+AND-OR cell a bit, about what the coalescer's three-way head multiplexer
+cost before, and the registered slot pick adds about 500 cells to the
+lane-group store.
 
 Decisions beyond the interface specification
 --------------------------------------------
@@ -437,6 +508,8 @@ interface specification.
 #. ``STATUS`` idle also requires the writeback pipeline, the miss queue, the
    replay engine and every fill buffer entry, dropped beats included, to be
    empty.
+#. ``OUTSTANDING`` is loaded from the entries' live bits, so it follows an
+   allocation or a release one cycle after the CAM does.
 #. ``miss_addr`` and ``miss_id`` reset to zero and hold the last request while
    ``miss_valid`` is low.
 #. The writeback outputs are zero from the fourth ``clk`` edge of ``rst_n``.
