@@ -368,38 +368,40 @@ are taken a cycle later.
 
 The placed figures come from the top's placement database at the slow corner
 (SS LVT and SLVT Liberty, the slice's abstract, ``estimate_parasitics
--placement``) before any setup repair. They give the worst slack of the
-endpoints of each unit (flip-flop data pins, clock gate enables and macro
-input pins).
+-placement``) after global placement and the resizer's design repair, before
+any setup repair. Each unit's endpoints are its flip-flop data pins, clock
+gate enables and macro input pins, and the table gives how many of them have
+negative slack and the worst slack among them.
 
-==========================  =============  =============
-Unit                        Before (ps)    After (ps)
-==========================  =============  =============
-issue arbiter (``co_*``)    -398           +121
-request buffer              -374           +112
-slice command registers     -194           +119
-line CAM                    -193           +7
-tag stage                   -180           -6
-lane-group store            -168           +29
-tag macro pins              -150           +8
-overflow buffer             0              +53
-replay engine               +18            +90
-writeback                   -66            +196
-miss queue                  -95            +39
-fill buffer                 +19            +152
-whole design (WNS)          -398           -5
-whole design (TNS)          -230,557       -100
-==========================  =============  =============
+==========================  =================  =================
+Unit                        Before             After
+==========================  =================  =================
+issue arbiter (``co_*``)    56 at -398 ps      0, +134 ps
+request buffer              127 at -374 ps     0, +126 ps
+slice command registers     133 at -194 ps     0, +180 ps
+line CAM                    700 at -193 ps     0, +65 ps
+tag stage                   393 at -180 ps     0, +71 ps
+lane-group store            55 at -168 ps      0, +72 ps
+tag macro pins              186 at -150 ps     0, +36 ps
+overflow buffer             0, +0 ps           0, +89 ps
+replay engine               0, +18 ps          0, +187 ps
+writeback                   1 at -66 ps        0, +274 ps
+miss queue                  90 at -95 ps       0, +95 ps
+fill buffer                 0, +19 ps          0, +134 ps
+whole design                WNS -398 ps,       no negative slack
+                            TNS -230,557 ps
+==========================  =================  =================
 
-The "after" database holds every change above except the registered slot
-pick, the one-cell head select and the generate form of the select tree,
-which came later and were checked only by the quick synthesis below. The
-remaining worst paths start at ``co_line`` and pass the CAM's 33-bit line
-compare, which synthesis builds as a chain of three five-input AND gates, and
-the merge and allocation decision, ending in the pseudo-LRU bits, the
-``has_pred`` bits of the CAM and the tag macro's write enable. The
-buffers after the line register (130 ps for a fan-out of about 20 compares)
-and the wire from the tag macros (a 128 ps buffer in the "before" path) are
+An intermediate run, without the registered slot pick and with the head
+select mapped to two cells a bit, ended at -5 ps (52 pseudo-LRU endpoints).
+The worst paths that remain start at the CO output registers. The set index
+passes the pseudo-LRU read and the victim choice to the tag macros' write
+mask and data, which are buffered to 128 pins (+36 ps). The line passes the
+CAM's 33-bit compare, which synthesis builds as three five-input AND gates in
+series, and the merge and allocation decision into the CAM control bits and
+the pseudo-LRU bits (+65 ps). About 150 ps of the latter is fan-out buffering
+and wire after the line register, and the tag macros' data reaches the
+compare through a long wire (a 128 ps buffer in the "before" path). These are
 placement, not logic depth.
 
 ``tests/spine/synth.sh`` synthesizes the top with the slices and macros as
