@@ -212,15 +212,16 @@ Clocking
 --------
 
 No clock tree is built yet. The placed timing below uses ideal clocks. Clock
-gates are the RTL's ``kolda_clock_gate`` instances (5 in the slice, 143 in
+gates are the RTL's ``kolda_clock_gate`` instances (5 in the slice, 239 in
 the top), kept as cells from synthesis.
 
 Scan
 ----
 
 ``flow/common/scan_insert.tcl`` runs after the floorplan, before placement.
-It swaps each ``DFFHQNx1`` to ``DFFHQNx3`` for the ``SDFH`` of the same drive,
-which has the same inverting output, and ties its ``SE`` to ``scan_en``.
+It swaps each ``DFFHQN`` (drives x1 to x3) for the ``SDFH`` of the same
+drive, which has the same inverting output, and ties its ``SE`` to
+``scan_en``.
 Flops with an asynchronous reset keep their ``DFFASRHQNx1`` and get an
 ``AO22x1`` scan mux at ``D``, selected by ``scan_en`` and a shared inverter of
 it, because no scan flop of the kit has a reset. Flops whose reset pin is
@@ -239,7 +240,7 @@ each flop.
 Level         Chains             Flops
 ============  =================  ===================================
 slice         0 to 3 (``clk``)   702 each
-top           16 to 19 (clk)     2,801 to 2,802 each
+top           16 to 19 (clk)     3,135 or 3,136 each
 top           20 (``hclk``)      66
 ============  =================  ===================================
 
@@ -266,7 +267,7 @@ slice, synthesis       (not timed)     (none)             16,529    2,135 um2
 slice, placed          +168.0 ps       0         +10.5    18,771    2,440 um2   39.5%
 top, first synthesis   (not timed)     (none)             42,973    6,735 um2
 top, synthesis         (not timed)     (none)             47,996    6,937 um2
-top, placed            +38.8 ps        0         +14.0    62,016    8,857 um2   27.9%
+top, placed            +52.9 ps        0         +15.0    63,150    8,961 um2   28.2%
 =====================  ==============  ========  =======  ========  ==========  ===========
 
 Cell counts include the macros (four in the slice; two tag macros, the
@@ -284,9 +285,8 @@ Level      Command (from a clean checkout)                  Run time
 =========  ===============================================  ==========
 slice      ``make -f flow/Makefile slice-place``            5.5 min
 slice      ``make -f flow/Makefile slice-abstract``         3 min more
-top        ``make -f flow/Makefile lsu-place``              16.5 min
-                                                            after the
-                                                            abstract
+top        ``make -f flow/Makefile lsu-place``              17 min after
+                                                            the abstract
 =========  ===============================================  ==========
 
 The run times are on 8 threads. In shift mode both levels meet the 10 ns
@@ -299,11 +299,11 @@ The slice's worst paths are its port paths: the last flop of chain 3 to
 worst register-to-register path, the row select through the word select into
 ``lane_word``, has 343 ps to spare.
 
-The top's worst path runs from the CO register ``co_line[10]`` through the
-forwarded tag compare to the tag macros' write enable (+38.8 ps, 20 stages,
-of which the macro's 50 ps setup and the register's 128 ps clock-to-output
-under a fanout of five). The next are the AHB-Lite read data paths on
-``hclk``, with over a nanosecond to spare.
+The top's worst paths run from the CO register ``co_line[0]`` through the
+forwarded tag compare and the tag write data select to the tag macros'
+``wdata_in`` (+52.9 ps, 21 stages). The register and the buffer tree under
+its 74 loads take the first 240 ps, and the macro's setup 50 ps. The eight
+worst paths all end at the tag macros' write pins.
 
 A first placement of the top, on the spine's first RTL, missed by 398 ps
 (TNS -157 ns, 1,728 endpoints). The CO stage then read the oldest request
@@ -346,7 +346,13 @@ chains. It prints one line a check and ends with ``N passed, N failed``.
 
 The check was seen to fail by naming a wrong target on the command line:
 ``--pin-edge west`` on the placed slice gives ``FAIL pin edge: 1498 signal
-pins, 1498 off the west edge`` and exit status 1.
+pins, 1498 off the west edge`` and exit status 1. It also failed on a real
+fault. On one placement of the top it reported ``FAIL scan chains: 1274 scan
+flops in no chain``: the stitcher had looked for the scan muxes of the flops
+with an asynchronous reset by their select on the ``scan_en`` port's net,
+which global placement had put behind a port buffer, so those flops were left
+out of the chains. The stitcher now follows the port's buffers, and the
+placement was made again.
 
 CI entry point
 --------------
@@ -359,6 +365,13 @@ nothing), on a macro that is not fixed, lies outside the die, is off the
 manufacturing grid or overlaps another, on a placement violation, on a cell
 supply pin that is on no net, on ``check_power_grid`` for VDD or VSS, and on
 any failure of the floorplan check.
+
+It takes about 9 minutes on 8 threads (529 s in the last run). With
+``--reuse`` it runs the checks again on the last placement, and ``KOLDA_SDC``
+in the environment then names other constraints. It was seen to fail that way
+on ``tests/cases/kolda_slice_unmatched.sdc``, which constrains a port that the
+slice does not have: ``CHECK FAIL sdc: a constraint matches nothing`` and
+exit status 1.
 
 In shift mode OpenSTA passes no clock through a clock gate whose test enable
 is held at 1, so the registers behind the slice's clock gates read as

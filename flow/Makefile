@@ -11,12 +11,14 @@ orfs = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	MAKE_TRACKS=$(ROOT)/flow/common/make_tracks.tcl
 
+SLICE_RESULTS = $(WORK_ROOT)/kolda_slice/results/asap7/kolda_slice/base
 SLICE_VIEWS = $(WORK_ROOT)/kolda_slice/abstract
 LSU_RESULTS = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu/base
 
-.PHONY: ci-place slice-synth slice-floorplan slice-place slice-abstract slice-report slice-image slice-ci-checks \
-	lsu-synth lsu-floorplan lsu-place lsu-report lsu-image clean-slice clean-lsu
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-report slice-image slice-ci-checks \
+	lsu-synth lsu-floorplan lsu-place lsu-report lsu-image ci-place clean-slice clean-lsu
 
+# slice
 slice-synth:
 	$(call orfs,kolda_slice) synth
 
@@ -26,8 +28,7 @@ slice-floorplan:
 slice-place:
 	$(call orfs,kolda_slice) place
 
-# the slice's abstract: LEF, then one Liberty view a session and corner
-SLICE_RESULTS = $(WORK_ROOT)/kolda_slice/results/asap7/kolda_slice/base
+# the slice's abstract: one Liberty view a session and corner, then the LEF
 abstract_run = $(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/kolda_slice/abstract.tcl \
 	KOLDA_VIEWS=$(SLICE_VIEWS) KOLDA_ABSTRACT_SOURCE=3_place
 
@@ -40,36 +41,7 @@ $(SLICE_VIEWS)/kolda_slice.lef: $(SLICE_RESULTS)/3_place.odb $(ROOT)/flow/kolda_
 	$(abstract_run) KOLDA_VIEW=lib CORNERS=fast run
 	$(abstract_run) KOLDA_VIEW=lef run
 
-# placed timing at the slow corner, in each mode
-slice-report:
-	for mode in func shift flow; do \
-		$(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/common/report_placed.tcl KOLDA_MODE=$$mode CORNERS=slow run; \
-	done
-
-slice-ci-checks:
-	for mode in func flow; do \
-		$(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/common/ci_checks.tcl KOLDA_CHECK_SOURCE=3_place \
-			KOLDA_MODE=$$mode CORNERS=slow run || exit 1; \
-	done
-
-lsu-report:
-	for mode in func shift flow; do \
-		$(call orfs,kolda_lsu) RUN_SCRIPT=$(ROOT)/flow/common/report_placed.tcl KOLDA_MODE=$$mode CORNERS=slow run; \
-	done
-
-slice-image:
-	openroad -python -exit $(ROOT)/flow/common/layout_dump.py $(SLICE_RESULTS)/3_place.odb $(WORK_ROOT)/kolda_slice/placed_shapes.json
-	klayout -zz -r $(ROOT)/flow/common/layout_image.py -rd shapes=$(WORK_ROOT)/kolda_slice/placed_shapes.json \
-		-rd png=$(ROOT)/runs/kolda_slice_placed.png -rd width=240 -rd height=610
-
-lsu-image:
-	openroad -python -exit $(ROOT)/flow/common/layout_dump.py $(LSU_RESULTS)/3_place.odb $(WORK_ROOT)/kolda_lsu/placed_shapes.json
-	klayout -zz -r $(ROOT)/flow/common/layout_image.py -rd shapes=$(WORK_ROOT)/kolda_lsu/placed_shapes.json \
-		-rd png=$(ROOT)/runs/kolda_lsu_placed.png -rd width=400 -rd height=640
-
-ci-place:
-	WORK_ROOT=$(ROOT)/build/flow/ci $(ROOT)/flow/ci_place.sh
-
+# top
 lsu-synth: slice-abstract
 	$(call orfs,kolda_lsu) synth
 
@@ -78,6 +50,40 @@ lsu-floorplan: slice-abstract
 
 lsu-place: slice-abstract
 	$(call orfs,kolda_lsu) place
+
+# placed timing at the slow corner, in each mode
+slice-report:
+	for mode in func shift flow; do \
+		$(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/common/report_placed.tcl KOLDA_MODE=$$mode CORNERS=slow run; \
+	done
+
+lsu-report:
+	for mode in func shift flow; do \
+		$(call orfs,kolda_lsu) RUN_SCRIPT=$(ROOT)/flow/common/report_placed.tcl KOLDA_MODE=$$mode CORNERS=slow run; \
+	done
+
+# layout pictures of the placed levels
+slice-image:
+	openroad -python -exit $(ROOT)/flow/common/layout_dump.py $(SLICE_RESULTS)/3_place.odb \
+		$(WORK_ROOT)/kolda_slice/placed_shapes.json
+	klayout -zz -r $(ROOT)/flow/common/layout_image.py -rd shapes=$(WORK_ROOT)/kolda_slice/placed_shapes.json \
+		-rd png=$(ROOT)/runs/kolda_slice_placed.png -rd width=240 -rd height=610
+
+lsu-image:
+	openroad -python -exit $(ROOT)/flow/common/layout_dump.py $(LSU_RESULTS)/3_place.odb \
+		$(WORK_ROOT)/kolda_lsu/placed_shapes.json
+	klayout -zz -r $(ROOT)/flow/common/layout_image.py -rd shapes=$(WORK_ROOT)/kolda_lsu/placed_shapes.json \
+		-rd png=$(ROOT)/runs/kolda_lsu_placed.png -rd width=400 -rd height=640
+
+# CI: the slice from a clean folder through placement, and its checks
+ci-place:
+	WORK_ROOT=$(ROOT)/build/flow/ci $(ROOT)/flow/ci_place.sh
+
+slice-ci-checks:
+	for mode in func flow; do \
+		$(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/common/ci_checks.tcl KOLDA_CHECK_SOURCE=3_place \
+			KOLDA_MODE=$$mode CORNERS=slow run || exit 1; \
+	done
 
 clean-slice:
 	rm -rf $(WORK_ROOT)/kolda_slice

@@ -1,6 +1,3 @@
-# Run by the flow's "run" target on the placed slice. Prints CHECK lines; the
-# calling script fails on any that say FAIL, and on SDC warnings between the
-# SDC markers.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

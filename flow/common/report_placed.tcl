@@ -1,11 +1,9 @@
-# Run by the flow's "run" target: placed timing of one mode at the slow
-# corner, with placement parasitics. KOLDA_MODE names the mode (flow reads the
-# SDC without one).
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 
+# the flow's own reading of the SDC has no mode
 if {$::env(KOLDA_MODE) ne "flow"} {
     set sdc_mode $::env(KOLDA_MODE)
 }

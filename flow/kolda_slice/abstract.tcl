@@ -1,6 +1,6 @@
-# Run by the flow's "run" target with CORNERS set to one corner, or with
-# KOLDA_VIEW=lef for the abstract LEF. Each Liberty view is written in a
-# session of its own, so that it carries only its corner's delays.
+# Each Liberty view is written in a session of its own, with CORNERS naming
+# one corner, because with several corners loaded every view gets the slow
+# corner's clock-to-output.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(KOLDA_FLOW)/common/floorplan_util.tcl
