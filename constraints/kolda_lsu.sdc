@@ -102,14 +102,14 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # scan chains
 # Chains 0 to 19 shift on clk and chain 20 on hclk. In the functional mode the
-# scan ports keep the share of the period that they have in shift mode.
+# scan ports keep the share of the core period that they have in shift mode,
+# on either clock.
 if {$sdc_mode eq "shift"} {
     set core_scan_delay 4000
-    set fabric_scan_delay 4000
 } else {
     set core_scan_delay [expr {0.4 * $clk_period}]
-    set fabric_scan_delay [expr {0.4 * $hclk_period}]
 }
+set fabric_scan_delay $core_scan_delay
 set core_chains {}
 for {set chain 0} {$chain < 20} {incr chain} {
     lappend core_chains $chain

@@ -57,11 +57,16 @@ Ports                                 Clock  Max delay
 ``wb_*``                              clk    590 ps
 ``miss_*``, ``fill_*``                clk    640 ps
 ``ahb_*``, ``hresetn``                hclk   1100 ps
-``scan_in``, ``scan_out`` 0 to 19     clk    4000 ps in shift mode, 40% of
-                                             the period in func mode
+``scan_in``, ``scan_out`` 0 to 19     clk    4000 ps in shift mode, 470.4 ps
+                                             (40% of the core period) in
+                                             func mode
 ``scan_in[20]``, ``scan_out[20]``     hclk   as above
 ``rst_n``                             none   1176 ps bound, no hold check
 ====================================  =====  ===============================
+
+The functional ports keep these figures in shift mode, where only their
+outputs' paths are timed. ``hresetn`` is synchronous to ``hclk`` and has the
+AHB-Lite port's budget.
 
 ``rst_n`` is asserted asynchronously and reaches only the reset synchronizer,
 so it has no port budget. A ``set_max_delay`` of one core period, without

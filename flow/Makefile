@@ -12,7 +12,7 @@ orfs = $(MAKE) -C $(FLOW_HOME) \
 	MAKE_TRACKS=$(ROOT)/flow/common/make_tracks.tcl
 
 SLICE_RESULTS = $(WORK_ROOT)/kolda_slice/results/asap7/kolda_slice/base
-SLICE_VIEWS = $(WORK_ROOT)/kolda_slice/abstract
+SLICE_VIEWS = $(WORK_ROOT)/kolda_slice/views
 LSU_RESULTS = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu/base
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-report slice-image slice-ci-checks \
@@ -39,6 +39,7 @@ $(SLICE_VIEWS)/kolda_slice.lef: $(SLICE_RESULTS)/3_place.odb $(ROOT)/flow/kolda_
 		$(ROOT)/constraints/kolda_slice.sdc
 	$(abstract_run) KOLDA_VIEW=lib CORNERS=slow run
 	$(abstract_run) KOLDA_VIEW=lib CORNERS=fast run
+	$(abstract_run) KOLDA_VIEW=lib CORNERS=typ run
 	$(abstract_run) KOLDA_VIEW=lef run
 
 # top
