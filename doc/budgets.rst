@@ -64,8 +64,7 @@ Ports                                 Clock  Max delay
 ``rst_n``                             none   1176 ps bound, no hold check
 ====================================  =====  ===============================
 
-The functional ports keep these figures in shift mode, where only their
-outputs' paths are timed. ``hresetn`` is synchronous to ``hclk`` and has the
+The functional ports keep these figures in shift mode. ``hresetn`` is synchronous to ``hclk`` and has the
 AHB-Lite port's budget.
 
 ``rst_n`` is asserted asynchronously and reaches only the reset synchronizer,

@@ -323,6 +323,23 @@ hit) meets the period after placement with no repair.
 Flops with an asynchronous reset pay about 45 ps for their scan mux at
 ``D``. The spine's control registers are of this kind (1,273 in the top).
 
+Slice abstract
+--------------
+
+``make -f flow/Makefile slice-abstract`` writes the slice's views into
+``build/flow/kolda_slice/views/``: ``kolda_slice.lef`` and one Liberty file
+for each of the slow, typical and fast corners. Each Liberty view is written
+in an OpenROAD session of its own with only its corner loaded, because with
+several corners loaded every view gets the slow corner's clock-to-output. The
+views come from the SDC read without ``set_driving_cell`` (``sdc_driver`` 0),
+so that the clock port's driver is not counted into every arc, and without a
+mode, so that the scan arcs are kept. They are taken from the placed slice
+with placement parasitics and ideal clocks: the clock insertion that the
+model states is that of an unbuilt tree and means nothing yet, and the views
+must be written again from the routed slice. The LEF is OpenROAD's abstract
+with every occupied layer obstructed, and M6 opened over the reserved
+stripes.
+
 Floorplan check
 ---------------
 
