@@ -91,8 +91,8 @@ manual). Along the 176.1 um of usable edge they are 0.1176 um apart, which is
 2.45 M4 tracks (0.048 um) or 1.84 M6 tracks (0.064 um). Every other pin goes
 on M6 where a track is free of the reserved stripes and straps, and the rest
 on M4, each at least two tracks from its neighbour on its layer. The result
-is 1,141 pins on M4 and 357 on M6. M4 then carries about 1 pin in 3.7 tracks,
-and the lanes reach the band's registers without crossing.
+is 1,141 pins on M4 and 357 on M6. M4 then carries about one pin in 3.2
+tracks, and the lanes reach the band's registers without crossing.
 
 M6 reservation
 --------------
@@ -103,8 +103,9 @@ texture-to-register-file buses. The tracks are taken in a repeating period of
 across the whole slice, and the slice's own M6 straps, one VDD and VSS pair of
 0.288 um with 0.096 um between, stand in the middle of the other 60. A strap
 pair blocks about 12 tracks, so a period leaves 48 tracks to the slice's
-signals. The first stripe starts 10 tracks up, so the stripes lie evenly about
-the middle of the slice and a mirrored copy finds them within a track.
+signals. The first stripe starts 19 tracks (1.2 um) up, so the stripes lie
+evenly about the middle of the slice and a mirrored copy finds them within a
+track.
 
 The outer macros' buses cross the inner macros on these free tracks. Each
 ``rd_out`` span is 36.6 um (572 tracks) and each ``wd_in`` span 36.6 um; after
@@ -195,7 +196,7 @@ density is 0.55, a little above the 46% that the cells reach when routed: the
 slice is wire-bound, with 1,498 pins on one edge and the 256-bit sector bus
 running its length, and this density spreads the cells evenly over the band
 between the macros and the pins instead of packing them into clumps. The
-spine fills only 29% of its free area, and its logic sits where its data
+spine fills only 28% of its free area, and its logic sits where its data
 enters and leaves, along the bottom pins and at the top. A target of 0.60
 keeps it there and keeps the CO and TC stages short, instead of spreading it
 over the spine's full height.
@@ -203,10 +204,10 @@ over the spine's full height.
 After detailed placement, ``flow/common/post_place.tcl`` runs two passes of
 setup repair (sizing, buffering, pin swaps and Vt swaps to SLVT) on the flow's
 reading of the SDC, legalizes, and joins the new cells to the supplies. The
-stock flow repairs setup only after the clock tree. The spine's CO stage
-(leader pick, line compare and mask update) and TC stage (tag compare, CAM
-search and allocation) miss the period by up to 400 ps without it. Hold is
-repaired after the clock tree.
+stock flow repairs setup only after the clock tree. On the spine's first RTL
+the CO stage (leader pick, line compare and mask update) and the TC stage (tag
+compare, CAM search and allocation) missed the period by up to 400 ps before
+this repair and by 49.5 ps after it. Hold is repaired after the clock tree.
 
 Clocking
 --------
@@ -221,8 +222,7 @@ Scan
 ``flow/common/scan_insert.tcl`` runs after the floorplan, before placement.
 It swaps each ``DFFHQN`` (drives x1 to x3) for the ``SDFH`` of the same
 drive, which has the same inverting output, and ties its ``SE`` to
-``scan_en``.
-Flops with an asynchronous reset keep their ``DFFASRHQNx1`` and get an
+``scan_en``. Flops with an asynchronous reset keep their ``DFFASRHQNx1`` and get an
 ``AO22x1`` scan mux at ``D``, selected by ``scan_en`` and a shared inverter of
 it, because no scan flop of the kit has a reset. Flops whose reset pin is
 driven straight from a port are the reset synchronizer and stay out of scan.
@@ -261,7 +261,7 @@ slice with ideal clocks, so the top's figures across the slice boundary are
 estimates. The macros have typical views only.
 
 =====================  ==============  ========  =======  ========  ==========  ===========
-Level and stage        WNS func        TNS func  WNS min  Cells     Cell area   Utilization
+Level and stage        WNS func        TNS func  Hold     Cells     Cell area   Utilization
 =====================  ==============  ========  =======  ========  ==========  ===========
 slice, synthesis       (not timed)     (none)             16,529    2,135 um2
 slice, placed          +168.0 ps       0         +10.5    18,771    2,440 um2   39.5%
@@ -289,9 +289,12 @@ top        ``make -f flow/Makefile lsu-place``              17 min after
                                                             the abstract
 =========  ===============================================  ==========
 
-The run times are on 8 threads. In shift mode both levels meet the 10 ns
-period with more than 2.8 ns to spare, and in the flow's own reading (scan
-inputs free) the figures equal the functional ones.
+The run times are on 8 threads. The hold column is the worst hold slack with
+ideal clocks. In shift mode both levels meet the 10 ns period with more than
+2.8 ns to spare on the paths that OpenSTA times there (it leaves the
+registers behind clock gates untimed in that mode, see the CI entry point),
+and in the flow's own reading (scan inputs free) the figures equal the
+functional ones.
 
 The slice's worst paths are its port paths: the last flop of chain 3 to
 ``scan_out[3]`` (+168.0 ps), ``scan_in[0]`` to the fill data register
@@ -309,19 +312,20 @@ A first placement of the top, on the spine's first RTL, missed by 398 ps
 (TNS -157 ns, 1,728 endpoints). The CO stage then read the oldest request
 through a three-way select driven by the request buffer's head pointer: the
 eight copies of the head register reached the 1,331-bit select through five
-buffers (370 ps) before the leader pick, line compare and mask update
-(580 ps more) reached ``co_mask`` and ``entry_mask``. The TC stage ran from
+buffers (400 ps) before the leader pick, line compare and mask update
+(1,100 ps more) reached ``co_mask`` and ``entry_mask``. The TC stage ran from
 the tag macros' read data (240 ps with the typical-only derate) through the
 tag compare and the CAM allocation into ``u_line_cam.outstanding``,
 ``u_tag_stage.plru`` and the slice command registers (-194 ps). Two passes of
-setup repair at placement brought that placement to -49.5 ps (TNS -0.57 ns,
-39 endpoints, 3.6% SLVT), within the 59 ps allowed. The reworked RTL (the
+setup repair on that database, the commands that ``post_place.tcl`` now runs,
+brought it to -49.5 ps (TNS -0.57 ns, 39 endpoints, 3.6% SLVT), within the
+59 ps allowed; the first pass took 4 minutes and the second 15. The reworked RTL (the
 request buffer shifts toward entry 0, the tag compare no longer passes a
 multiplexer, and the TC loads that do not need the lookup are taken off the
 hit) meets the period after placement with no repair.
 
 Flops with an asynchronous reset pay about 45 ps for their scan mux at
-``D``. The spine's control registers are of this kind (1,273 in the top).
+``D``. The spine's control registers are of this kind (1,274 in the top).
 
 Slice abstract
 --------------
