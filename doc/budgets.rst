@@ -19,7 +19,7 @@ minimum delay of zero.
 =========================  ======  ===========  ===========  ==================
 Ports                      Mode    Max delay    Min delay    Left to the slice
 =========================  ======  ===========  ===========  ==================
-``cmd_*``, ``rst_n``       func    823.2 ps in  0 in         352.8 ps
+``cmd_*``, ``rst_n``       func    823.2 ps     0            352.8 ps
 ``rsp_data``               func    823.2 ps     0            352.8 ps
 ``scan_in``, ``scan_out``  func    823.2 ps     0            352.8 ps
 every signal port          shift   7000 ps      0            3000 ps
@@ -35,8 +35,10 @@ a registered copy from the spine and is timed as a synchronous input.
 The top sees the slice through the abstract's timing model and has the other
 823.2 ps: from its SX register (the command) or to its WB register (the
 response), across the spine and into the slice's pin, less its own
-uncertainty. ``scan_en`` and ``test_mode`` are held by case analysis in both
-modes and have no budget there. ``test_mode`` has no load in the slice.
+uncertainty. ``scan_en`` is held by case analysis in both modes and has no
+budget there, and ``test_mode`` has no load in the slice. Read without a mode,
+as the flow reads it, the SDC gives both a delay of zero, so that the flow
+builds the ``scan_en`` tree against the whole period.
 
 In shift mode the top's scan ports are given 4 ns from outside, and the
 slices' chains pass straight from the top's pins to the slices' pins, so the
@@ -61,11 +63,11 @@ Ports                                 Clock  Max delay
                                              (40% of the core period) in
                                              func mode
 ``scan_in[20]``, ``scan_out[20]``     hclk   as above
-``rst_n``                             none   1176 ps bound, no hold check
+``rst_n``                             none   one core period, no hold check
 ====================================  =====  ===============================
 
-The functional ports keep these figures in shift mode. ``hresetn`` is synchronous to ``hclk`` and has the
-AHB-Lite port's budget.
+The functional ports keep these figures in shift mode. ``hresetn`` is
+synchronous to ``hclk`` and has the AHB-Lite port's budget.
 
 ``rst_n`` is asserted asynchronously and reaches only the reset synchronizer,
 so it has no port budget. A ``set_max_delay`` of one core period, without
