@@ -1,8 +1,8 @@
 # setup repair at placement
-# The spine's CO and TC stages close only with sizing, buffering and SLVT
-# cells on their paths, which the stock flow leaves until after the clock
-# tree. Two passes of setup repair run here, on the flow's reading of the
-# SDC. Hold waits for the tree.
+# The stock flow repairs setup only after the clock tree. Two passes run here,
+# on the flow's reading of the SDC, so that a stage that misses after
+# placement is sized, buffered and given SLVT cells before the tree is built.
+# Hold waits for the tree.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 foreach pass {1 2} {

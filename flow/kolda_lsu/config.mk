@@ -24,6 +24,8 @@ SLOW_PARTITION_LIBS = $(wildcard $(SLICE_VIEWS)/kolda_slice_slow.lib)
 FAST_PARTITION_LIBS = $(wildcard $(SLICE_VIEWS)/kolda_slice_fast.lib)
 
 # floorplan
+# The flow needs a sizing of its own before FOOTPRINT_TCL, which then sizes
+# the die from the netlist and the macros and makes the floorplan again.
 export CORE_UTILIZATION = 30
 export FOOTPRINT_TCL = $(KOLDA_FLOW)/kolda_lsu/floorplan.tcl
 export PDN_TCL = $(KOLDA_FLOW)/kolda_lsu/pdn.tcl

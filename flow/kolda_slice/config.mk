@@ -16,6 +16,8 @@ MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # floorplan
+# The flow needs a sizing of its own before FOOTPRINT_TCL, which then sizes
+# the die from the netlist and the macros and makes the floorplan again.
 export CORE_UTILIZATION = 46
 export FOOTPRINT_TCL = $(KOLDA_FLOW)/kolda_slice/floorplan.tcl
 export PDN_TCL = $(KOLDA_FLOW)/kolda_slice/pdn.tcl
