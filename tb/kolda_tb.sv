@@ -147,6 +147,8 @@ module kolda_tb;
   logic [1023:0] expect_data[int];
   int pending_count;
   longint last_latency;
+  int watch_key;
+  longint watch_cycles[$];
   longint last_accept_cycle;
   longint wb_count;
   longint window_start;
@@ -181,10 +183,13 @@ module kolda_tb;
   int l2_latency_min;
   int l2_latency_max;
   int l2_stall_percent;
+  logic l2_refuse_misses;
   int l2_send_percent;
   logic l2_in_order;
   logic l2_hold;
+  logic [127:0] l2_held_sets;
   int l2_live;
+  int inject_id;
   int inject_bad_id;
   int inject_duplicate;
   logic miss_pending_prev;
@@ -520,6 +525,8 @@ module kolda_tb;
         fail($sformatf("warp %0d reg %0d lane %0d outside wb_mask not zero: %h", wb_warp, wb_reg, i, seen));
       end
     end
+    if (key == watch_key)
+      watch_cycles.push_back(cycle);
     if (pending_first_wb[key] < 0) begin
       pending_first_wb[key] = cycle;
       last_latency = cycle - pending_accept[key];
@@ -576,10 +583,14 @@ module kolda_tb;
     fill_beat = 2'(random32());
     fill_data = {8{random32()}};
 
-    if (!l2_hold && l2_credits > 0 && inject_bad_id > 0) begin
-      inject_bad_id = inject_bad_id - 1;
+    if (!l2_hold && l2_credits > 0 && (inject_bad_id > 0 || inject_id >= 0)) begin
       fill_valid = 1'b1;
       fill_id = 5'd31;
+      if (inject_id >= 0)
+        fill_id = 5'(inject_id);
+      else
+        inject_bad_id = inject_bad_id - 1;
+      inject_id = -1;
       fill_beat = 2'(random32());
       fill_data = {8{32'hDEADBEEF}};
       l2_credits = l2_credits - 1;
@@ -602,7 +613,7 @@ module kolda_tb;
       choice = -1;
       candidates = 0;
       for (int s = 0; s < L2_SLOTS; s++) begin
-        if (l2_used[s] && l2_due[s] <= cycle) begin
+        if (l2_used[s] && l2_due[s] <= cycle && !l2_held_sets[l2_line[s][6:0]]) begin
           if (l2_in_order) begin
             if (choice < 0 || l2_order[s] < l2_order[choice])
               choice = s;
@@ -677,7 +688,7 @@ module kolda_tb;
         fail($sformatf("miss request changed while stalled: line %h id %0d became line %h id %0d",
                        miss_addr_prev, miss_id_prev, miss_addr, miss_id));
     end
-    ready = random_below(100) >= l2_stall_percent;
+    ready = random_below(100) >= l2_stall_percent && !l2_refuse_misses;
     miss_ready = ready;
     miss_pending_prev = miss_valid && !ready;
     miss_addr_prev = miss_addr;
@@ -1074,7 +1085,7 @@ module kolda_tb;
     int count;
     count = 0;
     while (send_queue.size() > 0 || driver_offering || pending_count > 0 || l2_live > 0 ||
-           inject_bad_id > 0 || inject_duplicate > 0) begin
+           inject_bad_id > 0 || inject_duplicate > 0 || inject_id >= 0) begin
       @(negedge clk);
       count = count + 1;
       if (count > limit) begin
@@ -1287,6 +1298,25 @@ module kolda_tb;
     end
     for (int k = 0; k < 4; k++)
       $display("FIGURE hit_latency_slice%0d %0d", k, worst[k]);
+
+    // a request on two to four resident lines writes back one group a cycle from cycle 8
+    for (int count = 2; count <= 4; count++) begin
+      request = new_request(3'd2);
+      for (int i = 0; i < LANES; i++)
+        request.addr[40 * i +: 40] = {lines[i % count], 7'(random32())};
+      watch_key = request_key(request.warp, request.dest);
+      watch_cycles.delete();
+      wait_cycles(12);
+      send_and_wait(request, "groups of one request");
+      if (watch_cycles.size() != count)
+        fail($sformatf("request on %0d lines written back in %0d cycles", count, watch_cycles.size()));
+      else
+        for (int g = 0; g < count; g++)
+          if (watch_cycles[g] != last_accept_cycle + 8 + g)
+            fail($sformatf("group %0d of a request on %0d resident lines written back %0d cycles after acceptance, %0d expected",
+                           g, count, watch_cycles[g] - last_accept_cycle, 8 + g));
+      watch_key = -1;
+    end
   endtask
 
   // run 3: misses, merges and every size code
@@ -1371,7 +1401,19 @@ module kolda_tb;
   endtask
 
   // run 4: more lines in one set than ways
+  task automatic wait_until_l2_holds(input int count, input string what);
+    int waited;
+    waited = 0;
+    while (l2_live < count && waited < 2000) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (l2_live < count)
+      fail($sformatf("%s: %0d lines at the L2, %0d expected", what, l2_live, count));
+  endtask
+
   task automatic run_set_full();
+    logic [32:0] set_lines[6];
     logic [32:0] lines[10];
     request_t request;
     longint start;
@@ -1420,6 +1462,54 @@ module kolda_tb;
         fail($sformatf("fifth line %h of a held set sent %0d miss requests, 1 expected", lines[4],
                        misses_since(lines[4], start, first)));
     end
+
+    // waiting entries at every CAM index: fillers in other sets push six lines of one set up the CAM
+    set_l2(6, 10, 0, 100, 1'b0);
+    for (int filler = 0; filler <= 10; filler++) begin
+      l2_hold = 1'b1;
+      for (int j = 0; j < filler; j++)
+        send(line_request(random_line(7'(64 + j)), 3'd2));
+      for (int j = 0; j < 6; j++) begin
+        set_lines[j] = random_line(7'(40 + filler));
+        send(line_request(set_lines[j], 3'(j)));
+      end
+      send(line_request(set_lines[5], 3'd4));
+      wait_until_l2_holds(filler + 4, "fillers and way holders");
+      wait_cycles(30);
+      if (l2_live != filler + 4)
+        fail($sformatf("%0d miss requests with %0d fillers and six lines in one set, %0d expected (two waiting)",
+                       l2_live, filler, filler + 4));
+
+      // fillers finish while the set is held, then misses in other sets run beside the waiters
+      l2_held_sets[40 + filler] = 1'b1;
+      l2_hold = 1'b0;
+      for (int j = 0; j < 3; j++)
+        send(line_request(random_line(7'(80 + j)), 3'd2));
+      wait_cycles(120);
+      l2_held_sets = '0;
+      wait_idle(6000, "waiting entries at every index");
+    end
+
+    // four waiting entries in the lowest indices, chained behind four way holders
+    set_l2(6, 10, 0, 100, 1'b0);
+    l2_held_sets[50] = 1'b1;
+    l2_held_sets[51] = 1'b1;
+    for (int j = 0; j < 4; j++)
+      send(line_request(random_line(7'd51), 3'd2));
+    for (int j = 0; j < 8; j++) begin
+      set_lines[j % 6] = random_line(7'd50);
+      send(line_request(set_lines[j % 6], 3'd2));
+      if (j == 3) begin
+        wait_until_l2_holds(8, "two held sets");
+        l2_held_sets[51] = 1'b0;
+        wait_cycles(100);
+      end
+    end
+    wait_cycles(100);
+    if (l2_live != 4)
+      fail($sformatf("%0d lines at the L2 with four entries waiting behind four held ways, 4 expected", l2_live));
+    l2_held_sets = '0;
+    wait_idle(6000, "chain of four waiting entries");
 
     // the same with fills out of order and misses queued behind a waiting entry
     set_l2(10, 80, 20, 60, 1'b0);
@@ -1616,6 +1706,22 @@ module kolda_tb;
     wait_idle(4000, "link reset");
     check_counters("link reset");
 
+    // after the reset, a beat naming a live entry whose miss request is not yet taken is dropped
+    l2_refuse_misses = 1'b1;
+    send(line_request(random_line(7'd35), 3'd2));
+    count = 0;
+    while (!miss_valid && count < 1000) begin
+      @(negedge clk);
+      count = count + 1;
+    end
+    wait_cycles(4);
+    inject_id = int'(miss_id);
+    wait_cycles(30);
+    l2_refuse_misses = 1'b0;
+    wait_idle(4000, "beat before its miss request");
+    check_counters("beat before its miss request");
+    write_okay(REG_CONFIG, 32'h9, "clear fill error");
+
     // reset with a beat on the link and credits in use
     set_l2(4, 8, 0, 100, 1'b0);
     fill_pool(12, 6, 40);
@@ -1773,6 +1879,25 @@ module kolda_tb;
     for (int r = 0; r < 8; r++)
       expect_error(1'b1, 12'(REG_REQUESTS + 4 * r), 3'd2, "write to a counter");
     read_expect(REG_CONFIG, 32'h1, "CONFIG after the error cases");
+
+    // IDLE and BUSY transfers to the slave get a zero-wait OKAY
+    for (int n = 0; n < 4; n++) begin
+      @(negedge hclk);
+      ahb_hsel = 1'b1;
+      ahb_htrans = n % 2 == 0 ? 2'b00 : 2'b01;
+      ahb_haddr = n < 2 ? REG_REQUESTS : 12'h00C;
+      ahb_hwrite = n[1];
+      ahb_hsize = 3'd2;
+      @(negedge hclk);
+      ahb_idle_bus();
+      if (!ahb_hreadyout || ahb_hresp)
+        fail($sformatf("%s transfer answered hreadyout %b hresp %b, a zero-wait OKAY expected",
+                       n % 2 == 0 ? "IDLE" : "BUSY", ahb_hreadyout, ahb_hresp));
+    end
+
+    // unused bits are ignored on writes
+    write_okay(REG_CONFIG, 32'hFFFF_FF01, "CONFIG with unused bits set");
+    read_expect(REG_CONFIG, 32'h1, "CONFIG after a write with unused bits set");
 
     // counters against traffic
     set_l2(10, 40, 20, 80, 1'b0);
@@ -2130,6 +2255,28 @@ module kolda_tb;
                        n % 9, data, error, values[5]));
     end
     $display("hresetn across a counter read: %0d completed, %0d cut off", outcome[0], outcome[1]);
+
+    // a write is the first access after a cut read
+    config_new = 32'h1;
+    for (int n = 0; n < 12; n++) begin
+      config_new = {31'd0, ~config_new[0]};
+      wait_cycles(n % 5);
+      fork
+        begin
+          @(negedge hclk);
+          ahb_transfer_now(1'b0, REG_REQUESTS, 32'd0, 3'd2, data, error, aborted);
+        end
+        begin
+          wait_hclk(n % 6);
+          fabric_reset_pulse(1 + n % 2);
+        end
+      join
+      ahb_transfer_now(1'b1, REG_CONFIG, config_new, 3'd2, data, error, aborted);
+      if (error || aborted)
+        fail($sformatf("CONFIG write after hresetn %0d cycles into a read not served", n % 6));
+      read_expect(REG_CONFIG, config_new, "CONFIG written first after a cut read");
+    end
+    write_okay(REG_CONFIG, 32'h1, "enable");
     for (int r = 4; r < 12; r++)
       read_expect(12'(4 * r), values[r], "counter after fabric resets");
   endtask
@@ -2318,6 +2465,7 @@ module kolda_tb;
     driver_offering = 1'b0;
     driver_gap_percent = 0;
     next_key = 0;
+    watch_key = -1;
     pending_count = 0;
     last_latency = -1;
     last_accept_cycle = -1;
@@ -2348,6 +2496,9 @@ module kolda_tb;
     l2_sequence = 0;
     l2_live = 0;
     l2_hold = 1'b0;
+    l2_held_sets = '0;
+    l2_refuse_misses = 1'b0;
+    inject_id = -1;
     inject_bad_id = 0;
     inject_duplicate = 0;
     miss_pending_prev = 1'b0;
