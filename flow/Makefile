@@ -15,8 +15,8 @@ SLICE_RESULTS = $(WORK_ROOT)/kolda_slice/results/asap7/kolda_slice/base
 SLICE_VIEWS = $(WORK_ROOT)/kolda_slice/views
 LSU_RESULTS = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu/base
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-report slice-image slice-ci-checks \
-	lsu-synth lsu-floorplan lsu-place lsu-report lsu-image ci-place clean-slice clean-lsu
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-report slice-image slice-ci-checks \
+	lsu-synth lsu-floorplan lsu-place lsu-cts lsu-route lsu-final lsu-report lsu-image ci-place clean-slice clean-lsu
 
 # slice
 slice-synth:
@@ -28,19 +28,32 @@ slice-floorplan:
 slice-place:
 	$(call orfs,kolda_slice) place
 
-# the slice's abstract: one Liberty view a session and corner, then the LEF
-abstract_run = $(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/kolda_slice/abstract.tcl \
-	KOLDA_VIEWS=$(SLICE_VIEWS) KOLDA_ABSTRACT_SOURCE=3_place
+slice-cts:
+	$(call orfs,kolda_slice) cts
 
-slice-abstract: slice-place
+slice-route:
+	$(call orfs,kolda_slice) route
+
+slice-final:
+	$(call orfs,kolda_slice) finish
+
+# the slice's views from the routed database: one Liberty view a session and
+# corner, the LEF, and the netlist, parasitics and constraints beside them
+abstract_run = $(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/kolda_slice/abstract.tcl \
+	KOLDA_VIEWS=$(SLICE_VIEWS) KOLDA_ABSTRACT_SOURCE=6_final
+
+slice-abstract: slice-final
 	$(MAKE) -f $(ROOT)/flow/Makefile $(SLICE_VIEWS)/kolda_slice.lef
 
-$(SLICE_VIEWS)/kolda_slice.lef: $(SLICE_RESULTS)/3_place.odb $(ROOT)/flow/kolda_slice/abstract.tcl \
+$(SLICE_VIEWS)/kolda_slice.lef: $(SLICE_RESULTS)/6_final.odb $(ROOT)/flow/kolda_slice/abstract.tcl \
 		$(ROOT)/constraints/kolda_slice.sdc
 	$(abstract_run) KOLDA_VIEW=lib CORNERS=slow run
 	$(abstract_run) KOLDA_VIEW=lib CORNERS=fast run
 	$(abstract_run) KOLDA_VIEW=lib CORNERS=typ run
 	$(abstract_run) KOLDA_VIEW=lef run
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/kolda_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/kolda_slice.spef
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_VIEWS)/kolda_slice.sdc
 
 # top
 lsu-synth: slice-abstract
@@ -51,6 +64,15 @@ lsu-floorplan: slice-abstract
 
 lsu-place: slice-abstract
 	$(call orfs,kolda_lsu) place
+
+lsu-cts: slice-abstract
+	$(call orfs,kolda_lsu) cts
+
+lsu-route: slice-abstract
+	$(call orfs,kolda_lsu) route
+
+lsu-final: slice-abstract
+	$(call orfs,kolda_lsu) finish
 
 # placed timing at the slow corner, in each mode
 slice-report:

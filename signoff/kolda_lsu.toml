@@ -31,7 +31,34 @@ model = ["sim/models/fakeram7_64x256.sv"]
 name = "kolda_slice"
 lef = "build/flow/kolda_slice/views/kolda_slice.lef"
 gds = "build/flow/kolda_slice/results/asap7/kolda_slice/base/6_final.gds"
-lib = { slow = "build/flow/kolda_slice/views/kolda_slice_slow.lib", fast = "build/flow/kolda_slice/views/kolda_slice_fast.lib" }
+lib = { slow = "build/flow/kolda_slice/views/kolda_slice_slow.lib", typical = "build/flow/kolda_slice/views/kolda_slice_typ.lib", fast = "build/flow/kolda_slice/views/kolda_slice_fast.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.u_handshake.request", "u_reg_block.u_handshake.acknowledge", "u_reg_block.u_handshake.core_running", "idle", "u_reg_block.u_core.fill_error", "u_tag_clear.core_in_reset"]
+reason = "single bits between clk and hclk, each through its kolda_sync: the request into u_request_sync on clk; the acknowledge, the core's running flag, idle, the fill error and the tag clear's in-reset level into u_acknowledge_sync, u_running_sync and the three status synchronizers on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.u_handshake.access_index", "u_reg_block.u_handshake.access_write", "u_reg_block.u_handshake.access_data"]
+reason = "the payload is loaded on hclk only at the launch and held; the core takes it only in the cycle of the request's rising edge out of u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.u_handshake.read_data", "u_reg_block.u_handshake.refused"]
+reason = "read data and the verdict are loaded on clk only at the core's action and held; the slave takes them only while the acknowledge out of u_acknowledge_sync is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two flops of u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode u_reset_sync passes rst_n straight to the core registers, so the tester drives the reset itself and holds it still through each shift"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

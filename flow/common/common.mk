@@ -31,5 +31,12 @@ export POST_FLOORPLAN_TCL = $(KOLDA_FLOW)/common/scan_insert.tcl
 export POST_DETAIL_PLACE_TCL = $(KOLDA_FLOW)/common/post_place.tcl
 export SKIP_REPORT_METRICS = 1
 
+# clock tree
+export PRE_CTS_TCL = $(KOLDA_FLOW)/common/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(KOLDA_FLOW)/common/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+
 # runs
 export NUM_CORES = 8

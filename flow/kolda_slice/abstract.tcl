@@ -79,9 +79,18 @@ if {$::env(KOLDA_VIEW) eq "lef"} {
     # driver is not counted into every arc. Read without a mode, the SDC
     # leaves scan_en free and the model keeps the scan arcs too.
     set sdc_driver 0
+    set routed [file exists $::env(RESULTS_DIR)/$::env(KOLDA_ABSTRACT_SOURCE).spef]
+    if {$routed} {
+        set ::clock_tree_built 1
+    }
     read_sdc $::env(KOLDA_SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
+    if {$routed} {
+        set_propagated_clock [all_clocks]
+        read_spef $::env(RESULTS_DIR)/$::env(KOLDA_ABSTRACT_SOURCE).spef
+    } else {
+        estimate_parasitics -placement
+    }
     set_clock_latency -source 0 [all_clocks]
     set corner $::env(CORNERS)
     write_timing_model -scene $corner -library_name kolda_slice_$corner -cell_name kolda_slice \
