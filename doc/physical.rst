@@ -266,7 +266,7 @@ Level and stage        WNS func        TNS func  Hold     Cells     Cell area   
 slice, synthesis       (not timed)     (none)             16,529    2,135 um2
 slice, placed          +168.0 ps       0         +10.5    18,771    2,440 um2   39.5%
 top, first synthesis   (not timed)     (none)             42,973    6,735 um2
-top, synthesis         (not timed)     (none)             47,996    6,937 um2
+top, synthesis         (not timed)     (none)             48,068    7,025 um2
 top, placed            +52.9 ps        0         +15.0    63,150    8,961 um2   28.2%
 =====================  ==============  ========  =======  ========  ==========  ===========
 
@@ -276,8 +276,8 @@ lane-group macro and the four slices in the top) and, once placed, the taps
 are Yosys's Liberty areas of the standard cells; placed areas are their LEF
 outlines, taps included. Utilization is the specification's measure on the
 placed database, taken by the floorplan check. The top's first synthesis was
-of the spine as first written; its second, of the RTL after the CO and TC
-stages were reworked, is the one placed. At placement the slice has no SLVT
+of the spine as first written; its second, of the RTL as of commit adf7de6,
+after the CO and TC stages were reworked, is the one placed. At placement the slice has no SLVT
 cell and the top 3.
 
 =========  ===============================================  ==========
