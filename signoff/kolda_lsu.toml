@@ -65,3 +65,41 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched into chains after it"
+
+# Budgets for ports that the specification times only in one mode. The AHB
+# reset is synchronous to hclk and takes the AHB budget. In shift mode the
+# functional ports keep their functional budgets against the 10 ns clocks, and
+# in functional mode the scan data ports take 40% of the core period.
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "shift"]
+input_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4704]
+output_ns = [0.0, 0.4704]
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "wb_*"
+modes = ["shift"]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = ["miss_*", "fill_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
