@@ -79,9 +79,10 @@ L2 model
    cycle can be spent from the next. While it holds a credit it sends at
    most one beat a cycle, either in random order and interleaved between
    lines, or line after line with beats 0 to 3 back to back. It can hold
-   every beat back, and it can send a beat with an id that names no entry
-   (id 31) or a second copy, with wrong data, of a beat already sent for a
-   line that still has beats to come. When ``rst_n`` is asserted it discards
+   every beat back or those of chosen sets, refuse miss requests, and send
+   a beat with wrong data and a chosen id, an id that names no entry
+   (id 31), or a second copy of a beat already sent for a line that still
+   has beats to come. When ``rst_n`` is asserted it discards
    every taken miss and every unsent beat, and its credit count restarts at
    zero.
 
@@ -198,7 +199,12 @@ Each run is selected by ``+test=NAME``.
        of the set follows, with fills out of order. Twice, four lines of a
        set miss with four merged groups each and fill back to back, and a
        fifth line of the set is sent while they replay (then before the
-       first fill). It must send exactly one miss request.
+       first fill). It must send exactly one miss request. Then, for 0 to
+       10 lines held in other sets, six lines of one set miss, so that
+       every CAM entry from 4 to 15 waits in turn, and exactly four miss
+       requests may leave for the set. Misses in other sets run beside the
+       waiting entries. Last, four entries in indices 0 to 3 wait behind
+       four held ways.
      - R1, model scenario 3
    * - ``outstanding``
      - With every beat held back, 16 lines miss and ``OUTSTANDING`` must
@@ -219,7 +225,9 @@ Each run is selected by ``+test=NAME``.
        same sets follow, and the counters must hold only the traffic since
        the reset. Then two lines miss and the L2 holds their beats, the
        core is reset, and one of the lines is loaded again on its reused id.
-       Last, ``rst_n`` is asserted in a cycle with a beat on the link.
+       After that reset, a beat naming a live entry whose miss request the
+       L2 has not taken must be dropped. Last, ``rst_n`` is asserted in a
+       cycle with a beat on the link.
      - R4, resets, model scenarios 1 and 2
    * - ``fabric_reset``
      - A write of ``CONFIG`` and a read, each in the first ``hclk`` cycle
@@ -261,7 +269,9 @@ Each run is selected by ``+test=NAME``.
        and a counter read. ``rst_n`` is asserted 0.11 ns to 22 ns after the
        address phase, in steps of 0.97 ns. ``hresetn`` is asserted in each
        of the first nine ``hclk`` cycles, with the ``clk`` phase moved
-       between trials.
+       between trials. Twelve more fabric resets cut a counter read, and
+       the first access after each is a ``CONFIG`` write, which must take
+       effect.
      - R5, R12
    * - ``vectors``
      - Replays the sequential cases of ``tests/cases`` written by the

@@ -3,7 +3,7 @@
 module kolda_tb;
 
   localparam int LANES = 32;
-  localparam int MISS_LINES = 16;
+  localparam int MISS_LINES = 8;
   localparam int FILL_CREDITS = 4;
   localparam int TAG_CLEAR_CYCLES = 128;
   localparam int L2_SLOTS = 64;
@@ -1463,26 +1463,34 @@ module kolda_tb;
                        misses_since(lines[4], start, first)));
     end
 
-    // waiting entries at every CAM index: fillers in other sets push six lines of one set up the CAM
+    // waiting entries at every CAM index: fillers in other sets push the lines of one set up the CAM,
+    // then two more lines of the set wait in the low entries that the fillers free
     set_l2(6, 10, 0, 100, 1'b0);
-    for (int filler = 0; filler <= 10; filler++) begin
+    for (int filler = 0; filler <= 11; filler++) begin
       l2_hold = 1'b1;
       for (int j = 0; j < filler; j++)
         send(line_request(random_line(7'(64 + j)), 3'd2));
-      for (int j = 0; j < 6; j++) begin
+      for (int j = 0; j < 6 && filler + j < MISS_LINES; j++) begin
         set_lines[j] = random_line(7'(40 + filler));
         send(line_request(set_lines[j], 3'(j)));
       end
-      send(line_request(set_lines[5], 3'd4));
       wait_until_l2_holds(filler + 4, "fillers and way holders");
       wait_cycles(30);
       if (l2_live != filler + 4)
-        fail($sformatf("%0d miss requests with %0d fillers and six lines in one set, %0d expected (two waiting)",
+        fail($sformatf("%0d miss requests with %0d fillers and six lines in one set, %0d expected (the rest waiting)",
                        l2_live, filler, filler + 4));
 
-      // fillers finish while the set is held, then misses in other sets run beside the waiters
       l2_held_sets[40 + filler] = 1'b1;
       l2_hold = 1'b0;
+      wait_cycles(60);
+      for (int j = 0; j < 2; j++)
+        send(line_request(random_line(7'(40 + filler)), 3'd2));
+      wait_cycles(30);
+      if (l2_live != 4)
+        fail($sformatf("%0d lines at the L2 with the set's four ways held and its other lines waiting, 4 expected",
+                       l2_live));
+
+      // misses in other sets beside the waiting entries
       for (int j = 0; j < 3; j++)
         send(line_request(random_line(7'(80 + j)), 3'd2));
       wait_cycles(120);
@@ -1970,6 +1978,14 @@ module kolda_tb;
     wait_hclk(8);
     read_expect(REG_STATUS, 32'h1, "STATUS after clear fill error");
     read_expect(REG_CONFIG, 32'h1, "CONFIG after clear fill error");
+
+    // beats naming entries that have been freed
+    for (int id = 0; id < 4; id++) begin
+      inject_id = id == 3 ? MISS_LINES - 1 : id;
+      wait_cycles(6);
+    end
+    wait_idle(2000, "beats for free entries");
+    check_counters("beats for free entries");
 
     // outstanding read under traffic
     set_l2(40, 120, 10, 50, 1'b0);
