@@ -200,11 +200,13 @@ Each run is selected by ``+test=NAME``.
        set miss with four merged groups each and fill back to back, and a
        fifth line of the set is sent while they replay (then before the
        first fill). It must send exactly one miss request. Then, for 0 to
-       10 lines held in other sets, six lines of one set miss, so that
-       every CAM entry from 4 to 15 waits in turn, and exactly four miss
-       requests may leave for the set. Misses in other sets run beside the
-       waiting entries. Last, four entries in indices 0 to 3 wait behind
-       four held ways.
+       11 lines held in other sets, up to six lines of one set miss, so
+       that every CAM entry from 4 to 15 waits in turn, and exactly four
+       miss requests may leave for the set. Once the other sets' lines are
+       done, two more lines of the set wait in the low entries that they
+       freed, behind the waiting entries in high ones, and misses in other
+       sets run beside them. Last, four entries in indices 0 to 3 wait
+       behind four held ways.
      - R1, model scenario 3
    * - ``outstanding``
      - With every beat held back, 16 lines miss and ``OUTSTANDING`` must
@@ -246,7 +248,8 @@ Each run is selected by ``+test=NAME``.
        register), the counters after traffic, clear counters, enable off for
        200 cycles (``req_ready`` must stay low), two beats with a wrong id
        and two duplicate beats (``DROPPED_BEATS`` and the fill error bit,
-       then clear fill error), enable cleared with misses in flight (they
+       then clear fill error), four beats naming freed entries (each
+       dropped), enable cleared with misses in flight (they
        must complete and ``req_ready`` stay low), and 60 reads of
        ``OUTSTANDING`` under traffic. Each read must lie between the lines
        that the L2 still owes beats for and the distinct lines that

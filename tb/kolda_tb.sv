@@ -3,7 +3,7 @@
 module kolda_tb;
 
   localparam int LANES = 32;
-  localparam int MISS_LINES = 8;
+  localparam int MISS_LINES = 16;
   localparam int FILL_CREDITS = 4;
   localparam int TAG_CLEAR_CYCLES = 128;
   localparam int L2_SLOTS = 64;
