@@ -1,43 +1,70 @@
-# Kolda-LSU build entry points. Every result lands under build/.
+# Kolda-LSU entry points. Every result lands under build/.
 
 SHELL := /bin/bash
 LEVELS := kolda_slice kolda_lsu
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 4
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: ci test-model bench-signoff early floorplan-check model slice top place signoff clean
+CI_WORK := build/flow/ci
+CI_SLICE_PLACED := $(CI_WORK)/kolda_slice/results/asap7/kolda_slice/base/3_place.odb
+CI_TOP_NETLIST := $(CURDIR)/$(CI_WORK)/kolda_lsu/results/asap7/kolda_lsu/base/1_2_yosys.v
+
+.PHONY: ci test-model bench-signoff mutants-signoff ci-place early-slice synth-top-ci early-top \
+	bench model place route signoff own-checks clean
 
 # what CI runs (the README's test command)
-ci: test-model bench-signoff place-slice early floorplan-check
+ci: test-model bench-signoff mutants-signoff ci-place early-slice synth-top-ci early-top
 
 test-model:
 	python3 -m pytest -q model
 
 bench-signoff:
-	@for level in $(LEVELS); do \
+	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/$$level.bench || exit 1; \
 	done
 
-# own bench runs without signoff, for development
+mutants-signoff:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/$$level.mutants || exit 1; \
+	done
+
+# the slice from a clean folder through placement, with the flow and floorplan checks
+ci-place:
+	$(MAKE) -f flow/Makefile ci-place
+
+early-slice:
+	signoff run signoff/kolda_slice.toml --early $(CI_SLICE_PLACED) -j $(SIGNOFF_CORES) --out build/signoff/kolda_slice.early
+
+# the top's netlist with the slice as a black box, for its early run
+synth-top-ci:
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/kolda_lsu/config_ci.mk WORK_HOME=$(CURDIR)/$(CI_WORK)/kolda_lsu \
+	  DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=8 $(CI_TOP_NETLIST)
+
+early-top:
+	signoff run signoff/kolda_lsu.toml --early $(CI_TOP_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff/kolda_lsu.early
+
+# one testbench run in Verilator, outside sign-off
 bench:
 	tb/run.sh $(RUN)
 
-# flow, slice through global placement (CI) and both levels through placement
-place-slice:
-	flow/ci_place.sh kolda_slice
-
-place:
-	flow/ci_place.sh kolda_slice
-	flow/ci_place.sh kolda_lsu
-
-early:
-	signoff run signoff/kolda_slice.toml --early build/flow/kolda_slice/ci/3_3_place_gp.odb -j $(SIGNOFF_CORES)
-	signoff run signoff/kolda_lsu.toml --early $(TOP_EARLY) -j $(SIGNOFF_CORES)
-
-floorplan-check:
-	python3 scripts/check_floorplan.py kolda_slice
-
 model:
 	$(MAKE) -C model
+
+# both levels through placement, and through routing to GDS
+place:
+	$(MAKE) -f flow/Makefile lsu-place
+
+route:
+	$(MAKE) -f flow/Makefile lsu-final
+
+# every level from a clean checkout to GDS, then sign-off and the own checks
+signoff: route own-checks
+	signoff run signoff/kolda_slice.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/kolda_lsu.toml -j $(SIGNOFF_CORES)
+
+own-checks:
+	tests/four_state/run.sh
+	tests/scan/run.sh kolda_slice build/flow/kolda_slice/results/asap7/kolda_slice/base/6_final.odb
 
 clean:
 	rm -rf build/*
