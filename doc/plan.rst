@@ -80,9 +80,37 @@ writeback port                    1,024 + 32 + 6 + 8 = 1,070 bits and valid
 ================================  ============================================
 
 ``MISS_LINES`` sets the line CAM, and so the lines outstanding and the size of
-the spine. It is chosen at the first synthesis to bring the placed cells of
-both levels nearest the planned total of about 94,000. The cell counts and
-the choice are recorded in the run records.
+the spine. The plan asked for it to be chosen at the first synthesis, within
+8 to 24, to bring the placed cells of both levels nearest the planned total
+of about 94,000.
+
+==========================  =========  =================================
+Count                       Cells      Source
+==========================  =========  =================================
+slice, first synthesis      16,529     slice flow, four macros included
+top, first synthesis        42,973     top flow, spine's first RTL
+top, synthesis as placed    48,068     top flow, after the CO and TC
+                                       rework
+spine, ``MISS_LINES`` = 8   35,689     spine synthesis script, flat
+spine, ``MISS_LINES`` = 16  39,642     same
+spine, ``MISS_LINES`` = 24  43,391     same
+slice, placed               18,771     1,640 taps included
+top, placed                 63,150     5,207 taps and the seven macro
+                                       and slice instances included
+both levels, placed         138,234    top and four slices
+==========================  =========  =================================
+
+The spine is about twice the estimate of 18,000 cells because of the storage
+that the plan fixes in flip-flops: the three request buffer entries (3 x
+1,329 bits), the writeback register (1,070), the fill buffer (4 x 263), the
+lane-group slot fields and links (64 x 28), the overflow buffer and the
+slice command registers, about 12,600 flip-flops before any logic. Each CAM
+entry costs about 490 cells, so the accepted range of ``MISS_LINES`` moves
+the total by about 4,000 cells either way, 3% of it. The rule would pick 8,
+which still leaves the total near 134,000. ``MISS_LINES`` is kept at 16,
+because the specification's throughput requirement is stated with 16 misses
+outstanding and 8 would halve the misses that the L2 can overlap for a gain
+of 3%.
 
 Floorplan
 ---------
