@@ -9,11 +9,24 @@ CI_WORK := build/flow/ci
 CI_SLICE_PLACED := $(CI_WORK)/kolda_slice/results/asap7/kolda_slice/base/3_place.odb
 CI_TOP_NETLIST := $(CURDIR)/$(CI_WORK)/kolda_lsu/results/asap7/kolda_lsu/base/1_2_yosys.v
 
-.PHONY: ci test-model bench-signoff mutants-signoff ci-place early-slice synth-top-ci early-top \
+.PHONY: ci ci-function ci-layout test-model bench-signoff mutants-signoff ci-place early-slice synth-top-ci early-top \
 	bench model place route signoff own-checks clean
 
-# what CI runs (the README's test command)
-ci: test-model bench-signoff mutants-signoff ci-place early-slice synth-top-ci early-top
+# what CI runs (the README's test command): the function checks and the
+# layout checks side by side, each printed when it ends
+ci:
+	$(MAKE) --output-sync=target -j2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) test-model
+	$(MAKE) bench-signoff
+	$(MAKE) mutants-signoff
+
+ci-layout:
+	$(MAKE) ci-place
+	$(MAKE) early-slice
+	$(MAKE) synth-top-ci
+	$(MAKE) early-top
 
 test-model:
 	python3 -m pytest -q model
