@@ -188,6 +188,7 @@ module kolda_tb;
   logic l2_in_order;
   logic l2_hold;
   logic [127:0] l2_held_sets;
+  logic [32:0] l2_released_line;
   int l2_live;
   int inject_id;
   int inject_bad_id;
@@ -613,7 +614,8 @@ module kolda_tb;
       choice = -1;
       candidates = 0;
       for (int s = 0; s < L2_SLOTS; s++) begin
-        if (l2_used[s] && l2_due[s] <= cycle && !l2_held_sets[l2_line[s][6:0]]) begin
+        if (l2_used[s] && l2_due[s] <= cycle &&
+            (!l2_held_sets[l2_line[s][6:0]] || l2_line[s] == l2_released_line)) begin
           if (l2_in_order) begin
             if (choice < 0 || l2_order[s] < l2_order[choice])
               choice = s;
@@ -1247,8 +1249,8 @@ module kolda_tb;
     end
     wait_idle(4000, "warm lines");
 
-    stream = 1200;
-    window = 800;
+    stream = 8400;
+    window = 8000;
     start = cycle;
     window_start = start + 8 + 200;
     window_end = window_start + window;
@@ -1414,6 +1416,9 @@ module kolda_tb;
 
   task automatic run_set_full();
     logic [32:0] set_lines[6];
+    logic [32:0] extra_lines[2];
+    logic [32:0] oldest;
+    int released;
     logic [32:0] lines[10];
     request_t request;
     longint start;
@@ -1483,8 +1488,10 @@ module kolda_tb;
       l2_held_sets[40 + filler] = 1'b1;
       l2_hold = 1'b0;
       wait_cycles(60);
-      for (int j = 0; j < 2; j++)
-        send(line_request(random_line(7'(40 + filler)), 3'd2));
+      for (int j = 0; j < 2; j++) begin
+        extra_lines[j] = random_line(7'(40 + filler));
+        send(line_request(extra_lines[j], 3'd2));
+      end
       wait_cycles(30);
       if (l2_live != 4)
         fail($sformatf("%0d lines at the L2 with the set's four ways held and its other lines waiting, 4 expected",
@@ -1493,7 +1500,22 @@ module kolda_tb;
       // misses in other sets beside the waiting entries
       for (int j = 0; j < 3; j++)
         send(line_request(random_line(7'(80 + j)), 3'd2));
-      wait_cycles(120);
+      wait_cycles(60);
+
+      // one way is freed, so exactly the oldest waiting line may send its miss request
+      start = cycle;
+      l2_released_line = set_lines[0];
+      wait_cycles(100);
+      oldest = set_lines[4];
+      released = 0;
+      for (int j = 4; j < 6 && filler + j < MISS_LINES; j++)
+        released = released + misses_since(set_lines[j], start, first);
+      for (int j = 0; j < 2; j++)
+        released = released + misses_since(extra_lines[j], start, first);
+      if (released != 1 || misses_since(oldest, start, first) != 1)
+        fail($sformatf("%0d fillers: one way of the set freed, %0d waiting lines sent miss requests, only the oldest (%h) expected",
+                       filler, released, oldest));
+      l2_released_line = '1;
       l2_held_sets = '0;
       wait_idle(6000, "waiting entries at every index");
     end
@@ -1504,7 +1526,7 @@ module kolda_tb;
     l2_held_sets[51] = 1'b1;
     for (int j = 0; j < 4; j++)
       send(line_request(random_line(7'd51), 3'd2));
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < 9; j++) begin
       set_lines[j % 6] = random_line(7'd50);
       send(line_request(set_lines[j % 6], 3'd2));
       if (j == 3) begin
@@ -1515,7 +1537,7 @@ module kolda_tb;
     end
     wait_cycles(100);
     if (l2_live != 4)
-      fail($sformatf("%0d lines at the L2 with four entries waiting behind four held ways, 4 expected", l2_live));
+      fail($sformatf("%0d lines at the L2 with five entries waiting behind four held ways, 4 expected", l2_live));
     l2_held_sets = '0;
     wait_idle(6000, "chain of four waiting entries");
 
@@ -1710,13 +1732,10 @@ module kolda_tb;
     core_reset_pulse(10);
     l2_hold = 1'b0;
     wait_core_ready("link reset");
-    send(line_request(second_line, 3'd2));
-    wait_idle(4000, "link reset");
-    check_counters("link reset");
 
-    // after the reset, a beat naming a live entry whose miss request is not yet taken is dropped
+    // the first entry taken after the reset gets a beat before its miss request is taken: dropped
     l2_refuse_misses = 1'b1;
-    send(line_request(random_line(7'd35), 3'd2));
+    send(line_request(second_line, 3'd2));
     count = 0;
     while (!miss_valid && count < 1000) begin
       @(negedge clk);
@@ -1726,8 +1745,8 @@ module kolda_tb;
     inject_id = int'(miss_id);
     wait_cycles(30);
     l2_refuse_misses = 1'b0;
-    wait_idle(4000, "beat before its miss request");
-    check_counters("beat before its miss request");
+    wait_idle(4000, "link reset and a beat before its miss request");
+    check_counters("link reset and a beat before its miss request");
     write_okay(REG_CONFIG, 32'h9, "clear fill error");
 
     // reset with a beat on the link and credits in use
@@ -2513,6 +2532,7 @@ module kolda_tb;
     l2_live = 0;
     l2_hold = 1'b0;
     l2_held_sets = '0;
+    l2_released_line = '1;
     l2_refuse_misses = 1'b0;
     inject_id = -1;
     inject_bad_id = 0;
