@@ -18,15 +18,16 @@ ci:
 	$(MAKE) --output-sync=target -j2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) test-model
-	$(MAKE) bench-signoff
-	$(MAKE) mutants-signoff
+	$(MAKE) -j1 test-model
+	$(MAKE) -j1 bench-signoff
+	$(MAKE) -j1 mutants-signoff
 
+# the flow's own make is serial: -j1 keeps the parallel jobs out of it
 ci-layout:
-	$(MAKE) ci-place
-	$(MAKE) early-slice
-	$(MAKE) synth-top-ci
-	$(MAKE) early-top
+	$(MAKE) -j1 ci-place
+	$(MAKE) -j1 early-slice
+	$(MAKE) -j1 synth-top-ci
+	$(MAKE) -j1 early-top
 
 test-model:
 	python3 -m pytest -q model
