@@ -15,8 +15,8 @@ SLICE_RESULTS = $(WORK_ROOT)/kolda_slice/results/asap7/kolda_slice/base
 SLICE_VIEWS = $(WORK_ROOT)/kolda_slice/views
 LSU_RESULTS = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu/base
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-report slice-image slice-ci-checks \
-	lsu-synth lsu-floorplan lsu-place lsu-cts lsu-route lsu-final lsu-report lsu-image ci-place clean-slice clean-lsu
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-report slice-image slice-image-routed slice-ci-checks \
+	lsu-synth lsu-floorplan lsu-place lsu-cts lsu-route lsu-final lsu-report lsu-image lsu-image-routed ci-place clean-slice clean-lsu
 
 # slice
 slice-synth:
@@ -97,6 +97,17 @@ lsu-image:
 		$(WORK_ROOT)/kolda_lsu/placed_shapes.json
 	klayout -zz -r $(ROOT)/flow/common/layout_image.py -rd shapes=$(WORK_ROOT)/kolda_lsu/placed_shapes.json \
 		-rd png=$(ROOT)/runs/kolda_lsu_placed.png -rd width=400 -rd height=640
+
+# pictures of the routed levels, from their GDS
+LAYER_PROPERTIES = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+slice-image-routed:
+	klayout -zz -r $(ROOT)/flow/common/gds_image.py -rd gds=$(SLICE_RESULTS)/6_final.gds \
+		-rd lyp=$(LAYER_PROPERTIES) -rd png=$(ROOT)/runs/kolda_slice_routed.png -rd width=480 -rd height=1220
+
+lsu-image-routed:
+	klayout -zz -r $(ROOT)/flow/common/gds_image.py -rd gds=$(LSU_RESULTS)/6_final.gds \
+		-rd lyp=$(LAYER_PROPERTIES) -rd png=$(ROOT)/runs/kolda_lsu_routed.png -rd width=800 -rd height=1280
 
 # CI: the slice from a clean folder through placement, and its checks
 ci-place:

@@ -22,6 +22,7 @@ SLICE_VIEWS = $(WORK_HOME)/../kolda_slice/views
 PARTITION_LEFS = $(wildcard $(SLICE_VIEWS)/kolda_slice.lef)
 SLOW_PARTITION_LIBS = $(wildcard $(SLICE_VIEWS)/kolda_slice_slow.lib)
 FAST_PARTITION_LIBS = $(wildcard $(SLICE_VIEWS)/kolda_slice_fast.lib)
+ADDITIONAL_GDS += $(wildcard $(WORK_HOME)/../kolda_slice/results/asap7/kolda_slice/base/6_final.gds)
 
 # floorplan
 # The flow needs a sizing of its own before FOOTPRINT_TCL, which then sizes
@@ -36,3 +37,12 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(KOLDA_FLOW)/common/scan_stitch.tcl
 export KOLDA_SCAN_CHAINS = clk {16 17 18 19} hclk {20}
+
+# clock tree
+export PRE_CTS_TCL = $(KOLDA_FLOW)/kolda_lsu/pre_cts.tcl
+export POST_CTS_TCL = $(KOLDA_FLOW)/kolda_lsu/post_cts.tcl
+
+# The grid's M8 and M9 have no resistance in the platform, which stops the
+# flow's own drop analysis (PSM-0021). Sign-off measures the drop instead.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -79,16 +79,20 @@ if {$::env(KOLDA_VIEW) eq "lef"} {
     # driver is not counted into every arc. Read without a mode, the SDC
     # leaves scan_en free and the model keeps the scan arcs too.
     set sdc_driver 0
-    set routed [file exists $::env(RESULTS_DIR)/$::env(KOLDA_ABSTRACT_SOURCE).spef]
-    if {$routed} {
-        set ::clock_tree_built 1
-    }
+    # From a database with a clock tree the view states the tree's insertion.
+    # Before routing, the tree's wires are estimated as at the tree's step.
+    set spef $::env(RESULTS_DIR)/$::env(KOLDA_ABSTRACT_SOURCE).spef
+    set tree_built [expr {$::env(KOLDA_ABSTRACT_SOURCE) ne "3_place"}]
+    set ::clock_tree_built $tree_built
     read_sdc $::env(KOLDA_SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
-    if {$routed} {
+    if {$tree_built} {
         set_propagated_clock [all_clocks]
-        read_spef $::env(RESULTS_DIR)/$::env(KOLDA_ABSTRACT_SOURCE).spef
+    }
+    if {[file exists $spef]} {
+        read_spef $spef
     } else {
+        set_wire_rc -clock -layer M5
         estimate_parasitics -placement
     }
     set_clock_latency -source 0 [all_clocks]
