@@ -28,3 +28,6 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(KOLDA_FLOW)/common/scan_stitch.tcl
 export KOLDA_SCAN_CHAINS = clk {0 1 2 3}
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(KOLDA_FLOW)/kolda_slice/trim_straps.tcl
