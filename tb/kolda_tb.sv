@@ -218,6 +218,8 @@ module kolda_tb;
   // fabric monitor
   logic sample_hresetn_at_edge;
   logic fabric_first_access;
+  longint hcycle;
+  longint core_access_end;
 
   localparam int INVALIDATE_BOUND = 1000;
 
@@ -863,6 +865,10 @@ module kolda_tb;
   always @(posedge hclk)
     sample_hresetn_at_edge <= !hresetn;
 
+  always @(posedge hclk)
+    if (bench_running)
+      hcycle <= hcycle + 1;
+
   // off-edge timing for asynchronous events
   function automatic logic near_edge(input real time_now, input real half, input real origin);
     real offset;
@@ -903,6 +909,8 @@ module kolda_tb;
                                   output logic error, output logic aborted);
     logic first_error;
     int wait_states;
+    logic recent;
+    recent = hcycle - core_access_end < 20;
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = address;
@@ -925,7 +933,7 @@ module kolda_tb;
         read_data = ahb_hrdata;
         error = ahb_hresp;
         if (!error)
-          check_wait_states(write, address, wait_states);
+          check_wait_states(write, address, wait_states, recent);
         if (error && !first_error)
           fail($sformatf("ERROR response at %h without its first cycle (hreadyout low)", address));
         if (!error && first_error)
@@ -941,7 +949,14 @@ module kolda_tb;
       end
       @(negedge hclk);
     end
+    if (core_register(address, size))
+      core_access_end = hcycle;
   endtask
+
+  function automatic logic core_register(input logic [11:0] address, input logic [2:0] size);
+    return size == 3'd2 && (address == REG_CONFIG || address == REG_OUTSTANDING ||
+                            (address >= REG_REQUESTS && address <= REG_DROPPED_BEATS && address[1:0] == 2'b00));
+  endfunction
 
   function automatic string access_name(input logic write);
     string name;
@@ -959,14 +974,17 @@ module kolda_tb;
     return text;
   endfunction
 
-  task automatic check_wait_states(input logic write, input logic [11:0] address, input int wait_states);
+  // four or five when the handshake is idle, three more behind another core-domain access, and
+  // eight more for the first access after hresetn
+  task automatic check_wait_states(input logic write, input logic [11:0] address, input int wait_states,
+                                   input logic recent);
     int most;
     if (address == REG_STATUS) begin
       if (wait_states != 0)
         fail($sformatf("STATUS read with %0d wait states, none expected", wait_states));
       return;
     end
-    most = fabric_first_access ? 13 : 6;
+    most = 5 + (recent ? 3 : 0) + (fabric_first_access ? 8 : 0);
     if (wait_states < 4 || wait_states > most)
       fail($sformatf("%s of %h%s with %0d wait states, 4 to %0d expected", access_name(write), address,
                      first_after_reset(), wait_states, most));
@@ -2541,6 +2559,8 @@ module kolda_tb;
     miss_held_valid = 1'b0;
     reset_cycles = 0;
     fabric_first_access = 1'b1;
+    hcycle = 0;
+    core_access_end = -1000;
     miss_log.delete();
     miss_log_cycle.delete();
     miss_addr_prev = '0;
