@@ -407,8 +407,12 @@ simulation of the top's synthesized netlist with the slices as RTL, from
 three random starts and from all ones). A coverage build of Verilator
 reached every procedural line of the RTL, and every signal toggled except
 the scan and test ports, which the bench holds low. A mutant trial of
-``signoff`` on nine of the runs caught 25 of 30 mutants drawn over all
-modules and 16 of 20 in control logic. Of the survivors, three change no
-output that the ports can show (a clock gate's enable, a reset value that
-the next allocation rewrites, an event flag that reloads during reset), and
-one is the test-mode path of the reset synchronizer.
+``signoff`` on nine of the runs (all but ``fabric_reset`` and
+``reset_phases``, which then failed on the earlier wait-state wording) caught
+25 of 30 mutants drawn over all modules and 16 of 20 in control logic, against
+the bars of 26 and 14. The survivors are the writeback register's load enable,
+the reset of the CAM's miss-taken bits and of the merge event flag, the fill
+check's live term of entry 0, the test-mode path of the reset synchronizer,
+the issue hold of held groups, and three terms of the CAM's hand-off to the
+next waiting entry. The scenarios aimed at the miss-taken bits and at the
+hand-off did not catch them, and why is not yet known.
