@@ -36,7 +36,7 @@ command's valid and way, the allocation and the pseudo-LRU bits wait for it.
 Run                    WNS         TNS        Cells     SLVT cells
 =====================  ==========  =========  ========  ==========
 slice, placed          +168.0 ps   0          18,771    0
-top, first RTL         -397.7 ps   -157 ns    57,066
+top, first RTL         -397.7 ps   -157 ns    62,016
 top, reworked RTL      +52.9 ps    0          63,150    3
 =====================  ==========  =========  ========  ==========
 

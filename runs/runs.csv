@@ -3,5 +3,5 @@ kolda_slice_route_pins_1,kolda_slice,detailed route stopped (DRT-0255 on 22 nets
 kolda_slice_route_pins_2,kolda_slice,detailed route stopped (DRT-0255 on 22 nets),+4.2 (global route),0 (global route),,0,,,,f024a8b with the M5 straps moved out of the gap (dropped)
 kolda_lsu_route,kolda_lsu,global route stopped (overflow 43871 after 5 extra iterations),-47.5 (after the tree),-80.0 (after the tree),-117.0 (after the tree),43871,,,75589,678a529
 kolda_slice_placed,kolda_slice,placement,+168.0,0,+10.5 (ideal clocks),,,2440,18771,dc746f8
-kolda_lsu_placed_first,kolda_lsu,placement,-397.7,-157000,,,,,57066,ac6ba40
+kolda_lsu_placed_first,kolda_lsu,placement,-397.7,-157000,,,,8857,62016,ac6ba40
 kolda_lsu_placed,kolda_lsu,placement,+52.9,0,+15.0 (ideal clocks),,,8961,63150,adf7de6 (RTL) and 78fb8a6 (flow)
