@@ -326,7 +326,9 @@ overflow buffers, the writeback pipeline, the miss queue and the replay
 engine are empty and no tag clear is running. Fill error is sticky
 until ``CONFIG`` bit 3 is written or ``rst_n``. Core in reset is high while
 the core's internal reset is asserted and while the tag clear that follows it
-runs.
+runs. Each bit reaches ``STATUS`` two or three ``hclk`` cycles after it
+changes in the core, and is valid from the fourth ``hclk`` cycle after
+``hresetn`` is released.
 
 An invalidate stops new groups from the request buffer from the cycle after
 the core takes the write, while
@@ -346,9 +348,9 @@ and ``ahb_hreadyout`` low then high) when:
 
 Otherwise it completes with OKAY. ``STATUS`` is read with no wait state. An
 access to a core-domain register takes four or five wait states when the
-handshake is idle. One that follows another core-domain access within a few
-cycles first waits for the previous handshake to end, which adds up to three
-wait states, because the acknowledge must fall through the ``clk`` and
+handshake is idle. One that starts within 20 ``hclk`` cycles of the end of
+another core-domain access first waits for the previous handshake to end,
+which adds up to three wait states, because the acknowledge must fall through the ``clk`` and
 ``hclk`` synchronizers. The first access after ``hresetn`` is released takes up
 to eight more, while the slave makes sure that the core has finished with any
 transfer that the reset cut. The handshake holds the address, direction,
