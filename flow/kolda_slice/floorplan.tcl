@@ -52,24 +52,6 @@ set outer_x $core_margin
 set inner_x [expr {$core_margin + $macro_width + $macro_gap}]
 set lower_y $core_margin
 set upper_y [expr {$core_margin + $core_height - $macro_height}]
-
-# The macros' signal pins are 24 nm squares on M4. At the core's edges they
-# fall 12 nm off the M4 tracks, and the router then found no path to about
-# one pin in each 4 um of the gap (DRT-0255). Each row moves inward by the
-# least step that puts its pins on the tracks.
-set pin_y {}
-foreach mpin [[$macro_master findMTerm {rd_out[0]}] getMPins] {
-    foreach shape [$mpin getGeometry] {
-        set pin_y [expr {([dbu_um [$shape yMin]] + [dbu_um [$shape yMax]]) / 2}]
-    }
-}
-lassign [horizontal_tracks M4] track_origin track_step
-set lower_pin [expr {($lower_y + $pin_y - $track_origin) / $track_step}]
-set lower_y [expr {$lower_y + (ceil($lower_pin - 1e-6) - $lower_pin) * $track_step}]
-set upper_pin [expr {($upper_y + $macro_height - $pin_y - $track_origin) / $track_step}]
-set upper_y [expr {$upper_y - ($upper_pin - floor($upper_pin + 1e-6)) * $track_step}]
-set lower_y [expr {round($lower_y * 1000) / 1000.0}]
-set upper_y [expr {round($upper_y * 1000) / 1000.0}]
 foreach {pattern x y orientation} [list \
         *row0_high* $outer_x $lower_y MY \
         *row0_low* $inner_x $lower_y MY \
