@@ -21,7 +21,7 @@ whole sign-off run exists yet. The open items are listed below.
 | one line a cycle for coalesced warps | 1.00 lines a cycle | `signoff --only bench`, run `workload` (`bench_lines_per_cycle`) |
 | hit latency within 9 cycles, every slice | 8, 8, 8, 8 cycles (slices 0 to 3) | `signoff --only bench`, run `latency` |
 | hits at one line a cycle with every CAM entry outstanding | 1.00 lines a cycle | run `outstanding` |
-| testbench catches mutants (26 of 30, 14 of 20 in control) | top 26 of 30 and 16 of 20; slice passes | `signoff --only mutants` |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | top 26 of 30 and 15 of 20; slice passes | `signoff --only mutants`, CI run on 068d092 |
 | placed slow-corner WNS within 5% of 1,176 ps (-59 ps) | slice +168.0 ps, top +52.9 ps (ideal clocks) | `runs/placement.rst`, commits dc746f8 and 78fb8a6 |
 | about 94,000 placed cells in all (19,000 a slice, 18,000 spine, estimates) | 138,234: slice 18,771, top 63,150, taps included | same |
 | slice utilization 46% (routed) | 39.5% placed; not yet measured routed | `scripts/check_floorplan.py` on the placed slice |
@@ -50,7 +50,7 @@ Open:
   spine's macros. No GDS, hand-off views from a routed slice, full sign-off
   run, flat timing, power or IR drop exist yet (`runs/kolda_slice_route_*.rst`,
   `runs/kolda_lsu_route.rst`).
-- Mutant survivors: the check passes at both levels (top 26 of 30 and 16 of
+- Mutant survivors: the check passes at both levels (top 26 of 30 and 15 of
   20), and the survivors that remain are listed in the verification manual.
 - Size: 138,234 placed cells against the estimate of about 94,000, because
   the spine holds about 12,600 flip-flops of storage that the plan fixes.
