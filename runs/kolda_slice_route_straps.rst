@@ -49,9 +49,21 @@ top must follow.
 =========================  ================  =================
 Figure                     Straps to edge    Straps trimmed
 =========================  ================  =================
-setup WNS at global route  +0.3 ps
-hold buffers, tree and     214 and 976
+setup WNS at global route  +0.3 ps           +0.3 ps (same)
+hold buffers, tree and     214 and 976       214 and 976
 global route
-DRT passes                 17 (stopped)
-violations                 44 (M6, edge)
+DRT passes                 17 (stopped)      12 (the limit set)
+violations after pass 5    106               36
+strap-to-pin markers       44 of 44          none
 =========================  ================  =================
+
+The 36 markers after pass 5 of the trimmed run are 30 on M6 and 6 on M2 to
+M4. The M6 ones are again at the pin edge, now between signal pins and the
+reserved stripes' routing obstruction, for example::
+
+   Metal Spacing  srcs: obstruction:  net:rsp_data[57]
+   bbox = (67.4770, 8.8600) - (68.0400, 8.8920) on Layer M6
+
+The pin ``rsp_data[57]`` starts at y = 8.860 um, where the stripe's
+obstruction ends. The pin plan must keep M6 pins a track clear of the
+stripes as well as of the straps.

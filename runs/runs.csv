@@ -5,3 +5,5 @@ kolda_lsu_route,kolda_lsu,global route stopped (overflow 43871 after 5 extra ite
 kolda_slice_placed,kolda_slice,placement,+168.0,0,+10.5 (ideal clocks),,,2440,18771,dc746f8
 kolda_lsu_placed_first,kolda_lsu,placement,-397.7,-157000,,,,8857,62016,ac6ba40
 kolda_lsu_placed,kolda_lsu,placement,+52.9,0,+15.0 (ideal clocks),,,8961,63150,adf7de6 (RTL) and 78fb8a6 (flow)
+kolda_slice_route_straps,kolda_slice,detailed route stopped after 17 passes (44 M6 markers at the pin edge),+0.3 (global route),0 (global route),,0,44,,,bfdeb3c
+kolda_slice_route_trimmed,kolda_slice,detailed route stopped in pass 5 of 12 (36 markers after pass 4),+0.3 (global route),0 (global route),,0,36,,,8d014ae
