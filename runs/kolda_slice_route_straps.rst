@@ -52,12 +52,14 @@ Figure                     Straps to edge    Straps trimmed
 setup WNS at global route  +0.3 ps           +0.3 ps (same)
 hold buffers, tree and     214 and 976       214 and 976
 global route
-DRT passes                 17 (stopped)      12 (the limit set)
-violations after pass 5    106               36
+DRT passes                 17 (stopped)      4, stopped in the 5th
+violations after pass 4    106               36
 strap-to-pin markers       44 of 44          none
 =========================  ================  =================
 
-The 36 markers after pass 5 of the trimmed run are 30 on M6 and 6 on M2 to
+The trimmed run was limited to 12 passes. Its fifth pass had run 7 minutes
+at 23 GB with 26 markers left when the session's time ran out, and it was
+stopped, so no routed database was written. The 36 markers after pass 4 are 30 on M6 and 6 on M2 to
 M4. The M6 ones are again at the pin edge, now between signal pins and the
 reserved stripes' routing obstruction, for example::
 
