@@ -33,18 +33,23 @@ the same way on 22 nets in the same column, so that change was dropped.
 Fix
 ---
 
-The slice floorplan now moves each macro row inward by the least step that
-puts its pins on the M4 tracks: the lower row by 36 nm to y = 0.576 um and
-the upper row by 12 nm to y = 92.568 um. The channel between the rows
-becomes 7.992 um. The slice's pins and outline do not change.
+Moving each macro row inward by the least step that puts its pins on the M4
+tracks (the lower row by 36 nm to y = 0.576 um, the upper by 12 nm to
+y = 92.568 um) let the third run pass this point: its pin access reported no
+DRT-0419 and detailed routing found a path for every net. That move was later
+taken out of the floorplan again, because the plan keeps the macros flush
+with the core's edges and the floorplan check fails a row that is not. The
+pins are then off the tracks once more. A core margin that is a multiple of
+the M4 pitch in y (eight rows) puts both rows' pins on the tracks with the
+macros flush, and is the fix still to be made.
 
 =========================  ============  ============  ============
-Figure                     First run     Strap moved   Pins on track
+Figure                     First run     Strap moved   Rows moved
 =========================  ============  ============  ============
-hold buffers at the tree   3,483         218
-hold buffers at global     486           1,231
+hold buffers at the tree   3,483         218           214
+hold buffers at global     486           1,231         976
 route
-setup WNS at global route  -1.8 ps       +4.2 ps
-global route overflow      0             0
-DRT-0255 nets              22            22
+setup WNS at global route  -1.8 ps       +4.2 ps       +0.3 ps
+global route overflow      0             0             0
+DRT-0255 nets              22            22            0
 =========================  ============  ============  ============
