@@ -27,7 +27,8 @@ whole sign-off run exists yet. The open items are listed below.
 | slice utilization 46% (routed) | 39.5% placed; not yet measured routed | `scripts/check_floorplan.py` on the placed slice |
 | SLVT at most 25% of cells a level | slice 0, top 3 cells (placed) | same |
 | static IR drop 1.0% slice, 1.5% top | not yet measured | none |
-| sign-off of both levels | not reached: the slice stops in detailed routing, the top in global routing | `runs/kolda_slice_route_straps.rst`, `runs/kolda_lsu_route.rst` |
+| slice coverage 90% of lines and branches | 100% and 100% | `signoff --only coverage`, `runs/kolda_slice_signoff.rst` |
+| sign-off of both levels | not reached: the slice stops in detailed routing, the top in global routing | `runs/kolda_slice_route_trimmed` row of `runs/runs.csv`, `runs/kolda_lsu_route.rst` |
 
 ## Status
 
@@ -42,14 +43,17 @@ Closed:
 
 Open:
 
-- Back end of both levels. Clock trees are built at both levels. The slice's
-  detailed route leaves 44 M6 markers where the M6 straps end beside the
-  signal pins, and its macro pins sit 12 to 36 nm off the M4 tracks at the
-  core edges (22 nets unroutable in an earlier run); the top's global route
-  overflows by 43,871 tracks at the lower slices' pin edges and around the
-  spine's macros. No GDS, hand-off views from a routed slice, full sign-off
-  run, flat timing, power or IR drop exist yet (`runs/kolda_slice_route_*.rst`,
-  `runs/kolda_lsu_route.rst`).
+- Back end of both levels. Clock trees are built at both levels. The
+  slice routes globally with no overflow, but its detailed route has not
+  finished: the last run stopped in its fifth pass with 26 markers at the M6
+  pins beside the reserved stripes, and with the macros flush with the core
+  edges their M4 pins sit 12 nm off the tracks, which left 22 nets
+  unroutable in an earlier run. An eight-row core margin in y would put them
+  on the tracks. The top's global route overflows by 43,871 tracks at the
+  lower slices' pin edges and around the spine's macros. No GDS, hand-off
+  views from a routed slice, whole sign-off run, flat timing, power or IR
+  drop exist yet (`runs/kolda_slice_route_*.rst`, `runs/kolda_lsu_route.rst`,
+  `runs/kolda_slice_signoff.rst`).
 - Mutant survivors: the check passes at both levels (top 26 of 30 and 15 of
   20), and the survivors that remain are listed in the verification manual.
 - Size: 138,234 placed cells against the estimate of about 94,000, because
