@@ -212,9 +212,14 @@ this repair and by 49.5 ps after it. Hold is repaired after the clock tree.
 Clocking
 --------
 
-No clock tree is built yet. The placed timing below uses ideal clocks. Clock
-gates are the RTL's ``kolda_clock_gate`` instances (5 in the slice, 239 in
-the top), kept as cells from synthesis.
+The placed timing below uses ideal clocks. Both levels then build their
+trees in the flow's tree step, with the SDC read again after it so that port
+budgets count from the mean clock arrival. At the top the SRAM clock pins are
+taken off the net before the tree and joined to the nearest register leaf
+after it, and the register tree is balanced against the insertion delay that
+the slice's views state. The routing records give the figures of the first
+trees. Clock gates are the RTL's ``kolda_clock_gate`` instances (5 in the
+slice, 239 in the top), kept as cells from synthesis.
 
 Scan
 ----
