@@ -58,7 +58,7 @@ strap-to-pin markers       44 of 44          none
 =========================  ================  =================
 
 The trimmed run was limited to 12 passes. Its fifth pass had run 7 minutes
-at 23 GB with 26 markers left when the session's time ran out, and it was
+at 23 GB with 26 markers left when the round's time ran out, and it was
 stopped, so no routed database was written. The 36 markers after pass 4 are 30 on M6 and 6 on M2 to
 M4. The M6 ones are again at the pin edge, now between signal pins and the
 reserved stripes' routing obstruction, for example::
