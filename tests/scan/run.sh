@@ -3,7 +3,8 @@
 # LEVEL is kolda_slice or kolda_lsu. A top-level run needs the slice as well,
 # because chains 0 to 15 pass through the slice instances. SCAN_REPORT names
 # the stitcher's log when it is not beside the database. Only the level's own
-# report is read, since the slice numbers its chains 0 to 3.
+# report is read, since the slice numbers its chains 0 to 3. SCAN_BUILD names
+# another work folder, so that two runs of one level can go side by side.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 
@@ -15,7 +16,7 @@ case $level in
   *) echo "usage: $0 kolda_slice|kolda_lsu ODB|NETLIST [SLICE_ODB|SLICE_NETLIST]"; exit 1 ;;
 esac
 
-build=$root/build/scan/$level
+build=${SCAN_BUILD:-$root/build/scan/$level}
 rm -rf "$build"
 mkdir -p "$build"
 log=$build/scan.log
