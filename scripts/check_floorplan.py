@@ -2,6 +2,7 @@
 # openroad -python -exit scripts/check_floorplan.py LEVEL DATABASE [options]
 
 import argparse
+import os
 import pathlib
 import re
 import sys
@@ -31,6 +32,9 @@ def parse_arguments():
     parser.add_argument("--free-m6-tracks", type=int, default=128)
     parser.add_argument("--channel", type=float, default=10.0, help="widest plain channel, um")
     parser.add_argument("--setback", type=float, default=5.0, help="spine macros above the bottom edge, um")
+    parser.add_argument("--routed", action="store_true", help="a routed database: wires, SLVT share, utilization")
+    parser.add_argument("--tolerance", type=float, default=0.01, help="routed slice utilization, either way")
+    parser.add_argument("--slvt", type=float, default=0.25, help="largest SLVT share of the logic cells")
     return parser.parse_args()
 
 
@@ -40,11 +44,19 @@ class Checks:
         self.failed = 0
 
     def report(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
         if ok:
             self.passed += 1
         else:
             self.failed += 1
+
+    # a section that stops on an error fails under its own name
+    def run(self, name, function, *arguments):
+        try:
+            return function(self, *arguments)
+        except Exception as error:
+            self.report(name, False, f"could not be evaluated ({type(error).__name__}: {error})")
+            return None
 
 
 def um(block, value):
@@ -60,19 +72,32 @@ def overlaps(a_low, a_high, b_low, b_high):
 
 
 def load(path):
-    database = odb.dbDatabase.create()
-    database = odb.read_db(database, str(path))
-    if database is None or database.getChip() is None:
-        sys.exit(f"check_floorplan: can't read {path}")
-    return database, database.getChip().getBlock()
+    path = pathlib.Path(path)
+    if not path.is_file() or path.stat().st_size == 0:
+        sys.exit(f"FAIL database: {path} is missing or empty")
+    try:
+        database = odb.read_db(odb.dbDatabase.create(), str(path))
+    except Exception as error:
+        sys.exit(f"FAIL database: can't read {path} ({error})")
+    block = database.getChip().getBlock() if database and database.getChip() else None
+    if block is None:
+        sys.exit(f"FAIL database: {path} holds no block")
+    print(f"read {path}", flush=True)
+    return database, block
 
 
 def macros(block):
     return [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 
 
+# fillers and decaps are CORE_SPACER in the kit's LEF
 def standard_cells(block):
-    return [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    return [inst for inst in block.getInsts()
+            if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"]
+
+
+def logic_cells(block):
+    return [inst for inst in standard_cells(block) if inst.getMaster().getType() != "CORE_WELLTAP"]
 
 
 def signal_bterms(block):
@@ -111,15 +136,44 @@ def layer_number(database, name):
     return database.getTech().findLayer(name).getRoutingLevel()
 
 
-# utilization as the plan defines it: standard cells with taps and buffers
-# over the core less the macros' footprints
-def check_utilization(checks, block, limit):
+# utilization as the plan defines it: standard cells with taps, buffers and
+# clock tree over the core less the macros' footprints, fillers left out
+def utilization(block):
     cells = sum(box_area(block, inst.getBBox()) for inst in standard_cells(block))
     blocked = sum(box_area(block, inst.getBBox()) for inst in macros(block))
     core = box_area(block, block.getCoreArea())
-    value = cells / (core - blocked)
+    return cells / (core - blocked), core - blocked
+
+
+def check_utilization(checks, block, limit):
+    value, area = utilization(block)
     checks.report("utilization", value <= limit + 0.005,
-                  f"{100 * value:.1f}% of {core - blocked:.0f} um2, target at most {100 * limit:.0f}%")
+                  f"{100 * value:.1f}% of {area:.0f} um2, target at most {100 * limit:.0f}%")
+
+
+# Only the routed slice is held to the figure itself, since the clock tree
+# and the router's repair buffers are still missing before.
+def check_routed_utilization(checks, block, target, tolerance):
+    value, area = utilization(block)
+    checks.report("utilization as planned", abs(value - target) <= tolerance,
+                  f"{100 * value:.2f}% of {area:.0f} um2, target {100 * target:.0f}% "
+                  f"within {100 * tolerance:.0f} point")
+
+
+def slvt(inst):
+    return inst.getMaster().getName().endswith("_SL")
+
+
+def check_slvt_share(checks, block, limit):
+    cells = logic_cells(block)
+    chosen = [inst for inst in cells if slvt(inst)]
+    area = sum(box_area(block, inst.getBBox()) for inst in cells)
+    chosen_area = sum(box_area(block, inst.getBBox()) for inst in chosen)
+    by_count = len(chosen) / len(cells)
+    by_area = chosen_area / area
+    checks.report("SLVT share", by_count <= limit and by_area <= limit,
+                  f"{len(chosen)} of {len(cells)} logic cells ({100 * by_count:.2f}%), "
+                  f"{chosen_area:.1f} of {area:.1f} um2 ({100 * by_area:.2f}%), at most {100 * limit:.0f}% each")
 
 
 def check_keepouts(checks, block, halo):
@@ -190,6 +244,73 @@ def m6_straps(block):
                 if not wire.isVia() and wire.getTechLayer().getName() == "M6":
                     straps.append(Strap(net, wire))
     return straps
+
+
+def signal_nets(block):
+    return [net for net in block.getNets()
+            if net.getSigType() not in ("POWER", "GROUND") and len(net.getITerms()) + len(net.getBTerms()) > 1]
+
+
+def check_routed(checks, block):
+    nets = signal_nets(block)
+    open_nets = [net.getName() for net in nets if net.getWire() is None]
+    checks.report("routing present", nets and not open_nets,
+                  f"{len(nets) - len(open_nets)} of {len(nets)} signal nets carry wires"
+                  + (f", first without {open_nets[0]}" if open_nets else ""))
+
+
+def wire_boxes(net, layer):
+    wire = net.getWire()
+    if wire is None:
+        return []
+    boxes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if not item.isVia():
+                if item.getTechLayer().getName() == layer:
+                    boxes.append((item.xMin(), item.yMin(), item.xMax(), item.yMax()))
+                continue
+            via = item.getTechVia() or item.getVia()
+            if layer not in (via.getTopLayer().getName(), via.getBottomLayer().getName()):
+                continue
+            # the via's cut centre is the middle of its shape
+            x = (item.xMin() + item.xMax()) // 2
+            y = (item.yMin() + item.yMax()) // 2
+            for box in via.getBoxes():
+                if box.getTechLayer() is not None and box.getTechLayer().getName() == layer:
+                    boxes.append((x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+    return boxes
+
+
+def full_width_stripes(block):
+    die = block.getDieArea()
+    return [box for box in m6_obstructions(block) if box.xMin() <= die.xMin() and box.xMax() >= die.xMax()]
+
+
+# signal wires and via landings of this level on M6 inside the stripes
+def check_routed_stripes(checks, block, areas):
+    stripes = full_width_stripes(block)
+    if not stripes:
+        raise ValueError("no reserved M6 stripes in the database")
+    found = []
+    for net in signal_nets(block):
+        for x0, y0, x1, y1 in wire_boxes(net, "M6"):
+            if any(overlaps(y0, y1, stripe.yMin(), stripe.yMax()) and overlaps(x0, x1, stripe.xMin(), stripe.xMax())
+                   for stripe in stripes):
+                where = next((f" over {name}" for name, box in areas
+                              if overlaps(x0, x1, box.xMin(), box.xMax())
+                              and overlaps(y0, y1, box.yMin(), box.yMax())), " outside the slices" if areas else "")
+                found.append((net.getName(), where, x0, y0))
+    detail = f"{len(found)} M6 wire shapes in {len(stripes)} reserved stripes"
+    if found:
+        name, where, x, y = found[0]
+        detail += f", first of {name}{where} at ({um(block, x):.3f}, {um(block, y):.3f}) um"
+    checks.report("M6 stripes free of wires", not found, detail)
 
 
 def check_m6_reservation(checks, database, block, spans, free_needed):
@@ -623,33 +744,77 @@ def check_routing_layers(checks, database, block, level):
     checks.report("pin layers below the top", not high, f"{len(high)} signal pins above {limits['top_layer']}")
 
 
+def macro_pin_spans(block, found):
+    spans = []
+    for inst in found:
+        for bus in ("rd_out", "wd_in"):
+            low, high = macro_pin_span(block, inst, bus)
+            spans.append((f"{inst.getName()}/{bus}", low, high))
+    return spans
+
+
+def slice_areas(block):
+    return [(inst.getName(), inst.getBBox()) for inst in macros(block) if inst.getMaster().getName() == "kolda_slice"]
+
+
 def main():
     arguments = parse_arguments()
     database, block = load(arguments.database)
     checks = Checks()
     if arguments.level == "kolda_slice":
-        check_utilization(checks, block, arguments.utilization or 0.46)
-        check_keepouts(checks, block, arguments.halo)
-        found = check_slice_macros(checks, block)
-        spans = []
-        for inst in found:
-            for bus in ("rd_out", "wd_in"):
-                low, high = macro_pin_span(block, inst, bus)
-                spans.append((f"{inst.getName()}/{bus}", low, high))
-        check_m6_reservation(checks, database, block, spans, arguments.free_m6_tracks)
-        check_slice_pins(checks, database, block, arguments.pin_edge, "M6")
-        check_chains(checks, block, range(4))
+        checks.run("utilization", check_utilization, block, arguments.utilization or 0.46)
+        checks.run("keep-outs", check_keepouts, block, arguments.halo)
+        found = checks.run("macro placement", check_slice_macros, block) or []
+        spans = macro_pin_spans(block, found)
+        checks.run("M6 reservation", check_m6_reservation, database, block, spans, arguments.free_m6_tracks)
+        checks.run("pin edge", check_slice_pins, database, block, arguments.pin_edge, "M6")
+        checks.run("scan chains", check_chains, block, range(4))
     else:
-        check_utilization(checks, block, arguments.utilization or 0.70)
-        check_keepouts(checks, block, arguments.halo)
-        spine_low, spine_high = check_top_macros(checks, block, arguments.channel, arguments.setback)
-        check_top_pins(checks, block, spine_low, spine_high)
-        check_top_m6(checks, database, block)
-        check_chains(checks, block, range(16, 21))
-        check_pass_through(checks, block)
-    check_routing_layers(checks, database, block, arguments.level)
+        checks.run("utilization", check_utilization, block, arguments.utilization or 0.70)
+        checks.run("keep-outs", check_keepouts, block, arguments.halo)
+        spine = checks.run("slice placement", check_top_macros, block, arguments.channel, arguments.setback)
+        if spine:
+            checks.run("pin edges", check_top_pins, block, *spine)
+        else:
+            checks.report("pin edges", False, "not evaluated without the spine's extent")
+        checks.run("M6 stripes", check_top_m6, database, block)
+        checks.run("scan chains", check_chains, block, range(16, 21))
+        checks.run("slice chains", check_pass_through, block)
+    checks.run("routing layers", check_routing_layers, database, block, arguments.level)
+    if arguments.routed:
+        checks.run("routing present", check_routed, block)
+        checks.run("M6 stripes free of wires", check_routed_stripes, block, slice_areas(block))
+        checks.run("SLVT share", check_slvt_share, block, arguments.slvt)
+        if arguments.level == "kolda_slice":
+            checks.run("utilization as planned", check_routed_utilization, block,
+                       arguments.utilization or 0.46, arguments.tolerance)
     print(f"floorplan: {checks.passed} passed, {checks.failed} failed")
     sys.exit(1 if checks.failed else 0)
 
 
-main()
+# An odb error aborts the whole process rather than raising, so the checks
+# run in a child and an abort is reported as a failure.
+def guarded(function):
+    child = os.fork()
+    if child == 0:
+        code = 0
+        try:
+            function()
+        except SystemExit as stop:
+            if isinstance(stop.code, str):
+                print(stop.code)
+            code = stop.code if isinstance(stop.code, int) else 0 if stop.code is None else 1
+        except BaseException as error:
+            print(f"FAIL check_floorplan: {type(error).__name__}: {error}")
+            code = 1
+        sys.stdout.flush()
+        os._exit(code)
+    _, status = os.waitpid(child, 0)
+    if os.WIFSIGNALED(status):
+        print(f"FAIL check_floorplan: openroad stopped by signal {os.WTERMSIG(status)} on an odb error, "
+              "after the lines above")
+        sys.exit(1)
+    sys.exit(os.WEXITSTATUS(status))
+
+
+guarded(main)
