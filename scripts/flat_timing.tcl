@@ -1,0 +1,245 @@
+# One mode at one corner in one sta session. The top's netlist holds the four
+# slices as instances of the module kolda_slice from the slice's own netlist.
+# Results go to $FLAT_OUT as check lines, which flat_timing.sh judges.
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set checks [open $out/checks.txt w]
+
+proc check {name figure limit verdict {note ""}} {
+    global checks
+    puts $checks [format "%-8s %-44s %12s %12s %s" $verdict $name $figure $limit $note]
+    flush $checks
+}
+
+# libraries
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+
+# netlists
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design kolda_lsu
+
+set unresolved 0
+foreach inst [get_cells -hierarchical *] {
+    if {[get_property $inst is_hierarchical]} continue
+    if {[get_lib_cells -quiet -of_objects $inst] eq ""} {
+        incr unresolved
+        puts "unresolved: [get_full_name $inst] ([get_property $inst ref_name])"
+    }
+}
+check cells_unresolved $unresolved 0 [expr {$unresolved ? "FAIL" : "PASS"}]
+foreach slice $slices {
+    set ref [get_property [get_cells $slice] ref_name]
+    check ${slice}_module $ref kolda_slice [expr {$ref eq "kolda_slice" ? "PASS" : "FAIL"}]
+}
+
+# parasitics
+# The slice's SPEF is read once for each instance under its path. Mirroring
+# changes no resistance or capacitance, so the one extraction serves every
+# orientation.
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+    read_spef $::env(FLAT_TOP_SPEF)
+}
+if {$::env(FLAT_SLICE_SPEF) ne ""} {
+    foreach slice $slices {
+        read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+    }
+}
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+
+# A driver without parasitics counts only where it has loads: the tree's
+# dummy loads and unread inputs have none.
+set report [split [string trim [read [set file [open $out/annotation.rpt]]]] \n]
+close $file
+if {![regexp {^Found (\d+) unannotated drivers\.$} [lindex $report 0] -> listed]
+    || ![regexp {^Found (\d+) partially unannotated drivers\.$} [lindex $report end] -> partial]
+    || [llength $report] < $listed + 2} {
+    check parasitics_report - - FAIL "annotation report not parsed"
+} else {
+    set unannotated [dict create top 0 {*}[concat {*}[lmap slice $slices {list $slice 0}]]]
+    foreach name [lrange $report 1 $listed] {
+        set pin [sta::find_pin [string trim $name]]
+        if {$pin eq "NULL" || $pin eq ""} {
+            check parasitics_report - - FAIL "driver [string trim $name] not found"
+            continue
+        }
+        set loaded 0
+        set pins [$pin connected_pin_iterator]
+        while {[$pins has_next]} {
+            if {[[$pins next] is_load]} { set loaded 1 }
+        }
+        $pins finish
+        if {!$loaded} continue
+        set part [lindex [split [string trim $name] /] 0]
+        dict incr unannotated [expr {$part in $slices ? $part : "top"}]
+    }
+    dict for {part count} $unannotated {
+        check ${part}_unannotated $count 0 [expr {$count ? "FAIL" : "PASS"}] "loaded drivers without parasitics"
+    }
+    check partially_unannotated $partial 0 [expr {$partial ? "FAIL" : "PASS"}]
+}
+
+# constraints
+# The SDC counts port budgets from the mean clock arrival, which needs the
+# propagated tree.
+set ::clock_tree_built 1
+source $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# slack
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance input_pin} -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew capacitance input_pin} -digits 1 > $out/hold.rpt
+foreach {side label} {max setup min hold} {
+    set wns [expr {[sta::time_sta_ui [sta::worst_slack_cmd $side]]}]
+    set tns [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd $side]]}]
+    check ${label}_wns [format %.1f $wns] ">=0" [expr {$wns >= 0 ? "PASS" : "FAIL"}]
+    check ${label}_tns [format %.1f $tns] ">=0" [expr {$tns >= 0 ? "PASS" : "FAIL"}]
+}
+
+# clock arrival at the slices' registers
+# The mean is the one the SDC's port budgets use, midway between early and
+# late at each register, taken over the registers inside each slice.
+set registers [dict get [::clock_arrival::latencies] clk]
+set means {}
+set top_sum 0.0
+set top_count 0
+dict for {pin corners} $registers {
+    set name [get_full_name $pin]
+    set time [lindex [dict values $corners] 0]
+    set part [lindex [split $name /] 0]
+    if {$part ni $slices} {
+        set top_sum [expr {$top_sum + $time}]
+        incr top_count
+        continue
+    }
+    dict lappend means $part $time
+}
+foreach slice $slices {
+    if {![dict exists $means $slice]} {
+        check ${slice}_registers 0 ">0" FAIL "no clocked register found"
+        continue
+    }
+    set times [dict get $means $slice]
+    dict set means $slice [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    check ${slice}_clock_mean [format %.1f [dict get $means $slice]] - INFO "[llength $times] registers"
+}
+check top_clock_mean [format %.1f [sta::time_sta_ui [expr {$top_sum / $top_count}]]] - INFO "$top_count registers outside the slices"
+
+# slice pin budgets
+# The slice was closed with 70% of the period outside each of its signal
+# ports, against the mean clock arrival at its registers and with minimum
+# delays of zero. Each figure is taken on the side of the boundary where it
+# errs towards failing: a command's latest arrival at the slice's own load
+# and its earliest at the top's driver, a response's required time at the
+# slice's driver and its hold requirement at the top's loads.
+set period [get_property [get_clocks clk] period]
+set outside [expr {0.7 * $period}]
+set inside [expr {$period - $outside}]
+
+proc pin_time {pin property} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+        return ""
+    }
+    return $value
+}
+
+proc boundary_pins {hierarchical slice} {
+    set found {inside_driver {} inside_load {} outside_driver {} outside_load {}}
+    set pins [$hierarchical connected_pin_iterator]
+    while {[$pins has_next]} {
+        set pin [$pins next]
+        if {![$pin is_leaf] && ![$pin is_top_level_port]} continue
+        set side [expr {[string match $slice/* [get_full_name $pin]] ? "inside" : "outside"}]
+        if {[$pin is_driver]} { dict lappend found ${side}_driver $pin }
+        if {[$pin is_load]} { dict lappend found ${side}_load $pin }
+    }
+    $pins finish
+    return $found
+}
+
+# the latest (max) or earliest (min) of an expression over pins and edges
+proc extreme {side pins expression} {
+    set best ""
+    foreach pin $pins {
+        foreach edge {rise fall} {
+            set value [uplevel 1 [list apply [list {pin edge} [list expr $expression]] $pin $edge]]
+            if {$value eq ""} continue
+            if {$best eq "" || ($side eq "max" ? $value > $best : $value < $best)} { set best $value }
+        }
+    }
+    return $best
+}
+
+proc arrival {pin edge side} { pin_time $pin arrival_${side}_$edge }
+proc required {pin edge side} {
+    set arrival [pin_time $pin arrival_${side}_$edge]
+    set slack [pin_time $pin slack_${side}_$edge]
+    if {$arrival eq "" || $slack eq ""} { return "" }
+    return [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+}
+
+set budget [open $out/budget.txt w]
+puts $budget [format "%-10s %-22s %-10s %10s %10s %s" instance pin check figure limit verdict]
+foreach slice $slices {
+    if {![dict exists $means $slice]} continue
+    set mean [dict get $means $slice]
+    set worst {}
+    set counts {}
+    foreach pin [get_pins $slice/*] {
+        set port [get_property $pin lib_pin_name]
+        set name [get_full_name $pin]
+        set direction [get_property $pin direction]
+        if {$direction eq "input" && ![string match cmd_* $port] && ![string match scan_in* $port] && $port ne "rst_n"} continue
+        set ends [boundary_pins $pin $slice]
+        if {$direction eq "input"} {
+            set late [extreme max [dict get $ends inside_load] {[arrival $pin $edge max]}]
+            set early [extreme min [dict get $ends outside_driver] {[arrival $pin $edge min]}]
+            set figures [list input_max $late <= $outside input_min $early >= 0]
+        } else {
+            set late [extreme min [dict get $ends inside_driver] {[required $pin $edge max]}]
+            set early [extreme max [dict get $ends outside_load] {[required $pin $edge min]}]
+            set figures [list output_max $late >= $inside output_min $early <= 0]
+        }
+        foreach {kind time relation limit} $figures {
+            if {$time eq ""} {
+                set verdict untimed
+                set figure -
+            } else {
+                set figure [expr {$time - $mean}]
+                set met [expr "$figure $relation $limit"]
+                set verdict [expr {$met ? "PASS" : "FAIL"}]
+            }
+            dict incr counts $kind,$verdict
+            puts $budget [format "%-10s %-22s %-10s %10s %10.1f %s" $slice [lindex [split $name /] end] $kind \
+                [expr {$figure eq "-" ? "-" : [format %.1f $figure]}] $limit $verdict]
+            if {$figure eq "-"} continue
+            set margin [expr {$relation eq "<=" ? $limit - $figure : $figure - $limit}]
+            if {![dict exists $worst $kind] || $margin < [lindex [dict get $worst $kind] 0]} {
+                dict set worst $kind [list $margin $figure [lindex [split $name /] end]]
+            }
+        }
+    }
+    foreach {kind relation limit} [list input_max <= $outside input_min >= 0 output_max >= $inside output_min <= 0] {
+        set failed [expr {[dict exists $counts $kind,FAIL] ? [dict get $counts $kind,FAIL] : 0}]
+        set passed [expr {[dict exists $counts $kind,PASS] ? [dict get $counts $kind,PASS] : 0}]
+        set untimed [expr {[dict exists $counts $kind,untimed] ? [dict get $counts $kind,untimed] : 0}]
+        if {![dict exists $worst $kind]} {
+            check ${slice}_$kind - "$relation[format %.1f $limit]" FAIL "no pin timed"
+            continue
+        }
+        lassign [dict get $worst $kind] margin figure port
+        check ${slice}_$kind [format %.1f $figure] "$relation[format %.1f $limit]" [expr {$failed ? "FAIL" : "PASS"}] \
+            "worst $port, $passed pass, $failed fail, $untimed untimed"
+    }
+}
+close $budget
+
+puts "flat_timing: session complete"
+check session_complete 1 1 PASS
+close $checks
