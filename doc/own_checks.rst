@@ -1,12 +1,150 @@
-Four-state and scan shift checks
-================================
+Layout, four-state and scan shift checks
+========================================
 
-Two short simulations cover what the sign-off command does not measure: a
-four-state simulation of the RTL in Icarus, which shows that no control
-output is unknown after reset, and a scan shift simulation of a placed
-netlist through every chain. Both scripts exit non-zero on any failure,
-including a missing tool or file, a netlist or RTL that does not compile, and
-a simulation that ends without a verdict.
+The sign-off command does not measure every target of the specification.
+Three of the project's own scripts cover the rest: a layout check of the
+placed and routed databases of both levels, a four-state simulation of the
+RTL in Icarus, which shows that no control output is unknown after reset,
+and a scan shift simulation of a placed or routed netlist through every
+chain. Each script exits non-zero on any failure, including a missing tool
+or file, a database that cannot be read, a netlist or RTL that does not
+compile, and a run that ends without a verdict.
+
+Layout check
+------------
+
+``scripts/check_floorplan.py`` reads one database of either level in
+OpenROAD's Python and prints one line a check, ``PASS`` or ``FAIL`` with its
+figures, then ``floorplan: N passed, N failed``. CI runs it on the placed
+slice (``flow/ci_place.sh``). With ``--routed`` it adds the checks that only
+a routed database can answer:
+
+.. code-block:: sh
+
+   openroad -python -exit scripts/check_floorplan.py kolda_slice 3_place.odb
+   openroad -python -exit scripts/check_floorplan.py --routed kolda_slice 6_final.odb
+   openroad -python -exit scripts/check_floorplan.py --routed kolda_lsu 6_final.odb
+
+=======================  ============  ======================================================
+Check                    Level         Rule
+=======================  ============  ======================================================
+utilization              both          placed: slice at most 46%, top at most 70%
+utilization as planned   slice,        within one point of 46% (45% to 47%)
+                         routed
+SLVT share               both, routed  at most 25% of the logic cells, by count and by area
+M6 reservation           slice         stripes across the die over at least a third of the
+                                       M6 tracks, no supply strap in them, 128 free tracks
+                                       over each macro bus
+M6 stripes               top           at least a third of the M6 tracks over each slice
+                                       reserved, no strap of the top in a stripe, none over
+                                       a slice off the slice's own supply pins
+M6 stripes free of       both, routed  no signal wire or via landing of the level's own
+wires                                  routing on M6 inside a stripe
+routing present          both, routed  every signal net with two or more pins has wires
+pin edge                 slice         every signal pin on the east (spine) edge, on M4 or
+                                       M6, lanes in order
+pin edges                top           ``req_``, ``wb_``, ``clk``, ``rst_n`` bottom, within
+                                       the spine and on M3, M5 or M7; ``miss_``, ``fill_``,
+                                       scan and ``test_mode`` top; ``ahb_``, ``hclk``,
+                                       ``hresetn`` left
+macro placement          slice         two rows of two data macros flush with the outer and
+                                       the lower or upper core edge, lower row MY, upper row
+                                       R180, pins on the east side
+slice placement          top           ``u_slice0`` R0, ``u_slice1`` MY, ``u_slice2`` MX,
+                                       ``u_slice3`` R180, flush with the side edges, channel
+                                       at most 10 um
+keep-outs, scan chains,  both          as the physical design manual gives them
+routing layers
+=======================  ============  ======================================================
+
+Utilization is measured as the plan defines it: the area of the standard
+cells with taps, buffers and clock tree over the core area less the
+footprints of the macros (at the top, of the slices and the spine's macros).
+Fillers and decaps (``CORE_SPACER`` in the kit's LEF) are not counted. The
+blockage between the slice's macro columns is part of the core. Only the
+routed slice is held to 46% itself, because the clock tree and the repair
+buffers are missing before routing and the placed figure is lower.
+
+The SLVT share counts the cells whose master ends in ``_SL`` among the logic
+cells, which are the standard cells without taps, fillers and decaps. Both
+the count and the area are held to 25%, so the larger of the two decides.
+At the top only the spine's cells are counted, since each slice is checked
+on its own database.
+
+The reserved stripes are the M6 routing obstructions that cross the whole
+die. Each M6 segment of a signal net and the M6 part of each via to M5 or M7
+is compared with them, so a wire that touches a stripe fails even where the
+router would have been allowed there. At the top the whole width is held,
+because the core's texture buses cross the spine as well as the slices. The
+first offending shape is printed with its net, its position and the slice
+it lies over.
+
+A missing or empty file fails as ``FAIL database``. A check that raises an
+error fails under its own name with ``could not be evaluated``, so that a
+section never passes by being skipped. An odb error aborts OpenROAD instead
+of raising, so the checks run in a child process, and an abort is printed as
+``FAIL check_floorplan: openroad stopped by signal 6`` with exit status 1.
+
+Bad inputs
+~~~~~~~~~~
+
+``tests/cases/floorplan_faults.py`` writes copies of a database with one
+fault each, under any folder it is given (``build/own_checks/bad``). The
+routed databases did not exist yet, so the faults were planted in the old
+slice run's global-route database (``5_1_grt.odb``) and in a top database
+after clock tree synthesis. Both carry no detailed wires, so every
+``--routed`` run below also prints ``FAIL routing present``, which is the
+expected result for such a database and is left out of the table.
+
+.. code-block:: sh
+
+   openroad -python -exit tests/cases/floorplan_faults.py kolda_slice SLICE_ODB build/own_checks/bad/slice
+   openroad -python -exit scripts/check_floorplan.py --routed kolda_slice build/own_checks/bad/slice/kolda_slice_stripe_wire.odb
+
+================  ==========================================  ==========================================
+Fault             Change                                      Line printed (exit status 1 in every run)
+================  ==========================================  ==========================================
+turned_macro      slice: ``u_data.u_row0_high.u_macro``       ``FAIL macro placement: ... has pins off
+                  turned from MY to R0                        its east side; ... 1 macros flush with the
+                                                              outer core edge, not 2``
+turned_macro      top: ``u_slice1`` turned from MY to R0      ``FAIL slice placement: u_slice1 is R0,
+                                                              not MY; slices not flush with the side
+                                                              edges of the core``
+moved_pin         slice: ``rsp_data[0]`` moved to the north   ``FAIL pin edge: 1498 signal pins, 1 off
+                  edge                                        the east edge, first rsp_data[0]`` and
+                                                              ``FAIL lane order``
+moved_pin         top: ``ahb_hsel`` moved to the bottom edge  ``FAIL pin edges: 1 pins misplaced, first
+                                                              ahb_hsel on the bottom edge, not the
+                                                              left``
+stripe_wire       slice: a 1 um M6 wire of ``_00000_`` in     ``FAIL M6 stripes free of wires: 1 M6 wire
+                  the middle stripe                           shapes in 31 reserved stripes, first of
+                                                              _00000_ at (16.994, 88.540) um``
+stripe_wire       top: a 1 um M6 wire of ``net20119`` in the  ``FAIL M6 stripes free of wires: 1 M6 wire
+                  middle stripe                               shapes in 62 reserved stripes, first of
+                                                              net20119 over u_slice2 at (56.846,
+                                                              188.124) um``
+(by hand)         slice: an M5 wire ending in a via to M6     ``FAIL M6 stripes free of wires: 1 M6 wire
+                  inside a stripe                             shapes in 31 reserved stripes, first of
+                                                              _00005_ at (19.977, 59.740) um``
+slvt_cells        slice: every third LVT cell swapped to      ``FAIL SLVT share: 7347 of 21935 logic
+                  SLVT (7,295 cells)                          cells (33.49%), 935.0 of 2794.2 um2
+                                                              (33.46%), at most 25% each``
+slvt_cells        top: the same (19,952 cells)                ``FAIL SLVT share: 20459 of 61672 logic
+                                                              cells (33.17%), 3206.0 of 9565.9 um2
+                                                              (33.52%), at most 25% each``
+wrong_outline     slice: die and core 44.01 um taller         ``FAIL utilization as planned: 31.17% of
+                                                              9117 um2, target 46% within 1 point``
+(file)            a missing database                          ``FAIL database: ... is missing or
+                                                              empty``
+(file)            the first 100 kB of a database, and a text  ``FAIL check_floorplan: openroad stopped
+                  file                                        by signal 6 on an odb error``
+================  ==========================================  ==========================================
+
+The old slice run predates the move of the macro rows back to the core
+edges, so its databases also fail ``macro placement`` (``flush with neither
+core edge``) with or without a planted fault. The turned macro adds the two
+faults quoted above. The taller outline also leaves the upper macros off the
+core edge.
 
 Four-state reset check
 ----------------------
@@ -81,104 +219,151 @@ and ``rsp_data`` reads zero.
 Scan shift check
 ----------------
 
-``tests/scan/run.sh LEVEL ODB`` writes the netlist of a placed database with
-``openroad`` (``read_db``, then ``write_verilog``), or takes a netlist
-directly when the second argument ends in ``.v``. A top-level run also needs
-the slice's database or netlist as a third argument, since chains 0 to 15
-pass through the slice instances.
+``tests/scan/run.sh LEVEL ODB`` writes the netlist of a placed or routed
+database with ``openroad`` (``read_db``, then ``write_verilog``), or takes a
+netlist directly when the second argument ends in ``.v``. A top-level run
+also needs the slice's database or netlist as a third argument, since
+chains 0 to 15 pass through the slice instances.
 
 ``tests/scan/scan_chains.py`` traces every chain in the netlist from
 ``scan_in[k]`` to ``scan_out[k]``. It follows the scan input of each SDFH
 flop, the scan mux (AO22 with ``scan_en`` on B2) in front of each flop with
 an asynchronous reset, buffers and inverters, and the chain pins of slice
-instances. Every flop is counted as inverting, because the SDFH and
-DFFASRHQN cells have only a QN output, and every inverter on the path adds
-one more inversion. The trace must reach ``scan_out[k]`` along one path. The
-lengths are compared with the lines that the stitcher writes to the log of
-the placement step that ran it (``scan: chain 0 on clk, 702 flops``), which
-the script finds beside the database, or which ``SCAN_REPORT`` names.
+instances, also where a port buffer stands in front of them. Every flop is
+counted as inverting, because the SDFH and DFFASRHQN cells have only a QN
+output, and every inverter on the path adds one more inversion. The trace
+must reach ``scan_out[k]`` along one path. The lengths are compared with the
+lines that the stitcher writes to the log of the placement step that ran it
+(``scan: chain 0 on clk, 702 flops``), which the script finds beside the
+database, or which ``SCAN_REPORT`` names. A chain whose trace breaks is
+still simulated, with the reported length.
 
 The testbench is generated from the netlist's ports. It sets ``test_mode``,
 ``scan_en``, ``rst_n`` and ``hresetn`` high and every other input low, and
-runs ``clk`` and ``hclk`` at 100 MHz. Each chain k of length L receives a
-pattern of 0011 repeated for L + 8 bits, then a single one, then zeros. The
-bench drives ``scan_in`` at the falling edge and samples ``scan_out`` at the
-falling edge. The bit sampled in cycle c must equal the bit driven in cycle
-c - L, inverted when the chain inverts, for L + 24 cycles. A chain that is one
-flop too long or too short, that has the wrong polarity, or that is broken
-fails.
+runs ``clk`` and ``hclk`` at 100 MHz. Every chain receives the same
+stimulus: 0011 repeated, except for bits 16 to 27, which are zero but for a
+lone one at bit 20. The bench drives ``scan_in`` at the falling edge and
+samples ``scan_out`` at the falling edge. For a chain of length L, the bit
+sampled in cycle c must equal the bit driven in cycle c - L, inverted when
+the chain inverts, for the 40 cycles from L on. By then each of those bits
+has passed every flop of the chain. A chain that is one to three flops too
+long or too short, or that has the wrong polarity, breaks the 0011 pattern.
+A chain off by a multiple of four moves the lone one, and a broken chain
+shows a constant or unknown value.
 
 The cells are simulated with the platform's own models
 (``platforms/asap7/verilog/stdcell``), which exist only in the RVT flavour.
 The script writes a copy of them under the LVT and SLVT names that the
-netlist uses, with each primitive defined once. Icarus ignores their specify
-blocks, so the simulation is zero-delay. The clock-gate cell and the macros
-come from ``sim/models``.
+netlist uses, with each primitive defined once. The timing section of each
+model is left out: the specify block, which Icarus ignores, and the gates of
+the flops that only feed its conditions, which Icarus would evaluate on every
+input change. Each delayed input of the timing checks is tied to its pin,
+as Icarus does when it skips the specify block. The simulation is zero-delay.
+The clock-gate cell and the macros come from ``sim/models``.
 
 .. code-block:: sh
 
-   tests/scan/run.sh kolda_slice build/flow/kolda_slice/results/asap7/kolda_slice/base/3_place.odb
+   tests/scan/run.sh kolda_slice build/flow/kolda_slice/results/asap7/kolda_slice/base/6_final.odb
    tests/scan/run.sh kolda_lsu TOP_ODB SLICE_ODB
+
+``SCAN_BUILD`` names another work folder than ``build/scan/LEVEL``, so that
+two runs of one level can go side by side. The simulation is stopped after
+30 minutes and then fails.
 
 The hand-made netlist in ``tests/cases/scan_tiny_lsu.v`` and
 ``tests/cases/scan_tiny_slice.v`` has the same port names as the two levels
-and five short chains. It covers what the slice database does not contain:
-chains through slice instances, a chain on ``hclk``, a flop with an
-asynchronous reset and its scan mux, an inverter in a chain, and a clock
-gate.
+and five short chains. It covers a chain on ``hclk``, a flop with an
+asynchronous reset and its scan mux, an inverter in a chain and a clock gate
+in a few flops.
 
 Both clocks run in phase in shift mode, so the simulation does not show that
 no chain mixes ``clk`` and ``hclk`` flops. The stitcher groups flops by
-clock, and the trace does not check it again.
+clock, and the layout check traces each chain's clock again.
+
+``tests/cases/scan_cut.py NETLIST OUT INSTANCE.PIN...`` copies a netlist with
+the named pins tied low, which cuts a chain there. The failing cases below
+were made with it.
 
 Results
 -------
 
-===========================  ===================================  ==============================
-Run                          Input                                Result
-===========================  ===================================  ==============================
-four-state, ``kolda_slice``  ``rtl/``                             pass, ``rsp_data`` zero in all
-                                                                  100 cycles after the release
-four-state, ``kolda_lsu``    ``rtl/``                             fail, Icarus stops at
-                                                                  elaboration (see below)
-four-state, ``kolda_lsu``    copy of ``rtl/``, two expressions    pass, 410 cycles of ``clk``
-                             rewritten as below                   and 192 of ``hclk``,
-                                                                  ``req_ready`` high 130 cycles
-                                                                  after the release, 4 credits
-four-state, ``kolda_lsu``    same copy, reset of the request      fail, ``req_ready`` unknown
-                             buffer's ``occupancy`` removed       from cycle 140 on, 271 errors
-scan, ``kolda_slice``        placed database ``3_place.odb``      pass, 4 chains of 702 flops,
-                                                                  non-inverting, matching the
-                                                                  stitcher's report
-scan, ``kolda_slice``        its netlist with the scan input of   fail, trace of chain 0 broken
-                             one flop (flop 371 of chain 0) cut   after 370 flops, 726 of 726
-                                                                  bits wrong
-scan, ``kolda_slice``        the same netlist and a bench edited  fail on chains 0 to 2 (356,
-                             to expect 701 flops on chain 0, an   726 and 356 bits wrong),
-                             inverting chain 1 and 703 flops on   pass on chain 3
-                             chain 2
-scan, ``kolda_lsu``          ``tests/cases/scan_tiny_*.v``        pass, 5 chains of 2 and
-                                                                  3 flops, one inverting
-scan, ``kolda_lsu``          the same with one scan input in the  fail, chains 1 and 3 broken
-                             slice moved                          in both slice instances
-scan, ``kolda_lsu``          placed top database                  not run, no top database
-                                                                  exists yet
-===========================  ===================================  ==============================
+=============================  ===================================  ==================================
+Run                            Input                                Result
+=============================  ===================================  ==================================
+layout, ``kolda_slice``        CI placement ``3_place.odb``         pass, 21 checks, utilization
+                                                                    39.5% of 6,170 um2
+layout, ``kolda_slice``,       old slice run's ``5_1_grt.odb``      ``utilization as planned`` 46.06%,
+``--routed``                                                        SLVT 52 of 21,935 cells (0.24%)
+                                                                    and 0.28% of the area, no wire in
+                                                                    31 stripes; fails ``routing
+                                                                    present`` (no detailed wires) and
+                                                                    ``macro placement`` (old rows)
+layout, ``kolda_lsu``,         top after clock tree synthesis       every placed check passes, chains
+``--routed``                                                        16 to 19 of 3,136, 3,136, 3,135
+                                                                    and 3,135 flops and chain 20 of
+                                                                    66; SLVT 507 of 61,672 cells
+                                                                    (0.82%) and 0.59% of the area;
+                                                                    fails ``routing present``
+layout, bad inputs             see the table above                  fail, each on its own check
+four-state, ``kolda_slice``    ``rtl/``                             pass, ``rsp_data`` zero in all
+                                                                    100 cycles after the release
+four-state, ``kolda_lsu``      ``rtl/``                             pass, 410 cycles of ``clk`` and
+                                                                    192 of ``hclk``, ``req_ready``
+                                                                    high 130 cycles after the
+                                                                    release, 4 credits
+four-state, ``kolda_lsu``      copy of ``rtl/`` with the reset of   fail, ``req_ready`` unknown from
+                               the request buffer's ``queued``      cycle 140 on, 271 errors, exit
+                               count removed                        status 1
+scan, ``kolda_slice``          netlist of the old slice run's       pass, 4 chains of 702 flops,
+                               ``3_place.odb``                      non-inverting
+scan, ``kolda_slice``          the same with the scan input of      fail, trace of chain 0 broken
+                               ``u_crossbar.lane_word[148]``        after 370 flops, 15 of 40 bits
+                               (flop 371 of chain 0) cut, the       wrong, chains 1 to 3 pass
+                               stitcher's report given
+scan, ``kolda_slice``          intact netlist, bench edited to      fail on every chain: 15, 40, 15
+                               expect 701 flops on chain 0, an      and 6 of 40 bits wrong
+                               inverting chain 1, 703 flops on
+                               chain 2 and 706 on chain 3
+scan, ``kolda_lsu``            ``tests/cases/scan_tiny_*.v``        pass, 5 chains of 2 and 3 flops,
+                                                                    one inverting
+scan, ``kolda_lsu``            the same with the scan input of      fail, chains 1 and 3 broken in
+                               ``flop1b`` in the slice tied low     both slice instances, 25 of 40
+                                                                    bits wrong
+scan, ``kolda_lsu``            netlist of the placed top            pass, chains 0 to 15 of 702 flops
+                               ``3_place.odb`` with the old slice   through the slices, 16 to 19 of
+                               run's netlist beside it              3,136, 3,136, 3,135 and 3,135
+                                                                    flops (18 and 19 inverting), 20
+                                                                    of 66 on ``hclk``
+scan, ``kolda_lsu``            the same with the scan input of      fail on chains 5 and 17 (15 and
+                               ``u_replay_engine.replay_offset      25 of 40 bits wrong), the other
+                               [16]`` (flop 100 of chain 17) and    19 pass
+                               the input of the buffer on
+                               ``scan_in[5]`` tied low, lengths
+                               of the intact netlist as report
+=============================  ===================================  ==================================
 
-Icarus 13 rejects two expressions of ``rtl/spine/kolda_line_cam.sv`` with
-"A reference to a net or variable (`entry') is not allowed in a constant
-expression". Both are in ``always_comb`` loops and index a packed
-two-dimensional array with the loop variable, then select within the
-element: ``entry_line[entry][6:0]`` in the way handoff to a waiting entry and
-``received[entry][check_beat]`` in the fill beat check. Written as
-``7'(entry_line[entry])`` and ``~(received[entry] >> check_beat)``, which give
-the same values, both are accepted. The passing run above used a copy of
-``rtl/`` with exactly these two changes. The four-state check of
-``kolda_lsu`` fails on ``rtl/`` until the RTL is changed. Icarus also warns
-about several ``always_comb`` loops whose step is not a simple addition,
-which does not stop the run.
+The top's stitcher log was not at hand for the last two runs, because the
+top's flow folder was being rebuilt, so no report was compared in the
+passing run. For the failing run the lengths traced on the intact netlist
+were written out in the stitcher's format and named by ``SCAN_REPORT``.
 
-In the passing run ``miss_addr`` and ``miss_id`` are unknown in every judged
-cycle of ``clk``, and ``ahb_hrdata`` in every judged cycle of ``hclk``. This
-is allowed, since no request or read was made, but a user who samples these
-outputs without their valid signal will see X in simulation.
+The routed databases of both levels did not exist when these runs were made,
+so no check has run on ``6_final.odb`` yet.
+
+Run times
+---------
+
+===========================================  ==========  =========================
+Run                                          Time        Threads
+===========================================  ==========  =========================
+layout, slice                                5 s         1
+layout, top                                  22 s        1
+four-state, both levels                      1.4 s       1
+scan, slice                                  11 s        1 (34 s before the change
+                                                         of stimulus and models)
+scan, top with the slice netlist             14 min      1
+===========================================  ==========  =========================
+
+The top's scan run is dominated by the zero-delay simulation of the spine's
+logic, which toggles in every shift cycle, and grows with the longest chain
+(3,136 flops).

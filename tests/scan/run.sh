@@ -87,7 +87,7 @@ if ! iverilog -g2012 -s kolda_scan_tb -o "$build/scan.vvp" "$build/kolda_scan_tb
   exit 1
 fi
 
-timeout 1200 vvp -n "$build/scan.vvp" > "$build/shift.log" 2>&1
+timeout 1800 vvp -n "$build/scan.vvp" > "$build/shift.log" 2>&1
 code=$?
 grep -E "^(ERROR|chain )" "$build/shift.log" | head -40
 verdict=$(grep -E "^SCAN (PASS|FAIL)" "$build/shift.log" | tail -1)
