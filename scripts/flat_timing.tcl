@@ -88,12 +88,21 @@ if {![regexp {^Found (\d+) unannotated drivers\.$} [lindex $report 0] -> listed]
 # The SDC counts port budgets from the mean clock arrival, which needs the
 # propagated tree.
 set ::clock_tree_built 1
+# OpenSTA passes no clock edge through an ICG cell whose SE is held at 1, so
+# shift mode would leave every gated register unclocked. There the gates' SE
+# pins are held at 0 instead, before the mode's own case analysis, which
+# leaves the gates' clock arcs as they are while the scan muxes shift.
+if {$mode eq "shift"} {
+    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+    set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+    check shift_gates_opened [llength $gates] - INFO "ICG SE pins held at 0"
+}
 source $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # slack
-report_checks -path_delay max -group_path_count 20 -fields {slew capacitance input_pin} -digits 1 > $out/setup.rpt
-report_checks -path_delay min -group_path_count 20 -fields {slew capacitance input_pin} -digits 1 > $out/hold.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance input_pin} -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew capacitance input_pin} -digits 1 > $out/hold.rpt
 foreach {side label} {max setup min hold} {
     set wns [expr {[sta::time_sta_ui [sta::worst_slack_cmd $side]]}]
     set tns [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd $side]]}]
