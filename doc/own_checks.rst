@@ -33,11 +33,13 @@ utilization as planned   slice,        within one point of 46% (45% to 47%)
                          routed
 SLVT share               both, routed  at most 25% of the logic cells, by count and by area
 M6 reservation           slice         stripes across the die over at least a third of the
-                                       M6 tracks, no supply strap in them, 128 free tracks
-                                       over each macro bus
+                                       M6 tracks (the count divided by three, rounded
+                                       down), no supply strap in them, 128 free tracks over
+                                       each macro bus
 M6 stripes               top           at least a third of the M6 tracks over each slice
-                                       reserved, no strap of the top in a stripe, none over
-                                       a slice off the slice's own supply pins
+                                       reserved, counted as for the slice, no strap of the
+                                       top in a stripe, none over a slice off the slice's
+                                       own supply pins
 M6 stripes free of       both, routed  no signal wire or via landing of the level's own
 wires                                  routing on M6 inside a stripe
 routing present          both, routed  every signal net with two or more pins has wires

@@ -321,8 +321,9 @@ def check_m6_reservation(checks, database, block, spans, free_needed):
     reserved = [track for track in tracks
                 if any(box.yMin() <= track[0] and track[1] <= box.yMax() for box in full_width)]
     share = len(reserved) / len(tracks)
-    checks.report("M6 reservation", share >= 1 / 3 - 0.005,
-                  f"{len(reserved)} of {len(tracks)} M6 tracks ({100 * share:.1f}%) under stripes across the die")
+    checks.report("M6 reservation", len(reserved) >= len(tracks) // 3,
+                  f"{len(reserved)} of {len(tracks)} M6 tracks ({100 * share:.1f}%) under stripes across the die, "
+                  f"at least {len(tracks) // 3}")
 
     straps = m6_straps(block)
     crossing = [strap for strap in straps for box in full_width
@@ -444,8 +445,9 @@ def check_top_m6(checks, database, block):
         over = [track for track in tracks if box.yMin() <= track[0] and track[1] <= box.yMax()]
         reserved = [track for track in over
                     if any(stripe.yMin() <= track[0] and track[1] <= stripe.yMax() for stripe in full_width)]
-        if len(reserved) < len(over) / 3 - 1:
-            faults.append(f"{inst.getName()} has {len(reserved)} of {len(over)} M6 tracks reserved")
+        if len(reserved) < len(over) // 3:
+            faults.append(f"{inst.getName()} has {len(reserved)} of {len(over)} M6 tracks reserved, "
+                          f"not {len(over) // 3}")
         # the spine's straps may run on over the slice's own supply pins
         pins = slice_m6_supply(inst)
         crossing = [strap for strap in straps
