@@ -103,3 +103,8 @@ name = "ahb_*"
 modes = ["shift"]
 input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
+
+[[coverage.exclude]]
+module = "kolda_miss_queue"
+text = ["count != (POINTER + 1)'(DEPTH)"]
+reason = "no input fills the queue: DEPTH is MISS_LINES, every CAM entry is queued at most once until its miss request is taken, and the output register takes the head whenever it is empty, so a full queue would need MISS_LINES + 1 lines waiting for their miss requests"

@@ -1682,6 +1682,8 @@ module kolda_tb;
     logic error;
     logic aborted;
     logic fabric_done;
+    longint functional_release;
+    longint bypass_release;
 
     for (int round = 0; round < 3; round++) begin
       set_l2(15, 60, 20, 60, 1'b0);
@@ -1789,6 +1791,27 @@ module kolda_tb;
     send_pool_traffic(20, 3);
     wait_idle(8000, "credits across reset");
     check_counters("credits across reset");
+
+    // test mode bypasses the two-flop synchronizer, so req_ready rises two cycles earlier
+    core_reset_pulse(10);
+    wait_core_ready("functional release");
+    functional_release = ready_rise_cycle - rst_release_cycle;
+    @(negedge clk);
+    test_mode = 1'b1;
+    core_reset_pulse(10);
+    wait_core_ready("test-mode release");
+    bypass_release = ready_rise_cycle - rst_release_cycle;
+    @(negedge clk);
+    test_mode = 1'b0;
+    $display("req_ready rose %0d cycles after a functional release, %0d after a test-mode one", functional_release,
+             bypass_release);
+    if (functional_release - bypass_release != 2)
+      fail($sformatf("req_ready rose %0d cycles after a test-mode release, %0d expected (functional %0d)",
+                     bypass_release, functional_release - 2, functional_release));
+    fill_pool(8, 4, 60);
+    send_pool_traffic(20, 3);
+    wait_idle(8000, "after test-mode reset");
+    check_counters("after test-mode reset");
   endtask
 
   // run 7: fabric reset alone
