@@ -415,3 +415,59 @@ test-mode path of the reset synchronizer, the issue hold of held groups, and
 three terms of the CAM's hand-off to the next waiting entry. The scenarios
 aimed at the miss-taken bits and at the hand-off did not catch them, and why
 is not yet known.
+
+Coverage
+--------
+
+Code coverage is measured by the ``coverage`` check of ``signoff``, which
+builds the bench with Verilator's line coverage and runs all eleven runs.
+It counts every procedural line, both arms of every ``if`` and ``?:`` and
+every ``case`` item, and a module's instances count as one. The
+specification requires 90% of the lines and 90% of the branches at each
+level, with a written reason for every exclusion. The slice level is
+measured in the same bench, where the slice stands four times in the top.
+The figures below are from these runs on the committed RTL and bench::
+
+   signoff run signoff/kolda_lsu.toml --only lock,design,coverage -j 4 --out build/signoff/kolda_lsu.coverage
+   signoff run signoff/kolda_slice.toml --only lock,design,coverage -j 4 --out build/signoff/kolda_slice.coverage
+
+===============  ============  ============  ==========  ========
+Level            Lines         Branches      Excluded    Run time
+===============  ============  ============  ==========  ========
+``kolda_lsu``    715 of 715    280 of 280    2 points    142 s
+``kolda_slice``  47 of 47      13 of 13      none        152 s
+===============  ============  ============  ==========  ========
+
+The run time is that of the whole command on four threads, of which the
+Verilator build takes most. Both levels pass, and ``uncovered.txt`` is
+empty at both.
+
+The first measurement of the top left two branches unreached, with 717 of
+717 lines and 280 of 282 branches. The ``?:`` in ``kolda_reset_sync`` that
+passes ``rst_n`` straight through in test mode was never taken, because
+every run held ``test_mode`` low. The ``core_reset`` run now ends with two
+core resets of ten cycles on an idle unit, the first functional and the
+second with ``test_mode`` high and ``scan_en`` low. Because test mode
+bypasses the two-flop synchronizer, ``req_ready`` must rise exactly two
+cycles earlier after the second release than after the first (130 and 132
+cycles on the RTL). Traffic and a counter check follow with ``test_mode``
+low again. On a copy of the RTL whose synchronizer ignores ``test_mode``
+the run fails with this check.
+
+The other miss is the full case of the miss queue, which no input reaches,
+and it is excluded in ``signoff/kolda_lsu.toml``:
+
+=====================  =========================  ===========================================
+Module                 Line                       Reason
+=====================  =========================  ===========================================
+``kolda_miss_queue``   ``if (count != (POINTER    ``DEPTH`` is ``MISS_LINES``. Every CAM entry
+                       + 1)'(DEPTH))``, the slot  is queued at most once until its miss
+                       write at the tail          request is taken, and the output register
+                                                  takes the head whenever it is empty, so a
+                                                  full queue would need ``MISS_LINES`` + 1
+                                                  lines waiting for their miss requests.
+=====================  =========================  ===========================================
+
+The exclusion matches the line's text, so it leaves out both arms of the
+``if`` (two points, lines 68 and 69 of the file). Without it the top
+stands at 717 of 717 lines and 281 of 282 branches.
