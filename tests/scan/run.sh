@@ -75,13 +75,23 @@ for report in $reports; do
 done
 [ -n "$report_options" ] || echo "note: no stitcher report found, chain lengths come from the netlist alone"
 
-python3 "$root/tests/scan/scan_chains.py" $level "$build" $netlists $report_options \
+# The logic that only feeds the flops' functional inputs is left out of the
+# simulation unless SCAN_FULL is set. Each flop still shifts as its own cell
+# model does, which is where most of the run time goes.
+simulated=$build/pruned.v
+prune_options="--pruned $simulated"
+if [ -n "${SCAN_FULL:-}" ]; then
+  simulated=$netlists
+  prune_options=""
+fi
+
+python3 "$root/tests/scan/scan_chains.py" $level "$build" $netlists $report_options $prune_options \
   --cells "$cells" --skip-cell ICGx1_ASAP7_75t_L | tee -a "$log"
 trace_status=${PIPESTATUS[0]}
 
 # the platform's cell models come with specify blocks that Icarus skips
 if ! iverilog -g2012 -s kolda_scan_tb -o "$build/scan.vvp" "$build/kolda_scan_tb.sv" "$build/cells.v" \
-    $netlists "$root"/sim/models/*.sv >> "$log" 2>&1; then
+    $simulated "$root"/sim/models/*.sv >> "$log" 2>&1; then
   grep -E "error" "$log" | head -10
   echo "FAIL $level: Icarus does not compile the netlist ($log)"
   exit 1
