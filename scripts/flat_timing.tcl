@@ -32,6 +32,7 @@ foreach inst [get_cells -hierarchical *] {
         puts "unresolved: [get_full_name $inst] ([get_property $inst ref_name])"
     }
 }
+check leaf_cells [sta::network_leaf_instance_count] - INFO
 check cells_unresolved $unresolved 0 [expr {$unresolved ? "FAIL" : "PASS"}]
 foreach slice $slices {
     set ref [get_property [get_cells $slice] ref_name]
@@ -56,9 +57,10 @@ report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 # dummy loads and unread inputs have none.
 set report [split [string trim [read [set file [open $out/annotation.rpt]]]] \n]
 close $file
+set partial_line [lsearch -regexp $report {^Found \d+ partially unannotated drivers\.$}]
 if {![regexp {^Found (\d+) unannotated drivers\.$} [lindex $report 0] -> listed]
-    || ![regexp {^Found (\d+) partially unannotated drivers\.$} [lindex $report end] -> partial]
-    || [llength $report] < $listed + 2} {
+    || ![regexp {^Found (\d+) partially} [lindex $report $partial_line] -> partial]
+    || $partial_line != $listed + 1} {
     check parasitics_report - - FAIL "annotation report not parsed"
 } else {
     set unannotated [dict create top 0 {*}[concat {*}[lmap slice $slices {list $slice 0}]]]
@@ -138,6 +140,9 @@ foreach slice $slices {
     check ${slice}_clock_mean [format %.1f [dict get $means $slice]] - INFO "[llength $times] registers"
 }
 check top_clock_mean [format %.1f [sta::time_sta_ui [expr {$top_sum / $top_count}]]] - INFO "$top_count registers outside the slices"
+# The top's port budgets count from this mean, which in the flat view takes in
+# the slices' registers as well.
+check flat_clock_mean [format %.1f [mean_clock_arrival clk]] - INFO "[dict size $registers] registers"
 
 # slice pin budgets
 # The slice was closed with 70% of the period outside each of its signal
