@@ -253,6 +253,18 @@ long or too short, or that has the wrong polarity, breaks the 0011 pattern.
 A chain off by a multiple of four moves the lone one, and a broken chain
 shows a constant or unknown value.
 
+The simulation leaves out the logic that shift mode does not use. From
+every flop, clock gate and slice instance and from each ``scan_out`` bit the
+script follows the drivers back and keeps what it reaches. It does not
+follow the D input of the SDFH flops, the enable of the clock gates, the
+functional inputs of the slice instances and the A1 input of each scan mux
+whose A2 is ``scan_en`` inverted, and ties those inputs low. In shift mode a
+correct netlist ignores them. A flop whose SE is not on ``scan_en`` loads the
+low D and a clock gate whose test enable is not on ``scan_en`` stops its
+clock, so both still fail. Macros and the rest of the logic are dropped (the
+placed top keeps 15,855 of 63,150 instances and each slice 2,895 of 18,757).
+``SCAN_FULL=1`` simulates the whole netlist instead.
+
 The cells are simulated with the platform's own models
 (``platforms/asap7/verilog/stdcell``), which exist only in the RVT flavour.
 The script writes a copy of them under the LVT and SLVT names that the
@@ -300,6 +312,16 @@ layout, ``kolda_slice``,       old slice run's ``5_1_grt.odb``      ``utilizatio
                                                                     31 stripes; fails ``routing
                                                                     present`` (no detailed wires) and
                                                                     ``macro placement`` (old rows)
+layout, ``kolda_slice``,       present slice run's ``5_1_grt.odb``  fail: ``utilization as planned``
+``--routed``                   (core eight rows inside the die at   47.17% of 6,170 um2, ``M6
+                               the bottom and top)                  reservation`` 930 of 2,817 tracks
+                                                                    (33.0%), at least 939; SLVT 71 of
+                                                                    22,818 cells (0.31%); no wire in
+                                                                    31 stripes; ``routing present``
+                                                                    fails as expected
+layout, ``kolda_lsu``          present top run's ``3_place.odb``    fail: ``M6 stripes``, each slice
+                                                                    930 of 2,817 tracks reserved, not
+                                                                    939; every other check passes
 layout, ``kolda_lsu``,         top after clock tree synthesis       every placed check passes, chains
 ``--routed``                                                        16 to 19 of 3,136, 3,136, 3,135
                                                                     and 3,135 flops and chain 20 of
@@ -326,6 +348,12 @@ scan, ``kolda_slice``          intact netlist, bench edited to      fail on ever
                                expect 701 flops on chain 0, an      and 6 of 40 bits wrong
                                inverting chain 1, 703 flops on
                                chain 2 and 706 on chain 3
+scan, ``kolda_slice``          SE of flop 371 of chain 0 tied low   fail on chain 0, 15 of 40 bits
+                               (the trace does not look at SE)      wrong (40 with ``SCAN_FULL``),
+                                                                    trace passes
+scan, ``kolda_slice``          the same and the test enable of      fail on all four chains, 40 of 40
+                               ``u_align.u_output_gate`` tied low   bits wrong, with and without
+                                                                    ``SCAN_FULL``
 scan, ``kolda_lsu``            ``tests/cases/scan_tiny_*.v``        pass, 5 chains of 2 and 3 flops,
                                                                     one inverting
 scan, ``kolda_lsu``            the same with the scan input of      fail, chains 1 and 3 broken in
@@ -351,6 +379,24 @@ were written out in the stitcher's format and named by ``SCAN_REPORT``.
 
 The routed databases of both levels did not exist when these runs were made,
 so no check has run on ``6_final.odb`` yet.
+
+Two misses show on the present slice run before detailed routing. The
+floorplan now keeps eight rows between the core and the die at the bottom
+and top, which adds 50 M6 tracks over the slice but no stripe, so the
+reserved share falls from 930 of 2,767 tracks (33.6%) to 930 of 2,817
+(33.0%), nine tracks short of a third. The top sees the same 930 of 2,817
+over each slice. The standard cells after global routing fill 47.17% of the
+core less the macros (6,170 um2), which would need about 6,330 um2 for 46%.
+Detailed routing adds no cells, and fillers are not counted, so the routed
+figure is expected to be the same.
+
+On one earlier top database after clock tree synthesis (the placement of
+17:50, replaced since), the layout check reported ``FAIL scan chains: chain
+17 breaks after 1454 flops; chain 18 breaks after 193 flops; chain 19 breaks
+after 57 flops; 9325 scan flops in no chain; 81 flops without scan``, while
+the same placement passed before the clock tree. That database was rebuilt
+before the cause could be found, and the chains must be checked again on the
+next top database past the clock tree.
 
 Run times
 ---------
