@@ -28,9 +28,9 @@ a routed database can answer:
 =======================  ============  ======================================================
 Check                    Level         Rule
 =======================  ============  ======================================================
-utilization              both          placed: slice at most 46%, top at most 70%
-utilization as planned   slice,        within one point of 46% (45% to 47%)
-                         routed
+utilization              both          slice at most 46% (placed only), top at most 70%
+utilization as planned   slice,        within one point of 46% (45% to 47%), in place of
+                         routed        the placed rule
 SLVT share               both, routed  at most 25% of the logic cells, by count and by area
 M6 reservation           slice         stripes across the die over at least a third of the
                                        M6 tracks (the count divided by three, rounded

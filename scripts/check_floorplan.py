@@ -764,7 +764,11 @@ def main():
     database, block = load(arguments.database)
     checks = Checks()
     if arguments.level == "kolda_slice":
-        checks.run("utilization", check_utilization, block, arguments.utilization or 0.46)
+        if arguments.routed:
+            checks.run("utilization as planned", check_routed_utilization, block,
+                       arguments.utilization or 0.46, arguments.tolerance)
+        else:
+            checks.run("utilization", check_utilization, block, arguments.utilization or 0.46)
         checks.run("keep-outs", check_keepouts, block, arguments.halo)
         found = checks.run("macro placement", check_slice_macros, block) or []
         spans = macro_pin_spans(block, found)
@@ -787,9 +791,6 @@ def main():
         checks.run("routing present", check_routed, block)
         checks.run("M6 stripes free of wires", check_routed_stripes, block, slice_areas(block))
         checks.run("SLVT share", check_slvt_share, block, arguments.slvt)
-        if arguments.level == "kolda_slice":
-            checks.run("utilization as planned", check_routed_utilization, block,
-                       arguments.utilization or 0.46, arguments.tolerance)
     print(f"floorplan: {checks.passed} passed, {checks.failed} failed")
     sys.exit(1 if checks.failed else 0)
 
