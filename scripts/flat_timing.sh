@@ -4,7 +4,6 @@
 
 set -u
 cd "$(dirname "$0")/.."
-root=$PWD
 
 top_base=build/flow/kolda_lsu/results/asap7/kolda_lsu/base
 slice_base=build/flow/kolda_slice/results/asap7/kolda_slice/base
@@ -147,7 +146,7 @@ run_session() {
     rm -rf $dir
     mkdir -p $dir
     start=$(date +%s)
-    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$dir FLAT_LIBS="$libs" FLAT_SDC=$root/$sdc \
+    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$dir FLAT_LIBS="$libs" FLAT_SDC=$(realpath $sdc) \
     FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$top_spef \
     FLAT_SLICE_NETLIST=$slice_netlist FLAT_SLICE_SPEF=$slice_spef \
         timeout 3600 sta -no_init -exit scripts/flat_timing.tcl > $dir/sta.log 2>&1

@@ -115,14 +115,14 @@ foreach {side label} {max setup min hold} {
 # clock arrival at the slices' registers
 # The mean is the one the SDC's port budgets use, midway between early and
 # late at each register, taken over the registers inside each slice.
-set registers [dict get [::clock_arrival::latencies] clk]
+set latencies [::clock_arrival::latencies]
+set registers [dict get $latencies clk]
 set means {}
 set top_sum 0.0
 set top_count 0
 dict for {pin corners} $registers {
-    set name [get_full_name $pin]
     set time [lindex [dict values $corners] 0]
-    set part [lindex [split $name /] 0]
+    set part [lindex [split [get_full_name $pin] /] 0]
     if {$part ni $slices} {
         set top_sum [expr {$top_sum + $time}]
         incr top_count
@@ -132,7 +132,7 @@ dict for {pin corners} $registers {
 }
 foreach slice $slices {
     if {![dict exists $means $slice]} {
-        check ${slice}_registers 0 ">0" FAIL "no clocked register found"
+        check ${slice}_clock_mean - - FAIL "no clocked register found"
         continue
     }
     set times [dict get $means $slice]
@@ -143,6 +143,24 @@ check top_clock_mean [format %.1f [sta::time_sta_ui [expr {$top_sum / $top_count
 # The top's port budgets count from this mean, which in the flat view takes in
 # the slices' registers as well.
 check flat_clock_mean [format %.1f [mean_clock_arrival clk]] - INFO "[dict size $registers] registers"
+
+# every register clocked
+set clocked {}
+dict for {clock pins} $latencies {
+    foreach pin [dict keys $pins] {
+        dict set clocked [get_full_name [$pin instance]] 1
+    }
+}
+set unclocked [dict create top 0 {*}[concat {*}[lmap slice $slices {list $slice 0}]]]
+foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {[dict exists $clocked $name]} continue
+    set part [lindex [split $name /] 0]
+    dict incr unclocked [expr {$part in $slices ? $part : "top"}]
+}
+dict for {part count} $unclocked {
+    check ${part}_unclocked $count 0 [expr {$count ? "FAIL" : "PASS"}] "registers without a clock edge"
+}
 
 # slice pin budgets
 # The slice was closed with 70% of the period outside each of its signal
@@ -177,24 +195,31 @@ proc boundary_pins {hierarchical slice} {
     return $found
 }
 
-# the latest (max) or earliest (min) of an expression over pins and edges
-proc extreme {side pins expression} {
+# the latest (max) or earliest (min) of a measure over pins and both edges
+proc extreme {side pins measure} {
     set best ""
     foreach pin $pins {
         foreach edge {rise fall} {
-            set value [uplevel 1 [list apply [list {pin edge} [list expr $expression]] $pin $edge]]
+            set value [{*}$measure $pin $edge]
             if {$value eq ""} continue
-            if {$best eq "" || ($side eq "max" ? $value > $best : $value < $best)} { set best $value }
+            if {$best eq "" || ($side eq "max" ? $value > $best : $value < $best)} {
+                set best $value
+            }
         }
     }
     return $best
 }
 
-proc arrival {pin edge side} { pin_time $pin arrival_${side}_$edge }
-proc required {pin edge side} {
+proc arrival {side pin edge} {
+    pin_time $pin arrival_${side}_$edge
+}
+
+proc required {side pin edge} {
     set arrival [pin_time $pin arrival_${side}_$edge]
     set slack [pin_time $pin slack_${side}_$edge]
-    if {$arrival eq "" || $slack eq ""} { return "" }
+    if {$arrival eq "" || $slack eq ""} {
+        return ""
+    }
     return [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
 }
 
@@ -212,12 +237,12 @@ foreach slice $slices {
         if {$direction eq "input" && ![string match cmd_* $port] && ![string match scan_in* $port] && $port ne "rst_n"} continue
         set ends [boundary_pins $pin $slice]
         if {$direction eq "input"} {
-            set late [extreme max [dict get $ends inside_load] {[arrival $pin $edge max]}]
-            set early [extreme min [dict get $ends outside_driver] {[arrival $pin $edge min]}]
+            set late [extreme max [dict get $ends inside_load] {arrival max}]
+            set early [extreme min [dict get $ends outside_driver] {arrival min}]
             set figures [list input_max $late <= $outside input_min $early >= 0]
         } else {
-            set late [extreme min [dict get $ends inside_driver] {[required $pin $edge max]}]
-            set early [extreme max [dict get $ends outside_load] {[required $pin $edge min]}]
+            set late [extreme min [dict get $ends inside_driver] {required max}]
+            set early [extreme max [dict get $ends outside_load] {required min}]
             set figures [list output_max $late >= $inside output_min $early <= 0]
         }
         foreach {kind time relation limit} $figures {
