@@ -359,23 +359,28 @@ scan, ``kolda_lsu``            ``tests/cases/scan_tiny_*.v``        pass, 5 chai
 scan, ``kolda_lsu``            the same with the scan input of      fail, chains 1 and 3 broken in
                                ``flop1b`` in the slice tied low     both slice instances, 25 of 40
                                                                     bits wrong
-scan, ``kolda_lsu``            netlist of the placed top            pass, chains 0 to 15 of 702 flops
+scan, ``kolda_lsu``            netlist of an earlier placed top     pass, chains 0 to 15 of 702 flops
                                ``3_place.odb`` with the old slice   through the slices, 16 to 19 of
                                run's netlist beside it              3,136, 3,136, 3,135 and 3,135
                                                                     flops (18 and 19 inverting), 20
-                                                                    of 66 on ``hclk``
+                                                                    of 66 on ``hclk``; whole netlist
+                                                                    and pruned
 scan, ``kolda_lsu``            the same with the scan input of      fail on chains 5 and 17 (15 and
                                ``u_replay_engine.replay_offset      25 of 40 bits wrong), the other
-                               [16]`` (flop 100 of chain 17) and    19 pass
+                               [16]`` (flop 100 of chain 17) and    19 pass; whole netlist and pruned
                                the input of the buffer on
                                ``scan_in[5]`` tied low, lengths
                                of the intact netlist as report
+scan, ``kolda_lsu``            present top run's ``3_place.odb``    pass, the same 21 chains, lengths
+                               with the present slice run's         equal to the stitcher's report;
+                               ``5_1_grt.odb`` beside it            whole netlist and pruned
 =============================  ===================================  ==================================
 
-The top's stitcher log was not at hand for the last two runs, because the
-top's flow folder was being rebuilt, so no report was compared in the
-passing run. For the failing run the lengths traced on the intact netlist
-were written out in the stitcher's format and named by ``SCAN_REPORT``.
+The earlier top's stitcher log was gone when its netlist was simulated,
+because the top's flow folder was being rebuilt, so no report was compared
+in its passing run. For the failing run the lengths traced on the intact
+netlist were written out in the stitcher's format and named by
+``SCAN_REPORT``.
 
 The routed databases of both levels did not exist when these runs were made,
 so no check has run on ``6_final.odb`` yet.
@@ -407,11 +412,14 @@ Run                                          Time        Threads
 layout, slice                                5 s         1
 layout, top                                  22 s        1
 four-state, both levels                      1.4 s       1
-scan, slice                                  11 s        1 (34 s before the change
-                                                         of stimulus and models)
-scan, top with the slice netlist             14 min      1
+scan, slice                                  7 s         1
+scan, top with the slice netlist             6 min 50 s  1
 ===========================================  ==========  =========================
 
-The top's scan run is dominated by the zero-delay simulation of the spine's
-logic, which toggles in every shift cycle, and grows with the longest chain
-(3,136 flops).
+With the first stimulus, which shifted twice the chain length, and the
+whole cell models, the slice took 34 s, and a top run was stopped after
+6 minutes of simulation without a verdict. The shorter stimulus and the
+untimed models brought them to 11 s and 14 to 15 minutes on the whole
+netlist (``SCAN_FULL=1``), and pruning to the figures above. What remains is the flops' own models:
+about 24,000 flops clocked for 3,176 cycles, the longest chain and the
+window, with one Icarus thread.
