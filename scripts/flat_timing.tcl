@@ -24,10 +24,10 @@ read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design kolda_lsu
 
+# A cell that no Liberty defines is linked as an empty black box.
 set unresolved 0
-foreach inst [get_cells -hierarchical *] {
-    if {[get_property $inst is_hierarchical]} continue
-    if {[get_lib_cells -quiet -of_objects $inst] eq ""} {
+foreach inst [sta::network_leaf_instances] {
+    if {[$inst liberty_cell] eq "NULL"} {
         incr unresolved
         puts "unresolved: [get_full_name $inst] ([get_property $inst ref_name])"
     }
