@@ -75,36 +75,65 @@ for report in $reports; do
 done
 [ -n "$report_options" ] || echo "note: no stitcher report found, chain lengths come from the netlist alone"
 
-# The logic that only feeds the flops' functional inputs is left out of the
-# simulation unless SCAN_FULL is set. Each flop still shifts as its own cell
-# model does, which is where most of the run time goes.
-simulated=$build/pruned.v
-prune_options="--pruned $simulated"
+# The chains are shared out among SCAN_GROUPS simulations (4 by default),
+# each of a netlist less the other chains' flops and the logic that only
+# feeds the flops' functional inputs. SCAN_FULL simulates the whole netlist
+# in one run instead.
+groups=${SCAN_GROUPS:-4}
+group_options="--groups $groups"
 if [ -n "${SCAN_FULL:-}" ]; then
-  simulated=$netlists
-  prune_options=""
+  group_options=""
 fi
 
-python3 "$root/tests/scan/scan_chains.py" $level "$build" $netlists $report_options $prune_options \
+python3 "$root/tests/scan/scan_chains.py" $level "$build" $netlists $report_options $group_options \
   --cells "$cells" --skip-cell ICGx1_ASAP7_75t_L | tee -a "$log"
 trace_status=${PIPESTATUS[0]}
 
-# the platform's cell models come with specify blocks that Icarus skips
-if ! iverilog -g2012 -s kolda_scan_tb -o "$build/scan.vvp" "$build/kolda_scan_tb.sv" "$build/cells.v" \
-    $simulated "$root"/sim/models/*.sv >> "$log" 2>&1; then
-  grep -E "error" "$log" | head -10
-  echo "FAIL $level: Icarus does not compile the netlist ($log)"
-  exit 1
+if [ -n "${SCAN_FULL:-}" ]; then
+  cp "$build/kolda_scan_tb.sv" "$build/full_tb.sv"
+  cat $netlists > "$build/full.v"
+  runs=full
+else
+  runs=$(cd "$build" && ls group*_tb.sv 2>/dev/null | sed 's/_tb\.sv$//')
 fi
+[ -n "$runs" ] || { echo "FAIL $level: no testbench was written ($log)"; exit 1; }
 
-timeout 1800 vvp -n "$build/scan.vvp" > "$build/shift.log" 2>&1
-code=$?
-grep -E "^(ERROR|chain )" "$build/shift.log" | head -40
-verdict=$(grep -E "^SCAN (PASS|FAIL)" "$build/shift.log" | tail -1)
+# one simulation
+shift_run() {
+  local run=$1
+  iverilog -g2012 -s kolda_scan_tb -o "$build/$run.vvp" "$build/${run}_tb.sv" "$build/cells.v" \
+      "$build/$run.v" "$root"/sim/models/*.sv > "$build/$run.compile.log" 2>&1 || {
+    echo "COMPILE FAIL" > "$build/$run.shift.log"
+    return
+  }
+  timeout 1800 vvp -n "$build/$run.vvp" > "$build/$run.shift.log" 2>&1
+  echo "vvp exit $?" >> "$build/$run.shift.log"
+}
 
-if [ $code -eq 0 ] && [ "$verdict" = "SCAN PASS" ] && [ "$trace_status" -eq 0 ]; then
-  echo "PASS $level scan shift ($build/shift.log)"
+for run in $runs; do
+  shift_run $run &
+done
+wait
+
+status=$trace_status
+for run in $runs; do
+  shift_log=$build/$run.shift.log
+  grep -E "^(ERROR|chain )" "$shift_log" | head -40
+  verdict=$(grep -E "^SCAN (PASS|FAIL)" "$shift_log" | tail -1)
+  code=$(sed -n 's/^vvp exit //p' "$shift_log")
+  if grep -q "^COMPILE FAIL" "$shift_log"; then
+    grep -E "error" "$build/$run.compile.log" | head -10
+    echo "FAIL $level: Icarus does not compile $run ($build/$run.compile.log)"
+    status=1
+  elif [ "$code" != 0 ] || [ "$verdict" != "SCAN PASS" ]; then
+    echo "FAIL $level $run: ${verdict:-no verdict}, vvp exit ${code:-none} ($shift_log)"
+    status=1
+  fi
+done
+
+if [ $status -eq 0 ]; then
+  echo "PASS $level scan shift ($build)"
   exit 0
 fi
-echo "FAIL $level scan shift: ${verdict:-no verdict, vvp exit $code}, trace status $trace_status ($build/shift.log)"
+echo "FAIL $level scan shift: trace status $trace_status ($build)"
 exit 1
