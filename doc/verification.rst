@@ -440,7 +440,12 @@ Level            Lines         Branches      Excluded    Run time
 
 The run time is that of the whole command on four threads, of which the
 Verilator build takes most. Both levels pass, and ``uncovered.txt`` is
-empty at both.
+empty at both. For CI the check runs alone, one level after the other::
+
+   for level in kolda_slice kolda_lsu; do signoff run signoff/$level.toml --only coverage -j 4 --out build/signoff/$level.coverage || exit 1; done
+
+This took 4 min 24 s (130 s of coverage check at each level) on a machine
+that other jobs kept fully loaded.
 
 The first measurement of the top left two branches unreached, with 717 of
 717 lines and 280 of 282 branches. The ``?:`` in ``kolda_reset_sync`` that
@@ -471,3 +476,9 @@ Module                 Line                       Reason
 The exclusion matches the line's text, so it leaves out both arms of the
 ``if`` (two points, lines 68 and 69 of the file). Without it the top
 stands at 717 of 717 lines and 281 of 282 branches.
+
+With the test-mode reset in the bench, the mutant check still passes at
+both levels: the top catches 26 of 30 mutants (one more proved equivalent)
+and 16 of 20 in control logic, and the slice 30 of 30 and 20 of 20. The
+mutant that holds the synchronizer's ``reset_in_n`` input at 0 in the
+test-mode path is caught by ``core_reset``.
