@@ -253,17 +253,24 @@ long or too short, or that has the wrong polarity, breaks the 0011 pattern.
 A chain off by a multiple of four moves the lone one, and a broken chain
 shows a constant or unknown value.
 
-The simulation leaves out the logic that shift mode does not use. From
-every flop, clock gate and slice instance and from each ``scan_out`` bit the
-script follows the drivers back and keeps what it reaches. It does not
-follow the D input of the SDFH flops, the enable of the clock gates, the
-functional inputs of the slice instances and the A1 input of each scan mux
-whose A2 is ``scan_en`` inverted, and ties those inputs low. In shift mode a
-correct netlist ignores them. A flop whose SE is not on ``scan_en`` loads the
-low D and a clock gate whose test enable is not on ``scan_en`` stops its
-clock, so both still fail. Macros and the rest of the logic are dropped (the
-placed top keeps 15,855 of 63,150 instances and each slice 2,895 of 18,757).
-``SCAN_FULL=1`` simulates the whole netlist instead.
+The chains are shared out among four simulations (``SCAN_GROUPS``), which
+run side by side. A top chain that passes through a slice goes with the
+slice's chain of that number, so chains k, k + 4, k + 8 and k + 12 run
+together with the slice's chain k in all four instances, and the spine's
+chains are added to the least loaded group. Each simulation is given the
+netlist less what its chains do not use. From the chains' flops and slice
+instances and from their ``scan_out`` bits the script follows the drivers
+back and keeps what it reaches. It does not follow the D input of the SDFH
+flops, the enable of the clock gates, the functional inputs of the slice
+instances and the A1 input of each scan mux whose A2 is ``scan_en``
+inverted, and ties those inputs low. In shift mode a correct netlist ignores
+them. A flop whose SE is not on ``scan_en`` loads the low D and a clock gate
+whose test enable is not on ``scan_en`` stops its clock, so both still fail.
+The other chains' flops, the macros and the rest of the logic are dropped (on
+the placed top, 4,361 to 7,792 of 63,150 instances and 732 to 736 of each
+slice's 18,757). ``SCAN_FULL=1`` simulates the whole netlist in one run
+instead. A chain whose trace breaks is simulated with what the trace and its
+``scan_out`` bit reach, and fails.
 
 The cells are simulated with the platform's own models
 (``platforms/asap7/verilog/stdcell``), which exist only in the RVT flavour.
@@ -363,17 +370,17 @@ scan, ``kolda_lsu``            netlist of an earlier placed top     pass, chains
                                ``3_place.odb`` with the old slice   through the slices, 16 to 19 of
                                run's netlist beside it              3,136, 3,136, 3,135 and 3,135
                                                                     flops (18 and 19 inverting), 20
-                                                                    of 66 on ``hclk``; whole netlist
-                                                                    and pruned
+                                                                    of 66 on ``hclk``, in each of the
+                                                                    three ways below
 scan, ``kolda_lsu``            the same with the scan input of      fail on chains 5 and 17 (15 and
                                ``u_replay_engine.replay_offset      25 of 40 bits wrong), the other
-                               [16]`` (flop 100 of chain 17) and    19 pass; whole netlist and pruned
+                               [16]`` (flop 100 of chain 17) and    19 pass, in each of the three ways
                                the input of the buffer on
                                ``scan_in[5]`` tied low, lengths
                                of the intact netlist as report
 scan, ``kolda_lsu``            present top run's ``3_place.odb``    pass, the same 21 chains, lengths
                                with the present slice run's         equal to the stitcher's report;
-                               ``5_1_grt.odb`` beside it            whole netlist and pruned
+                               ``5_1_grt.odb`` beside it            in each of the three ways
 =============================  ===================================  ==================================
 
 The earlier top's stitcher log was gone when its netlist was simulated,
@@ -412,14 +419,18 @@ Run                                          Time        Threads
 layout, slice                                5 s         1
 layout, top                                  22 s        1
 four-state, both levels                      1.4 s       1
-scan, slice                                  7 s         1
-scan, top with the slice netlist             6 min 50 s  1
+scan, slice                                  2 s         4
+scan, top with the slice netlist             1 min 42 s  4 (2 min 9 s when both
+                                                         netlists are written from
+                                                         their databases)
 ===========================================  ==========  =========================
 
-With the first stimulus, which shifted twice the chain length, and the
-whole cell models, the slice took 34 s, and a top run was stopped after
+The top runs above were made in three ways: on the whole netlist, on one
+pruned netlist with every chain, and in the four groups. With the first
+stimulus, which shifted twice the chain length, and the whole cell models, the slice took 34 s, and a top run was stopped after
 6 minutes of simulation without a verdict. The shorter stimulus and the
 untimed models brought them to 11 s and 14 to 15 minutes on the whole
-netlist (``SCAN_FULL=1``), and pruning to the figures above. What remains is the flops' own models:
-about 24,000 flops clocked for 3,176 cycles, the longest chain and the
-window, with one Icarus thread.
+netlist (``SCAN_FULL=1``, one thread). One pruned netlist with every chain
+took 7 s and 6 min 50 s, and the four groups the figures above. Most of the
+remaining time goes to the flops' own models, clocked for the longest chain
+and the window (3,176 cycles).
