@@ -278,9 +278,7 @@ def wire_boxes(net, layer):
             via = item.getTechVia() or item.getVia()
             if layer not in (via.getTopLayer().getName(), via.getBottomLayer().getName()):
                 continue
-            # the via's cut centre is the middle of its shape
-            x = (item.xMin() + item.xMax()) // 2
-            y = (item.yMin() + item.yMax()) // 2
+            x, y = shape.point.x(), shape.point.y()
             for box in via.getBoxes():
                 if box.getTechLayer() is not None and box.getTechLayer().getName() == layer:
                     boxes.append((x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
