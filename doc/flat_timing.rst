@@ -72,11 +72,15 @@ Check                      Passes when
 ``read_warnings``          sta gives no warning or error other than the two
                            expected ones (below)
 ``spef_warnings``          no warning names a SPEF (a net or pin not found)
-``cells_unresolved``       every leaf instance has a Liberty cell
+``cells_unresolved``       every leaf instance has a Liberty cell (sta links
+                           an unknown cell as an empty black box)
 ``u_sliceK_module``        each slice instance is bound to ``kolda_slice``
 ``PART_unannotated``       no driver with loads is without parasitics, counted
                            for the top and for each slice instance
 ``partially_unannotated``  no net is annotated in part
+``PART_unclocked``         every register has a clock edge, counted for the
+                           top and for each slice instance
+``u_sliceK_clock_mean``    the instance has clocked registers to count from
 ``setup_wns``, ``_tns``    at least 0
 ``hold_wns``, ``_tns``     at least 0
 ``u_sliceK_input_max``     and the other three budget checks, for every pin
@@ -148,8 +152,10 @@ clock-tree database (``4_cts.odb``) and from the tree database of the
 previous slice run (``/var/cache/kolda/old/kolda_slice_r1``), leaving out
 the physical-only cells as the flow does for ``6_final.v``. Parasitics are
 estimated from placement (``estimate_parasitics -placement``, with the
-platform's wire RC and the clock wires on M5). The run reports itself as
-incomplete and always fails.
+platform's wire RC and the clock wires on M5). The netlists are written
+again whenever a database is newer than them. The results below come from the
+top's tree database of its previous placement run, which the present run has
+since replaced. The run reports itself as incomplete and always fails.
 
 The first development run took the slice's placed database (``3_place.odb``),
 which has no clock tree. ``clk`` then reached the slice's registers between
@@ -160,9 +166,9 @@ tree only. The tree database of the same run is used since.
 Development results
 -------------------
 
-From ``scripts/flat_timing.sh --dev``: 159,376 leaf cells, 119 to 124 s a
-session with two sessions at a time on a loaded machine (67 to 95 s
-otherwise), about 4 minutes for all four. These come from placed databases
+From ``scripts/flat_timing.sh --dev``: 159,376 leaf cells, 86 to 124 s a
+session with two sessions at a time on a loaded machine (67 to 95 s on a
+quieter one), about 4 minutes for all four. These come from placed databases
 with estimated wires and an older slice, so they show what the checks find,
 not the unit's timing.
 
@@ -217,6 +223,7 @@ Each run below fails, as it must. The development run is the reference.
     scripts/flat_timing.sh --dev
     scripts/flat_timing.sh --dev --func-sdc tests/cases/flat_timing/kolda_lsu.func_slow_cells.sdc
     scripts/flat_timing.sh --dev --top-spef tests/cases/flat_timing/unmatched.spef
+    scripts/flat_timing.sh --dev --slice-netlist tests/cases/flat_timing/kolda_slice_unknown_cell.v
     scripts/flat_timing.sh --dev --slice-spef build/flat_timing/none.spef
 
 ==================================  ==============================================
@@ -235,12 +242,27 @@ none (reference)                    30 failures, exit 1 (the tables above)
                                     annotated in part; setup WNS +169.3 ps,
                                     which only the missing wires make good;
                                     41 failures, exit 1
+``kolda_slice_unknown_cell.v``      4 unresolved cells (warning 198, a black box
+                                    in each instance), 383,140 SPEF warnings
+                                    (the slice's nets are not there), no
+                                    clocked register in any slice and so no
+                                    budget checked; 43 failures, exit 1
 a missing slice SPEF                did not run, exit 1
+func, slow session killed           ``sta_exit`` 137 after 44 s, session not
+                                    complete, setup and hold not reported;
+                                    26 failures, exit 1
 ==================================  ==============================================
+
+The killed session is a development run whose func, slow sta process was
+ended with ``kill -9`` while it read the design, as a crash would end it.
 
 The SDC case sources the functional constraints and slows every cell by 30%
 on late paths. The SPEF case is a parasitics file whose one net is not in the
-design, given in place of the top's.
+design, given in place of the top's. The netlist case is a slice with the
+right ports and one cell that no Liberty defines. Its first run passed
+``cells_unresolved``, because sta had linked the cell as a black box with a
+cell of its own, and the check now asks for a Liberty cell at every leaf
+instance.
 
 Open items
 ----------

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# flat timing of kolda_lsu with its four slices, both modes, slow and fast
-# corners; --dev takes the placed databases and always fails
+# --dev times the placed databases with estimated wires and always fails
 
 set -u
 cd "$(dirname "$0")/.."

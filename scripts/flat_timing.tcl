@@ -1,7 +1,4 @@
-# One mode at one corner in one sta session. The top's netlist holds the four
-# slices as instances of the module kolda_slice from the slice's own netlist.
-# Results go to $FLAT_OUT as check lines, which flat_timing.sh judges.
-
+# session, set by flat_timing.sh
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
@@ -20,6 +17,8 @@ foreach lib $::env(FLAT_LIBS) {
 }
 
 # netlists
+# The top's netlist holds the four slices as instances of kolda_slice, which
+# the slice's own netlist defines.
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design kolda_lsu
@@ -106,8 +105,8 @@ set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance input_pin} -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew capacitance input_pin} -digits 1 > $out/hold.rpt
 foreach {side label} {max setup min hold} {
-    set wns [expr {[sta::time_sta_ui [sta::worst_slack_cmd $side]]}]
-    set tns [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd $side]]}]
+    set wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
     check ${label}_wns [format %.1f $wns] ">=0" [expr {$wns >= 0 ? "PASS" : "FAIL"}]
     check ${label}_tns [format %.1f $tns] ">=0" [expr {$tns >= 0 ? "PASS" : "FAIL"}]
 }
