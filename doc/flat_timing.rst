@@ -96,7 +96,7 @@ Slice pin budgets
 
 Each figure counts from the mean clock arrival at the registers inside that
 slice instance: at each register the midpoint of its early and late clock
-latency, as the SDC's helper takes it, averaged over the instance. The slice
+latency, as the SDC's own mean does, averaged over the instance. The slice
 was closed with 70% of the period outside every signal port and with minimum
 delays of zero, so the top is held to these limits.
 
