@@ -45,8 +45,13 @@ holds them by case analysis in each mode.
 Slice floorplan
 ---------------
 
-The slice is 68.04 x 177.12 um (die), with its core 0.54 um inside the die on
-every side so that the outer rails keep their vias. Its four
+The slice is 68.04 x 180.36 um (die). Its core stands 0.54 um (two rows)
+inside the die at the sides, so that the outer rails keep their vias, and
+2.16 um (eight rows) inside at the bottom and top. The macros' signal pins
+are 24 nm squares on M4, and with the macros flush with the core's edges
+eight rows put every pin centre on an M4 track (12 nm offset, 48 nm pitch).
+At two rows every pin stood 12 nm off its track and the detailed router
+found no path to 22 of them (see the routing records). Its four
 ``fakeram_256x128`` macros (16.72 x 84 um) stand in two rows of two against
 the outer (west) edge, flush with the core's west, south and north edges. The
 lower row is mirrored about the y axis (MY) and the upper row turned by 180
@@ -87,12 +92,15 @@ Slice pins
 ----------
 
 All 1,498 signal pins stand on the east edge in lane order (see the budget
-manual). Along the 176.1 um of usable edge they are 0.1176 um apart, which is
-2.45 M4 tracks (0.048 um) or 1.84 M6 tracks (0.064 um). Every other pin goes
-on M6 where a track is free of the reserved stripes and straps, and the rest
-on M4, each at least two tracks from its neighbour on its layer. The result
-is 1,141 pins on M4 and 357 on M6. M4 then carries about one pin in 3.2
-tracks, and the lanes reach the band's registers without crossing.
+manual). Along the 179.4 um of usable edge they are 0.1197 um apart, which is
+2.49 M4 tracks (0.048 um) or 1.87 M6 tracks (0.064 um). Every other pin goes
+on M6 where a track is at least two tracks clear of the reserved stripes and
+0.2 um clear of the straps, and the rest on M4, each at least two tracks from
+its neighbour on its layer. The result is 1,178 pins on M4 and 320 on M6. M4
+then carries about one pin in 3.2 tracks, and the lanes reach the band's
+registers without crossing. The stripes' routing obstruction runs to the
+die's edge, and a pin on the track next to it left the router no legal way
+in, which is why two tracks are kept clear.
 
 M6 reservation
 --------------
@@ -103,7 +111,7 @@ texture-to-register-file buses. The tracks are taken in a repeating period of
 across the whole slice, and the slice's own M6 straps, one VDD and VSS pair of
 0.288 um with 0.096 um between, stand in the middle of the other 60. A strap
 pair blocks about 12 tracks, so a period leaves 48 tracks to the slice's
-signals. The first stripe starts 19 tracks (1.2 um) up, so the stripes lie
+signals. The first stripe starts 44 tracks (2.8 um) up, so the stripes lie
 evenly about the middle of the slice and a mirrored copy finds them within a
 track.
 
@@ -130,6 +138,12 @@ M6     VDD/VSS pairs, 0.288 um wide, 0.096 um apart,   M5; supply pins
 =====  ==============================================  ========================
 
 The M6 straps are the slice's supply pins, which the top reaches from M7.
+pdngen counts a stripe's offset from the core's lower edge to the centre of
+the pair's first strap (VSS), so ``flow/kolda_slice/pdn.tcl`` converts the
+plan's figure, the pair's lower edge in die coordinates, to that reference.
+Before the global route, ``flow/kolda_slice/trim_straps.tcl`` ends each M6
+strap and its pin 1 um inside the east edge, which leaves the M6 signal pins
+room to drop to M5.
 Cells that placement and repair add are joined to the supplies by
 ``global_connect`` after detailed placement.
 

@@ -78,7 +78,7 @@ if {$::env(KOLDA_VIEW) eq "lef"} {
     # A view from an SDC without set_driving_cell, so that the clock port's
     # driver is not counted into every arc. Read without a mode, the SDC
     # leaves scan_en free and the model keeps the scan arcs too.
-    set sdc_driver 0
+    set ::sdc_driver 0
     # From a database with a clock tree the view states the tree's insertion.
     # Before routing, the tree's wires are estimated as at the tree's step.
     set spef $::env(RESULTS_DIR)/$::env(KOLDA_ABSTRACT_SOURCE).spef

@@ -22,6 +22,7 @@ set target_utilization 0.46
 set growth 1.20
 set macro_gap 2.0
 set core_margin 0.54
+set core_margin_y 2.16
 set row_height 0.27
 set width_step 0.432
 
@@ -32,12 +33,16 @@ set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set core_area [expr {$placed_area / $target_utilization + 4 * $macro_width * $macro_height}]
 set core_width [expr {ceil($core_area / $core_height / $width_step) * $width_step}]
 
-# The core stands two rows inside the die, so that the outer rails keep their
-# vias.
+# The core stands two rows inside the die at the sides, so that the outer
+# rails keep their vias, and eight rows inside at the bottom and top. With
+# the macros flush with the core's edges, eight rows (2.16 um) put the signal
+# pins of both macro rows on the M4 tracks (offset 12 nm, pitch 48 nm); at
+# two rows every macro pin stood 12 nm off its track and the detailed router
+# found no path to 22 of them.
 set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+    -core_area [list $core_margin $core_margin_y [expr {$core_margin + $core_width}] [expr {$core_margin_y + $core_height}]] \
     -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 utl::report "slice floorplan: cell area [format %.1f $cell_area] um2 with scan flops, die [format %.3f $die_width] x [format %.3f $die_height] um"
@@ -50,8 +55,8 @@ utl::report "slice floorplan: cell area [format %.1f $cell_area] um2 with scan f
 # and the gap between the columns gives those pins room to climb.
 set outer_x $core_margin
 set inner_x [expr {$core_margin + $macro_width + $macro_gap}]
-set lower_y $core_margin
-set upper_y [expr {$core_margin + $core_height - $macro_height}]
+set lower_y $core_margin_y
+set upper_y [expr {$core_margin_y + $core_height - $macro_height}]
 foreach {pattern x y orientation} [list \
         *row0_high* $outer_x $lower_y MY \
         *row0_low* $inner_x $lower_y MY \

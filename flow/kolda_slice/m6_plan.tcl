@@ -44,13 +44,15 @@ proc m6_strap_offset {} {
     return [expr {[m6_track_y $middle] - 0.336}]
 }
 
-# tracks where a signal pin can stand: outside the stripes, and clear of the
-# straps by 0.2 um
+# tracks where a signal pin can stand: two tracks clear of the stripes, whose
+# routing obstruction runs to the die's edge, and clear of the straps by
+# 0.2 um. A pin on the track next to a stripe left the router no legal way in
+# (M6 spacing and end-of-line markers at 26 to 36 pins).
 proc m6_pin_tracks {} {
     set reserved {}
     foreach stripe [m6_reserved_tracks] {
         lassign $stripe first last
-        for {set track $first} {$track <= $last} {incr track} {
+        for {set track [expr {$first - 2}]} {$track <= $last + 2} {incr track} {
             dict set reserved $track 1
         }
     }
