@@ -34,7 +34,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.60
+# Spread over the whole spine: at 0.60 the lower half was packed full and its
+# global route overflowed while the upper half stayed sparse.
+export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(KOLDA_FLOW)/common/scan_stitch.tcl
 export KOLDA_SCAN_CHAINS = clk {16 17 18 19} hclk {20}
 

@@ -18,13 +18,17 @@ set slice_width [dbu_um [$slice_master getWidth]]
 set slice_height [dbu_um [$slice_master getHeight]]
 
 # outline
-# The spine's width is set by the 2,404 pins of the bottom edge, on every
-# other track of M3, M5 and M7 (32 pins an um) with a sixth of the slots
-# spare for the straps. The channel between the slice rows carries the AHB
+# The spine's width is set by its vertical wiring beside the lane-group
+# macro, where at least 3,613 nets of the placed top cross y = 100 um and the
+# macro takes M3 from a third of the width. At 90.3 um (the bottom edge's
+# 2,404 pins on every other track of M3, M5 and M7) global routing
+# overflowed there. At 120 um the crossing uses about 80% of the derated
+# vertical tracks, as the channel between the slice rows did at 90.3 um
+# without overflow. The channel between the slice rows carries the AHB
 # wires to the register block. The lower slices sit on a 192 nm grid and the
 # upper ones, mirrored, 24 nm off it, so that both find their M4 and M6 pins
 # on the top's tracks; each row lies within a row height of the core's edge.
-set spine_width 90.288
+set spine_width 120.042
 set channel 8.1
 set margin 0.54
 set row_height 0.27
@@ -98,12 +102,38 @@ place_macro -macro_name [[lindex $tags 0] getName] -orientation MY \
     -location [list [expr {$centre - $tag_gap / 2 - $tag_width}] $tag_y]
 place_macro -macro_name [[lindex $tags 1] getName] -orientation R0 \
     -location [list [expr {$centre + $tag_gap / 2}] $tag_y]
+
+# The lane-group macro stands high in the lower half, 10 um below the channel.
+# Over a macro only M6 runs horizontally, and the lower slices' responses
+# cross the spine to their lanes' writeback bits at the bottom. Placed just
+# above the tags, the macro left those wires too few tracks to cross at
+# y = 30 to 90 um (3,888 tracks of overflow at global route); higher up they
+# can cross below it.
 set group_master [$group_ram getMaster]
+set group_top [expr {$lower_y + $slice_height - 10.0}]
 place_macro -macro_name [$group_ram getName] -orientation R0 \
     -location [list [expr {$centre - [dbu_um [$group_master getWidth]] / 2}] \
-                   [expr {$tag_y + $tag_height + 10.0}]]
+                   [expr {$group_top - [dbu_um [$group_master getHeight]]}]]
 foreach inst [concat $tags [list $group_ram]] {
     $inst setPlacementStatus FIRM
+}
+
+# A soft blockage along each spine macro's pin edge keeps the placer's cells
+# off it, which leaves the 256-bit buses of the lane-group macro room to fan
+# out (global route overflowed there without it) and the legalizer room for
+# the hold buffers that the macros' inputs need.
+set pin_room [um_dbu 4.0]
+foreach inst [concat $tags [list $group_ram]] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+        set x0 [expr {[$box xMin] - $pin_room}]
+        set x1 [$box xMin]
+    } else {
+        set x0 [$box xMax]
+        set x1 [expr {[$box xMax] + $pin_room}]
+    }
+    set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+    $blockage setSoft
 }
 
 # reserved M6 stripes
