@@ -9,7 +9,7 @@ CI_WORK := build/flow/ci
 CI_SLICE_PLACED := $(CI_WORK)/kolda_slice/results/asap7/kolda_slice/base/3_place.odb
 CI_TOP_NETLIST := $(CURDIR)/$(CI_WORK)/kolda_lsu/results/asap7/kolda_lsu/base/1_2_yosys.v
 
-.PHONY: ci ci-function ci-layout test-model bench-signoff mutants-signoff ci-place early-slice synth-top-ci early-top \
+.PHONY: ci ci-function ci-layout test-model bench-signoff coverage-signoff mutants-signoff ci-place early-slice synth-top-ci early-top \
 	bench model place route signoff own-checks clean
 
 # what CI runs (the README's test command): the function checks and the
@@ -20,6 +20,7 @@ ci:
 ci-function:
 	$(MAKE) -j1 test-model
 	$(MAKE) -j1 bench-signoff
+	$(MAKE) -j1 coverage-signoff
 	$(MAKE) -j1 mutants-signoff
 
 # the flow's own make is serial: -j1 keeps the parallel jobs out of it
@@ -35,6 +36,11 @@ test-model:
 bench-signoff:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/$$level.bench || exit 1; \
+	done
+
+coverage-signoff:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/$$level.coverage || exit 1; \
 	done
 
 mutants-signoff:

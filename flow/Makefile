@@ -11,6 +11,10 @@ orfs = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	MAKE_TRACKS=$(ROOT)/flow/common/make_tracks.tcl
 
+# Results are judged by the content of their inputs, not by dates: see stages.py.
+stages = python3 $(ROOT)/flow/stages.py $(1) $(2) $(WORK_ROOT)/$(2)
+orfs_stage = $(call stages,check,$(1)) && $(call orfs,$(1)) $(2) && $(call stages,stamp,$(1))
+
 SLICE_RESULTS = $(WORK_ROOT)/kolda_slice/results/asap7/kolda_slice/base
 SLICE_VIEWS = $(WORK_ROOT)/kolda_slice/views
 LSU_RESULTS = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu/base
@@ -20,22 +24,22 @@ LSU_RESULTS = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu/base
 
 # slice
 slice-synth:
-	$(call orfs,kolda_slice) synth
+	$(call orfs_stage,kolda_slice,synth)
 
 slice-floorplan:
-	$(call orfs,kolda_slice) floorplan
+	$(call orfs_stage,kolda_slice,floorplan)
 
 slice-place:
-	$(call orfs,kolda_slice) place
+	$(call orfs_stage,kolda_slice,place)
 
 slice-cts:
-	$(call orfs,kolda_slice) cts
+	$(call orfs_stage,kolda_slice,cts)
 
 slice-route:
-	$(call orfs,kolda_slice) route
+	$(call orfs_stage,kolda_slice,route)
 
 slice-final:
-	$(call orfs,kolda_slice) finish
+	$(call orfs_stage,kolda_slice,finish)
 
 # the slice's views from the routed database: one Liberty view a session and
 # corner, the LEF, and the netlist, parasitics and constraints beside them
@@ -54,25 +58,26 @@ $(SLICE_VIEWS)/kolda_slice.lef: $(SLICE_RESULTS)/6_final.odb $(ROOT)/flow/kolda_
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/kolda_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/kolda_slice.spef
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_VIEWS)/kolda_slice.sdc
+	$(call stages,stamp,kolda_slice)
 
 # top
 lsu-synth: slice-abstract
-	$(call orfs,kolda_lsu) synth
+	$(call orfs_stage,kolda_lsu,synth)
 
 lsu-floorplan: slice-abstract
-	$(call orfs,kolda_lsu) floorplan
+	$(call orfs_stage,kolda_lsu,floorplan)
 
 lsu-place: slice-abstract
-	$(call orfs,kolda_lsu) place
+	$(call orfs_stage,kolda_lsu,place)
 
 lsu-cts: slice-abstract
-	$(call orfs,kolda_lsu) cts
+	$(call orfs_stage,kolda_lsu,cts)
 
 lsu-route: slice-abstract
-	$(call orfs,kolda_lsu) route
+	$(call orfs_stage,kolda_lsu,route)
 
 lsu-final: slice-abstract
-	$(call orfs,kolda_lsu) finish
+	$(call orfs_stage,kolda_lsu,finish)
 
 # placed timing at the slow corner, in each mode
 slice-report:
