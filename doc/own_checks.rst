@@ -319,13 +319,20 @@ layout, ``kolda_slice``,       old slice run's ``5_1_grt.odb``      ``utilizatio
                                                                     31 stripes; fails ``routing
                                                                     present`` (no detailed wires) and
                                                                     ``macro placement`` (old rows)
-layout, ``kolda_slice``,       present slice run's ``5_1_grt.odb``  fail: ``utilization as planned``
-``--routed``                   (core eight rows inside the die at   47.17% of 6,170 um2, ``M6
-                               the bottom and top)                  reservation`` 930 of 2,817 tracks
-                                                                    (33.0%), at least 939; SLVT 71 of
-                                                                    22,818 cells (0.31%); no wire in
-                                                                    31 stripes; ``routing present``
-                                                                    fails as expected
+layout, ``kolda_slice``,       present slice run's routed           fail: ``utilization as planned``
+``--routed``                   ``5_2_route.odb`` (core eight rows   47.17% of 6,170 um2, ``M6
+                               inside the die at the bottom and     reservation`` 930 of 2,817 tracks
+                               top)                                 (33.0%), at least 939; pass: all
+                                                                    23,606 signal nets routed, no M6
+                                                                    wire in the 31 stripes, SLVT 71 of
+                                                                    22,818 cells (0.31%) and 0.32% of
+                                                                    the area, every placed check
+layout, bad inputs on the      the five faults of the table above   fail on each fault's own check, as
+routed slice                                                        on the old run, besides the two
+                                                                    misses above; the SLVT swap gives
+                                                                    33.54% by count and 33.58% by area
+                                                                    and the stripe wire ``first of
+                                                                    _00000_ at (16.994, 90.140) um``
 layout, ``kolda_lsu``          present top run's ``3_place.odb``    fail: ``M6 stripes``, each slice
                                                                     930 of 2,817 tracks reserved, not
                                                                     939; every other check passes
@@ -381,6 +388,10 @@ scan, ``kolda_lsu``            the same with the scan input of      fail on chai
 scan, ``kolda_lsu``            present top run's ``3_place.odb``    pass, the same 21 chains, lengths
                                with the present slice run's         equal to the stitcher's report;
                                ``5_1_grt.odb`` beside it            in each of the three ways
+scan, ``kolda_slice``          present slice run's routed           pass, 4 chains of 702 flops equal
+                               ``5_2_route.odb``                    to the stitcher's report, 2.8 s
+scan, ``kolda_lsu``            present top run's ``3_place.odb``    pass, 21 chains, 2 min 3 s
+                               with the routed slice beside it
 =============================  ===================================  ==================================
 
 The earlier top's stitcher log was gone when its netlist was simulated,
@@ -389,18 +400,20 @@ in its passing run. For the failing run the lengths traced on the intact
 netlist were written out in the stitcher's format and named by
 ``SCAN_REPORT``.
 
-The routed databases of both levels did not exist when these runs were made,
-so no check has run on ``6_final.odb`` yet.
+No ``6_final.odb`` exists at either level yet. The slice's detailed route
+ended with no violation, but the flow then stopped in filler placement
+(``[ERROR DPL-0050] No fillers found for SLVTN``), because the design holds
+SLVT cells and only the LVT fillers are listed. The routed slice was
+therefore checked on ``5_2_route.odb``, which lacks only the fillers that
+neither check counts. The top has not been routed.
 
-Two misses show on the present slice run before detailed routing. The
+Two misses show on the routed slice. The
 floorplan now keeps eight rows between the core and the die at the bottom
 and top, which adds 50 M6 tracks over the slice but no stripe, so the
 reserved share falls from 930 of 2,767 tracks (33.6%) to 930 of 2,817
 (33.0%), nine tracks short of a third. The top sees the same 930 of 2,817
-over each slice. The standard cells after global routing fill 47.17% of the
-core less the macros (6,170 um2), which would need about 6,330 um2 for 46%.
-Detailed routing adds no cells, and fillers are not counted, so the routed
-figure is expected to be the same.
+over each slice. The standard cells fill 47.17% of the core less the
+macros (6,170 um2), which would need about 6,330 um2 for 46%.
 
 On one earlier top database after clock tree synthesis (the placement of
 17:50, replaced since), the layout check reported ``FAIL scan chains: chain
@@ -413,24 +426,26 @@ next top database past the clock tree.
 Run times
 ---------
 
-===========================================  ==========  =========================
-Run                                          Time        Threads
-===========================================  ==========  =========================
-layout, slice                                5 s         1
-layout, top                                  22 s        1
-four-state, both levels                      1.4 s       1
-scan, slice                                  2 s         4
-scan, top with the slice netlist             1 min 42 s  4 (2 min 9 s when both
-                                                         netlists are written from
-                                                         their databases)
-===========================================  ==========  =========================
+==================  =========================================  ==========  =======
+Run                 Input                                      Time        Threads
+==================  =========================================  ==========  =======
+layout, slice       placed database                            5 s         1
+layout, slice       routed database, ``--routed``              7 s         1
+layout, top         placed database                            14 s        1
+layout, top         database after the clock tree,             22 s        1
+                    ``--routed``
+four-state          both levels                                1.4 s       1
+scan, slice         routed database                            2.8 s       4
+scan, top           netlists of both levels                    1 min 42 s  4
+scan, top           databases of both levels                   2 min 3 s   4
+==================  =========================================  ==========  =======
 
-The top runs above were made in three ways: on the whole netlist, on one
-pruned netlist with every chain, and in the four groups. With the first
-stimulus, which shifted twice the chain length, and the whole cell models, the slice took 34 s, and a top run was stopped after
-6 minutes of simulation without a verdict. The shorter stimulus and the
-untimed models brought them to 11 s and 14 to 15 minutes on the whole
-netlist (``SCAN_FULL=1``, one thread). One pruned netlist with every chain
-took 7 s and 6 min 50 s, and the four groups the figures above. Most of the
-remaining time goes to the flops' own models, clocked for the longest chain
-and the window (3,176 cycles).
+The top's scan runs in the results were made in three ways: on the whole
+netlist, on one pruned netlist with every chain, and in the four groups.
+With the first stimulus, which shifted twice the chain length, and the whole
+cell models, the slice took 34 s, and a top run was stopped after 6 minutes
+of simulation without a verdict. The shorter stimulus and the untimed models
+brought them to 11 s and 14 to 15 minutes on the whole netlist
+(``SCAN_FULL=1``, one thread), and one pruned netlist to 7 s and 6 min 50 s.
+Most of the remaining time goes to the flops' own models, clocked for the
+longest chain and the window (3,176 cycles).
