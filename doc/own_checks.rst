@@ -407,6 +407,10 @@ SLVT cells and only the LVT fillers are listed. The routed slice was
 therefore checked on ``5_2_route.odb``, which lacks only the fillers that
 neither check counts. The top has not been routed.
 
+The stripe check on the routed slice decoded 5,560 M6 wire and via shapes
+of signal nets, 527 of them within 0.2 um of a stripe's edge and none inside
+a stripe.
+
 Two misses show on the routed slice. The
 floorplan now keeps eight rows between the core and the die at the bottom
 and top, which adds 50 M6 tracks over the slice but no stripe, so the
