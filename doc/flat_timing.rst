@@ -232,9 +232,10 @@ Bad input                           Result
 none (reference)                    30 failures, exit 1 (the tables above)
 ``kolda_lsu.func_slow_cells.sdc``   setup WNS -334.4 ps at func, slow;
                                     ``input_max`` of u_slice0 981.4 ps (4 pins
-                                    fail), of u_slice2 880.9 and of u_slice3
-                                    825.2, which pass in the reference at 794.8
-                                    and 740.0; 36 failures, exit 1
+                                    fail, all ``scan_in``), of u_slice2 880.9
+                                    and of u_slice3 825.2, which pass in the
+                                    reference at 794.8 and 740.0; 36 failures,
+                                    exit 1
 ``unmatched.spef``                  3 SPEF warnings a session (1650, net
                                     ``no_such_net`` not found, and 1648 twice,
                                     instance not found); 75,142 loaded top
