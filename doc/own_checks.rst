@@ -319,16 +319,16 @@ layout, ``kolda_slice``,       old slice run's ``5_1_grt.odb``      ``utilizatio
                                                                     31 stripes; fails ``routing
                                                                     present`` (no detailed wires) and
                                                                     ``macro placement`` (old rows)
-layout, ``kolda_slice``,       present slice run's routed           fail: ``utilization as planned``
-``--routed``                   ``5_2_route.odb`` (core eight rows   47.17% of 6,170 um2, ``M6
-                               inside the die at the bottom and     reservation`` 930 of 2,817 tracks
-                               top)                                 (33.0%), at least 939; pass: all
+layout, ``kolda_slice``,       present slice run's ``6_final.odb``  fail: ``utilization as planned``
+``--routed``                   and ``5_2_route.odb`` (core eight    47.17% of 6,170 um2, ``M6
+                               rows inside the die at the bottom    reservation`` 930 of 2,817 tracks
+                               and top)                             (33.0%), at least 939; pass: all
                                                                     23,606 signal nets routed, no M6
                                                                     wire in the 31 stripes, SLVT 71 of
                                                                     22,818 cells (0.31%) and 0.32% of
                                                                     the area, every placed check
-layout, bad inputs on the      the five faults of the table above   fail on each fault's own check, as
-routed slice                                                        on the old run, besides the two
+layout, bad inputs on the      the five faults of the table above,  fail on each fault's own check, as
+routed slice                   planted in both                      on the old run, besides the two
                                                                     misses above; the SLVT swap gives
                                                                     33.54% by count and 33.58% by area
                                                                     and the stripe wire ``first of
@@ -388,10 +388,11 @@ scan, ``kolda_lsu``            the same with the scan input of      fail on chai
 scan, ``kolda_lsu``            present top run's ``3_place.odb``    pass, the same 21 chains, lengths
                                with the present slice run's         equal to the stitcher's report;
                                ``5_1_grt.odb`` beside it            in each of the three ways
-scan, ``kolda_slice``          present slice run's routed           pass, 4 chains of 702 flops equal
-                               ``5_2_route.odb``                    to the stitcher's report, 2.8 s
-scan, ``kolda_lsu``            present top run's ``3_place.odb``    pass, 21 chains, 2 min 3 s
-                               with the routed slice beside it
+scan, ``kolda_slice``          present slice run's ``6_final.odb``  pass, 4 chains of 702 flops equal
+                               and ``5_2_route.odb``                to the stitcher's report, 4 s
+scan, ``kolda_lsu``            present top run's ``3_place.odb``    pass, 21 chains, 2 min 7 s
+                               with the slice's ``6_final.odb``
+                               beside it
 =============================  ===================================  ==================================
 
 The earlier top's stitcher log was gone when its netlist was simulated,
@@ -400,12 +401,14 @@ in its passing run. For the failing run the lengths traced on the intact
 netlist were written out in the stitcher's format and named by
 ``SCAN_REPORT``.
 
-No ``6_final.odb`` exists at either level yet. The slice's detailed route
-ended with no violation, but the flow then stopped in filler placement
-(``[ERROR DPL-0050] No fillers found for SLVTN``), because the design holds
-SLVT cells and only the LVT fillers are listed. The routed slice was
-therefore checked on ``5_2_route.odb``, which lacks only the fillers that
-neither check counts. The top has not been routed.
+The slice's detailed route ended with no violation. The flow first stopped
+in filler placement (``[ERROR DPL-0050] No fillers found for SLVTN``),
+because the design holds SLVT cells and only the LVT fillers were listed,
+so the routed slice was first checked on ``5_2_route.odb``. With the fillers
+of both flavours listed the flow wrote ``6_final.odb``, which gives the same
+figures. Its 24,680 fillers and decaps (62 of them SLVT) are counted by
+neither check. The top has not been routed, so no top check has run on a
+routed database.
 
 The stripe check on the routed slice decoded 5,560 M6 wire and via shapes
 of signal nets, 527 of them within 0.2 um of a stripe's edge and none inside
@@ -434,14 +437,14 @@ Run times
 Run                 Input                                      Time        Threads
 ==================  =========================================  ==========  =======
 layout, slice       placed database                            5 s         1
-layout, slice       routed database, ``--routed``              7 s         1
+layout, slice       ``6_final.odb``, ``--routed``              7.6 s       1
 layout, top         placed database                            14 s        1
 layout, top         database after the clock tree,             22 s        1
                     ``--routed``
 four-state          both levels                                1.4 s       1
-scan, slice         routed database                            2.8 s       4
+scan, slice         ``6_final.odb``                            4 s         4
 scan, top           netlists of both levels                    1 min 42 s  4
-scan, top           databases of both levels                   2 min 3 s   4
+scan, top           placed top and slice ``6_final.odb``       2 min 7 s   4
 ==================  =========================================  ==========  =======
 
 The top's scan runs in the results were made in three ways: on the whole
