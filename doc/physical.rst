@@ -150,17 +150,19 @@ Cells that placement and repair add are joined to the supplies by
 Top floorplan
 -------------
 
-The top is 227.448 x 363.690 um. The spine runs down the middle, 90.288 um
+The top is 257.202 x 370.170 um. The spine runs down the middle, 120.042 um
 wide, with the slices two on each side: ``u_slice0`` lower left (R0),
 ``u_slice1`` lower right (MY), ``u_slice2`` upper left (MX) and ``u_slice3``
 upper right (R180). Every slice's pin edge faces the spine.
 
-The spine's width is set by the bottom edge. The request and writeback ports
-and the clock and reset make 2,404 pins, which stand within the spine's width
-on every other track of M3 (0.072 um), M5 (0.096 um) and M7 (0.128 um): 32.1
-pins an um, or 2,834 slots over the 88.3 um left after a 1 um margin at each
-end. The columns of the M5 and M7 straps take 250 of them, which leaves 2,584
-slots, and the pins use 93% of those. A narrower spine would crowd them.
+The spine's width is set by its vertical wiring. In the placed top at least
+3,613 nets cross the line y = 100 um, where the lane-group macro took M3 from
+a third of a 90.3 um spine. At that width (the least that the bottom edge's
+2,404 pins need, on every other track of M3, M5 and M7) global routing
+overflowed by 43,871 tracks, nearly all of it in the lower half. At 120 um
+the crossing uses about 80% of the derated vertical tracks, as the channel
+between the slice rows did at 90.3 um without overflow, and the bottom pins
+use 70% of their 3,455 slots.
 
 The lower slices stand on a 192 nm grid above the core's edge, and the upper
 ones 24 nm off that grid: with the M4 and M6 tracks both on a 12 nm offset,
@@ -171,12 +173,19 @@ on the left edge within that channel, on every other M4 and M6 track (62% of
 the 142 slots), and their wires reach the register block through it. Miss,
 fill and scan pins are on the top edge within the spine's width.
 
-The spine's macros stand 20 um above the core's bottom edge, which leaves the
+The tag macros stand 20 um above the core's bottom edge, which leaves the
 band along the bottom pins to the request buffer, the coalescer and the
-writeback register. The two tag macros are read in CO and compared in TC, so
-they face each other across the tag compare, 24 um apart about the spine's
-centre line (MY on the left, R0 on the right). The lane-group macro, written
-in TC, sits 10 um above them.
+writeback register. They are read in CO and compared in TC, so they face
+each other across the tag compare, 24 um apart about the spine's centre line
+(MY on the left, R0 on the right). The lane-group macro stands on the centre
+line with its top 10 um below the channel. Only M6 crosses a macro
+horizontally, and the lower slices' responses cross the spine to their lanes'
+writeback bits at the bottom: with the lane-group macro just above the tags,
+those wires overflowed global routing at y = 30 to 90 um by 3,888 tracks, and
+with it high in the lower half by 300. A soft placement blockage 4 um wide
+along each spine macro's pin edge keeps the placer's cells off it, so that
+the lane-group macro's 256-bit buses can fan out and the hold buffers of the
+macros' inputs find room.
 
 The top blocks M6 over the slices' 31 open stripes of each row, across the
 whole width, for the texture buses. Its own M6 straps in the spine continue
@@ -210,10 +219,9 @@ density is 0.55, a little above the 46% that the cells reach when routed: the
 slice is wire-bound, with 1,498 pins on one edge and the 256-bit sector bus
 running its length, and this density spreads the cells evenly over the band
 between the macros and the pins instead of packing them into clumps. The
-spine fills only 28% of its free area, and its logic sits where its data
-enters and leaves, along the bottom pins and at the top. A target of 0.60
-keeps it there and keeps the CO and TC stages short, instead of spreading it
-over the spine's full height.
+spine fills only about a fifth of its free area. At a target of 0.60 its
+logic was packed into the lower half and global routing overflowed there,
+so the target is 0.45, which spreads the lower half's logic further up.
 
 After detailed placement, ``flow/common/post_place.tcl`` runs two passes of
 setup repair (sizing, buffering, pin swaps and Vt swaps to SLVT) on the flow's

@@ -58,7 +58,7 @@ $(SLICE_VIEWS)/kolda_slice.lef: $(SLICE_RESULTS)/6_final.odb $(ROOT)/flow/kolda_
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/kolda_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/kolda_slice.spef
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_VIEWS)/kolda_slice.sdc
-	$(call stages,stamp,kolda_slice)
+	$(call stages,stamp-views,kolda_slice)
 
 # top
 lsu-synth: slice-abstract

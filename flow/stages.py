@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Keeps a level's flow results in step with the content of their inputs.
 
-usage: flow/stages.py check LEVEL WORK   (before the flow runs)
-       flow/stages.py stamp LEVEL WORK   (after it ends)
+usage: flow/stages.py check LEVEL WORK         (before the flow runs)
+       flow/stages.py stamp LEVEL WORK         (after it ends)
+       flow/stages.py stamp-views LEVEL WORK   (after the views are written)
 
 The flow's make compares dates. A checkout laid anew is newer than every
 result, and a results folder brought back from another session can be newer
@@ -34,7 +35,7 @@ STAGES = {
         ("4", ["flow/common/pre_cts.tcl", "flow/common/post_cts.tcl"]),
         ("5", ["flow/kolda_slice/trim_straps.tcl"]),
         ("6", []),
-        ("views", ["flow/kolda_slice/abstract.tcl"]),
+        ("views", ["flow/kolda_slice/abstract.tcl", "@final"]),
     ],
     "kolda_lsu": [
         ("1", ["designs/kolda_lsu.json", "rtl/lib/*.sv", "rtl/spine/*.sv", "constraints/kolda_lsu.sdc",
@@ -53,6 +54,10 @@ STAGES = {
 def input_files(level, work, patterns):
     files = []
     for pattern in patterns:
+        if pattern == "@final":
+            final = work / "results" / "asap7" / level / "base" / "6_final.odb"
+            files += [final] if final.exists() else []
+            continue
         if pattern == "@views":
             views = work.parent / "kolda_slice" / "views"
             files += sorted(views.glob("kolda_slice*.lef")) + sorted(views.glob("kolda_slice_*.lib"))
@@ -93,21 +98,27 @@ def stage_outputs(level, work, stage):
 
 
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in ("check", "stamp") or sys.argv[2] not in STAGES:
+    if len(sys.argv) != 4 or sys.argv[1] not in ("check", "stamp", "stamp-views") or sys.argv[2] not in STAGES:
         sys.exit(__doc__)
     action, level, work = sys.argv[1], sys.argv[2], pathlib.Path(sys.argv[3]).resolve()
     stamp_file = work / "stages.json"
     hashes = stage_hashes(level, work)
     stages = [stage for stage, _ in STAGES[level]]
 
-    if action == "stamp":
-        done = {stage: hashes[stage] for stage in stages if any(path.exists() for path in stage_outputs(level, work, stage))}
+    recorded = json.loads(stamp_file.read_text()) if stamp_file.exists() else {}
+    if action.startswith("stamp"):
+        # the views are stamped only by the step that writes them
+        done = {stage: hashes[stage] for stage in stages
+                if stage != "views" and any(path.exists() for path in stage_outputs(level, work, stage))}
+        if action == "stamp-views":
+            done["views"] = hashes["views"]
+        elif "views" in recorded:
+            done["views"] = recorded["views"]
         work.mkdir(parents=True, exist_ok=True)
         stamp_file.write_text(json.dumps(done, indent=1) + "\n")
         print(f"stages: {level} stamped {' '.join(done)}")
         return
 
-    recorded = json.loads(stamp_file.read_text()) if stamp_file.exists() else {}
     stale = None
     for stage in stages:
         present = any(path.exists() for path in stage_outputs(level, work, stage))

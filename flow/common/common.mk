@@ -24,6 +24,8 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SLOW_PARTITION_LIBS)
 export ADDITIONAL_LEFS = $(SLVT_LEF) $(MACRO_LEFS) $(PARTITION_LEFS)
 export ADDITIONAL_GDS = $(SLVT_GDS)
 export GDS_ALLOW_EMPTY = fake.*
+# fill of both Vts, since repair swaps some cells to SLVT
+export FILL_CELLS = $(foreach vt,L SL,$(addsuffix $(vt),$(FILL_CELLS_T)))
 
 # floorplan and placement
 export TAPCELL_TCL = $(KOLDA_FLOW)/common/tapcell.tcl
