@@ -104,15 +104,13 @@ lsu-image:
 		-rd png=$(ROOT)/runs/kolda_lsu_placed.png -rd width=400 -rd height=640
 
 # pictures of the routed levels, from their GDS
-LAYER_PROPERTIES = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
-
 slice-image-routed:
 	klayout -zz -r $(ROOT)/flow/common/gds_image.py -rd gds=$(SLICE_RESULTS)/6_final.gds \
-		-rd lyp=$(LAYER_PROPERTIES) -rd png=$(ROOT)/runs/kolda_slice_routed.png -rd width=480 -rd height=1220
+		-rd png=$(ROOT)/runs/kolda_slice_routed.png -rd width=480 -rd height=1220
 
 lsu-image-routed:
 	klayout -zz -r $(ROOT)/flow/common/gds_image.py -rd gds=$(LSU_RESULTS)/6_final.gds \
-		-rd lyp=$(LAYER_PROPERTIES) -rd png=$(ROOT)/runs/kolda_lsu_routed.png -rd width=800 -rd height=1280
+		-rd png=$(ROOT)/runs/kolda_lsu_routed.png -rd width=800 -rd height=1280
 
 # CI: the slice from a clean folder through placement, and its checks
 ci-place:

@@ -23,7 +23,7 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 OLD = 946684800  # 2000-01-01
 
-COMMON = ["flow/Makefile", "flow/common/common.mk", "flow/common/design_files.py"]
+COMMON = ["flow/common/common.mk", "flow/common/design_files.py"]
 STAGES = {
     "kolda_slice": [
         ("1", ["designs/kolda_slice.json", "rtl/lib/*.sv", "rtl/slice/*.sv", "constraints/kolda_slice.sdc",

@@ -38,3 +38,8 @@ input_ns = [0.0, 0.8232]
 output_ns = [0.0, 0.8232]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer to bypass; test_mode is a port so that every slice and the top share one scan interface, and the top drives it"
