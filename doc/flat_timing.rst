@@ -213,6 +213,41 @@ time of a response pin is 754.3 ps. Three findings stand out.
   up across a wire with no register.
 * In shift mode every budget holds except ``output_min``, as above.
 
+Development run with the routed slice
+-------------------------------------
+
+The slice's routed netlist and SPEF came out while the top was still being
+placed. A snapshot of both, taken into ``build/flat_timing/slice_6_final/``,
+was timed with the top's development netlist::
+
+    scripts/flat_timing.sh --dev --slice-netlist build/flat_timing/slice_6_final/6_final.v \
+        --slice-spef build/flat_timing/slice_6_final/6_final.spef --out build/flat_timing/dev_routed_slice
+
+The slice's extracted SPEF was read under all four paths with no warning and
+no driver left without parasitics. The run has 166,880 leaf cells and took
+108 to 137 s a session. It still fails as a development run, with 29
+failures.
+
+==========  ==========  =============  ==============  ==============  =================
+Instance    Mean clock  ``input_max``  ``output_max``  ``output_min``  ``output_min``
+            slow        slow           slow            slow            fast
+==========  ==========  =============  ==============  ==============  =================
+u_slice0    581.7       826.0 (1 pin)  292.5 (3 pins)  -23.4           6.2 (16 pins)
+u_slice1    552.5       795.9          376.8           21.2 (130)      40.3 (379)
+u_slice2    541.4       732.4          492.6           6.1 (19)        0.5 (2)
+u_slice3    530.0       686.4          599.6           26.2 (171)      14.2 (120)
+==========  ==========  =============  ==============  ==============  =================
+
+The clock reaches the routed slice's registers about 31 ps later than the
+old slice's, against the same top. The input and setup misses are
+again only ``scan_in`` and ``scan_out``. The worst command pin arrives 496.3 to
+537.8 ps after the slice's mean and the least required time of a response
+pin is 721.7 ps. The hold side of the response budget misses by up to
+40.3 ps, less than before. Setup WNS at func, slow is -36.5 ps on the same
+``req_valid`` paths as before. That is 16.8 ps worse, because the later
+slices move the flat mean that the top's port budgets count from (564.0
+against 549.1 ps).
+
 Runs on bad inputs
 ------------------
 
@@ -268,8 +303,9 @@ instance.
 Open items
 ----------
 
-* The routed netlists and SPEFs of both levels are not there yet, so the run
-  that counts (without ``--dev``) has not been made.
+* The top's routed netlist and SPEF are not there yet, so the run that
+  counts (without ``--dev``) has not been made. Only the slice's routed views
+  have been timed, against the top's development netlist.
 * The hold side of the response budget and the func-mode scan budgets miss
   in the development run. They are to be judged again on the routed
   databases before either level changes.
