@@ -542,11 +542,22 @@ def scan_elements(block):
             data = inst.findITerm("D").getNet()
             for iterm in data.getITerms() if data else []:
                 mux = iterm.getInst()
-                if iterm.isOutputSignal() and mux.getMaster().getName().startswith("AO22") \
-                        and mux.findITerm("B2").getNet() is not None \
-                        and mux.findITerm("B2").getNet().getId() in scan_enable:
-                    elements[mux.findITerm("B1").getId()] = inst
+                pin = mux_chain_pin(mux, scan_enable) if iterm.isOutputSignal() else None
+                if pin:
+                    elements[mux.findITerm(pin).getId()] = inst
     return elements
+
+
+# The stitcher puts the select on B2 and the chain on B1, but repair may swap
+# the pins of either pair, so the chain input is the partner of the select.
+def mux_chain_pin(mux, scan_enable):
+    if not mux.getMaster().getName().startswith("AO22"):
+        return None
+    for pin, partner in (("B2", "B1"), ("B1", "B2"), ("A2", "A1"), ("A1", "A2")):
+        net = mux.findITerm(pin).getNet()
+        if net is not None and net.getId() in scan_enable:
+            return partner
+    return None
 
 
 def clock_port(net):
@@ -635,7 +646,7 @@ def trace_chain(block, elements, chain):
             return members, "ends on an open output"
 
 
-def feeds_one_flop(inst):
+def feeds_one_flop(inst, scan_enable):
     net = inst.findITerm("QN").getNet()
     for _ in range(8):
         loads = output_net_loads(net) if net else []
@@ -645,7 +656,9 @@ def feeds_one_flop(inst):
         master = load.getInst().getMaster().getName()
         if load.getMTerm().getName() == "D" and re.match(r"(SDFH|DFF)", master):
             return True
-        if master.startswith("AO22") and load.getMTerm().getName() == "A1":
+        chain_pin = mux_chain_pin(load.getInst(), scan_enable)
+        if chain_pin and load.getMTerm().getName() in ("A1", "A2", "B1", "B2") \
+                and load.getMTerm().getName() != chain_pin and load.getNet().getId() not in scan_enable:
             net = load.getInst().findITerm("Y").getNet()
         elif re.match(r"(BUF|INV)", master):
             net = load.getInst().findITerm("Y").getNet()
@@ -668,6 +681,7 @@ def reset_synchronizer(inst):
 
 def check_chains(checks, block, chains):
     elements = scan_elements(block)
+    scan_enable = scan_enable_nets(block)
     seen = {}
     lengths = {}
     faults = []
@@ -679,7 +693,7 @@ def check_chains(checks, block, chains):
         clocks = {clock_port(inst.findITerm("CLK").getNet()) for inst in members}
         if len(clocks) != 1:
             faults.append(f"chain {chain} has clocks {sorted(map(str, clocks))}")
-        if members and feeds_one_flop(members[-1]):
+        if members and feeds_one_flop(members[-1], scan_enable):
             faults.append(f"chain {chain} ends on {members[-1].getName()}, which only feeds another flop")
         for inst in members:
             seen[inst.getName()] = seen.get(inst.getName(), 0) + 1
@@ -701,7 +715,6 @@ def check_chains(checks, block, chains):
                  and not reset_synchronizer(inst))]
     if plain:
         faults.append(f"{len(plain)} flops without scan, first {plain[0]}")
-    scan_enable = scan_enable_nets(block)
     unshifted = [inst.getName() for inst in elements.values()
                  if inst.getMaster().getName().startswith("SDFH")
                  and (inst.findITerm("SE").getNet() is None

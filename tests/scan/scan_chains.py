@@ -115,7 +115,7 @@ def scan_endpoints(module, net, modules, parity=0, seen=None):
             found.append(("flop", name, parity))
         elif master in modules and pin.startswith("scan_in"):
             found.append(("block", (name, pin), parity))
-        elif SCAN_MUX.match(master) and pin == "B1" and is_scan_mux(module, pins):
+        elif SCAN_MUX.match(master) and pin == scan_mux_input(module, pins):
             found.append(("mux", name, parity))
         elif BUFFER.match(master) and pin == "A":
             found += scan_endpoints(module, pins["Y"], modules, parity, seen)
@@ -124,11 +124,11 @@ def scan_endpoints(module, net, modules, parity=0, seen=None):
     return found
 
 
-# an AO22 in front of a reset flop, selected by scan_en or a buffered copy
-def is_scan_mux(module, pins):
-    if reset_flop_of(module, pins) is None:
-        return False
-    net = module.net(pins.get("B2", ""))
+PARTNER = {"A1": "A2", "A2": "A1", "B1": "B2", "B2": "B1"}
+
+
+def carries_scan_enable(module, net):
+    net = module.net(net)
     for _ in range(64):
         if net == module.net("scan_en"):
             return True
@@ -136,6 +136,18 @@ def is_scan_mux(module, pins):
             return False
         net = module.net(module.buffer_inputs[net])
     return False
+
+
+# An AO22 in front of a reset flop, selected by scan_en or a buffered copy.
+# The stitcher puts the select on B2 and the chain on B1, but repair may swap
+# the pins of either pair, so the chain input is the partner of the select.
+def scan_mux_input(module, pins):
+    if reset_flop_of(module, pins) is None:
+        return None
+    for pin in ("B2", "B1", "A2", "A1"):
+        if carries_scan_enable(module, pins.get(pin, "")):
+            return PARTNER[pin]
+    return None
 
 
 def reset_flop_of(module, pins):
@@ -159,8 +171,8 @@ def outputs_of(master, modules):
     return CELL_OUTPUTS
 
 
-# the A2 input of a scan mux must be scan_en inverted, or A1 could reach the
-# flop in shift mode
+# the other pair of a scan mux must be selected by scan_en inverted, or its
+# data could reach the flop in shift mode
 def inverts_scan_enable(module, net, drivers):
     parity = 0
     net = module.net(net)
@@ -189,8 +201,13 @@ def shift_ties(module, master, pins, modules, drivers):
     if master in modules:
         inputs = {name for direction, name, _, _ in modules[master].ports if direction == "input"}
         return {pin for pin in pins if base(pin) in inputs and base(pin) not in BLOCK_SHIFT_PINS}
-    if SCAN_MUX.match(master) and is_scan_mux(module, pins) and inverts_scan_enable(module, pins["A2"], drivers):
-        return {"A1"}
+    chain_input = scan_mux_input(module, pins) if SCAN_MUX.match(master) else None
+    if chain_input is None:
+        return set()
+    other = ("A1", "A2") if chain_input.startswith("B") else ("B1", "B2")
+    for pin in other:
+        if inverts_scan_enable(module, pins.get(pin, ""), drivers):
+            return {PARTNER[pin]}
     return set()
 
 
