@@ -303,7 +303,8 @@ clock, and the layout check traces each chain's clock again.
 
 ``tests/cases/scan_cut.py NETLIST OUT INSTANCE.PIN...`` copies a netlist with
 the named pins tied low, which cuts a chain there. The failing cases below
-were made with it.
+were made with it. With ``INSTANCE.PIN:PIN`` it swaps two pins' connections
+instead, which a correct check must accept where the pins are equivalent.
 
 Results
 -------
@@ -388,6 +389,10 @@ scan, ``kolda_lsu``            the same with the scan input of      fail on chai
 scan, ``kolda_lsu``            present top run's ``3_place.odb``    pass, the same 21 chains, lengths
                                with the present slice run's         equal to the stitcher's report;
                                ``5_1_grt.odb`` beside it            in each of the three ways
+scan, ``kolda_lsu``            earlier placed top's netlist with    pass, 21 chains, 1 min 57 s; the
+                               B1 and B2 of the scan mux of         layout check passes the present
+                               ``ev_dropped_beat`` and A1 and A2    top's database with the same swap
+                               of that of ``ev_hit`` swapped
 scan, ``kolda_slice``          present slice run's ``6_final.odb``  pass, 4 chains of 702 flops equal
                                and ``5_2_route.odb``                to the stitcher's report, 4 s
 scan, ``kolda_lsu``            present top run's ``3_place.odb``    pass, 21 chains, 2 min 7 s
@@ -426,9 +431,18 @@ On one earlier top database after clock tree synthesis (the placement of
 17:50, replaced since), the layout check reported ``FAIL scan chains: chain
 17 breaks after 1454 flops; chain 18 breaks after 193 flops; chain 19 breaks
 after 57 flops; 9325 scan flops in no chain; 81 flops without scan``, while
-the same placement passed before the clock tree. That database was rebuilt
-before the cause could be found, and the chains must be checked again on the
-next top database past the clock tree.
+the same placement passed before the clock tree. The repair after the tree
+had swapped the pins of three instances (``RSZ-0043``). Both scan scripts
+took the chain input of a scan mux to be B1 and its select B2, as the
+stitcher connects them, so a swapped B pair hid the mux from the trace. They
+now take the partner of whichever pin carries ``scan_en``. With the B pins
+of one scan mux and the A pins of another swapped, the earlier top's
+netlist (``tests/cases/scan_cut.py``) passes the scan shift and the present
+top's database passes the layout check. The previous layout check failed
+that database with ``chain 19 breaks after 848 flops; 3134 scan flops in no
+chain; 1 flops without scan``, the same kind of failure. That the swap was the whole cause
+was not shown, because the database was rebuilt, so the chains must be
+checked again on the next top database past the clock tree.
 
 Run times
 ---------
