@@ -310,8 +310,9 @@ Results
 -------
 
 The present runs in the table are the slice run whose ``6_final.odb`` was
-written at 20:49 and the top placement of 19:53. The old slice run is the
-first routed attempt, whose macro rows stood off the core edges.
+written at 20:49 and the top placement of 19:53. The old slice run is an
+earlier run that reached global routing, with its macro rows off the core
+edges.
 
 =============================  ===================================  ==================================
 Run                            Input                                Result
