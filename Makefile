@@ -10,7 +10,7 @@ CI_SLICE_PLACED := $(CI_WORK)/kolda_slice/results/asap7/kolda_slice/base/3_place
 CI_TOP_NETLIST := $(CURDIR)/$(CI_WORK)/kolda_lsu/results/asap7/kolda_lsu/base/1_2_yosys.v
 
 .PHONY: ci ci-function ci-layout test-model bench-signoff coverage-signoff mutants-signoff ci-place early-slice synth-top-ci early-top \
-	bench model place route signoff own-checks clean
+	bench model place route signoff own-checks flat-timing clean
 
 # what CI runs (the README's test command): the function checks and the
 # layout checks side by side, each printed when it ends
@@ -77,14 +77,31 @@ place:
 route:
 	$(MAKE) -f flow/Makefile lsu-final
 
-# every level from a clean checkout to GDS, then sign-off and the own checks
-signoff: route own-checks
-	signoff run signoff/kolda_slice.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/kolda_lsu.toml -j $(SIGNOFF_CORES)
+# every level from a clean checkout to GDS, then sign-off and the own checks;
+# every step runs, and the target fails if any of them failed
+FINAL_SLICE := build/flow/kolda_slice/results/asap7/kolda_slice/base/6_final.odb
+FINAL_TOP := build/flow/kolda_lsu/results/asap7/kolda_lsu/base/6_final.odb
+
+signoff: route
+	status=0; \
+	signoff run signoff/kolda_slice.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/kolda_lsu.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status
 
 own-checks:
-	tests/four_state/run.sh
-	tests/scan/run.sh kolda_slice build/flow/kolda_slice/results/asap7/kolda_slice/base/6_final.odb
+	status=0; \
+	tests/four_state/run.sh || status=1; \
+	openroad -python -exit scripts/check_floorplan.py --routed kolda_slice $(FINAL_SLICE) || status=1; \
+	openroad -python -exit scripts/check_floorplan.py --routed kolda_lsu $(FINAL_TOP) || status=1; \
+	tests/scan/run.sh kolda_slice $(FINAL_SLICE) || status=1; \
+	tests/scan/run.sh kolda_lsu $(FINAL_TOP) $(FINAL_SLICE) || status=1; \
+	exit $$status
+
+# both levels' routed netlists timed as one unit, with the slices' pin budgets
+flat-timing:
+	scripts/flat_timing.sh
 
 clean:
 	rm -rf build/*
