@@ -1,13 +1,15 @@
-# A third of the M6 tracks over the slice is left to the top: 30 of every 90
-# tracks (1.92 of 5.76 um). The slice's M6 straps, a VDD and VSS pair, sit in
-# the middle of the 60 tracks between two reserved stripes.
+# At least a third of the M6 tracks over the slice is left to the top: 31 of
+# every 90 tracks (1.984 of 5.76 um). With 30 the stripes came to 930 of 2,817
+# tracks, 9 short of a third, since the partial periods at the ends hold none.
+# The slice's M6 straps, a VDD and VSS pair, sit in the middle of the tracks
+# between two reserved stripes.
 
 proc m6_period {} {
     return 90
 }
 
 proc m6_reserved {} {
-    return 30
+    return 31
 }
 
 proc m6_track_y {track} {
