@@ -27,6 +27,12 @@ export GDS_ALLOW_EMPTY = fake.*
 # fill of both Vts, since repair swaps some cells to SLVT
 export FILL_CELLS = $(foreach vt,L SL,$(addsuffix $(vt),$(FILL_CELLS_T)))
 
+# Repair keeps slew and load 20% inside Liberty's limits. On estimated wires
+# the first routed slice came out clean, and with extracted ones at the slow
+# corner 134 pins of fifteen-load nets were up to 18% over.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # floorplan and placement
 export TAPCELL_TCL = $(KOLDA_FLOW)/common/tapcell.tcl
 export POST_FLOORPLAN_TCL = $(KOLDA_FLOW)/common/scan_insert.tcl
