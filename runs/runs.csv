@@ -7,3 +7,6 @@ kolda_lsu_placed_first,kolda_lsu,placement,-397.7,-157000,,,,8857,62016,ac6ba40
 kolda_lsu_placed,kolda_lsu,placement,+52.9,0,+15.0 (ideal clocks),,,8961,63150,adf7de6 (RTL) and 78fb8a6 (flow)
 kolda_slice_route_straps,kolda_slice,detailed route stopped after 17 passes (44 M6 markers at the pin edge),+0.3 (global route),0 (global route),,0,44,,,bfdeb3c
 kolda_slice_route_trimmed,kolda_slice,detailed route stopped in pass 5 of 12 (36 markers after pass 4),+0.3 (global route),0 (global route),,0,36,,,8d014ae
+kolda_lsu_grt_wide,kolda_lsu,global route of the placed top (probe),,,,3888,,,,a565357 without the lane-group macro move
+kolda_lsu_grt_group_high,kolda_lsu,global route of the placed top (probe),,,,300,,,,a565357 without the soft blockages
+kolda_slice_routed,kolda_slice,GDS and whole sign-off run (FAIL: structure; electrical; slack),-13.2 (func; slow),-13.2,+3.3 (func; fast),0,0,2910 (cells; no fill),22818,d95c8ba
