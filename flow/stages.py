@@ -61,6 +61,7 @@ def input_files(level, work, patterns):
         if pattern == "@views":
             views = work.parent / "kolda_slice" / "views"
             files += sorted(views.glob("kolda_slice*.lef")) + sorted(views.glob("kolda_slice_*.lib"))
+            files += sorted(views.glob("kolda_slice_*.insertion"))
             continue
         matched = sorted(ROOT.glob(pattern))
         if not matched:

@@ -18,7 +18,8 @@ MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fake
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # the slice's abstract, from the slice's own run
-SLICE_VIEWS = $(WORK_HOME)/../kolda_slice/views
+export KOLDA_SLICE_VIEWS = $(WORK_HOME)/../kolda_slice/views
+SLICE_VIEWS = $(KOLDA_SLICE_VIEWS)
 PARTITION_LEFS = $(wildcard $(SLICE_VIEWS)/kolda_slice.lef)
 SLOW_PARTITION_LIBS = $(wildcard $(SLICE_VIEWS)/kolda_slice_slow.lib)
 FAST_PARTITION_LIBS = $(wildcard $(SLICE_VIEWS)/kolda_slice_fast.lib)

@@ -1,5 +1,10 @@
+source $::env(KOLDA_FLOW)/common/floorplan_util.tcl
+
 # SRAM clock pins onto the leaf net of the nearest register whose clock
-# comes from the same root through buffers alone, so no clock gate's branch
+# comes from the same root through buffers alone, so no clock gate's branch.
+# Only the register tree's leaf nets count: a few registers hang on the delay chain
+# ahead of the register tree, and a tag macro clocked there stood 180 ps
+# early and missed setup on its write pins.
 set block [ord::get_db_block]
 
 proc tree_root {net} {
@@ -31,7 +36,9 @@ foreach inst [$block getInsts] {
         if {![dict exists $roots $name]} {
             dict set roots $name [tree_root $net]
         }
-        lappend leaves [list [$inst getLocation] $net [dict get $roots $name]]
+        if {[string match clknet_leaf_*_regs $name]} {
+            lappend leaves [list [$inst getLocation] $net [dict get $roots $name]]
+        }
     }
 }
 
@@ -59,5 +66,71 @@ foreach entry $::sram_clock_pins {
     $iterm connect $best
     utl::report "post_cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
 }
+
+# slices
+# Each slice's clock pin is driven by a buffer of its own beside the pin, fed
+# from the clock port with repeaters on the long runs. The slices' registers
+# sit a slice's insertion delay behind their pins, so the main tree is
+# delayed at its root by as much as the slices' registers would otherwise
+# trail the spine's.
+set root [[$block findBTerm clk] getNet]
+set tree_root_pins {}
+foreach iterm [$root getITerms] {
+    if {![$iterm isOutputSignal]} {
+        lappend tree_root_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+foreach entry $::slice_clock_pins {
+    [lindex $entry 0] connect $root
+}
+estimate_parasitics -placement
+foreach entry $::slice_clock_pins {
+    set iterm [lindex $entry 0]
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set pin [$iterm getBBox]
+    set box [$inst getBBox]
+    set y [dbu_um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    if {[$inst getOrient] in {R0 MX}} {
+        set x [dbu_um [expr {[$box xMax] + [um_dbu 3.0]}]]
+    } else {
+        set x [dbu_um [expr {[$box xMin] - [um_dbu 3.0]}]]
+    }
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$root getName] -load_pins [list $name/clk] \
+        -location [list $x $y] -buffer_name ${name}_clkbuf -net_name ${name}_clk
+}
+repair_clock_nets
+
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set insertion_file $::env(KOLDA_SLICE_VIEWS)/kolda_slice_slow.insertion
+set insertion [string trim [read [set channel [open $insertion_file]]]]
+close $channel
+set spine_mean [mean_clock_arrival clk slow]
+set slice_sum 0.0
+foreach entry $::slice_clock_pins {
+    set iterm [lindex $entry 0]
+    set vertex [lindex [[sta::find_pin "[[$iterm getInst] getName]/clk"] vertices] 0]
+    set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
+    set slice_sum [expr {$slice_sum + [sta::time_sta_ui $arrival]}]
+}
+set slice_mean [expr {$slice_sum / [llength $::slice_clock_pins] + $insertion}]
+set trail [expr {$slice_mean - $spine_mean}]
+utl::report "post_cts: spine registers at [format %.1f $spine_mean] ps, slice registers at [format %.1f $slice_mean] ps"
+
+# root delay, one buffer at a time until the spine trails the slices by less
+# than one buffer's delay
+set step 0
+while {$trail > 15.0 && $step < 20} {
+    set driver_net [get_full_name [get_nets -of_objects [get_pins [lindex $tree_root_pins 0]]]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $driver_net -load_pins $tree_root_pins \
+        -buffer_name clk_root_delay_$step -net_name clk_root_delay_$step
+    estimate_parasitics -placement
+    set trail [expr {$slice_mean - [mean_clock_arrival clk slow]}]
+    incr step
+}
+utl::report "post_cts: $step root delay buffers, spine registers [format %.1f $trail] ps before the slices' registers"
 
 source $::env(KOLDA_FLOW)/common/post_cts.tcl

@@ -97,6 +97,14 @@ if {$::env(KOLDA_VIEW) eq "lef"} {
     }
     set_clock_latency -source 0 [all_clocks]
     set corner $::env(CORNERS)
+
+    # the mean clock arrival at the slice's registers, which the top's tree
+    # allows for at each slice's clock pin
+    if {$tree_built} {
+        set insertion [open $views/kolda_slice_$corner.insertion w]
+        puts $insertion [format %.1f [mean_clock_arrival clk]]
+        close $insertion
+    }
     write_timing_model -scene $corner -library_name kolda_slice_$corner -cell_name kolda_slice \
         $views/kolda_slice_$corner.lib
 }
