@@ -45,7 +45,7 @@ not kept in the repository)::
 
    PASS  placement, grid, size, design, macros, equiv, lvs, rtl, crossings,
          routing, parasitics, corners, power, ir, bench, exceptions, clocks,
-         constrained, coverage, sdc
+         constrained, coverage, sdc, drc, gatesim, mutants
    FAIL  structure    fail unread_input: ... test_mode
    FAIL  electrical   fail slew/func/SS: 134 pins over; worst _16401_/B2
                       0.377 ns (at most 0.32)
@@ -94,6 +94,7 @@ them), against the 20% that the floorplan allowed. The growth is now 25%.
 The M6 stripes came to 930 tracks because the eight-row margin added 50
 tracks and no stripe. The slice now reserves 31 tracks of every 90.
 
-Not yet judged when this record was written: drc, gatesim, mutants and the
-project checks of this run. The next slice run, with all four fixes, is
-recorded in the run table.
+The run's verdict was SIGNOFF FAIL, with 24 checks passed (drc, gatesim and
+mutants among them) and structure, electrical, slack and record failed. The
+record check failed because ``runs/signoff.csv`` had no row yet. The next
+slice run, with all four fixes, is recorded in the run table.
