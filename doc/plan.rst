@@ -130,11 +130,15 @@ macros).
 The top is a rectangle with the spine down the middle and two slices on each
 side: ``u_slice0`` lower left (R0), ``u_slice1`` lower right (MY),
 ``u_slice2`` upper left (MX) and ``u_slice3`` upper right (R180). The spine's
-width is set by the 2,404 pins of the bottom edge on M3, M5 and M7. The only
+width, 120 um, is set by the vertical wiring beside the lane-group macro,
+which a spine as narrow as the 2,404 bottom pins allow (90.3 um) could not
+route. The only
 plain channel, between the upper and lower slices, is at most 10 um wide and
 carries the AHB-Lite wires to the register block at mid-height. Request,
-writeback, coalescer, tags, CAM, lane-group macro and writeback register sit
-at the bottom of the spine, and the fill buffer and miss queue at the top.
+writeback, coalescer, tags, CAM and writeback register sit at the bottom of
+the spine, the lane-group macro high in its lower half, where the lower
+slices' responses can cross the spine beneath it, and the fill buffer and
+miss queue at the top.
 
 Clocking and resets
 -------------------
@@ -174,3 +178,16 @@ Static IR drop is held to 2.5% of the supply in total, 1.0% within the slice
 and 1.5% at the top. Each slice counts in the top's analysis with the power of
 its own run, including its four macros at 4 mW each. SLVT is used on
 critical paths only, at most 25% of the cells at each level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit adf7de6, the last change under ``rtl/`` and
+``sim/models/``, after the first pass of both levels through routing and
+sign-off called for no change to it. From then on the RTL changes only for a
+reason from a report, a review finding or a failing test, which the commit
+names. A change asked for as an ECO leaves the frozen RTL and scripts as they
+are: the ECO is a script on the routed database, with its RTL or test change
+as a patch in ``eco/``, and has its own sign-off configuration with the same
+limits and a ``[frozen]`` table. Each level's routed outline is recorded in
+the run records and joins the limits at the freeze.

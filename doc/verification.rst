@@ -234,7 +234,10 @@ Each run is selected by ``+test=NAME``.
        core is reset, and one of the lines is loaded again on its reused id.
        After that reset, a beat naming the first entry taken, whose miss
        request the L2 has not yet taken, must be dropped. Last, ``rst_n`` is asserted in a
-       cycle with a beat on the link.
+       cycle with a beat on the link. The run ends with two resets of an
+       idle unit, the second with ``test_mode`` high, after which
+       ``req_ready`` must rise exactly two cycles earlier, since test mode
+       bypasses the reset synchronizer.
      - R4, resets, model scenarios 1 and 2
    * - ``fabric_reset``
      - A write of ``CONFIG`` and a read, each in the first ``hclk`` cycle
@@ -411,8 +414,9 @@ the scan and test ports, which the bench holds low. The mutant check of
 modules caught and 16 of 20 in control logic (bars 26 and 14). The survivors
 are the writeback register's load enable, the reset of the CAM's miss-taken
 bits and of the merge event flag, the fill check's live term of entry 0, the
-test-mode path of the reset synchronizer, the issue hold of held groups, and
-three terms of the CAM's hand-off to the next waiting entry. The scenarios
+issue hold of held groups, and three terms of the CAM's hand-off to the next
+waiting entry. The test-mode path of the reset synchronizer survived too
+until ``core_reset`` gained its test-mode reset (see Coverage). The scenarios
 aimed at the miss-taken bits and at the hand-off did not catch them, and why
 is not yet known.
 
