@@ -182,9 +182,10 @@ critical paths only, at most 25% of the cells at each level.
 RTL freeze
 ----------
 
-The RTL is frozen at commit adf7de6, the last change under ``rtl/`` and
-``sim/models/``, after the first pass of both levels through routing and
-sign-off called for no change to it. From then on the RTL changes only for a
+The RTL is frozen at commit f03d1f3. Its change to the slice's input stage
+(one clock gate for each group of four lanes, since the bank's single gate
+missed setup at the slice's sign-off) was the last that the first pass of
+both levels through routing and sign-off called for. From then on the RTL changes only for a
 reason from a report, a review finding or a failing test, which the commit
 names. A change asked for as an ECO leaves the frozen RTL and scripts as they
 are: the ECO is a script on the routed database, with its RTL or test change
