@@ -45,6 +45,12 @@ export KOLDA_SCAN_CHAINS = clk {16 17 18 19} hclk {20}
 export PRE_CTS_TCL = $(KOLDA_FLOW)/kolda_lsu/pre_cts.tcl
 export POST_CTS_TCL = $(KOLDA_FLOW)/kolda_lsu/post_cts.tcl
 
+# routing
+# Global routing goes on to detailed routing with the overflow that ten extra
+# passes leave, so that the first full pass measures where the top's wiring
+# does not fit instead of stopping before it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 # The grid's M8 and M9 have no resistance in the platform, which stops the
 # flow's own drop analysis (PSM-0021). Sign-off measures the drop instead.
 export PWR_NETS_VOLTAGES =
