@@ -236,12 +236,30 @@ Clocking
 
 The placed timing below uses ideal clocks. Both levels then build their
 trees in the flow's tree step, with the SDC read again after it so that port
-budgets count from the mean clock arrival. At the top the SRAM clock pins are
-taken off the net before the tree and joined to the nearest register leaf
-after it, and the register tree is balanced against the insertion delay that
-the slice's views state. The routing records give the figures of the first
-trees. Clock gates are the RTL's ``kolda_clock_gate`` instances (5 in the
-slice, 239 in the top), kept as cells from synthesis.
+budgets count from the mean clock arrival.
+
+In the slice the builder's own tree serves the registers and the clock
+gates. The input stage has one gate for each group of four lanes, since its
+gates' enables come straight from the command pins, whose budget counts from
+the mean arrival. The slice's views state the mean clock arrival of its
+registers at each corner (282.6 ps slow, 212.1 ps typical and 171.9 ps fast
+in the signed-off run).
+
+At the top the builder, given the slices, put them and all 175 clock gates
+on one macro tree balanced to the slices' insertion, ahead of a delay chain
+that fed the registers, so every gate and SRAM was clocked about 300 ps
+before the registers that drive its enable or inputs. The slice and SRAM
+clock pins are therefore taken off the net before the tree, and the builder
+serves the spine's registers and gates alone. After it, each SRAM joins the
+register tree's leaf nearest to it behind a buffer of its own, and each
+slice's clock pin gets a buffer of its own 3 um from the pin, fed from the
+clock port with repeaters on the long runs. The root of the spine's tree is
+then delayed, one buffer at a time, until the spine's registers trail the
+slices' registers (pin arrival plus the stated mean insertion) by less than
+15 ps. In the first run the spine's registers already trailed by 44.8 ps
+(503.1 ps against 458.2 ps at the slow corner), so no delay was added.
+Clock gates are the RTL's ``kolda_clock_gate`` instances (19 in the slice,
+239 in the top), kept as cells from synthesis.
 
 Scan
 ----

@@ -95,8 +95,11 @@ select are clocked every cycle.
 =============================  =====  =========================  ========================
 Instance                       Bits   Registers                  Enable
 =============================  =====  =========================  ========================
-``u_input/u_read_gate``        195    mask, offset, size         read command at the pins
-``u_input/u_fill_gate``        256    fill data                  fill command at the pins
+``u_input/g_group[g]/         24     mask and offsets of lanes  read command at the pins
+u_read_gate`` (8)                     4g to 4g+3 (and size in
+                                      group 0)
+``u_input/g_group[g]/         32     fill data of lanes 4g to   fill command at the pins
+u_fill_gate`` (8)                     4g+3
 ``u_crossbar/u_address_gate``  195    address stage lane fields  read in the input stage
 ``u_crossbar/u_select_gate``   1123   lane words, byte offsets,  read in the address
                                       mask, size                 stage
@@ -107,6 +110,12 @@ Instance                       Bits   Registers                  Enable
 
 The output register loads the zeros of an idle cycle once after each read, so
 it holds zero without being clocked while the slice is idle.
+
+The input stage's gates take their enables straight from the command pins,
+whose budget counts from the mean clock arrival at the registers. A gate's
+clock pin stands above its subtree, ahead of that mean, so each gate serves
+only a group of four lanes: with one gate for the whole bank its enable
+missed setup by 13 ps at sign-off.
 
 Reset
 -----

@@ -10,25 +10,29 @@ as four 256-bit beats on a credit link. A 32-bit AHB-Lite slave on the
 `kolda_lsu` holds the spine logic, three SRAM macros and four instances of the
 hardened bank slice `kolda_slice`, each with four SRAM macros.
 
-![kolda_lsu placed](runs/kolda_lsu_placed.png)
+![kolda_slice routed](runs/kolda_slice_routed.png)
 
-The bench figures come from commit 068d092 and the layout figures from the commits that their rows name.
-**The design is not signed off.** No level has been routed to GDS, so no
-whole sign-off run exists yet. The open items are listed below.
+**The slice is signed off; the unit is not.** `kolda_slice` passed a whole
+`signoff` run (SIGNOFF PASS) on the flow of commit 519385d, whose RTL is the
+frozen RTL of commit f03d1f3. The top has been placed, given its clock trees
+and routed globally, but has not reached GDS, so no whole sign-off run of the
+top and no flat timing run exist yet. The bench figures come from the same
+commit; other figures name their runs.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| one line a cycle for coalesced warps | 1.00 lines a cycle | `signoff --only bench`, run `workload` (`bench_lines_per_cycle`) |
-| hit latency within 9 cycles, every slice | 8, 8, 8, 8 cycles (slices 0 to 3) | `signoff --only bench`, run `latency` |
+| one line a cycle for coalesced warps | 1.00 lines a cycle | `signoff`, run `workload` (`bench_lines_per_cycle`) |
+| hit latency within 9 cycles, every slice | 8, 8, 8, 8 cycles (slices 0 to 3) | `signoff`, run `latency` |
 | hits at one line a cycle with every CAM entry outstanding | 1.00 lines a cycle | run `outstanding` |
-| testbench catches mutants (26 of 30, 14 of 20 in control) | top 26 of 30 and 15 of 20; slice passes | `signoff --only mutants`, CI run on 068d092 |
-| placed slow-corner WNS within 5% of 1,176 ps (-59 ps) | slice +168.0 ps, top +52.9 ps (ideal clocks) | `runs/placement.rst`, commits dc746f8 and 78fb8a6 |
-| about 94,000 placed cells in all (19,000 a slice, 18,000 spine, estimates) | 138,234: slice 18,771, top 63,150, taps included | same |
-| slice utilization 46% (routed) | 39.5% placed; not yet measured routed | `scripts/check_floorplan.py` on the placed slice |
-| SLVT at most 25% of cells a level | slice 0, top 3 cells (placed) | same |
-| static IR drop 1.0% slice, 1.5% top | not yet measured | none |
-| slice coverage 90% of lines and branches | 100% and 100% | `signoff --only coverage`, `runs/kolda_slice_signoff.rst` |
-| sign-off of both levels | not reached: the slice stops in detailed routing, the top in global routing | `runs/kolda_slice_route_trimmed` row of `runs/runs.csv`, `runs/kolda_lsu_route.rst` |
+| coverage 90% of lines and branches | top 715 of 715 lines, 280 of 280 branches; slice 47 of 47, 13 of 13 | `signoff --only coverage`, in CI |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | top 26 of 30 and 16 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants`, in CI |
+| slice timing at both corners, both modes | setup +12.6 ps, hold +0.5 ps | `runs/kolda_slice_signoff_pass.rst` |
+| static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.5 mW; top not measured | same |
+| slice utilization 46% (routed) | 44.3%, outside 46% within one point | `scripts/check_floorplan.py --routed` on the same slice |
+| a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them | same |
+| SLVT at most 25% of cells a level | slice 0.29% (routed); top 0.82% after the tree | same; own checks manual |
+| about 94,000 placed cells in all (estimates) | slice 21,686 logic cells routed; top 63,150 placed, plus 13,434 hold buffers at the tree | `runs/runs.csv` |
+| top through routing and sign-off | global route, then detailed route (see the run table) | `runs/kolda_lsu_floorplan.rst`, `runs/runs.csv` |
 
 ## Status
 
@@ -39,30 +43,41 @@ Closed:
   (`doc/model_checking.rst`), Python reference model
   (`doc/reference_model.rst`)
 - RTL of every unit at full size, the testbench (eleven runs), constraints
-  by mode, and both levels placed on their designed floorplans
+  by mode. The RTL is frozen at commit f03d1f3 (the plan's "RTL freeze"
+  section says what may change it).
+- `kolda_slice` from synthesis to GDS and its hand-off views (abstract LEF
+  with the M6 stripes open, Liberty for each corner written in a session of
+  its own, netlist, SPEF, SDC, the mean clock arrival of its registers), and
+  SIGNOFF PASS on it, recorded in `runs/signoff.csv`.
+- Coverage of both levels in CI, the four-state check and the scan shift
+  check of the routed slice (four chains of 702), the layout checks of the
+  routed slice.
 
 Open:
 
-- Back end of both levels. Clock trees are built at both levels. The
-  slice routes globally with no overflow, but its detailed route has not
-  finished: the last run stopped in its fifth pass with 26 markers at the M6
-  pins beside the reserved stripes, and with the macros flush with the core
-  edges their M4 pins sit 12 nm off the tracks, which left 22 nets
-  unroutable in an earlier run. An eight-row core margin in y would put them
-  on the tracks. The top's global route overflows by 43,871 tracks at the
-  lower slices' pin edges and around the spine's macros. No GDS, hand-off
-  views from a routed slice, whole sign-off run, flat timing, power or IR
-  drop exist yet (`runs/kolda_slice_route_*.rst`, `runs/kolda_lsu_route.rst`,
-  `runs/kolda_slice_signoff.rst`).
-- Mutant survivors: the check passes at both levels (top 26 of 30 and 15 of
-  20), and the survivors that remain are listed in the verification manual.
-- Size: 138,234 placed cells against the estimate of about 94,000, because
-  the spine holds about 12,600 flip-flops of storage that the plan fixes.
-  `MISS_LINES` is kept at 16 (the plan says why).
-- Coverage is not in CI yet, and the RTL is not frozen.
-- The scan shift check has run on the placed slice only, and the four-state
-  check misses a removed reset of the slice's output hold register (the
-  own-checks manual says why).
+- The top. Its floorplan was widened to a 120 um spine and its lane-group
+  macro moved, which took global-route overflow of the placed top from
+  43,871 to 300 tracks. The clock tree now leaves the slices and SRAMs off
+  the builder's tree (they had put every clock gate 300 ps ahead of the
+  registers), but hold repair at the tree took 13,434 buffers and left
+  -106.7 ps on scan paths. After the tree the global route overflows again,
+  and the flow goes on to detailed routing with that overflow so that it is
+  measured. No top GDS, top sign-off run, power or IR drop of the top, or
+  flat timing exists yet. `make signoff` runs them when the top routes.
+- The top has been built with the first routed slice (68.04 um wide); the
+  signed-off slice is 69.336 um wide, so the top must be rebuilt on its
+  views.
+- Slice utilization: 44.3% against 46% within one point. The floorplan's
+  growth factor rests on the hold buffer count, which moved by 780 between
+  two runs.
+- The slice's hold margin at the fast corner is 0.5 ps, and flat timing may
+  read it worse.
+- Mutant survivors at the top (four of 30) are listed in the verification
+  manual. The four-state check misses a removed reset of the slice's output
+  hold register (the own-checks manual says why).
+- Size: 138,234 placed cells at the last placement against the estimate of
+  about 94,000, because the spine holds about 12,600 flip-flops of storage that
+  the plan fixes. `MISS_LINES` is kept at 16 (the plan says why).
 
 ## Using the repository
 
@@ -70,9 +85,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench`
-and the mutant check on both levels, the slice flow through global placement
-with its checks, `signoff run --early` on both levels and the floorplan check.
+It runs the reference model's tests, `signoff run --only lock,design,bench`,
+the coverage check and the mutant check on both levels, the slice flow
+through global placement with its checks, `signoff run --early` on both
+levels and the floorplan check.
 
 Other targets:
 
@@ -81,12 +97,19 @@ Other targets:
 | `make bench RUN=workload` | one testbench run in Verilator, outside sign-off |
 | `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
 | `make place` | both levels through placement |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff` and the project's own checks |
+| `make route` | both levels to GDS, with the slice's hand-off views |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff` on both, the own checks and flat timing |
+| `make own-checks` | four-state, scan shift and layout checks on the routed databases |
+| `make flat-timing` | the whole unit timed flat in sta, with the slices' pin budgets |
+
+A flow stage is rebuilt when the content of its inputs changes, not their
+dates (`flow/stages.py`). After a run that moves the main figures,
+`signoff run signoff/LEVEL.toml --record` renews `runs/signoff.csv`.
 
 Tools: the machine's sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in
-`$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
-KLayout, Python 3 with pytest, and Rumur for `make model`.
+`$FLOW_HOME`, Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus
+Verilog, KLayout, Python 3 with pytest, and Rumur for `make model`.
 
 ## Layout of the repository
 
@@ -98,8 +121,8 @@ KLayout, Python 3 with pytest, and Rumur for `make model`.
 | `model/` | Murphi models and the Python reference model |
 | `constraints/` | SDC of both levels by mode |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the layout check and flat timing |
 | `tests/` | own checks: four-state, scan shift, unit smoke tests, cases |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations and locked limits |
 | `doc/` | specification and manuals |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, sign-off figures and layout pictures |
