@@ -92,21 +92,23 @@ The wide registers are behind ``kolda_clock_gate`` instances, with their test
 enable on ``scan_en``. The valid bits, the set and way registers and the row
 select are clocked every cycle.
 
-=============================  =====  =========================  ========================
-Instance                       Bits   Registers                  Enable
-=============================  =====  =========================  ========================
-``u_input/g_group[g]/         24     mask and offsets of lanes  read command at the pins
-u_read_gate`` (8)                     4g to 4g+3 (and size in
-                                      group 0)
-``u_input/g_group[g]/         32     fill data of lanes 4g to   fill command at the pins
-u_fill_gate`` (8)                     4g+3
-``u_crossbar/u_address_gate``  195    address stage lane fields  read in the input stage
-``u_crossbar/u_select_gate``   1123   lane words, byte offsets,  read in the address
-                                      mask, size                 stage
-``u_align/u_output_gate``      1024   ``rsp_data``               read in the lane stage,
-                                                                 or ``rsp_data`` not yet
-                                                                 cleared
-=============================  =====  =========================  ========================
+====================================  =====  =============================  =========================
+Instance                              Bits   Registers                      Enable
+====================================  =====  =============================  =========================
+``u_input/g_group[g]/u_read_gate``    24     mask and offsets of lanes      read command at the pins
+                                             4g to 4g+3, size in group 0
+``u_input/g_group[g]/u_fill_gate``    32     fill data of lanes 4g to       fill command at the pins
+                                             4g+3
+``u_crossbar/u_address_gate``         195    address stage lane fields      read in the input stage
+``u_crossbar/u_select_gate``          1123   lane words, byte offsets,      read in the address
+                                             mask, size                     stage
+``u_align/u_output_gate``             1024   ``rsp_data``                   read in the lane stage,
+                                                                            or ``rsp_data`` not yet
+                                                                            cleared
+====================================  =====  =============================  =========================
+
+The eight read gates and eight fill gates (``g`` from 0 to 7) share their
+enables.
 
 The output register loads the zeros of an idle cycle once after each read, so
 it holds zero without being clocked while the slice is idle.
