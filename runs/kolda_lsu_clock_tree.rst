@@ -1,0 +1,63 @@
+Top clock tree: the slices off the builder's tree
+=================================================
+
+The top's tree was built twice on the placed top of commit a565357 (the
+first routed slice's views). Both runs are the flow's tree step with its
+repair, on 8 threads.
+
+First structure
+---------------
+
+With the slices' clock pins on the net, the builder put the four slices and
+all 175 clock gates on one macro tree and fed the registers through a delay
+chain balanced to the slices' insertion::
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 179 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 3075 sinks.
+   post_cts: g_tag\[0\].u_tag_ram.u_macro/wclk on delaynet_88_clk
+
+Every clock gate was clocked some 300 ps before the registers that drive its
+enable, and a tag macro, joined to the nearest register's net, landed on the
+delay chain. Repair started from -182 ps on the tag macro's write pins and
+the gates' enables and was stopped while still at -63 ps.
+
+Second structure
+----------------
+
+The slice and SRAM clock pins are taken off the net before the tree. The
+builder then serves the spine's registers and gates alone; each SRAM joins
+the nearest leaf of the register tree, and each slice gets a buffer of its
+own from the clock port::
+
+   pre_cts: 5 SRAM and 4 slice clock pins taken off the tree
+   [INFO CTS-0011]  Clock net "clk" for macros has 175 sinks.
+   post_cts: spine registers at 503.1 ps, slice registers at 458.2 ps
+   post_cts: 0 root delay buffers, spine registers -44.8 ps before the slices' registers
+
+A tag macro joined straight to a leaf slowed that leaf's buffer to 134 ps
+and left its registers 121 ps short of hold, so each macro's clock pins now
+hang behind a buffer of their own. Smaller leaf clusters (20 registers within
+20 um) were tried and gave more hold misses, and repair stopped at its buffer
+limit (RSZ-0060), so the builder's own clustering stays.
+
+==========================  ==============  ==============  ==============
+Figure (slow corner setup,  First           Second          Second, SRAM
+fast corner hold)                                           buffers
+==========================  ==============  ==============  ==============
+setup WNS before repair     -182.3 ps       -118.4 ps       -118.4 ps
+setup WNS after repair      stopped         +0.2 ps         +0.2 ps
+hold endpoints failing      10,396 (earlier 11,120          11,157
+                            run)
+hold buffers                3,389 (earlier  12,497          13,434
+                            run)
+hold WNS after repair                       -120.9 ps       -106.7 ps
+==========================  ==============  ==============  ==============
+
+Nearly every scan shift path needs a hold buffer: a direct hop from one
+register's output to the next one's scan input has only the flop's
+clock-to-output against the skew, the 8 ps uncertainty, the 10 ps margin and
+the 5% OCV on some 500 ps of insertion. The hold that repair could not reach
+is on scan hops into the writeback register and on the request buffer's
+heads. The tree's insertion (about 500 ps at the slow corner, with 75 ps of
+repeaters on the root's long run to the slices) is what makes the OCV term
+large; a shallower tree is the next step.
