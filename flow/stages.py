@@ -45,7 +45,7 @@ STAGES = {
                "flow/kolda_lsu/pdn.tcl"]),
         ("3", ["flow/common/scan_stitch.tcl", "flow/common/post_place.tcl"]),
         ("4", ["flow/kolda_lsu/pre_cts.tcl", "flow/kolda_lsu/post_cts.tcl", "flow/common/post_cts.tcl"]),
-        ("5", []),
+        ("5", ["flow/kolda_lsu/pre_grt.tcl"]),
         ("6", []),
     ],
 }

@@ -49,6 +49,7 @@ export POST_CTS_TCL = $(KOLDA_FLOW)/kolda_lsu/post_cts.tcl
 # Global routing goes on to detailed routing with the overflow that ten extra
 # passes leave, so that the first full pass measures where the top's wiring
 # does not fit instead of stopping before it.
+export PRE_GLOBAL_ROUTE_TCL = $(KOLDA_FLOW)/kolda_lsu/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # The grid's M8 and M9 have no resistance in the platform, which stops the
