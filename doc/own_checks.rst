@@ -309,10 +309,27 @@ instead, which a correct check must accept where the pins are equivalent.
 Results
 -------
 
-The present runs in the table are the slice run whose ``6_final.odb`` was
-written at 20:49 and the top placement of 19:53. The old slice run is an
-earlier run that reached global routing, with its macro rows off the core
-edges.
+The signed-off slice (run ``kolda_slice_signoff_pass`` of the run table,
+31 reserved tracks in every 90 and 25% growth in its floorplan) was checked
+last, with the same commands:
+
+=============================  ==================================================
+Check                          Result on the signed-off slice's ``6_final.odb``
+=============================  ==================================================
+layout, ``--routed``           fail: ``utilization as planned`` 44.29% of
+                               6,398 um2, against 46% within one point; pass:
+                               961 of 2,817 M6 tracks reserved (at least 939),
+                               no M6 wire in the 31 stripes, all 22,487 signal
+                               nets routed, SLVT 62 of 21,686 cells (0.29%) and
+                               0.31% of the area, pins, macros and chains
+scan shift                     pass, 4 chains of 702 flops
+four-state                     pass at both levels on the frozen RTL
+=============================  ==================================================
+
+The other runs in the table are the first routed slice, whose
+``6_final.odb`` was written at 20:49, and the top placement of 19:53. The
+old slice run is an earlier run that reached global routing, with its macro
+rows off the core edges.
 
 =============================  ===================================  ==================================
 Run                            Input                                Result
