@@ -12,3 +12,4 @@ kolda_lsu_grt_group_high,kolda_lsu,global route of the placed top (probe),,,,300
 kolda_slice_routed,kolda_slice,GDS and whole sign-off run (FAIL: structure; electrical; slack),-13.2 (func; slow),-13.2,+3.3 (func; fast),0,0,2910 (cells; no fill),22818,d95c8ba
 kolda_slice_signoff_pass,kolda_slice,GDS and whole sign-off run (SIGNOFF PASS),+12.6 (func; slow),0,+0.5 (fast),0,0,2786 (cells; no fill),21686 logic cells,519385d
 kolda_lsu_tree_slices_off,kolda_lsu,clock tree and its repair (second structure),+0.2 (after the tree; flow),,-106.7 (after the tree),,,,63150 placed + 13434 hold buffers,519385d
+kolda_lsu_global_route,kolda_lsu,global route after the tree (10 extra passes; clock rules off),,,,671,,,,7ce090d
