@@ -32,7 +32,7 @@ commit; other figures name their runs.
 | a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them | same |
 | SLVT at most 25% of cells a level | slice 0.29% (routed); top 0.82% after the tree | same; own checks manual |
 | about 94,000 placed cells in all (estimates) | slice 21,686 logic cells routed; top 63,150 placed, plus 13,434 hold buffers at the tree | `runs/runs.csv` |
-| top through routing and sign-off | global route, then detailed route (see the run table) | `runs/kolda_lsu_floorplan.rst`, `runs/runs.csv` |
+| top through routing and sign-off | global route only: 671 tracks of overflow after ten passes; no detailed route, GDS or sign-off run yet | `runs/kolda_lsu_global_route.rst` |
 
 ## Status
 
@@ -60,10 +60,13 @@ Open:
   43,871 to 300 tracks. The clock tree now leaves the slices and SRAMs off
   the builder's tree (they had put every clock gate 300 ps ahead of the
   registers), but hold repair at the tree took 13,434 buffers and left
-  -106.7 ps on scan paths. After the tree the global route overflows again,
-  and the flow goes on to detailed routing with that overflow so that it is
-  measured. No top GDS, top sign-off run, power or IR drop of the top, or
-  flat timing exists yet. `make signoff` runs them when the top routes.
+  -106.7 ps on scan paths. After the tree, global routing ended its ten
+  passes with 671 tracks of overflow, at the lane-group macro's pin edge,
+  beside the lower slices' control pins and in the lower spine. The flow
+  goes on to detailed routing with that overflow, but no detailed route of
+  the top has finished. No top GDS, top sign-off run, power or IR drop of the
+  top, or flat timing exists yet; `make signoff` runs them when the top
+  routes.
 - The top has been built with the first routed slice (68.04 um wide); the
   signed-off slice is 69.336 um wide, so the top must be rebuilt on its
   views.
