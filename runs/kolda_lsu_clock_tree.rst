@@ -61,3 +61,20 @@ is on scan hops into the writeback register and on the request buffer's
 heads. The tree's insertion (about 500 ps at the slow corner, with 75 ps of
 repeaters on the root's long run to the slices) is what makes the OCV term
 large; a shallower tree is the next step.
+
+On the signed-off slice
+-----------------------
+
+The top was then rebuilt from synthesis on the signed-off slice's views
+(commit 2d0821a). The slices' stated insertion is now 282.6 ps::
+
+   post_cts: spine registers at 519.6 ps, slice registers at 479.4 ps
+   [INFO RSZ-0046] Found 10618 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 13484 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Hold repair reached the resizer's buffer limit with -129.1 ps left (a scan
+hop into ``u_writeback.stage_mask[153]``), and the tree step stopped, so the
+top's flow does not get past its tree on the present commit. The hold that
+the tree leaves on the scan hops, not the floorplan, is now what stops the
+top.

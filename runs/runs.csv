@@ -13,3 +13,4 @@ kolda_slice_routed,kolda_slice,GDS and whole sign-off run (FAIL: structure; elec
 kolda_slice_signoff_pass,kolda_slice,GDS and whole sign-off run (SIGNOFF PASS),+12.6 (func; slow),0,+0.5 (fast),0,0,2786 (cells; no fill),21686 logic cells,519385d
 kolda_lsu_tree_slices_off,kolda_lsu,clock tree and its repair (second structure),+0.2 (after the tree; flow),,-106.7 (after the tree),,,,63150 placed + 13434 hold buffers,519385d
 kolda_lsu_global_route,kolda_lsu,global route after the tree (10 extra passes; clock rules off),,,,671,,,,7ce090d
+kolda_lsu_tree_signed_off_slice,kolda_lsu,clock tree stopped (RSZ-0060 after 13484 hold buffers) on the signed-off slice's views,,,-129.1 (after the tree),,,,63150 placed + 13484 hold buffers,2d0821a

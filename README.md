@@ -67,9 +67,12 @@ Open:
   the top has finished. No top GDS, top sign-off run, power or IR drop of the
   top, or flat timing exists yet; `make signoff` runs them when the top
   routes.
-- The top has been built with the first routed slice (68.04 um wide); the
-  signed-off slice is 69.336 um wide, so the top must be rebuilt on its
-  views.
+- The top was built through global routing on the first routed slice
+  (68.04 um wide). Rebuilt on the signed-off slice (69.336 um), its tree
+  step stops: hold repair reaches the resizer's buffer limit (RSZ-0060) after
+  13,484 buffers with -129.1 ps left on a scan hop, so `make route` and
+  `make signoff` stop at the top's tree on this commit
+  (`runs/kolda_lsu_clock_tree.rst`).
 - Slice utilization: 44.3% against 46% within one point. The floorplan's
   growth factor rests on the hold buffer count, which moved by 780 between
   two runs.
