@@ -15,8 +15,8 @@ hardened bank slice `kolda_slice`, each with four SRAM macros.
 **The slice is signed off; the unit is not.** `kolda_slice` passed a whole
 `signoff` run (SIGNOFF PASS) on the flow of commit 519385d, whose RTL is the
 frozen RTL of commit f03d1f3. The top has been placed, given its clock trees
-and routed globally, but has not reached GDS, so no whole sign-off run of the
-top and no flat timing run exist yet. The bench figures come from the same
+and routed globally on the first routed slice, but has not reached GDS, so no
+whole sign-off run of the top and no flat timing run exist yet. The bench figures come from the same
 commit; other figures name their runs.
 
 | Target (specification) | Measured | Run |
