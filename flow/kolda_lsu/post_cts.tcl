@@ -146,4 +146,22 @@ while {$trail > 15.0 && $step < 20} {
 }
 utl::report "post_cts: $step root delay buffers, spine registers [format %.1f $trail] ps before the slices' registers"
 
+# Hold repair may use the kit's delay cells, which the platform's list of
+# cells not to use (*xp*) bars. With buffers alone, repair of the scan hops
+# stopped at the resizer's buffer limit (RSZ-0060) after 13,484 buffers; with
+# the delay cells the same tree took 6,434 and the step ended.
+source $::env(KOLDA_FLOW)/kolda_lsu/delay_cells.tcl
+
 source $::env(KOLDA_FLOW)/common/post_cts.tcl
+
+# scan inputs that repair left short of hold get delay cells of their own
+source $::env(KOLDA_FLOW)/kolda_lsu/scan_hold.tcl
+estimate_parasitics -placement
+kolda_scan_hold HB4xp67_ASAP7_75t_L 30.0 $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+global_connect

@@ -10,3 +10,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 utl::report "pre_grt: non-default rule taken off $cleared nets"
+
+# No repair after global routing at the top. On the first top it ran 35
+# minutes on the congested route without ending. The tree step's repair
+# leaves the hold margin, and the slice's setup came out better after
+# detailed routing than at global route; what is left is measured at
+# sign-off. The flow reads this setting only after this hook.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
