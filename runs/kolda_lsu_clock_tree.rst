@@ -78,3 +78,57 @@ hop into ``u_writeback.stage_mask[153]``), and the tree step stopped, so the
 top's flow does not get past its tree on the present commit. The hold that
 the tree leaves on the scan hops, not the floorplan, is now what stops the
 top.
+
+Delay cells and scan inputs
+---------------------------
+
+On the same placed top (stages 1 to 3 of commit 2d0821a, which commit
+bd088f1 leaves unchanged), the tree step was run again in a scratch work
+folder with three changes tried one at a time, 4 threads each, and then in
+the build with the chosen ones (commit bd088f1, 8 threads).
+
+The builder's tree itself is the hold problem. Measured on the placed top
+before repair (fast corner, placement parasitics, M5 clock wires), a scan hop
+from the first request queue entry's gated branch into the writeback's free
+registers reads::
+
+   u_request_buffer.g_queue[0].fields[1002] CLK at 264.9 ps (gate, then five levels)
+   u_writeback.stage_mask[153]             CLK at 401.6 ps (eight delay buffers,
+                                                              seven levels, a leaf of 82.6 ps)
+   slack -113.3 ps
+
+The builder's own latency balancing put 68 delay buffers on the free tree and
+on the small gated branches, and its dummy loads (a CKINVDCx5p33 on one leaf)
+slowed some leaves to over 80 ps. The registers' mean arrival on each of the
+176 branches (one free tree, 175 clock gates) spread from 469 to 574 ps at the
+slow corner.
+
+==============================  =============  ===============  ===============
+Tree step                       hold buffers   hold WNS after   setup WNS after
+==============================  =============  ===============  ===============
+buffers only (before)           13,484, then   stopped          --
+                                RSZ-0060
+delay cells free (HB1 to HB4)   6,434          -77.2 ps         +0.5 ps
+delay cells, no dummy loads     8,125          -69.7 ps         +0.1 ps
+delay cells, then scan inputs   6,434 + 979    -28.5 ps         +0.5 ps
+(chosen)
+==============================  =============  ===============  ===============
+
+After repair with the delay cells, 491 endpoints still missed hold, 466 of them
+scan inputs: where a register's output feeds both the next register's scan
+input and functional logic, repair buffers the driver's net and stops once the
+functional load would lose its setup slack (the hold cell on
+``stage_mask[153]``'s scan input also drove a functional pin). The flow now
+gives every scan input (a scan flop's SI, or the B1 input of the scan mux in
+front of a flop with an asynchronous reset) that is left within the 10 ps hold
+margin delay cells of its own, placed beside it: 979 cells on 774 scan inputs.
+The 40 endpoints left within the margin are functional D pins, the worst
+``u_request_buffer.head_mask[24]`` (-28.5 ps), between a gated branch and the
+free tree.
+
+A measured balancing of the branches was tried as well: the builder's delay
+buffers taken out and each branch delayed at its gate's clock pin to the
+latest branch's mean. It needed 1,746 buffers, and every branch then came
+later (610 to 659 ps at the slow corner, against the slices' 479 ps), so
+functional hold from the slices into the writeback register failed by up to
+176 ps. It was not kept.
