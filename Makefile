@@ -75,12 +75,12 @@ place:
 	$(MAKE) -f flow/Makefile lsu-place
 
 route:
-	$(MAKE) -f flow/Makefile lsu-final
+	$(MAKE) -f flow/Makefile lsu-eco
 
 # every level from a clean checkout to GDS, then sign-off and the own checks;
 # every step runs, and the target fails if any of them failed
 FINAL_SLICE := build/flow/kolda_slice/results/asap7/kolda_slice/base/6_final.odb
-FINAL_TOP := build/flow/kolda_lsu/results/asap7/kolda_lsu/base/6_final.odb
+FINAL_TOP := build/flow/kolda_lsu/results/asap7/kolda_lsu/eco/6_final.odb
 
 signoff: route
 	status=0; \

@@ -261,6 +261,22 @@ slices' registers (pin arrival plus the stated mean insertion) by less than
 Clock gates are the RTL's ``kolda_clock_gate`` instances (19 in the slice,
 239 in the top), kept as cells from synthesis.
 
+Hold at the top's tree. The builder's own balancing of the 175 gated
+branches against the free registers' tree (delay buffers and dummy loads)
+leaves the branches' mean arrivals spread over about 100 ps, and every scan
+hop between two branches then diverges at the root, so nearly every scan
+input needs hold delay. Repair at the tree step may therefore use the kit's
+delay cells ``HB1xp67`` to ``HB4xp67``, which the platform's list of cells
+not to use bars (``flow/kolda_lsu/delay_cells.tcl``). Repair puts its delay
+on the driver's net, and where that net also feeds functional logic it stops
+when the functional load would lose setup slack; so each scan input that is
+still within the 10 ps hold margin afterwards gets ``HB4xp67`` cells of its
+own, beside it (``flow/kolda_lsu/scan_hold.tcl``; a scan input is a scan
+flop's ``SI`` or the scan mux's ``B1``). On the placed top this took 6,434
+repair cells and 979 scan-input cells, and left -28.5 ps of hold on
+functional pins between a gated branch and the free tree
+(``runs/kolda_lsu_clock_tree.rst``).
+
 Scan
 ----
 

@@ -20,7 +20,7 @@ SLICE_VIEWS = $(WORK_ROOT)/kolda_slice/views
 LSU_RESULTS = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu/base
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-report slice-image slice-image-routed slice-ci-checks \
-	lsu-synth lsu-floorplan lsu-place lsu-cts lsu-route lsu-final lsu-report lsu-image lsu-image-routed ci-place clean-slice clean-lsu
+	lsu-synth lsu-floorplan lsu-place lsu-cts lsu-route lsu-final lsu-eco lsu-report lsu-image lsu-image-routed ci-place clean-slice clean-lsu
 
 # slice
 slice-synth:
@@ -78,6 +78,22 @@ lsu-route: slice-abstract
 
 lsu-final: slice-abstract
 	$(call orfs_stage,kolda_lsu,finish)
+
+# the hold ECO on the routed top, as the flow variant "eco": delay cells where
+# the routed database misses the hold margin, only the changed nets routed
+# again, then the flow's own final report and GDS
+LSU_ECO = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu/eco
+
+lsu-eco: lsu-final
+	$(call stages,check,kolda_lsu)
+	if [ ! -f $(LSU_ECO)/6_final.gds ]; then \
+		mkdir -p $(LSU_ECO) && \
+		$(call orfs,kolda_lsu) RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco.tcl KOLDA_ECO_BASE=$(LSU_RESULTS) \
+			KOLDA_ECO_OUT=$(LSU_ECO) RUN_LOG_NAME_STEM=7_eco run && \
+		cp $(LSU_ECO)/6_1_fill.sdc $(LSU_ECO)/6_final.sdc && \
+		$(call orfs,kolda_lsu) FLOW_VARIANT=eco do-6_report do-gds; \
+	fi
+	$(call stages,stamp,kolda_lsu)
 
 # placed timing at the slow corner, in each mode
 slice-report:

@@ -49,6 +49,7 @@ STAGES = {
                "flow/common/post_cts.tcl"]),
         ("5", ["flow/kolda_lsu/pre_grt.tcl"]),
         ("6", []),
+        ("7", ["flow/kolda_lsu/eco.tcl"]),
     ],
 }
 
@@ -88,6 +89,10 @@ UNNUMBERED = {"1": ["clock_period.txt", "mem.json", "synth_*"], "5": ["route.gui
               "6": ["klayout*", "final_*", "*.gds", "*.lyt"]}
 
 
+# stages whose results are a flow variant of their own
+VARIANTS = {"7": "eco"}
+
+
 def stage_outputs(level, work, stage):
     if stage == "views":
         return [work / "views"]
@@ -97,6 +102,8 @@ def stage_outputs(level, work, stage):
         outputs += sorted(base.glob(f"{stage}_*"))
         for pattern in UNNUMBERED.get(stage, []):
             outputs += sorted(base.glob(pattern))
+        if stage in VARIANTS and (base.parent / VARIANTS[stage]).exists():
+            outputs.append(base.parent / VARIANTS[stage])
     return outputs
 
 

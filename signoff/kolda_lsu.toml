@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/kolda_lsu/results/asap7/kolda_lsu/base/1_2_yosys.v"
-odb = "build/flow/kolda_lsu/results/asap7/kolda_lsu/base/6_final.odb"
-gds = "build/flow/kolda_lsu/results/asap7/kolda_lsu/base/6_final.gds"
+odb = "build/flow/kolda_lsu/results/asap7/kolda_lsu/eco/6_final.odb"
+gds = "build/flow/kolda_lsu/results/asap7/kolda_lsu/eco/6_final.gds"
 
 [[mode]]
 name = "func"
