@@ -14,3 +14,5 @@ kolda_slice_signoff_pass,kolda_slice,GDS and whole sign-off run (SIGNOFF PASS),+
 kolda_lsu_tree_slices_off,kolda_lsu,clock tree and its repair (second structure),+0.2 (after the tree; flow),,-106.7 (after the tree),,,,63150 placed + 13434 hold buffers,519385d
 kolda_lsu_global_route,kolda_lsu,global route after the tree (10 extra passes; clock rules off),,,,671,,,,7ce090d
 kolda_lsu_tree_signed_off_slice,kolda_lsu,clock tree stopped (RSZ-0060 after 13484 hold buffers) on the signed-off slice's views,,,-129.1 (after the tree),,,,63150 placed + 13484 hold buffers,2d0821a
+kolda_lsu_tree_delay_cells,kolda_lsu,clock tree with delay cells in hold repair and the scan-input pass,+0.5 (after the tree; flow),0,-28.5 (after the tree),,,,71808 legalized (6434 repair + 979 scan-input cells included),bd088f1
+kolda_lsu_global_route_2,kolda_lsu,global route after that tree (10 extra passes),,,,451,,,76870 nets,ffe9aa4

@@ -2,10 +2,15 @@ include = "signoff/kolda_lsu.limits.toml"
 design = "designs/kolda_lsu.json"
 patience = 4
 
+# The layout is the hold ECO's ("eco"); "-D variant=base" reads the routed
+# top before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/kolda_lsu/results/asap7/kolda_lsu/base/1_2_yosys.v"
-odb = "build/flow/kolda_lsu/results/asap7/kolda_lsu/eco/6_final.odb"
-gds = "build/flow/kolda_lsu/results/asap7/kolda_lsu/eco/6_final.gds"
+odb = "build/flow/kolda_lsu/results/asap7/kolda_lsu/$variant/6_final.odb"
+gds = "build/flow/kolda_lsu/results/asap7/kolda_lsu/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -113,7 +113,11 @@ foreach edit $edits {
 }
 utl::report "eco: $added delay cells inserted"
 
-# only the new cells move
+# Only the new cells move, with a site kept free on either side: a delay
+# cell that abutted a register left the register's D pin without an access
+# point for the detailed router (DRT-1231), however often its net was routed
+# again.
+set_placement_padding -instances [get_cells eco_hold_*] -left 1 -right 1
 foreach inst $old_insts {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED

@@ -18,6 +18,12 @@ utl::report "pre_grt: non-default rule taken off $cleared nets"
 # sign-off. The flow reads this setting only after this hook.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
+# No antenna repair on the global route either. With the overflow left, the
+# flow's antenna repair found no violation (0 nets, 0 pins) but left no
+# routes behind, and its next parasitics estimate stopped (EST-0005). The
+# repair after detailed routing stays.
+set ::env(SKIP_ANTENNA_REPAIR) 1
+
 # The flow still opens and closes an incremental route around its power
 # recovery, which is off here (RECOVER_POWER 0), so nothing changes between
 # the two calls. Closing it stopped at the overflow that the first routing
