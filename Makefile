@@ -10,7 +10,7 @@ CI_SLICE_PLACED := $(CI_WORK)/kolda_slice/results/asap7/kolda_slice/base/3_place
 CI_TOP_NETLIST := $(CURDIR)/$(CI_WORK)/kolda_lsu/results/asap7/kolda_lsu/base/1_2_yosys.v
 
 .PHONY: ci ci-function ci-layout test-model bench-signoff coverage-signoff mutants-signoff ci-place early-slice synth-top-ci early-top \
-	bench model place route signoff own-checks flat-timing clean
+	bench model place route eco signoff own-checks flat-timing clean
 
 # what CI runs (the README's test command): the function checks and the
 # layout checks side by side, each printed when it ends
@@ -75,17 +75,24 @@ place:
 	$(MAKE) -f flow/Makefile lsu-place
 
 route:
+	$(MAKE) -f flow/Makefile lsu-final
+
+# the hold ECO on the routed top (flow variant eco); sign-off and the own
+# checks read it with TOP_VARIANT=eco
+eco:
 	$(MAKE) -f flow/Makefile lsu-eco
 
 # every level from a clean checkout to GDS, then sign-off and the own checks;
 # every step runs, and the target fails if any of them failed
 FINAL_SLICE := build/flow/kolda_slice/results/asap7/kolda_slice/base/6_final.odb
-FINAL_TOP := build/flow/kolda_lsu/results/asap7/kolda_lsu/eco/6_final.odb
+TOP_VARIANT ?= base
+export TOP_VARIANT
+FINAL_TOP := build/flow/kolda_lsu/results/asap7/kolda_lsu/$(TOP_VARIANT)/6_final.odb
 
 signoff: route
 	status=0; \
 	signoff run signoff/kolda_slice.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/kolda_lsu.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/kolda_lsu.toml -j $(SIGNOFF_CORES) -D variant=$(TOP_VARIANT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	exit $$status

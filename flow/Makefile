@@ -18,6 +18,7 @@ orfs_stage = $(call stages,check,$(1)) && $(call orfs,$(1)) $(2) && $(call stage
 SLICE_RESULTS = $(WORK_ROOT)/kolda_slice/results/asap7/kolda_slice/base
 SLICE_VIEWS = $(WORK_ROOT)/kolda_slice/views
 LSU_RESULTS = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu/base
+include $(ROOT)/flow/kolda_lsu/route.mk
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-report slice-image slice-image-routed slice-ci-checks \
 	lsu-synth lsu-floorplan lsu-place lsu-cts lsu-route lsu-final lsu-eco lsu-report lsu-image lsu-image-routed ci-place clean-slice clean-lsu
@@ -74,10 +75,10 @@ lsu-cts: slice-abstract
 	$(call orfs_stage,kolda_lsu,cts)
 
 lsu-route: slice-abstract
-	$(call orfs_stage,kolda_lsu,route)
+	$(call orfs_stage,kolda_lsu,route $(LSU_ROUTE_SETTINGS))
 
 lsu-final: slice-abstract
-	$(call orfs_stage,kolda_lsu,finish)
+	$(call orfs_stage,kolda_lsu,finish $(LSU_ROUTE_SETTINGS))
 
 # the hold ECO on the routed top, as the flow variant "eco": delay cells where
 # the routed database misses the hold margin, only the changed nets routed

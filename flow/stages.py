@@ -47,7 +47,7 @@ STAGES = {
         ("4", ["flow/kolda_lsu/pre_cts.tcl", "flow/kolda_lsu/post_cts.tcl", "flow/kolda_lsu/delay_cells.tcl",
                "flow/kolda_lsu/scan_hold.tcl",
                "flow/common/post_cts.tcl"]),
-        ("5", ["flow/kolda_lsu/pre_grt.tcl"]),
+        ("5", ["flow/kolda_lsu/pre_grt.tcl", "flow/kolda_lsu/route.mk"]),
         ("6", []),
         ("7", ["flow/kolda_lsu/eco.tcl"]),
     ],

@@ -2,10 +2,10 @@ include = "signoff/kolda_lsu.limits.toml"
 design = "designs/kolda_lsu.json"
 patience = 4
 
-# The layout is the hold ECO's ("eco"); "-D variant=base" reads the routed
-# top before it.
+# The layout of the flow's own run ("base"); "-D variant=eco" reads the hold
+# ECO's layout (make eco).
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/kolda_lsu/results/asap7/kolda_lsu/base/1_2_yosys.v"
