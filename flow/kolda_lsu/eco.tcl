@@ -181,6 +181,12 @@ proc kolda_destroy_wires {block names} {
 utl::report "eco: wires of [kolda_destroy_wires $block $touched] nets destroyed"
 global_route -end_incremental -congestion_report_file $::env(KOLDA_ECO_OUT)/congestion_eco.rpt
 
+# the edited database before detailed routing, for a router run of its own
+write_db $::env(KOLDA_ECO_OUT)/eco_edited.odb
+if {[info exists ::env(KOLDA_ECO_EDIT_ONLY)]} {
+    exit
+}
+
 set arguments [list -output_drc $::env(KOLDA_ECO_OUT)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
