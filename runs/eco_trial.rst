@@ -27,7 +27,8 @@ detailed routing, pass 2                 stopped: DRT-1231, no access point on
 The stop came on the same pin in four runs: without the neighbours' nets,
 with them, with the new cells kept a site apart, and in a router session of
 its own on the edited database written before routing. Routing that pin's
-net again (the script's retry) did not help. The pin's register and its
-driver sit in one row, with no new cell in that row within 1 um. The cause is
-not found, so the stage does not yet give a routed database; the top's first
+net again (the script's retry) did not help. In the edited database the
+pin's net (``_03605_``, from its driver in the same row) still has its wires,
+and the nearest new cell stands 1.0 um to the side and four rows away. The
+cause is not found, so the stage does not yet give a routed database; the top's first
 pass does not use it.
