@@ -388,6 +388,33 @@ hit) meets the period after placement with no repair.
 Flops with an asynchronous reset pay about 45 ps for their scan mux at
 ``D``. The spine's control registers are of this kind (1,274 in the top).
 
+Top routing and the hold ECO
+----------------------------
+
+Global routing of the top gets ten extra passes and goes on with the
+overflow they leave (``-allow_congestion``); ``flow/kolda_lsu/pre_grt.tcl``
+takes the clock nets' non-default rule off first (global routing otherwise
+restarted its passes each time it dropped one), and turns off the flow's
+repair and antenna repair on the global route, and the empty incremental
+route around power recovery: with overflow left, the incremental route
+stopped (GRT-0116) and antenna repair left no routes behind (EST-0005).
+``flow/kolda_lsu/route.mk`` gives the first full pass two detailed-routing
+passes and no antenna repair after them, so that a complete layout reaches
+sign-off while the overflow stands; it is hashed with the route stage.
+
+``make eco`` runs ``flow/kolda_lsu/eco.tcl`` on the routed top as the flow
+variant ``eco``: from the routed database and its extracted parasitics it puts
+``HB4xp67`` delay cells in front of each pin within the hold margin at the fast
+corner (scan inputs as many as they need, functional pins only as many as their
+setup slack at the slow corner allows less 20 ps), legalizes them with every
+other cell locked and a site free on each side, destroys the wires of the
+changed nets and of the cells within 1 um in the row, and routes
+incrementally (global, then detailed, with a retry on a pin without access),
+then fills; the flow's final report and GDS steps follow on the variant, and
+sign-off reads it with ``-D variant=eco``. Its trial on the slice stopped in
+detailed routing at a pin without access point (``runs/eco_trial.rst``), so
+the stage is not yet used.
+
 Slice abstract
 --------------
 
