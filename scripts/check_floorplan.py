@@ -521,6 +521,11 @@ def check_top_macros(checks, block, channel, setback):
     return spine_low, spine_high
 
 
+# non-inverting cells that repair puts on a net: buffers, and the hold delay
+# cells that the top's tree step may use
+BUFFERS = ("BUF", "HB")
+
+
 def output_net_loads(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
 
@@ -539,12 +544,14 @@ def scan_elements(block):
         if master.startswith("SDFH"):
             elements[inst.findITerm("SI").getId()] = inst
         elif master.startswith("DFFASRHQN"):
+            # the scan mux drives D, perhaps through repair's buffers
             data = inst.findITerm("D").getNet()
-            for iterm in data.getITerms() if data else []:
-                mux = iterm.getInst()
-                pin = mux_chain_pin(mux, scan_enable) if iterm.isOutputSignal() else None
-                if pin:
-                    elements[mux.findITerm(pin).getId()] = inst
+            for net in driving_buffers(data) if data else []:
+                for iterm in net.getITerms():
+                    mux = iterm.getInst()
+                    pin = mux_chain_pin(mux, scan_enable) if iterm.isOutputSignal() else None
+                    if pin:
+                        elements[mux.findITerm(pin).getId()] = inst
     return elements
 
 
@@ -583,7 +590,7 @@ def follow_buffers(net):
     # through buffers that the flow put on a port or a long wire
     while True:
         loads = output_net_loads(net)
-        if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("BUF"):
+        if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith(BUFFERS):
             net = loads[0].getInst().findITerm("Y").getNet()
         else:
             return net, loads
@@ -594,7 +601,7 @@ def driving_buffers(net):
     nets = [net]
     while True:
         driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
-        if driver is None or not driver.getInst().getMaster().getName().startswith("BUF"):
+        if driver is None or not driver.getInst().getMaster().getName().startswith(BUFFERS):
             return nets
         net = driver.getInst().findITerm("A").getNet()
         if net is None:
@@ -616,7 +623,7 @@ def buffer_tree(net, elements):
                 continue
             if iterm.getId() in elements:
                 inputs.append(iterm)
-            elif iterm.getInst().getMaster().getName().startswith("BUF"):
+            elif iterm.getInst().getMaster().getName().startswith(BUFFERS):
                 output = iterm.getInst().findITerm("Y").getNet()
                 if output is not None:
                     stack.append(output)
@@ -660,7 +667,7 @@ def feeds_one_flop(inst, scan_enable):
         if chain_pin and load.getMTerm().getName() in ("A1", "A2", "B1", "B2") \
                 and load.getMTerm().getName() != chain_pin and load.getNet().getId() not in scan_enable:
             net = load.getInst().findITerm("Y").getNet()
-        elif re.match(r"(BUF|INV)", master):
+        elif re.match(r"(BUF|HB|INV)", master):
             net = load.getInst().findITerm("Y").getNet()
         else:
             return False

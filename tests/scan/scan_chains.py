@@ -150,10 +150,22 @@ def scan_mux_input(module, pins):
     return None
 
 
+# the reset flop that the mux drives, perhaps through repair's buffers
 def reset_flop_of(module, pins):
-    for load, pin in module.loads.get(module.net(pins.get("Y", "")), []):
-        if RESET_FLOP.match(module.instances[load][0]) and pin == "D":
-            return load
+    net = module.net(pins.get("Y", ""))
+    for _ in range(64):
+        # module.loads lists every pin on the net, the driver's too
+        loads = [(load, pin) for load, pin in module.loads.get(net, []) if pin not in CELL_OUTPUTS]
+        for load, pin in loads:
+            if RESET_FLOP.match(module.instances[load][0]) and pin == "D":
+                return load
+        if len(loads) != 1:
+            return None
+        load, pin = loads[0]
+        master, load_pins = module.instances[load]
+        if not (BUFFER.match(master) and pin == "A"):
+            return None
+        net = module.net(load_pins.get("Y", ""))
     return None
 
 
