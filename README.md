@@ -11,13 +11,16 @@ as four 256-bit beats on a credit link. A 32-bit AHB-Lite slave on the
 hardened bank slice `kolda_slice`, each with four SRAM macros.
 
 ![kolda_slice routed](runs/kolda_slice_routed.png)
+![kolda_lsu routed, first pass](runs/kolda_lsu_routed.png)
 
 **The slice is signed off; the unit is not.** `kolda_slice` passed a whole
 `signoff` run (SIGNOFF PASS) on the flow of commit 519385d, whose RTL is the
-frozen RTL of commit f03d1f3. The top has been placed, given its clock trees
-and routed globally on the first routed slice, but has not reached GDS, so no
-whole sign-off run of the top and no flat timing run exist yet. The bench figures come from the same
-commit; other figures name their runs.
+frozen RTL of commit f03d1f3. The top reached GDS for the first time on the
+flow of commit 3439d7d, with detailed routing stopped after two passes and
+7,277 routing violations left; its whole `signoff` runs were killed for
+memory before they ended, so the top has no verdict. Failures and checks not
+reached are listed in `signoff/pending`. The bench figures come from the
+slice's signed-off commit; other figures name their runs.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -27,12 +30,13 @@ commit; other figures name their runs.
 | coverage 90% of lines and branches | top 715 of 715 lines, 280 of 280 branches; slice 47 of 47, 13 of 13 | `signoff --only coverage`, in CI |
 | testbench catches mutants (26 of 30, 14 of 20 in control) | top 26 of 30 and 16 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants`, in CI |
 | slice timing at both corners, both modes | setup +12.6 ps, hold +0.5 ps | `runs/kolda_slice_signoff_pass.rst` |
-| static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.5 mW; top not measured | same |
-| slice utilization 46% (routed) | 44.3%, outside 46% within one point | `scripts/check_floorplan.py --routed` on the same slice |
-| a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them | same |
-| SLVT at most 25% of cells a level | slice 0.29% (routed); top 0.82% after the tree | same; own checks manual |
-| about 94,000 placed cells in all (estimates) | slice 21,686 logic cells routed; top 63,150 placed, plus 13,434 hold buffers at the tree | `runs/runs.csv` |
-| top through routing and sign-off | global route only: 671 tracks of overflow after ten passes; no detailed route, GDS or sign-off run yet | `runs/kolda_lsu_global_route.rst` |
+| top timing at both corners, both modes | setup -198.6 ps (858 endpoints), hold -57.6 ps (962 endpoints) | `runs/kolda_lsu_routed.rst` (sign-off's slack check, run killed later) |
+| static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.5 mW; top not measured | `runs/kolda_slice_signoff_pass.rst` |
+| slice utilization 46% (routed) | 44.3%, outside 46% within one point; 46.34% in a trial with growth 1.20 | `scripts/check_floorplan.py --routed`; `runs/kolda_slice_growth.rst` |
+| a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them; the routed top has no wire in the 62 stripes | same; `runs/kolda_lsu_routed.rst` |
+| SLVT at most 25% of cells a level | slice 0.29%, top 0.43% (both routed) | same |
+| about 94,000 placed cells in all (estimates) | slice 21,686 logic cells routed; top 71,808 after the tree (7,413 of them from hold repair) | `runs/runs.csv` |
+| top through routing and sign-off | GDS with 7,277 routing violations after two router passes on 451 tracks of overflow; no whole sign-off run ended | `runs/kolda_lsu_routed.rst` |
 
 ## Status
 
@@ -49,41 +53,52 @@ Closed:
   with the M6 stripes open, Liberty for each corner written in a session of
   its own, netlist, SPEF, SDC, the mean clock arrival of its registers), and
   SIGNOFF PASS on it, recorded in `runs/signoff.csv`.
-- Coverage of both levels in CI, the four-state check and the scan shift
-  check of the routed slice (four chains of 702), the layout checks of the
-  routed slice.
+- Coverage of both levels in CI, the four-state check, the scan shift check
+  of the routed slice (four chains of 702) and of the routed top (all 21
+  chains), the layout checks of the routed slice.
+- The top's tree step ends again: hold repair may use the kit's delay cells,
+  and scan inputs left short get delay cells of their own; on the placed top
+  that took 6,434 repair cells and 979 scan-input cells and left -28.5 ps of hold on functional pins
+  (`runs/kolda_lsu_clock_tree.rst`).
 
 Open:
 
-- The top. Its floorplan was widened to a 120 um spine and its lane-group
-  macro moved, which took global-route overflow of the placed top from
-  43,871 to 300 tracks. The clock tree now leaves the slices and SRAMs off
-  the builder's tree (they had put every clock gate 300 ps ahead of the
-  registers), but hold repair at the tree took 13,434 buffers and left
-  -106.7 ps on scan paths. After the tree, global routing ended its ten
-  passes with 671 tracks of overflow, at the lane-group macro's pin edge,
-  beside the lower slices' control pins and in the lower spine. The flow
-  goes on to detailed routing with that overflow, but no detailed route of
-  the top has finished. No top GDS, top sign-off run, power or IR drop of the
-  top, or flat timing exists yet; `make signoff` runs them when the top
-  routes.
-- The top was built through global routing on the first routed slice
-  (68.04 um wide). Rebuilt on the signed-off slice (69.336 um), its tree
-  step stops: hold repair reaches the resizer's buffer limit (RSZ-0060) after
-  13,484 buffers with -129.1 ps left on a scan hop, so `make route` and
-  `make signoff` stop at the top's tree on this commit
-  (`runs/kolda_lsu_clock_tree.rst`).
-- Slice utilization: 44.3% against 46% within one point. The floorplan's
-  growth factor rests on the hold buffer count, which moved by 780 between
-  two runs.
+- The top's route. Global routing leaves 451 tracks of overflow after ten
+  extra passes; detailed routing is stopped after two passes
+  (`flow/kolda_lsu/route.mk`) with 7,277 violations, so the GDS is not clean.
+  The flow's repair after global routing and antenna repair on the global
+  route are off at the top (`flow/kolda_lsu/pre_grt.tcl` says why).
+- The top's sign-off. Both whole runs on the routed top were killed by the
+  kernel for memory (34 GB, then 43.5 GB of the sign-off process); drc, lvs,
+  routing and IR drop were not reached. Of the checks that ended, structure
+  (29 unread AHB inputs not yet allowed, and one undriven scan-mux input),
+  electrical (476 slew pins at the slow corner) and slack failed; the rest
+  passed, gate-level simulation among them. Each is a row in
+  `signoff/pending`. Flat timing has not run on the routed top.
+- Top timing: setup -198.6 ps from the request buffer into clock-gate
+  enables, hold -57.6 ps between gated branches and the free registers'
+  tree, whose mean arrivals the tree builder spreads over about 100 ps.
+- One scan flop of the top, `u_group_store.free_flag`, is in no chain and its
+  scan mux's chain input is undriven, since placement.
+- The layout check's keep-outs fail at the top: 720 cells within 2 um of a
+  macro or in a soft placement blockage (617 at placement).
+- The hold ECO stage (`make eco`, `flow/kolda_lsu/eco.tcl`) exists, but its
+  trial on the slice stops in detailed routing at a pin without access point
+  (`runs/eco_trial.rst`), so it is not used.
+- Slice utilization: 44.3% against 46% within one point. A trial with the
+  floorplan's growth at 1.20 came to 46.34% at global route with no worse
+  timing after its tree (`runs/kolda_slice_growth.rst`); it is not adopted,
+  as it means a new slice sign-off and a new top.
 - The slice's hold margin at the fast corner is 0.5 ps, and flat timing may
   read it worse.
 - Mutant survivors at the top (four of 30) are listed in the verification
   manual. The four-state check misses a removed reset of the slice's output
   hold register (the own-checks manual says why).
-- Size: 138,234 placed cells at the last placement against the estimate of
-  about 94,000, because the spine holds about 12,600 flip-flops of storage that
-  the plan fixes. `MISS_LINES` is kept at 16 (the plan says why).
+- Size: 71,808 cells in the top after its tree and 21,686 logic cells in
+  each routed slice, 158,552 in all, against the estimate of about 94,000,
+  because the spine holds about 12,600 flip-flops of storage that the plan
+  fixes and the top's hold repair added 7,413 cells. `MISS_LINES` is kept at
+  16 (the plan says why).
 
 ## Using the repository
 
@@ -104,6 +119,7 @@ Other targets:
 | `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
 | `make place` | both levels through placement |
 | `make route` | both levels to GDS, with the slice's hand-off views |
+| `make eco` | the hold ECO on the routed top, as the flow variant `eco` (`TOP_VARIANT=eco` makes sign-off and the own checks read it) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` on both, the own checks and flat timing |
 | `make own-checks` | four-state, scan shift and layout checks on the routed databases |
 | `make flat-timing` | the whole unit timed flat in sta, with the slices' pin budgets |
