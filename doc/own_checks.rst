@@ -466,6 +466,22 @@ chain; 1 flops without scan``, the same kind of failure. That the swap was the w
 was not shown, because the database was rebuilt, so the chains must be
 checked again on the next top database past the clock tree.
 
+On the first routed top (run ``kolda_lsu_routed``) both scripts first read
+broken chains again: the layout check broke chains 16 to 19 after 1 to 1,910
+flops and the scan test's trace stopped after 561 to 1,910 flops, while the
+shift simulation itself passed on every chain. The tree step now puts
+``HB1xp67`` to ``HB4xp67`` delay cells on scan hops and between a scan mux
+and its flop. The layout check now takes ``HB`` cells as buffers and finds a
+scan mux behind repair's buffers; the scan test's trace does the latter (it
+already took ``HB`` cells as buffers, but counted the mux's own output among
+the loads of its net). After the change the scan test passes on the routed
+top (21 chains), passes on ``tests/cases/scan_tiny_*.v`` and still fails on
+that netlist with ``flop1b``'s scan input tied low (chains 1 and 3, 25 of 40
+bits wrong). The layout check then fails only ``keep-outs`` (720 cells) and
+one scan flop in no chain, ``u_group_store.free_flag``, whose scan mux has no
+chain input since placement; that second failure is a finding of the check,
+not of the trace. The layout check's own negative cases were not run again.
+
 Run times
 ---------
 
