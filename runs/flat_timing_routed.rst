@@ -36,6 +36,8 @@ corners: 132 checks passed, 28 failed. The failing lines::
    FAIL  shift/fast   u_slice3_input_min                  -67.0      >=0.0  worst scan_in[2], 206 pass, 261 fail, 0 untimed
 
 The setup figure equals sign-off's slack check on the same layout
-(-198.6 ps). The budget misses at the slices' pins are the lower slices'
-response outputs (``rsp_data``), which change later than their minimum
-budget allows, and hold on the upper slices' scan inputs in both modes.
+(-198.6 ps). At the slices' pins, the lower slices' response outputs
+(``rsp_data``) miss their minimum-delay budget by up to 145.2 ps, the upper
+slices' scan inputs miss theirs by up to 68.3 ps in both modes, and a few
+inputs of the lower slices (``scan_in[0]``, ``cmd_offset[53]``) miss their
+maximum-delay budget by up to 132.2 ps.

@@ -74,7 +74,9 @@ Open:
   (29 unread AHB inputs not yet allowed, and one undriven scan-mux input),
   electrical (476 slew pins at the slow corner) and slack failed; the rest
   passed, gate-level simulation among them. Each is a row in
-  `signoff/pending`. Flat timing has not run on the routed top.
+  `signoff/pending`. Flat timing on the routed top fails 28 of 160 checks:
+  the setup and hold figures above and budget misses at the slices' pins
+  (`runs/flat_timing_routed.rst`).
 - Top timing: setup -198.6 ps from the request buffer into clock-gate
   enables, hold -57.6 ps between gated branches and the free registers'
   tree, whose mean arrivals the tree builder spreads over about 100 ps.
