@@ -59,10 +59,21 @@ gatesim     pass     22 of 22 items
 rtl         pass
 ==========  =======  ===============================================================
 
-Not reached: drc, lvs, routing, power, ir, macros, mutants, activity and the
-rest. The first run had also passed ``macros`` and ``power`` before it was
-killed. Power and IR drop were then run alone (``--only power,ir``, its own
-``--out``); see the README for whether that run ended.
+Not reached: drc, lvs, routing, power, ir, macros, mutants and the rest. The
+first run had also passed ``macros`` and ``power`` before it was killed.
+
+Power and IR drop were then run alone (``signoff run signoff/kolda_lsu.toml
+--only power,ir -j 6 -D variant=base`` with its own ``--out``)::
+
+   PASS  power        4 of 4 items passed, 374 s
+   FAIL  ir           0 of 2 items passed, 717 s
+           fail drop/VDD: 1.6879 % (at most 1.5), 11.8 mV at g_tag[0].u_tag_ram.u_macro (113.717, 37.488)
+           fail drop/VSS: 1.7793 % (at most 1.5), 12.5 mV at g_tag[0].u_tag_ram.u_macro (113.717, 37.104)
+           note: static, with ideal supplies: VDD over its 8 pin shapes on M9; VSS over its 8 pin shapes on M9
+   figures: power_mw=56.584
+
+The power of the slices and the spine's macros is only what their Liberty
+views and the limits' macro figures state, so both figures are estimates.
 
 Own checks
 ----------

@@ -31,7 +31,7 @@ slice's signed-off commit; other figures name their runs.
 | testbench catches mutants (26 of 30, 14 of 20 in control) | top 26 of 30 and 16 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants`, in CI |
 | slice timing at both corners, both modes | setup +12.6 ps, hold +0.5 ps | `runs/kolda_slice_signoff_pass.rst` |
 | top timing at both corners, both modes | setup -198.6 ps (858 endpoints), hold -57.6 ps (962 endpoints) | `runs/kolda_lsu_routed.rst` (sign-off's slack check, run killed later) |
-| static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.5 mW; top not measured | `runs/kolda_slice_signoff_pass.rst` |
+| static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.5 mW; top 1.69% (VDD), 1.78% (VSS) at 56.6 mW, worst at a tag macro | `runs/kolda_slice_signoff_pass.rst`; `runs/kolda_lsu_routed.rst` |
 | slice utilization 46% (routed) | 44.3%, outside 46% within one point; 46.34% in a trial with growth 1.20 | `scripts/check_floorplan.py --routed`; `runs/kolda_slice_growth.rst` |
 | a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them; the routed top has no wire in the 62 stripes | same; `runs/kolda_lsu_routed.rst` |
 | SLVT at most 25% of cells a level | slice 0.29%, top 0.43% (both routed) | same |
@@ -69,9 +69,11 @@ Open:
   The flow's repair after global routing and antenna repair on the global
   route are off at the top (`flow/kolda_lsu/pre_grt.tcl` says why).
 - The top's sign-off. Both whole runs on the routed top were killed by the
-  kernel for memory (34 GB, then 43.5 GB of the sign-off process); drc, lvs,
-  routing and IR drop were not reached. Of the checks that ended, structure
-  (29 unread AHB inputs not yet allowed, and one undriven scan-mux input),
+  kernel for memory (34 GB, then 43.5 GB of the sign-off process); drc, lvs
+  and routing were not reached. Power and IR drop, run alone, gave 56.6 mW
+  and a static drop of 1.69% (VDD) and 1.78% (VSS) against 1.5%, worst at
+  a tag macro. Of the checks that ended in the whole run, structure
+  (29 unread inputs not yet allowed, AHB data bits among them, and one undriven scan-mux input),
   electrical (476 slew pins at the slow corner) and slack failed; the rest
   passed, gate-level simulation among them. Each is a row in
   `signoff/pending`. Flat timing on the routed top fails 28 of 160 checks:
