@@ -94,6 +94,34 @@ proc feeds_one_flop {net} {
     }
 }
 
+# The scan mux's B1 in front of a flop with an asynchronous reset. Placement
+# may have put buffers between the mux and the flop's D (the first top had
+# one on u_group_store.free_flag), so the data net is followed back through
+# single-load buffers.
+proc scan_mux_input {data_net scan_enable} {
+    while {$data_net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$data_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match AO22* $master_name] && [[$inst findITerm B2] getNet] in $scan_enable} {
+            return [$inst findITerm B1]
+        }
+        if {![string match BUF* $master_name] || [single_load $data_net] eq "NULL"} {
+            return NULL
+        }
+        set data_net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
 # scan elements: {x y inst scan_input output_net clock}
 set elements {}
 foreach inst [$block getInsts] {
@@ -102,13 +130,11 @@ foreach inst [$block getInsts] {
     if {[string match SDFH* $master_name]} {
         set scan_input [$inst findITerm SI]
     } elseif {[string match DFFASRHQN* $master_name]} {
-        set data_net [[$inst findITerm D] getNet]
-        foreach iterm [$data_net getITerms] {
-            set mux [$iterm getInst]
-            if {[$iterm isOutputSignal] && [string match AO22* [[$mux getMaster] getName]]
-                    && [[$mux findITerm B2] getNet] in $scan_enable} {
-                set scan_input [$mux findITerm B1]
-            }
+        set scan_input [scan_mux_input [[$inst findITerm D] getNet] $scan_enable]
+        # The reset synchronizer's flops have no mux; any other flop has one,
+        # named after it by the scan insertion.
+        if {$scan_input eq "NULL" && [$block findInst "[$inst getName]_scan_mux"] ne "NULL"} {
+            error "scan: the scan mux of [$inst getName] does not drive its data input"
         }
     }
     if {$scan_input eq "NULL"} {

@@ -16,11 +16,12 @@ set macro_height [dbu_um [$macro_master getHeight]]
 # The height holds the two macro rows and a channel between them for the
 # macros' address and enable wiring. The width gives the standard cells 46% of
 # the core less the macros, counting the scan flops that replace the plain ones
-# and 25% more for taps, repair and hold buffers and the clock tree: the first
-# routed slice grew by 24.4% (2,333 hold buffers) and reached 47.2% at 20%.
+# and 20% more for taps, repair and hold buffers and the clock tree. At 25%
+# the routed slice came to 44.29% as the plan counts it; a trial at 20% came
+# to 46.34% at global route, with no overflow (runs/kolda_slice_growth.rst).
 set channel 8.04
 set target_utilization 0.46
-set growth 1.25
+set growth 1.20
 set macro_gap 2.0
 set core_margin 0.54
 set core_margin_y 2.16
