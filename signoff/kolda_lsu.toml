@@ -75,6 +75,11 @@ reason = "scan flops are swapped in before placement and stitched into chains af
 # reset is synchronous to hclk and takes the AHB budget. In shift mode the
 # functional ports keep their functional budgets against the 10 ns clocks, and
 # in functional mode the scan data ports take 40% of the core period.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "CONFIG is the only writable register and has four bits, so write data bits 31 to 4 are ignored as the register map states; htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, and the slave serves single word transfers and answers BUSY like IDLE"
+
 [[timing.port]]
 name = "hresetn"
 modes = ["func", "shift"]
