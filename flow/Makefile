@@ -39,8 +39,10 @@ slice-cts:
 slice-route:
 	$(call orfs_stage,kolda_slice,route)
 
+# the last setup and slew misses of the routed slice go to SLVT twins before
+# the final report (flow/kolda_slice/vt_swap.tcl)
 slice-final:
-	$(call orfs_stage,kolda_slice,finish)
+	$(call orfs_stage,kolda_slice,finish PRE_FINAL_REPORT_TCL=$(ROOT)/flow/kolda_slice/vt_swap.tcl)
 
 # the slice's views from the routed database: one Liberty view a session and
 # corner, the LEF, and the netlist, parasitics and constraints beside them
