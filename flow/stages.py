@@ -104,7 +104,8 @@ def stage_outputs(level, work, stage):
             outputs += sorted(base.glob(pattern))
         if stage in VARIANTS and (base.parent / VARIANTS[stage]).exists():
             outputs.append(base.parent / VARIANTS[stage])
-    return outputs
+    # a file can match a numbered and an unnamed pattern (6_1_merged.gds)
+    return sorted(set(outputs))
 
 
 def main():
