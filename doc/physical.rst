@@ -185,7 +185,9 @@ those wires overflowed global routing at y = 30 to 90 um by 3,888 tracks, and
 with it high in the lower half by 300. A soft placement blockage 4 um wide
 along each spine macro's pin edge keeps the placer's cells off it, so that
 the lane-group macro's 256-bit buses can fan out and the hold buffers of the
-macros' inputs find room.
+macros' inputs find room. A 10 um blockage at the lane-group macro, and less
+of M2 and M3 given to global routing, were tried and not kept
+(``runs/kolda_lsu_grt_probes.rst``).
 
 The top blocks M6 over the slices' 31 open stripes of each row, across the
 whole width, for the texture buses. Its own M6 straps in the spine continue
@@ -295,7 +297,10 @@ output only feeds one other flop, such as a synchronizer's first stage. The
 chains run from ``scan_in`` through a port buffer to the first flop, and from
 the last flop through a port buffer to ``scan_out``, as the RTL declares the
 ports. Because ``SDFH`` has only an inverting output, every chain inverts at
-each flop.
+each flop. Placement can put a buffer between a scan mux and its flop (the
+first top had one at ``u_group_store.free_flag``), so the stitcher follows
+single-load buffers back from ``D`` to the mux, and stops with an error when
+a flop's mux is not found.
 
 ============  =================  ===================================
 Level         Chains             Flops
@@ -414,6 +419,19 @@ then fills; the flow's final report and GDS steps follow on the variant, and
 sign-off reads it with ``-D variant=eco``. Its trial on the slice stopped in
 detailed routing at a pin without access point (``runs/eco_trial.rst``), so
 the stage is not yet used.
+
+Slice SLVT swap
+---------------
+
+Before the final report writes the slice's ``6_final``, ``flow/Makefile``
+sources ``flow/kolda_slice/vt_swap.tcl`` on the routed database
+(``PRE_FINAL_REPORT_TCL``). With parasitics extracted there, it gives the
+driver of every net that comes within 10 ps of the 320 ps slew limit at the
+slow corner, and every cell on a path within 15 ps of setup, its SLVT twin.
+The twin has the same footprint and pins, so no cell or wire moves and the
+route stays as it is. At a floorplan growth of 1.20 the routed slice had
+missed sign-off by 0.9 ps of setup (``cmd_write`` into a read-gate enable)
+and 3.3 ps of slew (the 23 loads of one buffer); the swap took three cells.
 
 Slice abstract
 --------------

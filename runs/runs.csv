@@ -17,3 +17,5 @@ kolda_lsu_tree_signed_off_slice,kolda_lsu,clock tree stopped (RSZ-0060 after 134
 kolda_lsu_tree_delay_cells,kolda_lsu,clock tree with delay cells in hold repair and the scan-input pass,+0.5 (after the tree; flow),0,-28.5 (after the tree),,,,71808 legalized (6434 repair + 979 scan-input cells included),bd088f1
 kolda_lsu_global_route_2,kolda_lsu,global route after that tree (10 extra passes),,,,451,,,76870 nets,ffe9aa4
 kolda_lsu_routed,kolda_lsu,GDS after two detailed-routing passes (7277 violations); whole sign-off runs killed for memory,-198.6 (func; slow; sign-off),-52010 (func; slow),-57.6 (func; fast; sign-off),451,7277 (router),,71808 logic cells,3439d7d
+kolda_lsu_grt_pin_room,kolda_lsu,global route (probe; 10 um soft blockage at the lane-group macro),+0.2 (after the tree; flow),,-2.9 (after the tree; flow),616,,,,fd64dea with the probe's floorplan
+kolda_lsu_grt_layer_adjust,kolda_lsu,global route (probe; same with M2 0.5 and M3 0.4),+0.2 (after the tree; flow),,-2.9 (after the tree; flow),7518,,,,fd64dea with the probe's floorplan and global-route hook
