@@ -34,7 +34,7 @@ STAGES = {
         ("3", ["flow/common/scan_stitch.tcl", "flow/common/post_place.tcl"]),
         ("4", ["flow/common/pre_cts.tcl", "flow/common/post_cts.tcl"]),
         ("5", ["flow/kolda_slice/trim_straps.tcl"]),
-        ("6", ["flow/kolda_slice/vt_swap.tcl"]),
+        ("6", ["flow/kolda_slice/vt_swap.tcl", "flow/kolda_slice/vt_swap_search.tcl"]),
         ("views", ["flow/kolda_slice/abstract.tcl", "@final"]),
     ],
     "kolda_lsu": [
