@@ -19,3 +19,5 @@ kolda_lsu_global_route_2,kolda_lsu,global route after that tree (10 extra passes
 kolda_lsu_routed,kolda_lsu,GDS after two detailed-routing passes (7277 violations); whole sign-off runs killed for memory,-198.6 (func; slow; sign-off),-52010 (func; slow),-57.6 (func; fast; sign-off),451,7277 (router),,71808 logic cells,3439d7d
 kolda_lsu_grt_pin_room,kolda_lsu,global route (probe; 10 um soft blockage at the lane-group macro),+0.2 (after the tree; flow),,-2.9 (after the tree; flow),616,,,,fd64dea with the probe's floorplan
 kolda_lsu_grt_layer_adjust,kolda_lsu,global route (probe; same with M2 0.5 and M3 0.4),+0.2 (after the tree; flow),,-2.9 (after the tree; flow),7518,,,,fd64dea with the probe's floorplan and global-route hook
+kolda_slice_growth_first,kolda_slice,GDS and whole sign-off run at growth 1.20 (FAIL: electrical; slack),-0.9 (func; slow),-0.9,+7.1 (fast),0,0,2811 (cells; no fill),22033 logic cells,fd64dea
+kolda_slice_growth_signoff,kolda_slice,GDS with the SLVT swap and whole sign-off run (SIGNOFF PASS),+6.9 (func; slow),0,+7.1 (fast),0,0,2811 (cells; no fill),22033 logic cells,19def49
