@@ -480,7 +480,15 @@ that netlist with ``flop1b``'s scan input tied low (chains 1 and 3, 25 of 40
 bits wrong). The layout check then fails only ``keep-outs`` (720 cells) and
 one scan flop in no chain, ``u_group_store.free_flag``, whose scan mux has no
 chain input since placement; that second failure is a finding of the check,
-not of the trace. The layout check's own negative cases were not run again.
+not of the trace. The stitcher now follows the buffer that placement put
+between that mux and its flop (commit fd64dea).
+
+The five faults of ``tests/cases/floorplan_faults.py`` were then planted in
+the routed slice of commit 19def49 (growth 1.20, detailed wires present), and
+each copy fails on its own check with exit status 1, as in the table above;
+``wrong_outline`` now also prints ``FAIL macro placement`` (the taller core
+leaves the upper macros flush with neither core edge). The faults were not
+planted in a routed top.
 
 Run times
 ---------

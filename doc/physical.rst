@@ -403,9 +403,10 @@ restarted its passes each time it dropped one), and turns off the flow's
 repair and antenna repair on the global route, and the empty incremental
 route around power recovery: with overflow left, the incremental route
 stopped (GRT-0116) and antenna repair left no routes behind (EST-0005).
-``flow/kolda_lsu/route.mk`` gives the first full pass two detailed-routing
-passes and no antenna repair after them, so that a complete layout reaches
-sign-off while the overflow stands; it is hashed with the route stage.
+``flow/kolda_lsu/route.mk`` limits detailed routing to three passes (0 to 2)
+with no antenna repair after them, so that a complete layout reaches
+sign-off while the overflow stands; it is hashed with the route stage. A
+pass over the top takes about 30 minutes at 35 GB.
 
 ``make eco`` runs ``flow/kolda_lsu/eco.tcl`` on the routed top as the flow
 variant ``eco``: from the routed database and its extracted parasitics it puts

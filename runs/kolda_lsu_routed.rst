@@ -3,7 +3,7 @@ Top routed: first full pass
 
 The top was built to GDS on the signed-off slice's views by the flow of
 commit 3439d7d (tree step as of bd088f1, global-route hook as of e904348,
-two detailed-routing passes set in ``flow/kolda_lsu/route.mk``), 8 threads.
+three detailed-routing passes (0 to 2) set in ``flow/kolda_lsu/route.mk``), 8 threads.
 Run ``kolda_lsu_routed`` in the run table.
 
 Route

@@ -14,8 +14,9 @@ hardened bank slice `kolda_slice`, each with four SRAM macros.
 ![kolda_lsu routed, first pass](runs/kolda_lsu_routed.png)
 
 **The slice is signed off; the unit is not.** `kolda_slice` passed a whole
-`signoff` run (SIGNOFF PASS) on the flow of commit 519385d, whose RTL is the
-frozen RTL of commit f03d1f3. The top reached GDS for the first time on the
+`signoff` run (SIGNOFF PASS) on the flow of commit 19def49 (floorplan growth
+1.20 and the SLVT swap before its final report), whose RTL is the frozen RTL
+of commit f03d1f3. The top reached GDS for the first time on the
 flow of commit 3439d7d, with detailed routing stopped after two passes and
 7,277 routing violations left; its whole `signoff` runs were killed for
 memory before they ended, so the top has no verdict. Failures and checks not
@@ -29,13 +30,13 @@ slice's signed-off commit; other figures name their runs.
 | hits at one line a cycle with every CAM entry outstanding | 1.00 lines a cycle | run `outstanding` |
 | coverage 90% of lines and branches | top 715 of 715 lines, 280 of 280 branches; slice 47 of 47, 13 of 13 | `signoff --only coverage`, in CI |
 | testbench catches mutants (26 of 30, 14 of 20 in control) | top 26 of 30 and 16 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants`, in CI |
-| slice timing at both corners, both modes | setup +12.6 ps, hold +0.5 ps | `runs/kolda_slice_signoff_pass.rst` |
+| slice timing at both corners, both modes | setup +6.9 ps, hold +7.1 ps | `runs/kolda_slice_growth_signoff.rst` |
 | top timing at both corners, both modes | setup -198.6 ps (858 endpoints), hold -57.6 ps (962 endpoints) | `runs/kolda_lsu_routed.rst` (sign-off's slack check, run killed later) |
-| static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.5 mW; top 1.69% (VDD), 1.78% (VSS) at 56.6 mW, worst at a tag macro | `runs/kolda_slice_signoff_pass.rst`; `runs/kolda_lsu_routed.rst` |
-| slice utilization 46% (routed) | 44.3%, outside 46% within one point; 46.34% in a trial with growth 1.20 | `scripts/check_floorplan.py --routed`; `runs/kolda_slice_growth.rst` |
+| static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.4 mW; top 1.69% (VDD), 1.78% (VSS) at 56.6 mW, worst at a tag macro | `runs/kolda_slice_growth_signoff.rst`; `runs/kolda_lsu_routed.rst` |
+| slice utilization 46% (routed) | 46.34% of 6,170 um2 | `scripts/check_floorplan.py --routed`; `runs/kolda_slice_growth_signoff.rst` |
 | a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them; the routed top has no wire in the 62 stripes | same; `runs/kolda_lsu_routed.rst` |
-| SLVT at most 25% of cells a level | slice 0.29%, top 0.43% (both routed) | same |
-| about 94,000 placed cells in all (estimates) | slice 21,686 logic cells routed; top 71,808 after the tree (7,413 of them from hold repair) | `runs/runs.csv` |
+| SLVT at most 25% of cells a level | slice 0.30%, top 0.43% (both routed) | same |
+| about 94,000 placed cells in all (estimates) | slice 22,033 logic cells routed; top 71,808 after the tree (7,413 of them from hold repair) | `runs/runs.csv` |
 | top through routing and sign-off | GDS with 7,277 routing violations after two router passes on 451 tracks of overflow; no whole sign-off run ended | `runs/kolda_lsu_routed.rst` |
 
 ## Status
@@ -52,7 +53,10 @@ Closed:
 - `kolda_slice` from synthesis to GDS and its hand-off views (abstract LEF
   with the M6 stripes open, Liberty for each corner written in a session of
   its own, netlist, SPEF, SDC, the mean clock arrival of its registers), and
-  SIGNOFF PASS on it, recorded in `runs/signoff.csv`.
+  SIGNOFF PASS on it, recorded in `runs/signoff.csv`. Its floorplan growth
+  is 1.20, which gives the specification's utilization (46.34%), and a
+  scripted SLVT swap on the routed database closes the last setup and slew
+  misses without moving a cell or a wire (three cells).
 - Coverage of both levels in CI, the four-state check, the scan shift check
   of the routed slice (four chains of 702) and of the routed top (all 21
   chains), the layout checks of the routed slice.
@@ -89,12 +93,6 @@ Open:
 - The hold ECO stage (`make eco`, `flow/kolda_lsu/eco.tcl`) exists, but its
   trial on the slice stops in detailed routing at a pin without access point
   (`runs/eco_trial.rst`), so it is not used.
-- Slice utilization: 44.3% against 46% within one point. A trial with the
-  floorplan's growth at 1.20 came to 46.34% at global route with no worse
-  timing after its tree (`runs/kolda_slice_growth.rst`); it is not adopted,
-  as it means a new slice sign-off and a new top.
-- The slice's hold margin at the fast corner is 0.5 ps, and flat timing may
-  read it worse.
 - Mutant survivors at the top (four of 30) are listed in the verification
   manual. The four-state check misses a removed reset of the slice's output
   hold register (the own-checks manual says why).
