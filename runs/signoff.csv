@@ -18,3 +18,10 @@ kolda_slice,setup_slack_ns,0.006883
 kolda_slice,synth_cells,16636
 kolda_slice,timed_endpoints,14430
 kolda_slice,wire_length_um,228526
+kolda_lsu,bench_cycles,8416
+kolda_lsu,bench_hit_latency_slice0,8
+kolda_lsu,bench_hit_latency_slice1,8
+kolda_lsu,bench_hit_latency_slice2,8
+kolda_lsu,bench_hit_latency_slice3,8
+kolda_lsu,bench_lines_per_cycle,1
+kolda_lsu,bench_outstanding_hit_lines_per_cycle,1

@@ -11,17 +11,18 @@ as four 256-bit beats on a credit link. A 32-bit AHB-Lite slave on the
 hardened bank slice `kolda_slice`, each with four SRAM macros.
 
 ![kolda_slice routed](runs/kolda_slice_routed.png)
-![kolda_lsu routed, first pass](runs/kolda_lsu_routed.png)
+![kolda_lsu routed, second pass](runs/kolda_lsu_routed.png)
 
 **The slice is signed off; the unit is not.** `kolda_slice` passed a whole
 `signoff` run (SIGNOFF PASS) on the flow of commit 19def49 (floorplan growth
 1.20 and the SLVT swap before its final report), whose RTL is the frozen RTL
-of commit f03d1f3. The top reached GDS for the first time on the
-flow of commit 3439d7d, with detailed routing stopped after two passes and
-7,277 routing violations left; its whole `signoff` runs were killed for
-memory before they ended, so the top has no verdict. Failures and checks not
-reached are listed in `signoff/pending`. The bench figures come from the
-slice's signed-off commit; other figures name their runs.
+of commit f03d1f3. The top was rebuilt on that slice by the same flow and
+reached GDS with detailed routing stopped after three passes and 7,387
+routing violations left (run `kolda_lsu_routed_2`). Its sign-off ran in
+parts: everything but routing, power, ir, equiv, rtl, gatesim, drc and lvs
+on this top, and drc and lvs on no top yet, because the sign-off process
+took more memory for them than the machine had free. Failures and checks not
+reached are listed in `signoff/pending`. Other figures name their runs.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -31,13 +32,13 @@ slice's signed-off commit; other figures name their runs.
 | coverage 90% of lines and branches | top 715 of 715 lines, 280 of 280 branches; slice 47 of 47, 13 of 13 | `signoff --only coverage`, in CI |
 | testbench catches mutants (26 of 30, 14 of 20 in control) | top 26 of 30 and 16 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants`, in CI |
 | slice timing at both corners, both modes | setup +6.9 ps, hold +7.1 ps | `runs/kolda_slice_growth_signoff.rst` |
-| top timing at both corners, both modes | setup -198.6 ps (858 endpoints), hold -57.6 ps (962 endpoints) | `runs/kolda_lsu_routed.rst` (sign-off's slack check, run killed later) |
-| static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.4 mW; top 1.69% (VDD), 1.78% (VSS) at 56.6 mW, worst at a tag macro | `runs/kolda_slice_growth_signoff.rst`; `runs/kolda_lsu_routed.rst` |
+| top timing at both corners, both modes | setup -196.0 ps (897 endpoints); hold -383.1 ps at the slow corner, -247.3 ps at the fast one (458 and 980 endpoints) | `runs/kolda_lsu_routed_2.rst` |
+| static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.4 mW; top 2.36% (VDD), 2.39% (VSS), worst in a slice | `runs/kolda_slice_growth_signoff.rst`; `runs/kolda_lsu_routed_2.rst` |
 | slice utilization 46% (routed) | 46.34% of 6,170 um2 | `scripts/check_floorplan.py --routed`; `runs/kolda_slice_growth_signoff.rst` |
-| a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them; the routed top has no wire in the 62 stripes | same; `runs/kolda_lsu_routed.rst` |
-| SLVT at most 25% of cells a level | slice 0.30%, top 0.43% (both routed) | same |
-| about 94,000 placed cells in all (estimates) | slice 22,033 logic cells routed; top 71,808 after the tree (7,413 of them from hold repair) | `runs/runs.csv` |
-| top through routing and sign-off | GDS with 7,277 routing violations after two router passes on 451 tracks of overflow; no whole sign-off run ended | `runs/kolda_lsu_routed.rst` |
+| a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them; the routed top has no wire in the 62 stripes | same; `runs/kolda_lsu_routed_2.rst` |
+| SLVT at most 25% of cells a level | slice 0.30%, top 0.44% (both routed) | same |
+| about 94,000 placed cells in all (estimates) | slice 22,033 logic cells routed; top 72,006 logic cells routed (3,420 of them from the tree step's hold repair) | `runs/runs.csv` |
+| top through routing and sign-off | GDS with 7,387 routing violations after three router passes on 466 tracks of overflow; sign-off in parts, drc and lvs not reached | `runs/kolda_lsu_routed_2.rst` |
 
 ## Status
 
@@ -64,42 +65,56 @@ Closed:
   and scan inputs left short get delay cells of their own; on the placed top
   that took 6,434 repair cells and 979 scan-input cells and left -28.5 ps of hold on functional pins
   (`runs/kolda_lsu_clock_tree.rst`).
+- Every scan flop of the top is in a chain: the stitcher follows the buffer
+  that placement can put between a scan mux and its flop (chains 16 to 19 of
+  3,135 or 3,136 flops, 20 of 66; the scan shift check passes on the second
+  routed top). The 29 AHB inputs that nothing reads are allowed with their
+  reason, and sign-off's structure check passes.
 
 Open:
 
-- The top's route. Global routing leaves 451 tracks of overflow after ten
-  extra passes; detailed routing is stopped after two passes
-  (`flow/kolda_lsu/route.mk`) with 7,277 violations, so the GDS is not clean.
-  The flow's repair after global routing and antenna repair on the global
-  route are off at the top (`flow/kolda_lsu/pre_grt.tcl` says why).
-- The top's sign-off. Both whole runs on the routed top were killed by the
-  kernel for memory (34 GB, then 43.5 GB of the sign-off process); drc, lvs
-  and routing were not reached. Power and IR drop, run alone, gave 56.6 mW
-  and a static drop of 1.69% (VDD) and 1.78% (VSS) against 1.5%, worst at
-  a tag macro. Of the checks that ended in the whole run, structure
-  (29 unread inputs not yet allowed, AHB data bits among them, and one undriven scan-mux input),
-  electrical (476 slew pins at the slow corner) and slack failed; the rest
-  passed, gate-level simulation among them. Each is a row in
-  `signoff/pending`. Flat timing on the routed top fails 28 of 160 checks:
-  the setup and hold figures above and budget misses at the slices' pins
-  (`runs/flat_timing_routed.rst`).
-- Top timing: setup -198.6 ps from the request buffer into clock-gate
-  enables, hold -57.6 ps between gated branches and the free registers'
-  tree, whose mean arrivals the tree builder spreads over about 100 ps.
-- One scan flop of the top, `u_group_store.free_flag`, is in no chain and its
-  scan mux's chain input is undriven, since placement.
-- The layout check's keep-outs fail at the top: 720 cells within 2 um of a
-  macro or in a soft placement blockage (617 at placement).
+- The top's route. Global routing leaves 466 tracks of overflow after ten
+  extra passes, most of it at the lane-group macro's pin edge; detailed
+  routing is stopped after three passes (`flow/kolda_lsu/route.mk`) with
+  7,387 violations, so the GDS is not clean. The flow's repair after global
+  routing and antenna repair on the global route are off at the top
+  (`flow/kolda_lsu/pre_grt.tcl` says why). A wider blockage at the macro and
+  less of M2 and M3 for global routing did not help
+  (`runs/kolda_lsu_grt_probes.rst`).
+- The top's sign-off, run in parts on the second routed top
+  (`runs/kolda_lsu_routed_2.rst`): lock, design, bench, coverage, mutants,
+  goals, size, placement, structure, grid, crossings, equiv, rtl, gatesim,
+  power, parasitics, corners and macros pass; electrical, slack and ir fail;
+  clocks, sdc, constrained, exceptions, levels and routing had not ended
+  when these figures were taken (on the first top clocks and routing
+  failed). drc and lvs have not been run to the end on any top: on the
+  first one a memory watch stopped them with the sign-off process at 29 GB
+  (drc) and over 38 GB (lvs) while other runs held memory beside it. Each
+  failure is a row in `signoff/pending`.
+- Top timing: setup -196.0 ps from the request buffer into clock-gate
+  enables; hold -383.1 ps at the slow corner and -247.3 ps at the fast one,
+  worst behind `u_replay_engine.u_full_gate`, whose ICGx1 drives a 46 fF
+  clock net at 0.60 ns of slew after routing; 303 slew pins at the slow
+  corner. Flat timing (`scripts/flat_timing.sh`) fails 28 of 160 checks on
+  the second top: the setup and hold above, the lower slices' response
+  hold budgets (up to 134.9 ps over), the upper slices' scan-input hold
+  budgets (up to 54.2 ps) and the lower slices' scan-input setup budgets
+  (up to 121.9 ps).
+- Top static IR drop 2.36% (VDD) and 2.39% (VSS) against 1.5% on the
+  second routed top, worst in `u_slice3` (1.69% and 1.78% on the first top,
+  worst at a tag macro).
+- The layout check's keep-outs fail at the top: 768 cells within 2 um of a
+  macro or in a soft placement blockage.
 - The hold ECO stage (`make eco`, `flow/kolda_lsu/eco.tcl`) exists, but its
   trial on the slice stops in detailed routing at a pin without access point
   (`runs/eco_trial.rst`), so it is not used.
 - Mutant survivors at the top (four of 30) are listed in the verification
   manual. The four-state check misses a removed reset of the slice's output
   hold register (the own-checks manual says why).
-- Size: 71,808 cells in the top after its tree and 21,686 logic cells in
-  each routed slice, 158,552 in all, against the estimate of about 94,000,
-  because the spine holds about 12,600 flip-flops of storage that the plan
-  fixes and the top's hold repair added 7,413 cells. `MISS_LINES` is kept at
+- Size: 72,006 logic cells in the routed top and 22,033 in each routed
+  slice, 160,138 in all, against the estimate of about 94,000, because the
+  spine holds about 12,600 flip-flops of storage that the plan fixes and the
+  top's tree step added 3,420 hold cells. `MISS_LINES` is kept at
   16 (the plan says why).
 
 ## Using the repository
