@@ -19,9 +19,10 @@ hardened bank slice `kolda_slice`, each with four SRAM macros.
 of commit f03d1f3. The top was rebuilt on that slice by the same flow and
 reached GDS with detailed routing stopped after three passes and 7,387
 routing violations left (run `kolda_lsu_routed_2`). Its sign-off ran in
-parts: everything but routing, power, ir, equiv, rtl, gatesim, drc and lvs
-on this top, and drc and lvs on no top yet, because the sign-off process
-took more memory for them than the machine had free. Failures and checks not
+parts on this top, without drc and lvs, which have not been run to the end
+on any top because the sign-off process took more memory for them than the
+machine had free; six more checks had not ended when these figures were
+taken. Failures and checks not
 reached are listed in `signoff/pending`. Other figures name their runs.
 
 | Target (specification) | Measured | Run |
