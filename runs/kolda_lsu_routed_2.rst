@@ -66,12 +66,13 @@ slack       FAIL      setup func slow -196.0 ps (``head_mask[18]`` to the clock-
                       slow and -247.3 ps fast (458 and 980 endpoints), func and shift alike
 ir          FAIL      2.36% on VDD and 2.39% on VSS against 1.5%, worst in ``u_slice3``
                       at (222.9, 279.1) um
+routing     FAIL      37 of 41 items: rule markers of the router's checker (corner
+                      spacing, end-of-line keep-out, cut spacing, cut shorts), 1,997 s
 clocks,     not       still running when these figures were taken; on the first top
 sdc,        ended     clocks failed (port skew 111.8 ps against 58.8 ps, clock slew
-constrained,          124.2 ps at the typical corner), routing failed (35 of 39 rule
-exceptions,           items) and sdc, constrained and exceptions passed
-levels,
-routing
+constrained,          124.2 ps at the typical corner) and sdc, constrained and
+exceptions,           exceptions passed
+levels
 drc, lvs    not run   see below
 ==========  ========  ====================================================================
 

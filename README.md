@@ -21,7 +21,7 @@ reached GDS with detailed routing stopped after three passes and 7,387
 routing violations left (run `kolda_lsu_routed_2`). Its sign-off ran in
 parts on this top, without drc and lvs, which have not been run to the end
 on any top because the sign-off process took more memory for them than the
-machine had free; six more checks had not ended when these figures were
+machine had free; five more checks had not ended when these figures were
 taken. Failures and checks not
 reached are listed in `signoff/pending`. Other figures name their runs.
 
@@ -85,10 +85,10 @@ Open:
 - The top's sign-off, run in parts on the second routed top
   (`runs/kolda_lsu_routed_2.rst`): lock, design, bench, coverage, mutants,
   goals, size, placement, structure, grid, crossings, equiv, rtl, gatesim,
-  power, parasitics, corners and macros pass; electrical, slack and ir fail;
-  clocks, sdc, constrained, exceptions, levels and routing had not ended
-  when these figures were taken (on the first top clocks and routing
-  failed). drc and lvs have not been run to the end on any top: on the
+  power, parasitics, corners and macros pass; electrical, slack, ir and
+  routing (37 of 41 rule items) fail; clocks, sdc, constrained, exceptions
+  and levels had not ended when these figures were taken (on the first top
+  clocks failed). drc and lvs have not been run to the end on any top: on the
   first one a memory watch stopped them with the sign-off process at 29 GB
   (drc) and over 38 GB (lvs) while other runs held memory beside it. Each
   failure is a row in `signoff/pending`.
