@@ -68,11 +68,10 @@ ir          FAIL      2.36% on VDD and 2.39% on VSS against 1.5%, worst in ``u_s
                       at (222.9, 279.1) um
 routing     FAIL      37 of 41 items: rule markers of the router's checker (corner
                       spacing, end-of-line keep-out, cut spacing, cut shorts), 1,997 s
-clocks,     not       still running when these figures were taken; on the first top
-sdc,        ended     clocks failed (port skew 111.8 ps against 58.8 ps, clock slew
-constrained,          124.2 ps at the typical corner) and sdc, constrained and
-exceptions,           exceptions passed
-levels
+clocks      not       clocks, sdc, constrained, exceptions and levels were still running
+            ended     when these figures were taken; on the first top clocks failed
+                      (port skew 111.8 ps against 58.8 ps, clock slew 124.2 ps at the
+                      typical corner) and sdc, constrained and exceptions passed
 drc, lvs    not run   see below
 ==========  ========  ====================================================================
 
