@@ -68,11 +68,16 @@ ir          FAIL      2.36% on VDD and 2.39% on VSS against 1.5%, worst in ``u_s
                       at (222.9, 279.1) um
 routing     FAIL      37 of 41 items: rule markers of the router's checker (corner
                       spacing, end-of-line keep-out, cut spacing, cut shorts), 1,997 s
-clocks      not       clocks, sdc, constrained, exceptions and levels were still running
-            ended     when these figures were taken; on the first top clocks failed
-                      (port skew 111.8 ps against 58.8 ps, clock slew 124.2 ps at the
-                      typical corner) and sdc, constrained and exceptions passed
-drc, lvs    not run   see below
+clocks      FAIL      clock slew 88.99 ps against 60 ps at the typical corner, 48 of
+                      12,610 clock pins, worst at ``u_request_buffer.g_head[17].value[23]``;
+                      port skew passes at every corner (58.3 ps against 58.8 ps at clk,
+                      slow corner); 2,124 s. These five ended after the figures above
+                      were first taken, in the same run.
+sdc         pass
+constrained pass
+exceptions  pass
+levels      pass      the slice's whole run says PASS
+drc, lvs    FAIL      run later, each in a part of its own: ``runs/kolda_lsu_decks.rst``
 ==========  ========  ====================================================================
 
 The worst hold path shows the cause. ``u_replay_engine.u_full_gate`` is an
@@ -101,8 +106,9 @@ and the scan shift check passes on all 21 chains, with
 ``u_group_store.free_flag`` now in chain 16 to 19's count (3,136, 3,136,
 3,135, 3,135).
 
-drc and lvs were not run on this top. On the first top, drc with lvs
-(``-j 2``) was stopped by a memory watch when the sign-off process held
+drc and lvs were not run in these two parts. On the first top, drc with
+lvs (``-j 2``) was stopped by a memory watch when the sign-off process held
 29 GB and 3 GB of the machine were left, and lvs alone (``-j 1``) when it held
 more than 38 GB and 2 GB were left; a top flow and a slice sign-off were
-running beside it both times. They are to be run alone on an idle machine.
+running beside it both times. Run later on this top, each in a part of its
+own, they needed far less (``runs/kolda_lsu_decks.rst``).

@@ -25,3 +25,16 @@ kolda_lsu,bench_hit_latency_slice2,8
 kolda_lsu,bench_hit_latency_slice3,8
 kolda_lsu,bench_lines_per_cycle,1
 kolda_lsu,bench_outstanding_hit_lines_per_cycle,1
+kolda_lsu,cell_area_um2,10489.7
+kolda_lsu,core_area_um2,94532.1
+kolda_lsu,die_area_um2,95208.5
+kolda_lsu,excepted_endpoints,2854
+kolda_lsu,exceptions,10
+kolda_lsu,hold_slack_ns,-0.383134
+kolda_lsu,max_delays_ns,11.176
+kolda_lsu,period_ns,1.176
+kolda_lsu,power_mw,206.217
+kolda_lsu,setup_slack_ns,-0.195978
+kolda_lsu,synth_cells,48061
+kolda_lsu,timed_endpoints,57898
+kolda_lsu,wire_length_um,1.53337e+06

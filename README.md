@@ -18,12 +18,10 @@ hardened bank slice `kolda_slice`, each with four SRAM macros.
 1.20 and the SLVT swap before its final report), whose RTL is the frozen RTL
 of commit f03d1f3. The top was rebuilt on that slice by the same flow and
 reached GDS with detailed routing stopped after three passes and 7,387
-routing violations left (run `kolda_lsu_routed_2`). Its sign-off ran in
-parts on this top, without drc and lvs, which have not been run to the end
-on any top because the sign-off process took more memory for them than the
-machine had free; five more checks had not ended when these figures were
-taken. Failures and checks not
-reached are listed in `signoff/pending`. Other figures name their runs.
+routing violations left (run `kolda_lsu_routed_2`). Every check of its
+sign-off has run on this top, in four parts (`runs/kolda_lsu_routed_2.rst`,
+`runs/kolda_lsu_decks.rst`); electrical, slack, clocks, ir, routing, drc and
+lvs fail. Failures are listed in `signoff/pending`. Other figures name their runs.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -39,7 +37,7 @@ reached are listed in `signoff/pending`. Other figures name their runs.
 | a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them; the routed top has no wire in the 62 stripes | same; `runs/kolda_lsu_routed_2.rst` |
 | SLVT at most 25% of cells a level | slice 0.30%, top 0.44% (both routed) | same |
 | about 94,000 placed cells in all (estimates) | slice 22,033 logic cells routed; top 72,006 logic cells routed (3,420 of them from the tree step's hold repair) | `runs/runs.csv` |
-| top through routing and sign-off | GDS with 7,387 routing violations after three router passes on 466 tracks of overflow; sign-off in parts, drc and lvs not reached | `runs/kolda_lsu_routed_2.rst` |
+| top through routing and sign-off | GDS with 7,387 routing violations after three router passes on 466 tracks of overflow; every sign-off check run, in parts: drc 719 markers in 15 rules, lvs 326 shorts | `runs/kolda_lsu_routed_2.rst`; `runs/kolda_lsu_decks.rst` |
 
 ## Status
 
@@ -82,16 +80,16 @@ Open:
   (`flow/kolda_lsu/pre_grt.tcl` says why). A wider blockage at the macro and
   less of M2 and M3 for global routing did not help
   (`runs/kolda_lsu_grt_probes.rst`).
-- The top's sign-off, run in parts on the second routed top
-  (`runs/kolda_lsu_routed_2.rst`): lock, design, bench, coverage, mutants,
-  goals, size, placement, structure, grid, crossings, equiv, rtl, gatesim,
-  power, parasitics, corners and macros pass; electrical, slack, ir and
-  routing (37 of 41 rule items) fail; clocks, sdc, constrained, exceptions
-  and levels had not ended when these figures were taken (on the first top
-  clocks failed). drc and lvs have not been run to the end on any top: on the
-  first one a memory watch stopped them with the sign-off process at 29 GB
-  (drc) and over 38 GB (lvs) while other runs held memory beside it. Each
-  failure is a row in `signoff/pending`.
+- The top's sign-off, run in four parts on the second routed top
+  (`runs/kolda_lsu_routed_2.rst`, `runs/kolda_lsu_decks.rst`): lock, design,
+  bench, coverage, mutants, goals, size, placement, structure, grid,
+  crossings, equiv, rtl, gatesim, power, parasitics, corners, macros, sdc,
+  constrained, exceptions and levels pass; electrical, slack, ir, routing
+  (37 of 41 rule items), clocks (clock slew 88.99 ps against 60 ps at the
+  typical corner, 48 pins; port skew passes), drc (15 of 18 items, 719
+  markers on the 198 windows drawn) and lvs (326 shorts; no open) fail. Each
+  failure is a row in `signoff/pending`. No whole run has been made on a top
+  in one command.
 - Top timing: setup -196.0 ps from the request buffer into clock-gate
   enables; hold -383.1 ps at the slow corner and -247.3 ps at the fast one,
   worst behind `u_replay_engine.u_full_gate`, whose ICGx1 drives a 46 fF
