@@ -42,7 +42,7 @@ STAGES = {
                "flow/kolda_lsu/config.mk", "@views"]),
         ("2", ["flow/common/floorplan_util.tcl", "flow/common/make_tracks.tcl", "flow/common/scan_insert.tcl",
                "flow/common/tapcell.tcl", "flow/kolda_lsu/floorplan.tcl", "flow/kolda_lsu/grid_plan.tcl",
-               "flow/kolda_lsu/pdn.tcl"]),
+               "flow/kolda_lsu/pdn.tcl", "flow/kolda_lsu/response_merge.tcl"]),
         ("3", ["flow/common/scan_stitch.tcl", "flow/common/post_place.tcl"]),
         ("4", ["flow/kolda_lsu/pre_cts.tcl", "flow/kolda_lsu/post_cts.tcl", "flow/kolda_lsu/delay_cells.tcl",
                "flow/kolda_lsu/scan_hold.tcl",

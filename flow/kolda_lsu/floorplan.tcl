@@ -308,3 +308,6 @@ set used [place_along $left_pins $slots left]
 utl::report "top floorplan: [llength $left_pins] left pins ([format %.0f $used]% of the slots)"
 
 check_pin_list $block [concat $bottom $top_pins $left_pins]
+
+# the upper slices' responses merged in the upper half (response_merge.tcl)
+source $::env(KOLDA_FLOW)/kolda_lsu/response_merge.tcl

@@ -1,12 +1,16 @@
 # Vertical straps of the top's grid: {layer width spacing pitch offset}, each
 # a VDD and VSS pair, the offset counted from the core's lower left corner.
+# M8 and M9 carry power alone and repeat at M7's pitch. At 32.4 um the second
+# routed top's static drop was 2.36% against 1.5%, worst inside u_slice3: the
+# slices' current reached their M6 pins over M8 segments 32.4 um long between
+# M9 taps and M7 segments as long between M8 taps.
 
 proc grid_straps {} {
     return {
         {M5 0.12 0.072 2.88 0.3}
         {M7 0.544 0.256 10.8 2.0}
-        {M8 1.6 1.6 32.4 8.0}
-        {M9 1.6 1.6 32.4 8.0}
+        {M8 1.6 1.6 10.8 8.0}
+        {M9 1.6 1.6 10.8 8.0}
     }
 }
 

@@ -21,6 +21,42 @@ proc tree_root {net} {
     }
 }
 
+# Clock gates beside their branch's root. The tree puts a gated branch's
+# root buffer at its registers' centre and leaves the gate where placement
+# put it. On the second routed top u_replay_engine.u_full_gate stood 38 um
+# from its root buffer; routed, that ICGx1 drove 45.9 fF at 0.60 ns of slew
+# and its 284 registers were clocked about 400 ps late (hold -383 ps at
+# sign-off), where the tree step had estimated the branch within the hold
+# margin. A gate farther than 5 um from the one buffer it drives is moved
+# onto that buffer; the detailed placement below legalizes it.
+set gate_moves 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$gclk getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+        continue
+    }
+    lassign [[lindex $loads 0] getLocation] x y
+    lassign [$inst getLocation] gate_x gate_y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > [um_dbu 5.0]} {
+        utl::report "post_cts: [$inst getName] moved [format %.1f [dbu_um [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]] um onto [[lindex $loads 0] getName]"
+        $inst setLocation $x $y
+        incr gate_moves
+    }
+}
+utl::report "post_cts: $gate_moves clock gates moved beside their branch's root buffer"
+
 set leaves {}
 set roots {}
 foreach inst [$block getInsts] {
