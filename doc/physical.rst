@@ -206,9 +206,13 @@ M6     pairs 0.288 um wide every 5.76 um (spine), in   M5, M7
        line with the slices' own straps
 M7     pairs 0.544 um wide, 0.256 um apart, every      M6 of the spine and of
        10.8 um, over the whole unit                    the slices' supply pins
-M8     pairs 1.6 um wide every 32.4 um                 M7, M9
-M9     pairs 1.6 um wide every 32.4 um; supply pins    M8
+M8     pairs 1.6 um wide every 10.8 um                 M7, M9
+M9     pairs 1.6 um wide every 10.8 um; supply pins    M8
 =====  ==============================================  ========================
+
+M8 and M9 carry power alone. At 32.4 um, on the second routed top, the static
+drop was 2.36% (VDD) and 2.39% (VSS) against 1.5%, worst inside a slice; at
+10.8 um, on the third, it is 1.08% and 1.17% (``runs/kolda_lsu_routed_3.rst``).
 
 The M6 to M7 vias are set 78 nm apart and the M8 to M9 vias 114 nm apart,
 since pdngen's own via arrays break the kit's via spacing there.
@@ -403,10 +407,31 @@ restarted its passes each time it dropped one), and turns off the flow's
 repair and antenna repair on the global route, and the empty incremental
 route around power recovery: with overflow left, the incremental route
 stopped (GRT-0116) and antenna repair left no routes behind (EST-0005).
-``flow/kolda_lsu/route.mk`` limits detailed routing to three passes (0 to 2)
-with no antenna repair after them, so that a complete layout reaches
-sign-off while the overflow stands; it is hashed with the route stage. A
-pass over the top takes about 30 minutes at 35 GB.
+``flow/kolda_lsu/route.mk`` lets detailed routing run the router's own
+passes, with no antenna repair after them (the kit has no antenna rules); it
+is hashed with the route stage. On the first two tops it stopped after three
+passes (0 to 2), so that a complete layout reached sign-off while global
+routing's overflow stood; a pass then took 30 to 43 minutes at 35 GB.
+
+The overflow came from the writeback register's inputs. Each ``wb_data`` bit
+is the OR of the four slices' ``rsp_data`` bits, which synthesis maps to one
+OR4 beside the register at the bottom edge, so both upper slices' 1,024-bit
+responses ran the height of the lower spine, each through a chain of
+repeaters. ``flow/kolda_lsu/response_merge.tcl``, at the end of the floorplan
+step, splits each OR4 whose inputs are the four slices' pins into an OR2 of
+the upper slices' bits and an OR3 of the lower ones with that OR2's output;
+placement pulls the OR2 toward its inputs in the upper half, and one wire a
+bit comes down. The step stops unless it finds exactly 1,024 such cells. The
+function is unchanged, which sign-off's proof of the final netlist against
+the synthesised one covers. On the third top global routing ended with no
+overflow (466 tracks on the second) and detailed routing with no violation
+after 23 passes (``runs/kolda_lsu_routed_3.rst``).
+
+After the tree, ``flow/kolda_lsu/post_cts.tcl`` moves each clock gate that
+stands more than 5 um from the one buffer it drives onto that buffer, ahead
+of the repair and legalization: the tree puts a gated branch's root buffer
+at its registers' centre and leaves the gate where placement put it, and on
+the second top one ICGx1 drove 45.9 fF over 38 um at 0.60 ns of slew.
 
 ``make eco`` runs ``flow/kolda_lsu/eco.tcl`` on the routed top as the flow
 variant ``eco``: from the routed database and its extracted parasitics it puts

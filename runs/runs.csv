@@ -22,3 +22,4 @@ kolda_lsu_grt_layer_adjust,kolda_lsu,global route (probe; same with M2 0.5 and M
 kolda_slice_growth_first,kolda_slice,GDS and whole sign-off run at growth 1.20 (FAIL: electrical; slack),-0.9 (func; slow),-0.9,+7.1 (fast),0,0,2811 (cells; no fill),22033 logic cells,fd64dea
 kolda_slice_growth_signoff,kolda_slice,GDS with the SLVT swap and whole sign-off run (SIGNOFF PASS),+6.9 (func; slow),0,+7.1 (fast),0,0,2811 (cells; no fill),22033 logic cells,19def49
 kolda_lsu_routed_2,kolda_lsu,GDS after three detailed-routing passes (7387 violations); sign-off in four parts (drc 719 markers; lvs 326 shorts),-196.0 (func; slow; sign-off),-60783 (func; slow; flat),-383.1 (slow; sign-off),466,7387 (router),,72006 logic cells,19def49
+kolda_lsu_routed_3,kolda_lsu,GDS with no routing violation (23 router passes); whole sign-off run (FAIL: slack; clocks; electrical; four stale pending rows; levels on the re-merged slice GDS),-154.4 (func; slow; sign-off),-29586 (func; slow; flat),-66.8 (fast; sign-off),0,0 (router; drc 0 markers),,71474 logic cells,9b75462

@@ -1,4 +1,24 @@
 name,figure,value
+kolda_lsu,bench_cycles,8416
+kolda_lsu,bench_hit_latency_slice0,8
+kolda_lsu,bench_hit_latency_slice1,8
+kolda_lsu,bench_hit_latency_slice2,8
+kolda_lsu,bench_hit_latency_slice3,8
+kolda_lsu,bench_lines_per_cycle,1
+kolda_lsu,bench_outstanding_hit_lines_per_cycle,1
+kolda_lsu,cell_area_um2,10429.5
+kolda_lsu,core_area_um2,94532.1
+kolda_lsu,die_area_um2,95208.5
+kolda_lsu,excepted_endpoints,2854
+kolda_lsu,exceptions,10
+kolda_lsu,hold_slack_ns,-0.066782
+kolda_lsu,max_delays_ns,11.176
+kolda_lsu,period_ns,1.176
+kolda_lsu,power_mw,205.133
+kolda_lsu,setup_slack_ns,-0.154382
+kolda_lsu,synth_cells,48061
+kolda_lsu,timed_endpoints,57898
+kolda_lsu,wire_length_um,1.32649e+06
 kolda_slice,bench_cycles,8416
 kolda_slice,bench_hit_latency_slice0,8
 kolda_slice,bench_hit_latency_slice1,8
@@ -18,23 +38,3 @@ kolda_slice,setup_slack_ns,0.006883
 kolda_slice,synth_cells,16636
 kolda_slice,timed_endpoints,14430
 kolda_slice,wire_length_um,228526
-kolda_lsu,bench_cycles,8416
-kolda_lsu,bench_hit_latency_slice0,8
-kolda_lsu,bench_hit_latency_slice1,8
-kolda_lsu,bench_hit_latency_slice2,8
-kolda_lsu,bench_hit_latency_slice3,8
-kolda_lsu,bench_lines_per_cycle,1
-kolda_lsu,bench_outstanding_hit_lines_per_cycle,1
-kolda_lsu,cell_area_um2,10489.7
-kolda_lsu,core_area_um2,94532.1
-kolda_lsu,die_area_um2,95208.5
-kolda_lsu,excepted_endpoints,2854
-kolda_lsu,exceptions,10
-kolda_lsu,hold_slack_ns,-0.383134
-kolda_lsu,max_delays_ns,11.176
-kolda_lsu,period_ns,1.176
-kolda_lsu,power_mw,206.217
-kolda_lsu,setup_slack_ns,-0.195978
-kolda_lsu,synth_cells,48061
-kolda_lsu,timed_endpoints,57898
-kolda_lsu,wire_length_um,1.53337e+06

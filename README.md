@@ -11,17 +11,18 @@ as four 256-bit beats on a credit link. A 32-bit AHB-Lite slave on the
 hardened bank slice `kolda_slice`, each with four SRAM macros.
 
 ![kolda_slice routed](runs/kolda_slice_routed.png)
-![kolda_lsu routed, second pass](runs/kolda_lsu_routed.png)
+![kolda_lsu routed, third pass](runs/kolda_lsu_routed.png)
 
 **The slice is signed off; the unit is not.** `kolda_slice` passed a whole
 `signoff` run (SIGNOFF PASS) on the flow of commit 19def49 (floorplan growth
 1.20 and the SLVT swap before its final report), whose RTL is the frozen RTL
-of commit f03d1f3. The top was rebuilt on that slice by the same flow and
-reached GDS with detailed routing stopped after three passes and 7,387
-routing violations left (run `kolda_lsu_routed_2`). Every check of its
-sign-off has run on this top, in four parts (`runs/kolda_lsu_routed_2.rst`,
-`runs/kolda_lsu_decks.rst`); electrical, slack, clocks, ir, routing, drc and
-lvs fail. Failures are listed in `signoff/pending`. Other figures name their runs.
+of commit f03d1f3. The top was rebuilt on that slice a third time by the
+flow of commit 9b75462, which merges the upper slices' responses in the
+upper half of the spine: global routing ends with no overflow and detailed
+routing with no violation (run `kolda_lsu_routed_3`). A whole `signoff` run
+on that top (`runs/kolda_lsu_routed_3.rst`) fails slack, clocks and
+electrical; routing, drc, lvs and IR drop now pass. Failures are listed in
+`signoff/pending`. Other figures name their runs.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -31,13 +32,13 @@ lvs fail. Failures are listed in `signoff/pending`. Other figures name their run
 | coverage 90% of lines and branches | top 715 of 715 lines, 280 of 280 branches; slice 47 of 47, 13 of 13 | `signoff --only coverage`, in CI |
 | testbench catches mutants (26 of 30, 14 of 20 in control) | top 26 of 30 and 16 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants`, in CI |
 | slice timing at both corners, both modes | setup +6.9 ps, hold +7.1 ps | `runs/kolda_slice_growth_signoff.rst` |
-| top timing at both corners, both modes | setup -196.0 ps (897 endpoints); hold -383.1 ps at the slow corner, -247.3 ps at the fast one (458 and 980 endpoints) | `runs/kolda_lsu_routed_2.rst` |
-| static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.4 mW; top 2.36% (VDD), 2.39% (VSS), worst in a slice | `runs/kolda_slice_growth_signoff.rst`; `runs/kolda_lsu_routed_2.rst` |
+| top timing at both corners, both modes | setup -154.4 ps (730 endpoints); hold -48.0 ps at the slow corner, -66.8 ps at the fast one (25 and 619 endpoints) | `runs/kolda_lsu_routed_3.rst` |
+| static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.4 mW; top 1.08% (VDD), 1.17% (VSS) at 205.1 mW | `runs/kolda_slice_growth_signoff.rst`; `runs/kolda_lsu_routed_3.rst` |
 | slice utilization 46% (routed) | 46.34% of 6,170 um2 | `scripts/check_floorplan.py --routed`; `runs/kolda_slice_growth_signoff.rst` |
-| a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them; the routed top has no wire in the 62 stripes | same; `runs/kolda_lsu_routed_2.rst` |
-| SLVT at most 25% of cells a level | slice 0.30%, top 0.44% (both routed) | same |
-| about 94,000 placed cells in all (estimates) | slice 22,033 logic cells routed; top 72,006 logic cells routed (3,420 of them from the tree step's hold repair) | `runs/runs.csv` |
-| top through routing and sign-off | GDS with 7,387 routing violations after three router passes on 466 tracks of overflow; every sign-off check run, in parts: drc 719 markers in 15 rules, lvs 326 shorts | `runs/kolda_lsu_routed_2.rst`; `runs/kolda_lsu_decks.rst` |
+| a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them; the routed top has no wire in the 62 stripes | same; `runs/kolda_lsu_routed_3.rst` |
+| SLVT at most 25% of cells a level | slice 0.30%, top 0.49% (both routed) | same |
+| about 94,000 placed cells in all (estimates) | slice 22,033 logic cells routed; top 71,474 logic cells routed (8,359 of them from the tree step's hold repair and scan-input pass) | `runs/runs.csv` |
+| top through routing and sign-off | GDS with no routing violation, no global-route overflow; whole sign-off run: routing, drc, lvs, IR drop pass; slack, clocks, electrical fail | `runs/kolda_lsu_routed_3.rst` |
 
 ## Status
 
@@ -66,43 +67,44 @@ Closed:
   (`runs/kolda_lsu_clock_tree.rst`).
 - Every scan flop of the top is in a chain: the stitcher follows the buffer
   that placement can put between a scan mux and its flop (chains 16 to 19 of
-  3,135 or 3,136 flops, 20 of 66; the scan shift check passes on the second
+  3,135 or 3,136 flops, 20 of 66; the scan shift check passes on the third
   routed top). The 29 AHB inputs that nothing reads are allowed with their
   reason, and sign-off's structure check passes.
+- The top routes clean. The writeback's OR of the four slices' responses is
+  split at the floorplan so that the upper slices' bits meet in the upper
+  half (`flow/kolda_lsu/response_merge.tcl`); global routing then ends with
+  no overflow (466 tracks before) and detailed routing with no violation
+  after 23 passes (7,387 after three before). Sign-off's routing, drc and
+  lvs checks pass on the third top (`runs/kolda_lsu_routed_3.rst`).
+- Top static IR drop within 1.5%: 1.08% (VDD) and 1.17% (VSS) with M8 and
+  M9 at 10.8 um (2.36% and 2.39% at 32.4 um).
 
 Open:
 
-- The top's route. Global routing leaves 466 tracks of overflow after ten
-  extra passes, most of it at the lane-group macro's pin edge; detailed
-  routing is stopped after three passes (`flow/kolda_lsu/route.mk`) with
-  7,387 violations, so the GDS is not clean. The flow's repair after global
-  routing and antenna repair on the global route are off at the top
-  (`flow/kolda_lsu/pre_grt.tcl` says why). A wider blockage at the macro and
-  less of M2 and M3 for global routing did not help
-  (`runs/kolda_lsu_grt_probes.rst`).
-- The top's sign-off, run in four parts on the second routed top
-  (`runs/kolda_lsu_routed_2.rst`, `runs/kolda_lsu_decks.rst`): lock, design,
-  bench, coverage, mutants, goals, size, placement, structure, grid,
-  crossings, equiv, rtl, gatesim, power, parasitics, corners, macros, sdc,
-  constrained, exceptions and levels pass; electrical, slack, ir, routing
-  (37 of 41 rule items), clocks (clock slew 88.99 ps against 60 ps at the
-  typical corner, 48 pins; port skew passes), drc (15 of 18 items, 719
-  markers on the 198 windows drawn) and lvs (326 shorts; no open) fail. Each
-  failure is a row in `signoff/pending`. No whole run has been made on a top
-  in one command.
-- Top timing: setup -196.0 ps from the request buffer into clock-gate
-  enables; hold -383.1 ps at the slow corner and -247.3 ps at the fast one,
-  worst behind `u_replay_engine.u_full_gate`, whose ICGx1 drives a 46 fF
-  clock net at 0.60 ns of slew after routing; 303 slew pins at the slow
-  corner. Flat timing (`scripts/flat_timing.sh`) fails 28 of 160 checks on
-  the second top: the setup and hold above, the lower slices' response
-  hold budgets (up to 134.9 ps over), the upper slices' scan-input hold
-  budgets (up to 54.2 ps) and the lower slices' scan-input setup budgets
-  (up to 121.9 ps).
-- Top static IR drop 2.36% (VDD) and 2.39% (VSS) against 1.5% on the
-  second routed top, worst in `u_slice3` (1.69% and 1.78% on the first top,
-  worst at a tag macro).
-- The layout check's keep-outs fail at the top: 768 cells within 2 um of a
+- The top's sign-off. A whole run on the third routed top
+  (`runs/kolda_lsu_routed_3.rst`) fails slack, clocks and electrical; its
+  verdict was SIGNOFF FAIL also because four pending rows written for the
+  second top no longer matched a failure (removed since) and because the
+  slice's GDS had been merged again in that work folder with new header
+  time stamps (the same layout), so levels found no slice run of that file;
+  with the signed-off file copied back, a second run passes levels, power
+  and ir. No run has yet given SIGNOFF OPEN on a top. Each failure is a row
+  in `signoff/pending`.
+- Top timing: setup -154.4 ps, worst from the request buffer's head mask
+  into `u_issue_arbiter.co_mask` through 11 gates, 8 buffers and a hold
+  delay cell (730 endpoints); hold -48.0 ps at the slow corner and
+  -66.8 ps at the fast one, worst from the lower slices' responses into the
+  writeback register (25 and 619 endpoints); 242 slew pins at the slow
+  corner (worst 0.459 ns); clock port skew 76.4 ps against 58.8 ps at five
+  writeback registers and clock slew 69.6 ps against 60 ps at 25 pins. The
+  flow's repair after global routing is still off at the top
+  (`flow/kolda_lsu/pre_grt.tcl` says why; the overflow behind that is gone).
+  The tree step's hold repair took 7,631 cells (2,673 on the second top).
+  Flat timing (`scripts/flat_timing.sh`) fails 27 of 160 checks on the third
+  top: the setup and hold above, the lower slices' response hold budgets (up
+  to 156.6 ps over), the upper slices' scan-input hold budgets (up to
+  69.3 ps short) and one slice scan-input setup budget (43.5 ps over).
+- The layout check's keep-outs fail at the top: 690 cells within 2 um of a
   macro or in a soft placement blockage.
 - The hold ECO stage (`make eco`, `flow/kolda_lsu/eco.tcl`) exists, but its
   trial on the slice stops in detailed routing at a pin without access point
@@ -110,11 +112,11 @@ Open:
 - Mutant survivors at the top (four of 30) are listed in the verification
   manual. The four-state check misses a removed reset of the slice's output
   hold register (the own-checks manual says why).
-- Size: 72,006 logic cells in the routed top and 22,033 in each routed
-  slice, 160,138 in all, against the estimate of about 94,000, because the
+- Size: 71,474 logic cells in the routed top and 22,033 in each routed
+  slice, 159,606 in all, against the estimate of about 94,000, because the
   spine holds about 12,600 flip-flops of storage that the plan fixes and the
-  top's tree step added 3,420 hold cells. `MISS_LINES` is kept at
-  16 (the plan says why).
+  top's tree step added 8,359 hold and scan-input delay cells. `MISS_LINES`
+  is kept at 16 (the plan says why).
 
 ## Using the repository
 
