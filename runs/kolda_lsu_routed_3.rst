@@ -127,6 +127,11 @@ drop is 1.08% on VDD at ``u_slice1`` and 1.17% on VSS at ``u_slice3``. The
 whole run's power figure (55.4 mW) left the slices out for the same reason,
 so ``runs/signoff.csv`` holds the second run's 205.133 mW.
 
+With the pending list corrected and the signed-off slice GDS in place, a
+third run, ``--only routing,drc,lvs,ir,levels -j 8`` (2,383 s), passes all
+five: routing 6 of 6 items, drc 3 of 3 (0 markers on the 198 windows drawn),
+lvs 7 of 7, ir 2 of 2 and levels.
+
 The layout check passes all but keep-outs (690 cells within 2 um of a macro
 or in a soft blockage; 768 on the second top), with 350 SLVT cells of 71,474
 (0.49%) and no wire in the 62 reserved M6 stripes. The scan shift check

@@ -87,8 +87,9 @@ Open:
   second top no longer matched a failure (removed since) and because the
   slice's GDS had been merged again in that work folder with new header
   time stamps (the same layout), so levels found no slice run of that file;
-  with the signed-off file copied back, a second run passes levels, power
-  and ir. No run has yet given SIGNOFF OPEN on a top. Each failure is a row
+  with the signed-off file copied back and the rows removed, runs of power,
+  ir, levels, routing, drc and lvs pass. No whole run has yet given
+  SIGNOFF OPEN on a top. Each failure is a row
   in `signoff/pending`.
 - Top timing: setup -154.4 ps, worst from the request buffer's head mask
   into `u_issue_arbiter.co_mask` through 11 gates, 8 buffers and a hold
