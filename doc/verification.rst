@@ -210,8 +210,14 @@ Each run is selected by ``+test=NAME``.
        freed, behind the waiting entries in high ones, and misses in other
        sets run beside them. Then the L2 returns one holder's line alone,
        and exactly one waiting line, the oldest, may then send its miss
-       request. Last, five entries, four of them in indices 0 to 3, wait
-       behind four held ways.
+       request. Then five entries, four of them in indices 0 to 3, wait
+       behind four held ways. Last, two lines of one set wait behind its
+       four held ways in chosen entries, the younger chained behind the
+       older, three times (entries 6 and 13, 3 and 14, 15 and 6). Lines of
+       other sets, each held by the L2 on its own, fill the entries between,
+       and ``miss_id`` must show the entries. When one way is freed only the
+       older line may send its miss request, and when a second way is freed
+       the younger one must.
      - R1, model scenario 3
    * - ``outstanding``
      - With every beat held back, 16 lines miss and ``OUTSTANDING`` must
@@ -233,11 +239,17 @@ Each run is selected by ``+test=NAME``.
        the reset. Then two lines miss and the L2 holds their beats, the
        core is reset, and one of the lines is loaded again on its reused id.
        After that reset, a beat naming the first entry taken, whose miss
-       request the L2 has not yet taken, must be dropped. Last, ``rst_n`` is asserted in a
-       cycle with a beat on the link. The run ends with two resets of an
-       idle unit, the second with ``test_mode`` high, after which
-       ``req_ready`` must rise exactly two cycles earlier, since test mode
-       bypasses the reset synchronizer.
+       request the L2 has not yet taken, must be dropped. The same is done
+       for entry 14: fifteen lines are taken by the L2 before a reset and
+       fifteen new ones after it, while the L2 refuses their miss requests,
+       and ``DROPPED_BEATS`` is read as soon as the beat naming entry 14 has
+       been sent. Then ``rst_n`` is asserted in a cycle with a beat on the
+       link. Two resets of an idle unit follow, the second with
+       ``test_mode`` high, after which ``req_ready`` must rise exactly two
+       cycles earlier, since test mode bypasses the reset synchronizer.
+       Last, with ``test_mode`` high, ``rst_n`` is pulsed low from 0.2 to
+       0.8 of a ``clk`` period, with no rising edge inside, while merged
+       groups pass the tag compare one a cycle. ``MERGES`` must then read 0.
      - R4, resets, model scenarios 1 and 2
    * - ``fabric_reset``
      - A write of ``CONFIG`` and a read, each in the first ``hclk`` cycle
@@ -380,24 +392,30 @@ Plusarg                  Meaning
 Results on the RTL
 ------------------
 
-The table gives the last run of every scenario on the committed RTL
-(``tb/run.sh`` on two threads). All eleven runs pass, and together they take
-1.2 s after a build of about eight minutes.
+The table gives the last run of every scenario on the committed RTL, made
+by the bench check of ``signoff`` as CI runs it::
+
+   signoff run signoff/kolda_lsu.toml --only lock,design,bench -j 2 --out build/signoff/kolda_lsu.bench
+
+All eleven runs pass, and together they take 2.1 s of simulation. The
+whole command took 173 s, most of it the Verilator build. The same command
+on ``signoff/kolda_slice.toml``, which runs the bench with the slice as
+``dut.u_slice0``, passes as well (169 s).
 
 ================  ======  =======  ==========  ===========================
 Run               Result  Cycles   Run time    Figures
 ================  ======  =======  ==========  ===========================
-``workload``      pass     8,844   0.17 s      ``lines_per_cycle`` 1.00
-``latency``       pass     1,521   0.03 s      8 cycles in every slice
-``misses``        pass     2,390   0.05 s
-``set_full``      pass     5,753   0.08 s
-``outstanding``   pass     1,935   0.03 s      1.00 line a cycle
-``core_reset``    pass     3,621   0.05 s
-``fabric_reset``  pass     2,143   0.05 s
-``registers``     pass     4,544   0.08 s
-``invalidate``    pass     8,253   0.11 s
-``reset_phases``  pass    20,913   0.31 s
-``vectors``       pass    12,328   0.24 s
+``workload``      pass     8,844   0.23 s      ``lines_per_cycle`` 1.00
+``latency``       pass     1,521   0.07 s      8 cycles in every slice
+``misses``        pass     2,390   0.12 s
+``set_full``      pass     6,961   0.23 s
+``outstanding``   pass     1,935   0.06 s      1.00 line a cycle
+``core_reset``    pass     5,271   0.13 s
+``fabric_reset``  pass     2,143   0.09 s
+``registers``     pass     4,544   0.09 s
+``invalidate``    pass     8,253   0.23 s
+``reset_phases``  pass    20,913   0.47 s
+``vectors``       pass    12,328   0.43 s
 ================  ======  =======  ==========  ===========================
 
 The sweeps reached both outcomes of every race: ``rst_n`` ended 12 of 24
@@ -405,20 +423,18 @@ writes and 12 of 24 reads with ERROR, ``hresetn`` left 7 of 24 writes with
 the old value and cut 20 of 24 reads, and 14 of the 25 misses beside an
 invalidate issued before the clear.
 
-The runs were also made through ``signoff`` (bench, and gate-level
-simulation of the top's synthesized netlist with the slices as RTL, from
-three random starts and from all ones). A coverage build of Verilator
+The runs with the present scenarios also pass the gate-level simulation of
+``signoff`` at both levels, on the synthesized and on the final netlist,
+from three random starts and from all ones (22 of 22 items at each level,
+533 s for the top and 376 s for the slice on four threads)::
+
+   signoff run signoff/kolda_lsu.toml --only gatesim -j 4 --out build/signoff/kolda_lsu.gatesim
+   signoff run signoff/kolda_slice.toml --only gatesim -j 4 --out build/signoff/kolda_slice.gatesim
+
+A coverage build of Verilator
 reached every procedural line of the RTL, and every signal toggled except
-the scan and test ports, which the bench holds low. The mutant check of
-``signoff`` on the eleven runs passed, with 26 of 30 mutants drawn over all
-modules caught and 16 of 20 in control logic (bars 26 and 14). The survivors
-are the writeback register's load enable, the reset of the CAM's miss-taken
-bits and of the merge event flag, the fill check's live term of entry 0, the
-issue hold of held groups, and three terms of the CAM's hand-off to the next
-waiting entry. The test-mode path of the reset synchronizer survived too
-until ``core_reset`` gained its test-mode reset (see Coverage). The scenarios
-aimed at the miss-taken bits and at the hand-off did not catch them, and why
-is not yet known.
+the scan and test ports, which the bench holds low. The mutant check is
+described under Mutants below.
 
 Coverage
 --------
@@ -432,19 +448,19 @@ level, with a written reason for every exclusion. The slice level is
 measured in the same bench, where the slice stands four times in the top.
 The figures below are from these runs on the committed RTL and bench::
 
-   signoff run signoff/kolda_lsu.toml --only lock,design,coverage -j 4 --out build/signoff/kolda_lsu.coverage
-   signoff run signoff/kolda_slice.toml --only lock,design,coverage -j 4 --out build/signoff/kolda_slice.coverage
+   signoff run signoff/kolda_lsu.toml --only coverage -j 2 --out build/signoff/kolda_lsu.coverage
+   signoff run signoff/kolda_slice.toml --only coverage -j 2 --out build/signoff/kolda_slice.coverage
 
 ===============  ============  ============  ==========  ========
 Level            Lines         Branches      Excluded    Run time
 ===============  ============  ============  ==========  ========
-``kolda_lsu``    715 of 715    280 of 280    2 points    142 s
-``kolda_slice``  47 of 47      13 of 13      none        152 s
+``kolda_lsu``    716 of 716    280 of 280    2 points    220 s
+``kolda_slice``  48 of 48      13 of 13      none        210 s
 ===============  ============  ============  ==========  ========
 
-The run time is that of the whole command on four threads, of which the
-Verilator build takes most. Both levels pass, and ``uncovered.txt`` is
-empty at both. For CI the check runs alone, one level after the other::
+The run time is that of the whole command on two threads, beside another
+sign-off run, and the Verilator build takes most of it. Both levels pass,
+and ``uncovered.txt`` is empty at both. For CI the check runs alone, one level after the other::
 
    for level in kolda_slice kolda_lsu; do signoff run signoff/$level.toml --only coverage -j 4 --out build/signoff/$level.coverage || exit 1; done
 
@@ -481,8 +497,138 @@ The exclusion matches the line's text, so it leaves out both arms of the
 ``if`` (two points, lines 68 and 69 of the file). Without it the top
 stands at 717 of 717 lines and 281 of 282 branches.
 
-With the test-mode reset in the bench, the mutant check still passes at
-both levels: the top catches 26 of 30 mutants (one more proved equivalent)
-and 16 of 20 in control logic, and the slice 30 of 30 and 20 of 20. The
-mutant that holds the synchronizer's ``reset_in_n`` input at 0 in the
-test-mode path is caught by ``core_reset``.
+The mutant that holds the synchronizer's ``reset_in_n`` input at 0 in the
+test-mode path is caught by ``core_reset`` since that run gained its
+test-mode reset.
+
+Mutants
+-------
+
+The mutant check of ``signoff`` changes one bit of the RTL at a time and
+counts a mutant as caught when a run fails or hangs. It draws 30 mutants over
+all modules and 20 more in control logic, and the bars are 26 and 14 caught.
+A mutant that a proof shows to change no output is replaced and counted as
+equivalent. CI runs the check at both levels::
+
+   signoff run signoff/kolda_lsu.toml --only mutants -j 2 --out build/signoff/kolda_lsu.mutants
+   signoff run signoff/kolda_slice.toml --only mutants -j 2 --out build/signoff/kolda_slice.mutants
+
+The draw depends only on the RTL's text, so the bench changes below left it
+as it was, and the same mutants were judged before and after them.
+
+===============  ===========================  ===========================  ========
+Level, draw      Before                       After                        Run time
+===============  ===========================  ===========================  ========
+top, all         26 of 30 (1 equivalent)      28 of 30 (1 equivalent)      887 s
+top, control     16 of 20                     19 of 20
+slice, all       30 of 30                     30 of 30                     256 s
+slice, control   20 of 20 (1 equivalent)      20 of 20 (1 equivalent)
+===============  ===========================  ===========================  ========
+
+Before gives the check's last run on the previous bench, and After the run
+on the new one. The run times are those of the whole command, with the two levels
+running side by side on two threads each. The slice's equivalent mutant removes the
+reset of ``output_held``, which changes nothing from a start of zeros. From
+an unknown start it leaves ``rsp_data`` at its power-up value, which the
+four-state check now finds (see the own-checks manual).
+
+Each mutant changes one bit, so a mutant in a loop over the CAM entries acts
+on one entry only. The entries below were read from the mutated netlist that
+the check writes beside ``mutants.csv``. The earlier scenarios had used other
+entries (entry 0 for the miss-taken bit), which is why they missed these
+mutants.
+
+======  ====================================  ======================  ===============================
+Mutant  Change                                Scenario (run)          Result
+======  ====================================  ======================  ===============================
+4       the reset of ``requested[14]`` in     beat for entry 14       caught: ``DROPPED_BEATS`` reads
+        the line CAM removed                  after a reset           0 after the beat, 1 expected
+                                              (``core_reset``)
+18      the reset of ``ev_merge`` removed     test-mode reset under   caught: ``MERGES`` reads 1 after
+                                              merges                  the reset, 0 expected
+                                              (``core_reset``)
+19      ``arriving | wb_valid`` stuck at 1    none                    equivalent, see below
+        in the writeback register's load
+30      ``live[0]`` stuck at 1 in the fill    none                    equivalent, see below
+        check of entry 0
+100     ``handoff[6] & has_succ[6]``          waiting lines in        caught: entry 13 sends its
+        inverted in the hand-off to entry 13  entries 6 and 13        miss request beside entry 6
+                                              (``set_full``)
+105     ``issue_hold`` stuck at 0 in          none                    equivalent, proved below
+        ``grant_held``
+107     ``handoff[3] & has_succ[3]`` stuck    waiting lines in        caught: entry 14 never takes
+        at 0 in the hand-off to entry 14      entries 3 and 14        the second freed way, and the
+                                              (``set_full``)          run does not drain
+108     ``handoff[15]`` inverted in the       waiting lines in        caught: entry 6 sends its miss
+        hand-off to entry 15's successor,     entries 15 and 6        request beside entry 15
+        entry 6                               (``set_full``)
+======  ====================================  ======================  ===============================
+
+Each caught mutant was also written into the source of a copy of the RTL
+(one switch for each mutant, all off for the unchanged RTL) and run with the
+whole bench. Each failed only in the run named, at the check named, and with
+no mutant every run passed. The check's own runs on the mutated netlist
+failed at the same cycles.
+
+The merge event flag (mutant 18) is equivalent in functional operation. In
+functional mode ``rst_n`` reaches the core through the synchronizer, which
+holds the internal reset low across at least one rising edge of ``clk``,
+and at that edge the flag loads ``merge``, which is low because ``co_new``
+and ``co_held`` are in reset. Only in test mode, where ``rst_n`` reaches the
+core registers directly, can the reset come and go between two edges, and
+then the mutant keeps the flag and ``MERGES`` counts a merge from before the
+reset. The scenario that catches it therefore holds ``test_mode`` high (with
+``scan_en`` low) around the reset pulse.
+
+Mutant 19 is a power-saving enable. It differs from the RTL only in a cycle
+in which ``arriving``, ``wb_valid`` and ``clear`` are all low, where the
+mutant loads the register and the RTL holds it. The mask, warp and register
+that it would load are zero, because they are gated by ``arriving``, and the
+held ones are zero too, because the last load before such a cycle had
+``arriving`` low. The data that it would load is the OR of the slices'
+``rsp_data``. A slice's output register holds non-zero data only in the
+cycle after its ``lane_valid`` was high, because lanes read zero while
+``lane_valid`` is low and ``output_held`` loads the register once more after
+the last read. ``lane_valid`` is the command's valid bit delayed through
+``cmd_valid``, ``read_valid`` and ``address_valid``, and ``arriving`` is the
+same bit through the same number of stages in the spine, so ``rsp_data`` is
+zero whenever ``arriving`` is low. The two chains can disagree only in the
+first cycles of a reset, since the slices reset synchronously, and then
+``clear`` is high, because ``core_in_reset`` is set with the internal reset
+and stays high through the 128-cycle tag clear. ``scan_en`` opens both gates
+alike. The mutant therefore loads the values that the register already
+holds.
+
+Mutant 30 makes the fill check of entry 0 ignore ``live[0]``, which matters
+only if ``requested[0]`` is set while ``live[0]`` is clear. ``requested`` is
+set only when the L2 takes the entry's miss request, and is cleared together
+with ``live`` at release and at reset. An entry is pushed into the miss queue
+once in its life, when it takes a way at allocation or by its retry, and
+while it is live. It can be released only after its last replay, which
+needs all four beats, which need ``requested``. So ``requested[0]`` implies
+``live[0]``, and the term is redundant.
+
+Mutant 105 changes ``grant_held`` only when the tag clear holds issue
+(``issue_hold``) and a held group is ready. The clear starts only with the
+overflow buffer empty and no group in CO or TC (``start`` in
+``kolda_tag_clear``), and while it runs no new group is issued, so nothing
+enters the buffer. After a reset the buffer is empty as well. The proof in
+``tests/spine/issue_hold.sby`` checks this by k-induction with SymbiYosys on
+the tag clear, the overflow buffer and the issue arbiter, with every other
+input free and a reset in the first cycle, which covers every behaviour of
+the rest of the unit. It asserts that ``held_ready`` is low while
+``issue_hold`` is high, and for the induction that the buffer is empty and
+``co_new`` is low then too. The clock gates of the buffer, which only load
+the held groups' fields, are left open. The task ``case`` runs the same
+proof with ``tests/cases/kolda_tag_clear_no_overflow_wait.sv``, a tag clear
+that starts without waiting for the overflow buffer, and must fail::
+
+   sby -f -d build/formal/issue_hold_prove tests/spine/issue_hold.sby prove
+   sby -f -d build/formal/issue_hold_case tests/spine/issue_hold.sby case
+
+The first passes (``successful proof by k-induction``, depth 10, under 1 s).
+The second fails with a trace in which ``held_ready`` and ``issue_hold`` are
+both high in step 132 (5.6 s).
+
+Mutants 19 and 30 were not proved formally. The check's own proof of each
+did not end within its time limit on the whole top.

@@ -90,3 +90,8 @@ max = 9
 [[goal]]
 figure = "bench_hit_latency_slice3"
 max = 9
+
+# outline at RTL freeze: 257.202 x 370.170 um, four slices and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 95209

@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: 68.040 x 180.360 um, at the 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12272

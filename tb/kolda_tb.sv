@@ -201,6 +201,7 @@ module kolda_tb;
   logic [4:0] miss_id_prev;
   logic [32:0] miss_log[$];
   longint miss_log_cycle[$];
+  logic [4:0] miss_log_id[$];
 
   // mid-cycle stability samples
   logic sample_ready;
@@ -703,6 +704,7 @@ module kolda_tb;
     shadow_misses = shadow_misses + 1;
     miss_log.push_back(miss_addr);
     miss_log_cycle.push_back(cycle);
+    miss_log_id.push_back(miss_id);
     if (int'(miss_id) >= MISS_LINES)
       fail($sformatf("miss_id %0d is not below MISS_LINES (%0d)", miss_id, MISS_LINES));
     for (int s = 0; s < L2_SLOTS; s++) begin
@@ -753,6 +755,13 @@ module kolda_tb;
       end
     end
     return count;
+  endfunction
+
+  function automatic int miss_id_since(input logic [32:0] line, input longint since);
+    foreach (miss_log[j])
+      if (miss_log[j] == line && miss_log_cycle[j] >= since)
+        return int'(miss_log_id[j]);
+    return -1;
   endfunction
 
   // request port
@@ -1432,6 +1441,114 @@ module kolda_tb;
       fail($sformatf("%s: %0d lines at the L2, %0d expected", what, l2_live, count));
   endtask
 
+  task automatic wait_request_done(input int key, input string what);
+    int waited;
+    waited = 0;
+    while (pending_request.exists(key) && waited < 2000) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (pending_request.exists(key))
+      fail($sformatf("%s: request of warp %0d reg %0d not written back", what, key >> 8, key & 255));
+    wait_cycles(4);
+  endtask
+
+  // Fillers each sit in a set of their own, so the L2 can release them one by one and free a chosen
+  // CAM entry for the next waiting line.
+  task automatic waiting_pair(input int first, input int second, input logic [6:0] set);
+    logic [32:0] holders[4];
+    logic [32:0] waiters[2];
+    logic [32:0] fillers[MISS_LINES];
+    int filler_keys[MISS_LINES];
+    logic [6:0] filler_set[MISS_LINES];
+    int holder_base;
+    int freed;
+    int id;
+    longint start;
+    longint first_cycle;
+    request_t request;
+    string what;
+    what = $sformatf("waiting lines in entries %0d and %0d", first, second);
+    holder_base = first < second ? first + 1 : first - 4;
+    freed = first < second ? first : second;
+
+    set_l2(6, 10, 0, 100, 1'b0);
+    l2_held_sets[set] = 1'b1;
+    for (int j = 0; j < MISS_LINES; j++) begin
+      filler_set[j] = set + 7'(j + 1);
+      l2_held_sets[filler_set[j]] = 1'b1;
+    end
+
+    // fillers and way holders up to the first waiting line's entry
+    start = cycle;
+    for (int j = 0; j < (first < second ? holder_base + 4 : first); j++) begin
+      if (j >= holder_base && j < holder_base + 4) begin
+        holders[j - holder_base] = random_line(set);
+        send(line_request(holders[j - holder_base], 3'd2));
+      end else begin
+        fillers[j] = random_line(filler_set[j]);
+        request = line_request(fillers[j], 3'd2);
+        filler_keys[j] = request_key(request.warp, request.dest);
+        send(request);
+      end
+    end
+    if (first > second) begin
+      waiters[0] = random_line(set);
+      send(line_request(waiters[0], 3'd2));
+    end
+    wait_until_l2_holds(first < second ? holder_base + 4 : first, what);
+    for (int j = 0; j < 4; j++)
+      if (miss_id_since(holders[j], start) != holder_base + j)
+        fail($sformatf("%s: way holder %0d took entry %0d, %0d expected", what, j,
+                       miss_id_since(holders[j], start), holder_base + j));
+
+    // free the entry that the next waiting line takes
+    l2_held_sets[filler_set[freed]] = 1'b0;
+    wait_request_done(filler_keys[freed], what);
+    if (first < second) begin
+      waiters[0] = random_line(set);
+      send(line_request(waiters[0], 3'd2));
+      for (int j = holder_base + 4; j < second; j++) begin
+        fillers[j] = random_line(filler_set[j]);
+        request = line_request(fillers[j], 3'd2);
+        filler_keys[j] = request_key(request.warp, request.dest);
+        send(request);
+      end
+      wait_until_l2_holds(second - 1, what);
+    end
+    waiters[1] = random_line(set);
+    send(line_request(waiters[1], 3'd2));
+    wait_cycles(40);
+    for (int j = 0; j < 2; j++)
+      if (misses_since(waiters[j], start, first_cycle) != 0)
+        fail($sformatf("%s: waiting line %0d sent a miss request with every way of its set held", what, j));
+
+    // one way freed: only the older waiting line, in entry first, may take it
+    start = cycle;
+    l2_released_line = holders[0];
+    wait_cycles(100);
+    id = miss_id_since(waiters[0], start);
+    if (misses_since(waiters[0], start, first_cycle) != 1 || id != first)
+      fail($sformatf("%s: first way freed, the older waiting line sent %0d miss requests (entry %0d), one from entry %0d expected",
+                     what, misses_since(waiters[0], start, first_cycle), id, first));
+    if (misses_since(waiters[1], start, first_cycle) != 0)
+      fail($sformatf("%s: first way freed, the younger waiting line (entry %0d) sent a miss request too", what,
+                     miss_id_since(waiters[1], start)));
+
+    // a second way freed: the younger line, now first in the set, takes it
+    start = cycle;
+    l2_released_line = holders[1];
+    wait_cycles(100);
+    id = miss_id_since(waiters[1], start);
+    if (misses_since(waiters[1], start, first_cycle) != 1 || id != second)
+      fail($sformatf("%s: second way freed, the younger waiting line sent %0d miss requests (entry %0d), one from entry %0d expected",
+                     what, misses_since(waiters[1], start, first_cycle), id, second));
+
+    l2_released_line = '1;
+    l2_held_sets = '0;
+    wait_idle(6000, what);
+  endtask
+
   task automatic run_set_full();
     logic [32:0] set_lines[6];
     logic [32:0] extra_lines[2];
@@ -1559,6 +1676,11 @@ module kolda_tb;
     l2_held_sets = '0;
     wait_idle(6000, "chain of four waiting entries");
 
+    // waiting lines chained across chosen CAM entries, lower to higher and higher to lower
+    waiting_pair(6, 13, 7'd30);
+    waiting_pair(3, 14, 7'd31);
+    waiting_pair(15, 6, 7'd32);
+
     // the same with fills out of order and misses queued behind a waiting entry
     set_l2(10, 80, 20, 60, 1'b0);
     for (int round = 0; round < 3; round++) begin
@@ -1684,6 +1806,8 @@ module kolda_tb;
     logic fabric_done;
     longint functional_release;
     longint bypass_release;
+    longint accepted_before;
+    realtime edge_time;
 
     for (int round = 0; round < 3; round++) begin
       set_l2(15, 60, 20, 60, 1'b0);
@@ -1769,6 +1893,35 @@ module kolda_tb;
     check_counters("link reset and a beat before its miss request");
     write_okay(REG_CONFIG, 32'h9, "clear fill error");
 
+    // the same for entry 14, with fifteen lines taken before the reset and fifteen refused after it
+    set_l2(10, 10, 0, 100, 1'b0);
+    l2_hold = 1'b1;
+    for (int j = 0; j < MISS_LINES - 1; j++)
+      send(line_request(random_line(7'(j + 70)), 3'd2));
+    wait_until_l2_holds(MISS_LINES - 1, "lines taken before a reset");
+    core_reset_pulse(10);
+    l2_hold = 1'b0;
+    wait_core_ready("reset with fifteen lines taken");
+    l2_refuse_misses = 1'b1;
+    for (int j = 0; j < MISS_LINES - 1; j++)
+      send(line_request(random_line(7'(j + 70)), 3'd2));
+    count = 0;
+    while ((send_queue.size() > 0 || driver_offering) && count < 1000) begin
+      @(negedge clk);
+      count = count + 1;
+    end
+    wait_cycles(8);
+    read_expect(REG_OUTSTANDING, 32'(MISS_LINES - 1), "OUTSTANDING with fifteen miss requests refused");
+    inject_id = MISS_LINES - 2;
+    while (inject_id >= 0)
+      @(negedge clk);
+    wait_cycles(4);
+    read_expect(REG_DROPPED_BEATS, 32'(shadow_dropped), "beat for entry 14 before its miss request was taken");
+    l2_refuse_misses = 1'b0;
+    wait_idle(8000, "fifteen lines after a reset");
+    check_counters("fifteen lines after a reset");
+    write_okay(REG_CONFIG, 32'h9, "clear fill error");
+
     // reset with a beat on the link and credits in use
     set_l2(4, 8, 0, 100, 1'b0);
     fill_pool(12, 6, 40);
@@ -1812,6 +1965,43 @@ module kolda_tb;
     send_pool_traffic(20, 3);
     wait_idle(8000, "after test-mode reset");
     check_counters("after test-mode reset");
+
+    // In test mode rst_n reaches the core registers directly, so this pulse resets them between two
+    // rising edges of clk. It falls while merged groups pass the tag compare one a cycle.
+    set_l2(10, 10, 0, 100, 1'b0);
+    l2_hold = 1'b1;
+    first_line = random_line(7'd36);
+    @(negedge clk);
+    test_mode = 1'b1;
+    accepted_before = shadow_requests;
+    for (int n = 0; n < 40; n++)
+      send(line_request(first_line, 3'd2));
+    count = 0;
+    while (shadow_requests < accepted_before + 24 && count < 1000) begin
+      @(negedge clk);
+      count = count + 1;
+    end
+    if (shadow_requests < accepted_before + 24)
+      fail("merged groups for a test-mode reset not accepted");
+    @(posedge clk);
+    edge_time = $realtime;
+    #(clk_period * 0.2);
+    wait_off_edges();
+    rst_n = 1'b0;
+    send_queue.delete();
+    #(edge_time + clk_period * 0.8 - $realtime);
+    wait_off_edges();
+    rst_n = 1'b1;
+    l2_hold = 1'b0;
+    wait_core_ready("test-mode reset between clock edges");
+    @(negedge clk);
+    test_mode = 1'b0;
+    read_expect(REG_MERGES, 32'd0, "MERGES after a test-mode reset under merges");
+    check_counters("after a test-mode reset under merges");
+    fill_pool(8, 4, 60);
+    send_pool_traffic(20, 3);
+    wait_idle(8000, "after a test-mode reset under merges");
+    check_counters("after a test-mode reset under merges");
   endtask
 
   // run 7: fabric reset alone
@@ -2586,6 +2776,7 @@ module kolda_tb;
     core_access_end = -1000;
     miss_log.delete();
     miss_log_cycle.delete();
+    miss_log_id.delete();
     miss_addr_prev = '0;
     miss_id_prev = '0;
     track_outstanding = 1'b0;
