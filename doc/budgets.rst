@@ -1,80 +1,197 @@
 Budgets and pin order
 =====================
 
-The top and the four slices share each period of ``clk`` across the slice
-boundary. The top takes 70% of the period on each side of it, so the slice is
-given the rest: 30% from a command pin to the slice's first register, and 30%
-from the slice's output register to a response pin. Both counts start at the
-mean clock arrival at the slice's registers, as the specification's own port
-budgets do, so that the two levels meet when the top balances its tree to the
-slice's insertion delay.
+Kolda-LSU is timed at two boundaries. At the top's pins the specification
+gives the port budgets. Inside the unit, the top and the four ``kolda_slice``
+instances share each period of ``clk`` across the slice boundary by the
+per-slice budgets below. Every budget of either kind counts from the mean
+clock arrival at the registers of its own level. The port budgets therefore
+hold in the chip when its clock tree brings each clock to the unit's pin
+earlier than to its own registers by the unit's insertion, which "Clock
+insertion" below gives. Figures are in ps.
+
+Top port budgets
+----------------
+
+The port budgets are the specification's I/O budgets, with the scan ports
+given 4 ns in shift mode. ``constraints/kolda_lsu.sdc`` sets them, and
+sign-off holds the SDC to at least these figures (the ``[[timing.port]]``
+entries of ``signoff/kolda_lsu.limits.toml`` for the functional mode and the
+scan ports in shift mode, and of ``signoff/kolda_lsu.toml`` for the rest).
+
+==============================================  ====  =====  =========  ==========  ===
+Ports                                           Dir   Clock  Max, func  Max, shift  Min
+==============================================  ====  =====  =========  ==========  ===
+``req_valid``, ``req_addr``, ``req_mask``,      in    clk    530        530         0
+``req_warp``, ``req_reg``, ``req_size``
+``req_ready``                                   out   clk    530        530         0
+``wb_valid``, ``wb_data``, ``wb_mask``,         out   clk    590        590         0
+``wb_warp``, ``wb_reg``
+``miss_ready``, ``fill_valid``, ``fill_id``,    in    clk    640        640         0
+``fill_beat``, ``fill_data``
+``miss_valid``, ``miss_addr``, ``miss_id``,     out   clk    640        640         0
+``fill_credit``
+``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,    in    hclk   1100       1100        0
+``ahb_hwrite``, ``ahb_hsize``, ``ahb_hready``,
+``ahb_hwdata``, ``hresetn``
+``ahb_hrdata``, ``ahb_hreadyout``,              out   hclk   1100       1100        0
+``ahb_hresp``
+``scan_in[0:19]``, ``scan_out[0:19]``           both  clk    470.4      4000        0
+``scan_in[20]``, ``scan_out[20]``               both  hclk   470.4      4000        0
+==============================================  ====  =====  =========  ==========  ===
+
+Each input, the clock pins included, is driven by a ``BUFx2_ASAP7_75t_L``, and
+each output drives 3 fF. The functional ports keep their budgets in shift
+mode. ``hresetn`` is synchronous to ``hclk`` and has the AHB-Lite port's
+budget. In the functional mode the scan ports keep 40% of the core period, the
+share that 4 ns is of the 10 ns shift period, on either clock.
+
+Some pins have no port budget:
+
+* ``clk`` and ``hclk`` are the clocks.
+* ``rst_n`` is asserted asynchronously and reaches only the reset
+  synchronizer (and the core registers through its bypass in test mode). A
+  ``set_max_delay`` of one core period without clock latency bounds its wire,
+  and hold is not checked against it.
+* ``scan_en`` and ``test_mode`` are static in each mode and are held by case
+  analysis. Read without a mode, as the flow reads it, the SDC gives both a
+  delay of zero, so that their trees are built against the whole period.
+
+``clk`` and ``hclk`` are asynchronous. Every path between them is bounded by
+the shorter period with ``set_max_delay -ignore_clock_latency``, and hold is
+not checked between them.
+
+The reference of every budget is the mean clock arrival over the top's own
+registers of its clock, each register counted at the midpoint of its early
+and late arrival, as the sign-off command computes it. Its figures are in
+"Clock insertion". Sign-off also holds every register on a port path within
+5% of the period of that mean. On run ``kolda_lsu_routed_3`` five of the
+6,201 ``clk`` port registers lie up to 76.4 ps from it at the slow corner,
+against 58.8 ps (worst ``u_writeback.wb_data[979]`` at 611.6 ps against
+535.3 ps), and every ``hclk`` port register lies within 1.8 ps (sign-off
+check ``clocks`` of that run, ``runs/kolda_lsu_routed_3.rst``).
 
 Slice budgets
 -------------
 
-The slice's constraints (``constraints/kolda_slice.sdc``) give every signal
-port a delay of 70% of the period against the mean arrival of ``clk``, and a
-minimum delay of zero.
+The top takes 70% of the period on each side of the slice boundary, and the
+slice keeps the rest: 30% from a command pin to the slice's first register,
+and 30% from the slice's output register to a response pin.
+``constraints/kolda_slice.sdc`` sets the budgets, and the ``[[timing.port]]``
+entry of ``signoff/kolda_slice.toml`` holds the slice's sign-off to them,
+with a ``BUFx2_ASAP7_75t_L`` on every input and 3 fF on every output.
 
-=========================  ======  ===========  ===========  ==================
-Ports                      Mode    Max delay    Min delay    Left to the slice
-=========================  ======  ===========  ===========  ==================
-``cmd_*``, ``rst_n``       func    823.2 ps     0            352.8 ps
-``rsp_data``               func    823.2 ps     0            352.8 ps
-``scan_in``, ``scan_out``  func    823.2 ps     0            352.8 ps
-every signal port          shift   7000 ps      0            3000 ps
-=========================  ======  ===========  ===========  ==================
+===================================  =====  =========  =========  =================
+Slice ports                          Mode   Max delay  Min delay  Left to the slice
+===================================  =====  =========  =========  =================
+``cmd_*``, ``rst_n``, ``scan_in``    func   823.2      0          352.8
+``rsp_data``, ``scan_out``           func   823.2      0          352.8
+every signal port                    shift  7000       0          3000
+===================================  =====  =========  =========  =================
 
-From the 352.8 ps left to the slice, 35 ps of setup uncertainty comes off,
-which leaves 317.8 ps for an input's wire, buffer and the first register's
-setup, or for an output register's clock-to-output, wire and buffer. Every
-slice input is registered a few cells from its pin and every output comes
-from a register, so these paths are short by design. ``rst_n`` of the slice is
-a registered copy from the spine and is timed as a synchronous input.
+For an input, the top brings a new value to the slice's pin no earlier than
+the reference and no later than 823.2 ps after it. For an output, the slice
+brings a new value to its pin no earlier than the reference and no later than
+352.8 ps after it (3 ns in shift mode), and the top has the other 823.2 ps to
+its capture register, whose hold requirement must not reach past the
+reference. From the 352.8 ps, 35 ps of setup uncertainty comes off, which
+leaves 317.8 ps for an input's wire, buffer and first register's setup, or for
+an output register's clock-to-output, wire and buffer. Every slice input is
+registered a few cells from its pin and every output comes from a register, so
+these paths are short by design. ``rst_n`` of the slice is a registered copy
+from the spine and is timed as a synchronous input. ``clk``, ``scan_en`` and
+``test_mode`` have no budget, and ``test_mode`` has no load in the slice.
 
-The top sees the slice through the abstract's timing model and has the other
-823.2 ps: from its SX register (the command) or to its WB register (the
-response), across the spine and into the slice's pin, less its own
-uncertainty. ``scan_en`` is held by case analysis in both modes and has no
-budget there, and ``test_mode`` has no load in the slice. Read without a mode,
-as the flow reads it, the SDC gives both a delay of zero, so that the flow
-builds the ``scan_en`` tree against the whole period.
+The reference of the slice budgets is the mean clock arrival at the slice's
+own registers. The slice was closed against the arrivals below, counted from
+its ``clk`` pin driven by a ``BUFx2_ASAP7_75t_L``. In the top, each
+instance's reference is the arrival at its ``clk`` pin (see "Clock
+insertion") plus its own insertion, and the flat timing run measures it
+for each instance.
 
-In shift mode the top's scan ports are given 4 ns from outside, and the
-slices' chains pass straight from the top's pins to the slices' pins, so the
-top's wire to a slice pin has 3 ns of the slice's 7 ns.
+================================================  =====  =====  =====
+Slice of run ``kolda_slice_growth_signoff``       SS     TT     FF
+================================================  =====  =====  =====
+mean clock arrival at the slice's registers       296.3  219.4  175.5
+port registers' largest distance from the mean    26.1   19.1   17.2
+================================================  =====  =====  =====
 
-Top budgets
------------
+These come from the slice's sign-off, which passed on flow commit 19def49
+(figures ``clock_arrival_clk_func_*`` and the ``port_skew`` items of check
+``clocks``). It closed against these budgets with +6.9 ps of setup at the slow
+corner and +7.1 ps of hold at the fast one
+(``runs/kolda_slice_growth_signoff.rst``).
 
-These are the specification's figures, as ``constraints/kolda_lsu.sdc`` sets
-them. Every delay counts from the mean clock arrival at the port registers,
-with a minimum of zero, a ``BUFx2_ASAP7_75t_L`` driver on every input and
-3 fF on every output.
+The top is held to them by the flat timing run (``scripts/flat_timing.sh``,
+whose checks the flat timing manual describes). On run ``kolda_lsu_routed_3``
+the flat run fails 27 of its 160 checks, of which these are budget checks
+(``runs/kolda_lsu_routed_3.rst``):
 
-====================================  =====  ===============================
-Ports                                 Clock  Max delay
-====================================  =====  ===============================
-``req_*`` in, ``req_ready`` out       clk    530 ps
-``wb_*``                              clk    590 ps
-``miss_*``, ``fill_*``                clk    640 ps
-``ahb_*``, ``hresetn``                hclk   1100 ps
-``scan_in``, ``scan_out`` 0 to 19     clk    4000 ps in shift mode, 470.4 ps
-                                             (40% of the core period) in
-                                             func mode
-``scan_in[20]``, ``scan_out[20]``     hclk   as above
-``rst_n``                             none   one core period, no hold check
-====================================  =====  ===============================
+===================  =========================  ==========================
+Check                Pins                       Worst on this run
+===================  =========================  ==========================
+``output_min``       ``rsp_data`` of the lower  up to 156.6 ps over
+                     slices
+``input_min``        ``scan_in`` of the upper   up to 69.3 ps short
+                     slices
+``input_max``        ``scan_in`` of             43.5 ps over
+                     ``u_slice0``
+===================  =========================  ==========================
 
-The functional ports keep these figures in shift mode. ``hresetn`` is
-synchronous to ``hclk`` and has the AHB-Lite port's budget.
+The writeback register, which captures the responses, is clocked up to 611.6
+ps after the ``clk`` pin at the slow corner. The lower slices receive the
+clock at their pins at 169.4 and 132.4 ps and reach their own registers about
+296 ps later, so the top asks them to hold ``rsp_data`` past their reference.
+The functional-mode scan budgets do not add up: a top ``scan_in`` pin has
+470.4 ps from outside and leads through a port buffer, with no register, to a
+slice pin whose budget of 823.2 ps counts from the slice's own reference.
 
-``rst_n`` is asserted asynchronously and reaches only the reset synchronizer,
-so it has no port budget. A ``set_max_delay`` of one core period, without
-clock latency, keeps its wire bounded, and hold is not checked against it.
-The two clocks are asynchronous. Every path between them is bounded by the
-shorter period with ``set_max_delay -ignore_clock_latency``, and hold is not
-checked between them.
+Clock insertion
+---------------
+
+The insertion is the delay from the top's clock pin to its registers, with
+the pin driven by a ``BUFx2_ASAP7_75t_L``. The chip's tree must balance the
+unit's ``clk`` and ``hclk`` pins to the mean rows of this table, because the
+port budgets count from them. The four slices take ``clk`` from the same pin
+and add their own insertion (see "Slice budgets").
+
+The top's clock structure is being reworked, and these figures will change.
+The table holds the figures of one run and is replaced whole by the next.
+
+Run ``kolda_lsu_routed_3`` (flow commit 9b75462, slice of run
+``kolda_slice_growth_signoff``), functional mode. Shift mode gives the same
+arrivals. Each register counts at the midpoint of its early and late arrival,
+with 5% on-chip variation.
+
+===========================================  ======  ======  ======  ======
+Figure                                       SS      TT      FF      Source
+===========================================  ======  ======  ======  ======
+``clk``, mean over the top's 12,544          535.3   402.9   327.8   1
+registers
+``clk``, earliest top register               481.8   364.2   294.2   2
+``clk``, latest top register                 642.6   497.2   415.2   2
+``clk`` at ``u_slice0/clk``                  169.4   128.2   105.5   3
+``clk`` at ``u_slice1/clk``                  132.4   99.0    80.2    3
+``clk`` at ``u_slice2/clk``                  254.4   201.8   173.2   3
+``clk`` at ``u_slice3/clk``                  308.5   247.3   213.7   3
+``hclk``, mean over the top's 66 registers   119.0   86.0    67.7    1
+``hclk``, earliest top register              117.9   84.9    66.6    2
+``hclk``, latest top register                120.7   87.7    69.2    2
+===========================================  ======  ======  ======  ======
+
+Sources:
+
+1. The run's sign-off, figures ``clock_arrival_clk_func_SS_ns`` and so on
+   (``build/signoff/kolda_lsu/report.json``).
+2. The same run's sign-off, the smallest and largest register arrival in its
+   list of clock sinks (``build/signoff/kolda_lsu/timing/func/*/sta.tsv``).
+3. An OpenSTA query in OpenROAD on the layout and the extracted parasitics of
+   the same sign-off run (``build/signoff/kolda_lsu/layout/final.odb`` and
+   ``parasitics/SS.spef``, ``TT.spef`` or ``FF.spef`` beside it), with the
+   libraries that the sign-off read, ``constraints/kolda_lsu.func.sdc`` and
+   propagated clocks: the midpoint of ``arrival_min_rise`` and
+   ``arrival_max_rise`` of each slice's ``clk`` pin. The same session gives
+   the sign-off means of the first row to within 0.1 ps.
 
 Slice pin order
 ---------------
@@ -112,3 +229,88 @@ In the top, ``u_slice1`` (MY) keeps this order on its west edge, and
 edge, so lane 0 of the upper slices is at the top of the unit. The lower
 slices stand on a 192 nm grid and the upper ones 24 nm off it, which puts the
 M4 and M6 pins of all four slices on the top's tracks.
+
+Pin order
+---------
+
+The pin order of both levels is generated from their routed databases into
+``pins/kolda_slice.pins`` and ``pins/kolda_lsu.pins``, one line a signal pin
+in order along each edge, with its bus and bit, its layer and the offset of
+its centre along the edge from the die's lower left corner. The files are
+written by
+
+::
+
+    openroad -python -exit scripts/pin_order.py LEVEL DATABASE
+
+and the layout check in its ``--routed`` mode (``scripts/check_floorplan.py``)
+fails when a routed database has a pin on another edge, layer or offset than
+the file, or a pin that the file does not list. A floorplan that moves pins
+therefore comes with the files generated again. The tables give the groups
+along each edge as ``scripts/pin_order.py LEVEL DATABASE --summary`` reports
+them on the routed slice and the third routed top (``kolda_lsu_routed_3``),
+with i the lane. A range such as ``cmd_set[0:6]`` runs from bit 0 upward
+along the edge, which is upward on the east and west edges and to the right
+on the south and north edges.
+
+``kolda_slice``, as drawn (R0):
+
+====  =================  ==============================================  ======
+Edge  Offset (um)        Pins in order                                   Layers
+====  =================  ==============================================  ======
+east  0.540 to 88.588    lanes 0 to 15 (736), each ``rsp_data[32i]`` to  M4, M6
+                         ``[32i+31]``, ``cmd_mask[i]``,
+                         ``cmd_offset[5i]`` to ``[5i+4]``,
+                         ``cmd_fill_data[8i]`` to ``[8i+7]``
+east  88.668 to 91.660   ``scan_in[0:3]``, ``scan_out[0:3]``,            M4, M6
+                         ``scan_en``, ``test_mode``, ``rst_n``,
+                         ``cmd_valid``, ``clk``, ``cmd_write``,
+                         ``cmd_way[0:1]``, ``cmd_set[0:6]``,
+                         ``cmd_size[0:2]`` (26)
+east  91.788 to 179.820  lanes 16 to 31 (736), as lanes 0 to 15          M4, M6
+====  =================  ==============================================  ======
+
+``kolda_lsu``:
+
+=====  ==================  ====================================================  ==========
+Edge   Offset (um)         Pins in order                                         Layers
+=====  ==================  ====================================================  ==========
+south  69.584 to 127.485   lanes 0 to 15 (1,184), each ``req_addr[40i]``         M3, M5, M7
+                           to ``[40i+39]``, ``req_mask[i]``,
+                           ``wb_data[32i]`` to ``[32i+31]``, ``wb_mask[i]``
+south  127.568 to 129.232  ``req_valid``, ``req_ready``, ``req_warp[0:5]``,      M3, M5, M7
+                           ``req_reg[0:7]``, ``req_size[0:2]``, ``clk``,
+                           ``rst_n``, ``wb_valid``, ``wb_warp[0:5]``,
+                           ``wb_reg[0:7]`` (36)
+south  129.324 to 187.605  lanes 16 to 31 (1,184), as lanes 0 to 15              M3, M5, M7
+north  69.708 to 82.860    ``miss_valid``, ``miss_ready``,                       M5, M7
+                           ``miss_addr[0:32]``, ``miss_id[0:4]`` (40)
+north  83.148 to 172.240   ``fill_valid``, ``fill_credit``, ``fill_id[0:4]``,    M5, M7
+                           ``fill_beat[0:1]``, ``fill_data[0:255]`` (265)
+north  172.524 to 187.500  ``scan_en``, ``test_mode``, ``scan_in[0:20]``,        M5, M7
+                           ``scan_out[0:20]`` (44)
+west   181.260 to 188.748  ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_hwrite``,  M4, M6
+                           ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``,
+                           ``ahb_htrans[0:1]``, ``ahb_hsize[0:2]``,
+                           ``ahb_haddr[0:11]``, ``ahb_hwdata[0:31]``,
+                           ``ahb_hrdata[0:31]`` (88)
+=====  ==================  ====================================================  ==========
+
+The pitch between neighbouring pins on one layer:
+
+===========  =====  =====  ===========  ===========
+Level, edge  Layer  Pins   Least (um)   Median (um)
+===========  =====  =====  ===========  ===========
+slice east   M4     1,193  0.096        0.144
+slice east   M6     305    0.192        0.256
+top south    M3     1,141  0.072        0.072
+top south    M5     695    0.096        0.096
+top south    M7     568    0.128        0.128
+top north    M5     195    0.288        0.480
+top north    M7     154    0.256        0.512
+top west     M4     52     0.096        0.096
+top west     M6     36     0.128        0.128
+===========  =====  =====  ===========  ===========
+
+On the top's west edge ``ahb_hready`` (M4) and ``ahb_hreadyout`` (M6) stand
+at the same offset, one above the other.

@@ -1,0 +1,372 @@
+Integration notes
+=================
+
+Kolda-LSU is placed once in each of the chip's 64 shader cores, as one hard
+block ``kolda_lsu``. The block holds the spine logic, three SRAM macros and
+four instances of the hardened bank slice ``kolda_slice``. It routes signals
+on M1 to M7 and uses M8 and M9 for power only, with its supply pins on M9.
+
+The figures below come from the third routed top, run ``kolda_lsu_routed_3``
+(flow commit 9b75462, ``runs/kolda_lsu_routed_3.rst``), built on the slice of
+run ``kolda_slice_growth_signoff`` (flow commit 19def49,
+``runs/kolda_slice_growth_signoff.rst``). The slice is signed off and the top
+is not: the top's sign-off fails the checks slack, clocks and electrical,
+which stand in ``signoff/pending`` with their figures. Each figure names its
+run or the query that read it. The geometry query is a read-only OpenROAD
+session on that run's routed database
+(``build/flow/kolda_lsu/results/asap7/kolda_lsu/base/6_final.odb``, the file
+that the run's sign-off judged), which lists the die, the pins, the supply
+pins and straps, the M6 blockages and the M6 tracks under them. Power and IR
+drop rest on the typical-only models of the SRAM macros and are estimates, and
+so are timing figures of paths through an SRAM.
+
+Outline
+-------
+
+The block is a rectangle with its origin at the lower left corner. The four
+slices stand two on each side of the spine, mirrored about the spine and
+about the horizontal centre line, with their pin edges facing the spine.
+
+==============================  ================================================
+Item                            Value (um)
+==============================  ================================================
+die                             257.202 x 370.170 (95,208.5 um2)
+core                            0.540 to 256.662 in x, 0.540 to 369.630 in y
+``u_slice0`` (R0)               0.540 to 68.580 in x, 0.576 to 180.936 in y
+``u_slice1`` (MY)               188.622 to 256.662 in x, 0.576 to 180.936 in y
+``u_slice2`` (MX)               0.540 to 68.580 in x, 189.072 to 369.432 in y
+``u_slice3`` (R180)             188.622 to 256.662 in x, 189.072 to 369.432 in y
+spine                           68.580 to 188.622 in x (120.042 wide)
+channel between the slice rows  180.936 to 189.072 in y (8.136 high)
+==============================  ================================================
+
+The die area is the sign-off figure ``die_area_um2`` of the run, and the
+rest comes from the geometry query. The right edge has no pin.
+
+Pins
+----
+
+Every signal pin lies on the die's edge, within the spine's width on the
+bottom and top edges and within the channel on the left edge. The bottom and
+top pins stand on every other track of the vertical layers, clear of the
+power straps' columns, and the left pins on M4 and M6 tracks.
+
+==========  ============================================  =====  ==========  ==================
+Edge        Ports                                         Pins   Layers      Span along the
+                                                                             edge (um)
+==========  ============================================  =====  ==========  ==================
+bottom      ``req_*``, ``wb_*``, ``clk``, ``rst_n``       2,404  M3, M5, M7  x = 69.584 to
+                                                                             187.605
+top         ``miss_*``, ``fill_*``, ``scan_in``,          349    M5, M7      x = 69.708 to
+            ``scan_out``, ``scan_en``, ``test_mode``                         187.500
+left        ``ahb_*``, ``hclk``, ``hresetn``              88     M4, M6      y = 181.260 to
+                                                                             188.748
+==========  ============================================  =====  ==========  ==================
+
+The order along each edge follows the data flow. The bottom edge holds, from
+left to right, lanes 0 to 15, each with its ``req_addr`` (40 bits),
+``req_mask``, ``wb_data`` (32 bits) and ``wb_mask`` bits together, then the
+other request and writeback fields with ``clk`` (x = 128.556 um, M5) and
+``rst_n`` (x = 128.592 um, M7), then lanes 16 to 31. The top edge holds, from
+left to right, the miss request port, the fill port, ``scan_en``,
+``test_mode``, ``scan_in[0:20]`` and ``scan_out[0:20]``. The left edge holds,
+from the bottom up, ``hclk`` (y = 181.260 um, M4), ``hresetn``, the AHB-Lite
+controls, ``ahb_haddr``, ``ahb_hwdata`` and ``ahb_hrdata``. The exact place
+of every pin is in the block's DEF and GDS.
+
+The request and writeback pins face the register file, the miss and fill
+pins the L2 crossbar, and the AHB-Lite pins the fabric, as the specification
+places them.
+
+Power grid and supply pins
+--------------------------
+
+The chip's grid joins the block on its M9 straps, which are the block's
+supply pins. Below them the block has its own M8 and M7 straps, and M7 takes
+the slices' M6 supply pins. ``flow/kolda_lsu/pdn.tcl`` builds the grid from
+the straps of ``flow/kolda_lsu/grid_plan.tcl``, and the physical design
+manual (section "Top power grid") describes it.
+
+=====  ===  ==========  =====  =====  ==============================  ===========================
+Layer  Net  Direction   Width  Count  Position (um), n from 0         Extent (um)
+=====  ===  ==========  =====  =====  ==============================  ===========================
+M9     VSS  vertical    1.6    23     left edge x = 7.740 + 10.8 n    y = 0.531 to 369.639
+M9     VDD  vertical    1.6    23     left edge x = 10.940 + 10.8 n   y = 0.531 to 369.639
+M8     VSS  horizontal  1.6    34     lower edge y = 7.740 + 10.8 n   x = 2.268 to 251.212
+M8     VDD  horizontal  1.6    34     lower edge y = 10.940 + 10.8 n  x = 3.068 to 252.012
+M7     VSS  vertical    0.544  24     left edge x = 2.268 + 10.8 n    within y = 6.764 to 365.740
+M7     VDD  vertical    0.544  24     left edge x = 3.068 + 10.8 n    within y = 7.148 to 368.940
+=====  ===  ==========  =====  =====  ==============================  ===========================
+
+The M9 pin shapes are the M9 straps themselves, 23 for each net, and every
+one of them must be joined, because the static IR drop below assumes an ideal
+supply on each of them. M8 and M9 repeat at M7's pitch of 10.8 um, each
+strap 1.6 um wide with 1.6 um between the VSS and VDD strap of a pair, so a
+chip grid on M9 at the same pitch and phase continues the block's. The
+figures are from the geometry query. The sign-off check ``grid`` of run
+``kolda_lsu_routed_3`` finds both nets fed and no pin or shape cut off.
+
+Power and IR drop
+-----------------
+
+Power is measured on the testbench's sustained run (``workload``), in which
+8,400 coalesced warps hit back to back at one line a cycle, at the typical
+corner with ``clk`` at 1.176 ns and ``hclk`` at 2.5 ns. Apart from the eight
+lines loaded at its start, the run holds no misses or fills. The power of the
+SRAM macros rests on their typical-only models and on the specification's
+figures for IR analysis, and the activity comes from a simulation without cell
+delays, so glitch power is left out. The figures are estimates.
+
+==============================================  ==========  ==============================
+Part                                            Power (mW)  Run
+==============================================  ==========  ==============================
+top without the slices: cells, clock tree,      55.4        ``kolda_lsu_routed_3``, whole
+tag and lane-group macros                                   sign-off run
+one slice                                       37.44       ``kolda_slice_growth_signoff``
+unit (spine and four slices)                    205.1       ``kolda_lsu_routed_3``, run of
+                                                            power, ir and levels
+==============================================  ==========  ==============================
+
+At the typical corner's 0.7 V the unit draws about 293 mA on each rail, and
+the chip's 64 units draw about 13.1 W on this workload.
+
+The specification holds the static IR drop within 2.5% of the supply on each
+rail, and the plan shares it out as 1.0% within the slice and 1.5% in the
+top, since the drops of the two levels add. The slice is analysed with an
+ideal supply on its M6 pins, and the top with an ideal supply on its M9 pins
+and each slice drawing the power of its own run.
+
+=====  ================  ================  ================  ==============
+Rail   Slice             Top               Unit, the sum     Share of 2.5%
+=====  ================  ================  ================  ==============
+VDD    0.208%, 1.45 mV   1.079%, 7.55 mV   1.287%, 9.00 mV   51%
+VSS    0.178%, 1.25 mV   1.171%, 8.20 mV   1.349%, 9.45 mV   54%
+=====  ================  ================  ================  ==============
+
+The slice's figures are the sign-off check ``ir`` of run
+``kolda_slice_growth_signoff`` (against its 1.0%), and the top's that of run
+``kolda_lsu_routed_3`` (against its 1.5%). The top's worst point on VDD lies
+in ``u_slice1`` at (222.872, 90.956) um and on VSS in ``u_slice3`` at
+(222.872, 279.436) um. The unit's figure is their sum, which is an upper
+bound, because the two worst points need not fall on the same place in the
+slice. These are estimates, as the power is. The drop in the chip's grid down
+to the block's M9 pins is not in them.
+
+Clocks
+------
+
+========  ==========  ==================  ===============  ==============  ==========
+Clock     Pin         Period              Shift mode       Uncertainty,    Registers
+                                                           setup and hold  in the top
+========  ==========  ==================  ===============  ==============  ==========
+``clk``   bottom, M5  1.176 ns (850 MHz)  10 ns (100 MHz)  35 ps, 8 ps     12,544
+``hclk``  left, M4    2.5 ns (400 MHz)    10 ns (100 MHz)  75 ps, 8 ps     66
+========  ==========  ==================  ===============  ==============  ==========
+
+The two clocks are asynchronous to each other, and the block makes no
+assumption about their phase. Register traffic crosses between them by a
+request and acknowledge handshake and single status bits by two-flop
+synchronizers, inside the block. ``clk`` also clocks the four slices (2,808
+registers each), the tag macros and the lane-group macro. The register
+counts are those of the run's sign-off clock sinks.
+
+The chip's tree must balance the block's ``clk`` and ``hclk`` pins to the
+block's insertion delay, the mean clock arrival at the top's own registers,
+because every port budget counts from it. The insertion of each clock at
+each corner, and the arrival at each slice's ``clk`` pin, are in one table in
+the budget manual, section "Clock insertion", with the run that measured
+them. The top's clock structure is being reworked, so these figures will
+change with the next run. The insertion assumes a ``BUFx2_ASAP7_75t_L``
+driving each clock pin.
+
+Resets
+------
+
+Both resets are active low. Each resets one clock domain, and each can be
+asserted alone while the other domain runs.
+
+============  ==================================  ==============================
+Item          ``rst_n``                           ``hresetn``
+============  ==================================  ==============================
+domain        core (``clk``)                      fabric (``hclk``)
+pin           bottom edge, M7                     left edge, M4
+assertion     asynchronous                        synchronous to ``hclk``
+release       asynchronous, synchronized by a     synchronous to ``hclk``, as
+              two-flop synchronizer               AHB-Lite requires
+              (``kolda_reset_sync``)
+inside        the synchronizer's output resets    the AHB-Lite slave's registers
+              the core domain, and each slice     take it directly, with no
+              takes a registered copy as a        synchronizer
+              synchronous reset, released one
+              cycle after the core's
+timing        ``set_max_delay`` of one core       input budget of 1.1 ns to
+              period, no hold check               ``hclk`` in both modes
+in test mode  bypasses the synchronizer and       unchanged
+              drives the core registers directly
+============  ==================================  ==============================
+
+``rst_n`` alone resets the core domain: the request buffer, every group in
+flight, the line CAM, the lane-group slots, the overflow and fill buffers,
+the miss request and the counters, and ``CONFIG`` returns to its reset
+value. No writeback, miss request or fill credit is given for work in
+flight. After the release the tags of all 128 sets are cleared, one set a
+cycle. While ``rst_n`` is asserted and until that clear ends, ``req_ready``,
+``miss_valid``, ``fill_credit`` and ``wb_valid`` are low, so no port accepts
+a transfer. ``req_ready`` then rises (132 cycles after the release in
+simulation) and the four fill credits follow, one a cycle. The L2 end of the
+miss and fill link must be reset with ``rst_n``: it discards every miss
+request taken from the block and every beat not yet sent, and its credit
+count restarts at zero, because fill ids are reused after the reset. A
+register access to a core-domain register while the core is in reset, or
+that is under way when it enters reset, completes with an ERROR response.
+
+``hresetn`` alone resets the AHB-Lite slave. While it is asserted
+``ahb_hreadyout`` is high and ``ahb_hresp`` low, and the core's
+configuration and traffic run on untouched. A write under way when
+``hresetn`` is asserted is performed by the core exactly once or not at all.
+The first transfer after the release is served, and the first core-domain
+access after it takes up to eight more wait states. ``STATUS`` is valid from
+the fourth ``hclk`` cycle after the release.
+
+The interface specification (section "Resets") states both behaviours in
+full, and the microarchitecture manual (section "Reset") the sequence. The
+testbench's runs ``core_reset`` and ``fabric_reset`` assert each reset alone in
+mid-traffic, with an access in the first cycle after it ends, and
+``reset_phases`` sweeps each assertion across register transfers. The
+sign-off of run ``kolda_lsu_routed_3`` passes all three on the routed netlist
+(check ``gatesim``).
+
+Scan
+----
+
+Full scan covers every register except the two flops of the reset
+synchronizer. Each clock has its own chains, and no chain mixes clocks.
+Chains 0 to 15 are the slices' (chain 4k + j is chain j of ``u_slice``\ k),
+which pass through the top from its pins to the slices' pins through port
+buffers only. Chains 16 to 19 are the spine's ``clk`` chains and chain 20 is
+the ``hclk`` chain.
+
+The chain lengths are being rebalanced. The table below is that of the runs
+it names and is replaced whole by the next.
+
+=======  =====  =====  =====  =======  ==============================
+Chains   Level  Clock  Flops  Inverts  Run
+=======  =====  =====  =====  =======  ==============================
+0 to 15  slice  clk    702    no       ``kolda_slice_growth_signoff``
+16, 17   spine  clk    3,136  no       ``kolda_lsu_routed_3``
+18, 19   spine  clk    3,135  yes      ``kolda_lsu_routed_3``
+20       spine  hclk   66     no       ``kolda_lsu_routed_3``
+=======  =====  =====  =====  =======  ==============================
+
+The slice's lengths are in its run record. The top's were traced on the
+routed database with the layout check's chain tracer
+(``scripts/check_floorplan.py``), which follows each chain from ``scan_in``
+to ``scan_out`` through repair's buffers and delay cells. Every scan flop
+has an inverting output, so a chain of odd length inverts from its
+``scan_in`` to its ``scan_out``. The scan shift check passes on all 21
+chains of the run (``runs/kolda_lsu_routed_3.rst``).
+
+=============  ==================================================
+Signal         Use
+=============  ==================================================
+``scan_en``    high in shift: each scan flop takes its chain
+               input and each clock gate is held open
+``test_mode``  high in shift: the reset synchronizer is bypassed,
+               so that ``rst_n`` is controllable
+``scan_in``,   21 chain inputs and outputs, 4 ns from outside in
+``scan_out``   shift mode (budget manual)
+``clk``,       the shift clocks, both 100 MHz in shift mode, with
+``hclk``       chains 0 to 19 on ``clk`` and chain 20 on ``hclk``
+=============  ==================================================
+
+``scan_en`` and ``test_mode`` are held low in functional operation. In shift
+mode the top's sign-off shows +5,402.8 ps of setup at the slow corner, and
+the same hold misses as in the functional mode (-48.0 ps at the slow corner,
+-66.8 ps at the fast one), which are open (run ``kolda_lsu_routed_3``).
+
+Texture bus tracks
+------------------
+
+A third of the M6 tracks over the block is left to the core's
+texture-to-register-file buses, which cross the block horizontally. The top
+reserves them by 62 routing blockages, one on each of the slices' 31 open
+M6 stripes in each row. Each blockage runs the whole width of the die
+(x = 0 to 257.202 um), so the stripes continue across the spine, and each
+holds 31 M6 tracks (1,922 of the block's 5,783 M6 tracks, 33.2%).
+
+==================================  ======  =============================  ===========  ======
+Row                                 Blocks  Lower edge of stripe j (um)    Height (um)  Tracks
+==================================  ======  =============================  ===========  ======
+lower (``u_slice0``, ``u_slice1``)  31      3.388 + 5.76 j, j = 0 to 30    1.952        31
+upper (``u_slice2``, ``u_slice3``)  31      191.868 + 5.76 j, j = 0 to 30  1.952        31
+==================================  ======  =============================  ===========  ======
+
+Within a stripe, track k (k = 0 to 30) has its centre 0.016 + 0.064 k um
+above the stripe's lower edge. The upper row is not on the lower row's
+period but 4.16 um off it. The channel between the rows
+(y = 180.936 to 189.072 um) holds no stripe. Its 126 M6 tracks are the
+top's, and the AHB-Lite pins on M6 stand on them.
+
+On run ``kolda_lsu_routed_3`` the layout check finds no signal wire of the
+top in the 62 stripes and no M6 strap of the top inside one
+(``runs/kolda_lsu_routed_3.rst``), and on run ``kolda_slice_growth_signoff``
+no wire of the slice in its 31 stripes, which hold 961 of its 2,817 M6
+tracks (``runs/kolda_slice_growth_signoff.rst``). The stripe positions and
+track counts are from the geometry query, and the physical design manual
+(section "M6 reservation") derives the period.
+
+Views
+-----
+
+Each level is handed over as GDS, abstract (LEF), Liberty at the slow, typical
+and fast corners, netlist, SPEF and SDC by mode, written from the routed
+database of its run (files ``6_final.*`` in
+``build/flow/kolda_slice/results/asap7/kolda_slice/base/`` and
+``build/flow/kolda_lsu/results/asap7/kolda_lsu/base/``) and from the
+constraints in ``constraints/``. The budgets and the pin order are in the
+budget manual. The GDS, database, slice LEF and slice Liberty files in
+``build/flow/`` are those that sign-off judged: their SHA-256 matches the
+inputs listed in the ``report.json`` of each run, and the top's netlist is
+byte for byte the one that the top's sign-off exported and checked.
+
+What the views have been checked against so far, in runs
+``kolda_slice_growth_signoff`` and ``kolda_lsu_routed_3``:
+
+==============  ===================================  ====================================
+View            Slice (``kolda_slice``)              Top (``kolda_lsu``)
+==============  ===================================  ====================================
+GDS             sign-off drc and lvs, and the top's  sign-off drc (no marker outside the
+                check ``levels`` finds that run on   stock blocks' classes, on 198
+                this file                            windows) and lvs (no short, no open,
+                                                     slices traced to their pins)
+abstract (LEF)  top sign-off, ``macros``: no         none yet
+                difference from the LEF that the
+                top was made with
+Liberty (slow,  top sign-off, ``macros``: pins as    none yet
+typical, fast)  in the LEF, and the top is timed
+                against them
+netlist         read by the flat timing run          sign-off ``equiv`` against the
+                                                     synthesized netlist, ``gatesim``
+                                                     (eleven runs)
+SPEF            read by the flat timing run          read by the flat timing run
+                                                     (sign-off extracts its own)
+SDC by mode     slice sign-off, ``sdc``              top sign-off, ``sdc``
+==============  ===================================  ====================================
+
+Sign-off does not compare a block's Liberty with its layout. The flat timing
+run times the two levels' netlists and SPEF together (flat timing manual).
+
+A view check of its own reads the handed-over views back as chip integration
+reads them. It has not run yet, and its results are entered here from its
+run.
+
+========================  ================
+View                      View check (run)
+========================  ================
+slice GDS, LEF            not yet run
+slice Liberty             not yet run
+slice netlist, SPEF, SDC  not yet run
+top GDS, LEF              not yet run
+top Liberty               not yet run
+top netlist, SPEF, SDC    not yet run
+========================  ================
