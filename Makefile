@@ -10,7 +10,7 @@ CI_SLICE_PLACED := $(CI_WORK)/kolda_slice/results/asap7/kolda_slice/base/3_place
 CI_TOP_NETLIST := $(CURDIR)/$(CI_WORK)/kolda_lsu/results/asap7/kolda_lsu/base/1_2_yosys.v
 
 .PHONY: ci ci-function ci-layout test-model bench-signoff coverage-signoff mutants-signoff ci-place early-slice synth-top-ci early-top \
-	bench model place route eco signoff own-checks flat-timing clean
+	bench model place route eco signoff own-checks flat-timing handoff clean
 
 # what CI runs (the README's test command): the function checks and the
 # layout checks side by side, each printed when it ends
@@ -89,12 +89,13 @@ TOP_VARIANT ?= base
 export TOP_VARIANT
 FINAL_TOP := build/flow/kolda_lsu/results/asap7/kolda_lsu/$(TOP_VARIANT)/6_final.odb
 
-signoff: route
+signoff: $(if $(filter eco,$(TOP_VARIANT)),eco,route)
 	status=0; \
 	signoff run signoff/kolda_slice.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/kolda_lsu.toml -j $(SIGNOFF_CORES) -D variant=$(TOP_VARIANT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 own-checks:
@@ -109,6 +110,13 @@ own-checks:
 # both levels' routed netlists timed as one unit, with the slices' pin budgets
 flat-timing:
 	scripts/flat_timing.sh
+
+# the hand-off views of both levels from their routed databases (make route,
+# or make eco with TOP_VARIANT=eco), read back by scripts/check_views.py
+HANDOFF_DIR ?= build/handoff
+
+handoff:
+	$(MAKE) -f flow/handoff/handoff.mk HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) TOP_VARIANT=$(TOP_VARIANT)
 
 clean:
 	rm -rf build/*

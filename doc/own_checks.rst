@@ -55,6 +55,8 @@ macro placement          slice         two rows of two data macros flush with th
 slice placement          top           ``u_slice0`` R0, ``u_slice1`` MY, ``u_slice2`` MX,
                                        ``u_slice3`` R180, flush with the side edges, channel
                                        at most 10 um
+pin order                both, routed  every signal pin on the edge, layer and offset of the
+                                       committed pin order (``pins/LEVEL.pins``)
 keep-outs, scan chains,  both          as the physical design manual gives them
 routing layers
 =======================  ============  ======================================================
@@ -148,14 +150,33 @@ core edge``) with or without a planted fault. The turned macro adds the two
 faults quoted above. The taller outline also leaves the upper macros off the
 core edge.
 
+Hand-off views check
+--------------------
+
+``scripts/check_views.py`` reads the views that ``make handoff`` writes for
+each level (``build/handoff/LEVEL/``) as chip integration would, in fresh
+openroad and sta sessions with the platform. The LEF's pins, the pins of the
+six Liberty files (slow, typical and fast, each with its early companion) and
+the netlist's ports must be the same set with the same directions. The M6
+tracks that the LEF leaves open must be those that the layout check finds
+reserved and free. The Liberty model alone, timed at its ports in a wrapper
+netlist, must agree with the routed level's own timing at those ports within
+1% or 5 ps, at the slow and fast corners. ``tests/cases/view_faults.py``
+drops a pin from a view, and the check then fails (``runs/handoff_views.rst``).
+``scripts/pin_order.py`` writes the pin order files from a routed database,
+and ``tests/cases/pin_order_faults.py`` moves a pin, which the layout check's
+pin order item then fails.
+
 Four-state reset check
 ----------------------
 
 ``tests/four_state/run.sh`` compiles the files listed under ``files`` in the
 design description of each level, with the macro and clock-gate models of
 ``sim/models``, in Icarus (``iverilog -g2012``). Every register starts
-unknown. The testbench drives both clocks at their functional periods, holds
-every other input at a fixed idle value (no request, no fill, no AHB-Lite
+unknown. Each level is simulated twice, once with each clock-gate model
+described below (``open`` and ``closed``), and both must pass. The testbench
+drives both clocks at their functional periods, holds every other input at a
+fixed idle value (no request, no fill, no AHB-Lite
 transfer, ``miss_ready`` high, ``scan_en`` and ``test_mode`` low) and holds
 the resets low, then releases them and samples every output at the falling
 edge of its clock.
@@ -211,12 +232,35 @@ which is how the failing case below was run:
    tests/four_state/run.sh                # rtl/
    tests/four_state/run.sh build/some_rtl # a copy with the same layout
 
-Note that a clock gate whose enable is unknown gives an unknown gated clock,
-and Icarus treats a change from 0 to X as a rising edge. A register behind
-such a gate therefore loads in simulation although it might not in silicon.
-Removing the reset of the slice's ``output_held`` flop is not found by this
-check for that reason: the output register is cleared by the unknown edge
-and ``rsp_data`` reads zero.
+Clock gates need two runs. In the gate model of ``sim/models`` an unknown
+enable gives an unknown gated clock, and Icarus treats a change from 0 to X
+as a rising edge, so a register behind such a gate loads although in silicon
+it might not. The ``closed`` run replaces that model with
+``tests/four_state/clock_gate_closed.sv``, in which an unknown enable gives
+no pulse at all. Because a gate that powers up with an unknown enable can do
+either, a register that is cleared only by such an edge fails the ``closed``
+run. The slice's output register is an example. Its gate is enabled by
+``lane_valid | output_held``, and ``output_held`` is set in reset so that
+the first cycle of reset loads zeros. Without that reset the enable is
+unknown for the first two edges and then low, and ``rsp_data`` keeps its
+power-up value.
+
+The bad input for this case is
+``tests/cases/four_state_output_held_reset.patch``, which removes that
+reset. It is applied to a copy of ``rtl/``, and ``FOUR_STATE_BUILD`` keeps
+the run's files apart from the check's own:
+
+.. code-block:: sh
+
+   mkdir -p CASE && cp -r rtl CASE/ && patch -d CASE -p1 < tests/cases/four_state_output_held_reset.patch
+   FOUR_STATE_BUILD=CASE/build tests/four_state/run.sh CASE/rtl
+
+Both ``open`` runs pass on that copy, as the check did before it had the
+``closed`` runs. Both ``closed`` runs fail, the slice with ``rsp_data``
+unknown in all 100 cycles after the release and the top with ``wb_data``
+unknown while ``wb_valid`` is low from the first judged cycle on (407
+errors), and the script exits with status 1. On ``rtl/`` all four runs pass
+in 3.5 s.
 
 Scan shift check
 ----------------
@@ -230,15 +274,21 @@ chains 0 to 15 pass through the slice instances.
 ``tests/scan/scan_chains.py`` traces every chain in the netlist from
 ``scan_in[k]`` to ``scan_out[k]``. It follows the scan input of each SDFH
 flop, the scan mux (AO22 with ``scan_en`` on B2) in front of each flop with
-an asynchronous reset, buffers and inverters, and the chain pins of slice
-instances, also where a port buffer stands in front of them. Every flop is
-counted as inverting, because the SDFH and DFFASRHQN cells have only a QN
-output, and every inverter on the path adds one more inversion. The trace
-must reach ``scan_out[k]`` along one path. The lengths are compared with the
-lines that the stitcher writes to the log of the placement step that ran it
-(``scan: chain 0 on clk, 702 flops``), which the script finds beside the
-database, or which ``SCAN_REPORT`` names. A chain whose trace breaks is
-still simulated, with the reported length.
+an asynchronous reset, buffers, inverters and lock-up latches (``DLLx1``),
+and the chain pins of slice instances, also where a port buffer stands in
+front of them. A chain of the top can pass through a slice and go on through
+the spine's flops. Every flop is counted as inverting, because the SDFH and
+DFFASRHQN cells have only a QN output, and every inverter on the path adds
+one more inversion. A lock-up latch neither inverts nor adds a shift cycle.
+The trace must reach ``scan_out[k]`` along one path. The lengths are
+compared with the lines that the stitcher writes to the log of the placement
+step that ran it (``scan: chain 0 on clk, 702 flops``), which the script
+finds beside the database, or which ``SCAN_REPORT`` names. At the top such a
+line counts the top's own flops of the chain, and for a chain through a
+slice it also gives the slice's flops ahead of them (``487 flops after
+u_slice0 scan_out[0] (702 flops)``), which must match the slice's part of
+the trace. A chain whose trace breaks is still simulated, with the reported
+length.
 
 The testbench is generated from the netlist's ports. It sets ``test_mode``,
 ``scan_en``, ``rst_n`` and ``hresetn`` high and every other input low, and
@@ -293,9 +343,17 @@ two runs of one level can go side by side. The simulation is stopped after
 
 The hand-made netlist in ``tests/cases/scan_tiny_lsu.v`` and
 ``tests/cases/scan_tiny_slice.v`` has the same port names as the two levels
-and five short chains. It covers a chain on ``hclk``, a flop with an
-asynchronous reset and its scan mux, an inverter in a chain and a clock gate
-in a few flops.
+and five short chains, in modules of its own (``scan_tiny_lsu`` and
+``scan_tiny_slice``), which ``SCAN_MODULE`` names to the script. It covers a
+chain on ``hclk``, a flop with an asynchronous reset and its scan mux, an
+inverter in a chain, a clock gate in a few flops, a chain that runs through
+a slice and on through two flops of the top, and a lock-up latch behind the
+slice and another between the two flops, which are on different branches of
+``clk``.
+
+.. code-block:: sh
+
+   SCAN_MODULE=scan_tiny_lsu tests/scan/run.sh kolda_lsu tests/cases/scan_tiny_lsu.v tests/cases/scan_tiny_slice.v
 
 Both clocks run in phase in shift mode, so the simulation does not show that
 no chain mixes ``clk`` and ``hclk`` flops. The stitcher groups flops by
@@ -375,6 +433,13 @@ four-state, ``kolda_lsu``      ``rtl/``                             pass, 410 cy
 four-state, ``kolda_lsu``      copy of ``rtl/`` with the reset of   fail, ``req_ready`` unknown from
                                the request buffer's ``queued``      cycle 140 on, 271 errors, exit
                                count removed                        status 1
+four-state, both levels,       ``rtl/``                             pass at both levels, the same
+``closed`` gate                                                     figures as the ``open`` runs
+four-state, both levels        copy of ``rtl/`` with                ``open`` runs pass; ``closed``
+                               ``four_state_output_held_reset``     runs fail, ``rsp_data`` unknown
+                               applied                              in 100 of 100 cycles (slice),
+                                                                    ``wb_data`` unknown in 407 cycles
+                                                                    (top), exit status 1
 scan, ``kolda_slice``          netlist of the old slice run's       pass, 4 chains of 702 flops,
                                ``3_place.odb``                      non-inverting
 scan, ``kolda_slice``          the same with the scan input of      fail, trace of chain 0 broken
@@ -391,8 +456,9 @@ scan, ``kolda_slice``          SE of flop 371 of chain 0 tied low   fail on chai
 scan, ``kolda_slice``          the same and the test enable of      fail on all four chains, 40 of 40
                                ``u_align.u_output_gate`` tied low   bits wrong, with and without
                                                                     ``SCAN_FULL``
-scan, ``kolda_lsu``            ``tests/cases/scan_tiny_*.v``        pass, 5 chains of 2 and 3 flops,
-                                                                    one inverting
+scan, ``kolda_lsu``            ``tests/cases/scan_tiny_*.v``        pass, 5 chains of 2, 3 and 5
+                                                                    flops, one inverting, two lock-up
+                                                                    latches in chain 1
 scan, ``kolda_lsu``            the same with the scan input of      fail, chains 1 and 3 broken in
                                ``flop1b`` in the slice tied low     both slice instances, 25 of 40
                                                                     bits wrong
@@ -420,6 +486,23 @@ scan, ``kolda_slice``          present slice run's ``6_final.odb``  pass, 4 chai
 scan, ``kolda_lsu``            present top run's ``3_place.odb``    pass, 21 chains, 2 min 7 s
                                with the slice's ``6_final.odb``
                                beside it
+scan, ``kolda_lsu``            ``tests/cases/scan_tiny_lsu.v``      fail, chain 1 broken after 4
+                               with the D input of                  flops, 15 of 40 bits wrong, the
+                               ``scan_lockup_1_1`` tied low         other 4 pass
+scan, ``kolda_lsu``            third top's ``3_3_place_gp.odb``,    pass, 21 chains equal to the
+                               chains removed, stitched by          stitcher's report: 0 to 15 of
+                               ``flow/kolda_lsu/scan_stitch.tcl``   1,188 or 1,189 flops (702 in the
+                               and legalized, with the slice's      slice), 16 to 19 of 1,188, 20 of
+                               ``6_final.odb``                      66; 198 lock-up latches; 46 s
+scan, ``kolda_lsu``            the same netlist with the D input    fail on chains 13 and 2 (25 and 15
+                               of ``scan_lockup_13_5`` and the      of 40 bits wrong), the other 19
+                               scan input of chain 2's first spine  pass
+                               flop (``cmd_fill_data[111]`` of
+                               ``g_command[0].u_command``) tied
+                               low
+scan, ``kolda_lsu``            the intact netlist with a report     fail on the 17 chains, trace
+                               that gives 701 flops for each slice  status 1
+                               chain and 1,187 for chain 16
 =============================  ===================================  ==================================
 
 The earlier top's stitcher log was gone when its netlist was simulated,
@@ -501,7 +584,7 @@ layout, slice       ``6_final.odb``, ``--routed``              7.6 s       1
 layout, top         placed database                            14 s        1
 layout, top         database after the clock tree,             22 s        1
                     ``--routed``
-four-state          both levels                                1.4 s       1
+four-state          both levels, both gate models              3.5 s       1
 scan, slice         ``6_final.odb``                            4 s         4
 scan, top           netlists of both levels                    1 min 42 s  4
 scan, top           placed top and slice ``6_final.odb``       2 min 7 s   4

@@ -251,37 +251,75 @@ the mean arrival. The slice's views state the mean clock arrival of its
 registers at each corner (282.6 ps slow, 212.1 ps typical and 171.9 ps fast
 in the signed-off run).
 
-At the top the builder, given the slices, put them and all 175 clock gates
-on one macro tree balanced to the slices' insertion, ahead of a delay chain
-that fed the registers, so every gate and SRAM was clocked about 300 ps
-before the registers that drive its enable or inputs. The slice and SRAM
-clock pins are therefore taken off the net before the tree, and the builder
-serves the spine's registers and gates alone. After it, each SRAM joins the
-register tree's leaf nearest to it behind a buffer of its own, and each
-slice's clock pin gets a buffer of its own 3 um from the pin, fed from the
-clock port with repeaters on the long runs. The root of the spine's tree is
-then delayed, one buffer at a time, until the spine's registers trail the
-slices' registers (pin arrival plus the stated mean insertion) by less than
-15 ps. In the first run the spine's registers already trailed by 44.8 ps
-(503.1 ps against 458.2 ps at the slow corner), so no delay was added.
-Clock gates are the RTL's ``kolda_clock_gate`` instances (19 in the slice,
-239 in the top), kept as cells from synthesis.
+The top's clk distribution is a written structure (``flow/kolda_lsu/pre_cts.tcl``,
+``clock_trunk.tcl``, ``spine_regions.tcl`` and ``post_cts.tcl``). The slices'
+and the SRAMs' clock pins, and the lock-up latches behind the slices'
+``scan_out`` pins, are taken off the net before the tree. The spine is cut
+into two columns and four rows of regions of 60 x 92.5 um, and the trunk is
+an H-tree of ``BUFx12`` from the clk port, which stands on the bottom edge at
+the spine's centre line: two repeaters up the centre line to the spine's
+centre, a buffer for each half at a quarter and three quarters of the height,
+and a buffer for each column of each half at the middle of the column. Every
+column node is the same wire length from the port, so the nodes arrive
+within a few picoseconds of each other (see the run record). Each region has
+two nets of its own at its centre, driven by ``BUFx10``: the region's free
+registers hang on the column node, and the region's clock gates one level
+higher, on the half's node, because a gated branch adds the gate and a tree
+below it. The builder only builds below those nets, below every gate's
+output and on ``hclk``, whose 66 registers sit in the register block
+(``clock_tree_synthesis -clk_nets``). The region nets are driven by
+``BUFx10``, which is not in the builder's list, because the builder skips a
+net whose driver is one of its own buffers (CTS-0105).
 
-Hold at the top's tree. The builder's own balancing of the 175 gated
-branches against the free registers' tree (delay buffers and dummy loads)
-leaves the branches' mean arrivals spread over about 100 ps, and every scan
-hop between two branches then diverges at the root, so nearly every scan
-input needs hold delay. Repair at the tree step may therefore use the kit's
-delay cells ``HB1xp67`` to ``HB4xp67``, which the platform's list of cells
-not to use bars (``flow/kolda_lsu/delay_cells.tcl``). Repair puts its delay
-on the driver's net, and where that net also feeds functional logic it stops
-when the functional load would lose setup slack; so each scan input that is
-still within the 10 ps hold margin afterwards gets ``HB4xp67`` cells of its
-own, beside it (``flow/kolda_lsu/scan_hold.tcl``; a scan input is a scan
-flop's ``SI`` or the scan mux's ``B1``). On the placed top this took 6,434
-repair cells and 979 scan-input cells, and left -28.5 ps of hold on
-functional pins between a gated branch and the free tree
-(``runs/kolda_lsu_clock_tree.rst``).
+A gate whose registers lie in several regions is cloned before the tree: each
+region with 16 or more of its registers gets a clone on the same clock,
+enable and test-enable nets, placed on those registers' centre, and the
+original keeps the rest and moves onto their centre. With one gate, the
+writeback register's 1,070 registers spanned 115 x 160 um, and its tree
+arrived about 170 ps after the free registers. After the tree, a gate with 100
+registers or more is fed straight from its region's column node by a buffer
+of its own placed at the node, each SRAM's clock pins get a buffer of their
+own beside the SRAM, fed from the region's column node, and each slice's clock
+pin a buffer 5 um from the pin, fed from the port, which also clocks the
+lock-up latches behind that slice.
+
+The branches are then balanced at their roots. A branch is a gate's
+registers, a region's free registers or an SRAM. Each branch's mean register
+arrival is measured at the slow corner on placement parasitics, a target 6 ps
+under the latest branch is set, and every earlier branch gets ``BUFx4``
+buffers at its root (the gate's clock pin, the region buffer's input or the
+SRAM buffer's input), and a ``BUFx2`` for the last step, until it is within
+12 ps of the target. A buffer's delay is read back after each round, and the
+target stays fixed, since chasing the latest branch let each overshoot raise
+it. Last, the slices are matched to the spine: if the slices' registers (pin
+arrival plus the slice's stated insertion) trail the spine's mean by more
+than 15 ps, the trunk is delayed at its root, and a slice that leads gets
+buffers ahead of its pin buffer until it is within 5 ps of the spine's mean.
+
+Hold at the top's tree. Repair at the tree step may use the kit's delay
+cells ``HB1xp67`` to ``HB4xp67``, which the platform's list of cells not to
+use bars (``flow/kolda_lsu/delay_cells.tcl``). Repair puts its delay on the
+driver's net, and where that net also feeds functional logic it stops when
+the functional load would lose setup slack, so each scan input that is still
+within the 10 ps hold margin afterwards gets ``HB4xp67`` cells of its own,
+beside it (``flow/kolda_lsu/scan_hold.tcl``). With the chains ordered by
+branch (see Scan), few scan hops are left to it.
+
+``make -f flow/Makefile lsu-clock-report`` measures the structure on the
+database after the tree, or on the routed top with the sign-off's parasitics
+(``CLOCK_DB``, ``CLOCK_SPEF_DIR``), one session a corner
+(``scripts/clock_report.tcl``): the spread of the branches' mean arrivals, the
+spine's mean against the slices' (pin arrival plus stated insertion), the
+clock slew at every register's clock pin and the delay cells.
+
+The first three tops used the builder's own tree over the whole spine. Given
+the slices, it put them and all 175 clock gates on one macro tree ahead of a
+delay chain that fed the registers, so every gate and SRAM was clocked about
+300 ps before the registers that drive its enable or inputs. With the slices
+and SRAMs taken off, its own balancing of the gated branches (delay buffers
+and dummy loads) still left the branches' means spread over about 100 ps, and
+hold repair took 7,631 cells and the scan inputs another 728
+(``runs/kolda_lsu_clock_tree.rst``, ``runs/kolda_lsu_routed_3.rst``).
 
 Scan
 ----
@@ -294,28 +332,108 @@ drive, which has the same inverting output, and ties its ``SE`` to
 it, because no scan flop of the kit has a reset. Flops whose reset pin is
 driven straight from a port are the reset synchronizer and stay out of scan.
 
-``flow/common/scan_stitch.tcl`` runs after global placement and stitches each
-clock's flops into its own chains by location, in a serpentine through bands
-5.4 um high, balanced to within one flop. A chain never ends on a flop whose
-output only feeds one other flop, such as a synchronizer's first stage. The
-chains run from ``scan_in`` through a port buffer to the first flop, and from
-the last flop through a port buffer to ``scan_out``, as the RTL declares the
-ports. Because ``SDFH`` has only an inverting output, every chain inverts at
-each flop. Placement can put a buffer between a scan mux and its flop (the
-first top had one at ``u_group_store.free_flag``), so the stitcher follows
-single-load buffers back from ``D`` to the mux, and stops with an error when
-a flop's mux is not found.
+``flow/common/scan_stitch.tcl`` runs after global placement in the slice and
+stitches each clock's flops into its own chains by location, in a serpentine
+through bands 5.4 um high, balanced to within one flop. A chain never ends on
+a flop whose output only feeds one other flop, such as a synchronizer's first
+stage. The chains run from ``scan_in`` through a port buffer to the first
+flop, and from the last flop through a port buffer to ``scan_out``, as the
+RTL declares the ports. Because ``SDFH`` has only an inverting output, every
+chain inverts at each flop. Placement can put a buffer between a scan mux and
+its flop (the first top had one at ``u_group_store.free_flag``), so the
+stitcher follows single-load buffers back from ``D`` to the mux, and stops
+with an error when a flop's mux is not found.
 
-============  =================  ===================================
-Level         Chains             Flops
-============  =================  ===================================
-slice         0 to 3 (``clk``)   702 each
-top           16 to 19 (clk)     3,135 or 3,136 each
-top           20 (``hclk``)      66
-============  =================  ===================================
+The top is stitched at the same point by ``flow/kolda_lsu/scan_stitch.tcl``,
+which takes the scan flops and the rules above from the slice's stitcher but
+orders each chain by clock branch. A branch is the set of flops on one clock
+gate's output. The flops that the clock port drives directly are split into
+regions of a grid (``KOLDA_SCAN_REGION``, 60 by 92 um, which cuts the spine
+into two columns and four rows), and each region counts as one branch. The
+chains follow a path up the west column of regions and down the east one.
+Each branch is visited where its centre lies, as a whole and in a serpentine
+of its own, whose bands are as high as the branch's spacing of flops calls
+for.
 
-The slices' chains 0 to 15 pass through the top straight to the slices'
-pins.
+A hop between two branches joins clock paths that part near the root, with
+about 500 ps of insertion on either side. Such a hop goes through a lock-up
+latch (``DLLx1``, transparent while its clock is low), clocked from the
+launching flop's clock net and placed beside that flop. The latch holds the
+launched bit until the falling edge, so the hop has half a cycle of hold
+margin whatever the skew between the branches. Hops inside a branch have no
+latch. Their flops share the clock path down to the gate and its own subtree,
+so the skew and the derated part of the path are small against the flop's
+clock-to-output delay, and hold repair covers what is left.
+
+The top's chains 0 to 15 enter the slices from the top's ``scan_in`` ports as
+the RTL connects them. Each slice's ``scan_out`` pin then feeds a segment of
+the spine's ``clk`` flops through a lock-up latch placed outside the slice
+beside the pin, and the segment's last flop drives the top's ``scan_out``
+port through a port buffer. The segments go behind the slices, not ahead of
+them, because equivalence leaves out the top's ``scan_out`` ports, which are
+inserted ports, but compares the slices' ``scan_in`` pins. The stitcher takes
+the length of a slice chain from ``KOLDA_SCAN_SLICE_FLOPS`` (702) and shares
+out the spine's flops so that all twenty ``clk`` chains end within one flop
+of each other. Each segment starts where the path passes nearest its slice's
+pin, and the top's own chains 16 to 19 fill the gaps between the segments.
+The ``hclk`` chain stays on its own. The stitcher reports each chain's own
+flops and the slice flops that it assumed, which the scan shift check
+compares with the netlist.
+
+The latch behind a slice must be clocked with the slice, not with the spine.
+The stitcher puts it on the slice's ``clk`` net, and in the tree step its
+clock pin leaves the tree with the slice's and joins the slice's own clock
+buffer. Left on the spine's tree, the latch of chain 5 was clocked at 514 ps
+at the fast corner, while the slice's ``scan_out[1]`` changed at 304 ps, and
+hold repair stopped at -30.8 ps there.
+
+============  ===================  ============================================
+Level         Chains               Flops
+============  ===================  ============================================
+slice         0 to 3 (``clk``)     702 each
+top           0 to 15 (``clk``)    702 in a slice and 486 or 487 in the spine,
+                                   1,188 or 1,189 in all
+top           16 to 19 (``clk``)   1,188 each
+top           20 (``hclk``)        66
+============  ===================  ============================================
+
+A pattern therefore takes 1,189 shift cycles, against 3,136 when the spine's
+chains were stitched by location alone. The lengths and the following figures
+come from the stitcher on a copy of the third top's global placement
+(``3_3_place_gp.odb``) with its old chains removed, legalized by
+``detailed_placement`` and passed by the scan shift check:
+
+=====================================  ============  ============
+Quantity                               By location   By branch
+=====================================  ============  ============
+hops in the spine's chains             12,603        12,587
+hops between clock nets                6,768         181
+lock-up latches (16 behind slices)     none          198
+mean hop, flop to flop                 2.09 um       3.81 um
+placement's wire length (HPWL)         1,164,229 um  1,184,270 um
+=====================================  ============  ============
+
+The copy was taken on through the top's place and tree steps with the tree
+hooks of the third top and the latch change above. The table compares the
+delay cells of that tree step with the third top's own, sorted by the pins
+that each cell feeds.
+
+=====================================  ============  ============
+Tree step                              By location   By branch
+=====================================  ============  ============
+hold cells from repair                 10,524        5,632
+scan-input cells (``scan_hold.tcl``)   728           1
+cells feeding only scan inputs         5,381         446
+cells feeding scan and other inputs    961           90
+cells feeding other inputs only        4,910         5,097
+worst hold slack after the step        -7.2 ps       9.2 ps
+worst setup slack after the step       0.5 ps        -0.2 ps
+=====================================  ============  ============
+
+Hops inside a branch were thus left to hold repair, which gave one delay cell
+to about one in 23 of them (536 cells for 12,340 hops). No cell was needed
+on either side of a lock-up latch. The scan shift check passes on the copy
+after the tree as well.
 
 Results
 -------

@@ -15,13 +15,24 @@ orfs = $(MAKE) -C $(FLOW_HOME) \
 stages = python3 $(ROOT)/flow/stages.py $(1) $(2) $(WORK_ROOT)/$(2)
 orfs_stage = $(call stages,check,$(1)) && $(call orfs,$(1)) $(2) && $(call stages,stamp,$(1))
 
+# The flow's GDS merge depends on a phony target, so its make merges the GDS
+# again on every call and gives the file new header time stamps; sign-off then
+# finds no slice run of that file. After 'check', a final GDS that is still
+# there matches its inputs, and the flow is not called.
+final_stage = $(call stages,check,$(1)) && \
+	if [ -f $(WORK_ROOT)/$(1)/results/asap7/$(1)/base/6_final.gds ]; then \
+		echo "stages: $(1) final GDS matches its inputs, not merged again"; \
+	else \
+		$(call orfs,$(1)) $(2); \
+	fi && $(call stages,stamp,$(1))
+
 SLICE_RESULTS = $(WORK_ROOT)/kolda_slice/results/asap7/kolda_slice/base
 SLICE_VIEWS = $(WORK_ROOT)/kolda_slice/views
 LSU_RESULTS = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu/base
 include $(ROOT)/flow/kolda_lsu/route.mk
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-report slice-image slice-image-routed slice-ci-checks \
-	lsu-synth lsu-floorplan lsu-place lsu-cts lsu-route lsu-final lsu-eco lsu-report lsu-image lsu-image-routed ci-place clean-slice clean-lsu
+	lsu-synth lsu-floorplan lsu-place lsu-cts lsu-route lsu-final lsu-eco lsu-report lsu-clock-report lsu-image lsu-image-routed ci-place clean-slice clean-lsu
 
 # slice
 slice-synth:
@@ -42,7 +53,7 @@ slice-route:
 # the last setup and slew misses of the routed slice go to SLVT twins before
 # the final report (flow/kolda_slice/vt_swap.tcl)
 slice-final:
-	$(call orfs_stage,kolda_slice,finish PRE_FINAL_REPORT_TCL=$(ROOT)/flow/kolda_slice/vt_swap.tcl)
+	$(call final_stage,kolda_slice,finish PRE_FINAL_REPORT_TCL=$(ROOT)/flow/kolda_slice/vt_swap.tcl)
 
 # the slice's views from the routed database: one Liberty view a session and
 # corner, the LEF, and the netlist, parasitics and constraints beside them
@@ -80,21 +91,45 @@ lsu-route: slice-abstract
 	$(call orfs_stage,kolda_lsu,route $(LSU_ROUTE_SETTINGS))
 
 lsu-final: slice-abstract
-	$(call orfs_stage,kolda_lsu,finish $(LSU_ROUTE_SETTINGS))
+	$(call final_stage,kolda_lsu,finish $(LSU_ROUTE_SETTINGS))
 
-# the hold ECO on the routed top, as the flow variant "eco": delay cells where
-# the routed database misses the hold margin, only the changed nets routed
-# again, then the flow's own final report and GDS
+# The ECO on the routed top, as the flow variant "eco": slew, setup and hold
+# repair on the extracted database (eco.tcl), detailed routing of the changed
+# nets alone (eco_route.tcl), the flow's own final report and GDS, and the
+# timing of the result in each mode and corner (eco_timing.tcl). A route round
+# that stops on a pin without an access point (DRT-1231) lists that pin, and
+# the next round routes the pin's net as well.
 LSU_ECO = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu/eco
+LSU_ECO_LOGS = $(WORK_ROOT)/kolda_lsu/logs/asap7/kolda_lsu/eco
+LSU_SIGNOFF_SPEF = $(ROOT)/build/signoff/kolda_lsu/parasitics
+eco_run = $(call orfs,kolda_lsu) FLOW_VARIANT=eco NUM_CORES=4 KOLDA_ECO_BASE=$(LSU_RESULTS)
+eco_timing = $(call orfs,kolda_lsu) FLOW_VARIANT=eco NUM_CORES=1 RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_timing.tcl
 
 lsu-eco: lsu-final
 	$(call stages,check,kolda_lsu)
 	if [ ! -f $(LSU_ECO)/6_final.gds ]; then \
-		mkdir -p $(LSU_ECO) && \
-		$(call orfs,kolda_lsu) RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco.tcl KOLDA_ECO_BASE=$(LSU_RESULTS) \
-			KOLDA_ECO_OUT=$(LSU_ECO) RUN_LOG_NAME_STEM=7_eco run && \
+		mkdir -p $(LSU_ECO) && rm -f $(LSU_ECO)/eco_access_pins.txt $(LSU_ECO)/6_1_fill.* && \
+		$(eco_run) KOLDA_ECO_SPEF=$(LSU_SIGNOFF_SPEF) RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco.tcl \
+			RUN_LOG_NAME_STEM=7_1_eco_edit run && \
+		for round in 1 2 3 4 5 6; do \
+			$(eco_run) RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route_$$round run && break; \
+			pin=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(LSU_ECO_LOGS)/7_2_eco_route_$$round.log | tail -1 | cut -d' ' -f3); \
+			if [ -z "$$pin" ] || grep -qxF "$$pin" $(LSU_ECO)/eco_access_pins.txt 2>/dev/null; then exit 1; fi; \
+			echo "$$pin" >> $(LSU_ECO)/eco_access_pins.txt; \
+		done && \
+		test -f $(LSU_ECO)/6_1_fill.odb && \
 		cp $(LSU_ECO)/6_1_fill.sdc $(LSU_ECO)/6_final.sdc && \
-		$(call orfs,kolda_lsu) FLOW_VARIANT=eco do-6_report do-gds; \
+		$(call orfs,kolda_lsu) FLOW_VARIANT=eco do-6_report do-gds && \
+		for mode in func shift; do \
+			for corner in slow fast; do \
+				$(eco_timing) KOLDA_ECO_ODB=$(LSU_RESULTS)/6_final.odb KOLDA_ECO_SPEF=$(LSU_RESULTS)/6_final.spef \
+					KOLDA_ECO_LABEL=before KOLDA_MODE=$$mode CORNERS=$$corner \
+					RUN_LOG_NAME_STEM=7_3_eco_before_$${mode}_$$corner run && \
+				$(eco_timing) KOLDA_ECO_ODB=$(LSU_ECO)/6_final.odb KOLDA_ECO_SPEF=$(LSU_ECO)/6_final.spef \
+					KOLDA_ECO_LABEL=after KOLDA_MODE=$$mode CORNERS=$$corner \
+					RUN_LOG_NAME_STEM=7_3_eco_after_$${mode}_$$corner run || exit 1; \
+			done; \
+		done; \
 	fi
 	$(call stages,stamp,kolda_lsu)
 
@@ -109,27 +144,64 @@ lsu-report:
 		$(call orfs,kolda_lsu) RUN_SCRIPT=$(ROOT)/flow/common/report_placed.tcl KOLDA_MODE=$$mode CORNERS=slow run; \
 	done
 
-# layout pictures of the placed levels
-slice-image:
-	openroad -python -exit $(ROOT)/flow/common/layout_dump.py $(SLICE_RESULTS)/3_place.odb \
-		$(WORK_ROOT)/kolda_slice/placed_shapes.json
-	klayout -zz -r $(ROOT)/flow/common/layout_image.py -rd shapes=$(WORK_ROOT)/kolda_slice/placed_shapes.json \
-		-rd png=$(ROOT)/runs/kolda_slice_placed.png -rd width=240 -rd height=610
+# clock figures of the top at each corner, one session a corner: after the
+# tree by default, or the routed top with CLOCK_DB and CLOCK_SPEF_DIR (the
+# sign-off's parasitics folder, SS.spef, TT.spef and FF.spef)
+CLOCK_DB ?= $(LSU_RESULTS)/4_cts.odb
+CLOCK_SPEF_DIR ?=
+CLOCK_REPORT ?= $(WORK_ROOT)/kolda_lsu/reports/asap7/kolda_lsu/base/clock_report.txt
 
-lsu-image:
-	openroad -python -exit $(ROOT)/flow/common/layout_dump.py $(LSU_RESULTS)/3_place.odb \
-		$(WORK_ROOT)/kolda_lsu/placed_shapes.json
-	klayout -zz -r $(ROOT)/flow/common/layout_image.py -rd shapes=$(WORK_ROOT)/kolda_lsu/placed_shapes.json \
-		-rd png=$(ROOT)/runs/kolda_lsu_placed.png -rd width=400 -rd height=640
+lsu-clock-report:
+	rm -f $(CLOCK_REPORT)
+	for corner in slow:SS typ:TT fast:FF; do \
+		name=$${corner%%:*}; spef=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$${corner##*:}.spef); \
+		$(call orfs,kolda_lsu) RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl CORNERS=$$name KOLDA_CLOCK_DB=$(CLOCK_DB) \
+			KOLDA_CLOCK_SPEF=$$spef RUN_LOG_NAME_STEM=clock_report_$$name run > $(CLOCK_REPORT).$$name.log 2>&1 || exit 1; \
+		grep '^clock_report' $(CLOCK_REPORT).$$name.log >> $(CLOCK_REPORT) || exit 1; \
+	done
+	cat $(CLOCK_REPORT)
 
-# pictures of the routed levels, from their GDS
-slice-image-routed:
-	klayout -zz -r $(ROOT)/flow/common/gds_image.py -rd gds=$(SLICE_RESULTS)/6_final.gds \
-		-rd png=$(ROOT)/runs/kolda_slice_routed.png -rd width=480 -rd height=1220
+# layout pictures from the build databases: the cells by unit as the routed
+# database places them (with the clock tree and the hold cells), the routed
+# wiring from the GDS, and the top's congestion at global route; the files in
+# between go to PICTURE_ROOT
+PICTURE_ROOT ?= $(WORK_ROOT)/pictures
 
-lsu-image-routed:
-	klayout -zz -r $(ROOT)/flow/common/gds_image.py -rd gds=$(LSU_RESULTS)/6_final.gds \
-		-rd png=$(ROOT)/runs/kolda_lsu_routed.png -rd width=800 -rd height=1280
+slice-image: $(SLICE_RESULTS)/6_final.odb
+	mkdir -p $(PICTURE_ROOT)/kolda_slice
+	openroad -python -exit $(ROOT)/flow/common/layout_dump.py $< $(PICTURE_ROOT)/kolda_slice/cells.json
+	klayout -zz -r $(ROOT)/flow/common/layout_image.py -rd shapes=$(PICTURE_ROOT)/kolda_slice/cells.json \
+		-rd png=$(ROOT)/runs/kolda_slice_placed.png -rd height=880
+
+lsu-image: $(LSU_RESULTS)/6_final.odb
+	mkdir -p $(PICTURE_ROOT)/kolda_lsu
+	openroad -python -exit $(ROOT)/flow/common/layout_dump.py $< $(PICTURE_ROOT)/kolda_lsu/cells.json
+	klayout -zz -r $(ROOT)/flow/common/layout_image.py -rd shapes=$(PICTURE_ROOT)/kolda_lsu/cells.json \
+		-rd png=$(ROOT)/runs/kolda_lsu_placed.png -rd height=900
+
+slice-image-routed: $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.odb
+	mkdir -p $(PICTURE_ROOT)/kolda_slice
+	openroad -python -exit $(ROOT)/flow/common/layout_dump.py $(SLICE_RESULTS)/6_final.odb \
+		$(PICTURE_ROOT)/kolda_slice/cells.json
+	klayout -zz -r $(ROOT)/flow/common/gds_image.py -rd gds=$< -rd shapes=$(PICTURE_ROOT)/kolda_slice/cells.json \
+		-rd png=$(ROOT)/runs/kolda_slice_routed.png -rd height=640
+
+lsu-image-routed: $(LSU_RESULTS)/6_final.gds $(LSU_RESULTS)/6_final.odb
+	mkdir -p $(PICTURE_ROOT)/kolda_lsu
+	openroad -python -exit $(ROOT)/flow/common/layout_dump.py $(LSU_RESULTS)/6_final.odb \
+		$(PICTURE_ROOT)/kolda_lsu/cells.json
+	klayout -zz -r $(ROOT)/flow/common/gds_image.py -rd gds=$< -rd shapes=$(PICTURE_ROOT)/kolda_lsu/cells.json \
+		-rd png=$(ROOT)/runs/kolda_lsu_routed.png -rd height=640
+
+.PHONY: lsu-congestion
+lsu-congestion: $(LSU_RESULTS)/5_1_grt.odb
+	mkdir -p $(PICTURE_ROOT)/kolda_lsu
+	KOLDA_GRT_DB=$< KOLDA_BLOCKAGE_DB=$(PICTURE_ROOT)/kolda_lsu/blockage.odb \
+		openroad -no_init -exit $(ROOT)/flow/common/congestion_blockage.tcl
+	openroad -python -exit $(ROOT)/flow/common/congestion_dump.py $< $(PICTURE_ROOT)/kolda_lsu/blockage.odb \
+		$(PICTURE_ROOT)/kolda_lsu/congestion.npz
+	klayout -zz -r $(ROOT)/flow/common/congestion_image.py -rd congestion=$(PICTURE_ROOT)/kolda_lsu/congestion.npz \
+		-rd png=$(ROOT)/runs/kolda_lsu_congestion.png
 
 # CI: the slice from a clean folder through placement, and its checks
 ci-place:

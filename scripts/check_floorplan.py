@@ -11,6 +11,9 @@ import tomllib
 import odb
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+
+import pin_order  # noqa: E402
 
 SLICE_MACRO = "fakeram_256x128"
 SPINE_MACROS = ("fakeregfile_128x64", "fakeram7_64x256")
@@ -35,6 +38,7 @@ def parse_arguments():
     parser.add_argument("--routed", action="store_true", help="a routed database: wires, SLVT share, utilization")
     parser.add_argument("--tolerance", type=float, default=0.01, help="routed slice utilization, either way")
     parser.add_argument("--slvt", type=float, default=0.25, help="largest SLVT share of the logic cells")
+    parser.add_argument("--pin-order", help="committed pin order of a routed level, default pins/LEVEL.pins")
     return parser.parse_args()
 
 
@@ -524,6 +528,8 @@ def check_top_macros(checks, block, channel, setback):
 # non-inverting cells that repair puts on a net: buffers, and the hold delay
 # cells that the top's tree step may use
 BUFFERS = ("BUF", "HB")
+# lock-up latches in the top's scan hops, passed from D to Q
+LOCKUPS = ("DLL",)
 
 
 def output_net_loads(net):
@@ -627,16 +633,22 @@ def buffer_tree(net, elements):
                 output = iterm.getInst().findITerm("Y").getNet()
                 if output is not None:
                     stack.append(output)
+            elif iterm.getInst().getMaster().getName().startswith(LOCKUPS) and iterm.getMTerm().getName() == "D":
+                output = iterm.getInst().findITerm("Q").getNet()
+                if output is not None:
+                    stack.append(output)
     return inputs, nets
 
 
-def trace_chain(block, elements, chain):
+def trace_chain(block, elements, chain, start=None):
     scan_in = block.findBTerm(f"scan_in[{chain}]")
     scan_out = block.findBTerm(f"scan_out[{chain}]")
     if scan_in is None or scan_out is None or scan_in.getNet() is None or scan_out.getNet() is None:
         return None, "no ports"
     ends = {net.getId() for net in driving_buffers(scan_out.getNet())}
-    net = scan_in.getNet()
+    net = start if start is not None else scan_in.getNet()
+    if net is None:
+        return None, "no start"
     members = []
     while True:
         inputs, nets = buffer_tree(net, elements)
@@ -686,14 +698,25 @@ def reset_synchronizer(inst):
     return False
 
 
-def check_chains(checks, block, chains):
+# A top chain below 16 runs through its slice first (the slice's own chain,
+# of slice_flops flops) and then through a spine segment from the slice's
+# scan_out pin to the top's scan_out port.
+def check_chains(checks, block, chains, slice_flops=0):
     elements = scan_elements(block)
     scan_enable = scan_enable_nets(block)
     seen = {}
     lengths = {}
     faults = []
     for chain in chains:
-        members, fault = trace_chain(block, elements, chain)
+        start, inside = None, 0
+        if slice_flops and chain < 16:
+            inst = block.findInst(f"u_slice{chain // 4}")
+            iterm = inst.findITerm(f"scan_out[{chain % 4}]") if inst else None
+            if iterm is None or iterm.getNet() is None:
+                faults.append(f"chain {chain} has no slice scan_out")
+                continue
+            start, inside = iterm.getNet(), slice_flops
+        members, fault = trace_chain(block, elements, chain, start)
         if fault:
             faults.append(f"chain {chain} {fault}")
             continue
@@ -704,7 +727,7 @@ def check_chains(checks, block, chains):
             faults.append(f"chain {chain} ends on {members[-1].getName()}, which only feeds another flop")
         for inst in members:
             seen[inst.getName()] = seen.get(inst.getName(), 0) + 1
-        lengths[chain] = (len(members), clocks.pop() if len(clocks) == 1 else None)
+        lengths[chain] = (len(members) + inside, clocks.pop() if len(clocks) == 1 else None)
     scan_flops = {inst.getName() for inst in elements.values()}
     missing = scan_flops - set(seen)
     twice = [name for name, count in seen.items() if count > 1]
@@ -737,7 +760,7 @@ def check_pass_through(checks, block):
     for chain in range(16):
         slice_name, bit = f"u_slice{chain // 4}", chain % 4
         inst = block.findInst(slice_name)
-        for port, pin in ((f"scan_in[{chain}]", f"scan_in[{bit}]"), (f"scan_out[{chain}]", f"scan_out[{bit}]")):
+        for port, pin in ((f"scan_in[{chain}]", f"scan_in[{bit}]"),):
             bterm = block.findBTerm(port)
             iterm = inst.findITerm(pin) if inst else None
             if bterm is None or iterm is None or bterm.getNet() is None or iterm.getNet() is None:
@@ -750,7 +773,7 @@ def check_pass_through(checks, block):
                 ok = iterm.getNet().getId() in {net.getId() for net in driving_buffers(bterm.getNet())}
             if not ok:
                 faults.append(f"{port} does not reach {slice_name}/{pin}")
-    checks.report("slice chains", not faults, "; ".join(faults[:3]) or "chains 0 to 15 pass through to the slices")
+    checks.report("slice chains", not faults, "; ".join(faults[:3]) or "chains 0 to 15 enter the slices from their ports")
 
 
 def check_routing_layers(checks, database, block, level):
@@ -771,6 +794,21 @@ def macro_pin_spans(block, found):
             low, high = macro_pin_span(block, inst, bus)
             spans.append((f"{inst.getName()}/{bus}", low, high))
     return spans
+
+
+# every signal pin on the edge, layer and offset of the committed pin order
+def check_pin_order(checks, block, path):
+    expected = {row[1]: row for row in pin_order.read(path)}
+    found = {row[1]: row for row in pin_order.pin_order(block)}
+    faults = [f"{name} not in the database" for name in expected if name not in found]
+    faults += [f"{name} not in {path.name}" for name in found if name not in expected]
+    for name, row in found.items():
+        wanted = expected.get(name)
+        if wanted and (row[0], row[4], row[5]) != (wanted[0], wanted[4], wanted[5]):
+            faults.append(f"{name} at {row[0]} {row[4]} {row[5]} um, not {wanted[0]} {wanted[4]} {wanted[5]} um")
+    checks.report("pin order", not faults,
+                  f"{len(found)} signal pins against {len(expected)} in {path.name}, {len(faults)} differ"
+                  + (f", first {faults[0]}" if faults else ""))
 
 
 def slice_areas(block):
@@ -802,13 +840,15 @@ def main():
         else:
             checks.report("pin edges", False, "not evaluated without the spine's extent")
         checks.run("M6 stripes", check_top_m6, database, block)
-        checks.run("scan chains", check_chains, block, range(16, 21))
+        checks.run("scan chains", check_chains, block, range(21), int(flow_setting("kolda_lsu", "KOLDA_SCAN_SLICE_FLOPS")))
         checks.run("slice chains", check_pass_through, block)
     checks.run("routing layers", check_routing_layers, database, block, arguments.level)
     if arguments.routed:
         checks.run("routing present", check_routed, block)
         checks.run("M6 stripes free of wires", check_routed_stripes, block, slice_areas(block))
         checks.run("SLVT share", check_slvt_share, block, arguments.slvt)
+        checks.run("pin order", check_pin_order, block,
+                   pathlib.Path(arguments.pin_order or ROOT / "pins" / f"{arguments.level}.pins"))
     print(f"floorplan: {checks.passed} passed, {checks.failed} failed")
     sys.exit(1 if checks.failed else 0)
 
@@ -838,4 +878,5 @@ def guarded(function):
     sys.exit(os.WEXITSTATUS(status))
 
 
-guarded(main)
+if __name__ == "__main__":
+    guarded(main)

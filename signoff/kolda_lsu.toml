@@ -80,6 +80,11 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "CONFIG is the only writable register and has four bits, so write data bits 31 to 4 are ignored as the register map states; htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, and the slave serves single word transfers and answers BUSY like IDLE"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches of the scan chains, in each hop between two clock branches and behind each slice's scan_out pin; they feed only scan inputs, which scan_en low ignores"
+
 [[timing.port]]
 name = "hresetn"
 modes = ["func", "shift"]

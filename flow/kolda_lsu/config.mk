@@ -31,6 +31,7 @@ ADDITIONAL_GDS += $(wildcard $(WORK_HOME)/../kolda_slice/results/asap7/kolda_sli
 export CORE_UTILIZATION = 30
 export FOOTPRINT_TCL = $(KOLDA_FLOW)/kolda_lsu/floorplan.tcl
 export PDN_TCL = $(KOLDA_FLOW)/kolda_lsu/pdn.tcl
+export TAPCELL_TCL = $(KOLDA_FLOW)/kolda_lsu/tapcell.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -38,8 +39,13 @@ export MAX_ROUTING_LAYER = M7
 # Spread over the whole spine: at 0.60 the lower half was packed full and its
 # global route overflowed while the upper half stayed sparse.
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(KOLDA_FLOW)/common/scan_stitch.tcl
+# Chains and the reset tree go in at the start of the resize step, in a session
+# of its own: run right after global placement in that step's session, the
+# stitch left the parasitics estimator inconsistent (EST-0104).
+export PRE_RESIZE_TCL = $(KOLDA_FLOW)/kolda_lsu/place_hooks.tcl
 export KOLDA_SCAN_CHAINS = clk {16 17 18 19} hclk {20}
+# each slice chain's length; the spine's segments behind them make up the rest
+export KOLDA_SCAN_SLICE_FLOPS = 702
 
 # clock tree
 export PRE_CTS_TCL = $(KOLDA_FLOW)/kolda_lsu/pre_cts.tcl

@@ -1,225 +1,213 @@
-# Hold ECO on the routed database.
-#
-# Reads the base run's 6_final.odb with its extracted parasitics at every
-# corner, gives each endpoint that misses the hold margin at the fast corner
-# delay cells in front of its own pin, and routes only the nets that changed:
-# fillers out, the new cells legalized with every other cell locked, the
-# changed nets' wires destroyed, incremental global routing, detailed routing
-# and fill. The result is written as the ECO variant's 6_1_fill.odb, from which
-# the flow's final report and GDS steps go on.
-#
-# A scan input (a scan flop's SI, or the scan mux's B1) takes as many cells as
-# its slack needs. A functional pin takes only as many as its setup slack at
-# the slow corner allows, less a guard; what is left is reported.
-#
-# KOLDA_ECO_BASE  folder of the routed run (6_final.odb, .sdc, .spef)
-# KOLDA_ECO_OUT   folder of the ECO variant's results
-
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(KOLDA_FLOW)/kolda_lsu/eco_util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(KOLDA_ECO_BASE)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# fillers out, global router following the edits
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Repair estimates each net that it changes from the source set here, and
+# without one such a net gets no wire at all (EST-0027). Every net is
+# therefore estimated from its global route first, and the extracted
+# parasitics then replace those estimates for the nets as they stand.
+estimate_parasitics -global_routing
+
+# sign-off's parasitics where they belong to this very database
+set parasitics $::env(KOLDA_ECO_BASE)/6_final.spef
+if {[env_var_exists_and_non_empty KOLDA_ECO_SPEF]} {
+    set signoff_layout [file dirname $::env(KOLDA_ECO_SPEF)]/layout/final.odb
+    if {[file exists $::env(KOLDA_ECO_SPEF)/SS.spef] && [file exists $::env(KOLDA_ECO_SPEF)/FF.spef]
+            && [file exists $signoff_layout]
+            && ![catch {exec cmp -s $signoff_layout $::env(KOLDA_ECO_BASE)/6_final.odb}]} {
+        set parasitics $::env(KOLDA_ECO_SPEF)
+    }
+}
+foreach corner $::env(CORNERS) {
+    kolda_eco_read_spef $corner $parasitics
+}
+
+# The flow SDC in the functional mode. Its port budgets follow the tree's
+# mean arrival, which the SDC measures only once the tree is marked built.
 set ::clock_tree_built 1
+set sdc_mode func
 read_sdc $::env(KOLDA_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(KOLDA_ECO_BASE)/6_final.spef
-}
+
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(KOLDA_FLOW)/kolda_lsu/delay_cells.tcl
 source $::env(KOLDA_FLOW)/kolda_lsu/scan_hold.tcl
 
-set block [ord::get_db_block]
-set unit [expr {double([$block getDbUnitsPerMicron])}]
-set cell HB4xp67_ASAP7_75t_L
-# delay of one cell at the fast corner (hold) and at the slow corner (setup),
-# driving a register's data pin
-set fast_delay 30.0
-set slow_delay 80.0
-set setup_guard 20.0
-set margin $::env(HOLD_SLACK_MARGIN)
-
-report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
-report_tns -digits 1
-
-# Hold endpoints first, then the setup slack of the functional ones: a new
-# timing query frees the path ends that find_timing_paths returned.
-set found {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max $margin] {
-    set load [kolda_scan_input $path]
-    set scan [expr {$load ne ""}]
-    if {!$scan} {
-        set load [get_property $path endpoint]
-    }
-    lappend found [list [get_full_name $load] $scan [get_property $path slack]]
+foreach corner $::env(CORNERS) {
+    kolda_eco_timing "before func" $corner
 }
 
-# the edits: {load pin name, cell count}
-set edits {}
-set short {}
-foreach entry $found {
-    lassign $entry name scan slack
-    set needed [expr {int(ceil(($margin - $slack) / $fast_delay))}]
-    if {!$scan} {
-        set setup [get_property [get_pins $name] slack_max]
-        set allowed [expr {int(floor(($setup - $setup_guard) / $slow_delay))}]
-        if {$allowed < $needed} {
-            lappend short "$name hold [format %.1f $slack] ps, setup [format %.1f $setup] ps"
-            set needed [expr {max(0, $allowed)}]
+# connections and cells before the edits
+set block [ord::get_db_block]
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc kolda_eco_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+}
+set old_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK RESET}} {
+        dict set old_nets [$net getName] [kolda_eco_pins $net]
+    }
+}
+
+# slew and load
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# setup by sizing, threshold and pin swaps, which add no nets
+repair_timing -setup -sequence "vt_swap,sizeup,swap" -skip_buffer_removal -skip_last_gasp
+
+# hold, with the flow's margin, on the kit's delay cells among others
+set margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $margin -skip_buffer_removal
+
+foreach corner $::env(CORNERS) {
+    kolda_eco_timing "repaired func" $corner
+}
+
+# The shift view of hold. In shift mode a scan input has the whole shift
+# period for setup, so each scan input still within the margin gets delay
+# cells of its own. Other endpoints are the functional mode's.
+set sdc_mode shift
+read_sdc $::env(KOLDA_SDC)
+set_propagated_clock [all_clocks]
+kolda_eco_timing "repaired shift" fast
+kolda_scan_hold HB4xp67_ASAP7_75t_L 30.0 $margin
+kolda_eco_timing "repaired shift" fast
+
+# New and resized cells. A swap to another threshold voltage keeps the
+# cell's layout and pins, so such a cell stays where it is with its wires.
+proc kolda_eco_footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} footprint
+    return $footprint
+}
+set added 0
+set resized 0
+set swapped 0
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $old_cells $name]} {
+        incr added
+        dict set changed_cells $name 1
+    } elseif {[set old_master [lindex [dict get $old_cells $name] 0]] ne $master} {
+        if {[kolda_eco_footprint $old_master] eq [kolda_eco_footprint $master]} {
+            incr swapped
+            dict set old_cells $name [lreplace [dict get $old_cells $name] 0 0 $master]
+        } else {
+            incr resized
+            dict set changed_cells $name 1
         }
     }
-    if {$needed > 0} {
-        lappend edits [list $name $needed]
+}
+utl::report "eco: $added cells added, $resized resized, $swapped swapped to another threshold voltage"
+set masters [dict create]
+dict for {name changed} $changed_cells {
+    if {![dict exists $old_cells $name]} {
+        dict incr masters [[[$block findInst $name] getMaster] getName]
     }
 }
-utl::report "eco: [llength $edits] pins to delay; [llength $short] get fewer cells than their hold needs"
-foreach line $short {
-    utl::report "eco: short: $line"
+dict for {master count} $masters {
+    utl::report "eco: added $count $master"
 }
 
-if {![llength $edits]} {
-    utl::report "eco: nothing to change; the routed database is written as it is"
-    write_db $::env(KOLDA_ECO_OUT)/6_1_fill.odb
-    write_sdc -no_timestamp $::env(KOLDA_ECO_OUT)/6_1_fill.sdc
-    exit
-}
-
-# fillers out, incremental global routing opened before the edits
-remove_fillers
-global_route -start_incremental
-
-set old_insts {}
+# Only the new and resized cells move. Every other cell is locked for the
+# legalization and placed again after it.
+set locked {}
 foreach inst [$block getInsts] {
-    lappend old_insts $inst
-}
-set touched {}
-set added 0
-foreach edit $edits {
-    lassign $edit name count
-    set pin [get_pins $name]
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set origin [$inst getOrigin]
-    set location [list [expr {[lindex $origin 0] / $unit}] [expr {[lindex $origin 1] / $unit}]]
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    lappend touched [[$iterm getNet] getName]
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $cell -load_pins [list $name] -location $location \
-            -buffer_name eco_hold_$added -net_name eco_hold_$added
-        incr added
-        lappend touched [[$iterm getNet] getName]
-    }
-}
-utl::report "eco: $added delay cells inserted"
-
-# Only the new cells move, with a site kept free on either side: a delay
-# cell that abutted a register left the register's D pin without an access
-# point for the detailed router (DRT-1231), however often its net was routed
-# again.
-set_placement_padding -instances [get_cells eco_hold_*] -left 1 -right 1
-foreach inst $old_insts {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
         $inst setPlacementStatus LOCKED
-        lappend relock $inst
+        lappend locked $inst
     }
 }
 detailed_placement
-if {[info exists relock]} {
-    foreach inst $relock {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# The detailed router stops on a pin that the new cells left without an
-# access point (DRT-1231), on nets that were not touched. The nets of the
-# cells within 1 um of each new cell in its row are therefore routed again
-# too, along their old guides.
-set bucket_um 5.0
-foreach inst $old_insts {
-    set box [$inst getBBox]
-    lappend buckets([expr {int([$box xMin] / $unit / $bucket_um)}],[$box yMin]) $inst
-}
-foreach inst [$block getInsts] {
-    if {![string match eco_hold_* [$inst getName]]} {
+# Nets whose pins changed: new nets, nets that gained or lost pins, and the
+# nets of every cell that was added, resized or moved.
+set touched {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK RESET}} {
         continue
     }
-    set box [$inst getBBox]
-    set low [expr {[$box xMin] - $unit}]
-    set high [expr {[$box xMax] + $unit}]
-    foreach column [list [expr {int($low / $unit / $bucket_um)}] [expr {int($high / $unit / $bucket_um)}]] {
-        if {![info exists buckets($column,[$box yMin])]} {
-            continue
-        }
-        foreach neighbour $buckets($column,[$box yMin]) {
-            set other [$neighbour getBBox]
-            if {[$other xMax] < $low || [$other xMin] > $high} {
-                continue
-            }
-            foreach iterm [$neighbour getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                    lappend touched [$net getName]
-                }
-            }
-        }
+    set name [$net getName]
+    if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [kolda_eco_pins $net]} {
+        lappend touched $name
     }
 }
-
-proc kolda_destroy_wires {block names} {
-    set destroyed 0
-    foreach name [lsort -unique $names] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
+set placed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name]
+            && [dict get $old_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        continue
+    }
+    lappend placed_cells $name
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET}} {
+            lappend touched [$net getName]
         }
     }
-    return $destroyed
 }
-utl::report "eco: wires of [kolda_destroy_wires $block $touched] nets destroyed"
-global_route -end_incremental -congestion_report_file $::env(KOLDA_ECO_OUT)/congestion_eco.rpt
+set touched [lsort -unique $touched]
+utl::report "eco: [llength $touched] nets changed, wires of [kolda_eco_destroy_wires $block $touched] destroyed"
 
-# the edited database before detailed routing, for a router run of its own
-write_db $::env(KOLDA_ECO_OUT)/eco_edited.odb
-if {[info exists ::env(KOLDA_ECO_EDIT_ONLY)]} {
-    exit
-}
-
-set arguments [list -output_drc $::env(KOLDA_ECO_OUT)/eco_route_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-# If the router still stops on a pin without access, that pin's net is routed
-# again as well, up to four times. The pin is read from this run's log.
-set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set round 1} {1} {incr round} {
-    if {![catch {detailed_route {*}$arguments} message]} {
-        break
-    }
-    set pin ""
-    if {[file exists $log]} {
-        set channel [open $log]
-        foreach line [split [read $channel] "\n"] {
-            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-        }
-        close $channel
-    }
-    if {$message ne "DRT-1231" || $pin eq "" || $round > 4} {
-        error "eco: detailed routing stopped: $message $pin"
-    }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: no net on $pin, which the router could not reach"
-    }
-    utl::report "eco: round $round stopped at $pin; its net is routed again"
-    kolda_destroy_wires $block [list [[$iterm getNet] getName]]
+# congestion allowed, as in the flow's own global route
+if {[catch {global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt} message]} {
+    puts $::errorInfo
+    error "eco: incremental global route stopped: $message"
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# Repair and the incremental route leave more nets without wires than those
+# found above (321 more on the top), and every net without wires is routed.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK RESET} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend touched [$net getName]
+        incr unrouted
+    }
+}
+set touched [lsort -unique $touched]
+utl::report "eco: $unrouted nets without wires, [llength $touched] nets to route"
 
-write_db $::env(KOLDA_ECO_OUT)/6_1_fill.odb
-write_sdc -no_timestamp $::env(KOLDA_ECO_OUT)/6_1_fill.sdc
+set unguided 0
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        incr unguided
+        utl::report "eco: no global route for $name"
+    }
+}
+if {$unguided} {
+    error "eco: $unguided changed nets have no global route"
+}
+
+set channel [open $::env(RESULTS_DIR)/eco_nets.txt w]
+puts $channel [join $touched "\n"]
+close $channel
+set channel [open $::env(RESULTS_DIR)/eco_cells.txt w]
+puts $channel [join $placed_cells "\n"]
+close $channel
+write_db $::env(RESULTS_DIR)/eco_edited.odb

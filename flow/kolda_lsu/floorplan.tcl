@@ -118,24 +118,6 @@ foreach inst [concat $tags [list $group_ram]] {
     $inst setPlacementStatus FIRM
 }
 
-# A soft blockage along each spine macro's pin edge keeps the placer's cells
-# off it, which leaves the 256-bit buses of the lane-group macro room to fan
-# out (global route overflowed there without it) and the legalizer room for
-# the hold buffers that the macros' inputs need.
-set pin_room [um_dbu 4.0]
-foreach inst [concat $tags [list $group_ram]] {
-    set box [$inst getBBox]
-    if {[$inst getOrient] in {R0 MX}} {
-        set x0 [expr {[$box xMin] - $pin_room}]
-        set x1 [$box xMin]
-    } else {
-        set x0 [$box xMax]
-        set x1 [expr {[$box xMax] + $pin_room}]
-    }
-    set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
-    $blockage setSoft
-}
-
 # reserved M6 stripes
 # The slices leave a third of their M6 tracks open in stripes; the top
 # blocks them for the core's texture buses, across the whole width.

@@ -29,3 +29,21 @@ foreach inst [$block getInsts] {
     }
 }
 utl::report "pre_cts: [llength $::sram_clock_pins] SRAM and [llength $::slice_clock_pins] slice clock pins taken off the tree"
+
+# The lock-up latches behind a slice's scan_out pins are clocked with the
+# slice: their clock pins leave the tree with the slice's and join the
+# slice's own clock buffer after it.
+set ::slice_lockup_pins {}
+foreach inst [$block getInsts] {
+    if {![string match DLL* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "kolda_slice"} {
+        dict lappend ::slice_lockup_pins [[$driver getInst] getName] "[$inst getName]/CLK"
+        [$inst findITerm CLK] disconnect
+    }
+}
+utl::report "pre_cts: [llength [concat {*}[dict values $::slice_lockup_pins]]] lock-up latch clock pins go with the slices"
+source $::env(KOLDA_FLOW)/common/floorplan_util.tcl
+source $::env(KOLDA_FLOW)/kolda_lsu/clock_trunk.tcl

@@ -1,4 +1,4 @@
-module kolda_lsu (clk,
+module scan_tiny_lsu (clk,
     hclk,
     rst_n,
     hresetn,
@@ -21,20 +21,48 @@ module kolda_lsu (clk,
  wire fabric_scan_d;
  wire fabric_a;
  wire fabric_b;
+ wire slice0_out1;
  wire slice1_out0;
+ wire segment_clk;
+ wire segment_in;
+ wire segment_a;
+ wire segment_a_held;
+ wire segment_b;
 
- kolda_slice u_slice0 (.clk(clk),
+ scan_tiny_slice u_slice0 (.clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in({scan_in[1], scan_in[0]}),
-    .scan_out(scan_out[1:0]));
+    .scan_out({slice0_out1, scan_out[0]}));
+ DLLx1_ASAP7_75t_L scan_lockup_1_0 (.CLK(clk),
+    .D(slice0_out1),
+    .Q(segment_in));
+ SDFHx1_ASAP7_75t_L segment_flop_a (.CLK(clk),
+    .D(spine_a),
+    .QN(segment_a),
+    .SE(scan_en),
+    .SI(segment_in));
+ ICGx1_ASAP7_75t_L segment_gate (.CLK(clk),
+    .ENA(rst_n),
+    .SE(scan_en),
+    .GCLK(segment_clk));
+ DLLx1_ASAP7_75t_L scan_lockup_1_1 (.CLK(clk),
+    .D(segment_a),
+    .Q(segment_a_held));
+ SDFHx1_ASAP7_75t_L segment_flop_b (.CLK(segment_clk),
+    .D(segment_a),
+    .QN(segment_b),
+    .SE(scan_en),
+    .SI(segment_a_held));
+ BUFx2_ASAP7_75t_L scan_out_buffer_1 (.A(segment_b),
+    .Y(scan_out[1]));
  SDFHx1_ASAP7_75t_L spine_flop (.CLK(clk),
     .D(fabric_a),
     .QN(spine_a),
     .SE(scan_en),
     .SI(scan_in[2]));
- kolda_slice u_slice1 (.clk(clk),
+ scan_tiny_slice u_slice1 (.clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -60,7 +88,7 @@ module kolda_lsu (clk,
     .SE(scan_en),
     .SI(fabric_a));
  NOR2xp33_ASAP7_75t_L fabric_logic (.A(fabric_b),
-    .B(spine_a),
+    .B(segment_b),
     .Y(fabric_d));
  assign scan_out[4] = fabric_b;
 endmodule

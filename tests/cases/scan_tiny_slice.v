@@ -1,4 +1,4 @@
-module kolda_slice (clk,
+module scan_tiny_slice (clk,
     rst_n,
     scan_en,
     test_mode,

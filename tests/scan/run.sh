@@ -5,6 +5,7 @@
 # the stitcher's log when it is not beside the database. Only the level's own
 # report is read, since the slice numbers its chains 0 to 3. SCAN_BUILD names
 # another work folder, so that two runs of one level can go side by side.
+# SCAN_MODULE names the top module of a netlist whose module is not LEVEL.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 
@@ -86,6 +87,7 @@ if [ -n "${SCAN_FULL:-}" ]; then
 fi
 
 python3 "$root/tests/scan/scan_chains.py" $level "$build" $netlists $report_options $group_options \
+  --module "${SCAN_MODULE:-$level}" \
   --cells "$cells" --skip-cell ICGx1_ASAP7_75t_L | tee -a "$log"
 trace_status=${PIPESTATUS[0]}
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # usage: scan_chains.py TOP OUT_DIR NETLIST... [--report LOG]... [--cells DIR] [--skip-cell NAME]... [--groups N]
+#        [--module NAME]
 
 import argparse
 import glob
@@ -12,7 +13,8 @@ RESET_FLOP = re.compile(r"^DFFASRHQNx\d")
 SCAN_MUX = re.compile(r"^AO22x")
 BUFFER = re.compile(r"^(BUFx|HB\dx)")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
-REPORT_LINE = re.compile(r"scan: chain (\d+) on (\w+), (\d+) flops")
+LOCKUP = re.compile(r"^DLLx\d")
+REPORT_LINE = re.compile(r"scan: chain (\d+) on (\w+), (\d+) flops(?: after (\S+) \S+ \((\d+) flops\))?")
 CHAIN_PORT = re.compile(r"^(scan_in|scan_out)\[(\d+)\]$")
 
 
@@ -92,10 +94,12 @@ def link(modules):
                     module.loads.setdefault(module.net(net), []).append((name, pin))
 
 
-def scan_endpoints(module, net, modules, parity=0, seen=None):
-    # scan inputs reached through buffers and inverters
+def scan_endpoints(module, net, modules, parity=0, seen=None, latches=None):
+    # scan inputs reached through buffers, inverters and lock-up latches
     if seen is None:
         seen = set()
+    if latches is None:
+        latches = []
     net = module.net(net)
     if net in seen:
         return []
@@ -118,9 +122,12 @@ def scan_endpoints(module, net, modules, parity=0, seen=None):
         elif SCAN_MUX.match(master) and pin == scan_mux_input(module, pins):
             found.append(("mux", name, parity))
         elif BUFFER.match(master) and pin == "A":
-            found += scan_endpoints(module, pins["Y"], modules, parity, seen)
+            found += scan_endpoints(module, pins["Y"], modules, parity, seen, latches)
         elif INVERTER.match(master) and pin == "A":
-            found += scan_endpoints(module, pins["Y"], modules, parity ^ 1, seen)
+            found += scan_endpoints(module, pins["Y"], modules, parity ^ 1, seen, latches)
+        elif LOCKUP.match(master) and pin == "D":
+            latches.append(name)
+            found += scan_endpoints(module, pins["Q"], modules, parity, seen, latches)
     return found
 
 
@@ -295,9 +302,11 @@ def expand_bus(connection, width):
     return [clean(connection)]
 
 
-# members[(module, chain)] lists the chain's own flops and uses[(module,
-# chain)] the chains of hardened blocks that it passes through
-def trace(module, chain, modules, cache, members, uses):
+# members[(module, chain)] lists the chain's own flops, lockups[(module,
+# chain)] its lock-up latches and uses[(module, chain)] the chains of
+# hardened blocks that it passes through. A lock-up latch passes its input
+# in the clock's low phase, so it adds no shift cycle.
+def trace(module, chain, modules, cache, members, uses, lockups):
     key = (module.name, chain)
     if key in cache:
         return cache[key]
@@ -307,24 +316,27 @@ def trace(module, chain, modules, cache, members, uses):
     steps = 0
     members[key] = []
     uses[key] = []
+    lockups[key] = []
     while True:
         steps += 1
         if steps > 1000000:
             result = (None, None, "loop")
             break
-        endpoints = scan_endpoints(module, net, modules)
+        latches = []
+        endpoints = scan_endpoints(module, net, modules, latches=latches)
         if len(endpoints) != 1:
             where = ", ".join(str(endpoint[1]) for endpoint in endpoints) or "nothing"
             result = (None, None, f"after {length} flops the net {net} reaches {where}")
             break
         kind, name, path_parity = endpoints[0]
         parity ^= path_parity
+        lockups[key] += latches
         if kind == "block":
             instance, pin = name
             master, pins = module.instances[instance]
             inner_chain = int(re.search(r"\[(\d+)\]", pin).group(1))
             uses[key].append((master, inner_chain))
-            inner = trace(modules[master], inner_chain, modules, cache, members, uses)
+            inner = trace(modules[master], inner_chain, modules, cache, members, uses, lockups)
             if inner[0] is None:
                 result = (None, None, f"in {instance}: {inner[2]}")
                 break
@@ -359,7 +371,8 @@ def read_reports(paths):
         for line in open(path, errors="replace"):
             match = REPORT_LINE.search(line)
             if match:
-                lengths[int(match.group(1))] = (match.group(2), int(match.group(3)))
+                block = (match.group(4), int(match.group(5))) if match.group(4) else None
+                lengths[int(match.group(1))] = (match.group(2), int(match.group(3)), block)
     return lengths
 
 
@@ -538,6 +551,7 @@ def main():
     parser.add_argument("--report", action="append", default=[])
     parser.add_argument("--cells")
     parser.add_argument("--skip-cell", action="append", default=[])
+    parser.add_argument("--module", help="the top module, if not named TOP")
     parser.add_argument("--groups", type=int, default=0,
                         help="write OUT/groupN.v and OUT/groupN_tb.sv for this many separate simulations")
     arguments = parser.parse_args()
@@ -546,9 +560,10 @@ def main():
     for netlist in arguments.netlists:
         parse_netlist(open(netlist).read(), modules)
     link(modules)
-    if arguments.top not in modules:
-        sys.exit(f"FAIL no module {arguments.top} in the netlist")
-    top = modules[arguments.top]
+    top_name = arguments.module or arguments.top
+    if top_name not in modules:
+        sys.exit(f"FAIL no module {top_name} in the netlist")
+    top = modules[top_name]
 
     width = {name: width for _, name, width, _ in top.ports}
     if "scan_in" not in width or width.get("scan_out") != width["scan_in"]:
@@ -559,25 +574,39 @@ def main():
     if arguments.report and not reported:
         print("note: no chain lines in the stitcher's report")
 
-    # a chain whose trace breaks is still simulated, with the reported length
-    # and the parity of that many inverting flops, so that the shift fails too
+    # A chain whose trace breaks is still simulated, with the reported length
+    # and the parity of that many inverting flops, so that the shift fails too.
+    # The stitcher reports a chain's flops in the top, and the flops of a
+    # slice chain ahead of them as it assumed them.
     chains = []
     cache = {}
     members = {}
     uses = {}
+    lockups = {}
     status = 0
     for chain in range(width["scan_in"]):
-        length, parity, problem = trace(top, chain, modules, cache, members, uses)
+        length, parity, problem = trace(top, chain, modules, cache, members, uses, lockups)
+        report = reported.get(chain)
         if length is None:
-            length = reported.get(chain, (None, 1))[1]
+            length = report[1] + (report[2][1] if report[2] else 0) if report else 1
             parity = length % 2
             print(f"FAIL chain {chain}: trace broken, {problem}; the shift assumes {length} flops")
             status = 1
-        elif chain in reported and reported[chain][1] != length:
-            print(f"FAIL chain {chain}: {length} flops in the netlist, {reported[chain][1]} in the report")
-            status = 1
-        source = f", report {reported[chain][1]} on {reported[chain][0]}" if chain in reported else ""
-        print(f"chain {chain}: {length} flops, {'inverting' if parity else 'non-inverting'}{source}")
+        elif report:
+            own = len(members[(top.name, chain)])
+            if report[1] != own:
+                print(f"FAIL chain {chain}: {own} flops of the top in the netlist, {report[1]} in the report")
+                status = 1
+            if report[2] and report[2][1] != length - own:
+                print(f"FAIL chain {chain}: {length - own} flops in {report[2][0]} in the netlist, "
+                      f"{report[2][1]} in the report")
+                status = 1
+        source = f", report {report[1]} on {report[0]}" if report else ""
+        if report and report[2]:
+            source += f" after {report[2][1]} in {report[2][0]}"
+        latches = len(lockups.get((top.name, chain), []))
+        print(f"chain {chain}: {length} flops, {latches} lock-up latches, "
+              f"{'inverting' if parity else 'non-inverting'}{source}")
         chains.append({"length": length, "parity": parity})
 
     os.makedirs(arguments.out, exist_ok=True)

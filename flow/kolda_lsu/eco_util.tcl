@@ -1,0 +1,68 @@
+# Sign-off writes one SPEF a corner (SS, TT, FF), and the flow one for all
+# corners.
+proc kolda_eco_read_spef {corner source} {
+    if {[file isdirectory $source]} {
+        set source $source/[dict get {slow SS typ TT fast FF} $corner].spef
+    }
+    utl::report "eco: $corner corner parasitics from $source"
+    read_spef -corner $corner $source
+}
+
+# worst slack, failing endpoints and their total, each unique endpoint once
+proc kolda_eco_misses {corner side} {
+    set worst {}
+    set total 0.0
+    set ends [dict create]
+    foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max 0 \
+            -group_path_count 1000000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set name [get_full_name [get_property $path endpoint]]
+        if {[dict exists $ends $name]} {
+            continue
+        }
+        dict set ends $name $slack
+        set total [expr {$total + $slack}]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        # the worst of each path group's worst path
+        set worst none
+        foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "none" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return [list $worst [dict size $ends] $total]
+}
+
+proc kolda_eco_timing {label corner} {
+    lassign [kolda_eco_misses $corner max] setup setup_ends setup_total
+    lassign [kolda_eco_misses $corner min] hold hold_ends hold_total
+    utl::report [format "eco timing: %s %s: setup %s ps, %d endpoints miss (%.1f ps in all); hold %s ps, %d endpoints miss (%.1f ps in all)" \
+        $label $corner [kolda_eco_ps $setup] $setup_ends $setup_total [kolda_eco_ps $hold] $hold_ends $hold_total]
+    utl::report "eco electrical: $label (loaded corners): [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+proc kolda_eco_ps {value} {
+    if {[string is double -strict $value]} {
+        return [format %.1f $value]
+    }
+    return $value
+}
+
+# Destroys the routing of the named nets, returns how many had any.
+proc kolda_eco_destroy_wires {block names} {
+    set destroyed 0
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    return $destroyed
+}

@@ -10,8 +10,7 @@ as four 256-bit beats on a credit link. A 32-bit AHB-Lite slave on the
 `kolda_lsu` holds the spine logic, three SRAM macros and four instances of the
 hardened bank slice `kolda_slice`, each with four SRAM macros.
 
-![kolda_slice routed](runs/kolda_slice_routed.png)
-![kolda_lsu routed, third pass](runs/kolda_lsu_routed.png)
+![kolda_lsu routed top: cells by unit, slices, macros, M6 stripes, channel and pins (make -f flow/Makefile lsu-image)](runs/kolda_lsu_placed.png)
 
 **The slice is signed off; the unit is not.** `kolda_slice` passed a whole
 `signoff` run (SIGNOFF PASS) on the flow of commit 19def49 (floorplan growth
@@ -24,13 +23,23 @@ on that top (`runs/kolda_lsu_routed_3.rst`) fails slack, clocks and
 electrical; routing, drc, lvs and IR drop now pass. Failures are listed in
 `signoff/pending`. Other figures name their runs.
 
+The flow of the present commit builds the top's clock as a designed
+structure (an H-tree trunk to eight spine regions, clock gates cloned by
+region, branches balanced at their roots, slices fed from the trunk), orders
+the scan chains by clock branch with lock-up latches and balances them to
+1,189 flops, gives the core reset a tree of its own and repairs after global
+routing. Its tree step, on a trial build of this flow
+(`runs/kolda_lsu_clock_trunk.rst`), meets the clock figures that the slack
+and clocks failures above called for; the top has not yet been routed with
+it, so the figures in the table below are still the third top's.
+
 | Target (specification) | Measured | Run |
 |---|---|---|
 | one line a cycle for coalesced warps | 1.00 lines a cycle | `signoff`, run `workload` (`bench_lines_per_cycle`) |
 | hit latency within 9 cycles, every slice | 8, 8, 8, 8 cycles (slices 0 to 3) | `signoff`, run `latency` |
 | hits at one line a cycle with every CAM entry outstanding | 1.00 lines a cycle | run `outstanding` |
 | coverage 90% of lines and branches | top 715 of 715 lines, 280 of 280 branches; slice 47 of 47, 13 of 13 | `signoff --only coverage`, in CI |
-| testbench catches mutants (26 of 30, 14 of 20 in control) | top 26 of 30 and 16 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants`, in CI |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants`, in CI (commit a604be3) |
 | slice timing at both corners, both modes | setup +6.9 ps, hold +7.1 ps | `runs/kolda_slice_growth_signoff.rst` |
 | top timing at both corners, both modes | setup -154.4 ps (730 endpoints); hold -48.0 ps at the slow corner, -66.8 ps at the fast one (25 and 619 endpoints) | `runs/kolda_lsu_routed_3.rst` |
 | static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.4 mW; top 1.08% (VDD), 1.17% (VSS) at 205.1 mW | `runs/kolda_slice_growth_signoff.rst`; `runs/kolda_lsu_routed_3.rst` |
@@ -48,6 +57,7 @@ Closed:
   (`doc/design_review.rst`), Murphi models of the miss path
   (`doc/model_checking.rst`), Python reference model
   (`doc/reference_model.rst`)
+- integration notes for the chip team (`doc/integration.rst`)
 - RTL of every unit at full size, the testbench (eleven runs), constraints
   by mode. The RTL is frozen at commit f03d1f3 (the plan's "RTL freeze"
   section says what may change it).
@@ -98,9 +108,9 @@ Open:
   writeback register (25 and 619 endpoints); 242 slew pins at the slow
   corner (worst 0.459 ns); clock port skew 76.4 ps against 58.8 ps at five
   writeback registers and clock slew 69.6 ps against 60 ps at 25 pins. The
-  flow's repair after global routing is still off at the top
-  (`flow/kolda_lsu/pre_grt.tcl` says why; the overflow behind that is gone).
-  The tree step's hold repair took 7,631 cells (2,673 on the second top).
+  third top's flow had its repair after global routing off; the flow now
+  has it on. The third top's tree step took 7,631 hold cells (2,820 on the
+  trial of the new clock structure).
   Flat timing (`scripts/flat_timing.sh`) fails 27 of 160 checks on the third
   top: the setup and hold above, the lower slices' response hold budgets (up
   to 156.6 ps over), the upper slices' scan-input hold budgets (up to
@@ -110,9 +120,10 @@ Open:
 - The hold ECO stage (`make eco`, `flow/kolda_lsu/eco.tcl`) exists, but its
   trial on the slice stops in detailed routing at a pin without access point
   (`runs/eco_trial.rst`), so it is not used.
-- Mutant survivors at the top (four of 30) are listed in the verification
-  manual. The four-state check misses a removed reset of the slice's output
-  hold register (the own-checks manual says why).
+- Two mutants survive at the top (the writeback load enable and the fill
+  check's live term of entry 0); the verification manual argues both
+  equivalent, without a formal proof. A third (the issue hold of held groups)
+  is proved equivalent by k-induction (`tests/spine/issue_hold.sby`).
 - Size: 71,474 logic cells in the routed top and 22,033 in each routed
   slice, 159,606 in all, against the estimate of about 94,000, because the
   spine holds about 12,600 flip-flops of storage that the plan fixes and the
