@@ -146,3 +146,127 @@ Second review
        starts. A four-phase handshake lets a fabric reset end a transfer
        cleanly.
      - bench ``reset_phases``
+
+Top clock structure
+-------------------
+
+The top's clock distribution (the regional trunk, clones of the clock gates,
+express feeds, balancing at the branch roots and the slices fed from the
+trunk, in ``flow/kolda_lsu/clock_trunk.tcl`` and ``post_cts.tcl``) was
+reviewed on the tree step of a trial run. Figures come from OpenSTA on that
+step's database, one corner at a time, with placement parasitics, M5 clock
+wires, the slice's abstract with its stated insertion (273.5 ps slow, 165.0 ps
+fast) and 5% OCV. A slice's reference is its clock pin's arrival plus the
+stated insertion, and ``input_min`` and ``output_min`` are figured as the flat
+timing run figures them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - All four slices are fed from the trunk's last repeater below the
+       centre, and only a slice that leads the spine's mean gets pads. The
+       references of ``u_slice0`` (R0), ``u_slice1`` (MY), ``u_slice2`` (MX)
+       and ``u_slice3`` (R180) stand at 475.8, 500.9, 513.1 and 512.4 ps
+       against the spine's mean of 495.3 ps at the slow corner, and at 291.7,
+       306.2, 327.2 and 326.6 ps against 303.7 ps at the fast one. The slice
+       budgets then fail on both sides. ``output_min`` of ``u_slice0`` is
+       39.9 ps (734 of 1,024 ``rsp_data`` pins over 0) at slow and 29.9 ps at
+       fast, of ``u_slice1`` 11.6 and 12.2 ps. ``input_min`` of ``u_slice2``
+       is -4.5 ps (54 of 462 command pins) and of ``u_slice3`` -9.9 ps (100)
+       at fast. At fast, ``u_writeback.wb_data[6]`` is clocked at 328.3 ps
+       (late) while ``u_slice0/clk`` sees the edge at 119.1 ps (early), so
+       ``rsp_data[6]`` arrives at 341.5 ps against a hold requirement of
+       335.5 ps. These 6.0 ps are the least hold slack of the top, and 17 of
+       its 85 endpoints under the 10 ps hold margin are ``u_slice0``
+       responses. ``u_slice3/cmd_fill_data[53]`` reaches the pin at 317.7 ps,
+       8.9 ps before that slice's reference of 326.6 ps.
+     - high
+     -
+     -
+   * - R14
+     - A gate is clocked ahead of its own registers by the gate and its
+       subtree, and the register that launches its enable shares no clock
+       path with it below the centre. ``u_group_store.g_slot[43].u_link_gate``
+       (7 registers, on the 0_2 gates tap of the upper half node, two pads) is
+       clocked at 390.3 ps (early, slow corner), while its registers average
+       492.2 ps and ``u_issue_arbiter.co_line[2]`` launches the enable at
+       524.8 ps (late) through the TC allocation logic. Setup at ``ENA`` fails
+       by 0.4 ps after the tree step's repair, and four more link gates are
+       within 2.2 ps. The worst express-fed gate (``u_fill_buffer.g_entry[2]``,
+       enable from ``fill_valid``) keeps 3.7 ps, and the worst clone
+       (``u_request_buffer.g_queue[1]`` clone ``r1_0``, from ``req_valid``)
+       16.8 ps.
+     - medium
+     -
+     -
+   * - R15
+     - The stitcher runs after global placement and counts a gate's flops, or
+       a region of a 60 by 92 um grid from the flops' own lower left corner,
+       as one branch, with no latch inside it. The tree step then adds 36
+       clones of gates by the trunk's regions (60.0 by 92.5 um from the
+       spine's edge) and hangs the free flops on taps of that grid. In the
+       trial run 257 latch-free hops join two clock branches (211 between a
+       gate and its clone, 42 between two taps, 4 others), with up to 46.5 ps
+       between launch and capture clock at the fast corner
+       (``g_command[1].cmd_fill_data[247]`` into ``[241]``, original gate
+       against clone ``r1_1``). Repair gave 156 of them 161 delay cells and
+       left 10.3 ps or more of hold in shift mode.
+     - low
+     - The stitcher takes the trunk's regions and the clone rule (a gate's
+       flops split by region at 8 or more), so that every hop between two
+       clock nets gets a lock-up latch.
+     - open
+   * - R16
+     - Balancing only adds delay, so a branch that ends above the target
+       keeps its excess. The step's log ends round 2 with branch means of
+       486.1 to 506.2 ps against a target of 492.1 ps. After repair and
+       legalization they span 486.3 to 514.8 ps at the slow corner
+       (``u_request_buffer.g_head[15]`` clone ``r0_1``, 8 registers, 22.7 ps
+       above the target), 28.5 ps against the 12 ps window, and 22.9 ps at
+       the fast corner.
+     - low
+     -
+     -
+
+These cases were worked on the same database and showed no fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Figures
+   * - Setup across the slice boundary, all four orientations
+     - Responses into ``u_writeback`` keep at least 463.1 ps (``u_slice3``,
+       slow) and commands at least 571.8 ps. With the abstract, hold at the
+       command pins keeps at least 26.3 ps (``u_slice3``, fast).
+   * - Corner tracking of the slice feeds against the spine
+     - Slice reference minus the spine's mean is -19.5, 5.5, 17.8 and 17.0 ps
+       at slow and -12.0, 2.5, 23.4 and 22.8 ps at fast. The spread of branch
+       means is 28.5 ps at slow and 22.9 ps at fast.
+   * - Scan hops in shift mode (hold at fast, setup at slow)
+     - Flop into lock-up latch at least 10.1 ps, and all 181 spine latches
+       are on their launching flop's clock branch. Latch into the next flop at
+       least 4,839 ps. Slice ``scan_out`` into its latch 200.5 ps of hold and
+       4,736 ps of setup. Last flop into ``scan_out`` 69.4 ps of hold and
+       5,346 ps of setup, ``scan_in`` into the first flop 33.9 ps of hold.
+       Of 12,149 hops inside a branch, 308 took repair cells (309).
+   * - ``hclk`` and its crossings
+     - The 66 registers lie within 156.5 to 157.7 ps at slow. Every path
+       between ``clk`` and ``hclk`` is timed by the 1,176 ps
+       ``set_max_delay``, with 845.2 ps (``clk`` to ``hclk``) and 619.3 ps
+       (``hclk`` to ``clk``) of slack at slow, and hold between the two is
+       false as written.
+   * - Port registers against the mean
+     - The 6,197 port registers lie within 32.4 ps of the mean at slow
+       (limit 58.8 ps) and 18.7 ps at fast.
+   * - Load of the region taps
+     - Each ``BUFx10`` tap drives one tree buffer, at most 14.0 ps of slew at
+       slow.
