@@ -223,8 +223,20 @@ proc branch_means {branches corner} {
     return $means
 }
 
+set insertion_file $::env(KOLDA_SLICE_VIEWS)/kolda_slice_slow.insertion
+set insertion [string trim [read [set channel [open $insertion_file]]]]
+close $channel
+proc slice_mean {insertion} {
+    set pins {}
+    foreach entry $::slice_clock_pins {
+        lappend pins "[[[lindex $entry 0] getInst] getName]/clk"
+    }
+    return [expr {[mean_arrival $pins slow] + $insertion}]
+}
 # Each early branch gets buffers at its root until it is within the window
-# below a target a little under the latest branch. A buffer's delay is read
+# below a target a little under the latest branch, or at the latest slice's
+# registers where those trail the spine: a trailing slice cannot be made
+# earlier, while a leading one gets pads below. A buffer's delay is read
 # back after each round. The target stays fixed: chasing the latest branch
 # let every overshoot raise it.
 set window 12.0
@@ -232,7 +244,13 @@ set pad_cells {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set pad_count 0
 set step_delay [dict create BUFx4_ASAP7_75t_L 22.0 BUFx2_ASAP7_75t_L 15.0]
 set means [branch_means $branches slow]
-set target [expr {[tcl::mathfunc::max {*}[dict values $means]] - $window / 2}]
+set latest_slice 0.0
+foreach entry $::slice_clock_pins {
+    set name [[[lindex $entry 0] getInst] getName]
+    set latest_slice [expr {max($latest_slice, [pin_arrival $name/clk slow] + $insertion)}]
+}
+set target [expr {max([tcl::mathfunc::max {*}[dict values $means]] - $window / 2, $latest_slice)}]
+utl::report [format "post_cts: latest slice's registers at %.1f ps" $latest_slice]
 for {set round 0} {$round < 8} {incr round} {
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     set earliest [tcl::mathfunc::min {*}[dict values $means]]
@@ -279,16 +297,6 @@ for {set round 0} {$round < 8} {incr round} {
 }
 utl::report "post_cts: $pad_count pad buffers in [dict size $branches] branches"
 
-set insertion_file $::env(KOLDA_SLICE_VIEWS)/kolda_slice_slow.insertion
-set insertion [string trim [read [set channel [open $insertion_file]]]]
-close $channel
-proc slice_mean {insertion} {
-    set pins {}
-    foreach entry $::slice_clock_pins {
-        lappend pins "[[[lindex $entry 0] getInst] getName]/clk"
-    }
-    return [expr {[mean_arrival $pins slow] + $insertion}]
-}
 set spine_mean [mean_clock_arrival clk slow]
 utl::report [format "post_cts: spine registers at %.1f ps, slice registers at %.1f ps" $spine_mean [slice_mean $insertion]]
 
