@@ -182,12 +182,16 @@ line with its top 10 um below the channel. Only M6 crosses a macro
 horizontally, and the lower slices' responses cross the spine to their lanes'
 writeback bits at the bottom: with the lane-group macro just above the tags,
 those wires overflowed global routing at y = 30 to 90 um by 3,888 tracks, and
-with it high in the lower half by 300. A soft placement blockage 4 um wide
-along each spine macro's pin edge keeps the placer's cells off it, so that
-the lane-group macro's 256-bit buses can fan out and the hold buffers of the
-macros' inputs find room. A 10 um blockage at the lane-group macro, and less
-of M2 and M3 given to global routing, were tried and not kept
-(``runs/kolda_lsu_grt_probes.rst``).
+with it high in the lower half by 300. The placement rows stop 4 um short of
+every macro in x and 2 um in y (``flow/kolda_lsu/tapcell.tcl``), so the
+lane-group macro's 256-bit buses can fan out at its pin edge, and every cell
+stays out of the plan's 2 um keep-out. The third top had a soft placement
+blockage 4 um wide along each spine macro's pin edge instead, with rows up to
+2 um from the macros; the rows' end caps (425 of them) and the cells that
+legalization and the tree step put there (265, 88 of them hold cells) then
+stood in the blockage, and the layout check's keep-outs failed with 690
+cells. A 10 um blockage at the lane-group macro, and less of M2 and M3 given
+to global routing, were tried and not kept (``runs/kolda_lsu_grt_probes.rst``).
 
 The top blocks M6 over the slices' 31 open stripes of each row, across the
 whole width, for the texture buses. Its own M6 straps in the spine continue
@@ -279,22 +283,28 @@ writeback register's 1,070 registers spanned 115 x 160 um, and its tree
 arrived about 170 ps after the free registers. After the tree, a gate with 100
 registers or more is fed straight from its region's column node by a buffer
 of its own placed at the node, each SRAM's clock pins get a buffer of their
-own beside the SRAM, fed from the region's column node, and each slice's clock
-pin a buffer 5 um from the pin, fed from the port, which also clocks the
-lock-up latches behind that slice.
+own beside the SRAM, fed from the region's column node. Each slice's clock
+pin gets a buffer of its own at the trunk's last repeater below the centre,
+level with the lower slices' pins, which also clocks the lock-up latches
+behind that slice. The slices' registers sit their stated insertion (273.5 ps
+at the slow corner) behind their pins, so the nodes of the H-tree come too
+late for them: fed from the node of their half, they trailed the spine by
+90 ps. A leaf net whose registers lie more than 20 um from its driver, which
+the builder's clustering sometimes leaves, gets a buffer of its own at those
+registers' centre.
 
 The branches are then balanced at their roots. A branch is a gate's
 registers, a region's free registers or an SRAM. Each branch's mean register
 arrival is measured at the slow corner on placement parasitics, a target 6 ps
-under the latest branch is set, and every earlier branch gets ``BUFx4``
+under the latest branch is set, or at the latest slice's registers where
+those trail the spine, and every earlier branch gets ``BUFx4``
 buffers at its root (the gate's clock pin, the region buffer's input or the
 SRAM buffer's input), and a ``BUFx2`` for the last step, until it is within
 12 ps of the target. A buffer's delay is read back after each round, and the
 target stays fixed, since chasing the latest branch let each overshoot raise
-it. Last, the slices are matched to the spine: if the slices' registers (pin
-arrival plus the slice's stated insertion) trail the spine's mean by more
-than 15 ps, the trunk is delayed at its root, and a slice that leads gets
-buffers ahead of its pin buffer until it is within 5 ps of the spine's mean.
+it. Last, a slice whose registers (pin arrival plus the slice's stated
+insertion) lead the spine's mean gets buffers ahead of its pin buffer until it
+is within a few picoseconds of it.
 
 Hold at the top's tree. Repair at the tree step may use the kit's delay
 cells ``HB1xp67`` to ``HB4xp67``, which the platform's list of cells not to
@@ -321,6 +331,20 @@ and dummy loads) still left the branches' means spread over about 100 ps, and
 hold repair took 7,631 cells and the scan inputs another 728
 (``runs/kolda_lsu_clock_tree.rst``, ``runs/kolda_lsu_routed_3.rst``).
 
+Core reset
+----------
+
+The core reset leaves the reset synchronizer (through its test-mode bypass)
+for 1,274 asynchronous reset and set pins spread over the whole spine. At the
+start of the resize step after global placement
+(``flow/kolda_lsu/reset_tree.tcl``) the buffers that timing-driven placement
+put on that net are removed, and it gets a ``BUFx12`` at the spine's centre
+and one in the middle of each of the clock trunk's regions, each taking that
+region's pins. Repair then buffers only within a region. The scan chains are
+stitched in the same step, in a session of their own, since stitched at the
+end of global placement they left the parasitics estimator inconsistent
+(EST-0104).
+
 Scan
 ----
 
@@ -344,7 +368,8 @@ its flop (the first top had one at ``u_group_store.free_flag``), so the
 stitcher follows single-load buffers back from ``D`` to the mux, and stops
 with an error when a flop's mux is not found.
 
-The top is stitched at the same point by ``flow/kolda_lsu/scan_stitch.tcl``,
+The top is stitched at the start of the resize step, right after global
+placement, by ``flow/kolda_lsu/scan_stitch.tcl``,
 which takes the scan flops and the rules above from the slice's stitcher but
 orders each chain by clock branch. A branch is the set of flops on one clock
 gate's output. The flops that the clock port drives directly are split into
@@ -612,8 +637,10 @@ layer, the chains (scan flops only, one clock each, balanced, every scan flop
 once, no plain flop left, no chain ending on a flop that only feeds another),
 and that the flow's top routing layer is the specification's. For the top it
 checks the slices' orientations and the channel, the spine macros' setback,
-the pin edges, the M6 stripes over the slices and the slices' pass-through
-chains. It prints one line a check and ends with ``N passed, N failed``.
+the pin edges, the M6 stripes over the slices and the slices' chains (from
+the top's ``scan_in`` ports into the slices, and on from each slice's
+``scan_out`` through its spine segment, counted with the slice's 702 flops).
+It prints one line a check and ends with ``N passed, N failed``.
 
 The check was seen to fail by naming a wrong target on the command line:
 ``--pin-edge west`` on the placed slice gives ``FAIL pin edge: 1498 signal

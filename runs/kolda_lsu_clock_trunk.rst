@@ -93,5 +93,34 @@ spine's insertion is no lower than before (495.1 ps against 497.8 ps on the
 third top's tree step): the slices' own insertion of 273.5 ps behind a pin
 that the trunk reaches in about 200 ps sets it.
 
+Slices trailing the spine
+-------------------------
+
+The review of the structure (``doc/design_review.rst``, R13) found the
+slices' registers 475.8 to 513.1 ps against the spine's 495.1 ps at the slow
+corner on this tree step, so the lower slices' response budgets and the
+upper slices' command budgets failed. The balancing target is now the latest
+slice's registers where those trail the spine, and the lower slices get pads
+up to the spine (commit ecf431d). The tree step of that flow, run again on the
+same placed top (4 threads):
+
+=================================  =============  =============  =============
+Figure                             slow           typical        fast
+=================================  =============  =============  =============
+spread of branch means             23.7 ps        20.9 ps        23.9 ps
+spine registers' mean              527.4 ps       397.5 ps       322.4 ps
+slices' registers                  506.6 to       394.6 to       319.9 to
+                                   525.5 ps       408.3 ps       337.3 ps
+spine against the slices' mean     +10.0 ps       -0.7 ps        -3.7 ps
+worst clock slew at a register     58.0 ps        49.3 ps        46.1 ps
+=================================  =============  =============  =============
+
+It took 940 pad buffers and 2,985 hold cells, and left setup at -1.1 ps and
+hold at +5.1 ps on the flow's reading. The slices lay within 6 ps of the
+spine's mean in the step's own log, before the flow's repair and
+legalization moved the clock buffers; afterwards u_slice2 leads by 20.8 ps at
+the slow corner. The spine's insertion rose by 32 ps to meet the upper
+slices.
+
 Not yet measured: the routed top with this structure, and sign-off's clock
 figures (port skew, clock slew) on it.
