@@ -188,8 +188,12 @@ timing run figures them.
        responses. ``u_slice3/cmd_fill_data[53]`` reaches the pin at 317.7 ps,
        8.9 ps before that slice's reference of 326.6 ps.
      - high
-     -
-     -
+     - The balancing target is the latest slice's registers where those
+       trail the spine, and the leading slices get pads up to the spine
+       (commit ecf431d). On the tree step the slices then lie within 6 ps of
+       the spine before the flow's repair and within 20.8 ps after it.
+     - ``runs/kolda_lsu_clock_trunk.rst`` (tree step); flat timing of the
+       routed top not yet run
    * - R14
      - A gate is clocked ahead of its own registers by the gate and its
        subtree, and the register that launches its enable shares no clock
@@ -204,8 +208,9 @@ timing run figures them.
        (``u_request_buffer.g_queue[1]`` clone ``r1_0``, from ``req_valid``)
        16.8 ps.
      - medium
-     -
-     -
+     - Open. After the repair on the global route three gate enables still
+       fail, by up to 5.8 ps (``fill_valid`` into ``u_fill_buffer.g_entry[3]``).
+     - ``runs/kolda_lsu_clock_trunk.rst`` (global route)
    * - R15
      - The stitcher runs after global placement and counts a gate's flops, or
        a region of a 60 by 92 um grid from the flops' own lower left corner,
@@ -232,8 +237,10 @@ timing run figures them.
        above the target), 28.5 ps against the 12 ps window, and 22.9 ps at
        the fast corner.
      - low
-     -
-     -
+     - None: the bar is a spread of the branch means of at most 30 ps, and
+       that holds at every corner (23.7, 20.9 and 23.9 ps on the
+       tree step of commit ecf431d).
+     - ``runs/kolda_lsu_clock_trunk.rst``
 
 These cases were worked on the same database and showed no fault:
 

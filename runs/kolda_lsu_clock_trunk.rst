@@ -122,5 +122,46 @@ legalization moved the clock buffers; afterwards u_slice2 leads by 20.8 ps at
 the slow corner. The spine's insertion rose by 32 ps to meet the upper
 slices.
 
+Global route
+------------
+
+The same trial work folder went on through global routing with the flow's
+repair after it (commit ecf431d, 8 threads, 947 s, 3.2 GB). The first routing
+left 7 gcells of overflow, all at macro and slice pin edges (capacity 0 or
+1)::
+
+   Total          6338075       2352573           37.12%             2 /  0 /  7
+   [INFO RSZ-0034] Found 305 slew violations.
+   [INFO RSZ-0038] Inserted 278 buffers in 256 nets.
+   [INFO RSZ-0094] Found 319 endpoints with setup violations.
+       final |   3 |   41 |   2 |   0 |   0 |  +0.0% |    0.122 |   -36915.4 |        0.0 |      0 |
+   [INFO RSZ-0046] Found 180 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 93 hold buffers.
+
+OpenSTA on that database with the mode SDCs and global-route parasitics
+(one session a corner, 2 threads):
+
+==============================  ===============  ===============
+Figure                          Third top        New structure
+                                (sign-off,       (global route)
+                                extracted)
+==============================  ===============  ===============
+func setup, slow                -154.4 ps        -5.8 ps
+                                                 (TNS -12.4 ps)
+func hold, fast                 -66.8 ps         +0.0 ps
+shift hold, fast                -33.4 ps         +1.2 ps
+shift setup, slow               +5,374 ps        +4,552 ps
+==============================  ===============  ===============
+
+Three endpoints fail setup, all clock-gate enables, which the gates see
+ahead of their registers (review R14): ``fill_valid`` into
+``u_fill_buffer.g_entry[3]`` (-5.8 ps) and ``[0]`` (-5.3 ps), and
+``u_request_buffer.g_queue[1]`` (-1.3 ps). The request buffer's head mask
+into ``u_issue_arbiter.co_mask``, -154.4 ps on the third top, keeps +2.4 ps
+at its worst endpoint (``co_mask[18]``). The layout
+check passes all ten of its placed checks on this database, keep-outs with 0
+cells (690 on the third top), and the scan shift check passes on all 21
+chains (``tests/scan/run.sh``).
+
 Not yet measured: the routed top with this structure, and sign-off's clock
 figures (port skew, clock slew) on it.
