@@ -23,15 +23,19 @@ on that top (`runs/kolda_lsu_routed_3.rst`) fails slack, clocks and
 electrical; routing, drc, lvs and IR drop now pass. Failures are listed in
 `signoff/pending`. Other figures name their runs.
 
-The flow of the present commit builds the top's clock as a designed
-structure (an H-tree trunk to eight spine regions, clock gates cloned by
-region, branches balanced at their roots, slices fed from the trunk), orders
-the scan chains by clock branch with lock-up latches and balances them to
-1,189 flops, gives the core reset a tree of its own and repairs after global
-routing. Its tree step, on a trial build of this flow
-(`runs/kolda_lsu_clock_trunk.rst`), meets the clock figures that the slack
-and clocks failures above called for; the top has not yet been routed with
-it, so the figures in the table below are still the third top's.
+The flow of commit ecf431d builds the top's clock as a designed structure
+(an H-tree trunk to eight spine regions, clock gates cloned by region,
+branches balanced at their roots, slices fed from the trunk), orders the scan
+chains by clock branch with lock-up latches and balances them to 1,189
+flops, gives the core reset a tree of its own, keeps rows 4 um from the
+macros and repairs after global routing. Its tree step meets the clock
+figures that the third top's slack and clocks failures called for
+(`runs/kolda_lsu_clock_trunk.rst`). The fourth top, routed by that flow
+(`runs/kolda_lsu_routed_4.rst`), reads -86.6 ps of setup and -32.2 ps of
+hold in OpenSTA on the flow's extraction, against -154.4 ps and -66.8 ps at
+the third top's sign-off, and its router left 4 M6 shorts at the right
+slices' pin edge. Sign-off has not been run on it, so the sign-off figures
+in the table below are still the third top's.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -109,23 +113,31 @@ Open:
   corner (worst 0.459 ns); clock port skew 76.4 ps against 58.8 ps at five
   writeback registers and clock slew 69.6 ps against 60 ps at 25 pins. The
   third top's flow had its repair after global routing off; the flow now
-  has it on. The third top's tree step took 7,631 hold cells (2,820 on the
-  trial of the new clock structure).
+  has it on. The third top's tree step took 7,631 hold cells (2,985 with the
+  new clock structure).
   Flat timing (`scripts/flat_timing.sh`) fails 27 of 160 checks on the third
   top: the setup and hold above, the lower slices' response hold budgets (up
   to 156.6 ps over), the upper slices' scan-input hold budgets (up to
   69.3 ps short) and one slice scan-input setup budget (43.5 ps over).
-- The layout check's keep-outs fail at the top: 690 cells within 2 um of a
-  macro or in a soft placement blockage.
-- The hold ECO stage (`make eco`, `flow/kolda_lsu/eco.tcl`) exists, but its
-  trial on the slice stops in detailed routing at a pin without access point
-  (`runs/eco_trial.rst`), so it is not used.
+- Fourth top (`runs/kolda_lsu_routed_4.rst`): sign-off not run; 4 router
+  shorts on M6 at the right slices' pin edge; setup -86.6 ps at the request
+  buffer's head-group clock-gate enables, which the gates see a gate and a
+  subtree ahead of their registers (review R14); hold -32.2 ps at the fast
+  corner; 26 slew pins at the slow corner. The ECO stage's routing on the
+  top has not yet finished (`runs/kolda_lsu_eco.rst`).
+- The layout check's keep-outs failed on the third top (690 cells); on the
+  fourth top every layout check passes (`runs/kolda_lsu_routed_4.rst`).
+- The ECO stage (`make eco`) repairs setup, hold and slew on the routed top
+  (on the third top: setup to +0.1 ps, hold to +10.0 ps, slew to 0, all
+  estimated before routing, with 2,279 cells), but the routing of its 8,213
+  touched nets was stopped at a 16 GB cap in its first pass
+  (`runs/kolda_lsu_eco.rst`), so it is not used yet.
 - Two mutants survive at the top (the writeback load enable and the fill
   check's live term of entry 0); the verification manual argues both
   equivalent, without a formal proof. A third (the issue hold of held groups)
   is proved equivalent by k-induction (`tests/spine/issue_hold.sby`).
-- Size: 71,474 logic cells in the routed top and 22,033 in each routed
-  slice, 159,606 in all, against the estimate of about 94,000, because the
+- Size: 71,474 logic cells in the third routed top (63,696 in the fourth)
+  and 22,033 in each routed slice, 159,606 in all, against the estimate of about 94,000, because the
   spine holds about 12,600 flip-flops of storage that the plan fixes and the
   top's tree step added 8,359 hold and scan-input delay cells. `MISS_LINES`
   is kept at 16 (the plan says why).
