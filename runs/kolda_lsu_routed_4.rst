@@ -55,5 +55,8 @@ The layout check passes all 14 of its routed checks (keep-outs with 0 cells,
 pin order, 0 wire shapes in the 62 reserved M6 stripes, SLVT 0.33%), and the
 slice's GDS kept its signed-off hash (58c496c9...).
 
-Not run on this top: sign-off, the scan shift check on the routed netlist
-(it passed on the global route), flat timing, the hand-off views and the ECO.
+The scan shift check passes on all 21 chains of the routed netlist with the
+routed slice (``tests/scan/run.sh kolda_lsu``; chains 0 to 15 of 1,189 flops
+through a slice and its spine segment, 16 to 19 of 1,188, 20 of 66).
+
+Not run on this top: sign-off, flat timing, the hand-off views and the ECO.
