@@ -10,7 +10,7 @@ CI_SLICE_PLACED := $(CI_WORK)/kolda_slice/results/asap7/kolda_slice/base/3_place
 CI_TOP_NETLIST := $(CURDIR)/$(CI_WORK)/kolda_lsu/results/asap7/kolda_lsu/base/1_2_yosys.v
 
 .PHONY: ci ci-function ci-layout test-model bench-signoff coverage-signoff mutants-signoff ci-place early-slice synth-top-ci early-top \
-	bench model place route eco signoff own-checks flat-timing handoff clean
+	bench model place route eco signoff release own-checks flat-timing handoff clean
 
 # what CI runs (the README's test command): the function checks and the
 # layout checks side by side, each printed when it ends
@@ -77,25 +77,57 @@ place:
 route:
 	$(MAKE) -f flow/Makefile lsu-final
 
-# the hold ECO on the routed top (flow variant eco); sign-off and the own
-# checks read it with TOP_VARIANT=eco
+# the ECO on the routed top, in two rounds (flow variants eco and eco2); the
+# second round's database is the top's final one, which sign-off, the own
+# checks, flat timing and the hand-off read by default (TOP_VARIANT=eco2;
+# TOP_VARIANT=base reads the flow's own routed top)
 eco:
 	$(MAKE) -f flow/Makefile lsu-eco
 
 # every level from a clean checkout to GDS, then sign-off and the own checks;
-# every step runs, and the target fails if any of them failed
+# every step runs, and the target fails if any of them failed. The slice's
+# sign-off runs beside the top's flow once the slice's views are written,
+# and the top's sign-off beside the own checks, flat timing and the hand-off
+# views; each sign-off's output goes to build/signoff/LEVEL.log and is shown
+# when it ends.
 FINAL_SLICE := build/flow/kolda_slice/results/asap7/kolda_slice/base/6_final.odb
-TOP_VARIANT ?= base
+TOP_VARIANT ?= eco2
 export TOP_VARIANT
 FINAL_TOP := build/flow/kolda_lsu/results/asap7/kolda_lsu/$(TOP_VARIANT)/6_final.odb
+TOP_STEP := $(if $(filter base,$(TOP_VARIANT)),route,eco)
+TOP_SIGNOFF_CORES ?= 8
 
-signoff: $(if $(filter eco,$(TOP_VARIANT)),eco,route)
+signoff:
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/kolda_slice.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/kolda_lsu.toml -j $(SIGNOFF_CORES) -D variant=$(TOP_VARIANT) || status=1; \
+	$(MAKE) -f flow/Makefile slice-abstract || status=1; \
+	signoff run signoff/kolda_slice.toml -j $(SIGNOFF_CORES) > build/signoff/kolda_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) $(TOP_STEP) || status=1; \
+	wait $$slice || status=1; \
+	cat build/signoff/kolda_slice.log; \
+	signoff run signoff/kolda_lsu.toml -j $(TOP_SIGNOFF_CORES) -D variant=$(TOP_VARIANT) \
+		> build/signoff/kolda_lsu.log 2>&1 & top=$$!; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) handoff || status=1; \
+	wait $$top || status=1; \
+	cat build/signoff/kolda_lsu.log; \
+	exit $$status
+
+# the release: make signoff, then sign-off's release bars on each level whose
+# whole run ended in SIGNOFF PASS, each in a folder of its own
+release:
+	status=0; \
+	$(MAKE) signoff || status=1; \
+	for level in $(LEVELS); do \
+		vars=""; if [ $$level = kolda_lsu ]; then vars="-D variant=$(TOP_VARIANT)"; fi; \
+		if tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS'; then \
+			signoff run signoff/$$level.toml --release -j $(TOP_SIGNOFF_CORES) $$vars \
+				--out build/signoff/$$level.release || status=1; \
+		else \
+			echo "release: $$level is not signed off, no release run"; \
+		fi; \
+	done; \
 	exit $$status
 
 own-checks:
@@ -111,8 +143,9 @@ own-checks:
 flat-timing:
 	scripts/flat_timing.sh
 
-# the hand-off views of both levels from their routed databases (make route,
-# or make eco with TOP_VARIANT=eco), read back by scripts/check_views.py
+# the hand-off views of both levels from their final databases (the top's
+# from make eco, or with TOP_VARIANT=base from make route), read back by
+# scripts/check_views.py
 HANDOFF_DIR ?= build/handoff
 
 handoff:

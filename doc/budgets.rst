@@ -155,28 +155,29 @@ unit's ``clk`` and ``hclk`` pins to the mean rows of this table, because the
 port budgets count from them. The four slices take ``clk`` from the same pin
 and add their own insertion (see "Slice budgets").
 
-The top's clock structure is being reworked, and these figures will change.
 The table holds the figures of one run and is replaced whole by the next.
 
-Run ``kolda_lsu_routed_3`` (flow commit 9b75462, slice of run
-``kolda_slice_growth_signoff``), functional mode. Shift mode gives the same
-arrivals. Each register counts at the midpoint of its early and late arrival,
-with 5% on-chip variation.
+Run ``kolda_lsu_eco_4``: the top's final database (the ECO's second round on
+the fourth routed top, flow of commit ecf431d and the ECO of this commit;
+slice of run ``kolda_slice_growth_signoff``), functional mode. Shift mode
+gives the same arrivals. Each register counts at the midpoint of its early
+and late arrival, with 5% on-chip variation.
 
 ===========================================  ======  ======  ======  ======
 Figure                                       SS      TT      FF      Source
 ===========================================  ======  ======  ======  ======
-``clk``, mean over the top's 12,544          535.3   402.9   327.8   1
-registers
-``clk``, earliest top register               481.8   364.2   294.2   2
-``clk``, latest top register                 642.6   497.2   415.2   2
-``clk`` at ``u_slice0/clk``                  169.4   128.2   105.5   3
-``clk`` at ``u_slice1/clk``                  132.4   99.0    80.2    3
-``clk`` at ``u_slice2/clk``                  254.4   201.8   173.2   3
-``clk`` at ``u_slice3/clk``                  308.5   247.3   213.7   3
-``hclk``, mean over the top's 66 registers   119.0   86.0    67.7    1
-``hclk``, earliest top register              117.9   84.9    66.6    2
-``hclk``, latest top register                120.7   87.7    69.2    2
+``clk``, mean over the top's 12,741 clock    574.8   439.5   361.0   1
+sinks (12,544 flops, 197 lock-up latches)
+``clk``, mean over the 12,544 flops          574.6   439.4   361.0   3
+``clk``, earliest top flop                   523.9   400.0   327.8   3
+``clk``, latest top flop                     670.8   516.8   426.6   3
+``clk`` at ``u_slice0/clk``                  264.7   201.4   165.6   3
+``clk`` at ``u_slice1/clk``                  262.3   199.0   163.3   3
+``clk`` at ``u_slice2/clk``                  247.2   196.1   167.8   3
+``clk`` at ``u_slice3/clk``                  254.3   199.4   168.6   3
+``hclk``, mean over the top's 66 registers   157.0   112.9   89.3    1
+``hclk``, earliest top register              156.5   112.4   88.7    2
+``hclk``, latest top register                157.6   113.4   89.8    2
 ===========================================  ======  ======  ======  ======
 
 Sources:
@@ -185,13 +186,18 @@ Sources:
    (``build/signoff/kolda_lsu/report.json``).
 2. The same run's sign-off, the smallest and largest register arrival in its
    list of clock sinks (``build/signoff/kolda_lsu/timing/func/*/sta.tsv``).
-3. An OpenSTA query in OpenROAD on the layout and the extracted parasitics of
-   the same sign-off run (``build/signoff/kolda_lsu/layout/final.odb`` and
-   ``parasitics/SS.spef``, ``TT.spef`` or ``FF.spef`` beside it), with the
-   libraries that the sign-off read, ``constraints/kolda_lsu.func.sdc`` and
-   propagated clocks: the midpoint of ``arrival_min_rise`` and
-   ``arrival_max_rise`` of each slice's ``clk`` pin. The same session gives
-   the sign-off means of the first row to within 0.1 ps.
+3. The project's clock report (``make -f flow/Makefile lsu-clock-report``
+   with ``CLOCK_DB`` the final database and ``CLOCK_SPEF_DIR`` the sign-off's
+   parasitics), one session a corner: flop arrivals, and each slice's clock
+   pin as the midpoint of its early and late arrival.
+
+The slices' own insertion (273.5, 204.4 and 165.0 ps in their views) puts
+their registers at 520.7 to 538.2 ps at the slow corner, 44.0 ps ahead of
+the spine's flops on average (36.0 ps typical, 29.7 ps fast). At the tree
+step of commit ecf431d the difference was +10.0 ps; it grew on the way to the
+final database, where the spine's branch means spread over 82.7 ps at the
+slow corner (23.7 ps at the tree step). The slice budgets below were derived
+for the earlier structure and have not been rederived for these arrivals.
 
 Slice pin order
 ---------------

@@ -193,7 +193,9 @@ timing run figures them.
        (commit ecf431d). On the tree step the slices then lie within 6 ps of
        the spine before the flow's repair and within 20.8 ps after it.
      - ``runs/kolda_lsu_clock_trunk.rst`` (tree step); flat timing of the
-       routed top not yet run
+       routed top after the ECO (``runs/kolda_lsu_eco_4.rst``): hold passes at
+       both corners (+5.3 ps fast), and the lower slices' ``output_min``
+       budgets still fail, by up to 48.9 ps (156.6 ps on the third top)
    * - R14
      - A gate is clocked ahead of its own registers by the gate and its
        subtree, and the register that launches its enable shares no clock
@@ -209,8 +211,14 @@ timing run figures them.
        16.8 ps.
      - medium
      - Open. After the repair on the global route three gate enables still
-       fail, by up to 5.8 ps (``fill_valid`` into ``u_fill_buffer.g_entry[3]``).
-     - ``runs/kolda_lsu_clock_trunk.rst`` (global route)
+       fail, by up to 5.8 ps (``fill_valid`` into ``u_fill_buffer.g_entry[3]``);
+       on the routed fourth top the head-group gates' enables fail by up to
+       86.6 ps. The ECO stage's setup repair (buffering of the enables'
+       30-load nets, sizing, threshold swaps) takes that to -22.3 ps in its
+       first round and -9.6 ps in its second, where 33 enables still miss
+       (28 link gates, 5 head-group gates).
+     - ``runs/kolda_lsu_clock_trunk.rst`` (global route);
+       ``runs/kolda_lsu_eco_4.rst`` (the routed top and both ECO rounds)
    * - R15
      - The stitcher runs after global placement and counts a gate's flops, or
        a region of a 60 by 92 um grid from the flops' own lower left corner,

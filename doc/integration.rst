@@ -6,15 +6,17 @@ block ``kolda_lsu``. The block holds the spine logic, three SRAM macros and
 four instances of the hardened bank slice ``kolda_slice``. It routes signals
 on M1 to M7 and uses M8 and M9 for power only, with its supply pins on M9.
 
-The figures below come from the third routed top, run ``kolda_lsu_routed_3``
-(flow commit 9b75462, ``runs/kolda_lsu_routed_3.rst``), built on the slice of
-run ``kolda_slice_growth_signoff`` (flow commit 19def49,
-``runs/kolda_slice_growth_signoff.rst``). The slice is signed off and the top
-is not: the top's sign-off fails the checks slack, clocks and electrical,
-which stand in ``signoff/pending`` with their figures. Each figure names its
+The figures below come from the top's final database, run
+``kolda_lsu_eco_4`` (the fourth routed top of flow commit ecf431d after the
+ECO's two rounds, ``runs/kolda_lsu_eco_4.rst``), built on the slice of run
+``kolda_slice_growth_signoff`` (flow commit 19def49,
+``runs/kolda_slice_growth_signoff.rst``), where a row names no other run. The
+slice is signed off and the top is not: the top's whole sign-off run ends in
+SIGNOFF OPEN, its one failure (setup -9.6 ps at 33 clock-gate enables)
+standing in ``signoff/pending``. Each figure names its
 run or the query that read it. The geometry query is a read-only OpenROAD
 session on that run's routed database
-(``build/flow/kolda_lsu/results/asap7/kolda_lsu/base/6_final.odb``, the file
+(``build/flow/kolda_lsu/results/asap7/kolda_lsu/eco2/6_final.odb``, the file
 that the run's sign-off judged), which lists the die, the pins, the supply
 pins and straps, the M6 blockages and the M6 tracks under them. Power and IR
 drop rest on the typical-only models of the SRAM macros and are estimates, and
@@ -104,7 +106,7 @@ supply on each of them. M8 and M9 repeat at M7's pitch of 10.8 um, each
 strap 1.6 um wide with 1.6 um between the VSS and VDD strap of a pair, so a
 chip grid on M9 at the same pitch and phase continues the block's. The
 figures are from the geometry query. The sign-off check ``grid`` of run
-``kolda_lsu_routed_3`` finds both nets fed and no pin or shape cut off.
+``kolda_lsu_eco_4`` finds both nets fed and no pin or shape cut off.
 
 Power and IR drop
 -----------------
@@ -123,8 +125,8 @@ Part                                            Power (mW)  Run
 top without the slices: cells, clock tree,      55.4        ``kolda_lsu_routed_3``, whole
 tag and lane-group macros                                   sign-off run
 one slice                                       37.44       ``kolda_slice_growth_signoff``
-unit (spine and four slices)                    205.1       ``kolda_lsu_routed_3``, run of
-                                                            power, ir and levels
+unit (spine and four slices)                    204.9       ``kolda_lsu_eco_4``, whole
+                                                            sign-off run
 ==============================================  ==========  ==============================
 
 At the typical corner's 0.7 V the unit draws about 293 mA on each rail, and
@@ -145,7 +147,8 @@ VSS    0.178%, 1.25 mV   1.171%, 8.20 mV   1.349%, 9.45 mV   54%
 
 The slice's figures are the sign-off check ``ir`` of run
 ``kolda_slice_growth_signoff`` (against its 1.0%), and the top's that of run
-``kolda_lsu_routed_3`` (against its 1.5%). The top's worst point on VDD lies
+``kolda_lsu_eco_4`` (against its 1.5%; run ``kolda_lsu_routed_3`` gave the
+same figures). The top's worst point on VDD lies
 in ``u_slice1`` at (222.872, 90.956) um and on VSS in ``u_slice3`` at
 (222.872, 279.436) um. The unit's figure is their sum, which is an upper
 bound, because the two worst points need not fall on the same place in the
@@ -168,16 +171,18 @@ assumption about their phase. Register traffic crosses between them by a
 request and acknowledge handshake and single status bits by two-flop
 synchronizers, inside the block. ``clk`` also clocks the four slices (2,808
 registers each), the tag macros and the lane-group macro. The register
-counts are those of the run's sign-off clock sinks.
+counts are the flip-flops in the run's clock report; sign-off counts 12,741
+``clk`` sinks, the 197 lock-up latches of the scan chains among them.
 
 The chip's tree must balance the block's ``clk`` and ``hclk`` pins to the
 block's insertion delay, the mean clock arrival at the top's own registers,
 because every port budget counts from it. The insertion of each clock at
 each corner, and the arrival at each slice's ``clk`` pin, are in one table in
 the budget manual, section "Clock insertion", with the run that measured
-them. The top's clock structure is being reworked, so these figures will
-change with the next run. The insertion assumes a ``BUFx2_ASAP7_75t_L``
-driving each clock pin.
+them (run ``kolda_lsu_eco_4``: 574.8, 439.5 and 361.0 ps for ``clk`` and
+157.0, 112.9 and 89.3 ps for ``hclk`` at the slow, typical and fast
+corners). The insertion assumes a ``BUFx2_ASAP7_75t_L`` driving each clock
+pin; the Liberty models state it without that driver (see "Views").
 
 Resets
 ------
@@ -233,7 +238,7 @@ full, and the microarchitecture manual (section "Reset") the sequence. The
 testbench's runs ``core_reset`` and ``fabric_reset`` assert each reset alone in
 mid-traffic, with an access in the first cycle after it ends, and
 ``reset_phases`` sweeps each assertion across register transfers. The
-sign-off of run ``kolda_lsu_routed_3`` passes all three on the routed netlist
+sign-off of run ``kolda_lsu_eco_4`` passes all three on the final netlist
 (check ``gatesim``).
 
 Scan
@@ -241,30 +246,33 @@ Scan
 
 Full scan covers every register except the two flops of the reset
 synchronizer. Each clock has its own chains, and no chain mixes clocks.
-Chains 0 to 15 are the slices' (chain 4k + j is chain j of ``u_slice``\ k),
-which pass through the top from its pins to the slices' pins through port
-buffers only. Chains 16 to 19 are the spine's ``clk`` chains and chain 20 is
-the ``hclk`` chain.
+Chains 0 to 15 begin in the slices (chain 4k + j is chain j of
+``u_slice``\ k): the top's ``scan_in`` port reaches the slice's pin through a
+port buffer, and the slice's ``scan_out`` pin feeds a segment of spine
+``clk`` flops through a lock-up latch beside the pin, whose last flop drives
+the top's ``scan_out`` port. Chains 16 to 19 are the spine's own ``clk``
+chains and chain 20 is the ``hclk`` chain. Hops between clock branches go
+through lock-up latches (``DLLx1``); the physical design manual (section
+"Scan") gives the order.
 
-The chain lengths are being rebalanced. The table below is that of the runs
-it names and is replaced whole by the next.
+==========  ======================  =====  =====  =======  ======================
+Chains      Level                   Clock  Flops  Inverts  Run
+==========  ======================  =====  =====  =======  ======================
+0 to 13     slice (702) and spine   clk    1,189  yes      ``kolda_lsu_routed_4``
+            segment (487)
+14, 15      slice (702) and spine   clk    1,188  no       ``kolda_lsu_routed_4``
+            segment (486)
+16 to 19    spine                   clk    1,188  no       ``kolda_lsu_routed_4``
+20          spine                   hclk   66     no       ``kolda_lsu_routed_4``
+==========  ======================  =====  =====  =======  ======================
 
-=======  =====  =====  =====  =======  ==============================
-Chains   Level  Clock  Flops  Inverts  Run
-=======  =====  =====  =====  =======  ==============================
-0 to 15  slice  clk    702    no       ``kolda_slice_growth_signoff``
-16, 17   spine  clk    3,136  no       ``kolda_lsu_routed_3``
-18, 19   spine  clk    3,135  yes      ``kolda_lsu_routed_3``
-20       spine  hclk   66     no       ``kolda_lsu_routed_3``
-=======  =====  =====  =====  =======  ==============================
-
-The slice's lengths are in its run record. The top's were traced on the
-routed database with the layout check's chain tracer
-(``scripts/check_floorplan.py``), which follows each chain from ``scan_in``
-to ``scan_out`` through repair's buffers and delay cells. Every scan flop
-has an inverting output, so a chain of odd length inverts from its
-``scan_in`` to its ``scan_out``. The scan shift check passes on all 21
-chains of the run (``runs/kolda_lsu_routed_3.rst``).
+A pattern takes 1,189 shift cycles. The lengths were traced on the fourth
+routed top by the scan shift check (``tests/scan/run.sh kolda_lsu``), which
+follows each chain from ``scan_in`` to ``scan_out`` through the routed
+netlists of the top and the slice, its buffers, delay cells and lock-up
+latches, and passes on all 21 chains (``runs/kolda_lsu_routed_4.rst``).
+Every scan flop has an inverting output and the latches do not invert, so a
+chain of odd length inverts from its ``scan_in`` to its ``scan_out``.
 
 =============  ==================================================
 Signal         Use
@@ -280,9 +288,8 @@ Signal         Use
 =============  ==================================================
 
 ``scan_en`` and ``test_mode`` are held low in functional operation. In shift
-mode the top's sign-off shows +5,402.8 ps of setup at the slow corner, and
-the same hold misses as in the functional mode (-48.0 ps at the slow corner,
--66.8 ps at the fast one), which are open (run ``kolda_lsu_routed_3``).
+mode the top's sign-off shows +4,554.9 ps of setup at the slow corner and
++12.1 ps of hold at the fast corner (run ``kolda_lsu_eco_4``).
 
 Texture bus tracks
 ------------------
@@ -307,9 +314,9 @@ period but 4.16 um off it. The channel between the rows
 (y = 180.936 to 189.072 um) holds no stripe. Its 126 M6 tracks are the
 top's, and the AHB-Lite pins on M6 stand on them.
 
-On run ``kolda_lsu_routed_3`` the layout check finds no signal wire of the
+On run ``kolda_lsu_eco_4`` the layout check finds no signal wire of the
 top in the 62 stripes and no M6 strap of the top inside one
-(``runs/kolda_lsu_routed_3.rst``), and on run ``kolda_slice_growth_signoff``
+(``runs/kolda_lsu_eco_4.rst``), and on run ``kolda_slice_growth_signoff``
 no wire of the slice in its 31 stripes, which hold 961 of its 2,817 M6
 tracks (``runs/kolda_slice_growth_signoff.rst``). The stripe positions and
 track counts are from the geometry query, and the physical design manual
@@ -319,54 +326,67 @@ Views
 -----
 
 Each level is handed over as GDS, abstract (LEF), Liberty at the slow, typical
-and fast corners, netlist, SPEF and SDC by mode, written from the routed
-database of its run (files ``6_final.*`` in
-``build/flow/kolda_slice/results/asap7/kolda_slice/base/`` and
-``build/flow/kolda_lsu/results/asap7/kolda_lsu/base/``) and from the
-constraints in ``constraints/``. The budgets and the pin order are in the
-budget manual. The GDS, database, slice LEF and slice Liberty files in
-``build/flow/`` are those that sign-off judged: their SHA-256 matches the
-inputs listed in the ``report.json`` of each run, and the top's netlist is
-byte for byte the one that the top's sign-off exported and checked.
+and fast corners (each with a ``_min`` file of the early clock-to-output
+arcs, read with ``read_liberty -min``), netlist, SPEF for each corner, SDC by
+mode and the mean clock arrival at the level's registers, written by ``make
+handoff`` into ``build/handoff/LEVEL/`` from the final database of each
+level: the slice's routed database
+(``build/flow/kolda_slice/results/asap7/kolda_slice/base/``) and the top's
+database after the ECO's second round
+(``build/flow/kolda_lsu/results/asap7/kolda_lsu/eco2/``). ``make signoff``
+calls it. The budgets and the pin order are in the budget manual, and the
+hand-off's run record (``runs/handoff_views.rst``) says how each view is
+written.
 
-What the views have been checked against so far, in runs
-``kolda_slice_growth_signoff`` and ``kolda_lsu_routed_3``:
+What the views have been checked against, in runs
+``kolda_slice_growth_signoff`` and ``kolda_lsu_eco_4``:
 
 ==============  ===================================  ====================================
 View            Slice (``kolda_slice``)              Top (``kolda_lsu``)
 ==============  ===================================  ====================================
-GDS             sign-off drc and lvs, and the top's  sign-off drc (no marker outside the
-                check ``levels`` finds that run on   stock blocks' classes, on 198
-                this file                            windows) and lvs (no short, no open,
-                                                     slices traced to their pins)
-abstract (LEF)  top sign-off, ``macros``: no         none yet
+GDS             sign-off drc and lvs, and the top's  sign-off drc and lvs
+                check ``levels`` finds that run on
+                this file
+abstract (LEF)  top sign-off, ``macros``: no         view check below
                 difference from the LEF that the
-                top was made with
-Liberty (slow,  top sign-off, ``macros``: pins as    none yet
-typical, fast)  in the LEF, and the top is timed
-                against them
+                top was made with; view check below
+Liberty (slow,  top sign-off, ``macros``: pins as    view check below
+typical, fast)  in the LEF; view check below
 netlist         read by the flat timing run          sign-off ``equiv`` against the
-                                                     synthesized netlist, ``gatesim``
-                                                     (eleven runs)
+                                                     synthesized netlist, ``gatesim``;
+                                                     read by the flat timing run
 SPEF            read by the flat timing run          read by the flat timing run
                                                      (sign-off extracts its own)
 SDC by mode     slice sign-off, ``sdc``              top sign-off, ``sdc``
 ==============  ===================================  ====================================
 
-Sign-off does not compare a block's Liberty with its layout. The flat timing
-run times the two levels' netlists and SPEF together (flat timing manual).
+The view check (``scripts/check_views.py``, run by ``make handoff``) reads the
+handed-over views back in fresh openroad and sta sessions with the platform,
+as chip integration reads them. On the views of run ``kolda_lsu_eco_4`` it
+passes 13 of 13 items at each level:
 
-A view check of its own reads the handed-over views back as chip integration
-reads them. It has not run yet, and its results are entered here from its
-run.
+==========================  ==================================  ==================================
+Check                       Slice                               Top
+==========================  ==================================  ==================================
+files                       18 of 18                            18 of 18
+LEF pins against netlist    1,498 and 1,498, same names and     2,841 and 2,841, same names and
+ports                       directions                          directions
+Liberty pins, six files     1,498 in each                       2,841 in each
+M6 tracks open in the LEF   961 of 2,817, as the layout check   1,922 of 5,783, as the layout check
+                            finds free                          finds free
+model against the routed    1,496 ports, largest difference     2,810 ports (2,809 for hold),
+level, slow and fast,       0.00 ps                             largest difference 0.00 ps
+setup and hold
+clock insertion (mean       ``clk`` 273.2, 204.2, 164.8         ``clk`` 566.7, 433.9, 357.0;
+register arrival), slow,                                        ``hclk`` 98.0, 80.4, 69.3
+typical, fast (ps)
+==========================  ==================================  ==================================
 
-========================  ================
-View                      View check (run)
-========================  ================
-slice GDS, LEF            not yet run
-slice Liberty             not yet run
-slice netlist, SPEF, SDC  not yet run
-top GDS, LEF              not yet run
-top Liberty               not yet run
-top netlist, SPEF, SDC    not yet run
-========================  ================
+The check fails on a hand-off folder whose LEF has lost a pin
+(``tests/cases/view_faults.py``). The typical corner's model is written but
+not timed against the routed level. The slice views that the top was built
+with (``build/flow/kolda_slice/views/``, written by
+``flow/kolda_slice/abstract.tcl``) still give the supply pins as plain inputs
+and were written after a derated timing (9 ps late at the outputs); the
+handed-over slice views are corrected, and the flat timing run, which reads
+the slice's netlist and SPEF, covers the difference.

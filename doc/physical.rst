@@ -96,8 +96,9 @@ manual). Along the 179.4 um of usable edge they are 0.1197 um apart, which is
 2.49 M4 tracks (0.048 um) or 1.87 M6 tracks (0.064 um). Every other pin goes
 on M6 where a track is at least two tracks clear of the reserved stripes and
 0.2 um clear of the straps, and the rest on M4, each at least two tracks from
-its neighbour on its layer. The result is 1,178 pins on M4 and 320 on M6. M4
-then carries about one pin in 3.2 tracks, and the lanes reach the band's
+its neighbour on its layer. The result is 1,193 pins on M4 and 305 on M6 (the
+signed-off slice's abstract, run kolda_slice_growth_signoff). M4 then carries
+about one pin in 3.1 tracks, and the lanes reach the band's
 registers without crossing. The stripes' routing obstruction runs to the
 die's edge, and a pin on the track next to it left the router no legal way
 in, which is why two tracks are kept clear.
@@ -167,8 +168,9 @@ use 70% of their 3,455 slots.
 The lower slices stand on a 192 nm grid above the core's edge, and the upper
 ones 24 nm off that grid: with the M4 and M6 tracks both on a 12 nm offset,
 this puts the M4 and M6 pins of all four slices on the top's tracks. The only
-plain channel, between the upper and lower slices, is 8.28 um, within the
-specification's 10 um. The 88 AHB-Lite and fabric clock and reset pins stand
+plain channel, between the upper and lower slices, is 8.14 um (the lower
+slices end at y = 180.936 um and the upper ones start at 189.072 um in the
+fourth routed top), within the specification's 10 um. The 88 AHB-Lite and fabric clock and reset pins stand
 on the left edge within that channel, on every other M4 and M6 track (62% of
 the 142 slots), and their wires reach the register block through it. Miss,
 fill and scan pins are on the top edge within the spine's width.
@@ -540,8 +542,8 @@ hit) meets the period after placement with no repair.
 Flops with an asynchronous reset pay about 45 ps for their scan mux at
 ``D``. The spine's control registers are of this kind (1,274 in the top).
 
-Top routing and the hold ECO
-----------------------------
+Top routing and the ECO
+-----------------------
 
 Global routing of the top gets ten extra passes and goes on with the
 overflow they leave (``-allow_congestion``); ``flow/kolda_lsu/pre_grt.tcl``
@@ -576,18 +578,37 @@ of the repair and legalization: the tree puts a gated branch's root buffer
 at its registers' centre and leaves the gate where placement put it, and on
 the second top one ICGx1 drove 45.9 fF over 38 um at 0.60 ns of slew.
 
-``make eco`` runs ``flow/kolda_lsu/eco.tcl`` on the routed top as the flow
-variant ``eco``: from the routed database and its extracted parasitics it puts
-``HB4xp67`` delay cells in front of each pin within the hold margin at the fast
-corner (scan inputs as many as they need, functional pins only as many as their
-setup slack at the slow corner allows less 20 ps), legalizes them with every
-other cell locked and a site free on each side, destroys the wires of the
-changed nets and of the cells within 1 um in the row, and routes
-incrementally (global, then detailed, with a retry on a pin without access),
-then fills; the flow's final report and GDS steps follow on the variant, and
-sign-off reads it with ``-D variant=eco``. Its trial on the slice stopped in
-detailed routing at a pin without access point (``runs/eco_trial.rst``), so
-the stage is not yet used.
+``make eco`` runs the ECO on the routed top in two rounds, each a flow
+variant of its own (``eco`` from the flow's routed top, ``eco2`` from
+``eco``), by the ``eco_round`` block of ``flow/Makefile``. In each round
+``flow/kolda_lsu/eco.tcl`` reads the base database with its extraction at
+the slow and fast corners and the functional constraints, notes the clock
+buffers whose sinks see more than 60 ps of slew at the slow corner (sign-off
+bounds clock slew at 60 ps at the typical corner, which reads about 10%
+lower), runs ``repair_design``, setup repair (threshold swaps, sizing, pin
+swaps, buffering and cloning) to a setup margin, hold repair to a hold margin
+on the kit's delay cells among others, delay cells on scan inputs in the
+shift constraints, and ``repair_design`` again; then the buffers and
+inverters that still drive a pin over its slew limit and the noted clock
+buffers go one size up. New and resized cells are legalized with every other
+cell locked, and the wires of every net whose pins changed or moved, and of
+every net that the base's router report names, are removed before an
+incremental global route. ``flow/kolda_lsu/eco_route.tcl`` then runs the
+router on the whole database with its own passes, every other wire kept; a
+session that stops on a pin without an access point (DRT-1231) names it, and
+the next session removes that net's wires too. The flow's final report and
+GDS follow, and ``flow/kolda_lsu/eco_timing.tcl`` times the base and the
+result in each mode at each corner.
+
+Changed nets are estimated, from their global route in the first round and
+from placement in the second (on an edited database repair stopped on a net
+whose global route reached one of its pins, RSZ-0074), and those estimates
+read setup 30 to 40 ps better than the routed extraction did, hence margins
+of 20 and 40 ps. The second round's hold margin of 20 ps over placement
+estimates gave 9,053 delay cells, most of them not needed: the first round
+had left 12 endpoints under 0 ps. The rounds' figures are in
+``runs/kolda_lsu_eco_4.rst``; sign-off reads the second round's database by
+default (``variant = "eco2"``).
 
 Slice SLVT swap
 ---------------

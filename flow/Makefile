@@ -93,44 +93,65 @@ lsu-route: slice-abstract
 lsu-final: slice-abstract
 	$(call final_stage,kolda_lsu,finish $(LSU_ROUTE_SETTINGS))
 
-# The ECO on the routed top, as the flow variant "eco": slew, setup and hold
-# repair on the extracted database (eco.tcl), detailed routing of the changed
-# nets alone (eco_route.tcl), the flow's own final report and GDS, and the
-# timing of the result in each mode and corner (eco_timing.tcl). A route round
-# that stops on a pin without an access point (DRT-1231) lists that pin, and
-# the next round routes the pin's net as well.
-LSU_ECO = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu/eco
-LSU_ECO_LOGS = $(WORK_ROOT)/kolda_lsu/logs/asap7/kolda_lsu/eco
+# The ECO on the routed top, in two rounds, each a flow variant of its own
+# ("eco" from the routed top, "eco2" from "eco"): slew, setup and hold repair
+# on the extracted database (eco.tcl), detailed routing with the changed
+# nets' wires removed and every other wire kept (eco_route.tcl), the flow's
+# own final report and GDS, and the timing of the database before and after
+# in each mode and corner (eco_timing.tcl, eight one-thread sessions side by
+# side). A route round that stops on a pin without an access point
+# (DRT-1231) lists that pin, and the next route routes the pin's net as well.
+# The setup margin covers the changed nets, which the edit session estimates
+# from their global route: on the fourth top global-route parasitics read the
+# clock gate enables' setup 80 ps better than the routed extraction did, and
+# after the first round, repaired to +14.0 ps on its estimate, the extracted
+# setup was -22.3 ps. Likewise hold, repaired to the flow's 10 ps margin, was
+# -7.2 ps at 12 request inputs after the first round, so the second round's
+# hold margin is 20 ps.
+LSU_WORK_RESULTS = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu
+LSU_WORK_REPORTS = $(WORK_ROOT)/kolda_lsu/reports/asap7/kolda_lsu
+LSU_WORK_LOGS = $(WORK_ROOT)/kolda_lsu/logs/asap7/kolda_lsu
 LSU_SIGNOFF_SPEF = $(ROOT)/build/signoff/kolda_lsu/parasitics
-eco_run = $(call orfs,kolda_lsu) FLOW_VARIANT=eco NUM_CORES=4 KOLDA_ECO_BASE=$(LSU_RESULTS)
-eco_timing = $(call orfs,kolda_lsu) FLOW_VARIANT=eco NUM_CORES=1 RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_timing.tcl
+eco_timing = $(call orfs,kolda_lsu) NUM_CORES=1 RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_timing.tcl
+
+# $(call eco_run,VARIANT,BASE VARIANT,BASE'S ROUTER REPORT,SETUP MARGIN,HOLD MARGIN,ESTIMATE)
+eco_run = $(call orfs,kolda_lsu) FLOW_VARIANT=$(1) NUM_CORES=8 KOLDA_ECO_BASE=$(LSU_WORK_RESULTS)/$(2) \
+	KOLDA_ECO_BASE_DRC=$(3) KOLDA_ECO_SETUP_MARGIN=$(4) HOLD_SLACK_MARGIN=$(5) KOLDA_ECO_ESTIMATE=$(6)
+
+# $(call eco_round,VARIANT,BASE VARIANT,BASE'S ROUTER REPORT,SETUP MARGIN,HOLD MARGIN,ESTIMATE)
+define eco_round
+	if [ ! -f $(LSU_WORK_RESULTS)/$(1)/6_final.gds ]; then \
+		mkdir -p $(LSU_WORK_RESULTS)/$(1) && rm -f $(LSU_WORK_RESULTS)/$(1)/eco_access_pins.txt $(LSU_WORK_RESULTS)/$(1)/6_1_fill.* && \
+		$(call eco_run,$(1),$(2),$(3),$(4),$(5),$(6)) KOLDA_ECO_SPEF=$(LSU_SIGNOFF_SPEF) RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco.tcl \
+			RUN_LOG_NAME_STEM=7_1_eco_edit run && \
+		for round in 1 2 3 4 5 6; do \
+			$(call eco_run,$(1),$(2),$(3),$(4),$(5),$(6)) RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route_$$round run && break; \
+			pin=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(LSU_WORK_LOGS)/$(1)/7_2_eco_route_$$round.log | tail -1 | cut -d' ' -f3); \
+			if [ -z "$$pin" ] || grep -qxF "$$pin" $(LSU_WORK_RESULTS)/$(1)/eco_access_pins.txt 2>/dev/null; then exit 1; fi; \
+			echo "$$pin" >> $(LSU_WORK_RESULTS)/$(1)/eco_access_pins.txt; \
+		done && \
+		test -f $(LSU_WORK_RESULTS)/$(1)/6_1_fill.odb && \
+		cp $(LSU_WORK_RESULTS)/$(1)/6_1_fill.sdc $(LSU_WORK_RESULTS)/$(1)/6_final.sdc && \
+		$(call orfs,kolda_lsu) FLOW_VARIANT=$(1) do-6_report do-gds && \
+		pids=""; \
+		for mode in func shift; do \
+			for corner in slow fast; do \
+				for label in before after; do \
+					if [ $$label = before ]; then folder=$(LSU_WORK_RESULTS)/$(2); else folder=$(LSU_WORK_RESULTS)/$(1); fi; \
+					$(eco_timing) FLOW_VARIANT=$(1) KOLDA_ECO_ODB=$$folder/6_final.odb KOLDA_ECO_SPEF=$$folder/6_final.spef \
+						KOLDA_ECO_LABEL=$$label KOLDA_MODE=$$mode CORNERS=$$corner \
+						RUN_LOG_NAME_STEM=7_3_eco_$${label}_$${mode}_$$corner run > /dev/null & pids="$$pids $$!"; \
+				done; \
+			done; \
+		done; \
+		for pid in $$pids; do wait $$pid || exit 1; done; \
+	fi
+endef
 
 lsu-eco: lsu-final
 	$(call stages,check,kolda_lsu)
-	if [ ! -f $(LSU_ECO)/6_final.gds ]; then \
-		mkdir -p $(LSU_ECO) && rm -f $(LSU_ECO)/eco_access_pins.txt $(LSU_ECO)/6_1_fill.* && \
-		$(eco_run) KOLDA_ECO_SPEF=$(LSU_SIGNOFF_SPEF) RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco.tcl \
-			RUN_LOG_NAME_STEM=7_1_eco_edit run && \
-		for round in 1 2 3 4 5 6; do \
-			$(eco_run) RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route_$$round run && break; \
-			pin=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(LSU_ECO_LOGS)/7_2_eco_route_$$round.log | tail -1 | cut -d' ' -f3); \
-			if [ -z "$$pin" ] || grep -qxF "$$pin" $(LSU_ECO)/eco_access_pins.txt 2>/dev/null; then exit 1; fi; \
-			echo "$$pin" >> $(LSU_ECO)/eco_access_pins.txt; \
-		done && \
-		test -f $(LSU_ECO)/6_1_fill.odb && \
-		cp $(LSU_ECO)/6_1_fill.sdc $(LSU_ECO)/6_final.sdc && \
-		$(call orfs,kolda_lsu) FLOW_VARIANT=eco do-6_report do-gds && \
-		for mode in func shift; do \
-			for corner in slow fast; do \
-				$(eco_timing) KOLDA_ECO_ODB=$(LSU_RESULTS)/6_final.odb KOLDA_ECO_SPEF=$(LSU_RESULTS)/6_final.spef \
-					KOLDA_ECO_LABEL=before KOLDA_MODE=$$mode CORNERS=$$corner \
-					RUN_LOG_NAME_STEM=7_3_eco_before_$${mode}_$$corner run && \
-				$(eco_timing) KOLDA_ECO_ODB=$(LSU_ECO)/6_final.odb KOLDA_ECO_SPEF=$(LSU_ECO)/6_final.spef \
-					KOLDA_ECO_LABEL=after KOLDA_MODE=$$mode CORNERS=$$corner \
-					RUN_LOG_NAME_STEM=7_3_eco_after_$${mode}_$$corner run || exit 1; \
-			done; \
-		done; \
-	fi
+	$(call eco_round,eco,base,$(LSU_WORK_REPORTS)/base/5_route_drc.rpt,20,10,global_routing)
+	$(call eco_round,eco2,eco,$(LSU_WORK_REPORTS)/eco/eco_route_drc.rpt,40,20,placement)
 	$(call stages,stamp,kolda_lsu)
 
 # placed timing at the slow corner, in each mode

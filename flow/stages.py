@@ -92,8 +92,8 @@ UNNUMBERED = {"1": ["clock_period.txt", "mem.json", "synth_*"], "5": ["route.gui
               "6": ["klayout*", "final_*", "*.gds", "*.lyt"]}
 
 
-# stages whose results are a flow variant of their own
-VARIANTS = {"7": "eco"}
+# stages whose results are flow variants of their own (the ECO's two rounds)
+VARIANTS = {"7": ["eco", "eco2"]}
 
 
 def stage_outputs(level, work, stage):
@@ -105,8 +105,9 @@ def stage_outputs(level, work, stage):
         outputs += sorted(base.glob(f"{stage}_*"))
         for pattern in UNNUMBERED.get(stage, []):
             outputs += sorted(base.glob(pattern))
-        if stage in VARIANTS and (base.parent / VARIANTS[stage]).exists():
-            outputs.append(base.parent / VARIANTS[stage])
+        for variant in VARIANTS.get(stage, []):
+            if (base.parent / variant).exists():
+                outputs.append(base.parent / variant)
     # a file can match a numbered and an unnamed pattern (6_1_merged.gds)
     return sorted(set(outputs))
 

@@ -2,10 +2,11 @@ include = "signoff/kolda_lsu.limits.toml"
 design = "designs/kolda_lsu.json"
 patience = 4
 
-# The layout of the flow's own run ("base"); "-D variant=eco" reads the hold
-# ECO's layout (make eco).
+# The layout of the ECO's second round ("eco2", make eco), the top's final
+# database; "-D variant=base" reads the flow's own routed top and
+# "-D variant=eco" the ECO's first round.
 [vars]
-variant = "base"
+variant = "eco2"
 
 [files]
 synth = "build/flow/kolda_lsu/results/asap7/kolda_lsu/base/1_2_yosys.v"

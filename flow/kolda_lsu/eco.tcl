@@ -13,8 +13,16 @@ global_route -start_incremental
 # Repair estimates each net that it changes from the source set here, and
 # without one such a net gets no wire at all (EST-0027). Every net is
 # therefore estimated from its global route first, and the extracted
-# parasitics then replace those estimates for the nets as they stand.
-estimate_parasitics -global_routing
+# parasitics then replace those estimates for the nets as they stand. On a
+# database that an ECO round has already edited, repair stopped on a net that
+# the round had routed again (RSZ-0074: its global route found to reach 1 of
+# its pins), so a later round (KOLDA_ECO_ESTIMATE=placement) estimates from
+# placement instead.
+if {[env_var_equals KOLDA_ECO_ESTIMATE placement]} {
+    estimate_parasitics -placement
+} else {
+    estimate_parasitics -global_routing
+}
 
 # sign-off's parasitics where they belong to this very database
 set parasitics $::env(KOLDA_ECO_BASE)/6_final.spef
@@ -63,11 +71,45 @@ foreach net [$block getNets] {
     }
 }
 
+# Clock leaves. Sign-off bounds the clock slew at the typical corner (60 ps);
+# this session loads the slow and fast corners, where the slow corner's slew
+# reads about 10% above the typical one (67.8 against 61.8 ps at the fourth
+# routed top's worst clock pin). Each clock buffer whose sinks see more than
+# 60 ps at the slow corner takes the next larger buffer, with its threshold
+# voltage kept. They are found here and replaced after the repairs: a cell
+# replaced outside repair leaves the parasitics estimator in a state that
+# repair and estimation refuse (EST-0104).
+set larger {BUFx2 BUFx3 BUFx3 BUFx4f BUFx4 BUFx4f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx8
+    BUFx8 BUFx10 BUFx10 BUFx12 BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
+set leaves [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 60.0} {
+        continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set name [get_full_name $inst]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} [get_property $inst ref_name] -> size vt]} {
+        utl::report "eco: clock pin [get_full_name $pin] at [format %.1f $slew] ps behind [get_property $inst ref_name], not a buffer; left"
+        continue
+    }
+    dict set leaves $name [list $size $vt $slew]
+}
+
 # slew and load
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
-# setup by sizing, threshold and pin swaps, which add no nets
-repair_timing -setup -sequence "vt_swap,sizeup,swap" -skip_buffer_removal -skip_last_gasp
+# Setup by threshold swaps, sizing, pin swaps, buffering and gate cloning.
+# The worst paths of the fourth routed top end at clock gate enables that fan
+# out to 30 gates through one buffer (review R14), which only buffering
+# mends. Changed nets are estimated from their global route, which read
+# setup better than extraction did on the third top, hence the margin.
+repair_timing -setup -setup_margin $::env(KOLDA_ECO_SETUP_MARGIN) -repair_tns 100 \
+    -sequence "vt_swap,sizeup,swap,buffer,clone" -skip_buffer_removal -skip_last_gasp
 
 # hold, with the flow's margin, on the kit's delay cells among others
 set margin $::env(HOLD_SLACK_MARGIN)
@@ -86,6 +128,67 @@ set_propagated_clock [all_clocks]
 kolda_eco_timing "repaired shift" fast
 kolda_scan_hold HB4xp67_ASAP7_75t_L 30.0 $margin
 kolda_eco_timing "repaired shift" fast
+
+# Slew once more: on the fourth top 80 pins were over their slew limit after
+# the repairs above.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set sdc_mode func
+read_sdc $::env(KOLDA_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    kolda_eco_timing "slew repaired func" $corner
+}
+
+# Drivers that still leave a pin over its slew limit. On the fourth top these
+# were scan enable buffers with 60 to 70 loads and inverters into long
+# wires to the slices' pins, which repair_design left as they were (26 pins
+# before the ECO, 22 after its two passes; the cause was not traced). Each
+# such buffer or inverter takes the next larger size.
+set inverters {INVx1 INVx2 INVx2 INVx3 INVx3 INVx4 INVx4 INVx5 INVx5 INVx6 INVx6 INVx8
+    INVx8 INVx11 INVx11 INVx13}
+set drivers [dict create]
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name slack]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    if {[llength $pin] != 1} {
+        continue
+    }
+    dict set drivers [get_full_name [get_cells -of_objects $pin]] $slack
+}
+dict for {name slack} $drivers {
+    set master [get_property [get_cells $name] ref_name]
+    if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size vt] && [dict exists $larger $size]} {
+        set new [dict get $larger $size]_ASAP7_75t_$vt
+    } elseif {[regexp {^(INVx[0-9]+)_ASAP7_75t_(\w+)$} $master -> size vt] && [dict exists $inverters $size]} {
+        set new [dict get $inverters $size]_ASAP7_75t_$vt
+    } else {
+        utl::report "eco: slew driver $name ($master, slack $slack) is no buffer or inverter with a larger size; left"
+        continue
+    }
+    replace_cell [get_cells $name] $new
+    utl::report "eco: slew driver $name from $master to $new (slack $slack)"
+}
+
+# the clock leaves found at the start
+dict for {name entry} $leaves {
+    lassign $entry size vt slew
+    if {![dict exists $larger $size]} {
+        utl::report "eco: clock buffer $name ($size) has no larger buffer; left"
+        continue
+    }
+    set master [dict get $larger $size]_ASAP7_75t_$vt
+    replace_cell [get_cells $name] $master
+    utl::report "eco: clock buffer $name from $size to $master (slowest sink [format %.1f $slew] ps)"
+}
 
 # New and resized cells. A swap to another threshold voltage keeps the
 # cell's layout and pins, so such a cell stays where it is with its wires.
@@ -165,6 +268,22 @@ foreach inst [$block getInsts] {
             lappend touched [$net getName]
         }
     }
+}
+# Nets that the routed database's own router report names (shorts and
+# spacing markers left after its last pass) are routed again as well.
+set marked {}
+if {[env_var_exists_and_non_empty KOLDA_ECO_BASE_DRC]} {
+    if {![file exists $::env(KOLDA_ECO_BASE_DRC)]} {
+        error "eco: no router report $::env(KOLDA_ECO_BASE_DRC)"
+    }
+    set channel [open $::env(KOLDA_ECO_BASE_DRC)]
+    foreach {all name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+        lappend marked [string map {\\ ""} $name]
+    }
+    close $channel
+    set marked [lsort -unique $marked]
+    utl::report "eco: [llength $marked] nets named in the routed database's router report"
+    lappend touched {*}$marked
 }
 set touched [lsort -unique $touched]
 utl::report "eco: [llength $touched] nets changed, wires of [kolda_eco_destroy_wires $block $touched] destroyed"

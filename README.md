@@ -15,27 +15,20 @@ hardened bank slice `kolda_slice`, each with four SRAM macros.
 **The slice is signed off; the unit is not.** `kolda_slice` passed a whole
 `signoff` run (SIGNOFF PASS) on the flow of commit 19def49 (floorplan growth
 1.20 and the SLVT swap before its final report), whose RTL is the frozen RTL
-of commit f03d1f3. The top was rebuilt on that slice a third time by the
-flow of commit 9b75462, which merges the upper slices' responses in the
-upper half of the spine: global routing ends with no overflow and detailed
-routing with no violation (run `kolda_lsu_routed_3`). A whole `signoff` run
-on that top (`runs/kolda_lsu_routed_3.rst`) fails slack, clocks and
-electrical; routing, drc, lvs and IR drop now pass. Failures are listed in
-`signoff/pending`. Other figures name their runs.
+of commit f03d1f3. The top `kolda_lsu` reaches **SIGNOFF OPEN**: a whole
+`signoff` run on its final database passes 28 checks, and the one failure,
+setup -9.6 ps at 33 clock-gate enables in the functional mode at the slow
+corner, stands in `signoff/pending` (run `kolda_lsu_eco_4`,
+`runs/kolda_lsu_eco_4.rst`, on the flow of this README's commit).
 
-The flow of commit ecf431d builds the top's clock as a designed structure
-(an H-tree trunk to eight spine regions, clock gates cloned by region,
-branches balanced at their roots, slices fed from the trunk), orders the scan
-chains by clock branch with lock-up latches and balances them to 1,189
-flops, gives the core reset a tree of its own, keeps rows 4 um from the
-macros and repairs after global routing. Its tree step meets the clock
-figures that the third top's slack and clocks failures called for
-(`runs/kolda_lsu_clock_trunk.rst`). The fourth top, routed by that flow
-(`runs/kolda_lsu_routed_4.rst`), reads -86.6 ps of setup and -32.2 ps of
-hold in OpenSTA on the flow's extraction, against -154.4 ps and -66.8 ps at
-the third top's sign-off, and its router left 4 M6 shorts at the right
-slices' pin edge. Sign-off has not been run on it, so the sign-off figures
-in the table below are still the third top's.
+The top's final database comes from the fourth routed top (run
+`kolda_lsu_routed_4`, flow of commit ecf431d: a designed clock structure,
+scan chains ordered by clock branch with lock-up latches and balanced to
+1,189 flops, a reset tree, repair after global routing) through the ECO
+stage's two rounds (`make eco`): setup from -86.6 to -22.3 to -9.6 ps, hold
+at the fast corner from -32.2 ps to +12.1 ps, 26 slew pins and 7 clock-slew
+pins to none, and the router's 4 shorts to none. The figures in the table
+below are from that whole run unless a row names another.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -43,15 +36,18 @@ in the table below are still the third top's.
 | hit latency within 9 cycles, every slice | 8, 8, 8, 8 cycles (slices 0 to 3) | `signoff`, run `latency` |
 | hits at one line a cycle with every CAM entry outstanding | 1.00 lines a cycle | run `outstanding` |
 | coverage 90% of lines and branches | top 716 of 716 lines, 280 of 280 branches; slice 48 of 48, 13 of 13 | `signoff --only coverage`, in CI (commit a604be3) |
-| testbench catches mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants`, in CI (commit a604be3) |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 20 of 20 (this draw); slice 30 of 30 and 20 of 20 | `kolda_lsu_eco_4`; CI (commit a604be3) |
 | slice timing at both corners, both modes | setup +6.9 ps, hold +7.1 ps | `runs/kolda_slice_growth_signoff.rst` |
-| top timing at both corners, both modes | setup -154.4 ps (730 endpoints); hold -48.0 ps at the slow corner, -66.8 ps at the fast one (25 and 619 endpoints) | `runs/kolda_lsu_routed_3.rst` |
-| static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.4 mW; top 1.08% (VDD), 1.17% (VSS) at 205.1 mW | `runs/kolda_slice_growth_signoff.rst`; `runs/kolda_lsu_routed_3.rst` |
+| top timing at both corners, both modes | setup -9.6 ps (func, slow; 33 clock-gate enables); hold +12.1 ps (fast); shift mode passes | `runs/kolda_lsu_eco_4.rst` |
+| top clocks: port skew, clock slew 60 ps | port skew 43.5 ps (bar 58.8 ps); clock slew 52.3 ps at the typical corner | same |
+| no slew, capacitance or fanout miss | none at any corner | same |
+| static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.4 mW; top 1.08% (VDD), 1.17% (VSS) at 204.9 mW (estimates) | `runs/kolda_slice_growth_signoff.rst`; `runs/kolda_lsu_eco_4.rst` |
 | slice utilization 46% (routed) | 46.34% of 6,170 um2 | `scripts/check_floorplan.py --routed`; `runs/kolda_slice_growth_signoff.rst` |
-| a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them; the routed top has no wire in the 62 stripes | same; `runs/kolda_lsu_routed_3.rst` |
-| SLVT at most 25% of cells a level | slice 0.30%, top 0.49% (both routed) | same |
-| about 94,000 placed cells in all (estimates) | slice 22,033 logic cells routed; top 71,474 logic cells routed (8,359 of them from the tree step's hold repair and scan-input pass) | `runs/runs.csv` |
-| top through routing and sign-off | GDS with no routing violation, no global-route overflow; whole sign-off run: routing, drc, lvs, IR drop pass; slack, clocks, electrical fail | `runs/kolda_lsu_routed_3.rst` |
+| a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them; the top has no wire in its 62 stripes; the abstracts leave 961 and 1,922 tracks open | same; `runs/kolda_lsu_eco_4.rst` |
+| SLVT at most 25% of cells a level | slice 0.30%, top 0.61% (456 of 74,423 cells) | `make own-checks` on the final databases; `runs/kolda_lsu_eco_4.rst` |
+| about 94,000 placed cells in all (estimates) | slice 22,033 logic cells; top 74,423 placed cells (63,696 before the ECO) | `runs/kolda_lsu_eco_4.rst` |
+| flat timing in four orientations, both modes, both corners | 145 of 160 checks pass: setup -9.6 ps as above; 13 slice pin budgets fail (lower slices' `output_min` by up to 48.9 ps while the flat hold passes) | `runs/kolda_lsu_eco_4.rst` |
+| hand-off views read back | 13 of 13 items at each level | same |
 
 ## Status
 
@@ -65,82 +61,57 @@ Closed:
 - RTL of every unit at full size, the testbench (eleven runs), constraints
   by mode. The RTL is frozen at commit f03d1f3 (the plan's "RTL freeze"
   section says what may change it).
-- `kolda_slice` from synthesis to GDS and its hand-off views (abstract LEF
-  with the M6 stripes open, Liberty for each corner written in a session of
-  its own, netlist, SPEF, SDC, the mean clock arrival of its registers), and
-  SIGNOFF PASS on it, recorded in `runs/signoff.csv`. Its floorplan growth
-  is 1.20, which gives the specification's utilization (46.34%), and a
-  scripted SLVT swap on the routed database closes the last setup and slew
-  misses without moving a cell or a wire (three cells).
-- Coverage of both levels in CI, the four-state check, the scan shift check
-  of the routed slice (four chains of 702) and of the routed top (all 21
-  chains), the layout checks of the routed slice.
-- The top's tree step ends again: hold repair may use the kit's delay cells,
-  and scan inputs left short get delay cells of their own; on the placed top
-  that took 6,434 repair cells and 979 scan-input cells and left -28.5 ps of hold on functional pins
-  (`runs/kolda_lsu_clock_tree.rst`).
-- Every scan flop of the top is in a chain: the stitcher follows the buffer
-  that placement can put between a scan mux and its flop (chains 16 to 19 of
-  3,135 or 3,136 flops, 20 of 66; the scan shift check passes on the third
-  routed top). The 29 AHB inputs that nothing reads are allowed with their
-  reason, and sign-off's structure check passes.
-- The top routes clean. The writeback's OR of the four slices' responses is
-  split at the floorplan so that the upper slices' bits meet in the upper
-  half (`flow/kolda_lsu/response_merge.tcl`); global routing then ends with
-  no overflow (466 tracks before) and detailed routing with no violation
-  after 23 passes (7,387 after three before). Sign-off's routing, drc and
-  lvs checks pass on the third top (`runs/kolda_lsu_routed_3.rst`).
-- Top static IR drop within 1.5%: 1.08% (VDD) and 1.17% (VSS) with M8 and
-  M9 at 10.8 um (2.36% and 2.39% at 32.4 um).
+- `kolda_slice` from synthesis to GDS and its hand-off views, and SIGNOFF
+  PASS on it, recorded in `runs/signoff.csv`.
+- The top's clock structure (`doc/physical.rst`, "Clocking";
+  `runs/kolda_lsu_clock_trunk.rst`): branch spread 23.7 / 20.9 / 23.9 ps at
+  the tree step; on the final top sign-off's clocks check passes.
+- Scan: 21 chains, 1,189 shift cycles a pattern, lock-up latches between
+  clock branches; the scan shift check passes on all chains of the final top.
+- Top routing, drc, lvs, IR drop, power, electrical and clocks pass in the
+  whole sign-off run of the final top (`runs/kolda_lsu_eco_4.rst`).
+- The ECO stage (`make eco`) runs to GDS on the top in two rounds
+  (`runs/kolda_lsu_eco_4.rst`).
+- The layout check (14 of 14), the four-state check and the scan shift check
+  pass on the final top; the hand-off views of both levels and their check
+  (`make handoff`).
 
 Open:
 
-- The top's sign-off. A whole run on the third routed top
-  (`runs/kolda_lsu_routed_3.rst`) fails slack, clocks and electrical; its
-  verdict was SIGNOFF FAIL also because four pending rows written for the
-  second top no longer matched a failure (removed since) and because the
-  slice's GDS had been merged again in that work folder with new header
-  time stamps (the same layout), so levels found no slice run of that file;
-  with the signed-off file copied back and the rows removed, runs of power,
-  ir, levels, routing, drc and lvs pass. No whole run has yet given
-  SIGNOFF OPEN on a top. Each failure is a row
-  in `signoff/pending`.
-- Top timing: setup -154.4 ps, worst from the request buffer's head mask
-  into `u_issue_arbiter.co_mask` through 11 gates, 8 buffers and a hold
-  delay cell (730 endpoints); hold -48.0 ps at the slow corner and
-  -66.8 ps at the fast one, worst from the lower slices' responses into the
-  writeback register (25 and 619 endpoints); 242 slew pins at the slow
-  corner (worst 0.459 ns); clock port skew 76.4 ps against 58.8 ps at five
-  writeback registers and clock slew 69.6 ps against 60 ps at 25 pins. The
-  third top's flow had its repair after global routing off; the flow now
-  has it on. The third top's tree step took 7,631 hold cells (2,985 with the
-  new clock structure).
-  Flat timing (`scripts/flat_timing.sh`) fails 27 of 160 checks on the third
-  top: the setup and hold above, the lower slices' response hold budgets (up
-  to 156.6 ps over), the upper slices' scan-input hold budgets (up to
-  69.3 ps short) and one slice scan-input setup budget (43.5 ps over).
-- Fourth top (`runs/kolda_lsu_routed_4.rst`): sign-off not run; 4 router
-  shorts on M6 at the right slices' pin edge; setup -86.6 ps at the request
-  buffer's head-group clock-gate enables, which the gates see a gate and a
-  subtree ahead of their registers (review R14); hold -32.2 ps at the fast
-  corner; 26 slew pins at the slow corner. The ECO stage's routing on the
-  top has not yet finished (`runs/kolda_lsu_eco.rst`).
-- The layout check's keep-outs failed on the third top (690 cells); on the
-  fourth top every layout check passes (`runs/kolda_lsu_routed_4.rst`).
-- The ECO stage (`make eco`) repairs setup, hold and slew on the routed top
-  (on the third top: setup to +0.1 ps, hold to +10.0 ps, slew to 0, all
-  estimated before routing, with 2,279 cells), but the routing of its 8,213
-  touched nets was stopped at a 16 GB cap in its first pass
-  (`runs/kolda_lsu_eco.rst`), so it is not used yet.
-- Two mutants survive at the top (the writeback load enable and the fill
-  check's live term of entry 0); the verification manual argues both
+- Top setup: -9.6 ps at 33 clock-gate enables (28 of the group store's link
+  gates, 5 of the request buffer's head-group gates). A gate sees its clock a
+  gate and a subtree ahead of its registers (review R14); each ECO round
+  closes part of it, against estimates that read the changed nets 30 to 40 ps
+  better than extraction. The unit is therefore not signed off.
+- Clock balance on the routed databases: the branch means spread over
+  82.7 ps at the slow corner and the spine trails the slices by 44.0 ps
+  (bars 30 and 15 ps, met at the tree step with 23.7 and +10.0 ps); the
+  change came with the routed extraction (`runs/kolda_lsu_eco_4.rst`,
+  "Clock figures on the routed databases").
+- The ECO's second round used a 20 ps hold margin over placement estimates
+  and added 9,053 hold delay cells where 12 endpoints were short (14% of the
+  top's cells); a better-aimed round is open. Each ECO route is stopped once
+  or twice by DRT-1231 on scan enable pins that the edits did not touch.
+- Flat timing: the slices' written pin budgets do not follow the new clock
+  structure (lower slices' `output_min` up to 48.9 ps over, `scan_out`
+  `output_max` and `u_slice0` `scan_in[0]` `input_max`); the budget manual
+  has not been rederived.
+- The top was built on slice views that give the supply pins as inputs and
+  read the outputs 9 ps late (the handed-over views are corrected); flat
+  timing covers the difference.
+- Review R15 (257 latch-free hops between a gate and its clone, covered by
+  hold cells) is open.
+- Release 1.0 (one `make release` from a fresh clone, recorded in
+  `runs/release_1_0.rst`) has not been made.
+- Two mutants survive at the top in CI's draw (the writeback load enable and
+  the fill check's live term of entry 0); the verification manual argues both
   equivalent, without a formal proof. A third (the issue hold of held groups)
   is proved equivalent by k-induction (`tests/spine/issue_hold.sby`).
-- Size: 71,474 logic cells in the third routed top (63,696 in the fourth)
-  and 22,033 in each routed slice, 159,606 in all, against the estimate of about 94,000, because the
-  spine holds about 12,600 flip-flops of storage that the plan fixes and the
-  top's tree step added 8,359 hold and scan-input delay cells. `MISS_LINES`
-  is kept at 16 (the plan says why).
+- Size: 74,423 placed cells in the final top and 22,033 in each slice,
+  162,555 in all, against the estimate of about 94,000, because the spine
+  holds about 12,600 flip-flops of storage that the plan fixes and the top's
+  tree step and the ECO left 13,433 hold and scan-input delay cells. `MISS_LINES` is kept
+  at 16 (the plan says why).
 
 ## Using the repository
 
@@ -161,8 +132,9 @@ Other targets:
 | `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
 | `make place` | both levels through placement |
 | `make route` | both levels to GDS, with the slice's hand-off views |
-| `make eco` | the ECO on the routed top (slew, setup and hold repair, then routing of the changed nets), as the flow variant `eco` (`TOP_VARIANT=eco` makes sign-off, the own checks and the hand-off read it) |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff` on both, the own checks, flat timing and the hand-off views |
+| `make eco` | the ECO on the routed top in two rounds (flow variants `eco` and `eco2`: slew, setup and hold repair, then routing with the changed nets' wires removed); `eco2` is the top's final database, which sign-off, the own checks, flat timing and the hand-off read by default (`TOP_VARIANT=base` reads the flow's routed top) |
+| `make signoff` | both levels from a clean checkout to GDS, the ECO included, then `signoff` on both (the slice's beside the top's flow, logs in `build/signoff/LEVEL.log`), the own checks, flat timing and the hand-off views |
+| `make release` | `make signoff`, then `signoff run --release` on each level that passed |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels into `build/handoff/`, read back by `scripts/check_views.py` |
 | `make -f flow/Makefile lsu-clock-report` | the top's clock figures at each corner (branch means, spine against slices, clock slew) |
 | `make own-checks` | four-state, scan shift and layout checks on the routed databases |
