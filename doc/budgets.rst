@@ -65,11 +65,12 @@ The reference of every budget is the mean clock arrival over the top's own
 registers of its clock, each register counted at the midpoint of its early
 and late arrival, as the sign-off command computes it. Its figures are in
 "Clock insertion". Sign-off also holds every register on a port path within
-5% of the period of that mean. On run ``kolda_lsu_routed_3`` five of the
-6,201 ``clk`` port registers lie up to 76.4 ps from it at the slow corner,
-against 58.8 ps (worst ``u_writeback.wb_data[979]`` at 611.6 ps against
-535.3 ps), and every ``hclk`` port register lies within 1.8 ps (sign-off
-check ``clocks`` of that run, ``runs/kolda_lsu_routed_3.rst``).
+5% of the period of that mean. On run ``kolda_lsu_eco_4`` every one of the
+6,210 ``clk`` port registers lies within 43.5 ps of it at the slow corner,
+against 58.8 ps (worst ``u_request_buffer.g_queue[0].fields[505]`` at
+618.3 ps against 574.8 ps), and every ``hclk`` port register within 0.6 ps
+(sign-off check ``clocks`` of that run, ``runs/kolda_lsu_eco_4.rst``; on the
+third top five registers had been up to 76.4 ps off).
 
 Slice budgets
 -------------
@@ -123,25 +124,28 @@ corner and +7.1 ps of hold at the fast one
 (``runs/kolda_slice_growth_signoff.rst``).
 
 The top is held to them by the flat timing run (``scripts/flat_timing.sh``,
-whose checks the flat timing manual describes). On run ``kolda_lsu_routed_3``
-the flat run fails 27 of its 160 checks, of which these are budget checks
-(``runs/kolda_lsu_routed_3.rst``):
+whose checks the flat timing manual describes). On run ``kolda_lsu_eco_4``
+the flat run fails 15 of its 160 checks (27 on run ``kolda_lsu_routed_3``), of
+which these are budget checks (``runs/kolda_lsu_eco_4.rst``):
 
 ===================  =========================  ==========================
 Check                Pins                       Worst on this run
 ===================  =========================  ==========================
-``output_min``       ``rsp_data`` of the lower  up to 156.6 ps over
-                     slices
-``input_min``        ``scan_in`` of the upper   up to 69.3 ps short
-                     slices
-``input_max``        ``scan_in`` of             43.5 ps over
-                     ``u_slice0``
+``output_min``       ``rsp_data`` of the lower  up to 48.9 ps over
+                     slices                     (156.6 ps on the third top)
+``output_max``       ``scan_out`` of every      276.2 to 283.8 ps against
+                     slice, 4 pins each         at least 352.8 ps
+``input_max``        ``scan_in[0]`` of          880.4 ps against at most
+                     ``u_slice0``               823.2 ps
 ===================  =========================  ==========================
 
-The writeback register, which captures the responses, is clocked up to 611.6
-ps after the ``clk`` pin at the slow corner. The lower slices receive the
-clock at their pins at 169.4 and 132.4 ps and reach their own registers about
-296 ps later, so the top asks them to hold ``rsp_data`` past their reference.
+The upper slices' ``scan_in`` hold budgets, short by up to 69.3 ps on the
+third top, now pass. The budgets were derived for the clock arrivals of the
+third top and have not been rederived for the designed clock structure, in
+which the slices' registers lead the spine's by 44.0 ps at the slow corner
+("Clock insertion"); the flat timing itself holds at both corners (+5.3 ps at
+the fast one), so the ``output_min`` failures are the budgets', not the
+unit's.
 The functional-mode scan budgets do not add up: a top ``scan_in`` pin has
 470.4 ps from outside and leads through a port buffer, with no register, to a
 slice pin whose budget of 823.2 ps counts from the slice's own reference.
