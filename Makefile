@@ -77,9 +77,9 @@ place:
 route:
 	$(MAKE) -f flow/Makefile lsu-final
 
-# the ECO on the routed top, in two rounds (flow variants eco and eco2); the
-# second round's database is the top's final one, which sign-off, the own
-# checks, flat timing and the hand-off read by default (TOP_VARIANT=eco2;
+# the ECO on the routed top, in three rounds (flow variants eco, eco2 and
+# eco3); the third round's database is the top's final one, which sign-off,
+# the own checks, flat timing and the hand-off read by default (TOP_VARIANT=eco3;
 # TOP_VARIANT=base reads the flow's own routed top)
 eco:
 	$(MAKE) -f flow/Makefile lsu-eco
@@ -91,7 +91,7 @@ eco:
 # views; each sign-off's output goes to build/signoff/LEVEL.log and is shown
 # when it ends.
 FINAL_SLICE := build/flow/kolda_slice/results/asap7/kolda_slice/base/6_final.odb
-TOP_VARIANT ?= eco2
+TOP_VARIANT ?= eco3
 export TOP_VARIANT
 FINAL_TOP := build/flow/kolda_lsu/results/asap7/kolda_lsu/$(TOP_VARIANT)/6_final.odb
 TOP_STEP := $(if $(filter base,$(TOP_VARIANT)),route,eco)

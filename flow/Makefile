@@ -93,8 +93,9 @@ lsu-route: slice-abstract
 lsu-final: slice-abstract
 	$(call final_stage,kolda_lsu,finish $(LSU_ROUTE_SETTINGS))
 
-# The ECO on the routed top, in two rounds, each a flow variant of its own
-# ("eco" from the routed top, "eco2" from "eco"): slew, setup and hold repair
+# The ECO on the routed top, in three rounds, each a flow variant of its own
+# ("eco" from the routed top, "eco2" from "eco", "eco3" from "eco2"): slew,
+# setup and hold repair
 # on the extracted database (eco.tcl), detailed routing with the changed
 # nets' wires removed and every other wire kept (eco_route.tcl), the flow's
 # own final report and GDS, and the timing of the database before and after
@@ -107,7 +108,9 @@ lsu-final: slice-abstract
 # after the first round, repaired to +14.0 ps on its estimate, the extracted
 # setup was -22.3 ps. Likewise hold, repaired to the flow's 10 ps margin, was
 # -7.2 ps at 12 request inputs after the first round, so the second round's
-# hold margin is 20 ps.
+# hold margin is 20 ps; that added 9,053 delay cells and left +12.1 ps, so the
+# third round, for the last setup misses, has a setup margin of 50 ps and a
+# hold margin of 0.
 LSU_WORK_RESULTS = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu
 LSU_WORK_REPORTS = $(WORK_ROOT)/kolda_lsu/reports/asap7/kolda_lsu
 LSU_WORK_LOGS = $(WORK_ROOT)/kolda_lsu/logs/asap7/kolda_lsu
@@ -152,6 +155,7 @@ lsu-eco: lsu-final
 	$(call stages,check,kolda_lsu)
 	$(call eco_round,eco,base,$(LSU_WORK_REPORTS)/base/5_route_drc.rpt,20,10,global_routing)
 	$(call eco_round,eco2,eco,$(LSU_WORK_REPORTS)/eco/eco_route_drc.rpt,40,20,placement)
+	$(call eco_round,eco3,eco2,$(LSU_WORK_REPORTS)/eco2/eco_route_drc.rpt,50,0,placement)
 	$(call stages,stamp,kolda_lsu)
 
 # placed timing at the slow corner, in each mode

@@ -92,8 +92,8 @@ UNNUMBERED = {"1": ["clock_period.txt", "mem.json", "synth_*"], "5": ["route.gui
               "6": ["klayout*", "final_*", "*.gds", "*.lyt"]}
 
 
-# stages whose results are flow variants of their own (the ECO's two rounds)
-VARIANTS = {"7": ["eco", "eco2"]}
+# stages whose results are flow variants of their own (the ECO's three rounds)
+VARIANTS = {"7": ["eco", "eco2", "eco3"]}
 
 
 def stage_outputs(level, work, stage):

@@ -2,11 +2,11 @@ include = "signoff/kolda_lsu.limits.toml"
 design = "designs/kolda_lsu.json"
 patience = 4
 
-# The layout of the ECO's second round ("eco2", make eco), the top's final
-# database; "-D variant=base" reads the flow's own routed top and
-# "-D variant=eco" the ECO's first round.
+# The layout of the ECO's third round ("eco3", make eco), the top's final
+# database; "-D variant=base" reads the flow's own routed top, and "eco" and
+# "eco2" the ECO's first two rounds.
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/flow/kolda_lsu/results/asap7/kolda_lsu/base/1_2_yosys.v"
