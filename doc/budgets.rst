@@ -161,9 +161,10 @@ and add their own insertion (see "Slice budgets").
 
 The table holds the figures of one run and is replaced whole by the next.
 
-Run ``kolda_lsu_eco_4``: the top's final database (the ECO's second round on
-the fourth routed top, flow of commit ecf431d and the ECO of this commit;
-slice of run ``kolda_slice_growth_signoff``), functional mode. Shift mode
+Run ``kolda_lsu_eco_4``: the database of the ECO's second round on the
+fourth routed top (flow of commit ecf431d and the ECO of commit dc6521d;
+slice of run ``kolda_slice_growth_signoff``), functional mode; the third
+round changed 119 nets and no clock buffer. Shift mode
 gives the same arrivals. Each register counts at the midpoint of its early
 and late arrival, with 5% on-chip variation.
 

@@ -8,15 +8,14 @@ on M1 to M7 and uses M8 and M9 for power only, with its supply pins on M9.
 
 The figures below come from the top's final database, run
 ``kolda_lsu_eco_4`` (the fourth routed top of flow commit ecf431d after the
-ECO's two rounds, ``runs/kolda_lsu_eco_4.rst``), built on the slice of run
+ECO's three rounds, ``runs/kolda_lsu_eco_4.rst``), built on the slice of run
 ``kolda_slice_growth_signoff`` (flow commit 19def49,
 ``runs/kolda_slice_growth_signoff.rst``), where a row names no other run. The
-slice is signed off and the top is not: the top's whole sign-off run ends in
-SIGNOFF OPEN, its one failure (setup -9.6 ps at 33 clock-gate enables)
-standing in ``signoff/pending``. Each figure names its
+slice and the top are both signed off (SIGNOFF PASS); the unit's flat timing
+still fails 13 of its 160 checks, all slice pin budgets (budget manual). Each figure names its
 run or the query that read it. The geometry query is a read-only OpenROAD
 session on that run's routed database
-(``build/flow/kolda_lsu/results/asap7/kolda_lsu/eco2/6_final.odb``, the file
+(``build/flow/kolda_lsu/results/asap7/kolda_lsu/eco3/6_final.odb``, the file
 that the run's sign-off judged), which lists the die, the pins, the supply
 pins and straps, the M6 blockages and the M6 tracks under them. Power and IR
 drop rest on the typical-only models of the SRAM macros and are estimates, and
@@ -179,7 +178,7 @@ block's insertion delay, the mean clock arrival at the top's own registers,
 because every port budget counts from it. The insertion of each clock at
 each corner, and the arrival at each slice's ``clk`` pin, are in one table in
 the budget manual, section "Clock insertion", with the run that measured
-them (run ``kolda_lsu_eco_4``: 574.8, 439.5 and 361.0 ps for ``clk`` and
+them (run ``kolda_lsu_eco_4``: 574.6, 439.3 and 360.9 ps for ``clk`` and
 157.0, 112.9 and 89.3 ps for ``hclk`` at the slow, typical and fast
 corners). The insertion assumes a ``BUFx2_ASAP7_75t_L`` driving each clock
 pin; the Liberty models state it without that driver (see "Views").
@@ -332,8 +331,8 @@ mode and the mean clock arrival at the level's registers, written by ``make
 handoff`` into ``build/handoff/LEVEL/`` from the final database of each
 level: the slice's routed database
 (``build/flow/kolda_slice/results/asap7/kolda_slice/base/``) and the top's
-database after the ECO's second round
-(``build/flow/kolda_lsu/results/asap7/kolda_lsu/eco2/``). ``make signoff``
+database after the ECO's third round
+(``build/flow/kolda_lsu/results/asap7/kolda_lsu/eco3/``). ``make signoff``
 calls it. The budgets and the pin order are in the budget manual, and the
 hand-off's run record (``runs/handoff_views.rst``) says how each view is
 written.
@@ -377,7 +376,7 @@ M6 tracks open in the LEF   961 of 2,817, as the layout check   1,922 of 5,783, 
 model against the routed    1,496 ports, largest difference     2,810 ports (2,809 for hold),
 level, slow and fast,       0.00 ps                             largest difference 0.00 ps
 setup and hold
-clock insertion (mean       ``clk`` 273.2, 204.2, 164.8         ``clk`` 566.7, 433.9, 357.0;
+clock insertion (mean       ``clk`` 273.2, 204.2, 164.8         ``clk`` 566.4, 433.7, 356.8;
 register arrival), slow,                                        ``hclk`` 98.0, 80.4, 69.3
 typical, fast (ps)
 ==========================  ==================================  ==================================

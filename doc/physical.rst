@@ -578,9 +578,9 @@ of the repair and legalization: the tree puts a gated branch's root buffer
 at its registers' centre and leaves the gate where placement put it, and on
 the second top one ICGx1 drove 45.9 fF over 38 um at 0.60 ns of slew.
 
-``make eco`` runs the ECO on the routed top in two rounds, each a flow
+``make eco`` runs the ECO on the routed top in three rounds, each a flow
 variant of its own (``eco`` from the flow's routed top, ``eco2`` from
-``eco``), by the ``eco_round`` block of ``flow/Makefile``. In each round
+``eco``, ``eco3`` from ``eco2``), by the ``eco_round`` block of ``flow/Makefile``. In each round
 ``flow/kolda_lsu/eco.tcl`` reads the base database with its extraction at
 the slow and fast corners and the functional constraints, notes the clock
 buffers whose sinks see more than 60 ps of slew at the slow corner (sign-off
@@ -607,8 +607,9 @@ read setup 30 to 40 ps better than the routed extraction did, hence margins
 of 20 and 40 ps. The second round's hold margin of 20 ps over placement
 estimates gave 9,053 delay cells, most of them not needed: the first round
 had left 12 endpoints under 0 ps. The rounds' figures are in
-``runs/kolda_lsu_eco_4.rst``; sign-off reads the second round's database by
-default (``variant = "eco2"``).
+``runs/kolda_lsu_eco_4.rst``. The third round, for the last 33 setup misses,
+has a setup margin of 50 ps and a hold margin of 0, and changed 119 nets.
+Sign-off reads the third round's database by default (``variant = "eco3"``).
 
 Slice SLVT swap
 ---------------

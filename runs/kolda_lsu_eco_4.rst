@@ -170,6 +170,42 @@ where round 1 had left 12 endpoints under 0 ps: most of them were not needed,
 and they add 14% to the top's logic cells. A later round with a margin that
 suits the estimate, or a hold fix aimed at the request inputs, is open.
 
+Round 3 (variant ``eco3``)
+--------------------------
+
+From round 2's database, with a setup margin of 50 ps, a hold margin of 0
+and placement estimates. It was first run as a trial by the same scripts and
+recipe (``eco_round`` called from a scratch makefile that includes
+``flow/Makefile``) and then made the stage's third round without change, so
+``make eco`` gives the same database.
+
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+edits                                  18 buffers added (74,423 to 74,441 placed
+                                       cells), 110 resized (26 up, 84 to SLVT), 9
+                                       pin swaps
+nets to route                          358 (119 changed)
+edit session estimate                  setup +27.0 ps (slow), hold +12.1 ps
+                                       (fast)
+routing                                one session, 6 passes to 0 violations
+                                       (2,916 after the first), 23.8 minutes,
+                                       36.9 GB at its peak
+the whole round                        33.2 minutes
+=====================================  ==========================================
+
+==========================  ===================  ====================
+Figure                      Round 2 (before)     Round 3 (after)
+==========================  ===================  ====================
+setup, func, slow           -9.6 ps (33)         +6.1 ps
+hold, func, slow            +34.9 ps             +35.8 ps
+hold, func, fast            +12.1 ps             +12.1 ps
+hold, shift, fast           +19.8 ps             +19.8 ps
+setup, shift, slow          +4,554.9 ps          +4,554.9 ps
+slew / capacitance, slow    0 / 0                0 / 0
+router violations           0                    0
+==========================  ===================  ====================
+
 Own checks and flat timing on round 2
 -------------------------------------
 
@@ -209,6 +245,7 @@ changed, and the budget manual has not yet been rederived for it.
 Sign-off of round 2
 -------------------
 
+(Superseded by the sign-off of round 3 below; kept as the record of that run.)
 A whole run, ``signoff run signoff/kolda_lsu.toml -j 8 --record`` on the
 ``eco2`` database (the configuration's default variant now), 33.4 minutes,
 ended in **SIGNOFF OPEN**: 28 checks pass, slack is open under its pending row
@@ -300,3 +337,42 @@ clock slew 52.3 ps at the typical corner) and the flat hold passes, but the
 spine's registers now trail the slices' by 44.0 ps at the slow corner, which
 the lower slices' ``output_min`` budgets show. Rebalancing the tree on routed
 parasitics is open.
+
+Sign-off of round 3
+-------------------
+
+A whole run, ``signoff run signoff/kolda_lsu.toml -j 8 --record`` on the
+``eco3`` database (the configuration's default variant), with
+``signoff/pending`` empty, 33.8 minutes, ended in **SIGNOFF PASS**: 29 checks
+pass and frozen, antenna, rebuilt, faults and record have nothing to judge.
+``runs/signoff.csv`` holds its figures.
+
+==========================  ====================================================
+Figure                      Value
+==========================  ====================================================
+setup, func, slow           +6.1 ps (``u_request_buffer.head_mask[1]`` into the
+                            enable of ``u_request_buffer.g_head[3]``'s gate)
+hold, func, fast            +12.1 ps (``u_slice1`` ``rsp_data[599]`` into
+                            ``u_writeback.wb_data[599]``); +35.8 ps slow
+shift mode                  setup +4,554.9 ps (slow), hold +12.1 ps (fast)
+clocks                      port skew 43.6 ps against 58.8 ps; clock slew
+                            52.3 ps at the typical corner
+electrical                  no slew, capacitance or fanout miss
+power, IR drop              204.9 mW on the workload; 1.079% (VDD) and 1.171%
+                            (VSS) against 1.5% (estimates: typical-only SRAM
+                            views)
+lvs                         0 shorts, 0 of 80,023 nets open
+drc                         0 markers
+mutants                     93.3% of 30, control 100% of 20
+placed cells                74,441
+mean ``clk`` arrival        574.6, 439.3, 360.9 ps (slow, typical, fast);
+                            ``hclk`` 157.0, 112.9, 89.3 ps
+==========================  ====================================================
+
+On the same database ``make own-checks`` passes (layout check 14 of 14, SLVT
+531 of 74,441 cells, 0.71%; scan shift on all 21 chains; four-state),
+``make handoff`` passes its view check 13 of 13 at each level (model
+insertion ``clk`` 566.4, 433.7, 356.8 ps; ``hclk`` 98.0, 80.4, 69.3 ps), and
+``make flat-timing`` passes 147 of 160 checks: setup +6.1 ps, hold +16.8 ps
+(slow) and +5.3 ps (fast); the 13 failures are the same slice pin budgets as
+on round 2 (lower slices' ``output_min`` up to 49.2 ps over).

@@ -26,4 +26,4 @@ kolda_lsu_routed_3,kolda_lsu,GDS with no routing violation (23 router passes); w
 kolda_lsu_eco,kolda_lsu,ECO edits on the third routed top (2279 cells added; 117 resized; 103 SLVT swaps; 8213 nets to route); detailed routing stopped at the 16 GB limit set for the trial in its first pass,+0.1 (func; slow; estimated before routing),0 (func; slow; estimated before routing),+10.0 (fast; estimated before routing),,,,71474 logic cells + 2279 added,9b75462 (base top); ECO scripts of 5fbc4e6
 kolda_lsu_clock_trunk,kolda_lsu,tree step and global route of the new clock structure (trial work folder; 8 threads),-5.8 (func; slow; global route; flow's SDC with OCV),-12.4 (func; slow; global route),+0.0 (func; fast; global route),7 (first routing; repair reroutes with it allowed),,,2985 hold cells; 940 pad buffers,ecf431d
 kolda_lsu_routed_4,kolda_lsu,GDS after 64 router passes (4 violations: M6 shorts at the right slices' pin edge); timing in OpenSTA on the flow's extraction (sign-off not run),-86.6 (func; slow; OpenSTA),-11428 (func; slow),-32.2 (func; fast; OpenSTA),7 (first global routing),4 (router),,63696 logic cells,ecf431d
-kolda_lsu_eco_4,kolda_lsu,ECO round 1 (setup -22.3 ps; hold -7.2 ps) and round 2 to GDS with no router violation; whole sign-off run on round 2 (SIGNOFF OPEN: slack),-9.6 (func; slow; sign-off),-131.9 (func; slow; sign-off),+12.1 (func; fast; sign-off),,0 (router),10723 (cells; no fill),74423 placed cells (13433 hold and scan delay cells),ecf431d flow and the ECO of the commit that adds this row
+kolda_lsu_eco_4,kolda_lsu,ECO rounds 1 to 3 to GDS with no router violation (round 1 setup -22.3 ps and hold -7.2 ps; round 2 setup -9.6 ps under a whole sign-off run ending SIGNOFF OPEN); whole sign-off run on round 3: SIGNOFF PASS,+6.1 (func; slow; sign-off),0 (func; slow; sign-off),+12.1 (func; fast; sign-off),,0 (router),10726 (cells; no fill),74441 placed cells (13428 hold and scan delay cells),ecf431d flow and the ECO of commit 90bea1c

@@ -12,23 +12,24 @@ hardened bank slice `kolda_slice`, each with four SRAM macros.
 
 ![kolda_lsu routed top: cells by unit, slices, macros, M6 stripes, channel and pins (make -f flow/Makefile lsu-image)](runs/kolda_lsu_placed.png)
 
-**The slice is signed off; the unit is not.** `kolda_slice` passed a whole
-`signoff` run (SIGNOFF PASS) on the flow of commit 19def49 (floorplan growth
-1.20 and the SLVT swap before its final report), whose RTL is the frozen RTL
-of commit f03d1f3. The top `kolda_lsu` reaches **SIGNOFF OPEN**: a whole
-`signoff` run on its final database passes 28 checks, and the one failure,
-setup -9.6 ps at 33 clock-gate enables in the functional mode at the slow
-corner, stands in `signoff/pending` (run `kolda_lsu_eco_4`,
-`runs/kolda_lsu_eco_4.rst`, on the flow of this README's commit).
+**Both levels pass sign-off; the unit's own bar is not yet met.**
+`kolda_slice` passed a whole `signoff` run (SIGNOFF PASS) on the flow of
+commit 19def49, whose RTL is the frozen RTL of commit f03d1f3. `kolda_lsu`
+passed a whole `signoff` run (**SIGNOFF PASS**, 29 checks pass, nothing pending) on its final database (run
+`kolda_lsu_eco_4`, `runs/kolda_lsu_eco_4.rst`, flow of commit 90bea1c). The
+unit's flat timing still fails 13 of its 160 checks, all of them the slices'
+written pin budgets, which have not been rederived for the new clock
+structure, and release 1.0 has not been made; the issue-level closure stays
+open for those.
 
 The top's final database comes from the fourth routed top (run
 `kolda_lsu_routed_4`, flow of commit ecf431d: a designed clock structure,
 scan chains ordered by clock branch with lock-up latches and balanced to
 1,189 flops, a reset tree, repair after global routing) through the ECO
-stage's two rounds (`make eco`): setup from -86.6 to -22.3 to -9.6 ps, hold
-at the fast corner from -32.2 ps to +12.1 ps, 26 slew pins and 7 clock-slew
-pins to none, and the router's 4 shorts to none. The figures in the table
-below are from that whole run unless a row names another.
+stage's three rounds (`make eco`): setup from -86.6 to -22.3, -9.6 and +6.1
+ps, hold at the fast corner from -32.2 ps to +12.1 ps, 26 slew pins and 7
+clock-slew pins to none, and the router's 4 shorts to none. The figures in
+the table below are from that whole run unless a row names another.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -38,15 +39,15 @@ below are from that whole run unless a row names another.
 | coverage 90% of lines and branches | top 716 of 716 lines, 280 of 280 branches; slice 48 of 48, 13 of 13 | `signoff --only coverage`, in CI (commit a604be3) |
 | testbench catches mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 20 of 20 (this draw); slice 30 of 30 and 20 of 20 | `kolda_lsu_eco_4`; CI (commit a604be3) |
 | slice timing at both corners, both modes | setup +6.9 ps, hold +7.1 ps | `runs/kolda_slice_growth_signoff.rst` |
-| top timing at both corners, both modes | setup -9.6 ps (func, slow; 33 clock-gate enables); hold +12.1 ps (fast); shift mode passes | `runs/kolda_lsu_eco_4.rst` |
-| top clocks: port skew, clock slew 60 ps | port skew 43.5 ps (bar 58.8 ps); clock slew 52.3 ps at the typical corner | same |
+| top timing at both corners, both modes | setup +6.1 ps (func, slow); hold +12.1 ps (fast); shift mode passes | `runs/kolda_lsu_eco_4.rst` |
+| top clocks: port skew, clock slew 60 ps | port skew 43.6 ps (bar 58.8 ps); clock slew 52.3 ps at the typical corner | same |
 | no slew, capacitance or fanout miss | none at any corner | same |
 | static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.4 mW; top 1.08% (VDD), 1.17% (VSS) at 204.9 mW (estimates) | `runs/kolda_slice_growth_signoff.rst`; `runs/kolda_lsu_eco_4.rst` |
 | slice utilization 46% (routed) | 46.34% of 6,170 um2 | `scripts/check_floorplan.py --routed`; `runs/kolda_slice_growth_signoff.rst` |
 | a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them; the top has no wire in its 62 stripes; the abstracts leave 961 and 1,922 tracks open | same; `runs/kolda_lsu_eco_4.rst` |
-| SLVT at most 25% of cells a level | slice 0.30%, top 0.61% (456 of 74,423 cells) | `make own-checks` on the final databases; `runs/kolda_lsu_eco_4.rst` |
-| about 94,000 placed cells in all (estimates) | slice 22,033 logic cells; top 74,423 placed cells (63,696 before the ECO) | `runs/kolda_lsu_eco_4.rst` |
-| flat timing in four orientations, both modes, both corners | 145 of 160 checks pass: setup -9.6 ps as above; 13 slice pin budgets fail (lower slices' `output_min` by up to 48.9 ps while the flat hold passes) | `runs/kolda_lsu_eco_4.rst` |
+| SLVT at most 25% of cells a level | slice 0.30%, top 0.71% (531 of 74,441 cells) | `make own-checks` on the final databases; `runs/kolda_lsu_eco_4.rst` |
+| about 94,000 placed cells in all (estimates) | slice 22,033 logic cells; top 74,441 placed cells (63,696 before the ECO) | `runs/kolda_lsu_eco_4.rst` |
+| flat timing in four orientations, both modes, both corners | 147 of 160 checks pass: setup +6.1 ps, hold +5.3 ps (fast); 13 slice pin budgets fail (lower slices' `output_min` by up to 49.2 ps while the flat hold passes) | `runs/kolda_lsu_eco_4.rst` |
 | hand-off views read back | 13 of 13 items at each level | same |
 
 ## Status
@@ -68,9 +69,10 @@ Closed:
   the tree step; on the final top sign-off's clocks check passes.
 - Scan: 21 chains, 1,189 shift cycles a pattern, lock-up latches between
   clock branches; the scan shift check passes on all chains of the final top.
-- Top routing, drc, lvs, IR drop, power, electrical and clocks pass in the
-  whole sign-off run of the final top (`runs/kolda_lsu_eco_4.rst`).
-- The ECO stage (`make eco`) runs to GDS on the top in two rounds
+- SIGNOFF PASS on the top's final database (run `kolda_lsu_eco_4`, 33.8
+  minutes at 8 cores), recorded in `runs/signoff.csv`; `signoff/pending` is
+  empty.
+- The ECO stage (`make eco`) runs to GDS on the top in three rounds
   (`runs/kolda_lsu_eco_4.rst`).
 - The layout check (14 of 14), the four-state check and the scan shift check
   pass on the final top; the hand-off views of both levels and their check
@@ -78,11 +80,9 @@ Closed:
 
 Open:
 
-- Top setup: -9.6 ps at 33 clock-gate enables (28 of the group store's link
-  gates, 5 of the request buffer's head-group gates). A gate sees its clock a
-  gate and a subtree ahead of its registers (review R14); each ECO round
-  closes part of it, against estimates that read the changed nets 30 to 40 ps
-  better than extraction. The unit is therefore not signed off.
+- Review R14 (clock-gate enables clocked a gate and a subtree ahead of their
+  registers) is closed only by the ECO's repair (+6.1 ps after its third
+  round), not in the tree.
 - Clock balance on the routed databases: the branch means spread over
   82.7 ps at the slow corner and the spine trails the slices by 44.0 ps
   (bars 30 and 15 ps, met at the tree step with 23.7 and +10.0 ps); the
@@ -107,10 +107,10 @@ Open:
   the fill check's live term of entry 0); the verification manual argues both
   equivalent, without a formal proof. A third (the issue hold of held groups)
   is proved equivalent by k-induction (`tests/spine/issue_hold.sby`).
-- Size: 74,423 placed cells in the final top and 22,033 in each slice,
-  162,555 in all, against the estimate of about 94,000, because the spine
+- Size: 74,441 placed cells in the final top and 22,033 in each slice,
+  162,573 in all, against the estimate of about 94,000, because the spine
   holds about 12,600 flip-flops of storage that the plan fixes and the top's
-  tree step and the ECO left 13,433 hold and scan-input delay cells. `MISS_LINES` is kept
+  tree step and the ECO left 13,428 hold and scan-input delay cells. `MISS_LINES` is kept
   at 16 (the plan says why).
 
 ## Using the repository
@@ -132,7 +132,7 @@ Other targets:
 | `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
 | `make place` | both levels through placement |
 | `make route` | both levels to GDS, with the slice's hand-off views |
-| `make eco` | the ECO on the routed top in two rounds (flow variants `eco` and `eco2`: slew, setup and hold repair, then routing with the changed nets' wires removed); `eco2` is the top's final database, which sign-off, the own checks, flat timing and the hand-off read by default (`TOP_VARIANT=base` reads the flow's routed top) |
+| `make eco` | the ECO on the routed top in three rounds (flow variants `eco`, `eco2` and `eco3`: slew, setup and hold repair, then routing with the changed nets' wires removed); `eco3` is the top's final database, which sign-off, the own checks, flat timing and the hand-off read by default (`TOP_VARIANT=base` reads the flow's routed top) |
 | `make signoff` | both levels from a clean checkout to GDS, the ECO included, then `signoff` on both (the slice's beside the top's flow, logs in `build/signoff/LEVEL.log`), the own checks, flat timing and the hand-off views |
 | `make release` | `make signoff`, then `signoff run --release` on each level that passed |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels into `build/handoff/`, read back by `scripts/check_views.py` |
