@@ -628,18 +628,25 @@ Slice abstract
 --------------
 
 ``make -f flow/Makefile slice-abstract`` writes the slice's views into
-``build/flow/kolda_slice/views/``: ``kolda_slice.lef`` and one Liberty file
-for each of the slow, typical and fast corners. Each Liberty view is written
+``build/flow/kolda_slice/views/`` from the routed slice (``6_final``):
+``kolda_slice.lef``, one Liberty file for each of the slow, typical and fast
+corners, and each corner's mean clock insertion. Each Liberty view is written
 in an OpenROAD session of its own with only its corner loaded, because with
 several corners loaded every view gets the slow corner's clock-to-output. The
 views come from the SDC read without ``set_driving_cell`` (``sdc_driver`` 0),
 so that the clock port's driver is not counted into every arc, and without a
-mode, so that the scan arcs are kept. They are taken from the placed slice
-with placement parasitics and ideal clocks: the clock insertion that the
-model states is that of an unbuilt tree and means nothing yet, and the views
-must be written again from the routed slice. The LEF is OpenROAD's abstract
-with every occupied layer obstructed, and M6 opened over the reserved
-stripes.
+mode, so that the scan arcs are kept. The LEF is OpenROAD's abstract with
+every occupied layer obstructed, and M6 opened over the reserved stripes.
+
+The top's flow reads a committed copy of these views (``views/kolda_slice/``,
+written by ``make -f flow/Makefile slice-views``), not the build's. The top
+can then run from synthesis through global routing while the slice's flow
+runs, which takes about an hour off a build from a clean checkout. The
+slice's sign-off holds each committed view equal to the one its run rebuilds
+(its ``[[rebuilt]]`` items), so a top built on views that its slice no longer
+gives fails there. The top's detailed route waits for the slice's run, because
+the two routers together would need about 57 GB (18.7 GB for the slice, 38 GB
+for the top), and the top's GDS takes in the slice's.
 
 Floorplan check
 ---------------

@@ -21,6 +21,8 @@ import sys
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
+# the slice's committed views, which the top's flow reads (views/kolda_slice)
+VIEWS = ROOT / "views" / "kolda_slice"
 OLD = 946684800  # 2000-01-01
 
 COMMON = ["flow/common/common.mk", "flow/common/design_files.py"]
@@ -65,7 +67,7 @@ def input_files(level, work, patterns):
             files += [final] if final.exists() else []
             continue
         if pattern == "@views":
-            views = work.parent / "kolda_slice" / "views"
+            views = VIEWS
             files += sorted(views.glob("kolda_slice*.lef")) + sorted(views.glob("kolda_slice_*.lib"))
             files += sorted(views.glob("kolda_slice_*.insertion"))
             continue
@@ -81,7 +83,9 @@ def stage_hashes(level, work):
     hashes = {}
     for stage, patterns in [("0", COMMON)] + STAGES[level]:
         for path in input_files(level, work, patterns):
-            digest.update(str(path.relative_to(ROOT) if path.is_relative_to(ROOT) else path.name).encode())
+            # a view counts by its name alone, wherever it is kept
+            key = path.name if path.parent == VIEWS or not path.is_relative_to(ROOT) else path.relative_to(ROOT)
+            digest.update(str(key).encode())
             digest.update(path.read_bytes())
         hashes[stage] = digest.hexdigest()
     return hashes
@@ -92,8 +96,8 @@ UNNUMBERED = {"1": ["clock_period.txt", "mem.json", "synth_*"], "5": ["route.gui
               "6": ["klayout*", "final_*", "*.gds", "*.lyt"]}
 
 
-# stages whose results are flow variants of their own (the ECO's three rounds)
-VARIANTS = {"7": ["eco", "eco2", "eco3"]}
+# stages whose results are flow variants of their own (the ECO's two rounds)
+VARIANTS = {"7": ["eco_a", "eco_b"]}
 
 
 def stage_outputs(level, work, stage):

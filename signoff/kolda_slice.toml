@@ -43,3 +43,18 @@ load_ff = 3.0
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no reset synchronizer to bypass; test_mode is a port so that every slice and the top share one scan interface, and the top drives it"
+
+# The top's flow reads the slice's committed views (views/kolda_slice, written
+# by make -f flow/Makefile slice-views); each equals the view that this run's
+# database gives (make -f flow/Makefile slice-abstract).
+[[rebuilt]]
+committed = "views/kolda_slice/kolda_slice.lef"
+built = "build/flow/kolda_slice/views/kolda_slice.lef"
+
+[[rebuilt]]
+committed = "views/kolda_slice/kolda_slice_*.lib"
+built = "build/flow/kolda_slice/views/kolda_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/kolda_slice/kolda_slice_*.insertion"
+built = "build/flow/kolda_slice/views/kolda_slice_*.insertion"

@@ -17,8 +17,9 @@ export KOLDA_SDC = $(SDC_FILE)
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-# the slice's abstract, from the slice's own run
-export KOLDA_SLICE_VIEWS = $(WORK_HOME)/../kolda_slice/views
+# the slice's abstract: its committed views (views/kolda_slice), which the
+# slice's sign-off compares with the ones its own run rebuilds
+export KOLDA_SLICE_VIEWS = $(KOLDA_ROOT)/views/kolda_slice
 SLICE_VIEWS = $(KOLDA_SLICE_VIEWS)
 PARTITION_LEFS = $(wildcard $(SLICE_VIEWS)/kolda_slice.lef)
 SLOW_PARTITION_LIBS = $(wildcard $(SLICE_VIEWS)/kolda_slice_slow.lib)
