@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 LEVELS := kolda_slice kolda_lsu
 SIGNOFF_CORES ?= 4
+TOP_RELEASE_CORES ?= 5
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 CI_WORK := build/flow/ci
@@ -77,58 +78,79 @@ place:
 route:
 	$(MAKE) -f flow/Makefile lsu-final
 
-# the ECO on the routed top, in three rounds (flow variants eco, eco2 and
-# eco3); the third round's database is the top's final one, which sign-off,
-# the own checks, flat timing and the hand-off read by default (TOP_VARIANT=eco3;
+# the ECO on the routed top, in two rounds (flow variants eco_a and eco_b);
+# the second round's database is the top's final one, which sign-off, the own
+# checks, flat timing and the hand-off read by default (TOP_VARIANT=eco_b;
 # TOP_VARIANT=base reads the flow's own routed top)
 eco:
 	$(MAKE) -f flow/Makefile lsu-eco
 
 # every level from a clean checkout to GDS, then sign-off and the own checks;
 # every step runs, and the target fails if any of them failed. The slice's
-# sign-off runs beside the top's flow once the slice's views are written,
-# and the top's sign-off beside the own checks, flat timing and the hand-off
-# views; each sign-off's output goes to build/signoff/LEVEL.log and is shown
-# when it ends.
+# flow and views run beside the top's flow through global routing (the top
+# reads the slice's committed views); the top's detailed route follows them,
+# since each level's router takes up to 38 GB. The slice's sign-off runs
+# beside the top's route and ECO, and the top's, which reads the slice's
+# verdict, after it, beside the own checks, flat timing and the hand-off
+# views. With SIGNOFF_RELEASE=1 (make release) sign-off's release run of
+# each level (build/signoff/LEVEL.release) joins the top's sign-off; a release
+# verdict stands only for a level whose own run passed. Each run's output
+# goes to build/signoff/LEVEL.log (LEVEL.release.log) and is shown when it
+# ends.
 FINAL_SLICE := build/flow/kolda_slice/results/asap7/kolda_slice/base/6_final.odb
-TOP_VARIANT ?= eco3
+TOP_VARIANT ?= eco_b
 export TOP_VARIANT
 FINAL_TOP := build/flow/kolda_lsu/results/asap7/kolda_lsu/$(TOP_VARIANT)/6_final.odb
 TOP_STEP := $(if $(filter base,$(TOP_VARIANT)),route,eco)
 TOP_SIGNOFF_CORES ?= 8
+SIGNOFF_RELEASE ?= 0
+
+# $(call signoff_run,LEVEL,CORES,MORE ARGUMENTS)
+signoff_run = signoff run signoff/$(1).toml -j $(2) $(3)
+release_run = $(call signoff_run,$(1),$(2),$(3) --release --out build/signoff/$(1).release) \
+	> build/signoff/$(1).release.log 2>&1
 
 signoff:
 	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) -f flow/Makefile slice-abstract || status=1; \
-	signoff run signoff/kolda_slice.toml -j $(SIGNOFF_CORES) > build/signoff/kolda_slice.log 2>&1 & slice=$$!; \
-	$(MAKE) $(TOP_STEP) || status=1; \
+	$(MAKE) -f flow/Makefile slice-abstract > build/signoff/kolda_slice.flow.log 2>&1 & slice=$$!; \
+	$(MAKE) -f flow/Makefile lsu-grt || status=1; \
 	wait $$slice || status=1; \
-	cat build/signoff/kolda_slice.log; \
-	signoff run signoff/kolda_lsu.toml -j $(TOP_SIGNOFF_CORES) -D variant=$(TOP_VARIANT) \
-		> build/signoff/kolda_lsu.log 2>&1 & top=$$!; \
+	cat build/signoff/kolda_slice.flow.log; \
+	$(call signoff_run,kolda_slice,$(SIGNOFF_CORES)) > build/signoff/kolda_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) $(TOP_STEP) || status=1; \
+	wait $$slice; \
+	pids=""; \
+	if [ $(SIGNOFF_RELEASE) = 1 ]; then \
+	  $(call release_run,kolda_slice,$(SIGNOFF_CORES)) & pids="$$pids $$!"; \
+	  $(call release_run,kolda_lsu,$(TOP_SIGNOFF_CORES),-D variant=$(TOP_VARIANT)) & pids="$$pids $$!"; \
+	fi; \
+	$(call signoff_run,kolda_lsu,$(TOP_SIGNOFF_CORES),-D variant=$(TOP_VARIANT)) > build/signoff/kolda_lsu.log 2>&1 & \
+	pids="$$pids $$!"; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) handoff || status=1; \
-	wait $$top || status=1; \
-	cat build/signoff/kolda_lsu.log; \
+	for pid in $$pids; do wait $$pid; done; \
+	for level in $(LEVELS); do \
+	  echo "== sign-off of $$level"; cat build/signoff/$$level.log; \
+	  tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	if [ $(SIGNOFF_RELEASE) = 1 ]; then \
+	  for level in $(LEVELS); do \
+	    echo "== release run of $$level"; cat build/signoff/$$level.release.log; \
+	    if ! tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS'; then \
+	      echo "release: $$level is not signed off; its release run does not stand"; status=1; \
+	    elif ! tail -n 1 build/signoff/$$level.release.log | grep -q '^SIGNOFF PASS'; then \
+	      status=1; \
+	    fi; \
+	  done; \
+	fi; \
 	exit $$status
 
-# the release: make signoff, then sign-off's release bars on each level whose
-# whole run ended in SIGNOFF PASS, each in a folder of its own
+# the release: make signoff with sign-off's release runs (SIGNOFF_RELEASE=1);
+# the top's two runs at 5 cores each beside the slice's release run at 4
 release:
-	status=0; \
-	$(MAKE) signoff || status=1; \
-	for level in $(LEVELS); do \
-		vars=""; if [ $$level = kolda_lsu ]; then vars="-D variant=$(TOP_VARIANT)"; fi; \
-		if tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS'; then \
-			signoff run signoff/$$level.toml --release -j $(TOP_SIGNOFF_CORES) $$vars \
-				--out build/signoff/$$level.release || status=1; \
-		else \
-			echo "release: $$level is not signed off, no release run"; \
-		fi; \
-	done; \
-	exit $$status
+	$(MAKE) signoff SIGNOFF_RELEASE=1 TOP_SIGNOFF_CORES=$(TOP_RELEASE_CORES)
 
 own-checks:
 	status=0; \

@@ -148,8 +148,9 @@ Development mode
 
 ``--dev`` runs before the routed databases exist. It writes netlists with
 OpenROAD's ``write_verilog`` into ``build/flat_timing/dev/`` from the top's
-clock-tree database (``4_cts.odb``) and from the tree database of the
-previous slice run (``/var/cache/kolda/old/kolda_slice_r1``), leaving out
+clock-tree database (``4_cts.odb``) and from the slice's tree database (the
+build's by default; the figures below were taken on an earlier slice run's),
+with the slice's committed slow view, leaving out
 the physical-only cells as the flow does for ``6_final.v``. Parasitics are
 estimated from placement (``estimate_parasitics -placement``, with the
 platform's wire RC and the clock wires on M5). The netlists are written

@@ -31,8 +31,8 @@ SLICE_VIEWS = $(WORK_ROOT)/kolda_slice/views
 LSU_RESULTS = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu/base
 include $(ROOT)/flow/kolda_lsu/route.mk
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-report slice-image slice-image-routed slice-ci-checks \
-	lsu-synth lsu-floorplan lsu-place lsu-cts lsu-route lsu-final lsu-eco lsu-report lsu-clock-report lsu-image lsu-image-routed ci-place clean-slice clean-lsu
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-views slice-report slice-image slice-image-routed slice-ci-checks \
+	lsu-synth lsu-floorplan lsu-place lsu-cts lsu-grt lsu-route lsu-final lsu-eco lsu-report lsu-clock-report lsu-image lsu-image-routed ci-place clean-slice clean-lsu
 
 # slice
 slice-synth:
@@ -74,61 +74,79 @@ $(SLICE_VIEWS)/kolda_slice.lef: $(SLICE_RESULTS)/6_final.odb $(ROOT)/flow/kolda_
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_VIEWS)/kolda_slice.sdc
 	$(call stages,stamp-views,kolda_slice)
 
-# top
-lsu-synth: slice-abstract
+# The slice's committed views (views/kolda_slice), written again from the
+# views just built. The top's flow reads the committed ones, so it need not
+# wait for the slice's run; the slice's sign-off holds them equal to the
+# rebuilt ones (its [[rebuilt]] check).
+COMMITTED_SLICE_VIEWS = $(ROOT)/views/kolda_slice
+
+slice-views: slice-abstract
+	cp $(SLICE_VIEWS)/kolda_slice.lef $(foreach corner,slow typ fast,$(SLICE_VIEWS)/kolda_slice_$(corner).lib \
+		$(SLICE_VIEWS)/kolda_slice_$(corner).insertion) $(COMMITTED_SLICE_VIEWS)/
+
+# top: through global routing on the slice's committed views alone; the
+# detailed route and the final stage follow the slice's run (the router of
+# each level takes up to 38 GB, and the top's GDS holds the slice's)
+lsu-synth:
 	$(call orfs_stage,kolda_lsu,synth)
 
-lsu-floorplan: slice-abstract
+lsu-floorplan:
 	$(call orfs_stage,kolda_lsu,floorplan)
 
-lsu-place: slice-abstract
+lsu-place:
 	$(call orfs_stage,kolda_lsu,place)
 
-lsu-cts: slice-abstract
+lsu-cts:
 	$(call orfs_stage,kolda_lsu,cts)
 
-lsu-route: slice-abstract
+lsu-grt:
+	$(call orfs_stage,kolda_lsu,grt $(LSU_ROUTE_SETTINGS))
+
+lsu-route:
 	$(call orfs_stage,kolda_lsu,route $(LSU_ROUTE_SETTINGS))
 
-lsu-final: slice-abstract
+lsu-final: slice-final
 	$(call final_stage,kolda_lsu,finish $(LSU_ROUTE_SETTINGS))
 
-# The ECO on the routed top, in three rounds, each a flow variant of its own
-# ("eco" from the routed top, "eco2" from "eco", "eco3" from "eco2"): slew,
-# setup and hold repair
-# on the extracted database (eco.tcl), detailed routing with the changed
-# nets' wires removed and every other wire kept (eco_route.tcl), the flow's
-# own final report and GDS, and the timing of the database before and after
-# in each mode and corner (eco_timing.tcl, eight one-thread sessions side by
-# side). A route round that stops on a pin without an access point
-# (DRT-1231) lists that pin, and the next route routes the pin's net as well.
-# The setup margin covers the changed nets, which the edit session estimates
-# from their global route: on the fourth top global-route parasitics read the
-# clock gate enables' setup 80 ps better than the routed extraction did, and
-# after the first round, repaired to +14.0 ps on its estimate, the extracted
-# setup was -22.3 ps. Likewise hold, repaired to the flow's 10 ps margin, was
-# -7.2 ps at 12 request inputs after the first round, so the second round's
-# hold margin is 20 ps; that added 9,053 delay cells and left +12.1 ps, so the
-# third round, for the last setup misses, has a setup margin of 50 ps and a
-# hold margin of 0.
+# The ECO on the routed top, in two rounds, each a flow variant of its own
+# ("eco_a" from the routed top, "eco_b" from "eco_a"): slew, setup and hold
+# repair on the extracted database (eco.tcl), detailed routing with the
+# changed nets' wires removed and every other wire kept (eco_route.tcl), the
+# flow's own final report and GDS, and the timing of the database before and
+# after in each mode and corner (eco_timing.tcl, eight one-thread sessions
+# side by side). A route that stops on a pin without an access point
+# (DRT-1231) lists that pin, and the next route routes the pin's net as well;
+# the first round starts with the two such pins that the routed top is known
+# to have (eco_access_pins.txt).
+#
+# Round a (the bulk): setup margin 50 ps, since the edit session estimates
+# the changed nets from their global route and on the fourth top read setup
+# 21 to 37 ps better than the routed extraction did; hold margin 10 ps.
+# Round b (what round a leaves): setup margin 20 ps and hold margin 5 ps over
+# extracted wires and placement estimates for the few changed nets, and clock
+# leaves resized only over 66 ps at the slow corner, so that no clock net is
+# routed again (see eco.tcl). An earlier form in three rounds with a 20 ps
+# hold margin in its second put 9,053 delay cells where 12 endpoints were
+# short (run kolda_lsu_eco_4).
 LSU_WORK_RESULTS = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu
 LSU_WORK_REPORTS = $(WORK_ROOT)/kolda_lsu/reports/asap7/kolda_lsu
 LSU_WORK_LOGS = $(WORK_ROOT)/kolda_lsu/logs/asap7/kolda_lsu
 LSU_SIGNOFF_SPEF = $(ROOT)/build/signoff/kolda_lsu/parasitics
 eco_timing = $(call orfs,kolda_lsu) NUM_CORES=1 RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_timing.tcl
 
-# $(call eco_run,VARIANT,BASE VARIANT,BASE'S ROUTER REPORT,SETUP MARGIN,HOLD MARGIN,ESTIMATE)
+# $(call eco_run,VARIANT,BASE VARIANT,BASE'S ROUTER REPORT,SETUP MARGIN,HOLD MARGIN,ESTIMATE,ACCESS PINS,CLOCK SLEW)
 eco_run = $(call orfs,kolda_lsu) FLOW_VARIANT=$(1) NUM_CORES=8 KOLDA_ECO_BASE=$(LSU_WORK_RESULTS)/$(2) \
-	KOLDA_ECO_BASE_DRC=$(3) KOLDA_ECO_SETUP_MARGIN=$(4) HOLD_SLACK_MARGIN=$(5) KOLDA_ECO_ESTIMATE=$(6)
+	KOLDA_ECO_BASE_DRC=$(3) KOLDA_ECO_SETUP_MARGIN=$(4) HOLD_SLACK_MARGIN=$(5) KOLDA_ECO_ESTIMATE=$(6) \
+	KOLDA_ECO_ACCESS_SEED=$(7) KOLDA_ECO_CLOCK_SLEW=$(8)
 
-# $(call eco_round,VARIANT,BASE VARIANT,BASE'S ROUTER REPORT,SETUP MARGIN,HOLD MARGIN,ESTIMATE)
+# $(call eco_round,VARIANT,BASE VARIANT,BASE'S ROUTER REPORT,SETUP MARGIN,HOLD MARGIN,ESTIMATE,ACCESS PINS,CLOCK SLEW)
 define eco_round
 	if [ ! -f $(LSU_WORK_RESULTS)/$(1)/6_final.gds ]; then \
 		mkdir -p $(LSU_WORK_RESULTS)/$(1) && rm -f $(LSU_WORK_RESULTS)/$(1)/eco_access_pins.txt $(LSU_WORK_RESULTS)/$(1)/6_1_fill.* && \
-		$(call eco_run,$(1),$(2),$(3),$(4),$(5),$(6)) KOLDA_ECO_SPEF=$(LSU_SIGNOFF_SPEF) RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco.tcl \
+		$(call eco_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8)) KOLDA_ECO_SPEF=$(LSU_SIGNOFF_SPEF) RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco.tcl \
 			RUN_LOG_NAME_STEM=7_1_eco_edit run && \
 		for round in 1 2 3 4 5 6; do \
-			$(call eco_run,$(1),$(2),$(3),$(4),$(5),$(6)) RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route_$$round run && break; \
+			$(call eco_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8)) RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route_$$round run && break; \
 			pin=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(LSU_WORK_LOGS)/$(1)/7_2_eco_route_$$round.log | tail -1 | cut -d' ' -f3); \
 			if [ -z "$$pin" ] || grep -qxF "$$pin" $(LSU_WORK_RESULTS)/$(1)/eco_access_pins.txt 2>/dev/null; then exit 1; fi; \
 			echo "$$pin" >> $(LSU_WORK_RESULTS)/$(1)/eco_access_pins.txt; \
@@ -153,9 +171,8 @@ endef
 
 lsu-eco: lsu-final
 	$(call stages,check,kolda_lsu)
-	$(call eco_round,eco,base,$(LSU_WORK_REPORTS)/base/5_route_drc.rpt,20,10,global_routing)
-	$(call eco_round,eco2,eco,$(LSU_WORK_REPORTS)/eco/eco_route_drc.rpt,40,20,placement)
-	$(call eco_round,eco3,eco2,$(LSU_WORK_REPORTS)/eco2/eco_route_drc.rpt,50,0,placement)
+	$(call eco_round,eco_a,base,$(LSU_WORK_REPORTS)/base/5_route_drc.rpt,50,10,global_routing,$(ROOT)/flow/kolda_lsu/eco_access_pins.txt,60)
+	$(call eco_round,eco_b,eco_a,$(LSU_WORK_REPORTS)/eco_a/eco_route_drc.rpt,20,5,placement,,66)
 	$(call stages,stamp,kolda_lsu)
 
 # placed timing at the slow corner, in each mode

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-top_base=build/flow/kolda_lsu/results/asap7/kolda_lsu/${TOP_VARIANT:-eco3}
+top_base=build/flow/kolda_lsu/results/asap7/kolda_lsu/${TOP_VARIANT:-eco_b}
 slice_base=build/flow/kolda_slice/results/asap7/kolda_slice/base
 top_netlist=$top_base/6_final.v
 top_spef=$top_base/6_final.spef
@@ -73,15 +73,15 @@ for lib in $slow_libs $fast_libs; do
 done
 
 # development inputs
-# The top's netlist comes from its tree database, the slice's from the old
-# slice run's tree database, each with parasitics estimated from placement.
+# The top's netlist comes from its tree database and the slice's from its
+# own (the build's by default), each with parasitics estimated from placement.
 # Physical-only cells are left out, as the flow leaves them out of 6_final.v.
 if [ $dev = 1 ]; then
     dev_dir=build/flat_timing/dev
     mkdir -p $dev_dir
     dev_top_odb=${FLAT_DEV_TOP_ODB:-$top_base/4_cts.odb}
-    dev_slice_odb=${FLAT_DEV_SLICE_ODB:-/var/cache/kolda/old/kolda_slice_r1/results/asap7/kolda_slice/base/4_cts.odb}
-    dev_slice_lib=${FLAT_DEV_SLICE_LIB:-/var/cache/kolda/old/kolda_slice_r1/views/kolda_slice_slow.lib}
+    dev_slice_odb=${FLAT_DEV_SLICE_ODB:-$slice_base/4_cts.odb}
+    dev_slice_lib=${FLAT_DEV_SLICE_LIB:-views/kolda_slice/kolda_slice_slow.lib}
     cat > $dev_dir/write_netlist.tcl <<'EOF'
 foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib

@@ -2,11 +2,11 @@ include = "signoff/kolda_lsu.limits.toml"
 design = "designs/kolda_lsu.json"
 patience = 4
 
-# The layout of the ECO's third round ("eco3", make eco), the top's final
-# database; "-D variant=base" reads the flow's own routed top, and "eco" and
-# "eco2" the ECO's first two rounds.
+# The layout of the ECO's second round ("eco_b", make eco), the top's final
+# database; "-D variant=base" reads the flow's own routed top, and "eco_a"
+# the ECO's first round.
 [vars]
-variant = "eco3"
+variant = "eco_b"
 
 [files]
 synth = "build/flow/kolda_lsu/results/asap7/kolda_lsu/base/1_2_yosys.v"
@@ -35,9 +35,9 @@ model = ["sim/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "kolda_slice"
-lef = "build/flow/kolda_slice/views/kolda_slice.lef"
+lef = "views/kolda_slice/kolda_slice.lef"
 gds = "build/flow/kolda_slice/results/asap7/kolda_slice/base/6_final.gds"
-lib = { slow = "build/flow/kolda_slice/views/kolda_slice_slow.lib", typical = "build/flow/kolda_slice/views/kolda_slice_typ.lib", fast = "build/flow/kolda_slice/views/kolda_slice_fast.lib" }
+lib = { slow = "views/kolda_slice/kolda_slice_slow.lib", typical = "views/kolda_slice/kolda_slice_typ.lib", fast = "views/kolda_slice/kolda_slice_fast.lib" }
 
 [[crossing]]
 scheme = "synchroniser"

@@ -75,16 +75,27 @@ foreach net [$block getNets] {
 # this session loads the slow and fast corners, where the slow corner's slew
 # reads about 10% above the typical one (67.8 against 61.8 ps at the fourth
 # routed top's worst clock pin). Each clock buffer whose sinks see more than
-# 60 ps at the slow corner takes the next larger buffer, with its threshold
-# voltage kept. They are found here and replaced after the repairs: a cell
-# replaced outside repair leaves the parasitics estimator in a state that
-# repair and estimation refuse (EST-0104).
+# 60 ps at the slow corner (KOLDA_ECO_CLOCK_SLEW) takes the next larger
+# buffer, with its threshold voltage kept. They are found here and replaced
+# after the repairs: a cell replaced outside repair leaves the parasitics
+# estimator in a state that repair and estimation refuse (EST-0104).
+# A resized leaf's parent net is routed again, and the router need not give
+# it its old wire: in the ECO's first round on the fourth top the net that
+# feeds the leaves of u_request_buffer.g_queue[0]'s gate came out 17 ps
+# slower to one leaf, which put 14 request inputs under hold by up to
+# 12.2 ps at the fast corner (run kolda_lsu_eco_5). A later round therefore
+# takes only the leaves over 66 ps at the slow corner, where the typical
+# corner's bar lies.
+set clock_slew_limit 60.0
+if {[env_var_exists_and_non_empty KOLDA_ECO_CLOCK_SLEW]} {
+    set clock_slew_limit $::env(KOLDA_ECO_CLOCK_SLEW)
+}
 set larger {BUFx2 BUFx3 BUFx3 BUFx4f BUFx4 BUFx4f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx8
     BUFx8 BUFx10 BUFx10 BUFx12 BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
 set leaves [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= 60.0} {
+    if {$slew eq "" || $slew <= $clock_slew_limit} {
         continue
     }
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]

@@ -30,8 +30,17 @@ set routed [kolda_eco_read_names $::env(RESULTS_DIR)/eco_nets.txt]
 # it is routed again along its old guides. Each round starts from the edited
 # database in a session of its own: in the same session the router stopped
 # on the same pin again.
+# The first round also takes the pins that the flow's routed top is known to
+# leave without an access point once its wires are kept (KOLDA_ECO_ACCESS_SEED,
+# flow/kolda_lsu/eco_access_pins.txt), so that it need not stop on them first.
 set access {}
-foreach pin [kolda_eco_read_names $::env(RESULTS_DIR)/eco_access_pins.txt] {
+set pins [kolda_eco_read_names $::env(RESULTS_DIR)/eco_access_pins.txt]
+if {[env_var_exists_and_non_empty KOLDA_ECO_ACCESS_SEED]} {
+    set seed [lsearch -all -inline -not -regexp [kolda_eco_read_names $::env(KOLDA_ECO_ACCESS_SEED)] {^\s*(#|$)}]
+    utl::report "eco: [llength $seed] pins from $::env(KOLDA_ECO_ACCESS_SEED)"
+    set pins [concat $seed $pins]
+}
+foreach pin $pins {
     # the router's message keeps the name's escapes, as the database does
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL"} {
