@@ -6,19 +6,19 @@ kolda_lsu,bench_hit_latency_slice2,8
 kolda_lsu,bench_hit_latency_slice3,8
 kolda_lsu,bench_lines_per_cycle,1
 kolda_lsu,bench_outstanding_hit_lines_per_cycle,1
-kolda_lsu,cell_area_um2,10725.5
+kolda_lsu,cell_area_um2,9800.91
 kolda_lsu,core_area_um2,94532.1
 kolda_lsu,die_area_um2,95208.5
 kolda_lsu,excepted_endpoints,2854
 kolda_lsu,exceptions,10
-kolda_lsu,hold_slack_ns,0.012075
+kolda_lsu,hold_slack_ns,0.005068
 kolda_lsu,max_delays_ns,11.176
 kolda_lsu,period_ns,1.176
-kolda_lsu,power_mw,204.93
-kolda_lsu,setup_slack_ns,0.006105
+kolda_lsu,power_mw,204.133
+kolda_lsu,setup_slack_ns,0.018278
 kolda_lsu,synth_cells,48061
 kolda_lsu,timed_endpoints,58366
-kolda_lsu,wire_length_um,1.3664e+06
+kolda_lsu,wire_length_um,1.35634e+06
 kolda_slice,bench_cycles,8416
 kolda_slice,bench_hit_latency_slice0,8
 kolda_slice,bench_hit_latency_slice1,8
