@@ -65,12 +65,11 @@ The reference of every budget is the mean clock arrival over the top's own
 registers of its clock, each register counted at the midpoint of its early
 and late arrival, as the sign-off command computes it. Its figures are in
 "Clock insertion". Sign-off also holds every register on a port path within
-5% of the period of that mean. On run ``kolda_lsu_eco_4`` every one of the
-6,210 ``clk`` port registers lies within 43.5 ps of it at the slow corner,
+5% of the period of that mean. On the release 1.0 run every one of the
+6,210 ``clk`` port registers lies within 44.0 ps of it at the slow corner,
 against 58.8 ps (worst ``u_request_buffer.g_queue[0].fields[505]`` at
-618.3 ps against 574.8 ps), and every ``hclk`` port register within 0.6 ps
-(sign-off check ``clocks`` of that run, ``runs/kolda_lsu_eco_4.rst``; on the
-third top five registers had been up to 76.4 ps off).
+617.2 ps against 573.2 ps), and every ``hclk`` port register within 0.6 ps
+(sign-off check ``clocks``, ``runs/release_1_0.rst``).
 
 Slice budgets
 -------------
@@ -85,10 +84,20 @@ with a ``BUFx2_ASAP7_75t_L`` on every input and 3 fF on every output.
 ===================================  =====  =========  =========  =================
 Slice ports                          Mode   Max delay  Min delay  Left to the slice
 ===================================  =====  =========  =========  =================
-``cmd_*``, ``rst_n``, ``scan_in``    func   823.2      0          352.8
-``rsp_data``, ``scan_out``           func   823.2      0          352.8
+``cmd_*``, ``rst_n``                 func   823.2      0          352.8
+``rsp_data``                         func   823.2      0          352.8
+``scan_in``, ``scan_out``            func   none       none       (823.2, 0 in SDC)
 every signal port                    shift  7000       0          3000
 ===================================  =====  =========  =========  =================
+
+The scan ports have no budget in func mode. There ``scan_en`` is held low,
+every scan mux selects its functional input, and a value on a chain is never
+captured, so no timing of a scan hop in func mode reaches a register. The
+slice's SDC still gives them the functional figures, which the slice meets,
+but the top does not honour them: its lock-up latch after each slice's
+``scan_out`` closes half a period after its clock, and the top's ``scan_in``
+ports have 470.4 ps from outside on a wire with no register to the first
+slice's chain. The flat timing run judges the scan ports in shift mode only.
 
 For an input, the top brings a new value to the slice's pin no earlier than
 the reference and no later than 823.2 ps after it. For an output, the slice
@@ -124,31 +133,28 @@ corner and +7.1 ps of hold at the fast one
 (``runs/kolda_slice_growth_signoff.rst``).
 
 The top is held to them by the flat timing run (``scripts/flat_timing.sh``,
-whose checks the flat timing manual describes). On run ``kolda_lsu_eco_4``
-the flat run fails 15 of its 160 checks (27 on run ``kolda_lsu_routed_3``), of
-which these are budget checks (``runs/kolda_lsu_eco_4.rst``):
+whose checks the flat timing manual describes). On the databases of the
+release 1.0 run, with the scan ports judged in shift mode only, the lower
+slices' ``output_min`` fails (``runs/release_1_0.rst``):
 
-===================  =========================  ==========================
-Check                Pins                       Worst on this run
-===================  =========================  ==========================
-``output_min``       ``rsp_data`` of the lower  up to 48.9 ps over
-                     slices                     (156.6 ps on the third top)
-``output_max``       ``scan_out`` of every      276.2 to 283.8 ps against
-                     slice, 4 pins each         at least 352.8 ps
-``input_max``        ``scan_in[0]`` of          880.4 ps against at most
-                     ``u_slice0``               823.2 ps
-===================  =========================  ==========================
+===================  ==========================  ==========================
+Check                Pins                        Worst on this run
+===================  ==========================  ==========================
+``output_min``       ``rsp_data`` of             +48.1 ps over at the slow
+                     ``u_slice0`` and            corner, +43.9 ps at the
+                     ``u_slice1``                fast one (156.6 ps on the
+                                                 third top)
+===================  ==========================  ==========================
 
-The upper slices' ``scan_in`` hold budgets, short by up to 69.3 ps on the
-third top, now pass. The budgets were derived for the clock arrivals of the
-third top and have not been rederived for the designed clock structure, in
-which the slices' registers lead the spine's by 44.0 ps at the slow corner
-("Clock insertion"); the flat timing itself holds at both corners (+5.3 ps at
-the fast one), so the ``output_min`` failures are the budgets', not the
-unit's.
-The functional-mode scan budgets do not add up: a top ``scan_in`` pin has
-470.4 ps from outside and leads through a port buffer, with no register, to a
-slice pin whose budget of 823.2 ps counts from the slice's own reference.
+The top's capture registers of ``rsp_data`` are clocked later than the
+slices' mean, because on the routed top the slices' registers lead the
+spine's (by 44.0 ps at the slow corner on run ``kolda_lsu_eco_4``, "Clock
+insertion"). The slice guarantees only a minimum output delay of zero, so
+the budget misses although the flat hold of these paths is met. The budget
+is not yet rederived: either the slice holds ``rsp_data`` for a stated time
+after its reference (a minimum output delay in the slice's SDC, and a new
+slice run), or the spine's writeback registers are clocked no later than
+the slices' mean.
 
 Clock insertion
 ---------------
@@ -160,6 +166,11 @@ port budgets count from them. The four slices take ``clk`` from the same pin
 and add their own insertion (see "Slice budgets").
 
 The table holds the figures of one run and is replaced whole by the next.
+The release 1.0 run's sign-off gives the means of the final top (variant
+``eco_b``): ``clk`` 573.2, 438.3 and 360.1 ps, ``hclk`` 157.0, 112.9 and
+89.3 ps (SS, TT, FF). The ECO's two rounds resized two clock buffers, and the
+project's clock report has not been run on that database, so the table
+below stays that of run ``kolda_lsu_eco_4``.
 
 Run ``kolda_lsu_eco_4``: the database of the ECO's second round on the
 fourth routed top (flow of commit ecf431d and the ECO of commit dc6521d;

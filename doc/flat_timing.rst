@@ -118,8 +118,11 @@ Figures and limits are in ps. OpenSTA keeps no arrival time at a hierarchical
 pin, so each figure is taken at the leaf pins on the side of the boundary
 where it errs towards failing. The difference is the short wire between the
 slice's pin and its port buffer. ``clk``, ``scan_en`` and ``test_mode`` have
-no budget. ``checks.txt`` gives the worst pin of each check and the count of
-pins that pass, fail or have no path, and ``budget.txt`` gives every pin.
+no budget. ``scan_in`` and ``scan_out`` are judged in shift mode only,
+because in func mode no value on a chain is captured (the budget manual,
+"Slice budgets"). ``checks.txt`` gives the worst pin of each check and the
+count of pins that pass, fail or have no path, and ``budget.txt`` gives every
+pin.
 
 Shift mode and clock gates
 --------------------------

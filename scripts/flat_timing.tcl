@@ -234,6 +234,12 @@ foreach slice $slices {
         set name [get_full_name $pin]
         set direction [get_property $pin direction]
         if {$direction eq "input" && ![string match cmd_* $port] && ![string match scan_in* $port] && $port ne "rst_n"} continue
+
+        # The scan ports carry data only in shift mode. With scan_en low every
+        # scan mux selects its functional input, so a value on a chain is never
+        # captured, and the top's lock-up latches time these hops at half a
+        # period that no budget accounts for.
+        if {$mode eq "func" && [string match scan_* $port]} continue
         set ends [boundary_pins $pin $slice]
         if {$direction eq "input"} {
             set late [extreme max [dict get $ends inside_load] {arrival max}]
