@@ -6,17 +6,18 @@ block ``kolda_lsu``. The block holds the spine logic, three SRAM macros and
 four instances of the hardened bank slice ``kolda_slice``. It routes signals
 on M1 to M7 and uses M8 and M9 for power only, with its supply pins on M9.
 
-The figures below come from the top's final database, run
-``kolda_lsu_eco_4`` (the fourth routed top of flow commit ecf431d after the
-ECO's three rounds, ``runs/kolda_lsu_eco_4.rst``), built on the slice of run
-``kolda_slice_growth_signoff`` (flow commit 19def49,
-``runs/kolda_slice_growth_signoff.rst``), where a row names no other run. The
-slice and the top are both signed off (SIGNOFF PASS); the unit's flat timing
-still fails 13 of its 160 checks, all slice pin budgets (budget manual). Each figure names its
-run or the query that read it. The geometry query is a read-only OpenROAD
-session on that run's routed database
-(``build/flow/kolda_lsu/results/asap7/kolda_lsu/eco3/6_final.odb``, the file
-that the run's sign-off judged), which lists the die, the pins, the supply
+The figures below come from the top's final database of release 1.0 (the
+fourth routed top of flow commit ecf431d after the ECO's two rounds,
+``runs/release_1_0.rst``), or from run ``kolda_lsu_eco_4``, the previous
+final database of the same routed top, where a row names it. Both are built
+on the slice of run ``kolda_slice_growth_signoff`` (flow commit 19def49,
+``runs/kolda_slice_growth_signoff.rst``). The ECO moves no pin, strap or
+blockage, so the geometry is the same in both. The slice is signed off
+(SIGNOFF PASS); the top's release sign-off is given in the release record, and
+the unit's flat timing fails some of its checks (budget manual). Each figure
+names its run or the query that read it. The geometry query is a read-only
+OpenROAD session on run ``kolda_lsu_eco_4``'s routed database (the ECO's
+third round of that run, the file that its sign-off judged), which lists the die, the pins, the supply
 pins and straps, the M6 blockages and the M6 tracks under them. Power and IR
 drop rest on the typical-only models of the SRAM macros and are estimates, and
 so are timing figures of paths through an SRAM.
@@ -124,7 +125,7 @@ Part                                            Power (mW)  Run
 top without the slices: cells, clock tree,      55.4        ``kolda_lsu_routed_3``, whole
 tag and lane-group macros                                   sign-off run
 one slice                                       37.44       ``kolda_slice_growth_signoff``
-unit (spine and four slices)                    204.9       ``kolda_lsu_eco_4``, whole
+unit (spine and four slices)                    204.1       release 1.0, whole
                                                             sign-off run
 ==============================================  ==========  ==============================
 
@@ -146,8 +147,8 @@ VSS    0.178%, 1.25 mV   1.171%, 8.20 mV   1.349%, 9.45 mV   54%
 
 The slice's figures are the sign-off check ``ir`` of run
 ``kolda_slice_growth_signoff`` (against its 1.0%), and the top's that of run
-``kolda_lsu_eco_4`` (against its 1.5%; run ``kolda_lsu_routed_3`` gave the
-same figures). The top's worst point on VDD lies
+``kolda_lsu_eco_4`` (against its 1.5%; runs ``kolda_lsu_routed_3`` and
+release 1.0 gave the same figures). The top's worst point on VDD lies
 in ``u_slice1`` at (222.872, 90.956) um and on VSS in ``u_slice3`` at
 (222.872, 279.436) um. The unit's figure is their sum, which is an upper
 bound, because the two worst points need not fall on the same place in the
@@ -288,7 +289,7 @@ Signal         Use
 
 ``scan_en`` and ``test_mode`` are held low in functional operation. In shift
 mode the top's sign-off shows +4,554.9 ps of setup at the slow corner and
-+12.1 ps of hold at the fast corner (run ``kolda_lsu_eco_4``).
++5.1 ps of hold at the fast corner (release 1.0).
 
 Texture bus tracks
 ------------------
@@ -331,8 +332,8 @@ mode and the mean clock arrival at the level's registers, written by ``make
 handoff`` into ``build/handoff/LEVEL/`` from the final database of each
 level: the slice's routed database
 (``build/flow/kolda_slice/results/asap7/kolda_slice/base/``) and the top's
-database after the ECO's third round
-(``build/flow/kolda_lsu/results/asap7/kolda_lsu/eco3/``). ``make signoff``
+database after the ECO's second round
+(``build/flow/kolda_lsu/results/asap7/kolda_lsu/eco_b/``). ``make signoff``
 calls it. The budgets and the pin order are in the budget manual, and the
 hand-off's run record (``runs/handoff_views.rst``) says how each view is
 written.
@@ -362,7 +363,7 @@ SDC by mode     slice sign-off, ``sdc``              top sign-off, ``sdc``
 The view check (``scripts/check_views.py``, run by ``make handoff``) reads the
 handed-over views back in fresh openroad and sta sessions with the platform,
 as chip integration reads them. On the views of run ``kolda_lsu_eco_4`` it
-passes 13 of 13 items at each level:
+passed 13 of 13 items at each level, as it did on those of release 1.0:
 
 ==========================  ==================================  ==================================
 Check                       Slice                               Top

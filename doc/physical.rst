@@ -578,38 +578,52 @@ of the repair and legalization: the tree puts a gated branch's root buffer
 at its registers' centre and leaves the gate where placement put it, and on
 the second top one ICGx1 drove 45.9 fF over 38 um at 0.60 ns of slew.
 
-``make eco`` runs the ECO on the routed top in three rounds, each a flow
-variant of its own (``eco`` from the flow's routed top, ``eco2`` from
-``eco``, ``eco3`` from ``eco2``), by the ``eco_round`` block of ``flow/Makefile``. In each round
+``make eco`` runs the ECO on the routed top in two rounds, each a flow
+variant of its own (``eco_a`` from the flow's routed top, ``eco_b`` from
+``eco_a``), by the ``eco_round`` block of ``flow/Makefile``. In each round
 ``flow/kolda_lsu/eco.tcl`` reads the base database with its extraction at
 the slow and fast corners and the functional constraints, notes the clock
-buffers whose sinks see more than 60 ps of slew at the slow corner (sign-off
-bounds clock slew at 60 ps at the typical corner, which reads about 10%
-lower), runs ``repair_design``, setup repair (threshold swaps, sizing, pin
-swaps, buffering and cloning) to a setup margin, hold repair to a hold margin
-on the kit's delay cells among others, delay cells on scan inputs in the
-shift constraints, and ``repair_design`` again; then the buffers and
-inverters that still drive a pin over its slew limit and the noted clock
-buffers go one size up. New and resized cells are legalized with every other
-cell locked, and the wires of every net whose pins changed or moved, and of
-every net that the base's router report names, are removed before an
-incremental global route. ``flow/kolda_lsu/eco_route.tcl`` then runs the
-router on the whole database with its own passes, every other wire kept; a
-session that stops on a pin without an access point (DRT-1231) names it, and
-the next session removes that net's wires too. The flow's final report and
-GDS follow, and ``flow/kolda_lsu/eco_timing.tcl`` times the base and the
-result in each mode at each corner.
+buffers whose sinks see more slew at the slow corner than the round's
+threshold (sign-off bounds clock slew at 60 ps at the typical corner, which
+reads about 10% lower), runs ``repair_design``, setup repair (threshold
+swaps, sizing, pin swaps, buffering and cloning) to a setup margin, hold
+repair to a hold margin on the kit's delay cells among others, delay cells on
+scan inputs in the shift constraints, and ``repair_design`` again; then the
+buffers and inverters that still drive a pin over its slew limit and the
+noted clock buffers go one size up. New and resized cells are legalized with
+every other cell locked, and the wires of every net whose pins changed or
+moved, and of every net that the base's router report names, are removed
+before an incremental global route. ``flow/kolda_lsu/eco_route.tcl`` then
+runs the router on the whole database with its own passes, every other wire
+kept. The pins listed in ``flow/kolda_lsu/eco_access_pins.txt`` have their
+nets' wires removed as well, because the router found no access point on
+them with the old wires in place (DRT-1231). A session that still stops on
+such a pin names it, and the next session removes that net's wires too. The
+flow's final report and GDS follow, and ``flow/kolda_lsu/eco_timing.tcl``
+times the base and the result in each mode at each corner.
 
-Changed nets are estimated, from their global route in the first round and
-from placement in the second (on an edited database repair stopped on a net
-whose global route reached one of its pins, RSZ-0074), and those estimates
-read setup 30 to 40 ps better than the routed extraction did, hence margins
-of 20 and 40 ps. The second round's hold margin of 20 ps over placement
-estimates gave 9,053 delay cells, most of them not needed: the first round
-had left 12 endpoints under 0 ps. The rounds' figures are in
-``runs/kolda_lsu_eco_4.rst``. The third round, for the last 33 setup misses,
-has a setup margin of 50 ps and a hold margin of 0, and changed 119 nets.
-Sign-off reads the third round's database by default (``variant = "eco3"``).
+==========  ===========  ==================  =====================  ==========
+Round       Starts from  Margins (setup /    Changed nets           Clock slew
+                         hold)               estimated from         threshold
+==========  ===========  ==================  =====================  ==========
+``eco_a``   ``base``     50 / 10 ps          global route           60 ps
+``eco_b``   ``eco_a``    20 / 5 ps           placement              66 ps
+==========  ===========  ==================  =====================  ==========
+
+Changed nets are estimated from their global route in the first round and
+from placement in the second, because on an edited database repair stopped
+on a net whose global route reached one of its pins (RSZ-0074). The
+estimates read setup 30 to 40 ps better than the routed extraction, hence
+the first round's setup margin of 50 ps. The second round repairs what the
+routed first round leaves, so its margins are small. Its clock slew
+threshold is higher because a resized clock leaf changes its parent's net:
+in run ``kolda_lsu_eco_5`` the first round's resized ``clkbuf_leaf_17``
+moved the clock of ``u_request_buffer.g_queue[0]``'s fields 21 ps later and
+left 14 request inputs short of hold at the fast corner, which the second
+round repaired with 19 delay cells. A larger hold margin was no remedy,
+since 2,050 endpoints lie within 15 ps of the hold bar. The rounds' figures
+are in ``runs/kolda_lsu_eco_5.rst``. Sign-off reads the second round's
+database by default (``variant = "eco_b"``).
 
 Slice SLVT swap
 ---------------
