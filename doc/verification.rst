@@ -547,9 +547,9 @@ Mutant  Change                                Scenario (run)          Result
 18      the reset of ``ev_merge`` removed     test-mode reset under   caught: ``MERGES`` reads 1 after
                                               merges                  the reset, 0 expected
                                               (``core_reset``)
-19      ``arriving | wb_valid`` stuck at 1    none                    equivalent, see below
+19      ``arriving | wb_valid`` stuck at 1    none                    equivalent, proved below
         in the writeback register's load
-30      ``live[0]`` stuck at 1 in the fill    none                    equivalent, see below
+30      ``live[0]`` stuck at 1 in the fill    none                    equivalent, proved below
         check of entry 0
 100     ``handoff[6] & has_succ[6]``          waiting lines in        caught: entry 13 sends its
         inverted in the hand-off to entry 13  entries 6 and 13        miss request beside entry 6
@@ -630,5 +630,37 @@ The first passes (``successful proof by k-induction``, depth 10, under 1 s).
 The second fails with a trace in which ``held_ready`` and ``issue_hold`` are
 both high in step 132 (5.6 s).
 
-Mutants 19 and 30 were not proved formally. The check's own proof of each
-did not end within its time limit on the whole top.
+Mutants 19 and 30 are proved equivalent by k-induction with SymbiYosys
+(``tests/spine/fill_live.sby`` and ``tests/spine/wb_load.sby``), each with a
+reset in the first cycle and every other input free.
+
+For mutant 30, the task ``prove`` runs the line CAM alone and asserts that
+``requested`` implies ``live`` for every entry, assuming that ``taken`` names
+a live entry. The task ``queue`` proves that assumption on the line CAM, the
+miss queue and the issue arbiter, assuming that only a requested entry is
+released, and the task ``replay`` proves that on the line CAM, the issue
+arbiter and the replay engine with ``scan_en`` low. The invariants include a
+count of the entries held in the queue, its output register and a retry in
+TC against the live entries with a tag written and no request taken, so that
+a push never finds the queue full. The task ``case`` uses
+``tests/cases/kolda_line_cam_requested_kept.sv``, which keeps ``requested``
+at release, and must fail.
+
+For mutant 19, the task ``prove`` runs the tag clear and two copies of the
+writeback, one as in the RTL and one with its gate held open, and asserts
+that their outputs agree from the sixth clock edge on, assuming that
+``rsp_data`` is zero whenever ``arriving`` is low outside the start of the
+clear. The task ``slices`` proves that assumption on the tag clear, the
+writeback, the four slice command registers and the four slices (data
+macros left out). The tasks ``case`` and ``slices_case`` use
+``tests/cases/kolda_writeback_no_clear_load.sv`` and
+``tests/cases/kolda_slice_align_no_return.sv`` and must fail::
+
+   sby -f -d build/formal/fill_live_prove tests/spine/fill_live.sby prove
+   sby -f -d build/formal/fill_live_queue tests/spine/fill_live.sby queue
+   sby -f -d build/formal/wb_load_slices tests/spine/wb_load.sby slices
+
+``prove`` and ``replay`` of ``fill_live`` and ``prove`` and ``slices`` of
+``wb_load`` pass at depth 2 in under 4 s each, and the three case tasks fail
+(DONE FAIL). ``queue`` passes at depth 2 and took 769 s on one core in its one
+run, which was not repeated with the others.

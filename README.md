@@ -81,6 +81,10 @@ Closed:
   the scan shift check pass on the release's databases; the hand-off views of
   both levels and their check (`make handoff`).
 - Release 1.0 (`runs/release_1_0.rst`).
+- The three mutants that survive at the top (the writeback load enable, the
+  fill check's live term of entry 0, the issue hold of held groups) are
+  proved equivalent by k-induction (`tests/spine/*.sby`, verification
+  manual, "Mutants").
 
 Open:
 
@@ -109,10 +113,6 @@ Open:
 - The top was built on slice views that give the supply pins as inputs and
   read the outputs 9 ps late (the handed-over views are corrected); flat
   timing covers the difference.
-- Two mutants survive at the top in the release's draw (the writeback load
-  enable and the fill check's live term of entry 0), and a third in control
-  (the issue hold of held groups), which is proved equivalent by
-  k-induction (`tests/spine/issue_hold.sby`).
 - Size: 65,382 logic cells in the final top and 22,033 in each slice,
   153,514 in all, against the estimate of about 94,000, because the spine
   holds about 12,600 flip-flops of storage that the plan fixes and the tree
