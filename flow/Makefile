@@ -12,8 +12,10 @@ orfs = $(MAKE) -C $(FLOW_HOME) \
 	MAKE_TRACKS=$(ROOT)/flow/common/make_tracks.tcl
 
 # Results are judged by the content of their inputs, not by dates: see stages.py.
+# The stages that a failed run finished are stamped too, so that the next run
+# keeps them (unstamped results count as changed and go, with all later ones).
 stages = python3 $(ROOT)/flow/stages.py $(1) $(2) $(WORK_ROOT)/$(2)
-orfs_stage = $(call stages,check,$(1)) && $(call orfs,$(1)) $(2) && $(call stages,stamp,$(1))
+orfs_stage = $(call stages,check,$(1)) && { $(call orfs,$(1)) $(2); status=$$?; $(call stages,stamp,$(1)); exit $$status; }
 
 # The flow's GDS merge depends on a phony target, so its make merges the GDS
 # again on every call and gives the file new header time stamps; sign-off then
@@ -119,15 +121,10 @@ lsu-final: slice-final
 # the first round starts with the two such pins that the routed top is known
 # to have (eco_access_pins.txt).
 #
-# Round a (the bulk): setup margin 50 ps, since the edit session estimates
-# the changed nets from their global route and on the fourth top read setup
-# 21 to 37 ps better than the routed extraction did; hold margin 10 ps.
-# Round b (what round a leaves): setup margin 20 ps and hold margin 5 ps over
-# extracted wires and placement estimates for the few changed nets, and clock
-# leaves resized only over 66 ps at the slow corner, so that no clock net is
-# routed again (see eco.tcl). An earlier form in three rounds with a 20 ps
-# hold margin in its second put 9,053 delay cells where 12 endpoints were
-# short (run kolda_lsu_eco_4).
+# The rounds' margins are in flow/kolda_lsu/eco.mk, which the ECO stage's
+# hash takes in.
+include $(ROOT)/flow/kolda_lsu/eco.mk
+
 LSU_WORK_RESULTS = $(WORK_ROOT)/kolda_lsu/results/asap7/kolda_lsu
 LSU_WORK_REPORTS = $(WORK_ROOT)/kolda_lsu/reports/asap7/kolda_lsu
 LSU_WORK_LOGS = $(WORK_ROOT)/kolda_lsu/logs/asap7/kolda_lsu
@@ -171,8 +168,8 @@ endef
 
 lsu-eco: lsu-final
 	$(call stages,check,kolda_lsu)
-	$(call eco_round,eco_a,base,$(LSU_WORK_REPORTS)/base/5_route_drc.rpt,50,10,global_routing,$(ROOT)/flow/kolda_lsu/eco_access_pins.txt,60)
-	$(call eco_round,eco_b,eco_a,$(LSU_WORK_REPORTS)/eco_a/eco_route_drc.rpt,20,5,placement,,66)
+	$(call eco_round,eco_a,base,$(LSU_WORK_REPORTS)/base/5_route_drc.rpt,$(ECO_A_SETUP_MARGIN),$(ECO_A_HOLD_MARGIN),$(ECO_A_ESTIMATE),$(ROOT)/flow/kolda_lsu/eco_access_pins.txt,$(ECO_A_CLOCK_SLEW))
+	$(call eco_round,eco_b,eco_a,$(LSU_WORK_REPORTS)/eco_a/eco_route_drc.rpt,$(ECO_B_SETUP_MARGIN),$(ECO_B_HOLD_MARGIN),$(ECO_B_ESTIMATE),,$(ECO_B_CLOCK_SLEW))
 	$(call stages,stamp,kolda_lsu)
 
 # placed timing at the slow corner, in each mode

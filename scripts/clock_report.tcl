@@ -12,13 +12,24 @@ read_db $::env(KOLDA_CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(KOLDA_SDC)
 set_propagated_clock [all_clocks]
+# parasitics: the extraction where one is given, else the global route's
+# where the database has one (5_1_grt.odb and later), else the placement's
 if {[info exists ::env(KOLDA_CLOCK_SPEF)] && $::env(KOLDA_CLOCK_SPEF) ne ""} {
     read_spef $::env(KOLDA_CLOCK_SPEF)
+    set parasitics "extraction $::env(KOLDA_CLOCK_SPEF)"
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
+    if {[grt::have_routes]} {
+        estimate_parasitics -global_routing
+        set parasitics "global route"
+    } else {
+        estimate_parasitics -placement
+        set parasitics "placement"
+    }
 }
+puts "clock_report $corner: parasitics from the $parasitics"
+
 set block [ord::get_db_block]
 sta::worst_slack_cmd max
 
