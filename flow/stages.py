@@ -51,10 +51,10 @@ STAGES = {
                "flow/kolda_lsu/delay_cells.tcl",
                "flow/kolda_lsu/scan_hold.tcl",
                "flow/common/post_cts.tcl"]),
-        ("5", ["flow/kolda_lsu/pre_grt.tcl", "flow/kolda_lsu/route.mk"]),
+        ("5", ["flow/kolda_lsu/pre_grt.tcl", "flow/kolda_lsu/grt_balance.tcl", "flow/kolda_lsu/route.mk"]),
         ("6", []),
         ("7", ["flow/kolda_lsu/eco.tcl", "flow/kolda_lsu/eco_util.tcl", "flow/kolda_lsu/eco_route.tcl",
-               "flow/kolda_lsu/eco_timing.tcl"]),
+               "flow/kolda_lsu/eco_timing.tcl", "flow/kolda_lsu/eco.mk", "flow/kolda_lsu/eco_access_pins.txt"]),
     ],
 }
 

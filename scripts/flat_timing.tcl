@@ -98,8 +98,75 @@ if {$mode eq "shift"} {
     set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
     check shift_gates_opened [llength $gates] - INFO "ICG SE pins held at 0"
 }
+# The top's port budgets count from the mean clock arrival over the top's own
+# registers, as sign-off computes it on the top, where each slice is one
+# cell (the budget manual, "Port budgets"). Flat, the SDC's at_mean_arrival
+# would take in the slices' registers as well: 23,992 registers against the
+# top's 12,744, and 11.5 ps earlier at the fast corner on the release 1.0
+# databases. So once the SDC has defined at_mean_arrival, it is replaced here
+# by one that names the top's register nearest the top's own mean.
+namespace eval ::kolda_flat {
+    variable slices $::slices
+    variable references {}
+    proc top_reference {clock} {
+        variable slices
+        variable references
+        set all [::clock_arrival::latencies]
+        if {![dict exists $all $clock]} {
+            error "flat_timing: no register of $clock has a propagated arrival"
+        }
+        set times {}
+        set pins {}
+        dict for {pin corners} [dict get $all $clock] {
+            if {[lindex [split [get_full_name $pin] /] 0] in $slices} continue
+            if {[dict size $corners] != 1} {
+                error "flat_timing: [get_full_name $pin] has [dict size $corners] corners, one expected"
+            }
+            lappend times [lindex [dict values $corners] 0]
+            lappend pins $pin
+        }
+        if {[llength $pins] == 0} {
+            error "flat_timing: no register of $clock outside the slices"
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set best ""
+        foreach pin $pins {
+            set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {![dict exists $rising $clock]} continue
+            set off [expr {abs([lindex [dict values [dict get $rising $clock]] 0] - $mean)}]
+            if {$best eq "" || $off < $best_off} {
+                set best $pin
+                set best_off $off
+            }
+        }
+        if {$best eq ""} {
+            error "flat_timing: every register of $clock outside the slices is clocked inverted"
+        }
+        dict set references $clock [list [llength $pins] [sta::time_sta_ui $mean] [get_full_name $best] \
+            [sta::time_sta_ui $best_off]]
+        return [list -clock $clock -reference_pin $best]
+    }
+    proc on_proc {command code result op} {
+        set name [lindex $command 1]
+        if {$code == 0 && [string trimleft $name :] eq "at_mean_arrival" && [info commands ::kolda_flat::signoff_at_mean_arrival] eq ""} {
+            rename ::at_mean_arrival ::kolda_flat::signoff_at_mean_arrival
+            proc ::at_mean_arrival {clock} {
+                return [::kolda_flat::top_reference $clock]
+            }
+        }
+    }
+}
+trace add execution proc leave ::kolda_flat::on_proc
 source $::env(FLAT_SDC)
+trace remove execution proc leave ::kolda_flat::on_proc
 set_propagated_clock [all_clocks]
+if {[info commands ::kolda_flat::signoff_at_mean_arrival] eq "" || [dict size $::kolda_flat::references] == 0} {
+    check port_reference - - FAIL "the SDC's at_mean_arrival was not replaced"
+}
+dict for {clock entry} $::kolda_flat::references {
+    lassign $entry count mean pin off
+    check ${clock}_port_reference [format %.1f $mean] - INFO "mean of $count top registers; reference $pin, $off ps from it"
+}
 
 # slack
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance input_pin} -digits 1 > $out/setup.rpt

@@ -71,6 +71,21 @@ foreach net [$block getNets] {
     }
 }
 
+# The clock branches balanced once more, on the extracted parasitics read
+# above (KOLDA_ECO_BALANCE=1, the first round). The tree step balanced them
+# on placement estimates and the global route step on its own estimates
+# (grt_balance.tcl), and the routed wires still move the branch means. The
+# pads are new cells here: they are legalized and routed with the repairs'
+# cells, and their roots' nets are routed again.
+if {[env_var_equals KOLDA_ECO_BALANCE 1]} {
+    source $::env(KOLDA_FLOW)/common/floorplan_util.tcl
+    source $::env(KOLDA_FLOW)/kolda_lsu/grt_balance.tcl
+    ::kolda_grt_balance::run eco
+    foreach corner $::env(CORNERS) {
+        kolda_eco_timing "balanced func" $corner
+    }
+}
+
 # Clock leaves. Sign-off bounds the clock slew at the typical corner (60 ps);
 # this session loads the slow and fast corners, where the slow corner's slew
 # reads about 10% above the typical one (67.8 against 61.8 ps at the fourth

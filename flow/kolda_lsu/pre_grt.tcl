@@ -19,14 +19,9 @@ set ::env(SKIP_ANTENNA_REPAIR) 1
 # the first routing was allowed to leave. On the fourth top that was 7 gcells
 # at macro and slice pin edges (capacity 0 or 1), which the detailed router
 # resolves; without the flag the flow stopped there (GRT-0116).
+# The wrapper below (at the end) adds the flag.
 if {[info commands kolda_global_route] eq ""} {
     rename ::global_route ::kolda_global_route
-    proc ::global_route {args} {
-        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-            lappend args -allow_congestion
-        }
-        ::kolda_global_route {*}$args
-    }
 }
 
 # Repair on the global route mends setup, slew and real hold misses only.
@@ -34,3 +29,19 @@ if {[info commands kolda_global_route] eq ""} {
 # at a scan input 3 ps inside the margin (u_issue_arbiter.co_mask[7]/SI),
 # whose driver also feeds the functional logic, without gaining anything.
 set ::env(HOLD_SLACK_MARGIN) 0
+
+# The clock branches are balanced again right after the first global route,
+# on its parasitics, ahead of the flow's repair (grt_balance.tcl).
+source $::env(KOLDA_FLOW)/common/floorplan_util.tcl
+source $::env(KOLDA_FLOW)/kolda_lsu/grt_balance.tcl
+set ::kolda_grt_balanced 0
+proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+        lappend args -allow_congestion
+    }
+    ::kolda_global_route {*}$args
+    if {!$::kolda_grt_balanced && "-start_incremental" ni $args && "-end_incremental" ni $args} {
+        set ::kolda_grt_balanced 1
+        ::kolda_grt_balance::run
+    }
+}
