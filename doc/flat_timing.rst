@@ -81,6 +81,8 @@ Check                      Passes when
 ``PART_unclocked``         every register has a clock edge, counted for the
                            top and for each slice instance
 ``u_sliceK_clock_mean``    the instance has clocked registers to count from
+``port_reference``         the SDC's port budgets count from the top's own
+                           registers' mean (above)
 ``setup_wns``, ``_tns``    at least 0
 ``hold_wns``, ``_tns``     at least 0
 ``u_sliceK_input_max``     and the other three budget checks, for every pin
@@ -139,12 +141,25 @@ warning 1521.
 Clock reference of the top's budgets
 ------------------------------------
 
-The top's SDC picks the reference register of its port budgets from the mean
-clock arrival over every register it sees. In the flat view that includes the
-slices' 11,248 registers, which sign-off does not see through the abstract.
-The top's port figures of this run therefore count from a different mean than
-sign-off's. Both are printed: ``flat_clock_mean`` over every register and
-``top_clock_mean`` over the top's own.
+The top's SDC picks the reference register of its port budgets with
+``at_mean_arrival``, the register nearest the mean clock arrival over every
+register it sees. Sign-off sees the top with each slice as one cell, so its
+mean is over the top's own registers, and the budget manual counts the
+top's port budgets from that mean. In the flat view the mean would take in
+the slices' 11,248 registers as well: on the release 1.0 databases it lay
+11.5 ps earlier at the fast corner (348.6 against 360.1 ps), and four hold
+checks on request inputs failed by up to 6.5 ps from that alone.
+
+The run therefore replaces ``at_mean_arrival`` as soon as the SDC has
+defined it (a Tcl trace on ``proc``) by one that names the top's register
+nearest the mean over the top's own registers, with the same latencies
+(``::clock_arrival::latencies``, the midpoint of early and late at each
+register). Check ``port_reference`` fails when the SDC never defined
+``at_mean_arrival``, so that no budget was set from the top's mean;
+``clk_port_reference`` and ``hclk_port_reference`` give the mean, the count
+of registers and the chosen register. ``top_clock_mean`` and
+``flat_clock_mean`` are still printed, over the top's own registers and over
+every register.
 
 Development mode
 ----------------
@@ -264,6 +279,7 @@ Each run below fails, as it must. The development run is the reference.
     scripts/flat_timing.sh --dev --top-spef tests/cases/flat_timing/unmatched.spef
     scripts/flat_timing.sh --dev --slice-netlist tests/cases/flat_timing/kolda_slice_unknown_cell.v
     scripts/flat_timing.sh --dev --slice-spef build/flat_timing/none.spef
+    TOP_VARIANT=base scripts/flat_timing.sh --func-sdc tests/cases/flat_timing/kolda_lsu.func_no_reference.sdc
 
 ==================================  ==============================================
 Bad input                           Result
@@ -288,6 +304,13 @@ none (reference)                    30 failures, exit 1 (the tables above)
                                     clocked register in any slice and so no
                                     budget checked; 43 failures, exit 1
 a missing slice SPEF                did not run, exit 1
+``kolda_lsu.func_no_reference.sdc`` ``port_reference`` fails in both func
+                                    sessions, which then stop where the run
+                                    reads the clock latencies (the SDC never
+                                    loaded sign-off's clock arrival helpers);
+                                    21 failures, exit 1 (run on the top's
+                                    routed database before the ECO, variant
+                                    ``base``, of run ``kolda_lsu_balance``)
 func, slow session killed           ``sta_exit`` 137 after 44 s, session not
                                     complete, setup and hold not reported;
                                     26 failures, exit 1
@@ -295,6 +318,10 @@ func, slow session killed           ``sta_exit`` 137 after 44 s, session not
 
 The killed session is a development run whose func, slow sta process was
 ended with ``kill -9`` while it read the design, as a crash would end it.
+
+The reference case gives the two clocks and no port budget, so the SDC
+never defines ``at_mean_arrival``. Its shift sessions read the real shift
+constraints and pass ``port_reference``.
 
 The SDC case sources the functional constraints and slows every cell by 30%
 on late paths. The SPEF case is a parasitics file whose one net is not in the

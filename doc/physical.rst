@@ -308,6 +308,22 @@ it. Last, a slice whose registers (pin arrival plus the slice's stated
 insertion) lead the spine's mean gets buffers ahead of its pin buffer until it
 is within a few picoseconds of it.
 
+The tree step's balance reads placement estimates, and the routed wires
+move the branches apart again: on the fourth top the spread of the branch
+means grew from 23.7 ps after the tree to 80.3 ps routed, and the spine fell
+42.9 ps behind the slices (slow corner, ``runs/kolda_lsu_eco_4.rst``). So
+the same rules run twice more (``flow/kolda_lsu/grt_balance.tcl``). Right
+after the first global route, before the flow's repair, the branches and
+slices are measured on the global route's parasitics and padded at their
+roots, each round an incremental global route
+(``flow/kolda_lsu/pre_grt.tcl`` wraps the flow's ``global_route``). Then the
+ECO's first round (``KOLDA_ECO_BALANCE`` in ``flow/kolda_lsu/eco.mk``)
+measures them on the extracted parasitics of the routed top and pads them
+once more, with its other edits; the pads' roots' nets are routed again
+with the ECO's changed nets. A branch's pads stand at its root, so the
+structure above stays as it is. Pads are named ``clk_grt_pad_N`` and
+``clk_eco_pad_N``.
+
 Hold at the top's tree. Repair at the tree step may use the kit's delay
 cells ``HB1xp67`` to ``HB4xp67``, which the platform's list of cells not to
 use bars (``flow/kolda_lsu/delay_cells.tcl``). Repair puts its delay on the
@@ -585,7 +601,9 @@ variant of its own (``eco_a`` from the flow's routed top, ``eco_b`` from
 the slow and fast corners and the functional constraints, notes the clock
 buffers whose sinks see more slew at the slow corner than the round's
 threshold (sign-off bounds clock slew at 60 ps at the typical corner, which
-reads about 10% lower), runs ``repair_design``, setup repair (threshold
+reads about 10% lower), in the first round balances the clock branches once more on that
+extraction (``grt_balance.tcl``, see "Clocking"), runs ``repair_design``,
+setup repair (threshold
 swaps, sizing, pin swaps, buffering and cloning) to a setup margin, hold
 repair to a hold margin on the kit's delay cells among others, delay cells on
 scan inputs in the shift constraints, and ``repair_design`` again; then the
@@ -609,6 +627,9 @@ Round       Starts from  Margins (setup /    Changed nets           Clock slew
 ``eco_a``   ``base``     50 / 10 ps          global route           60 ps
 ``eco_b``   ``eco_a``    20 / 5 ps           placement              66 ps
 ==========  ===========  ==================  =====================  ==========
+
+The margins, thresholds and the first round's balance are set in
+``flow/kolda_lsu/eco.mk``, which the ECO stage's hash takes in.
 
 Changed nets are estimated from their global route in the first round and
 from placement in the second, because on an edited database repair stopped

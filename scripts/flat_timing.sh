@@ -200,7 +200,7 @@ for session in $sessions; do
             *) verdict FAIL $name unparsed - - "$state $check $figure $limit $note" ;;
         esac
     done < $dir/checks.txt
-    for check in setup_wns setup_tns hold_wns hold_tns session_complete; do
+    for check in setup_wns setup_tns hold_wns hold_tns port_reference session_complete; do
         if ! grep -q " $check " $dir/checks.txt; then
             verdict FAIL $name $check - - "not reported"
         fi

@@ -162,6 +162,8 @@ trace remove execution proc leave ::kolda_flat::on_proc
 set_propagated_clock [all_clocks]
 if {[info commands ::kolda_flat::signoff_at_mean_arrival] eq "" || [dict size $::kolda_flat::references] == 0} {
     check port_reference - - FAIL "the SDC's at_mean_arrival was not replaced"
+} else {
+    check port_reference [dict size $::kolda_flat::references] - PASS "clocks whose port budgets count from the top's own registers"
 }
 dict for {clock entry} $::kolda_flat::references {
     lassign $entry count mean pin off

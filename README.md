@@ -72,7 +72,13 @@ Closed:
   sign-off holds them equal to the ones its run rebuilds.
 - The top's clock structure (`doc/physical.rst`, "Clocking";
   `runs/kolda_lsu_clock_trunk.rst`): branch spread 23.7 / 20.9 / 23.9 ps at
-  the tree step; on the final top sign-off's clocks check passes.
+  the tree step. Its branches are balanced again after the first global
+  route and in the ECO's first round on the extracted wires
+  (`flow/kolda_lsu/grt_balance.tcl`). On the ECO's first round of run
+  `kolda_lsu_balance` (commit a0b68ee) the routed bars hold: branch spread
+  27.0 / 21.7 / 25.1 ps (slow / typical / fast), spine within 1.4 ps of the
+  slices, clock slew 56.0 ps at the typical corner
+  (`runs/kolda_lsu_balance.rst`).
 - Scan: 21 chains, 1,189 shift cycles a pattern, lock-up latches between
   clock branches; the scan shift check passes on all chains of the final top.
 - The ECO stage (`make eco`) runs to GDS on the top in two rounds with no
@@ -88,28 +94,26 @@ Closed:
 
 Open:
 
-- Flat timing fails 17 of 160 checks on the release's databases. Four are
-  hold on request inputs (-6.5 ps at the fast corner): the flat run counts
-  the top's port budgets from the mean over all registers, the slices'
-  included (348.6 ps against 360.1 ps over the top's own), while the budget
-  manual and sign-off count from the top's own registers, where the same
-  paths have about +5 ps. The flat run's reference is to be made the budget
-  manual's. Eight are the lower slices' `output_min` (up to 48.1 ps over),
-  which needs a slice output hold budget or an earlier spine clock at the
-  writeback registers; neither is done. The last five were the func-mode
-  scan budgets, which the budget manual now drops, because no value on a
-  chain is captured in func mode. On the release's databases the flat run with
-  that change fails 12 checks, the eight and the four above.
-- Clock balance on the routed databases: the branch means spread over
-  82.7 ps at the slow corner and the spine trails the slices by 44.0 ps on
-  run `kolda_lsu_eco_4` (bars 30 and 15 ps, met at the tree step with 23.7
-  and +10.0 ps); the change came with the routed extraction.
+- Flat timing. It now counts the top's port budgets from the top's own
+  registers, as sign-off and the budget manual do (check `port_reference`),
+  which clears the four hold failures on request inputs. On the ECO's first
+  round of run `kolda_lsu_balance` it fails 15 checks: the lower slices'
+  `output_min` (+11.7 ps slow, +20.4 ps fast, from +48.1 / +43.9 ps on
+  release 1.0), because the writeback registers that capture the responses
+  are still clocked later than those two slices' registers; the
+  upper slices' `input_min` at the fast corner (`cmd_fill_data[53]` of
+  `u_slice3`, -7.6 ps in func mode; `scan_in` of `u_slice2` and `u_slice3`,
+  up to -20.6 ps in shift mode), because the balance, judged at the slow
+  corner, put them 12 ps after the spine at the fast one; and setup -4.3 ps,
+  which the second round repairs.
 - Review R14 (clock-gate enables clocked a gate and a subtree ahead of their
   registers) is closed only by the ECO's repair, not in the tree. Review R15
   (257 latch-free hops between a gate and its clone, covered by hold cells)
   is open.
 - The ECO's second round repairs what a resized clock leaf of the first
-  round moves; its margins are not in the stage hash.
+  round moves. Its router sessions still stop on pins without an access
+  point (DRT-1231: three stops in the first round of run
+  `kolda_lsu_balance`), each costing a session of up to 35 minutes.
 - The top was built on slice views that give the supply pins as inputs and
   read the outputs 9 ps late (the handed-over views are corrected); flat
   timing covers the difference.
