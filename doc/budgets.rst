@@ -154,7 +154,13 @@ the budget misses although the flat hold of these paths is met. The budget
 is not yet rederived: either the slice holds ``rsp_data`` for a stated time
 after its reference (a minimum output delay in the slice's SDC, and a new
 slice run), or the spine's writeback registers are clocked no later than
-the slices' mean.
+the slices' mean. With the clock balance at global route and in the ECO
+switched on (run ``kolda_lsu_balance``, ``runs/kolda_lsu_balance.rst``) the
+slices came within 1.4 ps of the spine's mean and the miss fell to +11.7 ps
+at the slow corner and +20.4 ps at the fast one, since the writeback
+registers still trail those two slices; the balance also moved the upper
+slices 12 ps after the spine at the fast corner, where their command and
+scan input budgets then missed by up to 20.5 ps.
 
 Clock insertion
 ---------------

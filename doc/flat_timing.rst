@@ -334,11 +334,12 @@ instance.
 Open items
 ----------
 
-* The top's routed netlist and SPEF are not there yet, so the run that
-  counts (without ``--dev``) has not been made. Only the slice's routed views
-  have been timed, against the top's development netlist.
-* The hold side of the response budget and the func-mode scan budgets miss
-  in the development run. They are to be judged again on the routed
-  databases before either level changes.
+* The lower slices' ``output_min`` misses on every routed top so far: by up
+  to +48.1 ps on release 1.0 and +20.4 ps on run ``kolda_lsu_balance``
+  (the budget manual, "Slice budgets").
+* The reference change has not been run on the release's databases; the
+  four hold failures it clears are those of ``runs/release_1_0.rst``, judged
+  from the 11.5 ps between the two means, and on run ``kolda_lsu_balance``
+  no hold check fails with it.
 * How much worse hold inside a slice is in the flat view than in the slice's
   own sign-off has not been compared.

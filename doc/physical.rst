@@ -324,6 +324,14 @@ with the ECO's changed nets. A branch's pads stand at its root, so the
 structure above stays as it is. Pads are named ``clk_grt_pad_N`` and
 ``clk_eco_pad_N``.
 
+Both are switched by ``KOLDA_BALANCE`` in ``flow/kolda_lsu/route.mk`` and are
+off: the flow is then that of release 1.0, which reached SIGNOFF PASS. On,
+run ``kolda_lsu_balance`` met the clock bars on the routed top (spread 27.0 ps,
+the spine within 1.3 ps of the slices, slow corner) and raised the
+insertion by about 28 ps, but its ECO ended at -2.6 ps of setup and 18 scan
+enable pins over the slew limit, so sign-off failed
+(``runs/kolda_lsu_balance.rst``).
+
 Hold at the top's tree. Repair at the tree step may use the kit's delay
 cells ``HB1xp67`` to ``HB4xp67``, which the platform's list of cells not to
 use bars (``flow/kolda_lsu/delay_cells.tcl``). Repair puts its delay on the
@@ -601,8 +609,9 @@ variant of its own (``eco_a`` from the flow's routed top, ``eco_b`` from
 the slow and fast corners and the functional constraints, notes the clock
 buffers whose sinks see more slew at the slow corner than the round's
 threshold (sign-off bounds clock slew at 60 ps at the typical corner, which
-reads about 10% lower), in the first round balances the clock branches once more on that
-extraction (``grt_balance.tcl``, see "Clocking"), runs ``repair_design``,
+reads about 10% lower), in the first round, where ``KOLDA_BALANCE`` is on, balances the clock
+branches once more on that extraction (``grt_balance.tcl``, see
+"Clocking"), runs ``repair_design``,
 setup repair (threshold
 swaps, sizing, pin swaps, buffering and cloning) to a setup margin, hold
 repair to a hold margin on the kit's delay cells among others, delay cells on

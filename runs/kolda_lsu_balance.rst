@@ -159,3 +159,55 @@ past the spine at the fast corner (396.5 and 396.2 ps against the top's
 384.2 ps), and ``input_min`` fails there: ``cmd_fill_data[53]`` of
 ``u_slice3`` by 7.6 ps in func mode, and ``scan_in`` of ``u_slice2`` and
 ``u_slice3`` by up to 20.6 ps in shift mode.
+
+ECO round ``eco_b`` and the final top
+-------------------------------------
+
+The second round (no balance) added 10 cells, resized 8 and swapped 4 in
+threshold voltage, and routed 54 nets in two router sessions (the first
+stopped on DRT-1231 at ``u_request_buffer.g_head[3].value[19]/SE``, a pin of
+the first round's list, which the second round does not seed). After it
+(``eco_timing.tcl``): setup -2.6 ps at 5 endpoints (slow, func), hold
++8.2 ps (fast, func) and +9.9 ps (fast, shift), 18 slew violations at the
+loaded corners. The clock figures equal the first round's to 0.1 ps (the
+clock report on ``eco_b/6_final.odb``).
+
+Flat timing on ``eco_b`` (``scripts/flat_timing.sh --jobs 2``): 15
+failures, the same checks as on ``eco_a`` with setup at -2.6 ps and the
+shift-mode ``scan_in`` of ``u_slice2`` at -13.4 / -20.5 ps.
+
+The own checks on ``eco_b`` and the slice (``make own-checks``) pass: the
+four-state check in its four runs, the layout check (25 of 25 slice, 14 of
+14 top, no cell within 2 um of a macro) and the scan shift check at both
+levels.
+
+The slice, rebuilt in the same build, is the release's (its views equal the
+committed ones) and its sign-off passed (``signoff run
+signoff/kolda_slice.toml -j 4``: SIGNOFF PASS, 30 passed).
+
+Sign-off of the final top (``signoff run signoff/kolda_lsu.toml --record -D
+variant=eco_b -j 8``) failed two checks before it was stopped at about 25
+minutes to let this record land; the checks it had passed by then were
+lock, placement, size, design, structure, grid, crossings, parasitics,
+corners, coverage, lvs, macros and bench.
+
+* ``slack``: setup -2.6 ps at the slow corner in func mode,
+  ``u_request_buffer.head_mask[1]`` into the enable of
+  ``u_request_buffer.g_head[0]``'s gate, 5 of 26,740 endpoints (review R14's
+  path, whose capture gate is clocked a gate ahead of its registers).
+* ``electrical``: 18 pins over the 0.32 ns slew limit at the slow corner
+  (10 typical, 16 fast), all scan enable pins; worst
+  ``u_line_cam.entry_line[11]/SE`` at 0.334 ns.
+
+Decision
+--------
+
+The balance is kept in the flow and switched off (``KOLDA_BALANCE = 0`` in
+``flow/kolda_lsu/route.mk``), so that ``make signoff`` builds the flow of
+release 1.0, which reached SIGNOFF PASS. With the switch off the flow runs
+the same commands as release 1.0's; no run has been made with it off since
+the switch was added. What the balance still needs before it is switched on:
+setup margin for the gate-enable paths after the later clock (a third ECO
+round, or a larger setup margin in the second), the scan enable tree's slew,
+and a balance judged at both corners, since at the fast corner it put the
+upper slices 12 ps after the spine and their input hold budgets failed.

@@ -29,3 +29,4 @@ kolda_lsu_routed_4,kolda_lsu,GDS after 64 router passes (4 violations: M6 shorts
 kolda_lsu_eco_4,kolda_lsu,ECO rounds 1 to 3 to GDS with no router violation (round 1 setup -22.3 ps and hold -7.2 ps; round 2 setup -9.6 ps under a whole sign-off run ending SIGNOFF OPEN); whole sign-off run on round 3: SIGNOFF PASS,+6.1 (func; slow; sign-off),0 (func; slow; sign-off),+12.1 (func; fast; sign-off),,0 (router),10726 (cells; no fill),74441 placed cells (13428 hold and scan delay cells),ecf431d flow and the ECO of commit 90bea1c
 kolda_lsu_eco_5,kolda_lsu,ECO rounds eco_a (1656 cells added; 4151 nets routed in one session) and eco_b (30 cells added; 74 nets) to GDS with no router violation; eco_timing on eco_b,+18.3 (func; slow; eco_timing),0 (func; slow),+5.1 (func; fast; eco_timing),,0 (router),,65382 logic cells (63696 before the ECO),ecf431d flow and the ECO of commit 7421164
 release_1_0,kolda_lsu,make release from a fresh clone to GDS with the ECO; sign-off SIGNOFF PASS on both levels after the record was renewed (release runs SIGNOFF PASS),+18.3 (func; slow; sign-off),0 (func; slow; sign-off),+5.1 (fast; sign-off),,0 (router),9800.9 (cells; no fill),65382 logic cells,7421164
+kolda_lsu_balance,kolda_lsu,rebuilt top with the clock balance at global route and in the ECO (KOLDA_BALANCE on): ECO rounds eco_a (319 clock pads; four router sessions) and eco_b to GDS with no router violation; clock bars met routed (spread 27.0 ps slow); sign-off stopped after slack and electrical failed,-2.6 (func; slow; sign-off),-6.4 (func; slow; sign-off),+8.2 (func; fast; eco_timing),7 gcells at global route,0 (router),,,a0b68ee (balance switched off afterwards)

@@ -11,8 +11,9 @@ ECO_A_SETUP_MARGIN = 50
 ECO_A_HOLD_MARGIN = 10
 ECO_A_ESTIMATE = global_routing
 ECO_A_CLOCK_SLEW = 60
-# the clock branches balanced again on the extracted parasitics (eco.tcl)
-ECO_A_BALANCE = 1
+# the clock branches balanced again on the extracted parasitics (eco.tcl),
+# with KOLDA_BALANCE of route.mk
+ECO_A_BALANCE = $(KOLDA_BALANCE)
 ECO_B_SETUP_MARGIN = 20
 ECO_B_HOLD_MARGIN = 5
 ECO_B_ESTIMATE = placement

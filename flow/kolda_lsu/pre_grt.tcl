@@ -30,8 +30,9 @@ if {[info commands kolda_global_route] eq ""} {
 # whose driver also feeds the functional logic, without gaining anything.
 set ::env(HOLD_SLACK_MARGIN) 0
 
-# The clock branches are balanced again right after the first global route,
-# on its parasitics, ahead of the flow's repair (grt_balance.tcl).
+# With KOLDA_GRT_BALANCE=1 (KOLDA_BALANCE in route.mk) the clock branches are
+# balanced again right after the first global route, on its parasitics, ahead
+# of the flow's repair (grt_balance.tcl).
 source $::env(KOLDA_FLOW)/common/floorplan_util.tcl
 source $::env(KOLDA_FLOW)/kolda_lsu/grt_balance.tcl
 set ::kolda_grt_balanced 0
@@ -40,7 +41,7 @@ proc ::global_route {args} {
         lappend args -allow_congestion
     }
     ::kolda_global_route {*}$args
-    if {!$::kolda_grt_balanced && "-start_incremental" ni $args && "-end_incremental" ni $args} {
+    if {!$::kolda_grt_balanced && [env_var_equals KOLDA_GRT_BALANCE 1] && "-start_incremental" ni $args && "-end_incremental" ni $args} {
         set ::kolda_grt_balanced 1
         ::kolda_grt_balance::run
     }

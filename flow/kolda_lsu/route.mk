@@ -5,4 +5,10 @@
 # merged in the upper half (response_merge.tcl) global routing has no
 # overflow. Antenna repair after routing would run the router again; the kit
 # has no antenna rules (sign-off's antenna check has nothing to judge).
-LSU_ROUTE_SETTINGS = SKIP_ANTENNA_REPAIR_POST_DRT=1
+# The clock branches balanced again after the first global route and in the
+# ECO's first round (grt_balance.tcl): 1 on, 0 off. Off is the flow of release
+# 1.0, which reached SIGNOFF PASS. On, run kolda_lsu_balance met the clock
+# structure's bars on the routed top but ended its ECO at -2.6 ps of setup
+# (runs/kolda_lsu_balance.rst). Set here, where the route stage's hash sees it.
+KOLDA_BALANCE = 0
+LSU_ROUTE_SETTINGS = SKIP_ANTENNA_REPAIR_POST_DRT=1 KOLDA_GRT_BALANCE=$(KOLDA_BALANCE)

@@ -74,10 +74,11 @@ Closed:
   `runs/kolda_lsu_clock_trunk.rst`): branch spread 23.7 / 20.9 / 23.9 ps at
   the tree step. Its branches are balanced again after the first global
   route and in the ECO's first round on the extracted wires
-  (`flow/kolda_lsu/grt_balance.tcl`). On the ECO's first round of run
-  `kolda_lsu_balance` (commit a0b68ee) the routed bars hold: branch spread
-  27.0 / 21.7 / 25.1 ps (slow / typical / fast), spine within 1.4 ps of the
-  slices, clock slew 56.0 ps at the typical corner
+  (`flow/kolda_lsu/grt_balance.tcl`, switch `KOLDA_BALANCE` in
+  `flow/kolda_lsu/route.mk`, off by default). With it on, run
+  `kolda_lsu_balance` (commit a0b68ee) held the routed bars for the first
+  time: branch spread 27.0 / 21.7 / 25.1 ps (slow / typical / fast), spine
+  within 1.4 ps of the slices, clock slew 56.0 ps at the typical corner
   (`runs/kolda_lsu_balance.rst`).
 - Scan: 21 chains, 1,189 shift cycles a pattern, lock-up latches between
   clock branches; the scan shift check passes on all chains of the final top.
@@ -95,17 +96,26 @@ Closed:
 Open:
 
 - Flat timing. It now counts the top's port budgets from the top's own
-  registers, as sign-off and the budget manual do (check `port_reference`),
-  which clears the four hold failures on request inputs. On the ECO's first
-  round of run `kolda_lsu_balance` it fails 15 checks: the lower slices'
+  registers, as sign-off and the budget manual do (check `port_reference`).
+  The four hold failures on request inputs of the release's databases came
+  from the 11.5 ps between the two means; the release's databases have not
+  been timed again with the change, so their eight lower slices'
+  `output_min` failures and those four stand as open. On run
+  `kolda_lsu_balance` no hold check fails with it.
+- The clock balance switched on (run `kolda_lsu_balance`) does not reach
+  sign-off: the final top failed `slack` (setup -2.6 ps on review R14's
+  gate-enable path) and `electrical` (18 scan enable pins up to 0.334 ns
+  against 0.32 ns), and flat timing fails 15 checks on it: the lower slices'
   `output_min` (+11.7 ps slow, +20.4 ps fast, from +48.1 / +43.9 ps on
   release 1.0), because the writeback registers that capture the responses
-  are still clocked later than those two slices' registers; the
-  upper slices' `input_min` at the fast corner (`cmd_fill_data[53]` of
-  `u_slice3`, -7.6 ps in func mode; `scan_in` of `u_slice2` and `u_slice3`,
-  up to -20.6 ps in shift mode), because the balance, judged at the slow
-  corner, put them 12 ps after the spine at the fast one; and setup -4.3 ps,
-  which the second round repairs.
+  are still clocked later than those two slices' registers; the upper
+  slices' `input_min` at the fast corner (`cmd_fill_data[53]` of `u_slice3`,
+  -7.6 ps in func mode; `scan_in` of `u_slice2` and `u_slice3`, up to
+  -20.5 ps in shift mode), because the balance, judged at the slow corner
+  only, put them 12 ps after the spine at the fast one; and the setup miss.
+  So the default flow stays release 1.0's, whose routed clock misses the
+  bars (spread 82.7 ps, spine 44.0 ps behind the slices, run
+  `kolda_lsu_eco_4`).
 - Review R14 (clock-gate enables clocked a gate and a subtree ahead of their
   registers) is closed only by the ECO's repair, not in the tree. Review R15
   (257 latch-free hops between a gate and its clone, covered by hold cells)
@@ -131,7 +141,11 @@ run SIGNOFF PASS; `kolda_lsu` SIGNOFF PASS and release run SIGNOFF PASS after
 the record was renewed (the release's own top runs failed on the stale record
 alone); own checks pass; hand-off views 13 of 13 at each level; flat timing 17
 failures in the release, 12 with the func-mode scan budgets dropped. The
-figures above come from the databases of that run (commit 7421164).
+figures above come from the databases of that run (commit 7421164), except
+those named as run `kolda_lsu_balance` (commit a0b68ee, the clock balance
+switched on; `runs/kolda_lsu_balance.rst`). The default flow of this commit
+is release 1.0's with the balance switched off; it has not been rebuilt
+since the switch was added.
 
 ## Using the repository
 
