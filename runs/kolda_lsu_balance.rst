@@ -186,10 +186,13 @@ committed ones) and its sign-off passed (``signoff run
 signoff/kolda_slice.toml -j 4``: SIGNOFF PASS, 30 passed).
 
 Sign-off of the final top (``signoff run signoff/kolda_lsu.toml --record -D
-variant=eco_b -j 8``) failed two checks before it was stopped at about 25
-minutes to let this record land; the checks it had passed by then were
-lock, placement, size, design, structure, grid, crossings, parasitics,
-corners, coverage, lvs, macros and bench.
+variant=eco_b -j 8``) failed two checks before it was stopped after about
+14 minutes, at the end of this session's time; the checks it had passed by
+then were lock, placement, size, design, structure, grid, crossings,
+parasitics, corners, coverage, lvs, macros, bench, equiv and power (frozen,
+rebuilt and antenna had nothing to judge). Clocks, drc, routing, ir,
+gatesim, mutants and the rest were not reached, and ``runs/signoff.csv`` was
+not renewed.
 
 * ``slack``: setup -2.6 ps at the slow corner in func mode,
   ``u_request_buffer.head_mask[1]`` into the enable of
