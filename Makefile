@@ -78,9 +78,9 @@ place:
 route:
 	$(MAKE) -f flow/Makefile lsu-final
 
-# the ECO on the routed top, in two rounds (flow variants eco_a and eco_b);
-# the second round's database is the top's final one, which sign-off, the own
-# checks, flat timing and the hand-off read by default (TOP_VARIANT=eco_b;
+# the ECO on the routed top, in three rounds (flow variants eco_a, eco_b and
+# eco_c); the third round's database is the top's final one, which sign-off,
+# the own checks, flat timing and the hand-off read by default (TOP_VARIANT=eco_c;
 # TOP_VARIANT=base reads the flow's own routed top)
 eco:
 	$(MAKE) -f flow/Makefile lsu-eco
@@ -98,7 +98,7 @@ eco:
 # goes to build/signoff/LEVEL.log (LEVEL.release.log) and is shown when it
 # ends.
 FINAL_SLICE := build/flow/kolda_slice/results/asap7/kolda_slice/base/6_final.odb
-TOP_VARIANT ?= eco_b
+TOP_VARIANT ?= eco_c
 export TOP_VARIANT
 FINAL_TOP := build/flow/kolda_lsu/results/asap7/kolda_lsu/$(TOP_VARIANT)/6_final.odb
 TOP_STEP := $(if $(filter base,$(TOP_VARIANT)),route,eco)

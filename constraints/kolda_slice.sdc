@@ -53,15 +53,23 @@ set command_inputs [get_ports {rst_n cmd_*}]
 set_input_delay {*}$core -max $boundary_delay $command_inputs
 set_input_delay {*}$core -min 0 $command_inputs
 
-# response to the spine
+# Response to the spine. The slice holds each output at least output_hold
+# after the reference, so that the top's capture registers may be clocked up
+# to that much later than the slice's (the budget manual, "Slice budgets").
+# Sign-off's modes hold the slice to it. The flow's mode keeps 0: the slice
+# was built before the budget rose from 0 to 25 ps, and the routed slice
+# holds its outputs at least 35.2 ps at the fast corner (rsp_data[616],
+# through an inverter and an output buffer); a flow that repaired towards
+# 25 ps would change the slice whose views the top is built on.
+set output_hold [expr {$sdc_mode eq "flow" ? 0 : 25}]
 set_output_delay {*}$core -max $boundary_delay [get_ports rsp_data*]
-set_output_delay {*}$core -min 0 [get_ports rsp_data*]
+set_output_delay {*}$core -min [expr {-$output_hold}] [get_ports rsp_data*]
 
 # scan
 set_input_delay {*}$core -max $boundary_delay [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max $boundary_delay [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -min [expr {-$output_hold}] [get_ports scan_out*]
 # The test inputs are static in functional operation and hold still while a
 # shift starts, so the flow times their trees against the whole period.
 if {$sdc_mode eq "flow"} {

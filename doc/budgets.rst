@@ -85,10 +85,15 @@ with a ``BUFx2_ASAP7_75t_L`` on every input and 3 fF on every output.
 Slice ports                          Mode   Max delay  Min delay  Left to the slice
 ===================================  =====  =========  =========  =================
 ``cmd_*``, ``rst_n``                 func   823.2      0          352.8
-``rsp_data``                         func   823.2      0          352.8
+``rsp_data``                         func   823.2      -25        352.8
 ``scan_in``, ``scan_out``            func   none       none       (823.2, 0 in SDC)
-every signal port                    shift  7000       0          3000
+every signal port                    shift  7000       0 (-25)    3000
 ===================================  =====  =========  =========  =================
+
+An output's minimum delay of -25 ps holds the slice's new value off its pin
+until 25 ps after the reference; in shift mode ``scan_out`` takes the same.
+Sign-off's modes hold the slice to it; the flow's mode keeps 0 (see
+"Output hold" below).
 
 The scan ports have no budget in func mode. There ``scan_en`` is held low,
 every scan mux selects its functional input, and a value on a chain is never
@@ -101,10 +106,10 @@ slice's chain. The flat timing run judges the scan ports in shift mode only.
 
 For an input, the top brings a new value to the slice's pin no earlier than
 the reference and no later than 823.2 ps after it. For an output, the slice
-brings a new value to its pin no earlier than the reference and no later than
-352.8 ps after it (3 ns in shift mode), and the top has the other 823.2 ps to
-its capture register, whose hold requirement must not reach past the
-reference. From the 352.8 ps, 35 ps of setup uncertainty comes off, which
+brings a new value to its pin no earlier than 25 ps after the reference and
+no later than 352.8 ps after it (3 ns in shift mode), and the top has the
+other 823.2 ps to its capture register, whose hold requirement must not reach
+past 25 ps after the reference. From the 352.8 ps, 35 ps of setup uncertainty comes off, which
 leaves 317.8 ps for an input's wire, buffer and first register's setup, or for
 an output register's clock-to-output, wire and buffer. Every slice input is
 registered a few cells from its pin and every output comes from a register, so
@@ -133,34 +138,55 @@ corner and +7.1 ps of hold at the fast one
 (``runs/kolda_slice_growth_signoff.rst``).
 
 The top is held to them by the flat timing run (``scripts/flat_timing.sh``,
-whose checks the flat timing manual describes). On the databases of the
-release 1.0 run, with the scan ports judged in shift mode only, the lower
-slices' ``output_min`` fails (``runs/release_1_0.rst``):
+whose checks the flat timing manual describes).
 
-===================  ==========================  ==========================
-Check                Pins                        Worst on this run
-===================  ==========================  ==========================
-``output_min``       ``rsp_data`` of             +48.1 ps over at the slow
-                     ``u_slice0`` and            corner, +43.9 ps at the
-                     ``u_slice1``                fast one (156.6 ps on the
-                                                 third top)
-===================  ==========================  ==========================
+Output hold
+-----------
 
-The top's capture registers of ``rsp_data`` are clocked later than the
-slices' mean, because on the routed top the slices' registers lead the
-spine's (by 44.0 ps at the slow corner on run ``kolda_lsu_eco_4``, "Clock
-insertion"). The slice guarantees only a minimum output delay of zero, so
-the budget misses although the flat hold of these paths is met. The budget
-is not yet rederived: either the slice holds ``rsp_data`` for a stated time
-after its reference (a minimum output delay in the slice's SDC, and a new
-slice run), or the spine's writeback registers are clocked no later than
-the slices' mean. With the clock balance at global route and in the ECO
-switched on (run ``kolda_lsu_balance``, ``runs/kolda_lsu_balance.rst``) the
-slices came within 1.4 ps of the spine's mean and the miss fell to +11.7 ps
-at the slow corner and +20.4 ps at the fast one, since the writeback
-registers still trail those two slices; the balance also moved the upper
-slices 12 ps after the spine at the fast corner, where their command and
-scan input budgets then missed by up to 20.5 ps.
+Until run ``kolda_lsu_balance_c`` the slice guaranteed only a minimum output
+delay of zero, and the top's capture registers of the lower slices'
+``rsp_data`` (the writeback stage) had to hold no later than the slice's
+reference. No routed top met that, although the flat hold of these paths
+was met each time:
+
+==========================================  ================  ================
+Top (run)                                   ``output_min``,   ``output_min``,
+                                            slow              fast
+==========================================  ================  ================
+release 1.0 (slices lead the spine by       +48.1 ps          +43.9 ps
+44.0 ps)
+``kolda_lsu_balance``, ``eco_b`` (spine     +11.7 ps          +20.4 ps
+within 1.4 ps of the slices)
+``kolda_lsu_balance_c``, ``eco_c``          +11.7 ps          +20.4 ps
+==========================================  ================  ================
+
+A bar of zero asks the capture register's clock, plus its hold time and the
+top's 8 ps of hold uncertainty, to come before the slice's reference. The
+clock structure's own bars (``doc/physical.rst``, "Clocking") allow the
+spine's mean 15 ps either side of the slices' and the branch means a 30 ps
+spread, so a capture branch may stand 20 ps or more after a slice's
+reference on a top that meets them, as ``eco_c`` does (lower slices 8.1 and
+10.0 ps ahead of the spine at the fast corner, branch spread 25.1 ps). The
+budget therefore moves to the slice: it holds each output at least 25 ps
+after its reference (``output_hold`` in ``constraints/kolda_slice.sdc``, a
+minimum output delay of -25 ps), and the top's hold requirement at its
+capture registers may reach 25 ps past the reference.
+
+The slice meets this by its structure: each ``rsp_data`` bit leaves a
+register through an inverter and an output buffer. On the routed slice of
+run ``kolda_slice_growth_signoff``, read in an OpenROAD session with
+sign-off's parasitics and the func constraints at a minimum output delay of
+zero, the earliest output (``rsp_data[616]``) changed 35.2 ps after the
+reference at the fast corner (hold slack 27.2 ps with the 8 ps uncertainty)
+and 72.1 ps after it at the slow one; ``scan_out`` 50.0 ps at the fast
+corner. At 25 ps the slice keeps 2.2 ps of hold at its worst output at the
+fast corner, and the top 4.6 ps on run ``kolda_lsu_balance_c``.
+
+Sign-off's modes (func and shift) hold the slice to the 25 ps. The flow's
+mode keeps a minimum of zero, because the slice and the views that the top
+is built on came before the change: a flow that repaired towards 25 ps,
+with its 10 ps hold margin, would add delay at the outputs and change both.
+A slice built anew should take the 25 ps in its flow as well.
 
 Clock insertion
 ---------------
@@ -174,7 +200,12 @@ and add their own insertion (see "Slice budgets").
 The table holds the figures of one run and is replaced whole by the next.
 The release 1.0 run's sign-off gives the means of the final top (variant
 ``eco_b``): ``clk`` 573.2, 438.3 and 360.1 ps, ``hclk`` 157.0, 112.9 and
-89.3 ps (SS, TT, FF). The ECO's two rounds resized two clock buffers, and the
+89.3 ps (SS, TT, FF). The flow of this commit balances the clock branches
+after global routing and in the ECO (``doc/physical.rst``, "Clocking"),
+which puts the insertion later: the sign-off of run ``kolda_lsu_balance_c``
+(variant ``eco_c``) gives ``clk`` 619.9, 470.8 and 384.2 ps and ``hclk``
+157.3, 113.1 and 89.4 ps, and the chip's tree must balance to these for a
+top built by this flow. The ECO's two rounds resized two clock buffers, and the
 project's clock report has not been run on that database, so the table
 below stays that of run ``kolda_lsu_eco_4``.
 

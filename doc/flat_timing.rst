@@ -99,8 +99,10 @@ Slice pin budgets
 Each figure counts from the mean clock arrival at the registers inside that
 slice instance: at each register the midpoint of its early and late clock
 latency, as the SDC's own mean does, averaged over the instance. The slice
-was closed with 70% of the period outside every signal port and with minimum
-delays of zero, so the top is held to these limits.
+was closed with 70% of the period outside every signal port, a minimum
+input delay of zero, and its outputs held at least 25 ps after the
+reference (the budget manual, "Output hold"), so the top is held to these
+limits.
 
 ==============  ===================  ===============================  ========  ========
 Check           Pins                 Figure                           func      shift
@@ -112,7 +114,7 @@ Check           Pins                 Figure                           func      
                                      driver
 ``output_max``  ``rsp_data``,        setup required time at the       ≥ 352.8   ≥ 3000
                 ``scan_out``         slice's driver
-``output_min``  same                 hold requirement at the top's    ≤ 0       ≤ 0
+``output_min``  same                 hold requirement at the top's    ≤ 25      ≤ 25
                                      loads
 ==============  ===================  ===============================  ========  ========
 
@@ -334,9 +336,11 @@ instance.
 Open items
 ----------
 
-* The lower slices' ``output_min`` misses on every routed top so far: by up
-  to +48.1 ps on release 1.0 and +20.4 ps on run ``kolda_lsu_balance``
-  (the budget manual, "Slice budgets").
+* The lower slices' ``output_min`` missed the bar of zero on every routed
+  top: by up to +48.1 ps on release 1.0 and +20.4 ps on runs
+  ``kolda_lsu_balance`` and ``kolda_lsu_balance_c``. The bar is now the
+  slice's output hold of 25 ps (the budget manual, "Output hold"), which
+  the release's databases still miss.
 * The reference change has not been run on the release's databases; the
   four hold failures it clears are those of ``runs/release_1_0.rst``, judged
   from the 11.5 ps between the two means, and on run ``kolda_lsu_balance``

@@ -14,7 +14,10 @@ on the slice of run ``kolda_slice_growth_signoff`` (flow commit 19def49,
 ``runs/kolda_slice_growth_signoff.rst``). The ECO moves no pin, strap or
 blockage, so the geometry is the same in both. The slice is signed off
 (SIGNOFF PASS); the top's release sign-off is given in the release record, and
-the unit's flat timing fails some of its checks (budget manual). Each figure
+the unit's flat timing fails some of its checks (budget manual). The flow
+of this commit balances the top's clock again after global routing and in
+the ECO, which moves the clock insertion later (the budget manual, "Clock
+insertion", gives run ``kolda_lsu_balance_c``'s means). Each figure
 names its run or the query that read it. The geometry query is a read-only
 OpenROAD session on run ``kolda_lsu_eco_4``'s routed database (the ECO's
 third round of that run, the file that its sign-off judged), which lists the die, the pins, the supply
@@ -332,8 +335,9 @@ mode and the mean clock arrival at the level's registers, written by ``make
 handoff`` into ``build/handoff/LEVEL/`` from the final database of each
 level: the slice's routed database
 (``build/flow/kolda_slice/results/asap7/kolda_slice/base/``) and the top's
-database after the ECO's second round
-(``build/flow/kolda_lsu/results/asap7/kolda_lsu/eco_b/``). ``make signoff``
+database after the ECO's last round
+(``build/flow/kolda_lsu/results/asap7/kolda_lsu/eco_c/``; release 1.0 was
+built when the ECO had two rounds and handed over ``eco_b``). ``make signoff``
 calls it. The budgets and the pin order are in the budget manual, and the
 hand-off's run record (``runs/handoff_views.rst``) says how each view is
 written.

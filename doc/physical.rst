@@ -324,13 +324,18 @@ with the ECO's changed nets. A branch's pads stand at its root, so the
 structure above stays as it is. Pads are named ``clk_grt_pad_N`` and
 ``clk_eco_pad_N``.
 
-Both are switched by ``KOLDA_BALANCE`` in ``flow/kolda_lsu/route.mk`` and are
-off: the flow is then that of release 1.0, which reached SIGNOFF PASS. On,
-run ``kolda_lsu_balance`` met the clock bars on the routed top (spread 27.0 ps,
-the spine within 1.3 ps of the slices, slow corner) and raised the
-insertion by about 28 ps, but its ECO ended at -2.6 ps of setup and 18 scan
-enable pins over the slew limit, so sign-off failed
-(``runs/kolda_lsu_balance.rst``).
+Both are switched by ``KOLDA_BALANCE`` in ``flow/kolda_lsu/route.mk``, which
+is on. Off, the flow is that of release 1.0, whose routed top missed the
+clock bars (branch spread 82.7 ps, spine 44.0 ps behind the slices, run
+``kolda_lsu_eco_4``). On, run ``kolda_lsu_balance`` met them on the routed
+top (spread 27.0 ps, the spine within 1.3 ps of the slices, slow corner) and
+raised the insertion by about 28 ps; its second ECO round ended at -2.6 ps
+of setup and 18 scan enable pins over the slew limit, which the ECO's third
+round mends (run ``kolda_lsu_balance_c``, ``runs/kolda_lsu_balance.rst``).
+The balance judges the slow corner only: at the fast corner it leaves the
+upper slices about 7.5 ps after the spine and the lower ones 8 to 10 ps
+ahead of it, which the third round's slice input delays and the slice's
+output hold (the budget manual, "Output hold") allow for.
 
 Hold at the top's tree. Repair at the tree step may use the kit's delay
 cells ``HB1xp67`` to ``HB4xp67``, which the platform's list of cells not to
@@ -602,32 +607,54 @@ of the repair and legalization: the tree puts a gated branch's root buffer
 at its registers' centre and leaves the gate where placement put it, and on
 the second top one ICGx1 drove 45.9 fF over 38 um at 0.60 ns of slew.
 
-``make eco`` runs the ECO on the routed top in two rounds, each a flow
+``make eco`` runs the ECO on the routed top in three rounds, each a flow
 variant of its own (``eco_a`` from the flow's routed top, ``eco_b`` from
-``eco_a``), by the ``eco_round`` block of ``flow/Makefile``. In each round
-``flow/kolda_lsu/eco.tcl`` reads the base database with its extraction at
-the slow and fast corners and the functional constraints, notes the clock
-buffers whose sinks see more slew at the slow corner than the round's
-threshold (sign-off bounds clock slew at 60 ps at the typical corner, which
-reads about 10% lower), in the first round, where ``KOLDA_BALANCE`` is on, balances the clock
-branches once more on that extraction (``grt_balance.tcl``, see
-"Clocking"), runs ``repair_design``,
-setup repair (threshold
-swaps, sizing, pin swaps, buffering and cloning) to a setup margin, hold
-repair to a hold margin on the kit's delay cells among others, delay cells on
-scan inputs in the shift constraints, and ``repair_design`` again; then the
-buffers and inverters that still drive a pin over its slew limit and the
-noted clock buffers go one size up. New and resized cells are legalized with
-every other cell locked, and the wires of every net whose pins changed or
-moved, and of every net that the base's router report names, are removed
-before an incremental global route. ``flow/kolda_lsu/eco_route.tcl`` then
-runs the router on the whole database with its own passes, every other wire
-kept. The pins listed in ``flow/kolda_lsu/eco_access_pins.txt`` have their
-nets' wires removed as well, because the router found no access point on
-them with the old wires in place (DRT-1231). A session that still stops on
-such a pin names it, and the next session removes that net's wires too. The
-flow's final report and GDS follow, and ``flow/kolda_lsu/eco_timing.tcl``
-times the base and the result in each mode at each corner.
+``eco_a``, ``eco_c`` from ``eco_b``), by the ``eco_round`` block of
+``flow/Makefile``. In each round ``flow/kolda_lsu/eco.tcl`` reads the base
+database with its extraction at the slow and fast corners and the functional
+constraints, notes the clock buffers whose sinks see more slew at the slow
+corner than the round's threshold (sign-off bounds clock slew at 60 ps at the
+typical corner, which reads about 10% lower), in the first round, where
+``KOLDA_BALANCE`` is on, balances the clock branches once more on that
+extraction (``grt_balance.tcl``, see "Clocking"), runs ``repair_design``,
+setup repair (threshold swaps, sizing, pin swaps, buffering and cloning) to a
+setup margin, hold repair to a hold margin on the kit's delay cells among
+others, delay cells on scan inputs in the shift constraints, and
+``repair_design`` again; then the buffers and inverters that still drive a
+pin over its slew limit and the noted clock buffers go one size up. New and
+resized cells are legalized with every other cell locked, and the wires of
+every net whose pins changed or moved, and of every net that the base's
+router report names, are removed before an incremental global route.
+``flow/kolda_lsu/eco_route.tcl`` then runs the router on the whole database
+with its own passes, every other wire kept. The pins listed in
+``flow/kolda_lsu/eco_access_pins.txt`` have their nets' wires removed as
+well, because the router found no access point on them with the old wires in
+place (DRT-1231). A session that still stops on such a pin names it, and the
+next session removes that net's wires too; the last round starts with the
+pins that the earlier rounds named. The flow's final report and GDS follow,
+and ``flow/kolda_lsu/eco_timing.tcl`` times the base and the result in each
+mode at each corner.
+
+The last round has two steps of its own. A net that the extraction still
+shows over the slew limit at 8 loads or more is cut in two: the half of its
+loads farthest from the driver goes to a new ``BUFx6f`` at their centroid
+(``eco_split_N``). On run ``kolda_lsu_balance`` one scan enable net of 73
+loads stayed over the limit after two rounds had sized its driver up twice,
+since ``repair_design`` judges a net's new buffering on estimated wires and
+left it as it was. And each slice input whose top-side driver's earliest
+arrival at the fast corner comes less than 10 ps after the slice's
+reference (the clk pin's arrival plus the slice's stated insertion) gets
+delay cells ahead of the slice's pin (``flow/kolda_lsu/slice_hold.tcl``,
+``slice_hold_N``): the command inputs and ``rst_n`` in func mode,
+``scan_in`` in shift mode. They stand at the pin, where the legalizer moves
+them to the nearest row outside the slice's keep-out, so that each drives a
+short wire; beside a distant driver, on a first trial, they drove the long
+wire at up to 0.81 ns of slew. Hold at the top does
+not see these, because the slice's timing view holds an input only to the
+slice's own registers, while the slice budgets let an input change no
+earlier than the slice's reference (the budget manual, "Slice budgets"). The
+10 ps cover the difference between this reference and flat timing's, the
+slice's own register mean, which read up to 7.5 ps later on that run.
 
 ==========  ===========  ==================  =====================  ==========
 Round       Starts from  Margins (setup /    Changed nets           Clock slew
@@ -635,14 +662,16 @@ Round       Starts from  Margins (setup /    Changed nets           Clock slew
 ==========  ===========  ==================  =====================  ==========
 ``eco_a``   ``base``     50 / 10 ps          global route           60 ps
 ``eco_b``   ``eco_a``    20 / 5 ps           placement              66 ps
+``eco_c``   ``eco_b``    20 / 5 ps           placement              66 ps
 ==========  ===========  ==================  =====================  ==========
 
-The margins, thresholds and the first round's balance are set in
-``flow/kolda_lsu/eco.mk``, which the ECO stage's hash takes in.
+The margins, thresholds, the first round's balance and the last round's
+steps are set in ``flow/kolda_lsu/eco.mk``, which the ECO stage's hash takes
+in.
 
 Changed nets are estimated from their global route in the first round and
-from placement in the second, because on an edited database repair stopped
-on a net whose global route reached one of its pins (RSZ-0074). The
+from placement in the later ones, because on an edited database repair
+stopped on a net whose global route reached one of its pins (RSZ-0074). The
 estimates read setup 30 to 40 ps better than the routed extraction, hence
 the first round's setup margin of 50 ps. The second round repairs what the
 routed first round leaves, so its margins are small. Its clock slew
@@ -652,8 +681,11 @@ moved the clock of ``u_request_buffer.g_queue[0]``'s fields 21 ps later and
 left 14 request inputs short of hold at the fast corner, which the second
 round repaired with 19 delay cells. A larger hold margin was no remedy,
 since 2,050 endpoints lie within 15 ps of the hold bar. The rounds' figures
-are in ``runs/kolda_lsu_eco_5.rst``. Sign-off reads the second round's
-database by default (``variant = "eco_b"``).
+are in ``runs/kolda_lsu_eco_5.rst``. The third round repairs what the second
+leaves: on run ``kolda_lsu_balance`` the second round read +22.3 ps of setup
+on its estimates and -2.6 ps once routed, where it had routed again a
+25-load net on the worst path (``runs/kolda_lsu_balance.rst``). Sign-off
+reads the third round's database by default (``variant = "eco_c"``).
 
 Slice SLVT swap
 ---------------

@@ -110,8 +110,9 @@ lsu-route:
 lsu-final: slice-final
 	$(call final_stage,kolda_lsu,finish $(LSU_ROUTE_SETTINGS))
 
-# The ECO on the routed top, in two rounds, each a flow variant of its own
-# ("eco_a" from the routed top, "eco_b" from "eco_a"): slew, setup and hold
+# The ECO on the routed top, in three rounds, each a flow variant of its own
+# ("eco_a" from the routed top, "eco_b" from "eco_a", "eco_c" from "eco_b"):
+# slew, setup and hold
 # repair on the extracted database (eco.tcl), detailed routing with the
 # changed nets' wires removed and every other wire kept (eco_route.tcl), the
 # flow's own final report and GDS, and the timing of the database before and
@@ -131,19 +132,20 @@ LSU_WORK_LOGS = $(WORK_ROOT)/kolda_lsu/logs/asap7/kolda_lsu
 LSU_SIGNOFF_SPEF = $(ROOT)/build/signoff/kolda_lsu/parasitics
 eco_timing = $(call orfs,kolda_lsu) NUM_CORES=1 RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_timing.tcl
 
-# $(call eco_run,VARIANT,BASE VARIANT,BASE'S ROUTER REPORT,SETUP MARGIN,HOLD MARGIN,ESTIMATE,ACCESS PINS,CLOCK SLEW,BALANCE)
+# $(call eco_run,VARIANT,BASE VARIANT,BASE'S ROUTER REPORT,SETUP MARGIN,HOLD MARGIN,ESTIMATE,ACCESS PIN LISTS,CLOCK SLEW,BALANCE,LAST ROUND)
 eco_run = $(call orfs,kolda_lsu) FLOW_VARIANT=$(1) NUM_CORES=8 KOLDA_ECO_BASE=$(LSU_WORK_RESULTS)/$(2) \
 	KOLDA_ECO_BASE_DRC=$(3) KOLDA_ECO_SETUP_MARGIN=$(4) HOLD_SLACK_MARGIN=$(5) KOLDA_ECO_ESTIMATE=$(6) \
-	KOLDA_ECO_ACCESS_SEED=$(7) KOLDA_ECO_CLOCK_SLEW=$(8) KOLDA_ECO_BALANCE=$(9)
+	KOLDA_ECO_ACCESS_SEED="$(7)" KOLDA_ECO_CLOCK_SLEW=$(8) KOLDA_ECO_BALANCE=$(9) KOLDA_ECO_LAST=$(10)
 
-# $(call eco_round,VARIANT,BASE VARIANT,BASE'S ROUTER REPORT,SETUP MARGIN,HOLD MARGIN,ESTIMATE,ACCESS PINS,CLOCK SLEW,BALANCE)
+# $(call eco_round,VARIANT,BASE VARIANT,BASE'S ROUTER REPORT,SETUP MARGIN,HOLD MARGIN,ESTIMATE,ACCESS PIN LISTS,CLOCK SLEW,BALANCE,LAST ROUND)
 define eco_round
 	if [ ! -f $(LSU_WORK_RESULTS)/$(1)/6_final.gds ]; then \
-		mkdir -p $(LSU_WORK_RESULTS)/$(1) && rm -f $(LSU_WORK_RESULTS)/$(1)/eco_access_pins.txt $(LSU_WORK_RESULTS)/$(1)/6_1_fill.* && \
-		$(call eco_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(9)) KOLDA_ECO_SPEF=$(LSU_SIGNOFF_SPEF) RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco.tcl \
+		mkdir -p $(LSU_WORK_RESULTS)/$(1) && rm -f $(LSU_WORK_RESULTS)/$(1)/6_1_fill.* && \
+		: > $(LSU_WORK_RESULTS)/$(1)/eco_access_pins.txt && \
+		$(call eco_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(9),$(10)) KOLDA_ECO_SPEF=$(LSU_SIGNOFF_SPEF) RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco.tcl \
 			RUN_LOG_NAME_STEM=7_1_eco_edit run && \
 		for round in 1 2 3 4 5 6; do \
-			$(call eco_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(9)) RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route_$$round run && break; \
+			$(call eco_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(9),$(10)) RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route_$$round run && break; \
 			pin=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(LSU_WORK_LOGS)/$(1)/7_2_eco_route_$$round.log | tail -1 | cut -d' ' -f3); \
 			if [ -z "$$pin" ] || grep -qxF "$$pin" $(LSU_WORK_RESULTS)/$(1)/eco_access_pins.txt 2>/dev/null; then exit 1; fi; \
 			echo "$$pin" >> $(LSU_WORK_RESULTS)/$(1)/eco_access_pins.txt; \
@@ -168,8 +170,9 @@ endef
 
 lsu-eco: lsu-final
 	$(call stages,check,kolda_lsu)
-	$(call eco_round,eco_a,base,$(LSU_WORK_REPORTS)/base/5_route_drc.rpt,$(ECO_A_SETUP_MARGIN),$(ECO_A_HOLD_MARGIN),$(ECO_A_ESTIMATE),$(ROOT)/flow/kolda_lsu/eco_access_pins.txt,$(ECO_A_CLOCK_SLEW),$(ECO_A_BALANCE))
-	$(call eco_round,eco_b,eco_a,$(LSU_WORK_REPORTS)/eco_a/eco_route_drc.rpt,$(ECO_B_SETUP_MARGIN),$(ECO_B_HOLD_MARGIN),$(ECO_B_ESTIMATE),,$(ECO_B_CLOCK_SLEW),$(ECO_B_BALANCE))
+	$(call eco_round,eco_a,base,$(LSU_WORK_REPORTS)/base/5_route_drc.rpt,$(ECO_A_SETUP_MARGIN),$(ECO_A_HOLD_MARGIN),$(ECO_A_ESTIMATE),$(ROOT)/flow/kolda_lsu/eco_access_pins.txt,$(ECO_A_CLOCK_SLEW),$(ECO_A_BALANCE),$(ECO_A_LAST))
+	$(call eco_round,eco_b,eco_a,$(LSU_WORK_REPORTS)/eco_a/eco_route_drc.rpt,$(ECO_B_SETUP_MARGIN),$(ECO_B_HOLD_MARGIN),$(ECO_B_ESTIMATE),,$(ECO_B_CLOCK_SLEW),$(ECO_B_BALANCE),$(ECO_B_LAST))
+	$(call eco_round,eco_c,eco_b,$(LSU_WORK_REPORTS)/eco_b/eco_route_drc.rpt,$(ECO_C_SETUP_MARGIN),$(ECO_C_HOLD_MARGIN),$(ECO_C_ESTIMATE),$(ECO_C_ACCESS),$(ECO_C_CLOCK_SLEW),$(ECO_C_BALANCE),$(ECO_C_LAST))
 	$(call stages,stamp,kolda_lsu)
 
 # placed timing at the slow corner, in each mode

@@ -54,7 +54,8 @@ STAGES = {
         ("5", ["flow/kolda_lsu/pre_grt.tcl", "flow/kolda_lsu/grt_balance.tcl", "flow/kolda_lsu/route.mk"]),
         ("6", []),
         ("7", ["flow/kolda_lsu/eco.tcl", "flow/kolda_lsu/eco_util.tcl", "flow/kolda_lsu/eco_route.tcl",
-               "flow/kolda_lsu/eco_timing.tcl", "flow/kolda_lsu/eco.mk", "flow/kolda_lsu/eco_access_pins.txt"]),
+               "flow/kolda_lsu/eco_timing.tcl", "flow/kolda_lsu/eco.mk", "flow/kolda_lsu/eco_access_pins.txt",
+               "flow/kolda_lsu/slice_hold.tcl"]),
     ],
 }
 
@@ -97,7 +98,7 @@ UNNUMBERED = {"1": ["clock_period.txt", "mem.json", "synth_*"], "5": ["route.gui
 
 
 # stages whose results are flow variants of their own (the ECO's two rounds)
-VARIANTS = {"7": ["eco_a", "eco_b"]}
+VARIANTS = {"7": ["eco_a", "eco_b", "eco_c"]}
 
 
 def stage_outputs(level, work, stage):

@@ -232,14 +232,17 @@ dict for {part count} $unclocked {
 
 # slice pin budgets
 # The slice was closed with 70% of the period outside each of its signal
-# ports, against the mean clock arrival at its registers and with minimum
-# delays of zero. Each figure is taken on the side of the boundary where it
-# errs towards failing: a command's latest arrival at the slice's own load
-# and its earliest at the top's driver, a response's required time at the
-# slice's driver and its hold requirement at the top's loads.
+# ports, against the mean clock arrival at its registers, with a minimum
+# input delay of zero, and holding each output at least 25 ps after that
+# reference (output_hold in the slice's SDC, in sign-off's modes). Each
+# figure is taken on the side of the boundary where it errs towards failing:
+# a command's latest arrival at the slice's own load and its earliest at the
+# top's driver, a response's required time at the slice's driver and its
+# hold requirement at the top's loads.
 set period [get_property [get_clocks clk] period]
 set outside [expr {0.7 * $period}]
 set inside [expr {$period - $outside}]
+set output_hold 25.0
 
 proc pin_time {pin property} {
     set value [get_property $pin $property]
@@ -317,7 +320,7 @@ foreach slice $slices {
         } else {
             set late [extreme min [dict get $ends inside_driver] {required max}]
             set early [extreme max [dict get $ends outside_load] {required min}]
-            set figures [list output_max $late >= $inside output_min $early <= 0]
+            set figures [list output_max $late >= $inside output_min $early <= $output_hold]
         }
         foreach {kind time relation limit} $figures {
             if {$time eq ""} {
@@ -338,7 +341,7 @@ foreach slice $slices {
             }
         }
     }
-    foreach {kind relation limit} [list input_max <= $outside input_min >= 0 output_max >= $inside output_min <= 0] {
+    foreach {kind relation limit} [list input_max <= $outside input_min >= 0 output_max >= $inside output_min <= $output_hold] {
         set failed [expr {[dict exists $counts $kind,FAIL] ? [dict get $counts $kind,FAIL] : 0}]
         set passed [expr {[dict exists $counts $kind,PASS] ? [dict get $counts $kind,PASS] : 0}]
         set untimed [expr {[dict exists $counts $kind,untimed] ? [dict get $counts $kind,untimed] : 0}]

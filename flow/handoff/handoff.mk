@@ -1,7 +1,7 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 WORK_ROOT ?= $(ROOT)/build/flow
 HANDOFF_DIR ?= $(ROOT)/build/handoff
-TOP_VARIANT ?= eco_b
+TOP_VARIANT ?= eco_c
 CORNERS := slow typ fast
 
 SLICE_VIEWS := $(WORK_ROOT)/kolda_slice/views

@@ -86,6 +86,77 @@ if {[env_var_equals KOLDA_ECO_BALANCE 1]} {
     }
 }
 
+# Nets whose wire, more than their driver, leaves loads over the slew limit
+# (KOLDA_ECO_LAST=1, the last round). On run kolda_lsu_balance one scan
+# enable net of 73 loads over 13.5 by 25 um stayed over the limit at 18 pins
+# (up to 0.334 ns at the slow corner) after two rounds had sized its driver
+# up twice, from BUFx6f to BUFx10: the driver's own slew was 0.133 ns, and
+# repair_design, which judges a net's new buffering on estimated wires, left
+# it as it was. Each such net of 8 loads or more is cut in two: the half of
+# its loads farthest from the driver goes to a new buffer at their centroid,
+# of the driver's threshold voltage. The buffers are new cells, legalized and
+# routed with the repairs' cells.
+if {[env_var_equals KOLDA_ECO_LAST 1]} {
+    kolda_eco_placer_grid $block
+    with_output_to_variable slew_report {report_check_types -max_slew -violators}
+    set split_nets [dict create]
+    foreach line [split $slew_report "\n"] {
+        if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name slack]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        dict set split_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    set splits 0
+    foreach net_name [dict keys $split_nets] {
+        set net [get_nets [string map {[ \\[ ] \\]} $net_name]]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+        set ports [get_ports -quiet -of_objects $net]
+        if {[llength $driver] != 1 || [llength $ports] > 0 || [llength $loads] < 8} {
+            utl::report "eco: slew net $net_name ([llength $driver] drivers, [llength $loads] loads, [llength $ports] ports) not split"
+            continue
+        }
+        set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        lassign [kolda_eco_centre $driver_inst] driver_x driver_y
+        if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$driver_inst getMaster] getName] -> vt]} {
+            set vt L
+        }
+        set by_distance {}
+        foreach load $loads {
+            lassign [kolda_eco_centre [sta::sta_to_db_inst [get_cells -of_objects $load]]] x y
+            lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $load]
+        }
+        set by_distance [lsort -real -index 0 $by_distance]
+        set far [lrange $by_distance [expr {[llength $by_distance] / 2}] end]
+        set sum_x 0
+        set sum_y 0
+        set far_pins {}
+        foreach entry $far {
+            lassign $entry distance x y load
+            incr sum_x $x
+            incr sum_y $y
+            lappend far_pins $load
+        }
+        set x [expr {$sum_x / [llength $far]}]
+        set y [expr {$sum_y / [llength $far]}]
+        set name eco_split_$splits
+        set before [llength [$block getInsts]]
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$vt -load_pins $far_pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+        if {[llength [$block getInsts]] != $before + 1} {
+            error "eco: no buffer inserted on slew net $net_name"
+        }
+        utl::report [format "eco: slew net %s split, %d of %d loads to %s at (%.1f, %.1f) um" \
+            $net_name [llength $far] [llength $loads] $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr splits
+    }
+    utl::report "eco: $splits slew nets split"
+}
+
 # Clock leaves. Sign-off bounds the clock slew at the typical corner (60 ps);
 # this session loads the slow and fast corners, where the slow corner's slew
 # reads about 10% above the typical one (67.8 against 61.8 ps at the fourth
@@ -155,12 +226,28 @@ kolda_eco_timing "repaired shift" fast
 kolda_scan_hold HB4xp67_ASAP7_75t_L 30.0 $margin
 kolda_eco_timing "repaired shift" fast
 
+# The last round (KOLDA_ECO_LAST=1) also holds the slices' inputs to the
+# slice budgets' minimum (slice_hold.tcl): scan_in here in shift mode, the
+# command inputs below in func mode. The margin of 10 ps covers the
+# difference between this session's reference (the clk pin's arrival plus the
+# slice's stated insertion) and flat timing's (the slice's own register mean),
+# which read up to 7.5 ps later on run kolda_lsu_balance's eco_b.
+set slice_hold_margin 10.0
+if {[env_var_equals KOLDA_ECO_LAST 1]} {
+    source $::env(KOLDA_FLOW)/kolda_lsu/slice_hold.tcl
+    kolda_slice_hold {scan_in*} HB4xp67_ASAP7_75t_L 30.0 $slice_hold_margin
+    kolda_eco_timing "slice inputs held shift" fast
+}
+
 # Slew once more: on the fourth top 80 pins were over their slew limit after
 # the repairs above.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set sdc_mode func
 read_sdc $::env(KOLDA_SDC)
 set_propagated_clock [all_clocks]
+if {[env_var_equals KOLDA_ECO_LAST 1]} {
+    kolda_slice_hold {cmd_* rst_n} HB4xp67_ASAP7_75t_L 30.0 $slice_hold_margin
+}
 foreach corner $::env(CORNERS) {
     kolda_eco_timing "slew repaired func" $corner
 }

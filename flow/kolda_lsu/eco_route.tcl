@@ -35,10 +35,18 @@ set routed [kolda_eco_read_names $::env(RESULTS_DIR)/eco_nets.txt]
 # flow/kolda_lsu/eco_access_pins.txt), so that it need not stop on them first.
 set access {}
 set pins [kolda_eco_read_names $::env(RESULTS_DIR)/eco_access_pins.txt]
+# A later round may name the lists of earlier rounds as well (eco.mk), one
+# path after another.
 if {[env_var_exists_and_non_empty KOLDA_ECO_ACCESS_SEED]} {
-    set seed [lsearch -all -inline -not -regexp [kolda_eco_read_names $::env(KOLDA_ECO_ACCESS_SEED)] {^\s*(#|$)}]
-    utl::report "eco: [llength $seed] pins from $::env(KOLDA_ECO_ACCESS_SEED)"
-    set pins [concat $seed $pins]
+    foreach path [lreverse $::env(KOLDA_ECO_ACCESS_SEED)] {
+        if {![file exists $path]} {
+            error "eco: no access pin list $path"
+        }
+        set seed [lsearch -all -inline -not -regexp [kolda_eco_read_names $path] {^\s*(#|$)}]
+        utl::report "eco: [llength $seed] pins from $path"
+        set pins [concat $seed $pins]
+    }
+    set pins [lsort -unique $pins]
 }
 foreach pin $pins {
     # the router's message keeps the name's escapes, as the database does

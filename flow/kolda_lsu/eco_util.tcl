@@ -66,3 +66,26 @@ proc kolda_eco_destroy_wires {block names} {
     }
     return $destroyed
 }
+
+# insert_buffer legalizes each new buffer, which needs the detailed placer's
+# grid (without it, a division by zero in pointOffMacro on the top): a
+# detailed_placement with every placed cell locked, so that none moves.
+proc kolda_eco_placer_grid {block} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# an instance's centre in database units
+proc kolda_eco_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}

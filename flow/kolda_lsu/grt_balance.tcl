@@ -206,17 +206,8 @@ proc ::kolda_grt_balance::run {{mode grt}} {
         estimate_parasitics -global_routing
         detailed_placement
     } else {
-        set locked {}
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        detailed_placement
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
+        # eco_util.tcl, which the ECO's session has sourced
+        kolda_eco_placer_grid [ord::get_db_block]
     }
     set channel [open $::env(KOLDA_SLICE_VIEWS)/kolda_slice_slow.insertion]
     set insertion [string trim [read $channel]]
