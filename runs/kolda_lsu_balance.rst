@@ -205,12 +205,121 @@ not renewed.
 Decision
 --------
 
-The balance is kept in the flow and switched off (``KOLDA_BALANCE = 0`` in
-``flow/kolda_lsu/route.mk``), so that ``make signoff`` builds the flow of
-release 1.0, which reached SIGNOFF PASS. With the switch off the flow runs
-the same commands as release 1.0's; no run has been made with it off since
-the switch was added. What the balance still needs before it is switched on:
-setup margin for the gate-enable paths after the later clock (a third ECO
-round, or a larger setup margin in the second), the scan enable tree's slew,
-and a balance judged at both corners, since at the fast corner it put the
-upper slices 12 ps after the spine and their input hold budgets failed.
+At the end of the run's first session the balance was kept in the flow and
+switched off (``KOLDA_BALANCE = 0``), since the final top failed sign-off on
+setup and slew and a third ECO round was not yet written.
+
+ECO round ``eco_c`` (run ``kolda_lsu_balance_c``)
+--------------------------------------------------
+
+The next session switched the balance on again (``KOLDA_BALANCE = 1``) and
+added a third ECO round from ``eco_b`` (``make eco``; ``flow/kolda_lsu/eco.mk``,
+``ECO_C_*``), with round b's margins (setup 20 ps, hold 5 ps, placement
+estimates, clock leaves over 66 ps) and two steps of its own
+(``doc/physical.rst``, "ECO"). The first two rounds and the stages before
+them are this run's: their inputs are unchanged in what they do, and the
+stage stamps were renewed rather than the stages run again.
+
+Causes read on ``eco_b`` before the round:
+
+* The setup miss (-2.6 ps at ``u_request_buffer.g_head[0]``'s gate enable)
+  ran through ``place21197``, a ``BUFx5`` with 25 loads on net ``net21196``,
+  whose wire to ``place21195`` took 86.3 ps at 271 ps of slew. On ``eco_a``
+  the same net reached its loads at 187 ps of slew at most: round b had
+  resized one of its loads, routed the net again, and read the result on a
+  placement estimate.
+* All 18 slew misses were loads of one scan enable net (``net21906``, 73
+  loads over 13.5 by 25 um), whose driver rounds a and b had sized up from
+  ``BUFx6f`` to ``BUFx10``. Its own output slew was 132.7 ps; the loads saw up
+  to 333.9 ps through the wire.
+
+Two trials of the round were stopped in its edit session and not routed:
+one where the new split found no load pins (the database's escaped names
+passed to ``get_pins``), and one where the slice input delay cells stood
+beside their distant drivers and drove the long wires at up to 0.81 ns of
+slew, with setup at -19.0 ps on the estimates. The round kept is the third.
+
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+slew nets split                        1 (``net21906``: 36 of 72 loads to
+                                       ``eco_split_0``)
+slice inputs given delay cells         8 ``scan_in`` (shift mode, earliest
+                                       -13.0 ps from the reference) and 261
+                                       command inputs (func mode, earliest
+                                       -2.8 ps): 49 of ``u_slice2``, 220 of
+                                       ``u_slice3``, one ``HB4xp67`` each
+cells added                            283 (269 ``HB4xp67``), 2 resized, 5
+                                       swapped in threshold voltage
+nets changed / routed                  566 / 587 (5 from the access pin lists
+                                       of ``eco_access_pins.txt`` and rounds a
+                                       and b)
+detailed route                         one router session, 25.6 minutes, no
+                                       stop, 0 violations
+the whole round                        about 47 minutes
+=====================================  ==========================================
+
+``eco_timing.tcl`` before and after the round (the flow's extraction):
+
+==========================  ===================  ===================
+Figure                      ``eco_b`` (before)   ``eco_c`` (after)
+==========================  ===================  ===================
+setup, func, slow           -2.6 ps (5)          +8.0 ps
+hold, func, fast            +8.2 ps              +8.2 ps
+hold, shift, fast           +9.9 ps              +9.9 ps
+setup, shift, slow          +4,571.6 ps          +4,571.6 ps
+slew (loaded corners)       18                   0
+==========================  ===================  ===================
+
+The clock report on ``eco_c/6_final.odb`` with the flow's extraction reads
+as on ``eco_a``: spread 27.0 / 21.7 / 25.1 ps (slow / typical / fast), spine
+minus slices +1.3 / +1.5 / +0.7 ps, worst clock slew 61.4 / 56.0 / 55.0 ps
+(9 pins over 60 ps at the slow corner, none at the typical one). At the fast
+corner the lower slices' registers lead the spine by 8.1 and 10.0 ps and the
+upper slices trail it by 7.7 and 7.4 ps.
+
+Flat timing on ``eco_c`` with the budgets of the time (``scripts/flat_timing.sh
+--jobs 2 --out build/flat_timing/eco_c``): 8 failures, all the lower
+slices' ``output_min`` (+9.7 / +11.7 ps slow, +18.7 / +20.4 ps fast, both
+modes). Every ``input_min`` passes: the upper slices' earliest command input
+is +3.8 ps at the fast corner (from -7.6) and their ``scan_in`` no longer
+the worst. Setup +8.0 ps (slow), hold +1.7 ps (fast).
+
+Flat timing with the slice's output hold (the budget manual, "Output
+hold"; the slice holds its outputs 25 ps after its reference in sign-off's
+modes): 0 failures of 164 checks on ``eco_c``. The lower slices'
+``output_min`` reads +9.7 / +11.7 ps at the slow corner and +18.7 /
++20.4 ps at the fast one against 25 ps.
+
+The own checks on ``eco_c`` and the slice (``make own-checks``) pass: the
+four-state check in its four runs, the layout check (25 of 25 slice, 14 of 14
+top; 65,805 logic cells in the top, 457 SLVT) and the scan shift check at
+both levels.
+
+Sign-off of each level (``signoff run signoff/LEVEL.toml --record -j 8``),
+the slice rebuilt from synthesis in the same build (``make -f flow/Makefile
+slice-abstract``; its views equal the committed ones):
+
+* ``kolda_slice``: SIGNOFF PASS, 29 passed (frozen, antenna, levels, faults
+  and record not applicable). Setup +6.9 ps; hold +2.2 ps, at
+  ``rsp_data[616]`` against the 25 ps output hold at the fast corner.
+* ``kolda_lsu`` (``eco_c``): SIGNOFF PASS, 29 passed (frozen, antenna,
+  rebuilt, faults and record not applicable). Setup +8.0 ps, hold +8.2 ps,
+  port skew 35.7 ps (bar 58.8 ps), clock slew 56.0 ps at the typical corner,
+  no slew, capacitance or fanout miss, IR drop 1.08% (VDD) and 1.17% (VSS)
+  at 205.1 mW, 28 of 30 mutants and 19 of 20 in control caught, levels
+  passing on the slice's run.
+
+An earlier whole sign-off of ``eco_c`` in the same session failed ``power``,
+``ir`` and ``levels`` only, because the slice's results had been removed
+from the build while it ran (the slice was then rebuilt); its other 26
+checks passed with the same figures.
+
+Decision
+--------
+
+The balance stays on with the ECO's three rounds: this flow's final top is
+the first to meet the clock structure's bars routed and pass sign-off, and
+flat timing passes with the slice's output hold. No clean build of the flow
+(``make signoff`` from a fresh clone) has been run; it would take about
+5.3 hours.

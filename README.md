@@ -12,45 +12,44 @@ hardened bank slice `kolda_slice`, each with four SRAM macros.
 
 ![kolda_lsu routed top: cells by unit, slices, macros, M6 stripes, channel and pins (make -f flow/Makefile lsu-image)](runs/kolda_lsu_placed.png)
 
-**Release 1.0 is made, and both levels are signed off (SIGNOFF PASS); the
-unit's flat timing still fails 12 of its 160 checks.** Release 1.0 (`runs/release_1_0.rst`) is one
-`make release` from a fresh clone of commit 7421164, which rebuilt both levels
-to GDS, the ECO included, in 4 hours 26 minutes. `kolda_slice` passed its
-sign-off and its release run (SIGNOFF PASS). `kolda_lsu` passed every check
-of both runs but the record check, which compared the cell area with the
-figures of the previous final top (run `kolda_lsu_eco_4`) that
-`runs/signoff.csv` still held. With the record renewed from the same
-database (`signoff run --record`, SIGNOFF PASS, 29 passed, the lock
-included), its release run passed too (SIGNOFF PASS, 29 passed). The unit's
-flat timing fails 12 of its 160 checks on the release's databases (see
-"Open"), so the closure stays open.
+**Both levels pass sign-off (SIGNOFF PASS) on the flow of commit c56ab0f,
+and the unit's flat timing passes all its 164 checks; a clean `make signoff`
+of that flow has not been run.** Run `kolda_lsu_balance_c`
+(`runs/kolda_lsu_balance.rst`) is the top of run `kolda_lsu_balance` (the
+clock branches balanced after global routing and in the ECO) with the ECO's
+third round, `eco_c`, on the build of that run, whose stages' inputs are
+unchanged in what they do; the slice was rebuilt from synthesis in the same
+build, to views equal to the committed ones. Sign-off of each level
+(`signoff run signoff/LEVEL.toml --record -j 8`): `kolda_slice` SIGNOFF PASS
+(29 passed), `kolda_lsu` SIGNOFF PASS (29 passed). Release 1.0
+(`runs/release_1_0.rst`, commit 7421164) is the last release; its flow did
+not balance the clock after the tree and its routed top missed the clock
+structure's bars.
 
-The top's final database (variant `eco_b`) comes from the fourth routed top
-(flow of commit ecf431d: a designed clock structure, scan chains ordered by
-clock branch with lock-up latches and balanced to 1,189 flops, a reset tree,
-repair after global routing) through the ECO's two rounds (`make eco`, run
-`kolda_lsu_eco_5`): setup from -86.6 to +3.8 and +18.3 ps, hold at the fast
-corner from -32.2 to -12.2 and +5.1 ps, 26 slew pins to none, and the
-router's 4 shorts to none, with 1,686 cells added. The figures in the table
-below are from the release run unless a row names another.
+The top's final database (variant `eco_c`) comes from the routed top of run
+`kolda_lsu_balance` through the ECO's three rounds (`make eco`): setup from
+-59.3 ps on the routed top to -4.3, -2.6 and +8.0 ps, hold at the fast
+corner from -21.9 to +8.2 ps, slew pins from 147 to none. The figures in the
+table below are from run `kolda_lsu_balance_c` unless a row names another.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| one line a cycle for coalesced warps | 1.00 lines a cycle | release 1.0, `signoff` run `workload` (`bench_lines_per_cycle`) |
-| hit latency within 9 cycles, every slice | 8, 8, 8, 8 cycles (slices 0 to 3) | release 1.0, run `latency` |
-| hits at one line a cycle with every CAM entry outstanding | 1.00 lines a cycle | release 1.0, run `outstanding` |
-| coverage 90% of lines and branches | top 716 of 716 lines, 280 of 280 branches; slice 48 of 48, 13 of 13 | release 1.0; CI (commit a604be3) for the slice |
-| testbench catches mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | release 1.0 |
-| slice timing at both corners, both modes | setup +6.9 ps, hold +7.1 ps | release 1.0 (same as `runs/kolda_slice_growth_signoff.rst`) |
-| top timing at both corners, both modes | setup +18.3 ps (func, slow); hold +5.1 ps (fast); shift mode passes | release 1.0 |
-| top clocks: port skew, clock slew 60 ps | port skew 44.0 ps (bar 58.8 ps); clock slew 55.3 ps at the typical corner | release 1.0 |
-| no slew, capacitance or fanout miss | none at any corner | release 1.0 |
-| static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.4 mW; top 1.08% (VDD), 1.17% (VSS) at 204.1 mW (estimates) | `runs/kolda_slice_growth_signoff.rst`; release 1.0 |
-| slice utilization 46% (routed) | 46.34% of 6,170 um2 | layout check, release 1.0 |
-| a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them; the top has no wire in its 62 stripes; the abstracts leave 961 and 1,922 tracks open | layout check and view check, release 1.0 |
-| SLVT at most 25% of cells a level | slice 0.30%, top 0.79% (517 of 65,382 logic cells) | layout check, release 1.0 |
-| about 94,000 placed cells in all (estimates) | slice 22,033 logic cells; top 65,382 logic cells (63,696 before the ECO) | release 1.0 |
-| flat timing in four orientations, both modes, both corners | 143 of 160 checks pass in the release; 148 of 160 with the func-mode scan budgets dropped: setup +18.3 ps, hold -6.5 ps (fast) against the flat register mean, 8 slice `output_min` budgets fail | release 1.0; `scripts/flat_timing.sh` of the commit after it on the same databases |
+| one line a cycle for coalesced warps | 1.00 lines a cycle | `kolda_lsu_balance_c`, `signoff` run `workload` (`bench_lines_per_cycle`) |
+| hit latency within 9 cycles, every slice | 8, 8, 8, 8 cycles (slices 0 to 3) | `kolda_lsu_balance_c`, run `latency` |
+| hits at one line a cycle with every CAM entry outstanding | 1.00 lines a cycle | `kolda_lsu_balance_c`, run `outstanding` |
+| coverage 90% of lines and branches | top 716 of 716 lines, 280 of 280 branches; slice 48 of 48, 13 of 13 | `kolda_lsu_balance_c`, sign-off of each level |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `kolda_lsu_balance_c`, sign-off of each level |
+| slice timing at both corners, both modes | setup +6.9 ps, hold +2.2 ps (the 25 ps output hold at `rsp_data[616]`, fast corner) | `kolda_lsu_balance_c`, slice sign-off |
+| top timing at both corners, both modes | setup +8.0 ps (func, slow); hold +8.2 ps (fast); shift mode passes | `kolda_lsu_balance_c`, sign-off |
+| top clocks: port skew, clock slew 60 ps | port skew 35.7 ps (bar 58.8 ps); clock slew 56.0 ps at the typical corner | `kolda_lsu_balance_c`, sign-off |
+| the top's clock structure: branch spread at most 30 ps, spine within 15 ps of the slices | spread 27.0 / 21.7 / 25.1 ps (slow / typical / fast), spine +1.3 / +1.5 / +0.7 ps | `kolda_lsu_balance_c`, `lsu-clock-report` on `eco_c` |
+| no slew, capacitance or fanout miss | none at any corner | `kolda_lsu_balance_c`, sign-off |
+| static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.4 mW; top 1.08% (VDD), 1.17% (VSS) at 205.1 mW (estimates) | `kolda_lsu_balance_c`, sign-off of each level |
+| slice utilization 46% (routed) | 46.34% of 6,170 um2 | layout check, `kolda_lsu_balance_c` |
+| a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them; the top has no wire in its 62 stripes | layout check, `kolda_lsu_balance_c` |
+| SLVT at most 25% of cells a level | slice 0.30%, top 0.69% (457 of 65,805 logic cells) | layout check, `kolda_lsu_balance_c` |
+| about 94,000 placed cells in all (estimates) | slice 22,033 logic cells; top 65,805 logic cells | layout check, `kolda_lsu_balance_c` |
+| flat timing in four orientations, both modes, both corners | 164 of 164 checks pass: setup +8.0 ps, hold +1.7 ps (fast), every slice pin budget met, the lower slices' `output_min` at +20.4 ps against the slices' 25 ps output hold | `kolda_lsu_balance_c`, `scripts/flat_timing.sh` |
 | hand-off views read back | 13 of 13 items at each level | release 1.0 |
 
 ## Status
@@ -65,8 +64,11 @@ Closed:
 - RTL of every unit at full size, the testbench (eleven runs), constraints
   by mode. The RTL is frozen at commit f03d1f3 (the plan's "RTL freeze"
   section says what may change it).
-- `kolda_slice` from synthesis to GDS and its hand-off views, SIGNOFF PASS on
-  it in the release run and its release run, recorded in `runs/signoff.csv`.
+- `kolda_slice` from synthesis to GDS and its hand-off views; SIGNOFF PASS
+  in release 1.0 and again in run `kolda_lsu_balance_c` with the 25 ps output
+  hold (`runs/signoff.csv`).
+- `kolda_lsu` to GDS with the ECO's three rounds, SIGNOFF PASS in run
+  `kolda_lsu_balance_c` (`runs/signoff.csv`).
 - The slice's views that the top's flow reads are committed
   (`views/kolda_slice/`), so the top builds beside the slice; the slice's
   sign-off holds them equal to the ones its run rebuilds.
@@ -75,18 +77,22 @@ Closed:
   the tree step. Its branches are balanced again after the first global
   route and in the ECO's first round on the extracted wires
   (`flow/kolda_lsu/grt_balance.tcl`, switch `KOLDA_BALANCE` in
-  `flow/kolda_lsu/route.mk`, off by default). With it on, run
-  `kolda_lsu_balance` (commit a0b68ee) held the routed bars for the first
-  time: branch spread 27.0 / 21.7 / 25.1 ps (slow / typical / fast), spine
-  within 1.4 ps of the slices, clock slew 56.0 ps at the typical corner
-  (`runs/kolda_lsu_balance.rst`).
+  `flow/kolda_lsu/route.mk`, on). The final top of run
+  `kolda_lsu_balance_c` holds the routed bars: branch spread 27.0 / 21.7 /
+  25.1 ps (slow / typical / fast), spine within 1.5 ps of the slices, clock
+  slew 56.0 ps at the typical corner (`runs/kolda_lsu_balance.rst`).
 - Scan: 21 chains, 1,189 shift cycles a pattern, lock-up latches between
   clock branches; the scan shift check passes on all chains of the final top.
-- The ECO stage (`make eco`) runs to GDS on the top in two rounds with no
-  router stop (`runs/kolda_lsu_eco_5.rst`), repeated exactly by the release.
+- The ECO stage (`make eco`) runs to GDS on the top in three rounds; the
+  third splits wire-bound slew nets and puts delay cells ahead of slice
+  inputs that change before the slice's reference (`doc/physical.rst`,
+  "ECO").
+- Flat timing passes all 164 checks on run `kolda_lsu_balance_c`, with the
+  slice's output hold of 25 ps (the budget manual, "Output hold").
 - The layout check (25 of 25 slice, 14 of 14 top), the four-state check and
-  the scan shift check pass on the release's databases; the hand-off views of
-  both levels and their check (`make handoff`).
+  the scan shift check pass on the databases of run `kolda_lsu_balance_c`;
+  the hand-off views of both levels and their check (`make handoff`, last
+  run in release 1.0).
 - Release 1.0 (`runs/release_1_0.rst`).
 - The three mutants that survive at the top (the writeback load enable, the
   fill check's live term of entry 0, the issue hold of held groups) are
@@ -95,40 +101,34 @@ Closed:
 
 Open:
 
-- Flat timing. It now counts the top's port budgets from the top's own
-  registers, as sign-off and the budget manual do (check `port_reference`).
-  The four hold failures on request inputs of the release's databases came
-  from the 11.5 ps between the two means; the release's databases have not
-  been timed again with the change, so their eight lower slices'
-  `output_min` failures and those four stand as open. On run
-  `kolda_lsu_balance` no hold check fails with it.
-- The clock balance switched on (run `kolda_lsu_balance`) does not reach
-  sign-off: the final top failed `slack` (setup -2.6 ps on review R14's
-  gate-enable path) and `electrical` (18 scan enable pins up to 0.334 ns
-  against 0.32 ns), and flat timing fails 15 checks on it: the lower slices'
-  `output_min` (+11.7 ps slow, +20.4 ps fast, from +48.1 / +43.9 ps on
-  release 1.0), because the writeback registers that capture the responses
-  are still clocked later than those two slices' registers; the upper
-  slices' `input_min` at the fast corner (`cmd_fill_data[53]` of `u_slice3`,
-  -7.6 ps in func mode; `scan_in` of `u_slice2` and `u_slice3`, up to
-  -20.5 ps in shift mode), because the balance, judged at the slow corner
-  only, put them 12 ps after the spine at the fast one; and the setup miss.
-  So the default flow stays release 1.0's, whose routed clock misses the
-  bars (spread 82.7 ps, spine 44.0 ps behind the slices, run
-  `kolda_lsu_eco_4`).
+- No clean `make signoff` or release has been run on the flow of commit
+  c56ab0f. Run `kolda_lsu_balance_c` reused the build of run
+  `kolda_lsu_balance` for the top's stages before the ECO's third round,
+  whose inputs had changed only in the switch and the rounds' settings that
+  reproduce them; the slice was rebuilt from synthesis in it.
+- The slice's 25 ps output hold is held by sign-off's modes only: the flow's
+  mode keeps 0, since the committed slice views came before it, and the
+  slice keeps 2.2 ps of hold at its worst output at the fast corner. A slice
+  built anew should take it in its flow as well.
+- The clock balance judges the slow corner only; at the fast corner it
+  leaves the upper slices about 7.5 ps after the spine, which the ECO's
+  slice input delays (269 delay cells) make up for.
+- The release's databases have not been timed again with flat timing's
+  present reference and bars.
 - Review R14 (clock-gate enables clocked a gate and a subtree ahead of their
   registers) is closed only by the ECO's repair, not in the tree. Review R15
   (257 latch-free hops between a gate and its clone, covered by hold cells)
   is open.
-- The ECO's second round repairs what a resized clock leaf of the first
-  round moves. Its router sessions still stop on pins without an access
-  point (DRT-1231: three stops in the first round of run
-  `kolda_lsu_balance`), each costing a session of up to 35 minutes.
+- The ECO's router sessions still stop on pins without an access point
+  (DRT-1231: three stops in the first round and one in the second of run
+  `kolda_lsu_balance`), each costing a session of up to 35 minutes. The
+  third round starts with the earlier rounds' pins and routed in one
+  session; the second round does not seed the first round's pins.
 - The top was built on slice views that give the supply pins as inputs and
   read the outputs 9 ps late (the handed-over views are corrected); flat
   timing covers the difference.
-- Size: 65,382 logic cells in the final top and 22,033 in each slice,
-  153,514 in all, against the estimate of about 94,000, because the spine
+- Size: 65,805 logic cells in the final top and 22,033 in each slice,
+  153,937 in all, against the estimate of about 94,000, because the spine
   holds about 12,600 flip-flops of storage that the plan fixes and the tree
   step and the ECO add hold and scan-input delay cells. `MISS_LINES` is kept
   at 16 (the plan says why).
@@ -141,11 +141,9 @@ run SIGNOFF PASS; `kolda_lsu` SIGNOFF PASS and release run SIGNOFF PASS after
 the record was renewed (the release's own top runs failed on the stale record
 alone); own checks pass; hand-off views 13 of 13 at each level; flat timing 17
 failures in the release, 12 with the func-mode scan budgets dropped. The
-figures above come from the databases of that run (commit 7421164), except
-those named as run `kolda_lsu_balance` (commit a0b68ee, the clock balance
-switched on; `runs/kolda_lsu_balance.rst`). The default flow of this commit
-is release 1.0's with the balance switched off; it has not been rebuilt
-since the switch was added.
+figures above come from run `kolda_lsu_balance_c` on the flow of commit
+c56ab0f unless a row names release 1.0 or another run. No release has been
+made of that flow.
 
 ## Using the repository
 
@@ -166,8 +164,8 @@ Other targets:
 | `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
 | `make place` | both levels through placement |
 | `make route` | both levels to GDS, with the slice's hand-off views |
-| `make eco` | the ECO on the routed top in two rounds (flow variants `eco_a` and `eco_b`: slew, setup and hold repair, then routing with the changed nets' wires removed); `eco_b` is the top's final database, which sign-off, the own checks, flat timing and the hand-off read by default (`TOP_VARIANT=base` reads the flow's routed top) |
-| `make signoff` | both levels from a clean checkout to GDS, the ECO included, then `signoff` on both (logs in `build/signoff/LEVEL.log`), the own checks, flat timing and the hand-off views; about 4.5 hours on 15 cores, and up to 38 GB in the top's router |
+| `make eco` | the ECO on the routed top in three rounds (flow variants `eco_a`, `eco_b` and `eco_c`: slew, setup and hold repair, then routing with the changed nets' wires removed; the third also splits wire-bound slew nets and delays early slice inputs); `eco_c` is the top's final database, which sign-off, the own checks, flat timing and the hand-off read by default (`TOP_VARIANT=base` reads the flow's routed top) |
+| `make signoff` | both levels from a clean checkout to GDS, the ECO included, then `signoff` on both (logs in `build/signoff/LEVEL.log`), the own checks, flat timing and the hand-off views; about 4.5 hours on 15 cores in release 1.0, to which the ECO's third round adds about 47 minutes (run `kolda_lsu_balance_c`), and up to 38 GB in the top's router |
 | `make release` | `make signoff` with `signoff run --release` on each level beside the top's sign-off (`build/signoff/LEVEL.release.log`); a release verdict stands only where the level's own run passed |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels into `build/handoff/`, read back by `scripts/check_views.py` |
 | `make -f flow/Makefile lsu-clock-report` | the top's clock figures at each corner (branch means, spine against slices, clock slew) |
