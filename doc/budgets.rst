@@ -143,8 +143,8 @@ whose checks the flat timing manual describes).
 Output hold
 -----------
 
-Until run ``kolda_lsu_balance_c`` the slice guaranteed only a minimum output
-delay of zero, and the top's capture registers of the lower slices'
+Before commit c56ab0f the slice guaranteed only a minimum output delay of
+zero, and the top's capture registers of the lower slices'
 ``rsp_data`` (the writeback stage) had to hold no later than the slice's
 reference. No routed top met that, although the flat hold of these paths
 was met each time:
@@ -153,8 +153,8 @@ was met each time:
 Top (run)                                   ``output_min``,   ``output_min``,
                                             slow              fast
 ==========================================  ================  ================
-release 1.0 (slices lead the spine by       +48.1 ps          +43.9 ps
-44.0 ps)
+release 1.0 (slices ahead of the spine;     +48.1 ps          +43.9 ps
+44.0 ps on ``kolda_lsu_eco_4``)
 ``kolda_lsu_balance``, ``eco_b`` (spine     +11.7 ps          +20.4 ps
 within 1.4 ps of the slices)
 ``kolda_lsu_balance_c``, ``eco_c``          +11.7 ps          +20.4 ps

@@ -283,40 +283,40 @@ Each run below fails, as it must. The development run is the reference.
     scripts/flat_timing.sh --dev --slice-spef build/flat_timing/none.spef
     TOP_VARIANT=base scripts/flat_timing.sh --func-sdc tests/cases/flat_timing/kolda_lsu.func_no_reference.sdc
 
-==================================  ==============================================
-Bad input                           Result
-==================================  ==============================================
-none (reference)                    30 failures, exit 1 (the tables above)
-``kolda_lsu.func_slow_cells.sdc``   setup WNS -334.4 ps at func, slow;
-                                    ``input_max`` of u_slice0 981.4 ps (4 pins
-                                    fail, all ``scan_in``), of u_slice2 880.9
-                                    and of u_slice3 825.2, which pass in the
-                                    reference at 794.8 and 740.0; 36 failures,
-                                    exit 1
-``unmatched.spef``                  3 SPEF warnings a session (1650, net
-                                    ``no_such_net`` not found, and 1648 twice,
-                                    instance not found); 75,142 loaded top
-                                    drivers without parasitics and 5,558 nets
-                                    annotated in part; setup WNS +169.3 ps,
-                                    which only the missing wires make good;
-                                    41 failures, exit 1
-``kolda_slice_unknown_cell.v``      4 unresolved cells (warning 198, a black box
-                                    in each instance), 383,140 SPEF warnings
-                                    (the slice's nets are not there), no
-                                    clocked register in any slice and so no
-                                    budget checked; 43 failures, exit 1
-a missing slice SPEF                did not run, exit 1
-``kolda_lsu.func_no_reference.sdc`` ``port_reference`` fails in both func
-                                    sessions, which then stop where the run
-                                    reads the clock latencies (the SDC never
-                                    loaded sign-off's clock arrival helpers);
-                                    21 failures, exit 1 (run on the top's
-                                    routed database before the ECO, variant
-                                    ``base``, of run ``kolda_lsu_balance``)
-func, slow session killed           ``sta_exit`` 137 after 44 s, session not
-                                    complete, setup and hold not reported;
-                                    26 failures, exit 1
-==================================  ==============================================
+====================================  ==============================================
+Bad input                             Result
+====================================  ==============================================
+none (reference)                      30 failures, exit 1 (the tables above)
+``kolda_lsu.func_slow_cells.sdc``     setup WNS -334.4 ps at func, slow;
+                                      ``input_max`` of u_slice0 981.4 ps (4 pins
+                                      fail, all ``scan_in``), of u_slice2 880.9
+                                      and of u_slice3 825.2, which pass in the
+                                      reference at 794.8 and 740.0; 36 failures,
+                                      exit 1
+``unmatched.spef``                    3 SPEF warnings a session (1650, net
+                                      ``no_such_net`` not found, and 1648 twice,
+                                      instance not found); 75,142 loaded top
+                                      drivers without parasitics and 5,558 nets
+                                      annotated in part; setup WNS +169.3 ps,
+                                      which only the missing wires make good;
+                                      41 failures, exit 1
+``kolda_slice_unknown_cell.v``        4 unresolved cells (warning 198, a black box
+                                      in each instance), 383,140 SPEF warnings
+                                      (the slice's nets are not there), no
+                                      clocked register in any slice and so no
+                                      budget checked; 43 failures, exit 1
+a missing slice SPEF                  did not run, exit 1
+``kolda_lsu.func_no_reference.sdc``   ``port_reference`` fails in both func
+                                      sessions, which then stop where the run
+                                      reads the clock latencies (the SDC never
+                                      loaded sign-off's clock arrival helpers);
+                                      21 failures, exit 1 (run on the top's
+                                      routed database before the ECO, variant
+                                      ``base``, of run ``kolda_lsu_balance``)
+func, slow session killed             ``sta_exit`` 137 after 44 s, session not
+                                      complete, setup and hold not reported;
+                                      26 failures, exit 1
+====================================  ==============================================
 
 The killed session is a development run whose func, slow sta process was
 ended with ``kill -9`` while it read the design, as a crash would end it.

@@ -315,6 +315,9 @@ An earlier whole sign-off of ``eco_c`` in the same session failed ``power``,
 from the build while it ran (the slice was then rebuilt); its other 26
 checks passed with the same figures.
 
+The hand-off views of both levels from these databases (``make handoff``,
+``eco_c``) read back 13 of 13 items at each level.
+
 Decision
 --------
 

@@ -50,7 +50,7 @@ table below are from run `kolda_lsu_balance_c` unless a row names another.
 | SLVT at most 25% of cells a level | slice 0.30%, top 0.69% (457 of 65,805 logic cells) | layout check, `kolda_lsu_balance_c` |
 | about 94,000 placed cells in all (estimates) | slice 22,033 logic cells; top 65,805 logic cells | layout check, `kolda_lsu_balance_c` |
 | flat timing in four orientations, both modes, both corners | 164 of 164 checks pass: setup +8.0 ps, hold +1.7 ps (fast), every slice pin budget met, the lower slices' `output_min` at +20.4 ps against the slices' 25 ps output hold | `kolda_lsu_balance_c`, `scripts/flat_timing.sh` |
-| hand-off views read back | 13 of 13 items at each level | release 1.0 |
+| hand-off views read back | 13 of 13 items at each level | `kolda_lsu_balance_c`, `make handoff` on `eco_c` |
 
 ## Status
 
@@ -91,8 +91,8 @@ Closed:
   slice's output hold of 25 ps (the budget manual, "Output hold").
 - The layout check (25 of 25 slice, 14 of 14 top), the four-state check and
   the scan shift check pass on the databases of run `kolda_lsu_balance_c`;
-  the hand-off views of both levels and their check (`make handoff`, last
-  run in release 1.0).
+  the hand-off views of both levels and their check (`make handoff`, 13 of
+  13 at each level on the same databases).
 - Release 1.0 (`runs/release_1_0.rst`).
 - The three mutants that survive at the top (the writeback load enable, the
   fill check's live term of entry 0, the issue hold of held groups) are
