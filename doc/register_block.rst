@@ -286,7 +286,7 @@ made under ``build/regs/broken/`` and not committed, by running
 =================  ===============================================  ==============================
 Copy               Change                                           Failure
 =================  ===============================================  ==============================
-``payload_reset``  write data cleared by ``hresetn``                 counters not cleared although
+``payload_reset``  write data cleared by ``hresetn``                counters not cleared although
                                                                     ``CONFIG`` changed, lost
                                                                     invalidate (every run)
 ``no_settle``      settle wait removed                              wrong data in the first read

@@ -40,18 +40,18 @@ hang behind a buffer of their own. Smaller leaf clusters (20 registers within
 20 um) were tried and gave more hold misses, and repair stopped at its buffer
 limit (RSZ-0060), so the builder's own clustering stays.
 
-==========================  ==============  ==============  ==============
-Figure (slow corner setup,  First           Second          Second, SRAM
-fast corner hold)                                           buffers
-==========================  ==============  ==============  ==============
-setup WNS before repair     -182.3 ps       -118.4 ps       -118.4 ps
-setup WNS after repair      stopped         +0.2 ps         +0.2 ps
-hold endpoints failing      10,396 (earlier 11,120          11,157
+==========================  ===============  ==============  ==============
+Figure (slow corner setup,  First            Second          Second, SRAM
+fast corner hold)                                            buffers
+==========================  ===============  ==============  ==============
+setup WNS before repair     -182.3 ps        -118.4 ps       -118.4 ps
+setup WNS after repair      stopped          +0.2 ps         +0.2 ps
+hold endpoints failing      10,396 (earlier  11,120          11,157
                             run)
-hold buffers                3,389 (earlier  12,497          13,434
+hold buffers                3,389 (earlier   12,497          13,434
                             run)
-hold WNS after repair                       -120.9 ps       -106.7 ps
-==========================  ==============  ==============  ==============
+hold WNS after repair                        -120.9 ps       -106.7 ps
+==========================  ===============  ==============  ==============
 
 Nearly every scan shift path needs a hold buffer: a direct hop from one
 register's output to the next one's scan input has only the flop's

@@ -1,5 +1,5 @@
 ECO on the fourth routed top
-===========================
+============================
 
 ``make eco`` (the ``lsu-eco`` block of ``flow/Makefile``) ran on the fourth
 routed top (run ``kolda_lsu_routed_4``) in the work folder itself, 8 threads
@@ -252,43 +252,43 @@ ended in **SIGNOFF OPEN**: 28 checks pass, slack is open under its pending row
 and nothing else fails. It is the first whole run on a top without a failure
 outside the pending list. ``runs/signoff.csv`` holds its figures.
 
-==========  ========  ====================================================================
-Check       Result    Figure
-==========  ========  ====================================================================
-lock        pass
-design      pass      14 of 14 items
-bench       pass      15 of 15 items
-coverage    pass      lines and branches 100%
-mutants     pass      93.3% of 30, control 100% of 20
-gatesim     pass      22 of 22 items
-size        pass      48,061 synthesised cells
-equiv       pass
-rtl         pass
-structure   pass
-crossings   pass
-placement   pass      74,423 cells placed
-macros      pass
-grid        pass
-routing     pass      no open or short
-power       pass      204.9 mW on the workload (estimate: typical-only SRAM views)
-ir          pass      1.079% on VDD, 1.171% on VSS against 1.5%
-drc         pass      every rule item passes; 0 markers
-lvs         pass      0 shorts, 0 of 80,005 nets open
-corners     pass
-parasitics  pass
-slack       OPEN      setup -9.6 ps (func, slow; 33 of 26,740 endpoints), worst
-                      ``u_issue_arbiter.co_line[0]`` into the enable of
-                      ``u_group_store.g_slot[26]``'s link gate; hold +12.1 ps (fast),
-                      +36.2 ps (slow); shift mode +4,554.9 ps setup, +12.1 ps hold
-clocks      pass      port skew 43.5 ps against 58.8 ps (slow); clock slew 52.3 ps against
-                      60 ps (typical), 0 of 12,807 pins over
-electrical  pass      no slew, capacitance or fanout miss at any corner
-sdc         pass
-constrained pass
-exceptions  pass
-levels      pass      the slice's run on this GDS
-goals       pass      6 of 6 items
-==========  ========  ====================================================================
+===========  ========  ====================================================================
+Check        Result    Figure
+===========  ========  ====================================================================
+lock         pass
+design       pass      14 of 14 items
+bench        pass      15 of 15 items
+coverage     pass      lines and branches 100%
+mutants      pass      93.3% of 30, control 100% of 20
+gatesim      pass      22 of 22 items
+size         pass      48,061 synthesised cells
+equiv        pass
+rtl          pass
+structure    pass
+crossings    pass
+placement    pass      74,423 cells placed
+macros       pass
+grid         pass
+routing      pass      no open or short
+power        pass      204.9 mW on the workload (estimate: typical-only SRAM views)
+ir           pass      1.079% on VDD, 1.171% on VSS against 1.5%
+drc          pass      every rule item passes; 0 markers
+lvs          pass      0 shorts, 0 of 80,005 nets open
+corners      pass
+parasitics   pass
+slack        OPEN      setup -9.6 ps (func, slow; 33 of 26,740 endpoints), worst
+                       ``u_issue_arbiter.co_line[0]`` into the enable of
+                       ``u_group_store.g_slot[26]``'s link gate; hold +12.1 ps (fast),
+                       +36.2 ps (slow); shift mode +4,554.9 ps setup, +12.1 ps hold
+clocks       pass      port skew 43.5 ps against 58.8 ps (slow); clock slew 52.3 ps against
+                       60 ps (typical), 0 of 12,807 pins over
+electrical   pass      no slew, capacitance or fanout miss at any corner
+sdc          pass
+constrained  pass
+exceptions   pass
+levels       pass      the slice's run on this GDS
+goals        pass      6 of 6 items
+===========  ========  ====================================================================
 
 The mean clock arrival at the top's registers (sign-off's
 ``clock_arrival_clk_func_*``) is 574.8, 439.5 and 361.0 ps at the slow,

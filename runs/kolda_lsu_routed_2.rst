@@ -36,49 +36,49 @@ Run with ``signoff run signoff/kolda_lsu.toml --only ... --record`` in two
 parts, each with its own ``--out``, and flat timing and the own checks beside
 them. Nothing else ran on the machine during the second part.
 
-==========  ========  ====================================================================
-Check       Result    Figure
-==========  ========  ====================================================================
-lock        pass      (first part: lock, design, bench, coverage, mutants, goals)
-design      pass
-bench       pass      15 of 15 items
-coverage    pass
-mutants     pass
-goals       pass      5 of 5 items
-size        pass      (second part, 8 jobs)
-placement   pass
-structure   pass      its items all pass; the run failed it only for the pending row
-                      ``kolda_lsu:structure``, which has been removed
-grid        pass
-crossings   pass
-equiv       pass
-rtl         pass
-gatesim     pass      22 of 22 items
-macros      pass
-power       pass      4 of 4 items; each slice counts with the 37.44 mW of its own run
-parasitics  pass
-corners     pass
-electrical  FAIL      slew: 303 pins at the slow corner, worst 0.739 ns at
-                      ``g_command[0].u_command.cmd_mask[24]`` D, 99 at the fast corner;
-                      capacitance: ``u_replay_engine.u_full_gate`` GCLK 46.13 fF (46.08)
-slack       FAIL      setup func slow -196.0 ps (``head_mask[18]`` to the clock-gate
-                      enable of ``g_head[8]``), 897 of 26,506 endpoints; hold -383.1 ps
-                      slow and -247.3 ps fast (458 and 980 endpoints), func and shift alike
-ir          FAIL      2.36% on VDD and 2.39% on VSS against 1.5%, worst in ``u_slice3``
-                      at (222.9, 279.1) um
-routing     FAIL      37 of 41 items: rule markers of the router's checker (corner
-                      spacing, end-of-line keep-out, cut spacing, cut shorts), 1,997 s
-clocks      FAIL      clock slew 88.99 ps against 60 ps at the typical corner, 48 of
-                      12,610 clock pins, worst at ``u_request_buffer.g_head[17].value[23]``;
-                      port skew passes at every corner (58.3 ps against 58.8 ps at clk,
-                      slow corner); 2,124 s. These five ended after the figures above
-                      were first taken, in the same run.
-sdc         pass
-constrained pass
-exceptions  pass
-levels      pass      the slice's whole run says PASS
-drc, lvs    FAIL      run later, each in a part of its own: ``runs/kolda_lsu_decks.rst``
-==========  ========  ====================================================================
+===========  ========  ====================================================================
+Check        Result    Figure
+===========  ========  ====================================================================
+lock         pass      (first part: lock, design, bench, coverage, mutants, goals)
+design       pass
+bench        pass      15 of 15 items
+coverage     pass
+mutants      pass
+goals        pass      5 of 5 items
+size         pass      (second part, 8 jobs)
+placement    pass
+structure    pass      its items all pass; the run failed it only for the pending row
+                       ``kolda_lsu:structure``, which has been removed
+grid         pass
+crossings    pass
+equiv        pass
+rtl          pass
+gatesim      pass      22 of 22 items
+macros       pass
+power        pass      4 of 4 items; each slice counts with the 37.44 mW of its own run
+parasitics   pass
+corners      pass
+electrical   FAIL      slew: 303 pins at the slow corner, worst 0.739 ns at
+                       ``g_command[0].u_command.cmd_mask[24]`` D, 99 at the fast corner;
+                       capacitance: ``u_replay_engine.u_full_gate`` GCLK 46.13 fF (46.08)
+slack        FAIL      setup func slow -196.0 ps (``head_mask[18]`` to the clock-gate
+                       enable of ``g_head[8]``), 897 of 26,506 endpoints; hold -383.1 ps
+                       slow and -247.3 ps fast (458 and 980 endpoints), func and shift alike
+ir           FAIL      2.36% on VDD and 2.39% on VSS against 1.5%, worst in ``u_slice3``
+                       at (222.9, 279.1) um
+routing      FAIL      37 of 41 items: rule markers of the router's checker (corner
+                       spacing, end-of-line keep-out, cut spacing, cut shorts), 1,997 s
+clocks       FAIL      clock slew 88.99 ps against 60 ps at the typical corner, 48 of
+                       12,610 clock pins, worst at ``u_request_buffer.g_head[17].value[23]``;
+                       port skew passes at every corner (58.3 ps against 58.8 ps at clk,
+                       slow corner); 2,124 s. These five ended after the figures above
+                       were first taken, in the same run.
+sdc          pass
+constrained  pass
+exceptions   pass
+levels       pass      the slice's whole run says PASS
+drc, lvs     FAIL      run later, each in a part of its own: ``runs/kolda_lsu_decks.rst``
+===========  ========  ====================================================================
 
 The worst hold path shows the cause. ``u_replay_engine.u_full_gate`` is an
 ICGx1 whose clock output runs to the root buffer of its branch over a routed

@@ -72,47 +72,47 @@ A whole run, ``signoff run signoff/kolda_lsu.toml -j 6 --record``, from the
 third top's work folder (commit 9b75462, 4,774 s), with the layout check and
 flat timing beside it:
 
-==========  ========  ====================================================================
-Check       Result    Figure
-==========  ========  ====================================================================
-lock        pass
-design      pass      14 of 14 items
-bench       pass      15 of 15 items
-coverage    pass
-mutants     pass
-gatesim     pass      22 of 22 items
-size        pass
-equiv       pass      the response merge proved equal to the synthesised netlist
-rtl         pass
-structure   pass
-crossings   pass
-placement   pass      71,474 cells placed
-macros      pass
-grid        pass
-routing     pass*     every rule item passes; no open or short
-power       pass*     205.1 mW on the workload (see below)
-ir          pass*     1.08% on VDD, 1.17% on VSS against 1.5% (see below)
-drc         pass*     every rule item passes on the 198 windows drawn; 0 markers
-lvs         pass*     no short, no open (326 shorts on the second top)
-corners     pass
-parasitics  pass
-slack       FAIL      setup -154.4 ps (func, slow; 730 of 26,506 endpoints), worst from
-                      ``u_request_buffer.head_mask[15]`` to ``u_issue_arbiter.co_mask[29]``
-                      through 11 gates, 8 buffers and a hold delay cell; hold -48.0 ps at the slow
-                      corner (25 endpoints) and -66.8 ps at the fast one (619), worst from
-                      ``u_slice1`` ``rsp_data[981]`` into ``u_writeback.wb_data[981]`` D
-clocks      FAIL      port skew 76.4 ps against 58.8 ps at clk, slow corner (5 of 6,201
-                      port registers, worst ``u_writeback.wb_data[979]`` at 0.612 ns against
-                      a mean of 0.535 ns); clock slew 69.6 ps against 60 ps at the typical
-                      corner (25 pins)
-electrical  FAIL      slew: 242 pins at the slow corner (worst 0.459 ns), 121 at the
-                      typical and 136 at the fast corner; no capacitance over
-sdc         pass
-constrained pass
-exceptions  pass
-levels      see below
-goals       pass      5 of 5 items
-==========  ========  ====================================================================
+===========  ========  ====================================================================
+Check        Result    Figure
+===========  ========  ====================================================================
+lock         pass
+design       pass      14 of 14 items
+bench        pass      15 of 15 items
+coverage     pass
+mutants      pass
+gatesim      pass      22 of 22 items
+size         pass
+equiv        pass      the response merge proved equal to the synthesised netlist
+rtl          pass
+structure    pass
+crossings    pass
+placement    pass      71,474 cells placed
+macros       pass
+grid         pass
+routing      pass*     every rule item passes; no open or short
+power        pass*     205.1 mW on the workload (see below)
+ir           pass*     1.08% on VDD, 1.17% on VSS against 1.5% (see below)
+drc          pass*     every rule item passes on the 198 windows drawn; 0 markers
+lvs          pass*     no short, no open (326 shorts on the second top)
+corners      pass
+parasitics   pass
+slack        FAIL      setup -154.4 ps (func, slow; 730 of 26,506 endpoints), worst from
+                       ``u_request_buffer.head_mask[15]`` to ``u_issue_arbiter.co_mask[29]``
+                       through 11 gates, 8 buffers and a hold delay cell; hold -48.0 ps at the slow
+                       corner (25 endpoints) and -66.8 ps at the fast one (619), worst from
+                       ``u_slice1`` ``rsp_data[981]`` into ``u_writeback.wb_data[981]`` D
+clocks       FAIL      port skew 76.4 ps against 58.8 ps at clk, slow corner (5 of 6,201
+                       port registers, worst ``u_writeback.wb_data[979]`` at 0.612 ns against
+                       a mean of 0.535 ns); clock slew 69.6 ps against 60 ps at the typical
+                       corner (25 pins)
+electrical   FAIL      slew: 242 pins at the slow corner (worst 0.459 ns), 121 at the
+                       typical and 136 at the fast corner; no capacitance over
+sdc          pass
+constrained  pass
+exceptions   pass
+levels       FAIL      no run of the slice on its GDS (see below)
+goals        pass      5 of 5 items
+===========  ========  ====================================================================
 
 The run's verdict was SIGNOFF FAIL, for two reasons outside the design. The
 checks marked * passed every item but one that said to remove the pending row
