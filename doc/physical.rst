@@ -335,7 +335,14 @@ round mends (run ``kolda_lsu_balance_c``, ``runs/kolda_lsu_balance.rst``).
 The balance judges the slow corner only: at the fast corner it leaves the
 upper slices about 7.5 ps after the spine and the lower ones 8 to 10 ps
 ahead of it, which the third round's slice input delays and the slice's
-output hold (the budget manual, "Output hold") allow for.
+output hold (the budget manual, "Output hold") allow for. The balance after
+the first global route also judges clock routes that the flow's later
+incremental route replaces: in run ``kolda_lsu_balance`` six branches fell by
+5.3 to 28.5 ps at that route (one 46 um trunk net came out 24 ps faster),
+which took the spread from the balance's 21.6 ps to 38.2 ps before detailed
+routing (probe ``kolda_lsu_grt_balance_probe``,
+``runs/kolda_lsu_balance.rst``). The ECO's first round balances on the
+routed wires, so the final top meets the bars all the same.
 
 Hold at the top's tree. Repair at the tree step may use the kit's delay
 cells ``HB1xp67`` to ``HB4xp67``, which the platform's list of cells not to

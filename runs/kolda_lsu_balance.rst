@@ -58,9 +58,32 @@ worst clock slew                          64.3    56.4    53.9
 ========================================  ======  ======  ======
 
 The report groups the registers by the same roots but reads a wider spread
-than the balance's session (38.2 against 21.6 ps). The difference was not
-traced: the report runs one corner a session after the flow's repair, the
-balance with both corners loaded before it.
+than the balance's session (38.2 against 21.6 ps). A probe traced the
+difference (run ``kolda_lsu_grt_balance_probe``, below); it is not in the
+corners loaded nor in the grouping.
+
+Probe ``kolda_lsu_grt_balance_probe``: the global route stage of this run
+was run again in a work folder of its own from the same tree step database
+(``4_cts.odb``, 4 threads), with the branch means read by the balance's own
+procedures after the balance and after each of the flow's later commands
+(its global routes, parasitic estimates, repairs and legalizations). The
+stage reproduced the balance's log line for line (means 522.9 to 573.5 ps at
+the start, 561.6 to 583.3 ps and a spread of 21.6 ps at the end). The means
+stayed so through the flow's ``repair_design`` (278 buffers on data nets),
+its legalization and its incremental global route, and changed at the
+parasitic estimate after that route: 216 of the 222 branches moved by less
+than 5 ps, and six fell by 5.3 to 28.5 ps, the tap ``clk_tap_0_1_regs``
+(1,079 registers) by 26.4 ps and one SRAM's clock buffer by 28.5 ps. The
+arrival at the trunk buffer above them (``clk_trunk_h0_c0``) fell by 2.6 ps
+and that at the input of the tree step's first pad below it by 26.9 ps: the
+46 um net between them came out of the flow's incremental route on a shorter
+or less resistive path than the one that the balance had measured. Read on
+the stage's final database with both corners or the slow corner alone, the
+balance's procedures give 544.6 ps for that tap, as the report does
+(544.5 ps); with the SRAM branches, which the report leaves out, they span
+536.8 to 583.3 ps. The balance therefore judged branches on clock routes
+that the flow's later incremental route replaced; no clock cell was
+resized or removed after the balance (the stage removed five data buffers).
 
 Routed top before the ECO
 -------------------------
