@@ -31,3 +31,4 @@ kolda_lsu_eco_5,kolda_lsu,ECO rounds eco_a (1656 cells added; 4151 nets routed i
 release_1_0,kolda_lsu,make release from a fresh clone to GDS with the ECO; sign-off SIGNOFF PASS on both levels after the record was renewed (release runs SIGNOFF PASS),+18.3 (func; slow; sign-off),0 (func; slow; sign-off),+5.1 (fast; sign-off),,0 (router),9800.9 (cells; no fill),65382 logic cells,7421164
 kolda_lsu_balance,kolda_lsu,rebuilt top with the clock balance at global route and in the ECO (KOLDA_BALANCE on): ECO rounds eco_a (319 clock pads; four router sessions) and eco_b to GDS with no router violation; clock bars met routed (spread 27.0 ps slow); sign-off stopped after slack and electrical failed,-2.6 (func; slow; sign-off),-6.4 (func; slow; sign-off),+8.2 (func; fast; eco_timing),7 gcells at global route,0 (router),,,a0b68ee (balance switched off afterwards)
 kolda_lsu_balance_c,kolda_lsu,"ECO round eco_c on eco_b of run kolda_lsu_balance (balance on): 1 slew net split, 269 slice-input delay cells, 587 nets routed in one router session with no violation; sign-off on both levels, flat timing 0 failures of 164 with the 25 ps slice output hold",+8.0 (func; slow; sign-off),0 (func; slow; sign-off),+8.2 (fast; sign-off),,0 (router),9834.8 (cells; no fill),65805 logic cells,c56ab0f
+clean_build_1,both,"make signoff from a fresh clone with an empty build: both levels to GDS with the three ECO rounds, SIGNOFF PASS on kolda_slice and kolda_lsu, flat timing 0 failures, own checks and hand-off views pass",+8.0 (func; slow; sign-off),0 (func; slow; sign-off),+8.2 (fast; sign-off),,0 (router),9834.8 (cells; no fill),65805 logic cells,59c63f6

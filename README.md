@@ -12,9 +12,7 @@ hardened bank slice `kolda_slice`, each with four SRAM macros.
 
 ![kolda_lsu routed top: cells by unit, slices, macros, M6 stripes, channel and pins (make -f flow/Makefile lsu-image)](runs/kolda_lsu_placed.png)
 
-**Both levels pass sign-off (SIGNOFF PASS) on the flow of commit c56ab0f,
-and the unit's flat timing passes all its 164 checks; a clean `make signoff`
-of that flow has not been run.** Run `kolda_lsu_balance_c`
+**Both levels pass sign-off (SIGNOFF PASS) in one clean `make signoff` of commit 59c63f6 (the flow of commit c56ab0f), run `clean_build_1` (`runs/clean_build_1.rst`), and the unit's flat timing and the own checks pass on its databases.** Run `kolda_lsu_balance_c`
 (`runs/kolda_lsu_balance.rst`) is the top of run `kolda_lsu_balance` (the
 clock branches balanced after global routing and in the ECO) with the ECO's
 third round, `eco_c`, on the build of that run, whose stages' inputs are
@@ -93,6 +91,7 @@ Closed:
   the scan shift check pass on the databases of run `kolda_lsu_balance_c`;
   the hand-off views of both levels and their check (`make handoff`, 13 of
   13 at each level on the same databases).
+- One clean `make signoff` of commit 59c63f6 (run `clean_build_1`, 5 hours 48 minutes): SIGNOFF PASS at both levels, flat timing 0 failures, own checks and hand-off views pass; it repeats run `kolda_lsu_balance_c`.
 - Release 1.0 (`runs/release_1_0.rst`).
 - The three mutants that survive at the top (the writeback load enable, the
   fill check's live term of entry 0, the issue hold of held groups) are
@@ -101,11 +100,6 @@ Closed:
 
 Open:
 
-- No clean `make signoff` or release has been run on the flow of commit
-  c56ab0f. Run `kolda_lsu_balance_c` reused the build of run
-  `kolda_lsu_balance` for the top's stages before the ECO's third round,
-  whose inputs had changed only in the switch and the rounds' settings that
-  reproduce them; the slice was rebuilt from synthesis in it.
 - The slice's 25 ps output hold is held by sign-off's modes only: the flow's
   mode keeps 0, since the committed slice views came before it, and the
   slice keeps 2.2 ps of hold at its worst output at the fast corner. A slice
