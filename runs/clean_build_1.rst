@@ -24,11 +24,11 @@ slice from synthesis to GDS and its views              05:14         49
 slice sign-off (8 jobs), beside the top's route        05:35         20
 top detailed route (8 threads, 2 violations left,      06:41         85
 which the ECO's first round routes again)
-ECO round ``eco_a`` (four router sessions, three       08:26       about 100
+ECO round ``eco_a`` (four router sessions, three       08:26         about 100
 stopped on DRT-1231)
-ECO round ``eco_b`` (two router sessions)              about 09:05       about 39
-ECO round ``eco_c`` (one router session)               09:45       about 40
-top sign-off (8 jobs), beside the own checks, flat     10:13       28
+ECO round ``eco_b`` (two router sessions)              about 09:05   about 39
+ECO round ``eco_c`` (one router session)               09:45         about 40
+top sign-off (8 jobs), beside the own checks, flat     10:13         28
 timing and the hand-off views
 =====================================================  ============  ==========
 
