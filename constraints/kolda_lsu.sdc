@@ -125,7 +125,11 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$fabric -max $fabric_scan_delay [get_ports {scan_out[20]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[20]}]
 # The test inputs are static in functional operation and hold still while a
-# shift starts, so the flow times their trees against the whole period.
+# shift starts. Sign-off's modes hold them by case analysis; the flow's mode,
+# which leaves them free so that both the functional and the shift paths are
+# repaired, times their trees against the whole period instead. This is the
+# only difference between the flow's constraints and sign-off's apart from
+# the case analysis itself.
 if {$sdc_mode eq "flow"} {
     set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
 }

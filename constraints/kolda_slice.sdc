@@ -56,12 +56,8 @@ set_input_delay {*}$core -min 0 $command_inputs
 # Response to the spine. The slice holds each output at least output_hold
 # after the reference, so that the top's capture registers may be clocked up
 # to that much later than the slice's (the budget manual, "Slice budgets").
-# Sign-off's modes hold the slice to it. The flow's mode keeps 0: the slice
-# was built before the budget rose from 0 to 25 ps, and the routed slice
-# holds its outputs at least 35.2 ps at the fast corner (rsp_data[616],
-# through an inverter and an output buffer); a flow that repaired towards
-# 25 ps would change the slice whose views the top is built on.
-set output_hold [expr {$sdc_mode eq "flow" ? 0 : 25}]
+# The flow and sign-off's modes hold the slice to the same 25 ps.
+set output_hold 25
 set_output_delay {*}$core -max $boundary_delay [get_ports rsp_data*]
 set_output_delay {*}$core -min [expr {-$output_hold}] [get_ports rsp_data*]
 
@@ -71,7 +67,11 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max $boundary_delay [get_ports scan_out*]
 set_output_delay {*}$core -min [expr {-$output_hold}] [get_ports scan_out*]
 # The test inputs are static in functional operation and hold still while a
-# shift starts, so the flow times their trees against the whole period.
+# shift starts. Sign-off's modes hold them by case analysis; the flow's mode,
+# which leaves them free so that both the functional and the shift paths are
+# repaired, times their trees against the whole period instead. This is the
+# only difference between the flow's constraints and sign-off's apart from
+# the case analysis itself.
 if {$sdc_mode eq "flow"} {
     set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
 }

@@ -57,34 +57,35 @@ slice-route:
 slice-final:
 	$(call final_stage,kolda_slice,finish PRE_FINAL_REPORT_TCL=$(ROOT)/flow/kolda_slice/vt_swap.tcl)
 
-# the slice's views from the routed database: one Liberty view a session and
-# corner, the LEF, and the netlist, parasitics and constraints beside them
-abstract_run = $(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/kolda_slice/abstract.tcl \
-	KOLDA_VIEWS=$(SLICE_VIEWS) KOLDA_ABSTRACT_SOURCE=6_final
+# The slice's views from the routed database, written by the hand-off's
+# generator (flow/handoff/views.tcl), the one that writes every level's views:
+# for each corner in a session of its own the Liberty model, its early view,
+# the parasitics and the mean clock insertion, then the LEF. The top's flow
+# and sign-off read the committed copies of these files (slice-views), and
+# the hand-off gives the same files.
+views_run = $(call orfs,kolda_slice) RUN_SCRIPT=$(ROOT)/flow/handoff/views.tcl \
+	KOLDA_HANDOFF_OUT=$(SLICE_VIEWS) KOLDA_HANDOFF_ODB=$(SLICE_RESULTS)/6_final.odb
 
 slice-abstract: slice-final
 	$(MAKE) -f $(ROOT)/flow/Makefile $(SLICE_VIEWS)/kolda_slice.lef
 
-$(SLICE_VIEWS)/kolda_slice.lef: $(SLICE_RESULTS)/6_final.odb $(ROOT)/flow/kolda_slice/abstract.tcl \
-		$(ROOT)/constraints/kolda_slice.sdc
-	$(abstract_run) KOLDA_VIEW=lib CORNERS=slow run
-	$(abstract_run) KOLDA_VIEW=lib CORNERS=fast run
-	$(abstract_run) KOLDA_VIEW=lib CORNERS=typ run
-	$(abstract_run) KOLDA_VIEW=lef run
-	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/kolda_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/kolda_slice.spef
-	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_VIEWS)/kolda_slice.sdc
+$(SLICE_VIEWS)/kolda_slice.lef: $(SLICE_RESULTS)/6_final.odb $(ROOT)/flow/handoff/views.tcl \
+		$(ROOT)/flow/handoff/abstract_util.tcl $(ROOT)/constraints/kolda_slice.sdc
+	$(foreach corner,slow fast typ,$(views_run) KOLDA_VIEW=lib CORNERS=$(corner) RUN_LOG_NAME_STEM=views_$(corner) run &&) \
+	$(views_run) KOLDA_VIEW=lef RUN_LOG_NAME_STEM=views_lef run
 	$(call stages,stamp-views,kolda_slice)
 
 # The slice's committed views (views/kolda_slice), written again from the
-# views just built. The top's flow reads the committed ones, so it need not
-# wait for the slice's run; the slice's sign-off holds them equal to the
-# rebuilt ones (its [[rebuilt]] check).
+# views just built: the LEF, and at each corner the Liberty model, its early
+# view and the clock insertion. The top's flow reads the committed ones, so
+# it need not wait for the slice's run; the slice's sign-off holds them equal
+# to the rebuilt ones (its [[rebuilt]] check).
 COMMITTED_SLICE_VIEWS = $(ROOT)/views/kolda_slice
 
 slice-views: slice-abstract
 	cp $(SLICE_VIEWS)/kolda_slice.lef $(foreach corner,slow typ fast,$(SLICE_VIEWS)/kolda_slice_$(corner).lib \
-		$(SLICE_VIEWS)/kolda_slice_$(corner).insertion) $(COMMITTED_SLICE_VIEWS)/
+		$(SLICE_VIEWS)/kolda_slice_$(corner)_min.lib $(SLICE_VIEWS)/kolda_slice_$(corner).insertion) \
+		$(COMMITTED_SLICE_VIEWS)/
 
 # top: through global routing on the slice's committed views alone; the
 # detailed route and the final stage follow the slice's run (the router of

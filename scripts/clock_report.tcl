@@ -111,8 +111,8 @@ foreach {name value} [concat [lrange $sorted 0 5] [lrange $sorted end-5 end]] {
 }
 
 # slices: pin arrival plus the slice's stated insertion
-set insertion [string trim [read [set channel [open $::env(KOLDA_SLICE_VIEWS)/kolda_slice_$corner.insertion]]]]
-close $channel
+source $::env(KOLDA_FLOW)/common/insertion.tcl
+set insertion [slice_insertion $corner]
 set slice_times {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "kolda_slice"} {

@@ -44,7 +44,7 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no reset synchronizer to bypass; test_mode is a port so that every slice and the top share one scan interface, and the top drives it"
 
-# The top's flow reads the slice's committed views (views/kolda_slice, written
+# The top's flow and sign-off read the slice's committed views (views/kolda_slice, written
 # by make -f flow/Makefile slice-views); each equals the view that this run's
 # database gives (make -f flow/Makefile slice-abstract).
 [[rebuilt]]

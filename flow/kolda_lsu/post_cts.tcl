@@ -223,9 +223,8 @@ proc branch_means {branches corner} {
     return $means
 }
 
-set insertion_file $::env(KOLDA_SLICE_VIEWS)/kolda_slice_slow.insertion
-set insertion [string trim [read [set channel [open $insertion_file]]]]
-close $channel
+source $::env(KOLDA_FLOW)/common/insertion.tcl
+set insertion [slice_insertion slow]
 proc slice_mean {insertion} {
     set pins {}
     foreach entry $::slice_clock_pins {
@@ -337,6 +336,10 @@ utl::report "post_cts: $slice_pads pad buffers ahead of the slices"
 # stopped at the resizer's buffer limit (RSZ-0060) after 13,484 buffers; with
 # the delay cells the same tree took 6,434 and the step ended.
 source $::env(KOLDA_FLOW)/kolda_lsu/delay_cells.tcl
+
+# Repair may copy a clock gate to share out its load, and the copy is a clock
+# branch that the scan lock-up latches (scan_lockup.tcl) were not placed for.
+set ::env(SKIP_GATE_CLONING) 1
 
 source $::env(KOLDA_FLOW)/common/post_cts.tcl
 

@@ -47,3 +47,4 @@ foreach inst [$block getInsts] {
 utl::report "pre_cts: [llength [concat {*}[dict values $::slice_lockup_pins]]] lock-up latch clock pins go with the slices"
 source $::env(KOLDA_FLOW)/common/floorplan_util.tcl
 source $::env(KOLDA_FLOW)/kolda_lsu/clock_trunk.tcl
+source $::env(KOLDA_FLOW)/kolda_lsu/scan_lockup.tcl

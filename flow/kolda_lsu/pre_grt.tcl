@@ -30,6 +30,9 @@ if {[info commands kolda_global_route] eq ""} {
 # whose driver also feeds the functional logic, without gaining anything.
 set ::env(HOLD_SLACK_MARGIN) 0
 
+# no copies of clock gates, as at the tree step (post_cts.tcl)
+set ::env(SKIP_GATE_CLONING) 1
+
 # With KOLDA_GRT_BALANCE=1 (KOLDA_BALANCE in route.mk) the clock branches are
 # balanced again right after the first global route, on its parasitics, ahead
 # of the flow's repair (grt_balance.tcl).

@@ -42,3 +42,9 @@ foreach name {VDD VSS} {
     }
 }
 utl::report "trim_straps: $trimmed M6 straps end 1 um inside the east edge"
+
+# Repair on the global route keeps slew 30% inside Liberty's limit, not the
+# flow's 20%: one 24-load net of the routed slice read 250 ps on the global
+# route's estimate and 334 ps extracted, over the 320 ps limit, and its
+# driver already had its SLVT twin.
+set ::env(SLEW_MARGIN) 30
