@@ -330,9 +330,9 @@ Views
 
 Each level is handed over as GDS, abstract (LEF), Liberty at the slow, typical
 and fast corners (each with a ``_min`` file of the early clock-to-output
-arcs, read with ``read_liberty -min``), netlist, SPEF for each corner, SDC by
-mode and the mean clock arrival at the level's registers, written by ``make
-handoff`` into ``build/handoff/LEVEL/`` from the final database of each
+arcs, read with ``read_liberty -min``), netlist, SPEF for each corner, SDC for
+each mode and corner (see "Constraints") and the mean clock arrival at the
+level's registers, written by ``make handoff`` into ``build/handoff/LEVEL/`` from the final database of each
 level: the slice's routed database
 (``build/flow/kolda_slice/results/asap7/kolda_slice/base/``) and the top's
 database after the ECO's last round
@@ -361,7 +361,8 @@ netlist         read by the flat timing run          sign-off ``equiv`` against 
                                                      read by the flat timing run
 SPEF            read by the flat timing run          read by the flat timing run
                                                      (sign-off extracts its own)
-SDC by mode     slice sign-off, ``sdc``              top sign-off, ``sdc``
+SDC             the project's constraints:           the project's constraints:
+                slice sign-off, ``sdc``              top sign-off, ``sdc``
 ==============  ===================================  ====================================
 
 The view check (``scripts/check_views.py``, run by ``make handoff``) reads the
@@ -388,9 +389,124 @@ typical, fast (ps)
 
 The check fails on a hand-off folder whose LEF has lost a pin
 (``tests/cases/view_faults.py``). The typical corner's model is written but
-not timed against the routed level. The slice views that the top was built
-with (``build/flow/kolda_slice/views/``, written by
-``flow/kolda_slice/abstract.tcl``) still give the supply pins as plain inputs
-and were written after a derated timing (9 ps late at the outputs); the
-handed-over slice views are corrected, and the flat timing run, which reads
-the slice's netlist and SPEF, covers the difference.
+not timed against the routed level.
+
+The slice's views that the top's flow reads and those handed over are one
+set. ``flow/handoff/views.tcl`` writes them from the slice's routed database
+(``make -f flow/Makefile slice-abstract``, into
+``build/flow/kolda_slice/views/``), ``make -f flow/Makefile slice-views``
+commits them under ``views/kolda_slice/``, and the hand-off copies them. The
+top of run ``kolda_lsu_balance_c`` was built on earlier slice views, which
+gave the supply pins as plain inputs and read the outputs 9 ps late. The flat
+timing run, which reads the slice's netlist and SPEF, covers the difference.
+
+Constraints
+-----------
+
+The constraints of each level are handed over as one SDC file for each mode
+and corner, ``LEVEL.MODE.CORNER.sdc`` (for example
+``kolda_lsu.func.slow.sdc``), six files at each level. Each file reads in a
+bare timer with the level's handed-over netlist, the SPEF of the same corner
+and the Liberty of that corner: the ASAP7 cells, the SRAM macros and, at the
+top, the slice's ``kolda_slice_CORNER.lib``. It needs no script or procedure
+of its own. Times are in picoseconds and loads in femtofarads, as the file's
+``set_units`` line states.
+
+==========  ==============================  ======================================
+Mode        Clocks (ps)                     Case analysis
+==========  ==============================  ======================================
+``func``    ``clk`` 1,176, ``hclk`` 2,500   ``scan_en`` 0, and ``test_mode`` 0 at
+                                            the top
+``shift``   ``clk`` and ``hclk`` 10,000     ``scan_en`` 1, and ``test_mode`` 1 at
+                                            the top
+==========  ==============================  ======================================
+
+``hclk`` exists at the top only. Each file holds the clocks, propagated, with
+their uncertainty, the derates, the case analysis, a ``BUFx2_ASAP7_75t_L``
+driving every input and 3 fF on every output, the port delays and the
+exceptions. The port budgets count from the mean clock arrival at the level's
+registers. In the files this arrival is a reference pin, the clock pin of the
+register whose arrival at that corner lies nearest the mean. The slice's
+files of one mode differ between corners in that pin alone. Every exception (false path,
+maximum delay, case analysis and derate on a library cell) has its reason in
+a comment right above it, taken from the project's constraints, whose
+comments also label the other groups.
+
+Sign-off, the generator below and the view check read the clock gates
+(``ICGx*``) of the kit's sequential Liberty without the ``when`` condition on their ``CLK`` to
+``GCLK`` arcs. With that condition and ``scan_en`` held high, OpenSTA finds
+no clock at the gates' outputs, so in shift mode the registers behind a
+clock gate would be left unclocked. A chip team that times the block in
+shift mode with OpenSTA must read the gates the same way.
+
+``make handoff`` writes the files with ``flow/handoff/sdc.tcl``, in one
+OpenROAD session for each level, mode and corner, as sign-off reads the
+constraints: the level's routed database, the corner's Liberty, the handed-over
+SPEF of the corner, clocks propagated, then the project's mode file
+(``constraints/LEVEL.MODE.sdc``) with sign-off's procedure for the reference
+register. Each SDC command of the mode file is recorded with the file and
+line that call it, and the lines that ``write_sdc`` gives after it are its
+own. The handed file is then arranged as the project's file, with the comment
+block above each call. The generator stops when an exception has no comment
+above it. Given ``tests/cases/kolda_slice_reasonless.func.sdc`` as its mode
+file (``KOLDA_MODE_SDC``), whose false path is parted from its comment by a
+blank line, it stops with::
+
+    handoff sdc: exceptions without a written reason above them: set_false_path at kolda_slice_reasonless.func.sdc line 5
+
+The view check reads each file in a bare ``sta`` session. It fails on a file that sources another file, calls a
+procedure of sign-off's (``at_mean_arrival``, ``mean_clock_arrival``), reads a
+Tcl variable, runs a command other than SDC's or leaves an exception without
+a comment above it, and on any warning while the file is read. It then takes
+each endpoint's worst path, as sign-off does, and compares the paths that
+start at an input port or end at an output port with those of the level's
+sign-off run, endpoint by endpoint and as the worst slack of each kind, setup
+and hold, within 1% or 5 ps. It also requires the reference pin of each clock
+to be the one that sign-off chose. Sign-off's figures are read from its
+timing facts, ``OUT/timing/MODE/CORNER/sta.tsv`` (corners ``SS``, ``TT`` and
+``FF``), in the level's sign-off folder, ``build/signoff/LEVEL`` by default
+(``SIGNOFF_DIR``, or ``SIGNOFF_kolda_slice`` and ``SIGNOFF_kolda_lsu``, of
+``flow/handoff/handoff.mk``). The slow and fast corners must be there. The
+typical corner is compared where sign-off timed it, and otherwise read and
+timed only, which the check's line says.
+
+The slice's files were checked against a sign-off timing run of the slice
+(``signoff run signoff/kolda_slice.toml --only timing``) on the same routed
+database. All 19 items passed, and at every mode and corner each of the
+3,026 port paths had the same slack as in sign-off (largest difference
+0.00 ps) and the reference pin was sign-off's:
+
+======  ======  ============  ============  ============  ============
+Mode    Corner  Setup from    Setup to      Hold from     Hold to
+                inputs (ps)   outputs (ps)  inputs (ps)   outputs (ps)
+======  ======  ============  ============  ============  ============
+func    slow    6.8           182.8         36.0          43.7
+func    typ     93.8          226.4         21.8          20.3
+func    fast    138.3         250.5         9.3           5.3
+shift   slow    2,654.0       2,830.0       36.0          43.7
+shift   typ     2,741.0       2,873.6       21.8          20.3
+shift   fast    2,785.5       2,897.7       9.3           5.3
+======  ======  ============  ============  ============  ============
+
+The top's files have not been checked against a sign-off run, since no routed
+top was at hand. On a clock tree database of the top, with estimated
+parasitics in place of the SPEF and the kit's clock gates as they are, the
+generator wrote all six files, and at each mode and corner the worst port
+slacks with them were the same as with the project's mode file in the same
+session. With the clock gates read without their condition, it has run on the
+top's placed database only.
+
+The check fails on a handed file that still sources sign-off's procedures
+(``tests/cases/kolda_slice.func.slow.sourced.sdc``). With a copy of the
+slice's hand-off folder in which that file replaces
+``kolda_slice.func.slow.sdc``, ``check_views.py`` ends with exit status 1::
+
+    FAIL SDC func slow: kolda_slice.func.slow.sdc does not stand alone: 6 faults, first line 3 calls source
+    views: 18 passed, 1 failed
+
+The check of one level runs in a flow session of that level, with the
+folder's path in ``KOLDA_HANDOFF_OUT``::
+
+    make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/kolda_slice/config.mk WORK_HOME=SCRATCH \
+        KOLDA_HANDOFF_OUT=FOLDER KOLDA_HANDOFF_ODB=ROUTED_ODB KOLDA_SIGNOFF_DIR=build/signoff/kolda_slice \
+        RUN_SCRIPT=$PWD/scripts/check_views.py RUN_LOG_NAME_STEM=check_views run

@@ -18,6 +18,7 @@ import check_floorplan  # noqa: E402
 
 CORNERS = ("slow", "typ", "fast")
 TIMED_CORNERS = ("slow", "fast")
+MODES = ("func", "shift")
 TOLERANCE_PS = 5.0
 TOLERANCE_SHARE = 0.01
 UNCONSTRAINED = 1e29
@@ -30,10 +31,14 @@ def parse_arguments():
     parser.add_argument("--views", default=environment("KOLDA_HANDOFF_OUT"), help="the level's hand-off folder")
     parser.add_argument("--database", default=environment("KOLDA_HANDOFF_ODB"), help="the routed database")
     parser.add_argument("--work", default=os.path.join(environment("OBJECTS_DIR", "."), "check_views"))
+    parser.add_argument("--signoff", default=environment("KOLDA_SIGNOFF_DIR"),
+                        help="the level's sign-off folder (default build/signoff/LEVEL)")
     arguments = parser.parse_args()
     for name in ("level", "views", "database"):
         if not getattr(arguments, name):
             sys.exit(f"FAIL check_views: no {name} given")
+    if not arguments.signoff:
+        arguments.signoff = str(ROOT / "build" / "signoff" / arguments.level)
     return arguments
 
 
@@ -58,7 +63,8 @@ def session(tool, name, work, script):
         error = next((line for line in (result.stdout + result.stderr).splitlines() if line.startswith("Error")),
                      f"exit status {result.returncode}")
         raise RuntimeError(f"{tool} session {name} failed: {error} (log {work / name}.log)")
-    return [line.split() for line in lines if re.match(r"(LEF|OBS|DBU|PORT|LIB|TIME) ", line)]
+    tags = r"(LEF|OBS|DBU|PORT|LIB|TIME|ENDS|INPUT|READ|Warning|Error)\b"
+    return [line.split() for line in lines if re.match(tags, line)]
 
 
 def tcl_list(items):
@@ -73,7 +79,8 @@ def view(views, name):
 
 
 def check_files(checks, level, views):
-    names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.sdc", f"{level}.func.sdc", f"{level}.shift.sdc"]
+    names = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
+    names += [f"{level}.{mode}.{corner}.sdc" for mode in MODES for corner in CORNERS]
     names += [f"{level}_{corner}{kind}" for corner in CORNERS for kind in (".lib", "_min.lib", ".spef", ".insertion")]
     missing = [name for name in names if not (views / name).is_file() or (views / name).stat().st_size == 0]
     checks.report("files", not missing, f"{len(names) - len(missing)} of {len(names)} views in {views}"
@@ -277,7 +284,7 @@ def number(text):
 
 def port_times(rows):
     times = {}
-    for _, name, direction, slack_max, slack_min, late, early, loads in rows:
+    for _, name, direction, slack_max, slack_min, late, early, loads in [row for row in rows if row[0] == "TIME"]:
         # a port that nothing inside uses is timed by neither
         if loads == "0":
             times[name] = (direction, None, None, None, None)
@@ -329,6 +336,259 @@ def check_model_timing(checks, level, views, work):
         compare_times(checks, corner, routed, model)
 
 
+# The handed-over constraints must stand alone in a bare timer: plain SDC
+# commands on objects and numbers, nothing sourced and no helper of the
+# sign-off command's, and a written reason right above every exception.
+SDC_COMMANDS = {
+    "create_clock", "create_generated_clock", "current_design", "group_path", "set_case_analysis",
+    "set_clock_groups", "set_clock_latency", "set_clock_sense", "set_clock_transition", "set_clock_uncertainty",
+    "set_data_check", "set_disable_timing", "set_drive", "set_driving_cell", "set_false_path",
+    "set_ideal_latency", "set_ideal_network", "set_input_delay", "set_input_transition", "set_load",
+    "set_logic_one", "set_logic_zero", "set_max_capacitance", "set_max_delay", "set_max_fanout",
+    "set_max_transition", "set_min_delay", "set_multicycle_path", "set_output_delay", "set_propagated_clock",
+    "set_sense", "set_timing_derate", "set_units",
+}
+SDC_QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells", "get_lib_pins",
+               "all_inputs", "all_outputs", "all_clocks", "all_registers"}
+EXCEPTIONS = {"set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path", "set_case_analysis",
+              "set_disable_timing", "set_clock_groups", "create_generated_clock", "set_clock_sense", "set_sense",
+              "set_data_check", "set_logic_one", "set_logic_zero"}
+HELPERS = re.compile(r"\b(source|at_mean_arrival|mean_clock_arrival|clock_arrival)\b")
+
+
+def sdc_commands(path):
+    lines = path.read_text().splitlines()
+    commands, start, text = [], None, ""
+    for number, line in enumerate(lines, 1):
+        if start is None:
+            start, text = number, ""
+        text += line.rstrip("\\") + " "
+        if line.endswith("\\"):
+            continue
+        commands.append((start, text.strip()))
+        start = None
+    return commands
+
+
+def sdc_text_faults(path):
+    commands = sdc_commands(path)
+    faults, exceptions = [], 0
+    for index, (number, text) in enumerate(commands):
+        if not text or text.startswith("#"):
+            continue
+        # names in braces may hold brackets, dollar signs and any word
+        bare = re.sub(r"\{[^{}]*\}", "{}", text)
+        helper = HELPERS.search(bare)
+        if helper:
+            faults.append(f"line {number} calls {helper.group(1)}")
+            continue
+        word = text.split()[0]
+        if word not in SDC_COMMANDS:
+            faults.append(f"line {number} runs {word}, which is no SDC command")
+            continue
+        queries = set(re.findall(r"\[\s*([^\s\]]+)", bare)) - SDC_QUERIES
+        if queries:
+            faults.append(f"line {number} runs {', '.join(sorted(queries))} inside a command")
+            continue
+        if "$" in bare:
+            faults.append(f"line {number} reads a Tcl variable")
+            continue
+        if word in EXCEPTIONS or (word == "set_timing_derate" and "[get_" in text):
+            exceptions += 1
+            above = index - 1
+            while above >= 0 and commands[above][1] and not commands[above][1].startswith("#"):
+                above -= 1
+            if above < 0 or not commands[above][1].startswith("#"):
+                faults.append(f"line {number} ({word}) has no reason written above it")
+    return faults, exceptions
+
+
+# The corner's libraries, the slice's handed-over model at the top, and the
+# clock gates without the when condition on their clock arc, which with
+# scan_en held high stops the clock in OpenSTA (as flow/handoff/sdc.tcl and
+# sign-off read them).
+def level_libraries(level, views, work, corner):
+    work.mkdir(parents=True, exist_ok=True)
+    libraries = []
+    for library in platform_list(f"{corner.upper()}_LIB_FILES"):
+        name = os.path.basename(library)
+        if name.startswith("kolda_slice"):
+            continue
+        if "_SEQ_" in name:
+            kept, group, dropped = [], "", 0
+            for line in pathlib.Path(library).read_text().split("\n"):
+                header = re.match(r"\s*(\w+)\s*\(.*\)\s*\{", line)
+                group = header.group(1) if header else group
+                if group == "timing" and line.strip() == 'when : "(ENA) + (!ENA * SE)";':
+                    dropped += 1
+                    continue
+                kept.append(line)
+            if not dropped:
+                raise RuntimeError(f"no clock gate condition in {library}")
+            library = work / name
+            library.write_text("\n".join(kept))
+        libraries.append(str(library))
+    if level == "kolda_lsu":
+        libraries.append(str(view(views.parent / "kolda_slice", f"kolda_slice_{corner}.lib")))
+    return libraries
+
+
+# Each endpoint's worst path, as sign-off lists them: side, whether the
+# endpoint is a port, slack, endpoint and startpoint.
+ENDPOINT_SLACKS = """
+foreach side {max min} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 10000000] {
+        set end [get_property $path endpoint]
+        puts "ENDS $side [$end is_top_level_port] [get_property $path slack] [get_full_name $end] \\
+            [get_full_name [get_property $path startpoint]]"
+    }
+}
+foreach port [all_inputs] {
+    puts "INPUT [get_full_name $port]"
+}
+"""
+SIGNOFF_CORNERS = {"slow": "SS", "typ": "TT", "fast": "FF"}
+SIDES = (("max", "from", "setup from inputs"), ("max", "to", "setup to outputs"),
+         ("min", "from", "hold from inputs"), ("min", "to", "hold to outputs"))
+
+
+# {(side, endpoint): (slack in ps, kind)} of the paths that start at an input
+# port ("from") or end at an output port ("to")
+def port_paths(rows, inputs):
+    paths = {}
+    for side, is_port, slack, end, start in rows:
+        if is_port:
+            paths[(side, end)] = (slack, "to")
+        elif start in inputs:
+            paths[(side, end)] = (slack, "from")
+    return paths
+
+
+def worst_paths(paths):
+    worst = {}
+    for (side, end), (slack, kind) in paths.items():
+        if (side, kind) not in worst or slack < worst[(side, kind)][0]:
+            worst[(side, kind)] = (slack, end)
+    return worst
+
+
+def handed_paths(level, views, work, mode, corner, sdc):
+    script = f"""
+foreach library [list {tcl_list(level_libraries(level, views, work, corner))}] {{ read_liberty $library }}
+read_verilog {{{view(views, f"{level}.v")}}}
+link_design {level}
+read_spef {{{view(views, f"{level}_{corner}.spef")}}}
+puts "READ begin"
+read_sdc {{{sdc}}}
+puts "READ end"
+""" + ENDPOINT_SLACKS
+    rows = session("sta", f"sdc_{mode}_{corner}", work, script)
+    begin = next(index for index, row in enumerate(rows) if row[:2] == ["READ", "begin"])
+    end = next(index for index, row in enumerate(rows) if row[:2] == ["READ", "end"])
+    warnings = [" ".join(row) for row in rows[begin + 1:end]]
+    inputs = {row[1] for row in rows[end + 1:] if row[0] == "INPUT"}
+    ends = [(row[1], row[2] == "1", float(row[3]), row[4], row[5]) for row in rows[end + 1:] if row[0] == "ENDS"]
+    if not ends:
+        raise RuntimeError(f"no timed endpoint with {sdc.name}")
+    return warnings, port_paths(ends, inputs)
+
+
+# sign-off's endpoints and its reference pins from the facts that its timing
+# check leaves for the mode and corner (OUT/timing/MODE/CORNER/sta.tsv)
+def signoff_paths(signoff, mode, corner):
+    path = signoff / "timing" / mode / SIGNOFF_CORNERS[corner] / "sta.tsv"
+    if not path.is_file() or path.stat().st_size == 0:
+        raise FileNotFoundError(f"{path} is missing or empty: no sign-off timing of {mode} at {corner}")
+    inputs, rows, references = set(), [], {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "port" and fields[2] == "input":
+            inputs.add(fields[1])
+        elif fields[0] == "slack":
+            rows.append((fields[1], fields[3] == "1", float(fields[4]) * 1000, fields[5], fields[6]))
+        elif fields[0] == "reference":
+            references[fields[1]] = fields[2]
+    if not rows:
+        raise RuntimeError(f"no slack lines in {path}")
+    return port_paths(rows, inputs), references
+
+
+def handed_references(sdc):
+    references = {}
+    for clock, pin in re.findall(r"-clock \[get_clocks \{(\S+)\}\].*?-reference_pin \[get_pins \{(\S+)\}\]",
+                                 sdc.read_text()):
+        references.setdefault(clock, set()).add(pin)
+    return references
+
+
+def outside(ours, theirs):
+    return abs(ours - theirs) > max(TOLERANCE_PS, TOLERANCE_SHARE * abs(theirs))
+
+
+def check_handed_sdc(checks, level, views, work, signoff):
+    for mode in MODES:
+        for corner in CORNERS:
+            checks.run(f"SDC {mode} {corner}", check_one_sdc, level, views, work, signoff, mode, corner)
+
+
+def check_one_sdc(checks, level, views, work, signoff, mode, corner):
+    item = f"SDC {mode} {corner}"
+    name = f"{level}.{mode}.{corner}.sdc"
+    sdc = view(views, name)
+    faults, exceptions = sdc_text_faults(sdc)
+    if faults:
+        checks.report(item, False, f"{name} does not stand alone: {len(faults)} faults, first {faults[0]}")
+        return
+    warnings, ours = handed_paths(level, views, work, mode, corner, sdc)
+    if warnings:
+        checks.report(item, False, f"{len(warnings)} warnings reading {name} in sta, first {warnings[0]}")
+        return
+    worst = worst_paths(ours)
+    print(f"{name}: {exceptions} exceptions, each with its reason; read alone in sta: "
+          + ", ".join(f"{label} " + (f"{worst[(side, kind)][0]:.1f} ps ({worst[(side, kind)][1]})"
+                                     if (side, kind) in worst else "none")
+                      for side, kind, label in SIDES), flush=True)
+    # sign-off must time the slow and fast corners, and may time the typical one
+    facts = signoff / "timing" / mode / SIGNOFF_CORNERS[corner] / "sta.tsv"
+    if corner not in TIMED_CORNERS and not facts.is_file():
+        checks.report(item, True, f"{name} read and timed, but not compared, since sign-off did not time "
+                      f"the typical corner ({facts} is missing)")
+        return
+
+    theirs, references = signoff_paths(signoff, mode, corner)
+    faults = []
+    handed = handed_references(sdc)
+    for clock, pin in sorted(references.items()):
+        if handed.get(clock) != {pin}:
+            faults.append(f"reference of {clock} {', '.join(sorted(handed.get(clock, ())))}, sign-off's {pin}")
+    for clock in sorted(set(handed) - set(references)):
+        faults.append(f"reference of {clock} {', '.join(sorted(handed[clock]))}, none in sign-off's")
+    reference_worst = worst_paths(theirs)
+    for side, kind, label in SIDES:
+        mine, signed = worst.get((side, kind)), reference_worst.get((side, kind))
+        if (mine is None) != (signed is None):
+            faults.append(f"{label} timed in only one of the two")
+        elif mine and outside(mine[0], signed[0]):
+            faults.append(f"{label} {mine[0]:.1f} ps against sign-off's {signed[0]:.1f} ps")
+    shared = sorted(set(ours) & set(theirs))
+    alone = len(set(ours) ^ set(theirs))
+    if alone:
+        faults.append(f"{alone} port paths timed in only one of the two")
+    largest = max(shared, key=lambda key: abs(ours[key][0] - theirs[key][0]), default=None)
+    apart = [key for key in shared if outside(ours[key][0], theirs[key][0])]
+    if apart:
+        faults.append(f"{len(apart)} port paths apart, first {apart[0][1]} ({apart[0][0]})")
+    detail = (f"sign-off ({signoff}): "
+              + ", ".join(f"{label} {reference_worst[(side, kind)][0]:.1f} ps" for side, kind, label in SIDES
+                          if (side, kind) in reference_worst)
+              + f"; reference pins {', '.join(f'{clock} {pin}' for clock, pin in sorted(references.items()))}"
+              + f"; {len(shared)} port paths, largest difference "
+              + (f"{ours[largest][0] - theirs[largest][0]:+.2f} ps at {largest[1]} ({largest[0]})"
+                 if largest else "none"))
+    verdict = f"; {'; '.join(faults)}" if faults else f"; all within 1% or {TOLERANCE_PS:.0f} ps"
+    checks.report(item, not faults and bool(shared), detail + verdict)
+
+
 def main():
     arguments = parse_arguments()
     level, views, work = arguments.level, pathlib.Path(arguments.views), pathlib.Path(arguments.work)
@@ -341,6 +601,7 @@ def main():
     else:
         checks.report("M6 open tracks", False, "not evaluated without the abstract")
     checks.run("model timing", check_model_timing, level, views, work)
+    check_handed_sdc(checks, level, views, work, pathlib.Path(arguments.signoff))
     print(f"views: {checks.passed} passed, {checks.failed} failed")
     sys.exit(1 if checks.failed else 0)
 
