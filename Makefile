@@ -10,8 +10,8 @@ CI_WORK := build/flow/ci
 CI_SLICE_PLACED := $(CI_WORK)/kolda_slice/results/asap7/kolda_slice/base/3_place.odb
 CI_TOP_NETLIST := $(CURDIR)/$(CI_WORK)/kolda_lsu/results/asap7/kolda_lsu/base/1_2_yosys.v
 
-.PHONY: ci ci-function ci-layout test-model bench-signoff coverage-signoff mutants-signoff ci-place early-slice synth-top-ci early-top \
-	bench model place route eco signoff release own-checks flat-timing handoff clean
+.PHONY: ci ci-function ci-layout test-model test-eco bench-signoff coverage-signoff mutants-signoff ci-place early-slice synth-top-ci early-top \
+	bench model place route eco signoff release own-checks flat-timing handoff handoff-views clean
 
 # what CI runs (the README's test command): the function checks and the
 # layout checks side by side, each printed when it ends
@@ -20,6 +20,7 @@ ci:
 
 ci-function:
 	$(MAKE) -j1 test-model
+	$(MAKE) -j1 test-eco
 	$(MAKE) -j1 bench-signoff
 	$(MAKE) -j1 coverage-signoff
 	$(MAKE) -j1 mutants-signoff
@@ -33,6 +34,10 @@ ci-layout:
 
 test-model:
 	python3 -m pytest -q model
+
+# the ECO's lookup of the pins and ports that the slew report names
+test-eco:
+	tests/eco/run.sh
 
 bench-signoff:
 	for level in $(LEVELS); do \
@@ -78,27 +83,28 @@ place:
 route:
 	$(MAKE) -f flow/Makefile lsu-final
 
-# the ECO on the routed top, in three rounds (flow variants eco_a, eco_b and
-# eco_c); the third round's database is the top's final one, which sign-off,
-# the own checks, flat timing and the hand-off read by default (TOP_VARIANT=eco_c;
+# the ECO on the routed top, in two rounds (flow variants eco_a and eco_b);
+# the second round's database is the top's final one, which sign-off, the own
+# checks, flat timing and the hand-off read by default (TOP_VARIANT=eco_b;
 # TOP_VARIANT=base reads the flow's own routed top)
 eco:
 	$(MAKE) -f flow/Makefile lsu-eco
 
 # every level from a clean checkout to GDS, then sign-off and the own checks;
 # every step runs, and the target fails if any of them failed. The slice's
-# flow and views run beside the top's flow through global routing (the top
-# reads the slice's committed views); the top's detailed route follows them,
-# since each level's router takes up to 38 GB. The slice's sign-off runs
-# beside the top's route and ECO, and the top's, which reads the slice's
-# verdict, after it, beside the own checks, flat timing and the hand-off
-# views. With SIGNOFF_RELEASE=1 (make release) sign-off's release run of
-# each level (build/signoff/LEVEL.release) joins the top's sign-off; a release
-# verdict stands only for a level whose own run passed. Each run's output
-# goes to build/signoff/LEVEL.log (LEVEL.release.log) and is shown when it
-# ends.
+# flow runs beside the top's flow through global routing (the top reads the
+# slice's committed views). The top's detailed route starts once the slice's
+# has ended, since the two routers together would take over 45 GB, and the
+# slice's final stage, views, sign-off and (make release) release run go on
+# beside the top's route and ECO. The top's sign-off, which reads the slice's
+# verdict, follows, beside the own checks, flat timing and the hand-off
+# views; the hand-off check, which compares with the sign-off runs, ends it.
+# With SIGNOFF_RELEASE=1 (make release) the top's release run goes
+# beside its sign-off run; a release verdict stands only for a level whose own
+# run passed. Each run's output goes to build/signoff/LEVEL.log
+# (LEVEL.release.log) and is shown when it ends.
 FINAL_SLICE := build/flow/kolda_slice/results/asap7/kolda_slice/base/6_final.odb
-TOP_VARIANT ?= eco_c
+TOP_VARIANT ?= eco_b
 export TOP_VARIANT
 FINAL_TOP := build/flow/kolda_lsu/results/asap7/kolda_lsu/$(TOP_VARIANT)/6_final.odb
 TOP_STEP := $(if $(filter base,$(TOP_VARIANT)),route,eco)
@@ -112,25 +118,30 @@ release_run = $(call signoff_run,$(1),$(2),$(3) --release --out build/signoff/$(
 
 signoff:
 	mkdir -p build/signoff
+	rm -f build/signoff/kolda_slice.routed
 	status=0; \
-	$(MAKE) -f flow/Makefile slice-abstract > build/signoff/kolda_slice.flow.log 2>&1 & slice=$$!; \
+	{ $(MAKE) -f flow/Makefile slice-route && touch build/signoff/kolda_slice.routed && \
+	  $(MAKE) -f flow/Makefile slice-abstract; } > build/signoff/kolda_slice.flow.log 2>&1 & slice=$$!; \
 	$(MAKE) -f flow/Makefile lsu-grt || status=1; \
+	while [ ! -f build/signoff/kolda_slice.routed ] && kill -0 $$slice 2>/dev/null; do sleep 20; done; \
+	$(MAKE) -f flow/Makefile lsu-route || status=1; \
 	wait $$slice || status=1; \
 	cat build/signoff/kolda_slice.flow.log; \
-	$(call signoff_run,kolda_slice,$(SIGNOFF_CORES)) > build/signoff/kolda_slice.log 2>&1 & slice=$$!; \
+	{ $(call signoff_run,kolda_slice,$(SIGNOFF_CORES)) > build/signoff/kolda_slice.log 2>&1; \
+	  if [ $(SIGNOFF_RELEASE) = 1 ]; then $(call release_run,kolda_slice,$(SIGNOFF_CORES)); fi; } & slice=$$!; \
 	$(MAKE) $(TOP_STEP) || status=1; \
 	wait $$slice; \
 	pids=""; \
 	if [ $(SIGNOFF_RELEASE) = 1 ]; then \
-	  $(call release_run,kolda_slice,$(SIGNOFF_CORES)) & pids="$$pids $$!"; \
 	  $(call release_run,kolda_lsu,$(TOP_SIGNOFF_CORES),-D variant=$(TOP_VARIANT)) & pids="$$pids $$!"; \
 	fi; \
 	$(call signoff_run,kolda_lsu,$(TOP_SIGNOFF_CORES),-D variant=$(TOP_VARIANT)) > build/signoff/kolda_lsu.log 2>&1 & \
 	pids="$$pids $$!"; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-views || status=1; \
 	for pid in $$pids; do wait $$pid; done; \
+	$(MAKE) handoff || status=1; \
 	for level in $(LEVELS); do \
 	  echo "== sign-off of $$level"; cat build/signoff/$$level.log; \
 	  tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
@@ -159,6 +170,7 @@ own-checks:
 	openroad -python -exit scripts/check_floorplan.py --routed kolda_lsu $(FINAL_TOP) || status=1; \
 	tests/scan/run.sh kolda_slice $(FINAL_SLICE) || status=1; \
 	tests/scan/run.sh kolda_lsu $(FINAL_TOP) $(FINAL_SLICE) || status=1; \
+	KOLDA_CHECK_ODB=$(FINAL_TOP) openroad -no_init -exit tests/scan/lockup_check.tcl || status=1; \
 	exit $$status
 
 # both levels' routed netlists timed as one unit, with the slices' pin budgets
@@ -167,11 +179,16 @@ flat-timing:
 
 # the hand-off views of both levels from their final databases (the top's
 # from make eco, or with TOP_VARIANT=base from make route), read back by
-# scripts/check_views.py
+# scripts/check_views.py, which compares the handed constraints' port slacks
+# with those of each level's sign-off run (build/signoff/LEVEL)
 HANDOFF_DIR ?= build/handoff
 
 handoff:
 	$(MAKE) -f flow/handoff/handoff.mk HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) TOP_VARIANT=$(TOP_VARIANT)
+
+# the views alone, which need no sign-off run
+handoff-views:
+	$(MAKE) -f flow/handoff/handoff.mk HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) TOP_VARIANT=$(TOP_VARIANT) views
 
 clean:
 	rm -rf build/*

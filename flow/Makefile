@@ -111,17 +111,17 @@ lsu-route:
 lsu-final: slice-final
 	$(call final_stage,kolda_lsu,finish $(LSU_ROUTE_SETTINGS))
 
-# The ECO on the routed top, in three rounds, each a flow variant of its own
-# ("eco_a" from the routed top, "eco_b" from "eco_a", "eco_c" from "eco_b"):
-# slew, setup and hold
+# The ECO on the routed top, in two rounds, each a flow variant of its own
+# ("eco_a" from the routed top, "eco_b" from "eco_a"): slew, setup and hold
 # repair on the extracted database (eco.tcl), detailed routing with the
 # changed nets' wires removed and every other wire kept (eco_route.tcl), the
 # flow's own final report and GDS, and the timing of the database before and
 # after in each mode and corner (eco_timing.tcl, eight one-thread sessions
 # side by side). A route that stops on a pin without an access point
 # (DRT-1231) lists that pin, and the next route routes the pin's net as well;
-# the first round starts with the two such pins that the routed top is known
-# to have (eco_access_pins.txt).
+# each round starts with the pins of eco_access_pins.txt and of the rounds
+# before it. The round's counts and timing are gathered from its logs into
+# eco_summary.txt among its reports.
 #
 # The rounds' margins are in flow/kolda_lsu/eco.mk, which the ECO stage's
 # hash takes in.
@@ -166,14 +166,20 @@ define eco_round
 			done; \
 		done; \
 		for pid in $$pids; do wait $$pid || exit 1; done; \
+		summary=$(LSU_WORK_REPORTS)/$(1)/eco_summary.txt; mkdir -p $(LSU_WORK_REPORTS)/$(1); \
+		grep -h -e '^eco: [0-9]* cells added' -e '^eco: added ' -e '^eco: [0-9]* slew nets split' -e '^slice_hold: [0-9]* delay cells' \
+			-e '^scan_hold: ' -e '^eco: [0-9]* nets changed' -e '^eco: [0-9]* nets without wires, ' $(LSU_WORK_LOGS)/$(1)/7_1_eco_edit.log > $$summary && \
+		grep -H -e 'DRT-1231' -e '^eco: .*nets without wires go to the router' -e '^eco: router done' \
+			$(LSU_WORK_LOGS)/$(1)/7_2_eco_route_*.log >> $$summary && \
+		grep -h -e '^eco timing' -e '^eco electrical' $(LSU_WORK_LOGS)/$(1)/7_3_eco_*.log >> $$summary && \
+		cat $$summary; \
 	fi
 endef
 
 lsu-eco: lsu-final
 	$(call stages,check,kolda_lsu)
-	$(call eco_round,eco_a,base,$(LSU_WORK_REPORTS)/base/5_route_drc.rpt,$(ECO_A_SETUP_MARGIN),$(ECO_A_HOLD_MARGIN),$(ECO_A_ESTIMATE),$(ROOT)/flow/kolda_lsu/eco_access_pins.txt,$(ECO_A_CLOCK_SLEW),$(ECO_A_BALANCE),$(ECO_A_LAST))
-	$(call eco_round,eco_b,eco_a,$(LSU_WORK_REPORTS)/eco_a/eco_route_drc.rpt,$(ECO_B_SETUP_MARGIN),$(ECO_B_HOLD_MARGIN),$(ECO_B_ESTIMATE),,$(ECO_B_CLOCK_SLEW),$(ECO_B_BALANCE),$(ECO_B_LAST))
-	$(call eco_round,eco_c,eco_b,$(LSU_WORK_REPORTS)/eco_b/eco_route_drc.rpt,$(ECO_C_SETUP_MARGIN),$(ECO_C_HOLD_MARGIN),$(ECO_C_ESTIMATE),$(ECO_C_ACCESS),$(ECO_C_CLOCK_SLEW),$(ECO_C_BALANCE),$(ECO_C_LAST))
+	$(call eco_round,eco_a,base,$(LSU_WORK_REPORTS)/base/5_route_drc.rpt,$(ECO_A_SETUP_MARGIN),$(ECO_A_HOLD_MARGIN),$(ECO_A_ESTIMATE),$(ECO_A_ACCESS),$(ECO_A_CLOCK_SLEW),$(ECO_A_BALANCE),$(ECO_A_LAST))
+	$(call eco_round,eco_b,eco_a,$(LSU_WORK_REPORTS)/eco_a/eco_route_drc.rpt,$(ECO_B_SETUP_MARGIN),$(ECO_B_HOLD_MARGIN),$(ECO_B_ESTIMATE),$(ECO_B_ACCESS),$(ECO_B_CLOCK_SLEW),$(ECO_B_BALANCE),$(ECO_B_LAST))
 	$(call stages,stamp,kolda_lsu)
 
 # placed timing at the slow corner, in each mode

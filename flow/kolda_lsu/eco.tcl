@@ -98,21 +98,17 @@ if {[env_var_equals KOLDA_ECO_BALANCE 1]} {
 # routed with the repairs' cells.
 if {[env_var_equals KOLDA_ECO_LAST 1]} {
     kolda_eco_placer_grid $block
-    with_output_to_variable slew_report {report_check_types -max_slew -violators}
     set split_nets [dict create]
-    foreach line [split $slew_report "\n"] {
-        if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name slack]} {
+    foreach violator [kolda_eco_slew_violators] {
+        lassign $violator name kind pin slack
+        if {$kind ne "pin" || [get_property $pin direction] ne "input"} {
             continue
         }
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
-            continue
-        }
-        dict set split_nets [get_full_name [get_nets -of_objects $pin]] 1
+        set net [get_nets -of_objects $pin]
+        dict set split_nets [get_full_name $net] $net
     }
     set splits 0
-    foreach net_name [dict keys $split_nets] {
-        set net [get_nets [string map {[ \\[ ] \\]} $net_name]]
+    dict for {net_name net} $split_nets {
         set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
         set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
         set ports [get_ports -quiet -of_objects $net]
@@ -205,8 +201,10 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # out to 30 gates through one buffer (review R14), which only buffering
 # mends. Changed nets are estimated from their global route, which read
 # setup better than extraction did on the third top, hence the margin.
+# No gate is copied, since a copy of a clock gate would be a clock branch
+# without the tree step's scan lock-up latches (scan_lockup.tcl).
 repair_timing -setup -setup_margin $::env(KOLDA_ECO_SETUP_MARGIN) -repair_tns 100 \
-    -sequence "vt_swap,sizeup,swap,buffer,clone" -skip_buffer_removal -skip_last_gasp
+    -sequence "vt_swap,sizeup,swap,buffer" -skip_buffer_removal -skip_last_gasp -skip_gate_cloning
 
 # hold, with the flow's margin, on the kit's delay cells among others
 set margin $::env(HOLD_SLACK_MARGIN)
@@ -260,25 +258,20 @@ foreach corner $::env(CORNERS) {
 set inverters {INVx1 INVx2 INVx2 INVx3 INVx3 INVx4 INVx4 INVx5 INVx5 INVx6 INVx6 INVx8
     INVx8 INVx11 INVx11 INVx13}
 set drivers [dict create]
-with_output_to_variable slew_report {report_check_types -max_slew -violators}
-foreach line [split $slew_report "\n"] {
-    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name slack]} {
-        continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        continue
-    }
-    if {[get_property $pin direction] ne "output"} {
-        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    }
+foreach violator [kolda_eco_slew_violators] {
+    lassign $violator name kind object slack
+    set pin [kolda_eco_violator_driver $kind $object]
     if {[llength $pin] != 1} {
         continue
     }
-    dict set drivers [get_full_name [get_cells -of_objects $pin]] $slack
+    set cell [get_cells -of_objects $pin]
+    if {![dict exists $drivers [get_full_name $cell]]} {
+        dict set drivers [get_full_name $cell] [list $cell $slack]
+    }
 }
-dict for {name slack} $drivers {
-    set master [get_property [get_cells $name] ref_name]
+dict for {name entry} $drivers {
+    lassign $entry cell slack
+    set master [get_property $cell ref_name]
     if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size vt] && [dict exists $larger $size]} {
         set new [dict get $larger $size]_ASAP7_75t_$vt
     } elseif {[regexp {^(INVx[0-9]+)_ASAP7_75t_(\w+)$} $master -> size vt] && [dict exists $inverters $size]} {
@@ -287,7 +280,7 @@ dict for {name slack} $drivers {
         utl::report "eco: slew driver $name ($master, slack $slack) is no buffer or inverter with a larger size; left"
         continue
     }
-    replace_cell [get_cells $name] $new
+    replace_cell $cell $new
     utl::report "eco: slew driver $name from $master to $new (slack $slack)"
 }
 

@@ -25,18 +25,16 @@ proc kolda_eco_read_names {path} {
 }
 set routed [kolda_eco_read_names $::env(RESULTS_DIR)/eco_nets.txt]
 
-# A round that stopped on a pin without an access point (DRT-1231), on a net
-# that the edits had not touched, lists that pin; the net's wires go too and
-# it is routed again along its old guides. Each round starts from the edited
-# database in a session of its own: in the same session the router stopped
-# on the same pin again.
-# The first round also takes the pins that the flow's routed top is known to
-# leave without an access point once its wires are kept (KOLDA_ECO_ACCESS_SEED,
-# flow/kolda_lsu/eco_access_pins.txt), so that it need not stop on them first.
+# A session that stopped on a pin without an access point (DRT-1231), on a
+# net that the edits had not touched, lists that pin, and the next session
+# destroys that net's wires too, so that it is routed again along its old
+# guides. Each session starts from the edited database: in the same session
+# the router stopped on the same pin again. Every round also takes the pins
+# of the committed list (flow/kolda_lsu/eco_access_pins.txt) and of the
+# rounds before it (KOLDA_ECO_ACCESS_SEED, eco.mk), so that no known pin
+# stops a session twice.
 set access {}
 set pins [kolda_eco_read_names $::env(RESULTS_DIR)/eco_access_pins.txt]
-# A later round may name the lists of earlier rounds as well (eco.mk), one
-# path after another.
 if {[env_var_exists_and_non_empty KOLDA_ECO_ACCESS_SEED]} {
     foreach path [lreverse $::env(KOLDA_ECO_ACCESS_SEED)] {
         if {![file exists $path]} {
@@ -59,7 +57,7 @@ foreach pin $pins {
     }
     lappend access [[$iterm getNet] getName]
 }
-utl::report "eco: [llength $routed] changed nets, [llength $access] more from earlier rounds; wires of\
+utl::report "eco: [llength $routed] changed nets, [llength $access] more from the access pin lists; wires of\
     [kolda_eco_destroy_wires $block $access] destroyed"
 
 set unrouted 0

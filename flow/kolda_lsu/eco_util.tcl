@@ -89,3 +89,54 @@ proc kolda_eco_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+
+# Pins and ports over their slew limit, each as {name kind object slack} with
+# kind pin or port. The report prints names without the database's escapes,
+# and get_pins finds a pin of a slice's bus (u_slice3/cmd_fill_data[53]) only
+# by that form, not by the escaped one, so the names are looked up as printed.
+proc kolda_eco_slew_violators {} {
+    with_output_to_variable report {report_check_types -max_slew -violators}
+    set violators {}
+    set unknown {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name slack]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        set port [get_ports -quiet $name]
+        if {[llength $pin] == 1} {
+            lappend violators [list $name pin $pin $slack]
+        } elseif {[llength $port] == 1} {
+            lappend violators [list $name port $port $slack]
+        } else {
+            lappend unknown $name
+        }
+    }
+    if {[llength $unknown]} {
+        utl::report "eco: [llength $unknown] slew violators found by no name, first [lindex $unknown 0]"
+    }
+    return $violators
+}
+
+# the output pin that drives a violator's net
+proc kolda_eco_violator_driver {kind object} {
+    if {$kind eq "pin"} {
+        if {[get_property $object direction] eq "output"} {
+            return $object
+        }
+        return [get_pins -quiet -of_objects [get_nets -of_objects $object] -filter "direction==output"]
+    }
+    # get_nets takes no port, so the port's net comes from the database
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $object]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return {}
+    }
+    set drivers {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $drivers
+}

@@ -34,9 +34,8 @@ proc kolda_slice_hold_early {pin} {
 
 proc kolda_slice_hold {patterns cell delay margin} {
     set block [ord::get_db_block]
-    set channel [open $::env(KOLDA_SLICE_VIEWS)/kolda_slice_fast.insertion]
-    set insertion [string trim [read $channel]]
-    close $channel
+    uplevel #0 [list source $::env(KOLDA_FLOW)/common/insertion.tcl]
+    set insertion [slice_insertion fast]
     # arrivals brought up to date, as the clock figures' own procedures do
     sta::worst_slack_cmd max
     sta::worst_slack_cmd min
