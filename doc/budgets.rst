@@ -92,8 +92,8 @@ every signal port                    shift  7000       0 (-25)    3000
 
 An output's minimum delay of -25 ps holds the slice's new value off its pin
 until 25 ps after the reference; in shift mode ``scan_out`` takes the same.
-Sign-off's modes hold the slice to it; the flow's mode keeps 0 (see
-"Output hold" below).
+The flow and sign-off's modes hold the slice to it (see "Output hold"
+below).
 
 The scan ports have no budget in func mode. There ``scan_en`` is held low,
 every scan mux selects its functional input, and a value on a chain is never
@@ -182,11 +182,11 @@ and 72.1 ps after it at the slow one; ``scan_out`` 50.0 ps at the fast
 corner. At 25 ps the slice keeps 2.2 ps of hold at its worst output at the
 fast corner, and the top 4.6 ps on run ``kolda_lsu_balance_c``.
 
-Sign-off's modes (func and shift) hold the slice to the 25 ps. The flow's
-mode keeps a minimum of zero, because the slice and the views that the top
-is built on came before the change: a flow that repaired towards 25 ps,
-with its 10 ps hold margin, would add delay at the outputs and change both.
-A slice built anew should take the 25 ps in its flow as well.
+The flow's mode and sign-off's modes (func and shift) hold the slice to the
+same 25 ps, so the flow repairs towards it with its 10 ps hold margin. The
+slice of run ``kolda_slice_output_hold`` was built so from synthesis, and its
+views are the ones committed for the top; its margin at the outputs is given
+in that run's record (``runs/kolda_slice_output_hold.rst``).
 
 Clock insertion
 ---------------

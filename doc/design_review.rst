@@ -217,7 +217,9 @@ timing run figures them.
        30-load nets, sizing, threshold swaps) takes that to -22.3 ps in its
        first round, -9.6 ps in its second and +6.1 ps in its third, which
        sign-off passes. The cause, gates clocked ahead of their registers,
-       stays in the tree.
+       stays in the tree. On the global route of run ``kolda_lsu_settle_1``
+       56 enables fail by up to 25.4 ps at the slow corner after the
+       balance's second pass (R17).
      - ``runs/kolda_lsu_clock_trunk.rst`` (global route);
        ``runs/kolda_lsu_eco_4.rst`` (the routed top and both ECO rounds)
    * - R15
@@ -233,10 +235,16 @@ timing run figures them.
        against clone ``r1_1``). Repair gave 156 of them 161 delay cells and
        left 10.3 ps or more of hold in shift mode.
      - low
-     - The stitcher takes the trunk's regions and the clone rule (a gate's
-       flops split by region at 8 or more), so that every hop between two
-       clock nets gets a lock-up latch.
-     - open
+     - Once the clones and taps stand, before the tree builder runs,
+       ``flow/kolda_lsu/scan_lockup.tcl`` puts a lock-up latch on each hop
+       between two of the tree's branches, clocked from the launching
+       branch, and repair copies no gate. On the placement of run
+       ``kolda_lsu_settle_1`` it added 260 latches (221 between a gate and
+       its clone, 39 between two taps).
+     - ``tests/scan/lockup_check.tcl`` on the global route of run
+       ``kolda_lsu_settle_1`` (0 hops between branches without a latch, 441
+       through one; 1 after ``tests/cases/lockup_bypass.tcl`` took one out);
+       the scan shift check on a tree step with the latches (all 21 chains)
    * - R16
      - Balancing only adds delay, so a branch that ends above the target
        keeps its excess. The step's log ends round 2 with branch means of
@@ -286,3 +294,81 @@ These cases were worked on the same database and showed no fault:
    * - Load of the region taps
      - Each ``BUFx10`` tap drives one tree buffer, at most 14.0 ps of slew at
        slow.
+
+Clock settled in the tree
+-------------------------
+
+The lock-up latches of ``flow/kolda_lsu/scan_lockup.tcl`` and the balance at
+both corners with its second pass at the global route stage's end
+(``grt_balance.tcl``, ``post_grt.tcl``) were reviewed on the global route of
+run ``kolda_lsu_settle_1``, in OpenSTA sessions at the slow and fast corners
+in each mode with the global route's parasitics and the slice's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - The balance's second pass runs after the stage's repair, and nothing
+       repairs after it. It pads ``u_issue_arbiter.co_line[1]`` twice and
+       the link gates whose enables it drives once, so at the slow corner 56
+       of 213 enables fail by up to 25.4 ps (``u_group_store.g_slot[26]``:
+       gate at 500.9 ps, registers 571.4 ps, launch 580.7 ps), and hold from
+       the request ports fails at 252 endpoints by up to 12.0 ps at the fast
+       corner. The repair had left +0.4 ps of setup and +0.02 ps of hold.
+     - medium
+     - ``post_grt.tcl`` repairs setup and hold once more after the second
+       pass, within an incremental route, and reads the branches again. Not
+       yet run.
+     - open
+   * - R18
+     - On the same database 40 register clock pins are over 60 ps of slew at
+       the slow corner and 11 at the fast one, the worst 151.4 ps at
+       ``g_command[2].u_command.cmd_fill_data[33]`` on the leaf net
+       ``clk_leaf_split_222201``; the tree step's lock-up latches reach
+       66.0 ps. Sign-off's bar is 60 ps at the typical corner, which this
+       review did not measure.
+     - low
+     - None yet. The clock report on the routed top gives the typical
+       corner.
+     - open
+
+These cases were worked on the same database and showed no fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Figures
+   * - Setup and hold across the slice boundary, all four orientations
+     - Commands keep at least 525.7 ps of setup (``u_slice1``, slow) and
+       36.4 ps of hold (``u_slice2``, fast). Responses keep at least 474.3 ps
+       of setup (``u_slice3``, slow) and 11.2 ps of hold (``u_slice0``,
+       fast).
+   * - Corner tracking of the slices against the spine
+     - Slice reference minus the spine's mean is -3.3 to 0.6 ps at slow and
+       0.6 to 9.7 ps at fast. The spread of branch means is 21.2 ps at slow
+       and 15.2 ps at fast.
+   * - Scan hops in shift mode (hold at fast, setup at slow)
+     - No hop between branches without a latch, 441 through one, none on a
+       latch clocked from another branch. Flop into a tree step latch holds
+       at least 17.7 ps, the latch into the next scan input at least
+       4,990 ps, with 4,708 ps or more of setup. Hops inside a branch hold at
+       least 8.7 ps. The figures cover the ``SI`` pins and the 449 latches
+       that stayed ``DLLx1``, not the scan mux inputs ahead of reset flops
+       nor the 8 latches that repair resized.
+   * - The lock-up latches in the functional mode
+     - Their ``D`` pins keep at least 11.6 ps of hold (fast) and 163.6 ps of
+       setup (slow). No tree step latch stands on a chain into or out of a
+       slice.
+   * - ``hclk`` and its crossings
+     - The 66 registers lie within 155.3 to 160.2 ps at slow. The crossings'
+       ``set_max_delay`` keeps 895.3 ps (``clk`` to ``hclk``) and 531.4 ps
+       (``hclk`` to ``clk``) at slow.
+

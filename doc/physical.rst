@@ -312,37 +312,40 @@ The tree step's balance reads placement estimates, and the routed wires
 move the branches apart again: on the fourth top the spread of the branch
 means grew from 23.7 ps after the tree to 80.3 ps routed, and the spine fell
 42.9 ps behind the slices (slow corner, ``runs/kolda_lsu_eco_4.rst``). So
-the same rules run twice more (``flow/kolda_lsu/grt_balance.tcl``). Right
-after the first global route, before the flow's repair, the branches and
-slices are measured on the global route's parasitics and padded at their
-roots, each round an incremental global route
-(``flow/kolda_lsu/pre_grt.tcl`` wraps the flow's ``global_route``). Then the
-ECO's first round (``KOLDA_ECO_BALANCE`` in ``flow/kolda_lsu/eco.mk``)
-measures them on the extracted parasitics of the routed top and pads them
-once more, with its other edits; the pads' roots' nets are routed again
-with the ECO's changed nets. A branch's pads stand at its root, so the
-structure above stays as it is. Pads are named ``clk_grt_pad_N`` and
+the same rules run again in the global route stage
+(``flow/kolda_lsu/grt_balance.tcl``), at the slow and the fast corner
+together. A branch short of its target at either corner, the target of a
+corner being 6 ps under its latest branch or its latest slice's registers
+where those trail the spine, gets the ``BUFx4`` and ``BUFx2`` pads at its
+root that leave the larger of its two misses least; each pad cell's delay is
+read back at both corners after each round. The scan lock-up latches are
+left out of the branch means, as in the clock report. The first pass runs
+right after the first global route, before the flow's repair, on its
+parasitics (``flow/kolda_lsu/pre_grt.tcl`` wraps the flow's
+``global_route``), each round an incremental global route. The flow's repair
+then routes some clock nets anew in its own incremental routes, so a second
+pass runs at the stage's end (``flow/kolda_lsu/post_grt.tcl``) and its last
+reading follows its own last route: on run ``kolda_lsu_settle_1`` the first
+pass left a spread of 27.0 ps (slow) and 16.5 ps (fast) with 209 pads, the
+repair's routes took the slow spread to 36.3 ps, and the second pass left
+21.2 and 15.2 ps with 227 more. Then the ECO's first round
+(``KOLDA_ECO_BALANCE`` in ``flow/kolda_lsu/eco.mk``) measures the branches on
+the extracted parasitics of the routed top and pads them once more, with its
+other edits; the pads' roots' nets are routed again with the ECO's changed
+nets. A branch's pads stand at its root, so the structure above stays as it
+is. Pads are named ``clk_grt_pad_N``, ``clk_grt_final_pad_N`` and
 ``clk_eco_pad_N``.
 
 Both are switched by ``KOLDA_BALANCE`` in ``flow/kolda_lsu/route.mk``, which
 is on. Off, the flow is that of release 1.0, whose routed top missed the
 clock bars (branch spread 82.7 ps, spine 44.0 ps behind the slices, run
-``kolda_lsu_eco_4``). On, run ``kolda_lsu_balance`` met them on the routed
-top (spread 27.0 ps, the spine within 1.3 ps of the slices, slow corner) and
-raised the insertion by about 28 ps; its second ECO round ended at -2.6 ps
-of setup and 18 scan enable pins over the slew limit, which the ECO's third
-round mends (run ``kolda_lsu_balance_c``, ``runs/kolda_lsu_balance.rst``).
-The balance judges the slow corner only: at the fast corner it leaves the
-upper slices about 7.5 ps after the spine and the lower ones 8 to 10 ps
-ahead of it, which the third round's slice input delays and the slice's
-output hold (the budget manual, "Output hold") allow for. The balance after
-the first global route also judges clock routes that the flow's later
-incremental route replaces: in run ``kolda_lsu_balance`` six branches fell by
-5.3 to 28.5 ps at that route (one 46 um trunk net came out 24 ps faster),
-which took the spread from the balance's 21.6 ps to 38.2 ps before detailed
-routing (probe ``kolda_lsu_grt_balance_probe``,
-``runs/kolda_lsu_balance.rst``). The ECO's first round balances on the
-routed wires, so the final top meets the bars all the same.
+``kolda_lsu_eco_4``). With the balance after the first global route alone,
+run ``kolda_lsu_balance`` met them only after the ECO (spread 27.0 ps, the
+spine within 1.3 ps of the slices, slow corner); its routed top before the ECO
+read 67.1 ps. Balancing only adds delay, so a slice that a pad takes past the
+spine raises every branch's target: on run ``kolda_lsu_settle_1`` the first
+pass left ``u_slice0`` 20.2 ps after the spine at the slow corner, and the
+second pass padded 218 of the 224 branches to follow it.
 
 Hold at the top's tree. Repair at the tree step may use the kit's delay
 cells ``HB1xp67`` to ``HB4xp67``, which the platform's list of cells not to
@@ -427,6 +430,23 @@ margin whatever the skew between the branches. Hops inside a branch have no
 latch. Their flops share the clock path down to the gate and its own subtree,
 so the skew and the derated part of the path are small against the flop's
 clock-to-output delay, and hold repair covers what is left.
+
+The stitcher's branches are not quite the tree's. The tree step clones gates
+by region and hangs the free flops on the taps of the trunk's grid, so on the
+placed top 257 hops joined two of the tree's branches with no latch (215
+between a gate and its clone, 42 between two taps). Once the clones and taps
+stand, before the builder runs, ``flow/kolda_lsu/scan_lockup.tcl`` finds each
+scan flop's branch (its clock pin traced up to a tap net, a gate's or clone's
+output or ``hclk``) and puts a ``DLLx1`` (``scan_lockup_tree_N``) on each such
+hop, between the launching flop's scan output and the next scan input only,
+clocked from the launching flop's branch and placed beside it; the builder
+then takes it as a sink of that branch. Repair in the tree step and in the
+global route stage copies no gate (``SKIP_GATE_CLONING``), and the ECO's
+neither, because a copy of a clock gate is a branch that these latches were
+not placed for. ``tests/scan/lockup_check.tcl`` fails on any hop between two
+branches of a built tree without a latch from the launching branch; the own
+checks run it on the final top, and ``tests/cases/lockup_bypass.tcl`` takes
+one latch out of a copy for its bad input.
 
 The top's chains 0 to 15 enter the slices from the top's ``scan_in`` ports as
 the RTL connects them. Each slice's ``scan_out`` pin then feeds a segment of
@@ -614,35 +634,40 @@ of the repair and legalization: the tree puts a gated branch's root buffer
 at its registers' centre and leaves the gate where placement put it, and on
 the second top one ICGx1 drove 45.9 fF over 38 um at 0.60 ns of slew.
 
-``make eco`` runs the ECO on the routed top in three rounds, each a flow
+``make eco`` runs the ECO on the routed top in two rounds, each a flow
 variant of its own (``eco_a`` from the flow's routed top, ``eco_b`` from
-``eco_a``, ``eco_c`` from ``eco_b``), by the ``eco_round`` block of
-``flow/Makefile``. In each round ``flow/kolda_lsu/eco.tcl`` reads the base
+``eco_a``), by the ``eco_round`` block of ``flow/Makefile``. In each round ``flow/kolda_lsu/eco.tcl`` reads the base
 database with its extraction at the slow and fast corners and the functional
 constraints, notes the clock buffers whose sinks see more slew at the slow
 corner than the round's threshold (sign-off bounds clock slew at 60 ps at the
 typical corner, which reads about 10% lower), in the first round, where
 ``KOLDA_BALANCE`` is on, balances the clock branches once more on that
 extraction (``grt_balance.tcl``, see "Clocking"), runs ``repair_design``,
-setup repair (threshold swaps, sizing, pin swaps, buffering and cloning) to a
-setup margin, hold repair to a hold margin on the kit's delay cells among
+setup repair (threshold swaps, sizing, pin swaps and buffering, with no gate
+copied, since a copy of a clock gate would be a branch without its scan
+lock-up latches) to a setup margin, hold repair to a hold margin on the kit's delay cells among
 others, delay cells on scan inputs in the shift constraints, and
 ``repair_design`` again; then the buffers and inverters that still drive a
-pin over its slew limit and the noted clock buffers go one size up. New and
+pin over its slew limit and the noted clock buffers go one size up. The slew
+steps look up each pin that ``report_check_types`` lists by the name it
+prints, without the database's escapes, because only that name finds a pin of
+a slice's or an SRAM's bus and a port (``tests/eco/run.sh``, which ``make ci``
+runs); a port stands for the driver of its net. New and
 resized cells are legalized with every other cell locked, and the wires of
 every net whose pins changed or moved, and of every net that the base's
 router report names, are removed before an incremental global route.
 ``flow/kolda_lsu/eco_route.tcl`` then runs the router on the whole database
-with its own passes, every other wire kept. The pins listed in
-``flow/kolda_lsu/eco_access_pins.txt`` have their nets' wires removed as
-well, because the router found no access point on them with the old wires in
-place (DRT-1231). A session that still stops on such a pin names it, and the
-next session removes that net's wires too; the last round starts with the
-pins that the earlier rounds named. The flow's final report and GDS follow,
-and ``flow/kolda_lsu/eco_timing.tcl`` times the base and the result in each
-mode at each corner.
+with its own passes, every other wire kept. Every round removes the wires of
+the nets of the pins listed in ``flow/kolda_lsu/eco_access_pins.txt`` and in
+the lists of the rounds before it, because the router found no access point
+on them with the old wires in place (DRT-1231). A session that still stops on
+such a pin names it, and the next session removes that net's wires too. The
+flow's final report and GDS follow, and ``flow/kolda_lsu/eco_timing.tcl``
+times the base and the result in each mode at each corner. Each round's
+counts, router stops and timing are gathered into ``eco_summary.txt`` among
+its reports.
 
-The last round has two steps of its own. A net that the extraction still
+The second round, the last, has two steps of its own. A net that the extraction still
 shows over the slew limit at 8 loads or more is cut in two: the half of its
 loads farthest from the driver goes to a new ``BUFx6f`` at their centroid
 (``eco_split_N``). On run ``kolda_lsu_balance`` one scan enable net of 73
@@ -669,7 +694,6 @@ Round       Starts from  Margins (setup /    Changed nets           Clock slew
 ==========  ===========  ==================  =====================  ==========
 ``eco_a``   ``base``     50 / 10 ps          global route           60 ps
 ``eco_b``   ``eco_a``    20 / 5 ps           placement              66 ps
-``eco_c``   ``eco_b``    20 / 5 ps           placement              66 ps
 ==========  ===========  ==================  =====================  ==========
 
 The margins, thresholds, the first round's balance and the last round's
@@ -688,11 +712,13 @@ moved the clock of ``u_request_buffer.g_queue[0]``'s fields 21 ps later and
 left 14 request inputs short of hold at the fast corner, which the second
 round repaired with 19 delay cells. A larger hold margin was no remedy,
 since 2,050 endpoints lie within 15 ps of the hold bar. The rounds' figures
-are in ``runs/kolda_lsu_eco_5.rst``. The third round repairs what the second
-leaves: on run ``kolda_lsu_balance`` the second round read +22.3 ps of setup
-on its estimates and -2.6 ps once routed, where it had routed again a
-25-load net on the worst path (``runs/kolda_lsu_balance.rst``). Sign-off
-reads the third round's database by default (``variant = "eco_c"``).
+are in ``runs/kolda_lsu_eco_5.rst``. Run ``kolda_lsu_balance_c`` had a
+third round for the last round's two steps; its second round read +22.3 ps
+of setup on its estimates and -2.6 ps once routed, where it had routed again
+a 25-load net on the worst path (``runs/kolda_lsu_balance.rst``), which the
+third round mended. No later round now does, and the two rounds have not yet
+run on the top. Sign-off reads the last round's database by default
+(``variant = "eco_b"``).
 
 Slice SLVT swap
 ---------------
@@ -711,15 +737,20 @@ Slice abstract
 --------------
 
 ``make -f flow/Makefile slice-abstract`` writes the slice's views into
-``build/flow/kolda_slice/views/`` from the routed slice (``6_final``):
-``kolda_slice.lef``, one Liberty file for each of the slow, typical and fast
-corners, and each corner's mean clock insertion. Each Liberty view is written
-in an OpenROAD session of its own with only its corner loaded, because with
+``build/flow/kolda_slice/views/`` from the routed slice (``6_final``) with
+the hand-off's generator, ``flow/handoff/views.tcl``, which also writes the
+top's: ``kolda_slice.lef``, and for each of the slow, typical and fast corners
+a Liberty model, its early view for ``read_liberty -min``, the extracted
+parasitics and the mean clock insertion. Each corner is written in an
+OpenROAD session of its own with only that corner loaded, because with
 several corners loaded every view gets the slow corner's clock-to-output. The
-views come from the SDC read without ``set_driving_cell`` (``sdc_driver`` 0),
-so that the clock port's driver is not counted into every arc, and without a
-mode, so that the scan arcs are kept. The LEF is OpenROAD's abstract with
-every occupied layer obstructed, and M6 opened over the reserved stripes.
+model is timed from the SDC read without ``set_driving_cell``, so that the
+clock port's driver is not counted into every arc, without a mode, so that
+the scan arcs are kept, and without derates and input delays, as
+``write_timing_model`` times it. The supplies become pg_pins and each clocked
+output's arc is moved to the pin's own latest (early view: earliest) arrival.
+The LEF is OpenROAD's abstract with every occupied layer obstructed, and M6
+opened over the reserved stripes.
 
 The top's flow reads a committed copy of these views (``views/kolda_slice/``,
 written by ``make -f flow/Makefile slice-views``), not the build's. The top
@@ -727,9 +758,11 @@ can then run from synthesis through global routing while the slice's flow
 runs, which takes about an hour off a build from a clean checkout. The
 slice's sign-off holds each committed view equal to the one its run rebuilds
 (its ``[[rebuilt]]`` items), so a top built on views that its slice no longer
-gives fails there. The top's detailed route waits for the slice's run, because
-the two routers together would need about 57 GB (18.7 GB for the slice, 38 GB
-for the top), and the top's GDS takes in the slice's.
+gives fails there, and the slice's hand-off gives the same files. The top's
+detailed route waits for the slice's detailed route, because the two routers
+together would need about 47 GB (up to 12 GB for the slice, 35 GB for the
+top); the slice's final stage and views run beside it, and the top's GDS
+takes in the slice's.
 
 Floorplan check
 ---------------

@@ -192,8 +192,9 @@ proc ::kolda_grt_balance::pad {root_pin cell count} {
 
 # The pads for a branch short of its target by {corner ps}: the large and
 # small buffers whose delays leave the largest miss over the corners least,
-# as {{cell count} ...}; none where no pad brings it nearer.
-proc ::kolda_grt_balance::pads_for {short} {
+# as {{cell count} ...}; none where no pad brings it nearer. With a limit,
+# no pad set may pass the target by more than that at any corner.
+proc ::kolda_grt_balance::pads_for {short {limit ""}} {
     variable corners
     variable step_delay
     variable pad_cells
@@ -204,9 +205,14 @@ proc ::kolda_grt_balance::pads_for {short} {
     for {set larges 0} {$larges <= $largest_count} {incr larges} {
         for {set smalls 0} {$smalls <= 1} {incr smalls} {
             set miss 0.0
+            set over 0.0
             foreach corner $corners {
                 set delay [expr {$larges * [dict get $step_delay $large $corner] + $smalls * [dict get $step_delay $small $corner]}]
                 set miss [expr {max($miss, abs([dict get $short $corner] - $delay))}]
+                set over [expr {max($over, $delay - [dict get $short $corner])}]
+            }
+            if {$limit ne "" && $over > $limit} {
+                continue
             }
             if {$miss < $best_miss - 0.5} {
                 set best_miss $miss
@@ -283,6 +289,23 @@ proc ::kolda_grt_balance::summary {means} {
         lappend words [format "%s %.1f to %.1f ps (spread %.1f)" $corner $low $high [expr {$high - $low}]]
     }
     return [join $words ", "]
+}
+
+# the branch means and the slices against the spine, as they stand
+proc ::kolda_grt_balance::measure {tag} {
+    variable corners
+    uplevel #0 [list source $::env(KOLDA_FLOW)/common/insertion.tcl]
+    set insertion {}
+    foreach corner $corners {
+        dict set insertion $corner [slice_insertion $corner]
+    }
+    set spine [spine_means]
+    dict for {name registers} [slice_registers $insertion] {
+        utl::report [format "%s: %s registers at %s ps, spine registers at %s ps" $tag $name \
+            [join [lmap corner $corners {format "%.1f" [dict get $registers $corner]}] " / "] \
+            [join [lmap corner $corners {format "%.1f" [dict get $spine $corner]}] " / "]]
+    }
+    utl::report "$tag: [summary [means [branches]]]"
 }
 
 # mode grt: in the global route stage, on the global route's parasitics
@@ -378,7 +401,10 @@ proc ::kolda_grt_balance::run {{mode grt} {label first}} {
             [dict size $pending] [summary $means] [join $delays ", "]]
     }
 
-    # slices whose registers lead the spine's
+    # Slices whose registers lead the spine's, each padded short of the
+    # spine rather than past it, since a slice past the spine raises every
+    # branch's target: on run kolda_lsu_settle_1 a pad took u_slice0 20.2 ps
+    # past the spine at the slow corner.
     set spine [spine_means]
     set slice_pads 0
     for {set round 0} {$round < $rounds} {incr round} {
@@ -394,7 +420,7 @@ proc ::kolda_grt_balance::run {{mode grt} {label first}} {
             }
             # the slice's own buffer drives its clock pin
             set buffer [[[[[[ord::get_db_block] findInst $name] findITerm clk] getNet] getFirstOutput] getInst]
-            foreach item [pads_for $lead] {
+            foreach item [pads_for $lead 2.0] {
                 lassign $item cell count
                 if {$count > 0} {
                     pad [$buffer getName]/A $cell $count
