@@ -26,15 +26,15 @@ kolda_slice,bench_hit_latency_slice2,8
 kolda_slice,bench_hit_latency_slice3,8
 kolda_slice,bench_lines_per_cycle,1
 kolda_slice,bench_outstanding_hit_lines_per_cycle,1
-kolda_slice,cell_area_um2,2811.45
+kolda_slice,cell_area_um2,2819.63
 kolda_slice,core_area_um2,11787.6
 kolda_slice,die_area_um2,12271.7
 kolda_slice,excepted_endpoints,0
 kolda_slice,exceptions,2
-kolda_slice,hold_slack_ns,0.00215
+kolda_slice,hold_slack_ns,0.0033
 kolda_slice,period_ns,1.176
-kolda_slice,power_mw,37.4387
-kolda_slice,setup_slack_ns,0.006883
+kolda_slice,power_mw,37.484
+kolda_slice,setup_slack_ns,0.006979
 kolda_slice,synth_cells,16636
 kolda_slice,timed_endpoints,14430
-kolda_slice,wire_length_um,228526
+kolda_slice,wire_length_um,229111
