@@ -336,8 +336,9 @@ level's registers, written by ``make handoff`` into ``build/handoff/LEVEL/`` fro
 level: the slice's routed database
 (``build/flow/kolda_slice/results/asap7/kolda_slice/base/``) and the top's
 database after the ECO's last round
-(``build/flow/kolda_lsu/results/asap7/kolda_lsu/eco_c/``; release 1.0 was
-built when the ECO had two rounds and handed over ``eco_b``). ``make signoff``
+(``build/flow/kolda_lsu/results/asap7/kolda_lsu/eco_b/``; the ECO has two
+rounds, as it had in release 1.0, and had three in run ``clean_build_1``,
+which handed over ``eco_c``). ``make signoff``
 calls it. The budgets and the pin order are in the budget manual, and the
 hand-off's run record (``runs/handoff_views.rst``) says how each view is
 written.

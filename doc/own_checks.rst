@@ -163,6 +163,14 @@ reserved and free. The Liberty model alone, timed at its ports in a wrapper
 netlist, must agree with the routed level's own timing at those ports within
 1% or 5 ps, at the slow and fast corners. ``tests/cases/view_faults.py``
 drops a pin from a view, and the check then fails (``runs/handoff_views.rst``).
+Each handed constraint file (``LEVEL.MODE.CORNER.sdc``) must stand alone: no
+``source``, no call of a helper procedure, no Tcl variable, and a comment above
+every exception. It is read in a bare sta session with the handed netlist,
+SPEF and Liberty, and its worst port slacks, path by path, must agree with
+those of the level's sign-off run in that mode and corner within the same
+tolerance, with the same reference pins
+(``tests/cases/kolda_slice.func.slow.sourced.sdc`` fails it; the integration
+manual, "Constraints").
 ``scripts/pin_order.py`` writes the pin order files from a routed database,
 and ``tests/cases/pin_order_faults.py`` moves a pin, which the layout check's
 pin order item then fails.
@@ -261,6 +269,23 @@ unknown in all 100 cycles after the release and the top with ``wb_data``
 unknown while ``wb_valid`` is low from the first judged cycle on (407
 errors), and the script exits with status 1. On ``rtl/`` all four runs pass
 in 3.5 s.
+
+Scan lock-up check
+------------------
+
+``tests/scan/lockup_check.tcl`` (``KOLDA_CHECK_ODB`` names the database) reads a
+top with its tree built and traces every scan input back to the flop that
+launches into it, through buffers, inverters and lock-up latches. Each flop's
+branch is the first clock gate, trunk tap, slice or SRAM feed or clock port
+above its clock pin. A hop between two branches must pass a lock-up latch,
+and the latch must be clocked from the launching flop's branch; an unknown
+driver of a scan input or a missing file also fails. On the global route of
+run ``kolda_lsu_settle_1`` it counted 12,587 hops, 12,146 inside a branch
+and 441 through a latch, and passed. ``tests/cases/lockup_bypass.tcl`` takes
+the first tree step latch out of a copy of a database. On a trial global
+route of the same tree step (438 latched hops, passing) the copy failed with
+one hop between a gate and its clone (``g_command[3].u_command.u_fill_gate``),
+exit status 1.
 
 Scan shift check
 ----------------

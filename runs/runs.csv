@@ -32,3 +32,5 @@ release_1_0,kolda_lsu,make release from a fresh clone to GDS with the ECO; sign-
 kolda_lsu_balance,kolda_lsu,rebuilt top with the clock balance at global route and in the ECO (KOLDA_BALANCE on): ECO rounds eco_a (319 clock pads; four router sessions) and eco_b to GDS with no router violation; clock bars met routed (spread 27.0 ps slow); sign-off stopped after slack and electrical failed,-2.6 (func; slow; sign-off),-6.4 (func; slow; sign-off),+8.2 (func; fast; eco_timing),7 gcells at global route,0 (router),,,a0b68ee (balance switched off afterwards)
 kolda_lsu_balance_c,kolda_lsu,"ECO round eco_c on eco_b of run kolda_lsu_balance (balance on): 1 slew net split, 269 slice-input delay cells, 587 nets routed in one router session with no violation; sign-off on both levels, flat timing 0 failures of 164 with the 25 ps slice output hold",+8.0 (func; slow; sign-off),0 (func; slow; sign-off),+8.2 (fast; sign-off),,0 (router),9834.8 (cells; no fill),65805 logic cells,c56ab0f
 clean_build_1,both,"make signoff from a fresh clone with an empty build: both levels to GDS with the three ECO rounds, SIGNOFF PASS on kolda_slice and kolda_lsu, flat timing 0 failures, own checks and hand-off views pass",+8.0 (func; slow; sign-off),0 (func; slow; sign-off),+8.2 (fast; sign-off),,0 (router),9834.8 (cells; no fill),65805 logic cells,59c63f6
+kolda_slice_output_hold,kolda_slice,"slice from synthesis with the 25 ps output hold in its flow, views by flow/handoff/views.tcl: first build failed sign-off electrical (9 slew pins, 334.5 ps against 320); second build (grt repair slew margin 30%) SIGNOFF PASS 29",+7.0 (func; slow; sign-off),0 (func; slow; sign-off),+3.3 (fast; sign-off),0,0 (sign-off drc),2819.6 (cells),22048 logic cells,7b0beb9
+kolda_lsu_settle_1,kolda_lsu,"tree step with 260 lock-up latches on branch hops, global route with the balance at both corners and a second pass (spread 21.2 / 15.2 ps); detailed route stopped at the session's end; review found 56 gate enables failing after the second pass (R17)",-25.4 (func; slow; global route; review),,-12.0 (func; fast; global route; review),8 (global route total),,,,7b0beb9

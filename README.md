@@ -12,23 +12,28 @@ hardened bank slice `kolda_slice`, each with four SRAM macros.
 
 ![kolda_lsu routed top: cells by unit, slices, macros, M6 stripes, channel and pins (make -f flow/Makefile lsu-image)](runs/kolda_lsu_placed.png)
 
-**Both levels pass sign-off (SIGNOFF PASS) in one clean `make signoff` of commit 59c63f6 (the flow of commit c56ab0f), run `clean_build_1` (`runs/clean_build_1.rst`), and the unit's flat timing and the own checks pass on its databases.** Run `kolda_lsu_balance_c`
-(`runs/kolda_lsu_balance.rst`) is the top of run `kolda_lsu_balance` (the
-clock branches balanced after global routing and in the ECO) with the ECO's
-third round, `eco_c`, on the build of that run, whose stages' inputs are
-unchanged in what they do; the slice was rebuilt from synthesis in the same
-build, to views equal to the committed ones. Sign-off of each level
-(`signoff run signoff/LEVEL.toml --record -j 8`): `kolda_slice` SIGNOFF PASS
-(29 passed), `kolda_lsu` SIGNOFF PASS (29 passed). Release 1.0
-(`runs/release_1_0.rst`, commit 7421164) is the last release; its flow did
-not balance the clock after the tree and its routed top missed the clock
-structure's bars.
+**Both levels passed sign-off (SIGNOFF PASS) in one clean `make signoff` of commit 59c63f6 (the flow of commit c56ab0f), run `clean_build_1` (`runs/clean_build_1.rst`), and the unit's flat timing and the own checks passed on its databases.** The flow has changed since, towards release 1.1:
+the slice now takes sign-off's 25 ps output hold in its own flow and was
+rebuilt so (run `kolda_slice_output_hold`, `runs/kolda_slice_output_hold.rst`,
+SIGNOFF PASS at commit 7b0beb9, views committed in 7270c7a); the slice's
+views that the top's flow and sign-off read are the hand-off's own, written
+by one generator; the hand-off gives constraints that stand alone for each
+level, mode and corner; the top's tree puts a lock-up latch on every scan hop
+between two branches and its global route stage balances the clock at both
+corners on the routes it keeps; the ECO runs in two rounds. **The top has
+not yet been rebuilt through the ECO and sign-off on this flow**: run
+`kolda_lsu_settle_1` (`runs/kolda_lsu_settle_1.rst`) reached detailed
+routing on the slice's first-build views, and the fixes that its review
+asked for came after it. Release 1.0 (`runs/release_1_0.rst`, commit
+7421164) is the last release; release 1.1 is open.
 
-The top's final database (variant `eco_c`) comes from the routed top of run
-`kolda_lsu_balance` through the ECO's three rounds (`make eco`): setup from
--59.3 ps on the routed top to -4.3, -2.6 and +8.0 ps, hold at the fast
-corner from -21.9 to +8.2 ps, slew pins from 147 to none. The figures in the
-table below are from run `kolda_lsu_balance_c` unless a row names another.
+The top's rows of the table below are from run `kolda_lsu_balance_c`, the top
+that run `clean_build_1` repeated (`runs/kolda_lsu_balance.rst`): its final
+database (then variant `eco_c`) came from the routed top through the ECO's
+three rounds of that flow, setup from -59.3 ps on the routed top to -4.3,
+-2.6 and +8.0 ps, hold at the fast corner from -21.9 to +8.2 ps, slew pins
+from 147 to none. The slice's rows are from run `kolda_slice_output_hold`
+where they name it.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -37,13 +42,13 @@ table below are from run `kolda_lsu_balance_c` unless a row names another.
 | hits at one line a cycle with every CAM entry outstanding | 1.00 lines a cycle | `kolda_lsu_balance_c`, run `outstanding` |
 | coverage 90% of lines and branches | top 716 of 716 lines, 280 of 280 branches; slice 48 of 48, 13 of 13 | `kolda_lsu_balance_c`, sign-off of each level |
 | testbench catches mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `kolda_lsu_balance_c`, sign-off of each level |
-| slice timing at both corners, both modes | setup +6.9 ps, hold +2.2 ps (the 25 ps output hold at `rsp_data[616]`, fast corner) | `kolda_lsu_balance_c`, slice sign-off |
+| slice timing at both corners, both modes | setup +7.0 ps, hold +3.3 ps; the 25 ps output hold met by +7.0 ps (`rsp_data[305]`, fast corner) | `kolda_slice_output_hold`, slice sign-off |
 | top timing at both corners, both modes | setup +8.0 ps (func, slow); hold +8.2 ps (fast); shift mode passes | `kolda_lsu_balance_c`, sign-off |
 | top clocks: port skew, clock slew 60 ps | port skew 35.7 ps (bar 58.8 ps); clock slew 56.0 ps at the typical corner | `kolda_lsu_balance_c`, sign-off |
 | the top's clock structure: branch spread at most 30 ps, spine within 15 ps of the slices | spread 27.0 / 21.7 / 25.1 ps (slow / typical / fast), spine +1.3 / +1.5 / +0.7 ps | `kolda_lsu_balance_c`, `lsu-clock-report` on `eco_c` |
 | no slew, capacitance or fanout miss | none at any corner | `kolda_lsu_balance_c`, sign-off |
 | static IR drop 1.0% slice, 1.5% top | slice 0.21% (VDD), 0.18% (VSS) at 37.4 mW; top 1.08% (VDD), 1.17% (VSS) at 205.1 mW (estimates) | `kolda_lsu_balance_c`, sign-off of each level |
-| slice utilization 46% (routed) | 46.34% of 6,170 um2 | layout check, `kolda_lsu_balance_c` |
+| slice utilization 46% (routed) | 46.48% of 6,170 um2 | layout check, `kolda_slice_output_hold` |
 | a third of the M6 tracks over a slice left to the top | 961 of 2,817 tracks, no slice wire in them; the top has no wire in its 62 stripes | layout check, `kolda_lsu_balance_c` |
 | SLVT at most 25% of cells a level | slice 0.30%, top 0.69% (457 of 65,805 logic cells) | layout check, `kolda_lsu_balance_c` |
 | about 94,000 placed cells in all (estimates) | slice 22,033 logic cells; top 65,805 logic cells | layout check, `kolda_lsu_balance_c` |
@@ -62,14 +67,22 @@ Closed:
 - RTL of every unit at full size, the testbench (eleven runs), constraints
   by mode. The RTL is frozen at commit f03d1f3 (the plan's "RTL freeze"
   section says what may change it).
-- `kolda_slice` from synthesis to GDS and its hand-off views; SIGNOFF PASS
-  in release 1.0 and again in run `kolda_lsu_balance_c` with the 25 ps output
-  hold (`runs/signoff.csv`).
+- `kolda_slice` from synthesis to GDS, built to the constraints that
+  sign-off reads (the 25 ps output hold in its flow too): SIGNOFF PASS in run
+  `kolda_slice_output_hold` (29 passed), with the layout check, the scan
+  shift check and the hold cell count on its database.
+- The slice's views, written by the hand-off's generator
+  (`flow/handoff/views.tcl`) and committed (`views/kolda_slice/`), are the
+  ones that the top's flow and sign-off read and that the hand-off gives;
+  the slice's sign-off holds them equal to the ones its run rebuilds.
+- Hand-off constraints that stand alone (`flow/handoff/sdc.tcl`): for each
+  level, mode and corner, read back in a bare sta session and compared with
+  sign-off's port slacks (slice of the first build of run
+  `kolda_slice_output_hold`: 19 of 19 view items, 3,026 port paths within
+  0.00 ps); the check fails on a file that sources a helper.
 - `kolda_lsu` to GDS with the ECO's three rounds, SIGNOFF PASS in run
-  `kolda_lsu_balance_c` (`runs/signoff.csv`).
-- The slice's views that the top's flow reads are committed
-  (`views/kolda_slice/`), so the top builds beside the slice; the slice's
-  sign-off holds them equal to the ones its run rebuilds.
+  `kolda_lsu_balance_c` and run `clean_build_1` (`runs/signoff.csv`), on the
+  flow of commit c56ab0f.
 - The top's clock structure (`doc/physical.rst`, "Clocking";
   `runs/kolda_lsu_clock_trunk.rst`): branch spread 23.7 / 20.9 / 23.9 ps at
   the tree step. Its branches are balanced again after the first global
@@ -80,11 +93,14 @@ Closed:
   25.1 ps (slow / typical / fast), spine within 1.5 ps of the slices, clock
   slew 56.0 ps at the typical corner (`runs/kolda_lsu_balance.rst`).
 - Scan: 21 chains, 1,189 shift cycles a pattern, lock-up latches between
-  clock branches; the scan shift check passes on all chains of the final top.
-- The ECO stage (`make eco`) runs to GDS on the top in three rounds; the
-  third splits wire-bound slew nets and puts delay cells ahead of slice
-  inputs that change before the slice's reference (`doc/physical.rst`,
-  "ECO").
+  clock branches; the scan shift check passes on all chains of the final top
+  of run `kolda_lsu_balance_c`. Review R15: the tree step puts a lock-up
+  latch on every hop between two of the tree's branches
+  (`flow/kolda_lsu/scan_lockup.tcl`; 260 on run `kolda_lsu_settle_1`, 0
+  latch-free hops left, `tests/scan/lockup_check.tcl`).
+- The ECO's slew steps find every pin and port that the slew report names
+  (`tests/eco/run.sh`, in `make ci`); every ECO round's router starts with
+  the access pins of the rounds before it.
 - Flat timing passes all 164 checks on run `kolda_lsu_balance_c`, with the
   slice's output hold of 25 ps (the budget manual, "Output hold").
 - The layout check (25 of 25 slice, 14 of 14 top), the four-state check and
@@ -98,29 +114,38 @@ Closed:
   proved equivalent by k-induction (`tests/spine/*.sby`, verification
   manual, "Mutants").
 
-Open:
+Open (release 1.1):
 
-- The slice's 25 ps output hold is held by sign-off's modes only: the flow's
-  mode keeps 0, since the committed slice views came before it, and the
-  slice keeps 2.2 ps of hold at its worst output at the fast corner. A slice
-  built anew should take it in its flow as well.
-- The clock balance judges the slow corner only; at the fast corner it
-  leaves the upper slices about 7.5 ps after the spine, which the ECO's
-  slice input delays (269 delay cells) make up for.
-- The release's databases have not been timed again with flat timing's
-  present reference and bars.
+- The top on the present flow: rebuilt on the committed slice views through
+  the ECO, signed off, with the project's clock report on its routed top
+  before the ECO and on its final one. Run `kolda_lsu_settle_1` was stopped
+  in detailed routing at the end of its session, on the slice's first-build
+  views.
+- The clock settled in the tree: on the global route of run
+  `kolda_lsu_settle_1` the balance at both corners met the bars (spread
+  21.2 / 15.2 ps at the slow / fast corner, slices within 9.2 ps of the
+  spine), but its second pass came after the flow's repair, and a review
+  found 56 clock-gate enables failing by up to 25.4 ps and request-input hold
+  by up to 12.0 ps (design review R17), and 40 clock pins over 60 ps of slew
+  at the slow corner on the estimate (R18). The global route stage now
+  repairs after the pass and a slice's pads may not pass the spine; neither
+  has run. Whether the routed top before the ECO meets the bars is not known.
 - Review R14 (clock-gate enables clocked a gate and a subtree ahead of their
-  registers) is closed only by the ECO's repair, not in the tree. Review R15
-  (257 latch-free hops between a gate and its clone, covered by hold cells)
-  is open.
-- The ECO's router sessions still stop on pins without an access point
-  (DRT-1231: three stops in the first round and one in the second of run
-  `kolda_lsu_balance`), each costing a session of up to 35 minutes. The
-  third round starts with the earlier rounds' pins and routed in one
-  session; the second round does not seed the first round's pins.
-- The top was built on slice views that give the supply pins as inputs and
-  read the outputs 9 ps late (the handed-over views are corrected); flat
-  timing covers the difference.
+  registers) is closed only by the ECO's repair, not in the tree.
+- The ECO in two rounds has not run on the top: run `kolda_lsu_balance`
+  needed a third to mend -2.6 ps of routed setup. Whether the seeded rounds
+  stop on DRT-1231 is not known: a pre-pass of the router's pin access was
+  tried on a routed slice and found no pin without access, so it was not
+  adopted.
+- Build time: `make signoff` has not been timed on the present flow (5 hours
+  48 minutes on the flow of run `clean_build_1`); the top's route now starts
+  once the slice's route has ended, and the slice's final stage, views,
+  sign-off and release run go beside the top's route and ECO.
+- Release 1.1 (`make release` from a fresh clone with the lock compared).
+- The signed-off top of run `clean_build_1` was built on the earlier slice
+  views, which give the supply pins as inputs and read the outputs 9 ps late;
+  flat timing covered the difference. The release 1.0 databases have not
+  been timed again with flat timing's present reference and bars.
 - Size: 65,805 logic cells in the final top and 22,033 in each slice,
   153,937 in all, against the estimate of about 94,000, because the spine
   holds about 12,600 flip-flops of storage that the plan fixes and the tree
@@ -145,7 +170,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench`,
+It runs the reference model's tests, the ECO's pin lookup test (`tests/eco/run.sh`), `signoff run --only lock,design,bench`,
 the coverage check and the mutant check on both levels, the slice flow
 through global placement with its checks, `signoff run --early` on both
 levels and the floorplan check.
@@ -158,12 +183,12 @@ Other targets:
 | `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
 | `make place` | both levels through placement |
 | `make route` | both levels to GDS, with the slice's hand-off views |
-| `make eco` | the ECO on the routed top in three rounds (flow variants `eco_a`, `eco_b` and `eco_c`: slew, setup and hold repair, then routing with the changed nets' wires removed; the third also splits wire-bound slew nets and delays early slice inputs); `eco_c` is the top's final database, which sign-off, the own checks, flat timing and the hand-off read by default (`TOP_VARIANT=base` reads the flow's routed top) |
-| `make signoff` | both levels from a clean checkout to GDS, the ECO included, then `signoff` on both (logs in `build/signoff/LEVEL.log`), the own checks, flat timing and the hand-off views; about 4.5 hours on 15 cores in release 1.0, to which the ECO's third round adds about 47 minutes (run `kolda_lsu_balance_c`), and up to 38 GB in the top's router |
+| `make eco` | the ECO on the routed top in two rounds (flow variants `eco_a` and `eco_b`: slew, setup and hold repair, then routing with the changed nets' wires removed; the second also splits wire-bound slew nets and delays early slice inputs); `eco_b` is the top's final database, which sign-off, the own checks, flat timing and the hand-off read by default (`TOP_VARIANT=base` reads the flow's routed top) |
+| `make signoff` | both levels from a clean checkout to GDS, the ECO included, then `signoff` on both (logs in `build/signoff/LEVEL.log`), the own checks, flat timing and the hand-off views and their check; 5 hours 48 minutes on 15 cores for the flow of run `clean_build_1` (three ECO rounds), which the present flow (two rounds, the top's route started after the slice's route) has not yet been timed on; up to 35 GB in the top's router |
 | `make release` | `make signoff` with `signoff run --release` on each level beside the top's sign-off (`build/signoff/LEVEL.release.log`); a release verdict stands only where the level's own run passed |
-| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels into `build/handoff/`, read back by `scripts/check_views.py` |
+| `make handoff` | GDS, LEF, Liberty (slow, typical, fast, each with an early view), netlist, SPEF and standalone SDC (each mode and corner) of both levels into `build/handoff/`, read back by `scripts/check_views.py` against the levels' sign-off runs |
 | `make -f flow/Makefile lsu-clock-report` | the top's clock figures at each corner (branch means, spine against slices, clock slew) |
-| `make own-checks` | four-state, scan shift and layout checks on the routed databases |
+| `make own-checks` | four-state, scan shift, scan lock-up and layout checks on the routed databases |
 | `make flat-timing` | the whole unit timed flat in sta, with the slices' pin budgets |
 
 A flow stage is rebuilt when the content of its inputs changes, not their
