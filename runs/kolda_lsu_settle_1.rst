@@ -76,8 +76,8 @@ sign-off bars at 60 ps, was not read.
 Not done
 --------
 
-Detailed routing started at 21:45 at 8 threads and 31 GB; at 22:41 it was in
-its second pass with 29,485 violations, slower than the previous top's 73
-minutes in all. The routed figures of the clock structure and the ECO's two
-rounds were not reached in this run. The two fixes above were written after
-it and have not run.
+Detailed routing started at 21:45 at 8 threads and 31 GB and ended (the
+route stage's make exited 0), but the routed database was not measured
+before the session ended: the clock report, the ECO's two rounds and
+sign-off were not run on it. The two fixes above were written after it and
+have not run.

@@ -22,8 +22,8 @@ level, mode and corner; the top's tree puts a lock-up latch on every scan hop
 between two branches and its global route stage balances the clock at both
 corners on the routes it keeps; the ECO runs in two rounds. **The top has
 not yet been rebuilt through the ECO and sign-off on this flow**: run
-`kolda_lsu_settle_1` (`runs/kolda_lsu_settle_1.rst`) reached detailed
-routing on the slice's first-build views, and the fixes that its review
+`kolda_lsu_settle_1` (`runs/kolda_lsu_settle_1.rst`) was routed on the
+slice's first-build views but not measured, and the fixes that its review
 asked for came after it. Release 1.0 (`runs/release_1_0.rst`, commit
 7421164) is the last release; release 1.1 is open.
 
@@ -118,9 +118,8 @@ Open (release 1.1):
 
 - The top on the present flow: rebuilt on the committed slice views through
   the ECO, signed off, with the project's clock report on its routed top
-  before the ECO and on its final one. Run `kolda_lsu_settle_1` was stopped
-  in detailed routing at the end of its session, on the slice's first-build
-  views.
+  before the ECO and on its final one. Run `kolda_lsu_settle_1` routed the top on the
+  slice's first-build views, but its routed database was not measured.
 - The clock settled in the tree: on the global route of run
   `kolda_lsu_settle_1` the balance at both corners met the bars (spread
   21.2 / 15.2 ps at the slow / fast corner, slices within 9.2 ps of the
