@@ -220,9 +220,10 @@ value. No writeback, miss request or fill credit is given for work in
 flight. After the release the tags of all 128 sets are cleared, one set a
 cycle. While ``rst_n`` is asserted and until that clear ends, ``req_ready``,
 ``miss_valid``, ``fill_credit`` and ``wb_valid`` are low, so no port accepts
-a transfer. ``req_ready`` then rises (132 cycles after the release in
-simulation) and the four fill credits follow, one a cycle. The L2 end of the
-miss and fill link must be reset with ``rst_n``: it discards every miss
+a transfer. ``req_ready`` then rises (it is high from the 131st rising edge
+of ``clk`` after the release, in simulation) and the four fill credits
+follow, one a cycle. The L2 end of the miss and fill link must be reset with
+``rst_n``: it discards every miss
 request taken from the block and every beat not yet sent, and its credit
 count restarts at zero, because fill ids are reused after the reset. A
 register access to a core-domain register while the core is in reset, or
@@ -233,8 +234,9 @@ that is under way when it enters reset, completes with an ERROR response.
 configuration and traffic run on untouched. A write under way when
 ``hresetn`` is asserted is performed by the core exactly once or not at all.
 The first transfer after the release is served, and the first core-domain
-access after it takes up to eight more wait states. ``STATUS`` is valid from
-the fourth ``hclk`` cycle after the release.
+access after it takes up to nine more wait states than an idle one (14 in
+all; one more if its address phase is sampled at the first ``hclk`` edge
+after the release, which a master reset with ``hresetn`` does not give). ``STATUS`` is valid from the fourth ``hclk`` cycle after the release.
 
 The interface specification (section "Resets") states both behaviours in
 full, and the microarchitecture manual (section "Reset") the sequence. The

@@ -40,6 +40,10 @@ Signal       Domain     Behaviour
 ``hresetn``  fabric     active low, synchronous to ``hclk`` (AHB-Lite)
 ===========  =========  ======================================================
 
+``rst_n`` is held low for at least one ``clk`` period. The core domain needs
+neither ``hclk`` nor ``hresetn``: ``hclk`` may be stopped, or start after the
+core, while no transfer is under way.
+
 In scan shift mode (``test_mode`` and ``scan_en`` high) both clocks run at
 100 MHz. ``test_mode`` bypasses the reset synchronizer, so that ``rst_n``
 reaches the core registers directly. Both test inputs are held low in
@@ -138,7 +142,8 @@ are both high. ``req_ready`` comes from a register and depends only on the
 occupancy of the three-entry request buffer, the enable bit of ``CONFIG`` and
 reset, never on ``req_valid`` in the same cycle. It is high in a cycle when
 fewer than three entries were occupied at the end of the previous cycle, so a
-run of requests that each take one group is accepted at one a cycle.
+run of requests that each take one group is accepted at one a cycle. Until
+it is taken, a request may be withdrawn or changed.
 
 The coalescer takes the oldest request. Each cycle it picks the lowest active
 lane as the leader, serves every active lane whose line address equals the
@@ -154,7 +159,7 @@ its data: ``wb_valid`` is high in cycle 8 when the request was accepted in
 cycle 0. A later group of the same request follows one cycle after the
 previous one. The order of writebacks within a
 request, and between requests, is free. The core must not issue a request
-whose destination register has a load outstanding.
+whose warp and destination register have a load outstanding.
 
 Writeback
 ---------
@@ -165,7 +170,8 @@ of the mask, the value loaded by that lane's address and the request's size
 code. Lanes outside ``wb_mask`` are zero. ``wb_warp`` and ``wb_reg`` are those
 of the request. When ``wb_valid`` is low, the other writeback outputs are
 zero, except in the first three cycles after ``rst_n`` is asserted, when
-``wb_data`` can still carry the slices' last output.
+they can still carry the last group's fields and the slices' last output,
+or any value at power-up.
 
 Misses, merges and fills
 ------------------------
@@ -218,7 +224,8 @@ sector k of the line and is written into slice k.
 A beat is accepted when its ``fill_id`` names a live entry whose miss request
 has been taken and that has not yet received beat ``fill_beat``. Any other
 beat is dropped: it writes nothing, increments ``DROPPED_BEATS``, sets the
-fill error bit of ``STATUS``, and its credit is returned.
+fill error bit of ``STATUS``, and its credit is returned. A beat may arrive
+from the cycle in which its miss request is taken.
 
 After the fourth beat of an entry, one issue slot writes its tag valid with
 pending clear. From that slot on, the entry accepts no merges and a group to
@@ -251,7 +258,14 @@ merge beside the closing tag      the closing write outranks new groups, so a
 write                             group issued beside the last fill write is
                                   merged and replayed, and one issued after the
                                   closing write hits
-replay beside a new request       the replay goes first; writeback order free
+replay beside a new request       a replay goes first once its lane-group
+                                  slot has been read, so new and held groups
+                                  issue between an entry's replays; writeback
+                                  order free
+group to a line beside the        the group hits until the waiting entry's
+release of its way to a waiting   retry writes its pending tag, and misses
+entry                             after it; the order against the entry's
+                                  replays is free
 new miss in a set with a          the new entry waits behind the waiting one
 waiting entry
 invalidate under traffic          see ``CONFIG``; groups issued before the
@@ -270,9 +284,11 @@ value. No writeback, miss request or credit is produced for work in flight.
 After the release, the tags of all 128 sets are cleared, one set a cycle.
 While ``rst_n`` is asserted, and until that clear ends, ``req_ready``,
 ``miss_valid``, ``fill_credit`` and ``wb_valid`` are low. Then ``req_ready``
-rises and the four credits are returned. The L2 end of the miss and fill link
-is reset with ``rst_n``: it discards every miss request taken from the unit
-and every beat not yet sent, and its credit count restarts at zero.
+rises and the four credits are returned: ``req_ready`` is high from the
+131st rising edge of ``clk`` after the release, in simulation. The L2 end of
+the miss and fill link is reset with ``rst_n``: it discards every miss
+request taken from the unit and every beat not yet sent, and its credit count
+restarts at zero.
 
 ``hresetn`` alone resets the AHB-Lite slave. While it is asserted
 ``ahb_hreadyout`` is high and ``ahb_hresp`` low. The core's configuration and
@@ -326,8 +342,10 @@ overflow buffers, the writeback pipeline, the miss queue and the replay
 engine are empty and no tag clear is running. Fill error is sticky
 until ``CONFIG`` bit 3 is written or ``rst_n``. Core in reset is high while
 the core's internal reset is asserted and while the tag clear that follows it
-runs. Each bit reaches ``STATUS`` two or three ``hclk`` cycles after it
-changes in the core, and is valid from the fourth ``hclk`` cycle after
+runs. Idle is low while core in reset is high, except that idle can fall one
+``hclk`` cycle after core in reset rises as ``rst_n`` is asserted, since each
+bit crosses on its own. Each bit reaches ``STATUS`` two or three ``hclk``
+cycles after it changes in the core, and is valid from the fourth ``hclk`` cycle after
 ``hresetn`` is released.
 
 An invalidate stops new groups from the request buffer from the cycle after
@@ -336,6 +354,8 @@ requests are still accepted into the buffer. Fills, closing tag writes,
 retries and replays go on. When no group is in CO or TC, the overflow buffer
 is empty and no CAM entry is live, the valid bits of all 128 sets are cleared,
 one set a cycle, with issue held. New groups then resume and the bit reads 0.
+A write of 1 while an invalidate is pending or clearing may be served by that
+clear.
 
 A transfer completes with an ERROR response (two cycles, ``ahb_hresp`` high
 and ``ahb_hreadyout`` low then high) when:
@@ -351,8 +371,14 @@ access to a core-domain register takes four or five wait states when the
 handshake is idle. One that starts within 20 ``hclk`` cycles of the end of
 another core-domain access first waits for the previous handshake to end,
 which adds up to three wait states, because the acknowledge must fall through the ``clk`` and
-``hclk`` synchronizers. The first access after ``hresetn`` is released takes up
-to eight more, while the slave makes sure that the core has finished with any
-transfer that the reset cut. The handshake holds the address, direction,
-write data and read data in flip-flops without reset, which change only when
-a new transfer starts, so that neither reset alone can corrupt a transfer.
+``hclk`` synchronizers. The first core-domain access after ``hresetn`` is
+released takes up to nine more wait states than an idle one (14 in all),
+whether or not the reset cut a transfer, while the slave makes sure that the
+core has finished with any transfer that the reset cut. The three-cycle
+allowance above does not add to it. This holds when the access's address
+phase is sampled at the second ``hclk`` edge after the release or later, as a
+master reset with ``hresetn`` gives it; one sampled at the first edge takes
+one more. The handshake holds the address,
+direction, write data and read data in flip-flops without reset, which change
+only when a new transfer starts, so that neither reset alone can corrupt a
+transfer.

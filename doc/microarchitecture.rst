@@ -289,7 +289,8 @@ registers to WB. At the end of WB the writeback register is loaded with the
 OR of the four ``rsp_data`` buses and, while a group arrives, its fields, and
 otherwise zeros. The register's clock gate opens while a group arrives, for
 one cycle after it, and during the tag clear, so that the outputs are zero
-whenever ``wb_valid`` is low. A hit accepted in cycle 0 is written back with
+whenever ``wb_valid`` is low, outside the cycles after ``rst_n`` is asserted
+(the last decision below). A hit accepted in cycle 0 is written back with
 ``wb_valid`` in cycle 8.
 
 Ordering cases
@@ -313,7 +314,8 @@ merge beside the closing tag write  The closing slot marks the entry closed in
                                     reads the valid tag through forwarding and
                                     hits. The fill data is written two cycles
                                     before any such hit reads it.
-replay beside a new request         The replay has the higher priority.
+replay beside a new request         A replay has the higher priority once
+                                    its lane-group slot has been read.
 new miss in a set with a waiting    The new entry joins the chain's tail even
 entry                               when a way is free.
 invalidate under traffic            See below.
@@ -329,9 +331,9 @@ release. The tag clear starts in its reset state: from
 the release of the internal reset it writes zero into all four ways of one set
 a cycle for 128 cycles, with issue held, and ``core_in_reset`` stays high
 until the last set is written. ``req_ready`` rises in the cycle after
-``core_in_reset`` falls, 132 cycles after ``rst_n`` is released in
-simulation, and the four credits follow, one a cycle. The writeback register
-loads the slices' zero output during the clear.
+``core_in_reset`` falls, and is high from the 131st rising edge of ``clk``
+after ``rst_n`` is released, in simulation. The four credits follow, one a
+cycle. The writeback register loads the slices' zero output during the clear.
 
 Invalidate
 ----------
@@ -514,6 +516,9 @@ interface specification.
    allocation or a release one cycle after the CAM does.
 #. ``miss_addr`` and ``miss_id`` reset to zero and hold the last request while
    ``miss_valid`` is low.
-#. The writeback outputs are zero from the fourth ``clk`` edge of ``rst_n``.
-   Before that they follow the slices' output registers, which are not reset
-   directly.
+#. As ``rst_n`` is asserted, ``wb_valid`` falls at once, while ``wb_mask``,
+   ``wb_warp`` and ``wb_reg``, which have no reset, keep their value (any
+   value at power-up) until the first ``clk`` edge after the assertion,
+   which loads them with zeros. ``wb_data`` follows the slices' output
+   registers, which are not reset directly, until the fourth ``clk`` edge of
+   ``rst_n``.

@@ -160,16 +160,30 @@ does nothing. No other register is touched, and no reset value is loaded.
 After the release the slave must not launch a request until it is sure that
 the core has finished with the old one, because a stale low acknowledge would
 let a new payload change under the core's action, or let the core take two
-requests as one. The worst case is a request cut at H0 that the core's first
-synchronizer flop took just before H0. The core then acts by H0 + 3 ``clk``
-periods (3.5 ns), the acknowledge is out of its synchronizer by H4, and the
-slave sees it at H5 at the latest. The settle counter is loaded with 8 at every edge at
-which ``hresetn`` is low, counts down at each later edge with the acknowledge
-seen low, and is loaded again while it is seen high. It is still at least 4
-at H5, so a late acknowledge is always caught. The counter stays at 0 until
-the next ``hresetn``, so it costs nothing in normal operation. The first
-transfer after the release is accepted in its first cycle and has 7 more
-wait states than usual.
+requests as one. A request cut at H0 falls at H0. If the core acts on it, its
+first synchronizer flop took it by H0, the core raises the acknowledge by
+H0 + 2 ``clk`` periods and lowers it by H0 + 3 periods (3.5 ns), before H2.
+The acknowledge is therefore out of its synchronizer by H2 and seen by the
+slave at H3 at the latest. The settle counter is loaded with 8 at every edge
+at which ``hresetn`` is low, counts down at each later edge with the
+acknowledge seen low, and is loaded again while it is seen high. It is still
+at least 5 at H3, so a late acknowledge is always caught. The counter stays
+at 0 until the next ``hresetn``, so it costs nothing in normal operation.
+
+The reload sets the wait of the first transfer after the release. With
+``hresetn`` low for one cycle (H1 is the first edge at which it is sampled
+high), an acknowledge seen high at H2 or H3 loads the counter again, and it
+reaches 0 at H11 at the latest. A master reset with ``hresetn`` gives its
+first address phase at H2 at the earliest. That transfer is accepted in its
+first cycle, and its request rises at H12, nine edges later than for an
+isolated transfer whose address phase is at H2. The first core-domain
+transfer after the release therefore has up to 9 more wait states than an
+idle one, 14 in all, whether or not the reset cut a transfer. Without an
+acknowledge seen after H0 the counter reaches 0 at H8, and the transfer has
+10 or 11. A longer ``hresetn`` gives no more. A master that is not reset
+with ``hresetn`` can give the address phase at H1; the request still rises
+at H12 in the worst case, ten edges after that of an isolated transfer with
+its address phase at H1, and the transfer has up to 15 wait states.
 
 Core reset during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

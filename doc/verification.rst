@@ -140,8 +140,10 @@ AHB-Lite                An ERROR response has its first cycle with
                         no wait state. An OKAY access to a core-domain
                         register has at least four and at most five, three
                         more if another core-domain access ended within 20
-                        ``hclk`` cycles before it, and eight more if it is
-                        the first after ``hresetn``.
+                        ``hclk`` cycles before it, and at most 14 in all if
+                        it is the first after ``hresetn`` (15 if its address
+                        phase is at the first ``hclk`` edge after the
+                        release).
 enable                  ``req_ready`` is low once a write that clears
                         ``enable`` has completed.
 ======================  ======================================================
@@ -474,8 +476,9 @@ every run held ``test_mode`` low. The ``core_reset`` run now ends with two
 core resets of ten cycles on an idle unit, the first functional and the
 second with ``test_mode`` high and ``scan_en`` low. Because test mode
 bypasses the two-flop synchronizer, ``req_ready`` must rise exactly two
-cycles earlier after the second release than after the first (130 and 132
-cycles on the RTL). Traffic and a counter check follow with ``test_mode``
+cycles earlier after the second release than after the first (the bench
+counts 130 and 132 cycles on the RTL, from its last sample with ``rst_n`` low
+to its first with ``req_ready`` high). Traffic and a counter check follow with ``test_mode``
 low again. On a copy of the RTL whose synchronizer ignores ``test_mode``
 the run fails with this check.
 

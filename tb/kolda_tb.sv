@@ -219,6 +219,7 @@ module kolda_tb;
   // fabric monitor
   logic sample_hresetn_at_edge;
   logic fabric_first_access;
+  longint fabric_release_hcycle;
   longint hcycle;
   longint core_access_end;
 
@@ -919,7 +920,10 @@ module kolda_tb;
     logic first_error;
     int wait_states;
     logic recent;
+    logic first_edge;
     recent = hcycle - core_access_end < 20;
+    // address phase at the first hclk edge at which hresetn is high
+    first_edge = hcycle == fabric_release_hcycle;
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = address;
@@ -942,7 +946,7 @@ module kolda_tb;
         read_data = ahb_hrdata;
         error = ahb_hresp;
         if (!error)
-          check_wait_states(write, address, wait_states, recent);
+          check_wait_states(write, address, wait_states, recent, first_edge);
         if (error && !first_error)
           fail($sformatf("ERROR response at %h without its first cycle (hreadyout low)", address));
         if (!error && first_error)
@@ -984,16 +988,17 @@ module kolda_tb;
   endfunction
 
   // four or five when the handshake is idle, three more behind another core-domain access, and
-  // eight more for the first access after hresetn
+  // fourteen in all for the first access after hresetn, behind a cut transfer or not, with one more
+  // when its address phase is at the first hclk edge after the release
   task automatic check_wait_states(input logic write, input logic [11:0] address, input int wait_states,
-                                   input logic recent);
+                                   input logic recent, input logic first_edge);
     int most;
     if (address == REG_STATUS) begin
       if (wait_states != 0)
         fail($sformatf("STATUS read with %0d wait states, none expected", wait_states));
       return;
     end
-    most = 5 + (recent ? 3 : 0) + (fabric_first_access ? 8 : 0);
+    most = fabric_first_access ? 14 + (first_edge ? 1 : 0) : 5 + (recent ? 3 : 0);
     if (wait_states < 4 || wait_states > most)
       fail($sformatf("%s of %h%s with %0d wait states, 4 to %0d expected", access_name(write), address,
                      first_after_reset(), wait_states, most));
@@ -1092,6 +1097,7 @@ module kolda_tb;
     ahb_idle_bus();
     wait_hclk(hold_cycles);
     hresetn = 1'b1;
+    fabric_release_hcycle = hcycle;
   endtask
 
   task automatic start_up();
@@ -2774,6 +2780,7 @@ module kolda_tb;
     fabric_first_access = 1'b1;
     hcycle = 0;
     core_access_end = -1000;
+    fabric_release_hcycle = -1000;
     miss_log.delete();
     miss_log_cycle.delete();
     miss_log_id.delete();
