@@ -83,9 +83,10 @@ place:
 route:
 	$(MAKE) -f flow/Makefile lsu-final
 
-# the ECO on the routed top, in two rounds (flow variants eco_a and eco_b);
-# the second round's database is the top's final one, which sign-off, the own
-# checks, flat timing and the hand-off read by default (TOP_VARIANT=eco_b;
+# the ECO on the routed top, in two rounds (flow variants eco_a and eco_b)
+# and a closing step of SLVT twins with no router (eco_swap); the closing
+# step's database is the top's final one, which sign-off, the own checks,
+# flat timing and the hand-off read by default (TOP_VARIANT=eco_swap;
 # TOP_VARIANT=base reads the flow's own routed top)
 eco:
 	$(MAKE) -f flow/Makefile lsu-eco
@@ -104,7 +105,7 @@ eco:
 # run passed. Each run's output goes to build/signoff/LEVEL.log
 # (LEVEL.release.log) and is shown when it ends.
 FINAL_SLICE := build/flow/kolda_slice/results/asap7/kolda_slice/base/6_final.odb
-TOP_VARIANT ?= eco_b
+TOP_VARIANT ?= eco_swap
 export TOP_VARIANT
 FINAL_TOP := build/flow/kolda_lsu/results/asap7/kolda_lsu/$(TOP_VARIANT)/6_final.odb
 TOP_STEP := $(if $(filter base,$(TOP_VARIANT)),route,eco)

@@ -636,7 +636,9 @@ the second top one ICGx1 drove 45.9 fF over 38 um at 0.60 ns of slew.
 
 ``make eco`` runs the ECO on the routed top in two rounds, each a flow
 variant of its own (``eco_a`` from the flow's routed top, ``eco_b`` from
-``eco_a``), by the ``eco_round`` block of ``flow/Makefile``. In each round ``flow/kolda_lsu/eco.tcl`` reads the base
+``eco_a``), by the ``eco_round`` block of ``flow/Makefile``, and then a
+closing step without a router (``eco_swap`` from ``eco_b``, see "ECO closing
+step"). In each round ``flow/kolda_lsu/eco.tcl`` reads the base
 database with its extraction at the slow and fast corners and the functional
 constraints, notes the clock buffers whose sinks see more slew at the slow
 corner than the round's threshold (sign-off bounds clock slew at 60 ps at the
@@ -716,9 +718,47 @@ are in ``runs/kolda_lsu_eco_5.rst``. Run ``kolda_lsu_balance_c`` had a
 third round for the last round's two steps; its second round read +22.3 ps
 of setup on its estimates and -2.6 ps once routed, where it had routed again
 a 25-load net on the worst path (``runs/kolda_lsu_balance.rst``), which the
-third round mended. No later round now does, and the two rounds have not yet
-run on the top. Sign-off reads the last round's database by default
-(``variant = "eco_b"``).
+third round mended. No later round now routes; the closing step below
+mends what the second round's routing leaves with threshold swaps alone.
+Sign-off reads the closing step's database by default
+(``variant = "eco_swap"``).
+
+ECO closing step
+----------------
+
+The rounds repair on estimates for the nets they change and stop where their
+router leaves them, so the second round's routed top can still miss sign-off
+by a few picoseconds of setup or of clock slew at the typical corner, which
+no round times.
+
+The closing step (``eco_swap_step`` in ``flow/Makefile``) gives cells their
+SLVT twins on the routed ``eco_b``. A twin has the same footprint and pins,
+so no cell or wire moves, the round's extraction stays exact, and no router
+runs:
+
+1. ``flow/kolda_lsu/eco_clock_slew.tcl``, one session a mode with the typical
+   corner alone, lists the clock pins whose slew exceeds 58 ps, with the
+   cell that drives each. The ECO's other sessions load the slow and fast
+   corners only, and the slow corner's slew does not give the typical one
+   pin by pin.
+2. ``flow/kolda_lsu/eco_swap.tcl`` reads ``eco_b`` with its extraction at the
+   slow and fast corners and gives each listed driver that is a buffer, an
+   inverter or a clock gate its twin. Then, in the functional and the shift constraints, each
+   cell on a path within 5 ps of setup at the slow corner takes its twin,
+   for up to four rounds; flip-flops, latches, clock gates and the kit's
+   delay cells keep theirs. A swap that takes the loaded mode's worst hold
+   slack below 5 ps, and below what it was, is taken back. It writes the
+   variant's ``6_1_fill.odb`` and the list of swaps (``eco_swap.txt``).
+3. The flow's final report and GDS follow, and ``eco_timing.tcl`` times
+   ``eco_b`` and ``eco_swap`` in each mode at the slow and fast corners, and
+   ``eco_clock_slew.tcl`` the clock slew of ``eco_swap`` at the typical
+   corner. The counts and figures go to ``eco_summary.txt`` among the
+   variant's reports.
+
+The guards are set in ``flow/kolda_lsu/eco_swap.mk``, which the closing
+step's hash takes in (stage 8 of ``flow/stages.py``). A path whose cells
+have no twin left, or whose swaps hold would not allow, stays as it is, and
+sign-off judges it.
 
 Slice SLVT swap
 ---------------

@@ -176,10 +176,69 @@ define eco_round
 	fi
 endef
 
+# The ECO's closing step (variant eco_swap, from eco_b), which needs no
+# router: the clock pins over the threshold at the typical corner, in each
+# mode (eco_clock_slew.tcl, a session a mode), then SLVT twins for their
+# drivers and for the cells of paths within the setup guard (eco_swap.tcl),
+# the flow's final report and GDS, and the timing before and after in each
+# mode at the slow and fast corners, with the clock slew after at the typical
+# one. Its guards are in flow/kolda_lsu/eco_swap.mk, which the closing step's
+# hash takes in.
+include $(ROOT)/flow/kolda_lsu/eco_swap.mk
+
+SWAP_RESULTS = $(LSU_WORK_RESULTS)/eco_swap
+eco_clock_slew = $(call orfs,kolda_lsu) NUM_CORES=1 RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_clock_slew.tcl FLOW_VARIANT=eco_swap \
+	CORNERS=typ KOLDA_CLOCK_SLEW_THRESHOLD=$(ECO_SWAP_CLOCK_SLEW)
+
+define eco_swap_step
+	if [ ! -f $(SWAP_RESULTS)/6_final.gds ]; then \
+		rm -rf $(SWAP_RESULTS) && mkdir -p $(SWAP_RESULTS) || exit 1; \
+		pids=""; \
+		for mode in func shift; do \
+			$(eco_clock_slew) KOLDA_ECO_ODB=$(LSU_WORK_RESULTS)/eco_b/6_final.odb KOLDA_ECO_SPEF=$(LSU_WORK_RESULTS)/eco_b/6_final.spef \
+				KOLDA_ECO_LABEL=before KOLDA_MODE=$$mode KOLDA_CLOCK_SLEW_LIST=$(SWAP_RESULTS)/clock_slew_before_$$mode.txt \
+				RUN_LOG_NAME_STEM=7_4_clock_slew_before_$$mode run > /dev/null & pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do wait $$pid || exit 1; done; \
+		cat $(SWAP_RESULTS)/clock_slew_before_func.txt $(SWAP_RESULTS)/clock_slew_before_shift.txt \
+			> $(SWAP_RESULTS)/clock_slew_before.txt || exit 1; \
+		$(call orfs,kolda_lsu) FLOW_VARIANT=eco_swap NUM_CORES=4 KOLDA_ECO_BASE=$(LSU_WORK_RESULTS)/eco_b \
+			KOLDA_SWAP_SETUP_GUARD=$(ECO_SWAP_SETUP_GUARD) KOLDA_SWAP_HOLD_GUARD=$(ECO_SWAP_HOLD_GUARD) \
+			KOLDA_CLOCK_SLEW_LIST=$(SWAP_RESULTS)/clock_slew_before.txt \
+			RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_swap.tcl RUN_LOG_NAME_STEM=7_5_eco_swap run || exit 1; \
+		test -f $(SWAP_RESULTS)/6_1_fill.odb || exit 1; \
+		cp $(LSU_WORK_RESULTS)/eco_b/6_1_fill.sdc $(SWAP_RESULTS)/6_1_fill.sdc || exit 1; \
+		cp $(SWAP_RESULTS)/6_1_fill.sdc $(SWAP_RESULTS)/6_final.sdc || exit 1; \
+		$(call orfs,kolda_lsu) FLOW_VARIANT=eco_swap do-6_report do-gds || exit 1; \
+		pids=""; \
+		for mode in func shift; do \
+			for corner in slow fast; do \
+				for label in before after; do \
+					if [ $$label = before ]; then folder=$(LSU_WORK_RESULTS)/eco_b; else folder=$(SWAP_RESULTS); fi; \
+					$(eco_timing) FLOW_VARIANT=eco_swap KOLDA_ECO_ODB=$$folder/6_final.odb KOLDA_ECO_SPEF=$$folder/6_final.spef \
+						KOLDA_ECO_LABEL=$$label KOLDA_MODE=$$mode CORNERS=$$corner \
+						RUN_LOG_NAME_STEM=7_6_eco_$${label}_$${mode}_$$corner run > /dev/null & pids="$$pids $$!"; \
+				done; \
+			done; \
+			$(eco_clock_slew) KOLDA_ECO_ODB=$(SWAP_RESULTS)/6_final.odb KOLDA_ECO_SPEF=$(SWAP_RESULTS)/6_final.spef \
+				KOLDA_ECO_LABEL=after KOLDA_MODE=$$mode KOLDA_CLOCK_SLEW_LIST=$(SWAP_RESULTS)/clock_slew_after_$$mode.txt \
+				RUN_LOG_NAME_STEM=7_7_clock_slew_after_$$mode run > /dev/null & pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do wait $$pid || exit 1; done; \
+		summary=$(LSU_WORK_REPORTS)/eco_swap/eco_summary.txt; mkdir -p $(LSU_WORK_REPORTS)/eco_swap; \
+		grep -h -e '^eco_swap: [0-9]' -e '^eco_swap: .* round ' -e '; left$$' $(LSU_WORK_LOGS)/eco_swap/7_5_eco_swap.log > $$summary && \
+		grep -h -e '^eco timing' -e '^eco electrical' -e '^eco clock slew' $(LSU_WORK_LOGS)/eco_swap/7_4_*.log \
+			$(LSU_WORK_LOGS)/eco_swap/7_5_eco_swap.log $(LSU_WORK_LOGS)/eco_swap/7_6_*.log \
+			$(LSU_WORK_LOGS)/eco_swap/7_7_*.log >> $$summary || exit 1; \
+		cat $$summary; \
+	fi
+endef
+
 lsu-eco: lsu-final
 	$(call stages,check,kolda_lsu)
 	$(call eco_round,eco_a,base,$(LSU_WORK_REPORTS)/base/5_route_drc.rpt,$(ECO_A_SETUP_MARGIN),$(ECO_A_HOLD_MARGIN),$(ECO_A_ESTIMATE),$(ECO_A_ACCESS),$(ECO_A_CLOCK_SLEW),$(ECO_A_BALANCE),$(ECO_A_LAST))
 	$(call eco_round,eco_b,eco_a,$(LSU_WORK_REPORTS)/eco_a/eco_route_drc.rpt,$(ECO_B_SETUP_MARGIN),$(ECO_B_HOLD_MARGIN),$(ECO_B_ESTIMATE),$(ECO_B_ACCESS),$(ECO_B_CLOCK_SLEW),$(ECO_B_BALANCE),$(ECO_B_LAST))
+	$(eco_swap_step)
 	$(call stages,stamp,kolda_lsu)
 
 # placed timing at the slow corner, in each mode

@@ -56,6 +56,7 @@ STAGES = {
         ("7", ["flow/kolda_lsu/eco.tcl", "flow/kolda_lsu/eco_util.tcl", "flow/kolda_lsu/eco_route.tcl",
                "flow/kolda_lsu/eco_timing.tcl", "flow/kolda_lsu/eco.mk", "flow/kolda_lsu/eco_access_pins.txt",
                "flow/kolda_lsu/slice_hold.tcl"]),
+        ("8", ["flow/kolda_lsu/eco_swap.tcl", "flow/kolda_lsu/eco_clock_slew.tcl", "flow/kolda_lsu/eco_swap.mk"]),
     ],
 }
 
@@ -97,8 +98,9 @@ UNNUMBERED = {"1": ["clock_period.txt", "mem.json", "synth_*"], "5": ["route.gui
               "6": ["klayout*", "final_*", "*.gds", "*.lyt"]}
 
 
-# stages whose results are flow variants of their own (the ECO's two rounds)
-VARIANTS = {"7": ["eco_a", "eco_b", "eco_c"]}
+# stages whose results are flow variants of their own (the ECO's two rounds
+# and its closing step)
+VARIANTS = {"7": ["eco_a", "eco_b", "eco_c"], "8": ["eco_swap"]}
 
 
 def stage_outputs(level, work, stage):

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-top_base=build/flow/kolda_lsu/results/asap7/kolda_lsu/${TOP_VARIANT:-eco_b}
+top_base=build/flow/kolda_lsu/results/asap7/kolda_lsu/${TOP_VARIANT:-eco_swap}
 slice_base=build/flow/kolda_slice/results/asap7/kolda_slice/base
 top_netlist=$top_base/6_final.v
 top_spef=$top_base/6_final.spef

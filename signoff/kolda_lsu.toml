@@ -2,11 +2,11 @@ include = "signoff/kolda_lsu.limits.toml"
 design = "designs/kolda_lsu.json"
 patience = 4
 
-# The layout of the ECO's second round ("eco_b", make eco), the top's final
-# database; "-D variant=base" reads the flow's own routed top, and "eco_a"
-# the ECO's first round.
+# The layout of the ECO's closing step ("eco_swap", make eco), the top's
+# final database; "-D variant=base" reads the flow's own routed top, and
+# "eco_a" and "eco_b" the ECO's two routed rounds.
 [vars]
-variant = "eco_b"
+variant = "eco_swap"
 
 [files]
 synth = "build/flow/kolda_lsu/results/asap7/kolda_lsu/base/1_2_yosys.v"

@@ -1,7 +1,7 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 WORK_ROOT ?= $(ROOT)/build/flow
 HANDOFF_DIR ?= $(ROOT)/build/handoff
-TOP_VARIANT ?= eco_b
+TOP_VARIANT ?= eco_swap
 CORNERS := slow typ fast
 MODES := func shift
 
