@@ -84,7 +84,7 @@ route:
 	$(MAKE) -f flow/Makefile lsu-final
 
 # the ECO on the routed top, in two rounds (flow variants eco_a and eco_b)
-# and a closing step of SLVT twins with no router (eco_swap); the closing
+# and a closing step of SLVT twins and repeaters (eco_swap); the closing
 # step's database is the top's final one, which sign-off, the own checks,
 # flat timing and the hand-off read by default (TOP_VARIANT=eco_swap;
 # TOP_VARIANT=base reads the flow's own routed top)

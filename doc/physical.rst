@@ -732,9 +732,10 @@ by a few picoseconds of setup or of clock slew at the typical corner, which
 no round times.
 
 The closing step (``eco_swap_step`` in ``flow/Makefile``) gives cells their
-SLVT twins on the routed ``eco_b``. A twin has the same footprint and pins,
-so no cell or wire moves, the round's extraction stays exact, and no router
-runs:
+SLVT twins on the routed ``eco_b``, and a repeater to a path that the twins
+do not mend. A twin has the same footprint and pins, so no cell or wire
+moves, the round's extraction stays exact, and no router runs unless a
+repeater goes in:
 
 1. ``flow/kolda_lsu/eco_clock_slew.tcl``, one session a mode with the typical
    corner alone, lists the clock pins whose slew exceeds 58 ps, with the
@@ -748,17 +749,27 @@ runs:
    for up to four rounds; flip-flops, latches, clock gates and the kit's
    delay cells keep theirs. A swap that takes the loaded mode's worst hold
    slack below 5 ps, and below what it was, is taken back. It writes the
-   variant's ``6_1_fill.odb`` and the list of swaps (``eco_swap.txt``).
-3. The flow's final report and GDS follow, and ``eco_timing.tcl`` times
+   list of swaps (``eco_swap.txt``), and the variant's ``6_1_fill.odb``
+   where no path is left within the setup guard.
+3. A path still within 5 ps of setup in the functional constraints gets a
+   repeater on its slowest wire, where that wire spends 20 ps or more between
+   a driver and a load 40 um or more apart: a ``BUFx6f`` SLVT buffer at the
+   midpoint of the two cells (``eco_repeater_N``), driving that load alone.
+   The repeaters are legalized with every other cell locked, the changed
+   nets' wires are removed before an incremental global route, and
+   ``eco_route.tcl`` routes them as in the rounds, starting with the access
+   pins of ``eco_b`` and the rounds before it; it writes ``6_1_fill.odb``.
+   A path whose slowest wire is shorter or quicker is left, and named in the
+   step's log.
+4. The flow's final report and GDS follow, and ``eco_timing.tcl`` times
    ``eco_b`` and ``eco_swap`` in each mode at the slow and fast corners, and
    ``eco_clock_slew.tcl`` the clock slew of ``eco_swap`` at the typical
    corner. The counts and figures go to ``eco_summary.txt`` among the
    variant's reports.
 
 The guards are set in ``flow/kolda_lsu/eco_swap.mk``, which the closing
-step's hash takes in (stage 8 of ``flow/stages.py``). A path whose cells
-have no twin left, or whose swaps hold would not allow, stays as it is, and
-sign-off judges it.
+step's hash takes in (stage 8 of ``flow/stages.py``). A path that neither
+twins nor a repeater mend stays as it is, and sign-off judges it.
 
 Slice SLVT swap
 ---------------

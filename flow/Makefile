@@ -176,11 +176,13 @@ define eco_round
 	fi
 endef
 
-# The ECO's closing step (variant eco_swap, from eco_b), which needs no
-# router: the clock pins over the threshold at the typical corner, in each
-# mode (eco_clock_slew.tcl, a session a mode), then SLVT twins for their
-# drivers and for the cells of paths within the setup guard (eco_swap.tcl),
-# the flow's final report and GDS, and the timing before and after in each
+# The ECO's closing step (variant eco_swap, from eco_b): the clock pins over
+# the threshold at the typical corner, in each mode (eco_clock_slew.tcl, a
+# session a mode), then SLVT twins for their drivers and for the cells of
+# paths within the setup guard, and repeaters on the slowest wires of the
+# paths still within it (eco_swap.tcl); the router runs only where a
+# repeater went in (eco_route.tcl, as in the rounds, with the rounds' access
+# pins). Then the flow's final report and GDS, and the timing before and after in each
 # mode at the slow and fast corners, with the clock slew after at the typical
 # one. Its guards are in flow/kolda_lsu/eco_swap.mk, which the closing step's
 # hash takes in.
@@ -204,8 +206,20 @@ define eco_swap_step
 			> $(SWAP_RESULTS)/clock_slew_before.txt || exit 1; \
 		$(call orfs,kolda_lsu) FLOW_VARIANT=eco_swap NUM_CORES=4 KOLDA_ECO_BASE=$(LSU_WORK_RESULTS)/eco_b \
 			KOLDA_SWAP_SETUP_GUARD=$(ECO_SWAP_SETUP_GUARD) KOLDA_SWAP_HOLD_GUARD=$(ECO_SWAP_HOLD_GUARD) \
+			KOLDA_SWAP_REPEATER_DELAY=$(ECO_SWAP_REPEATER_DELAY) KOLDA_SWAP_REPEATER_SPAN=$(ECO_SWAP_REPEATER_SPAN) \
 			KOLDA_CLOCK_SLEW_LIST=$(SWAP_RESULTS)/clock_slew_before.txt \
 			RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_swap.tcl RUN_LOG_NAME_STEM=7_5_eco_swap run || exit 1; \
+		if [ -f $(SWAP_RESULTS)/eco_edited.odb ]; then \
+			: > $(SWAP_RESULTS)/eco_access_pins.txt; \
+			for round in 1 2 3 4 5 6; do \
+				$(call orfs,kolda_lsu) FLOW_VARIANT=eco_swap NUM_CORES=8 KOLDA_ECO_BASE=$(LSU_WORK_RESULTS)/eco_b \
+					KOLDA_ECO_ACCESS_SEED="$(ECO_B_ACCESS) $(LSU_WORK_RESULTS)/eco_b/eco_access_pins.txt" \
+					RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_route.tcl RUN_LOG_NAME_STEM=7_5_eco_route_$$round run && break; \
+				pin=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(LSU_WORK_LOGS)/eco_swap/7_5_eco_route_$$round.log | tail -1 | cut -d' ' -f3); \
+				if [ -z "$$pin" ] || grep -qxF "$$pin" $(SWAP_RESULTS)/eco_access_pins.txt; then exit 1; fi; \
+				echo "$$pin" >> $(SWAP_RESULTS)/eco_access_pins.txt; \
+			done; \
+		fi; \
 		test -f $(SWAP_RESULTS)/6_1_fill.odb || exit 1; \
 		cp $(LSU_WORK_RESULTS)/eco_b/6_1_fill.sdc $(SWAP_RESULTS)/6_1_fill.sdc || exit 1; \
 		cp $(SWAP_RESULTS)/6_1_fill.sdc $(SWAP_RESULTS)/6_final.sdc || exit 1; \
@@ -226,7 +240,9 @@ define eco_swap_step
 		done; \
 		for pid in $$pids; do wait $$pid || exit 1; done; \
 		summary=$(LSU_WORK_REPORTS)/eco_swap/eco_summary.txt; mkdir -p $(LSU_WORK_REPORTS)/eco_swap; \
-		grep -h -e '^eco_swap: [0-9]' -e '^eco_swap: .* round ' -e '; left$$' $(LSU_WORK_LOGS)/eco_swap/7_5_eco_swap.log > $$summary && \
+		grep -h -e '^eco_swap: [0-9]' -e '^eco_swap: .* round ' -e '; left$$' -e '^eco_swap: .* repeater ' \
+			$(LSU_WORK_LOGS)/eco_swap/7_5_eco_swap.log > $$summary && \
+		{ grep -H -e 'DRT-1231' -e '^eco: router done' $(LSU_WORK_LOGS)/eco_swap/7_5_eco_route_*.log >> $$summary || true; } && \
 		grep -h -e '^eco timing' -e '^eco electrical' -e '^eco clock slew' $(LSU_WORK_LOGS)/eco_swap/7_4_*.log \
 			$(LSU_WORK_LOGS)/eco_swap/7_5_eco_swap.log $(LSU_WORK_LOGS)/eco_swap/7_6_*.log \
 			$(LSU_WORK_LOGS)/eco_swap/7_7_*.log >> $$summary || exit 1; \

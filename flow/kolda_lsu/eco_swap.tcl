@@ -1,6 +1,7 @@
-# The ECO's closing step: SLVT twins on the last round's routed top. A twin
-# has the same footprint and pins as the cell it replaces, so no cell or wire
-# moves and the round's extraction stays exact; the step needs no router.
+# The ECO's closing step: SLVT twins on the last round's routed top, and a
+# repeater where a twin is not enough. A twin has the same footprint and pins
+# as the cell it replaces, so no cell or wire moves and the round's
+# extraction stays exact; only a repeater needs the router.
 # The routed rounds stop where their router leaves them, and their repairs
 # judge changed nets on estimates, so the last round's top can still miss
 # sign-off by a few picoseconds of setup, or of clock slew at the typical
@@ -18,7 +19,9 @@
 #   keep theirs).
 # A swap that takes the worst hold slack of the loaded mode below the hold
 # guard, and below what it was, is taken back.
-# The list of swaps goes to eco_swap.txt.
+# The list of swaps goes to eco_swap.txt. A path still within the setup guard
+# then gets a repeater on its slowest wire (see "Repeaters" below), and the
+# database goes to the router (eco_edited.odb) instead.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(KOLDA_FLOW)/kolda_lsu/eco_util.tcl
@@ -178,4 +181,126 @@ foreach swap $::swaps {
 }
 close $channel
 utl::report "eco_swap: [llength $::swaps] cells swapped in all"
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Repeaters. A path still within the setup guard in the functional mode gets
+# a repeater on its slowest wire, where that wire spends at least
+# KOLDA_SWAP_REPEATER_DELAY ps between a driver and a load at least
+# KOLDA_SWAP_REPEATER_SPAN um apart: a BUFx6f SLVT buffer at the midpoint,
+# driving that load alone. Only then does the step need the router: the new
+# cells are legalized with every other cell locked, the two nets' wires are
+# removed, and eco_route.tcl routes them from the incremental global route
+# written here (eco_edited.odb, eco_nets.txt), as in the routed rounds.
+set wires [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $setup_guard] {
+    set end [get_full_name [get_property $path endpoint]]
+    set worst 0.0
+    set worst_pair {}
+    set driver ""
+    set driver_arrival 0.0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+            set driver [get_full_name $pin]
+            set driver_arrival $arrival
+        } elseif {$driver ne "" && [get_property $pin direction] eq "input" && ![get_property $pin is_port]} {
+            if {$arrival - $driver_arrival > $worst} {
+                set worst [expr {$arrival - $driver_arrival}]
+                set worst_pair [list $driver [get_full_name $pin]]
+            }
+            set driver ""
+        }
+    }
+    if {$worst_pair ne "" && ![dict exists $wires $worst_pair]} {
+        dict set wires $worst_pair [list $end $worst [get_property $path slack]]
+    }
+}
+set block [ord::get_db_block]
+set repeaters {}
+dict for {pair entry} $wires {
+    lassign $pair driver load
+    lassign $entry end delay slack
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
+    set load_inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $load]]]
+    lassign [kolda_eco_centre $driver_inst] x0 y0
+    lassign [kolda_eco_centre $load_inst] x1 y1
+    set span [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$delay < $::env(KOLDA_SWAP_REPEATER_DELAY) || $span < $::env(KOLDA_SWAP_REPEATER_SPAN)} {
+        utl::report [format "eco_swap: %s at %.1f ps: slowest wire %s to %s, %.1f ps over %.1f um; no repeater, left" \
+            $end $slack $driver $load $delay $span]
+        continue
+    }
+    lappend repeaters [list $driver $load [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $end $slack $delay $span]
+}
+if {[llength $repeaters] == 0} {
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    return
+}
+
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] 1
+}
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+kolda_eco_placer_grid $block
+set touched {}
+set index 0
+foreach entry $repeaters {
+    lassign $entry driver load x y end slack delay span
+    set name eco_repeater_$index
+    lappend touched [get_full_name [get_nets -of_objects [get_pins $load]]] $name
+    set before [llength [$block getInsts]]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_pins $load] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+    if {[llength [$block getInsts]] != $before + 1} {
+        error "eco_swap: no repeater inserted ahead of $load"
+    }
+    utl::report [format "eco_swap: %s at %.1f ps: repeater %s ahead of %s, on the wire from %s (%.1f ps over %.1f um)" \
+        $end $slack $name $load $driver $delay $span]
+    incr index
+}
+utl::report "eco_swap: $index repeaters"
+
+# only the repeaters move
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_cells [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst [$block getInsts] {
+    if {![dict exists $old_cells [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET}} {
+                lappend touched [$net getName]
+            }
+        }
+    }
+}
+set touched [lsort -unique $touched]
+utl::report "eco_swap: [llength $touched] nets changed, wires of [kolda_eco_destroy_wires $block $touched] destroyed"
+if {[catch {global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_swap.rpt} message]} {
+    puts $::errorInfo
+    error "eco_swap: incremental global route stopped: $message"
+}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getGuides]] == 0} {
+        error "eco_swap: no global route for $name"
+    }
+}
+set channel [open $::env(RESULTS_DIR)/eco_nets.txt w]
+puts $channel [join $touched "\n"]
+close $channel
+write_db $::env(RESULTS_DIR)/eco_edited.odb

@@ -182,7 +182,7 @@ Other targets:
 | `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
 | `make place` | both levels through placement |
 | `make route` | both levels to GDS, with the slice's hand-off views |
-| `make eco` | the ECO on the routed top in two rounds (flow variants `eco_a` and `eco_b`: slew, setup and hold repair, then routing with the changed nets' wires removed; the second also splits wire-bound slew nets and delays early slice inputs), then a closing step without a router (variant `eco_swap`: SLVT twins for the drivers of clock pins over 58 ps at the typical corner and for the cells of paths within 5 ps of setup at the slow corner); `eco_swap` is the top's final database, which sign-off, the own checks, flat timing and the hand-off read by default (`TOP_VARIANT=base` reads the flow's routed top) |
+| `make eco` | the ECO on the routed top in two rounds (flow variants `eco_a` and `eco_b`: slew, setup and hold repair, then routing with the changed nets' wires removed; the second also splits wire-bound slew nets and delays early slice inputs), then a closing step (variant `eco_swap`: SLVT twins for the drivers of clock pins over 58 ps at the typical corner and for the cells of paths within 5 ps of setup at the slow corner, and a routed repeater on the slowest wire of a path that the twins leave within 5 ps); `eco_swap` is the top's final database, which sign-off, the own checks, flat timing and the hand-off read by default (`TOP_VARIANT=base` reads the flow's routed top) |
 | `make signoff` | both levels from a clean checkout to GDS, the ECO included, then `signoff` on both (logs in `build/signoff/LEVEL.log`), the own checks, flat timing and the hand-off views and their check; 5 hours 48 minutes on 15 cores for the flow of run `clean_build_1` (three ECO rounds), which the present flow (two rounds, the top's route started after the slice's route) has not yet been timed on; up to 35 GB in the top's router |
 | `make release` | `make signoff` with `signoff run --release` on each level beside the top's sign-off (`build/signoff/LEVEL.release.log`); a release verdict stands only where the level's own run passed |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast, each with an early view), netlist, SPEF and standalone SDC (each mode and corner) of both levels into `build/handoff/`, read back by `scripts/check_views.py` against the levels' sign-off runs |
