@@ -20,12 +20,18 @@ views that the top's flow and sign-off read are the hand-off's own, written
 by one generator; the hand-off gives constraints that stand alone for each
 level, mode and corner; the top's tree puts a lock-up latch on every scan hop
 between two branches and its global route stage balances the clock at both
-corners on the routes it keeps; the ECO runs in two rounds. **The top has
-not yet been rebuilt through the ECO and sign-off on this flow**: run
-`kolda_lsu_settle_1` (`runs/kolda_lsu_settle_1.rst`) was routed on the
-slice's first-build views but not measured, and the fixes that its review
-asked for came after it. Release 1.0 (`runs/release_1_0.rst`, commit
-7421164) is the last release; release 1.1 is open.
+corners on the routes it keeps; the ECO runs in two rounds and a closing
+step of SLVT twins and repeaters. **On this flow, run `clean_build_2`
+(`runs/clean_build_2.rst`, commit 54bf07a for the ECO's closing step, the
+earlier stages from an empty build of commit a443e2c, whose inputs the
+later commits do not change) signed off both levels: `kolda_slice` SIGNOFF
+PASS and `kolda_lsu` SIGNOFF PASS (30 passed) on the closing step's database: setup +4.9 ps (func, slow), hold +3.5 ps (fast), clock slew 58.4 ps at the typical corner.** Flat
+timing failed 2 of its 164 checks there (`u_slice1_output_min` 29.4 ps
+against the 25 ps bar at the fast corner, in both modes, as on the second
+round's top), so `make signoff` still ends in failure; the steps after the
+ECO ran by hand, not as one `make signoff`. Release 1.0
+(`runs/release_1_0.rst`, commit 7421164) is the last release; release 1.1
+is open.
 
 The top's rows of the table below are from run `kolda_lsu_balance_c`, the top
 that run `clean_build_1` repeated (`runs/kolda_lsu_balance.rst`): its final
@@ -109,6 +115,11 @@ Closed:
   13 at each level on the same databases).
 - One clean `make signoff` of commit 59c63f6 (run `clean_build_1`, 5 hours 48 minutes): SIGNOFF PASS at both levels, flat timing 0 failures, own checks and hand-off views pass; it repeats run `kolda_lsu_balance_c`.
 - Release 1.0 (`runs/release_1_0.rst`).
+- Run `clean_build_2` (`runs/clean_build_2.rst`): both levels rebuilt from
+  an empty build on the present flow; `kolda_slice` SIGNOFF PASS (30
+  passed), `kolda_lsu` SIGNOFF PASS (30 passed) on the ECO's closing step
+  (commit 54bf07a), which mended the second round's -7.1 ps of setup and
+  60.06 ps of clock slew at the typical corner; the own checks pass there.
 - The three mutants that survive at the top (the writeback load enable, the
   fill check's live term of entry 0, the issue hold of held groups) are
   proved equivalent by k-induction (`tests/spine/*.sby`, verification
@@ -131,15 +142,21 @@ Open (release 1.1):
   has run. Whether the routed top before the ECO meets the bars is not known.
 - Review R14 (clock-gate enables clocked a gate and a subtree ahead of their
   registers) is closed only by the ECO's repair, not in the tree.
-- The ECO in two rounds has not run on the top: run `kolda_lsu_balance`
-  needed a third to mend -2.6 ps of routed setup. Whether the seeded rounds
-  stop on DRT-1231 is not known: a pre-pass of the router's pin access was
-  tried on a routed slice and found no pin without access, so it was not
-  adopted.
-- Build time: `make signoff` has not been timed on the present flow (5 hours
-  48 minutes on the flow of run `clean_build_1`); the top's route now starts
-  once the slice's route has ended, and the slice's final stage, views,
-  sign-off and release run go beside the top's route and ECO.
+- Flat timing on run `clean_build_2`: `u_slice1_output_min` 29.4 ps
+  against the bar of 25 ps at the fast corner, in func and shift mode (7 of
+  1,024 `rsp_data` bits of `u_slice1`), on the closing step's top and on
+  the second round's alike; the other 162 checks pass. `make signoff`
+  fails on it.
+- The ECO's two rounds ran on the top in run `clean_build_2` (the first
+  round's router stopped once on DRT-1231, the second's not at all); they
+  left setup at -7.1 ps and clock slew at 60.06 ps at the typical corner,
+  which the closing step mended. The miss queue's clock branch arrives
+  85 ps before the port budgets' reference, which makes its `miss_ready`
+  paths the top's tightest; that is left as the tree makes it.
+- Build time: run `clean_build_2` took 4 hours 11 minutes from an empty
+  build to the end of the second ECO round (19:57 to 00:08); the closing
+  step with its router took 45 minutes and the top's sign-off 52 minutes (8 jobs).
+  No `make signoff` has run end to end on the present flow.
 - Release 1.1 (`make release` from a fresh clone with the lock compared).
 - The signed-off top of run `clean_build_1` was built on the earlier slice
   views, which give the supply pins as inputs and read the outputs 9 ps late;
