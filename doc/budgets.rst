@@ -143,50 +143,27 @@ whose checks the flat timing manual describes).
 Output hold
 -----------
 
-Before commit c56ab0f the slice guaranteed only a minimum output delay of
-zero, and the top's capture registers of the lower slices'
-``rsp_data`` (the writeback stage) had to hold no later than the slice's
-reference. No routed top met that, although the flat hold of these paths
-was met each time:
+The slice holds each output at least 25 ps after its reference
+(``output_hold`` in ``constraints/kolda_slice.sdc``, a minimum output delay
+of -25 ps), and the top's hold requirement at its loads of a slice's outputs
+may reach 25 ps past that reference and no further. A bar of zero would ask
+the capture register's clock, plus its hold time and the top's 8 ps of hold
+uncertainty, to come before the slice's reference. The clock structure's own
+bars (``doc/physical.rst``, "Clocking") allow the spine's mean 15 ps either
+side of the slices' and the branch means a 30 ps spread, so a capture branch
+may stand 20 ps or more after a slice's reference on a top that meets them.
 
-==========================================  ================  ================
-Top (run)                                   ``output_min``,   ``output_min``,
-                                            slow              fast
-==========================================  ================  ================
-release 1.0 (slices ahead of the spine;     +48.1 ps          +43.9 ps
-44.0 ps on ``kolda_lsu_eco_4``)
-``kolda_lsu_balance``, ``eco_b`` (spine     +11.7 ps          +20.4 ps
-within 1.4 ps of the slices)
-``kolda_lsu_balance_c``, ``eco_c``          +11.7 ps          +20.4 ps
-==========================================  ================  ================
+The slice meets the 25 ps by its structure: each ``rsp_data`` bit leaves a
+register through an inverter and an output buffer. The flow's mode and
+sign-off's modes (func and shift) hold the slice to the same 25 ps, so the
+slice's flow repairs towards it with its 10 ps hold margin.
 
-A bar of zero asks the capture register's clock, plus its hold time and the
-top's 8 ps of hold uncertainty, to come before the slice's reference. The
-clock structure's own bars (``doc/physical.rst``, "Clocking") allow the
-spine's mean 15 ps either side of the slices' and the branch means a 30 ps
-spread, so a capture branch may stand 20 ps or more after a slice's
-reference on a top that meets them, as ``eco_c`` does (lower slices 8.1 and
-10.0 ps ahead of the spine at the fast corner, branch spread 25.1 ps). The
-budget therefore moves to the slice: it holds each output at least 25 ps
-after its reference (``output_hold`` in ``constraints/kolda_slice.sdc``, a
-minimum output delay of -25 ps), and the top's hold requirement at its
-capture registers may reach 25 ps past the reference.
-
-The slice meets this by its structure: each ``rsp_data`` bit leaves a
-register through an inverter and an output buffer. On the routed slice of
-run ``kolda_slice_growth_signoff``, read in an OpenROAD session with
-sign-off's parasitics and the func constraints at a minimum output delay of
-zero, the earliest output (``rsp_data[616]``) changed 35.2 ps after the
-reference at the fast corner (hold slack 27.2 ps with the 8 ps uncertainty)
-and 72.1 ps after it at the slow one; ``scan_out`` 50.0 ps at the fast
-corner. At 25 ps the slice keeps 2.2 ps of hold at its worst output at the
-fast corner, and the top 4.6 ps on run ``kolda_lsu_balance_c``.
-
-The flow's mode and sign-off's modes (func and shift) hold the slice to the
-same 25 ps, so the flow repairs towards it with its 10 ps hold margin. The
-slice of run ``kolda_slice_output_hold`` was built so from synthesis, and its
-views are the ones committed for the top; its margin at the outputs is given
-in that run's record (``runs/kolda_slice_output_hold.rst``).
+The top's hold repair reads the slice's real clock-to-output from its views,
+which is later than 25 ps, so it does not hold the top's side to the budget.
+The ECO's closing step does (``doc/physical.rst``, "ECO closing step"): a
+top-side load whose hold requirement lies more than 20 ps after the slice's
+reference gets delay cells. Flat timing judges both sides at every slice
+instance (``output_min``, the flat timing manual, "Slice pin budgets").
 
 Clock insertion
 ---------------

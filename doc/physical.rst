@@ -729,7 +729,10 @@ ECO closing step
 The rounds repair on estimates for the nets they change and stop where their
 router leaves them, so the second round's routed top can still miss sign-off
 by a few picoseconds of setup or of clock slew at the typical corner, which
-no round times.
+no round times. And the top's hold repair reads the slices' real
+clock-to-output from their views, which is later than the 25 ps output hold
+that the slice promises (the budget manual, "Output hold"), so no round
+holds the top's loads of a slice's outputs to that budget.
 
 The closing step (``eco_swap_step`` in ``flow/Makefile``) gives cells their
 SLVT twins on the routed ``eco_b``, and a repeater to a path that the twins
@@ -761,15 +764,32 @@ repeater goes in:
    pins of ``eco_b`` and the rounds before it; it writes ``6_1_fill.odb``.
    A path whose slowest wire is shorter or quicker is left, and named in the
    step's log.
-4. The flow's final report and GDS follow, and ``eco_timing.tcl`` times
+4. ``flow/kolda_lsu/slice_output_hold.tcl``, in the same session, holds the
+   top's side of each slice output to the slice's output hold: ``rsp_data``
+   in the functional constraints and ``scan_out`` in the shift constraints.
+   The hold requirement at each top-side load at the fast corner is counted
+   from the slice's reference, the arrival at its ``clk`` pin plus the
+   insertion of the slice's fast view. A load more than 20 ps after it gets
+   ``HB4xp67`` delay cells (named from ``slice_output_hold_``) at the load, one at a
+   time and timed after each, up to three. The limit stands 5 ps under the
+   25 ps budget, and this reference lies 3.4 to 6.9 ps before flat timing's
+   (each slice instance's register mean) on the 4,096 response loads of
+   run ``clean_build_2``. The writeback register's bits are the loads that
+   need it: their gated clock branch reaches them up to 40 ps after the lower
+   slices' reference at the fast corner, through one ``OR3`` of the response
+   merge. The delay cells are legalized and routed with the repeaters, and
+   the step's log gives the worst figure before and after in each mode.
+5. The flow's final report and GDS follow, and ``eco_timing.tcl`` times
    ``eco_b`` and ``eco_swap`` in each mode at the slow and fast corners, and
    ``eco_clock_slew.tcl`` the clock slew of ``eco_swap`` at the typical
    corner. The counts and figures go to ``eco_summary.txt`` among the
    variant's reports.
 
-The guards are set in ``flow/kolda_lsu/eco_swap.mk``, which the closing
-step's hash takes in (stage 8 of ``flow/stages.py``). A path that neither
-twins nor a repeater mend stays as it is, and sign-off judges it.
+The guards and limits are set in ``flow/kolda_lsu/eco_swap.mk``, which the
+closing step's hash takes in (stage 8 of ``flow/stages.py``). A path that
+neither twins nor a repeater mend stays as it is, and sign-off judges it; a
+slice output still over the limit after three delay cells is named in the
+step's log, and flat timing judges it.
 
 Slice SLVT swap
 ---------------

@@ -207,6 +207,7 @@ define eco_swap_step
 		$(call orfs,kolda_lsu) FLOW_VARIANT=eco_swap NUM_CORES=4 KOLDA_ECO_BASE=$(LSU_WORK_RESULTS)/eco_b \
 			KOLDA_SWAP_SETUP_GUARD=$(ECO_SWAP_SETUP_GUARD) KOLDA_SWAP_HOLD_GUARD=$(ECO_SWAP_HOLD_GUARD) \
 			KOLDA_SWAP_REPEATER_DELAY=$(ECO_SWAP_REPEATER_DELAY) KOLDA_SWAP_REPEATER_SPAN=$(ECO_SWAP_REPEATER_SPAN) \
+			KOLDA_SWAP_OUTPUT_HOLD_LIMIT=$(ECO_SWAP_OUTPUT_HOLD_LIMIT) KOLDA_SWAP_OUTPUT_HOLD_CELLS=$(ECO_SWAP_OUTPUT_HOLD_CELLS) \
 			KOLDA_CLOCK_SLEW_LIST=$(SWAP_RESULTS)/clock_slew_before.txt \
 			RUN_SCRIPT=$(ROOT)/flow/kolda_lsu/eco_swap.tcl RUN_LOG_NAME_STEM=7_5_eco_swap run || exit 1; \
 		if [ -f $(SWAP_RESULTS)/eco_edited.odb ]; then \
@@ -241,6 +242,7 @@ define eco_swap_step
 		for pid in $$pids; do wait $$pid || exit 1; done; \
 		summary=$(LSU_WORK_REPORTS)/eco_swap/eco_summary.txt; mkdir -p $(LSU_WORK_REPORTS)/eco_swap; \
 		grep -h -e '^eco_swap: [0-9]' -e '^eco_swap: .* round ' -e '; left$$' -e '^eco_swap: .* repeater ' \
+			-e '^slice_output_hold: .*(' -e '^eco_swap: [0-9]* delay cells' \
 			$(LSU_WORK_LOGS)/eco_swap/7_5_eco_swap.log > $$summary && \
 		{ grep -H -e 'DRT-1231' -e '^eco: router done' $(LSU_WORK_LOGS)/eco_swap/7_5_eco_route_*.log >> $$summary || true; } && \
 		grep -h -e '^eco timing' -e '^eco electrical' -e '^eco clock slew' $(LSU_WORK_LOGS)/eco_swap/7_4_*.log \

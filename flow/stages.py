@@ -56,7 +56,8 @@ STAGES = {
         ("7", ["flow/kolda_lsu/eco.tcl", "flow/kolda_lsu/eco_util.tcl", "flow/kolda_lsu/eco_route.tcl",
                "flow/kolda_lsu/eco_timing.tcl", "flow/kolda_lsu/eco.mk", "flow/kolda_lsu/eco_access_pins.txt",
                "flow/kolda_lsu/slice_hold.tcl"]),
-        ("8", ["flow/kolda_lsu/eco_swap.tcl", "flow/kolda_lsu/eco_clock_slew.tcl", "flow/kolda_lsu/eco_swap.mk"]),
+        ("8", ["flow/kolda_lsu/eco_swap.tcl", "flow/kolda_lsu/eco_clock_slew.tcl", "flow/kolda_lsu/eco_swap.mk",
+               "flow/kolda_lsu/slice_output_hold.tcl"]),
     ],
 }
 

@@ -20,8 +20,10 @@
 # A swap that takes the worst hold slack of the loaded mode below the hold
 # guard, and below what it was, is taken back.
 # The list of swaps goes to eco_swap.txt. A path still within the setup guard
-# then gets a repeater on its slowest wire (see "Repeaters" below), and the
-# database goes to the router (eco_edited.odb) instead.
+# then gets a repeater on its slowest wire (see "Repeaters" below), and a
+# top-side load of a slice output whose hold requirement lies past the
+# slice's output hold gets delay cells (slice_output_hold.tcl); where either
+# is added, the database goes to the router (eco_edited.odb) instead.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(KOLDA_FLOW)/kolda_lsu/eco_util.tcl
@@ -233,7 +235,23 @@ dict for {pair entry} $wires {
     }
     lappend repeaters [list $driver $load [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $end $slack $delay $span]
 }
-if {[llength $repeaters] == 0} {
+
+# Slice outputs whose top-side loads ask for hold past the slice's output
+# hold (slice_output_hold.tcl): counted here, given delay cells below with
+# the repeaters.
+source $::env(KOLDA_FLOW)/common/insertion.tcl
+source $::env(KOLDA_FLOW)/kolda_lsu/slice_output_hold.tcl
+set output_limit $::env(KOLDA_SWAP_OUTPUT_HOLD_LIMIT)
+set output_cells $::env(KOLDA_SWAP_OUTPUT_HOLD_CELLS)
+set output_modes {func rsp_data* shift scan_out*}
+set output_over 0
+foreach {mode patterns} $output_modes {
+    kolda_swap_mode $mode
+    incr output_over [kolda_slice_output_summary "before, $mode" $patterns $output_limit]
+}
+kolda_swap_mode func
+
+if {[llength $repeaters] == 0 && $output_over == 0} {
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     return
 }
@@ -264,7 +282,19 @@ foreach entry $repeaters {
 }
 utl::report "eco_swap: $index repeaters"
 
-# only the repeaters move
+set output_added {}
+foreach {mode patterns} $output_modes {
+    kolda_swap_mode $mode
+    lappend output_added {*}[kolda_slice_output_hold $patterns HB4xp67_ASAP7_75t_L $output_limit $output_cells]
+    kolda_slice_output_summary "after, $mode" $patterns $output_limit
+}
+utl::report "eco_swap: [llength $output_added] delay cells on slice outputs"
+kolda_swap_mode func
+foreach corner $::env(CORNERS) {
+    kolda_eco_timing "slice outputs held func" $corner
+}
+
+# only the repeaters and the delay cells move
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_cells [$inst getName]]} {
