@@ -35,3 +35,4 @@ clean_build_1,both,"make signoff from a fresh clone with an empty build: both le
 kolda_slice_output_hold,kolda_slice,"slice from synthesis with the 25 ps output hold in its flow, views by flow/handoff/views.tcl: first build failed sign-off electrical (9 slew pins, 334.5 ps against 320); second build (grt repair slew margin 30%) SIGNOFF PASS 29",+7.0 (func; slow; sign-off),0 (func; slow; sign-off),+3.3 (fast; sign-off),0,0 (sign-off drc),2819.6 (cells),22048 logic cells,7b0beb9
 kolda_lsu_settle_1,kolda_lsu,"tree step with 260 lock-up latches on branch hops, global route with the balance at both corners and a second pass (spread 21.2 / 15.2 ps); detailed route stopped at the session's end; review found 56 gate enables failing after the second pass (R17)",-25.4 (func; slow; global route; review),,-12.0 (func; fast; global route; review),8 (global route total),,,,7b0beb9
 clean_build_2,both,"make signoff from an empty build (stages 1 to 7 of a443e2c, unchanged since): eco_b repeated the reported -7.1 ps setup and 60.06 ps TT clock slew; closing step eco_swap (14 SLVT twins, 1 routed repeater): SIGNOFF PASS on kolda_slice and kolda_lsu; flat timing 2 failures (u_slice1_output_min 29.4 ps against 25)",+4.9 (func; slow; sign-off),0 (func; slow; sign-off),+3.5 (fast; sign-off),,0 (router),9830.6 (cells; no fill),,54bf07a
+clean_build_3,both,"make signoff in a fresh clone of 9a531d7 (stages 1 to 7 of both levels reused from clean_build_2, inputs unchanged): closing step with 91 slice output delay cells; SIGNOFF PASS on kolda_slice and kolda_lsu; own checks, flat timing (164 of 164; u_slice1_output_min 15.4 ps against 25) and hand-off check pass; exit 0",+6.9 (func; slow; sign-off),0 (func; slow; sign-off),+3.4 (fast; sign-off),,0 (router),9839.9 (cells; no fill),65599 logic cells,9a531d7
