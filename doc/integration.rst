@@ -339,9 +339,9 @@ level: the slice's routed database
 (``build/flow/kolda_slice/results/asap7/kolda_slice/base/``) and the top's
 database after the ECO's closing step
 (``build/flow/kolda_lsu/results/asap7/kolda_lsu/eco_swap/``; the ECO has two
-routed rounds, as it had in release 1.0, which handed over the second
-round's ``eco_b``, and a closing step of threshold swaps; run
-``clean_build_1`` had three routed rounds and handed over ``eco_c``). ``make signoff``
+routed rounds and a closing step of threshold swaps, a repeater and delay
+cells at the slices' outputs; the physical manual, "ECO closing step").
+``make signoff``
 calls it. The budgets and the pin order are in the budget manual, and the
 hand-off's run record (``runs/handoff_views.rst``) says how each view is
 written.
